@@ -1,0 +1,390 @@
+========================
+Lagginhorn-UFD interface
+========================
+
+The tile takes one syndrome round at a time on a valid/ready stream on the north edge and returns one correction mask for every round on a valid/ready stream on the south edge. A 32-bit AXI4-Lite slave on the west edge holds the priors, the iteration count and the status. The decoding itself and the timing budgets are described in the specification (Lagginhorn-UFD specification).
+
+Ports
+=====
+
+Every signal is active high except the two resets. The clock column names the clock that times the port. The AXI signals are timed from ``axi_clk_out``, which carries the register port's own clock.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 20 8 7 14 8 43
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - (clock)
+     - north
+     - Core clock, 900 MHz, at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, active low
+   * - ``syn_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - A round is offered
+   * - ``syn_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - The tile can take a round
+   * - ``syn_data``
+     - in
+     - 64
+     - ``core_clk``
+     - north
+     - Bits 59 to 0 detector bits (bit ``p`` is plaquette ``p``), bit 60 first round of a shot, bit 61 last round of a shot, bits 63 and 62 ignored
+   * - ``corr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - A mask is offered
+   * - ``corr_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - The receiver can take a mask
+   * - ``corr_mask``
+     - out
+     - 128
+     - ``core_clk``
+     - south
+     - Bit ``q`` set means an X correction on data qubit ``q``, bits 127 to 121 zero
+   * - ``corr_last``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - Marks the last mask of a window
+   * - ``axi_clk_out``
+     - out
+     - 1
+     - (clock)
+     - west
+     - Register-port clock, ``core_clk`` divided by 2
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - west
+     - Register-port reset, active low
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write address taken
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - ``axi_clk_out``
+     - west
+     - Byte address, bits 7 to 2 decoded
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - ``axi_clk_out``
+     - west
+     - Ignored
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write data taken
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk_out``
+     - west
+     - Write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk_out``
+     - west
+     - Byte strobes, only bit 0 is used
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Write response taken
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk_out``
+     - west
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Read address taken
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - ``axi_clk_out``
+     - west
+     - Byte address, bits 7 to 2 decoded
+   * - ``s_axi_arprot``
+     - in
+     - 3
+     - ``axi_clk_out``
+     - west
+     - Ignored
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk_out``
+     - west
+     - Read data taken
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk_out``
+     - west
+     - Read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk_out``
+     - west
+     - OKAY (0) or SLVERR (2)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk`` (shift)
+     - east
+     - Scan shift, also forces every clock gate on
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - east
+     - Test mode, bypasses the reset synchronisers
+   * - ``scan_in``
+     - in
+     - 16
+     - ``core_clk`` (shift)
+     - east
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``core_clk`` (shift)
+     - east
+     - Scan chain outputs, 0 until the chains are stitched
+
+Plaquette ``p`` and data qubit ``q = 11a + b`` are numbered as in the specification, section Detector graph. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+Syndrome stream
+===============
+
+A round is transferred in a ``core_clk`` cycle in which ``syn_valid`` and ``syn_ready`` are both high. Once you raise ``syn_valid``, keep it high and ``syn_data`` unchanged until the round is taken. ``syn_ready`` comes from a register and never depends on ``syn_valid`` in the same cycle. Rounds can follow each other in consecutive cycles.
+
+The tile forms each round's events from the difference to the previous round of the same shot. The first-round marker (bit 60) starts that difference from zero and does nothing else. A round with the last-round marker (bit 61) closes the window, and every round still held is decoded and committed. A round with both markers is a shot of one round. Rounds of a shot that ends without a last-round marker stay held and are decoded together with the rounds that follow.
+
+``syn_ready`` is low while the core is in reset, while the tile holds 22 rounds, and from a round with the last-round marker until the window that it closes has started to decode. At one round every 1 us the tile keeps up, so rounds at that rate are taken without a stall as long as every window finishes within its budget. Every cycle with ``syn_valid`` high and ``syn_ready`` low outside a core reset is counted in STALLS.
+
+Correction stream
+=================
+
+A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr_ready`` are both high. Once ``corr_valid`` is high, ``corr_valid``, ``corr_mask`` and ``corr_last`` stay unchanged until the mask is taken, unless a core reset intervenes. You can hold ``corr_ready`` low for as long as you need, and the tile waits.
+
+Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. The masks of a window leave within the window budget from its decode start as long as ``corr_ready`` stays high. The cycles in which you hold ``corr_ready`` low add to the window's time.
+
+Register port
+=============
+
+The port is an AXI4-Lite slave on ``axi_clk_out`` with 32-bit data and one transfer at a time on each side. It takes AW and W together, by raising ``awready`` and ``wready`` in a cycle in which ``awvalid`` and ``wvalid`` are both high and no write response is pending. ``bvalid`` follows in the next cycle and stays until ``bready``. It takes AR in a cycle in which ``arvalid`` is high and no read response is pending, and ``rvalid`` follows in the next cycle and stays until ``rready``. A write and a read can be in progress at the same time.
+
+Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies in byte 0 of its register, so a write changes a register only when ``wstrb[0]`` is set. A write with ``wstrb[0]`` clear changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 12 16 10 9 13 40
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x00 to 0x3C
+     - PRIOR0 to PRIOR15
+     - RW
+     - 7:0
+     - 0x37 (55)
+     - Staging prior of class ``n`` at address ``4n``, 8-bit two's complement
+   * - 0x40
+     - ITER
+     - RW
+     - 2:0
+     - 3
+     - BP iterations, 1 to 4
+   * - 0x44
+     - CTRL
+     - W
+     - 0
+     - 0
+     - LOAD. Writing 1 copies all 16 staging priors to the active priors in one cycle. Reads return 0
+   * - 0x48
+     - STATUS
+     - RO
+     - 2:0
+     - 0
+     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset
+   * - 0x4C
+     - WINDOWS
+     - RO
+     - 31:0
+     - 0
+     - Windows whose last mask has been taken
+   * - 0x50
+     - CUT
+     - RO
+     - 31:0
+     - 0
+     - Windows whose growth the budget guard cut
+   * - 0x54
+     - STALLS
+     - RO
+     - 31:0
+     - 0
+     - Stall cycles of the syndrome stream
+   * - 0x58
+     - LAST_TIME
+     - RO
+     - 15:0
+     - 0
+     - Time of the last window in ``core_clk`` cycles, from decode start to its last mask taken
+   * - 0x5C
+     - MAX_TIME
+     - RO
+     - 15:0
+     - 0
+     - Largest window time since the core reset
+   * - 0x60 to 0x6C
+     - ACTIVE0 to ACTIVE3
+     - RO
+     - 31:0
+     - 0x37373737
+     - Active priors, class ``4r + b`` in byte ``b`` of ACTIVE\ ``r``
+
+A write to ITER whose byte 0 holds 1 to 4 sets the count. Any other value in byte 0, such as 0 or 5, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
+
+WINDOWS, CUT and STALLS wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
+
+The sequencer copies the active priors and ITER in the cycle in which a window's decode starts, and the window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
+
+Resets
+======
+
+The minimum reset lengths are given in the specification, section Resets.
+
+.. list-table:: Ports during and after a reset
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - While applied
+     - After it ends
+   * - ``rst_n``
+     - ``syn_ready`` and ``corr_valid`` are low, from the third ``core_clk`` rising edge after ``rst_n`` falls at the latest. The held rounds and the window in progress are lost. The register port keeps working.
+     - The first round is taken as a first round of a shot. ``syn_ready`` rises once the ingest is ready, and you wait for it as usual.
+   * - ``s_axi_aresetn``
+     - The port takes no transfer, and ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low. An open transfer is dropped without a response. The core goes on decoding.
+     - A transfer offered from the first ``axi_clk_out`` cycle after ``s_axi_aresetn`` rises is taken by the third rising edge of ``axi_clk_out`` after the rise.
+
+At the start of a core reset one period of ``axi_clk_out`` can stretch to three ``core_clk`` cycles, and the clock never stops.
+
+Where requests meet
+===================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Two growth lanes on one edge word in one step
+     - Both updates land. When they are the two halves of one edge, because both ends grow, the edge gains two half-edges. The result does not depend on which lane goes first.
+   * - Two lanes on one bank, or two unions on one cluster
+     - Served in lane order. The order is free, and the masks and counters are the same for every order.
+   * - A register write while a window decodes
+     - Takes effect at the next window start. A write taken in the cycle in which a decode starts also waits for the next window.
+   * - A write and a read of one register taken in the same cycle
+     - The read returns the value from before the write.
+   * - Staging priors written and LOAD
+     - The staging registers never reach BP by themselves. LOAD copies all 16 to the active priors at once, and the next window to start uses them.
+   * - ITER written as 0 or above 4
+     - Ignored, with SLVERR. ITER keeps its value.
+   * - A round with the first-round marker while rounds are held
+     - Only the event reference is reset. The held rounds stay, and no window closes.
+   * - A round with the last-round marker
+     - Closes the window. Nothing more is taken until that window starts to decode.
+   * - A round with both markers
+     - A shot of one round.
+   * - The last-round marker on the 22nd held round
+     - The window closes and commits all 22 rounds.
+   * - A round offered while 22 rounds are held or a closing window waits
+     - Waits with ``syn_ready`` low and is counted in STALLS. No round is lost.
+   * - A core reset during a correction transfer
+     - ``corr_valid`` drops without waiting for ``corr_ready``, and the rest of the window is lost. You must discard every mask received since the last mask with ``corr_last``.
+   * - A first round after a core reset without the first-round marker
+     - The reference is zero after the reset, so the round behaves as a first round.
+   * - A core reset during an AXI transfer
+     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME and MAX_TIME read their reset values.
+   * - An AXI transfer during a register-port reset
+     - No handshake. The master must offer it again after the reset.
+   * - A register-port reset while a window decodes
+     - The window keeps its copies. The next window to start uses the reset values.

@@ -1,0 +1,763 @@
+============================
+Lagginhorn-UFD specification
+============================
+
+Design
+======
+
+Lagginhorn-UFD is one decoder tile of the quantum control chip, which carries 16 tiles, one per logical qubit. The tile decodes the Z-type detectors of a distance-11 surface-code patch with 60 detectors a round and 121 data qubits. It turns a stream of syndrome rounds into detection events, decodes a window of 22 rounds with belief propagation (BP) followed by weighted union-find, and sends one 128-bit correction mask for every committed round. A round arrives once every 1 us, and the tile decodes a window and commits its 11 oldest rounds every 11 rounds.
+
+The tile is one flat level, ``ufd_tile``, in ASAP7 at 900 MHz with about 50,000 standard cells (estimate) and 19 SRAM macros. Because the design is flat, its own timing is its flat timing, and the whole static IR-drop limit belongs to this level. The signals at its ports and the registers are specified in the interface specification (Lagginhorn-UFD interface).
+
+Data flows from the north edge to the south edge through the units below. SRAMs, clock gates and synchronisers are instanced only through the wrappers ``ufd_sram_256x64``, ``ufd_sram_256x32``, ``ufd_clock_gate`` and ``ufd_sync``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells (estimate)
+   * - Clocks and resets
+     - ``ufd_clkrst``
+     - Divider, root clock gates, reset synchronisers
+     - 300
+   * - Ingest
+     - ``ufd_ingest``
+     - Syndrome stream, detection events, 22 round slots in flops, snapshot, commit-boundary flips
+     - 4,500
+   * - Lattice
+     - ``ufd_lattice``
+     - Neighbour, boundary, class, data qubit and edge slot of a direction and detector, instanced where needed
+     - 4,000
+   * - BP engine
+     - ``ufd_bp``, ``ufd_bp_lane``
+     - Normalised min-sum with ``BP_LANES`` lanes, posterior to 4-bit weight
+     - 18,000
+   * - Growth engine
+     - ``ufd_grow``, ``ufd_grow_lane``
+     - Eight lanes of half-edge growth, merge requests
+     - 6,000
+   * - Union-find
+     - ``ufd_uf``, ``ufd_uf_xbar``
+     - Find with path compression, union by size, crossbar from eight lanes to four banks
+     - 7,000
+   * - Peeling
+     - ``ufd_peel``
+     - Spanning forest, peeling, mask assembly, correction stream
+     - 6,000
+   * - Sequencer
+     - ``ufd_ctrl``
+     - Window phases, budget guard, status counters
+     - 1,500
+   * - Register port
+     - ``ufd_axi_regs``
+     - AXI4-Lite slave and register file
+     - 2,500
+
+The parameter ``BP_LANES`` is 16, and every cycle count in this document is for 16 lanes. You set the priors and the iteration count through the register port, and the tile needs no other configuration.
+
+Detector graph
+==============
+
+Numbering
+---------
+
+Plaquette ``p = 5i + m`` lies in row ``i`` (0 to 11) at column ``j = 2m + 2 - (i mod 2)``. Even rows therefore hold columns 2 to 10 and odd rows columns 1 to 9. A plaquette ``(i, j)`` exists when ``0 <= i <= 11``, ``1 <= j <= 10`` and ``i + j`` is even. Rows 0 and 11 hold the weight-2 plaquettes of the boundary. Data qubit ``(a, b)``, with ``0 <= a, b <= 10``, has the index ``q = 11a + b``. Plaquette ``(i, j)`` checks the data qubits ``(i-1, j-1)``, ``(i-1, j)``, ``(i, j-1)`` and ``(i, j)`` that exist.
+
+Detector ``c = 60t + p`` is plaquette ``p`` in window round ``t``, where round 0 is the oldest, so a window of 22 rounds has 1,320 detectors. The boundary vertex B has the index 1,320.
+
+Directions
+----------
+
+Every detector has 12 edge directions in six opposite pairs. Directions 0 to 5 are the plus halves and 6 to 11 the minus halves, and ``opp(k)`` is ``k + 6`` or ``k - 6``. The hook pairs follow the CNOT order of the Z checks. The offset is the neighbour's detector index minus ``c`` and depends on the parity of the row.
+
+.. list-table:: Edge directions
+   :header-rows: 1
+   :widths: 6 16 10 18 18 16 16
+
+   * - k
+     - Name
+     - Round
+     - Plaquette
+     - Data qubit
+     - Offset, even row
+     - Offset, odd row
+   * - 0
+     - space SE
+     - t
+     - (i+1, j+1)
+     - (i, j)
+     - +6
+     - +5
+   * - 1
+     - space SW
+     - t
+     - (i+1, j-1)
+     - (i, j-1)
+     - +5
+     - +4
+   * - 2
+     - time up
+     - t+1
+     - (i, j)
+     - none
+     - +60
+     - +60
+   * - 3
+     - hook SE
+     - t+1
+     - (i+1, j+1)
+     - (i, j)
+     - +66
+     - +65
+   * - 4
+     - hook SW
+     - t+1
+     - (i+1, j-1)
+     - (i, j-1)
+     - +65
+     - +64
+   * - 5
+     - hook NE
+     - t+1
+     - (i-1, j+1)
+     - (i-1, j)
+     - +56
+     - +55
+   * - 6
+     - space NW
+     - t
+     - (i-1, j-1)
+     - (i-1, j-1)
+     - -5
+     - -6
+   * - 7
+     - space NE
+     - t
+     - (i-1, j+1)
+     - (i-1, j)
+     - -4
+     - -5
+   * - 8
+     - time down
+     - t-1
+     - (i, j)
+     - none
+     - -60
+     - -60
+   * - 9
+     - hook back NW
+     - t-1
+     - (i-1, j-1)
+     - (i-1, j-1)
+     - -65
+     - -66
+   * - 10
+     - hook back NE
+     - t-1
+     - (i-1, j+1)
+     - (i-1, j)
+     - -64
+     - -65
+   * - 11
+     - hook back SW
+     - t-1
+     - (i+1, j-1)
+     - (i, j-1)
+     - -55
+     - -56
+
+Edges of a window
+-----------------
+
+A window holds ``H`` rounds (1 to 22). It is open when it does not end a shot, and an open window always holds 22 rounds. A closing window ends a shot and holds the shot's remaining rounds. Detectors of rounds ``t >= H`` do not exist, have no edges and read as event 0. For a direction ``k`` at an existing detector the lattice generator ``ufd_lattice`` decides as follows:
+
+* Space directions (0, 1, 6, 7) have no edge when their data qubit does not exist. Otherwise the edge is a bulk edge when the target plaquette exists and a boundary edge to B when it lies off the lattice.
+* Time up (2) is a bulk edge when ``t + 1 <= H - 1``. At ``t = H - 1`` it is a boundary edge to B in an open window and no edge in a closing window.
+* Hooks 3 to 5 need both their data qubit and their target plaquette. With both present they follow the same rule as time up.
+* Time down (8) and hooks 9 to 11 need ``t >= 1`` (and, for the hooks, the data qubit and the target plaquette). They never reach a boundary.
+
+The boundary edges at ``t = H - 1`` form the open future boundary of an open window. A measurement fault in the window's newest round leaves one event that can only pair with a round not yet received, and this boundary lets it pair with B instead. The edge is decided again when the next window holds that round. Rounds before the window need no boundary, because the commit-boundary flips (section Peeling and masks) carry the committed corrections into the next window's round 0.
+
+Each round has 99 bulk space edges and 22 space boundary edges. The plus slots hold 11 of those boundary edges, 6 in space SE at column 10 and 5 in space SW at column 1. The other 11 exist only as minus halves, 6 in space NW at column 1 (odd rows) and 5 in space NE at column 10 (even rows from 2).
+
+.. list-table:: Edges of an open window
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Kind
+     - Edges
+   * - Bulk space
+     - 2,178
+   * - Space boundary
+     - 484
+   * - Bulk time
+     - 1,260
+   * - Open-end time
+     - 60
+   * - Bulk hook
+     - 3,129
+   * - Open-end hook
+     - 149
+   * - Total
+     - 7,260
+
+Edge classes
+------------
+
+Each edge has one of 16 prior classes, and both of its halves give the same class.
+
+.. list-table:: Edge classes
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Class
+     - Edges
+   * - ``n`` (0 to 5)
+     - Bulk edges of pair ``n = k mod 6`` whose end plaquettes both lie in rows 1 to 10
+   * - ``6 + n``
+     - Bulk edges of pair ``n`` with an end plaquette in row 0 or 11
+   * - 12
+     - West space boundary edges (column 1, directions 1 and 6)
+   * - 13
+     - East space boundary edges (column 10, directions 0 and 7)
+   * - 14
+     - Open-end time edges
+   * - 15
+     - Open-end hook edges
+
+Edge slots
+----------
+
+Every edge keeps its weight, support, bitmap bit and data qubit in exactly one edge slot, and every slot holds at most one edge. The six plus arrays give 7,920 slots, ``s = 1320 kp + c`` for ``kp`` 0 to 5. The lattice generator gives the slot of any half:
+
+* A plus half owns the edge, which lives in slot ``(k, c)``.
+* A minus half of a bulk edge uses its partner's slot ``(opp(k), neighbour)``.
+* A minus-only boundary edge owns a mapped slot of its own detector. Space NW at column 1 uses slot ``(4, c)``, because hook SW at column 1 would reach column 0 and never exists. Space NE at column 10 uses slot ``(5, c)``, because hook NE at column 10 would reach column 11 and never exists.
+
+A window has 242 mapped slots. The data qubit of a mapped slot is the qubit of its boundary edge, not that of the hook direction.
+
+The edge banks have 1,024 words of 8 slots, and an earlier form of this plan put the minus-only boundary edges into the 272 spare slots of words 990 to 1,023. These spare slots now stay unused. BP writes every edge word whole, eight slots of one direction and one group in a cycle that its schedule already has, so no read-modify-write is needed during BP. A spare word would gather edges of many groups and would need a read-modify-write or an extra write cycle on a bank that BP keeps busy. The hook slot of the same detector lies in a word that BP writes anyway. The mask sweep covers every slot of the committed rounds, so it covers the mapped slots too, while edges in spare slots would need a sweep of their own.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 18 18 8 40 16
+
+   * - Group
+     - Macro
+     - Count
+     - Contents
+     - Words used
+   * - Message banks
+     - ``fakeram_256x64``
+     - 8
+     - ``M[k][c]``, eight 8-bit messages a word
+     - 1,980 of 2,048
+   * - Edge banks
+     - ``fakeram_256x64``
+     - 4
+     - Weight and support, eight slots a word
+     - 990 of 1,024
+   * - Vertex banks
+     - ``fakeram_256x64``
+     - 4
+     - Two vertex records a word
+     - 661 of 1,024
+   * - Boundary lists
+     - ``fakeram7_256x32``
+     - 2
+     - Growth lists, two entries a word, and the peeling queue
+     - 256 each
+   * - Peel bitmap
+     - ``fakeram7_256x32``
+     - 1
+     - One bit a slot
+     - 248 of 256
+
+All macros are single-port with one access a cycle and no write mask, so every partial update is a read-modify-write of its word. Read data is valid only in the cycle after the read, 218 ps after the clock, and the macros need 50 ps of setup and hold. These figures come from the kit's abstract model, which has a typical corner only, so every SRAM timing and power figure in this document is an estimate. The kit's simulation model makes read data unknown after a cycle with ``ce_in`` low and ORs writes into the array, so the testbench uses a model of each macro with plain write semantics.
+
+Layouts
+-------
+
+Message ``M[k][c]`` is an 8-bit two's complement value in the range -127 to 127. With half ``h = k / 6`` (rounded down) and array ``kp = k mod 6``, it lies in word ``w = 165 kp + (c >> 3)``, message bank ``4h + (w mod 4)``, address ``w >> 2``, bits ``8(c mod 8) + 7`` down to ``8(c mod 8)``. The plus arrays therefore sit in banks 0 to 3 and the minus arrays in banks 4 to 7.
+
+Edge slot ``s = 1320 kp + c`` lies in word ``W = 165 kp + (c >> 3)``, edge bank ``W mod 4``, address ``W >> 2``, byte ``c mod 8``. The byte holds the support in bits 7 to 4 and the weight in bits 3 to 0. Weight 0 marks a slot without an edge.
+
+The record of vertex ``v`` (0 to 1,320) lies in word ``v >> 1``, vertex bank ``(v >> 1) mod 4``, address ``v >> 3``, in bits 31 to 0 for even ``v`` and 63 to 32 for odd ``v``.
+
+.. list-table:: Vertex record
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Bits
+     - Field
+     - During growth
+     - During peeling
+   * - 10:0
+     - parent
+     - Union-find parent
+     - Union-find parent
+   * - 21:11
+     - size
+     - Set size, valid at a root
+     - Unused
+   * - 22
+     - parity
+     - Cluster parity, valid at a root
+     - Peeling parity
+   * - 23
+     - bounded
+     - Set contains B, valid at a root
+     - Unused
+   * - 24
+     - event
+     - The vertex's own event, never changed after the snapshot
+     - The same
+   * - 31:25
+     - aux
+     - List stamp (section Growth and union-find)
+     - Bit 25 visited, bits 29 to 26 the direction to the forest parent
+
+A boundary-list entry is 16 bits, the active flag in bit 15 and the vertex in bits 10 to 0, two entries a word and 512 a macro. During growth one list macro holds the current list and the other the next list. During peeling both macros form one queue of 1,024 entries. The peel bitmap holds the bit of slot ``s`` in word ``s >> 5``, bit ``s mod 32``.
+
+Bank ownership
+--------------
+
+Each bank group belongs to one unit in each phase, and ``ufd_tile`` ORs the units' request buses. An assertion in ``ufd_tile`` flags two requests on one bank in one cycle.
+
+.. list-table:: Bank owners by phase
+   :header-rows: 1
+   :widths: 16 14 20 18 14 18
+
+   * - Phase
+     - Message
+     - Edge
+     - Vertex
+     - Lists
+     - Bitmap
+   * - Snapshot
+     -
+     -
+     - ingest, writes
+     -
+     -
+   * - BP
+     - BP
+     - BP, weight writes
+     - BP, event reads
+     -
+     - peeling, clear
+   * - Growth
+     -
+     - growth
+     - growth, union-find
+     - growth
+     - peeling, end of clear
+   * - Peeling and masks
+     -
+     - peeling, reads
+     - peeling
+     - peeling
+     - peeling
+
+Window and ingest
+=================
+
+The ingest forms each round's events as ``event(t, p) = syndrome(t, p) XOR syndrome(t-1, p)``. For the first round of a shot, and for the first round after a core reset, the previous syndrome is taken as zero. The ingest keeps 22 round slots of 60 event bits in a ring, and the previous syndrome.
+
+A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. The decode of a pending window starts as soon as the engine is idle, and the window time runs from that cycle to the cycle in which its last mask is accepted.
+
+The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
+
+The snapshot copies the rounds in order, 7.5 cycles a round, and frees the slot of a committed round only after copying it. A round that arrives during the snapshot can only take a slot that has been copied, which matters after a stall, when waiting rounds arrive in consecutive cycles. Rounds ``t >= C`` stay held and become rounds 0 to ``H - C - 1`` of the next window. A closing window frees every slot as it copies it.
+
+After a last-round marker the ingest accepts nothing until that window's decode starts. It also accepts nothing while all 22 slots are held. In both cases ``syn_ready`` is low. Cycles with ``syn_valid`` high and ``syn_ready`` low outside a core reset are counted as stall cycles. A closing window therefore waits for the engine while the stream stalls, and no round is lost.
+
+Belief propagation
+==================
+
+Schedule
+--------
+
+Group ``g`` (0 to 82) holds detectors ``16g`` to ``16g + 15``, one per lane. Only groups with ``16g < 60H`` run, so a window of ``H`` rounds runs ``G = ceil(15H / 4)`` groups. A group reads the 12 directions in the order 0, 6, 1, 7, 2, 8, 3, 9, 4, 10, 5, 11, one a cycle, so group ``g`` reads position ``j`` of that order in pass cycle ``12g + j``. The lane writes the new message of that direction exactly 14 cycles later, behind two pipeline registers. A pass therefore takes ``12G + 14`` cycles, 1,010 for 83 groups.
+
+In each cycle a group reads four consecutive words of the partner array ``opp(k)``, one from each bank of that half, and each lane picks its partner byte from them. The partners of 16 lanes in one direction span at most three words, so four words always hold them. A write in a cycle carries the direction read two positions earlier, which lies in the half that the current read does not use, and its two words lie in two different banks, so reads and writes never meet on a bank. The last group holds detectors 1,312 to 1,319, and its lanes 8 to 15 write nothing, because word 165 of an array is word 0 of the next. The group's 16 event bits come from the vertex banks, which hold the snapshot and have no other user during BP.
+
+Messages are updated in place. A read in pass cycle ``n`` sees every write of cycles before ``n``, in this pass or earlier, and no write of cycle ``n`` or later. For this order and lag the rule works out as follows. The message of a partner in group ``g'`` comes from the current pass when ``g' <= g - 2`` and from the previous pass otherwise. Space partners lie in groups ``g - 1`` to ``g + 1`` and later-round partners in later groups, so reads in directions 0 to 7 see the previous pass. The partners of directions 8 to 11 lie a round earlier, at least three groups back, so those reads see the current pass. The first pass (pass 0) reads no partner and takes every partner message as 0, so the message banks need no clearing.
+
+Message update
+--------------
+
+For an existing edge in direction ``k`` of detector ``c``, the lane forms ``v2c(k) = sat(prior(class) + partner)``, where ``partner`` is ``M[opp(k)][neighbour]`` and is 0 in pass 0 and for boundary edges. ``sat`` limits a value to -127 to 127, and the priors are 8-bit two's complement values from the 16 class registers. Over the detector's existing edges in the read order the lane keeps:
+
+* ``min1`` and its direction ``idx``, the smallest ``|v2c|``, where only a strictly smaller value replaces it, so a tie keeps the earlier direction,
+* ``min2``, the second smallest ``|v2c|``, where both minima start at 127,
+* the sign parity ``S``, the detector's event XOR the signs of every ``v2c`` (a sign is 1 for a negative value).
+
+The message written to ``M[k][c]`` is ``c2v(k) = mag`` when ``S XOR sign(v2c(k))`` is 0 and ``-mag`` otherwise, with ``mag = (3 * (k == idx ? min2 : min1)) >> 2``. Directions without an edge, and detectors that do not exist, are written as 0.
+
+Weights
+-------
+
+With ``N`` iterations (1 to 4) BP runs ``N`` passes. In the last pass each slot that owns an edge forms the posterior ``v2c(k) + c2v(k)`` as a 9-bit signed value without saturation, and quantises it to the weight ``clamp(posterior >>> 3, 1, 15)`` with an arithmetic shift. BP writes the weights, with support 0, as whole edge words in the write cycles of the plus directions, two words a cycle for detectors ``16g`` to ``16g + 7`` and ``16g + 8`` to ``16g + 15``. A lane holds the weight of a minus-only boundary edge from the write of direction 6 or 7 until the write of slot 4 or 5, which comes later in the order. Slots without an edge, and detectors that do not exist, get weight 0.
+
+With ``N = 1`` the only pass starts from zero partners, so its posterior would carry the evidence of one endpoint only. BP therefore follows pass 0 with a posterior sweep on the same schedule. In the cycle of direction ``k`` the sweep reads the partner words from the other half and the lane's own ``M[k][c]`` words from the half of ``k``, forms ``v2c(k) + M[k][c]`` and writes weights as above. It writes no messages. One iteration thus costs two passes, the same as two iterations.
+
+Growth and union-find
+=====================
+
+Growth steps
+------------
+
+Edge ``e`` is grown when its weight is above 0 and its support has reached its weight. Clusters are the components of vertices joined by grown edges, and a cluster with a grown boundary edge contains B and is bounded. The parity of a cluster is the XOR of its vertices' events. Growth runs in steps ``s = 0, 1, ...`` over the list ``L(s)``, where ``L(0)`` holds every event vertex in ascending order. A step has four parts:
+
+1. Classify. For every entry ``v`` of ``L(s)`` a find gives its root. Entries of bounded clusters are dropped. Each kept entry is active when its cluster's parity is odd.
+2. Guard. The sequencer checks the budget (section Budget guard) and may stop growth here.
+3. Grow. For every active entry, every existing edge with support below weight gains 1. An edge whose two ends are both active entries gains 2 in the step, and support never passes the weight. Every edge that becomes grown in the step unites its two ends.
+4. Build the next list. ``L(s+1)`` holds the kept entries of ``L(s)``, except active entries whose edges are now all grown, together with every end other than B of an edge grown in the step.
+
+An even cluster keeps its entries, because a later merge can make it odd again, and then every vertex with ungrown edges must grow. Every vertex written to ``L(s+1)``, kept or new, gets the stamp ``aux = s + 1``, and a write is skipped when the stamp already equals ``s + 1``, so the list has no duplicates. A vertex whose stamp was 127 before its first write is newly clustered and increments the clustered-vertex count ``Q``, which starts at the number of events. The order of entries in a list is free.
+
+Growth ends normally when a step has no active entry, and it ends cut when the guard stops it. Root identity, list order, lane assignment and union order never change the output.
+
+Union and find
+--------------
+
+A find follows parent pointers to the root, one hop a cycle. A hop is a vertex-bank read, a 4:1 bank select by the vertex's bank bits, an 11-bit compare with the record's parent, and the next-address select. Path compression then points every visited vertex at the root. Union by size makes the larger set's root the new root, and on equal sizes the root with the lower index wins. The new root's size is the sum, its parity the XOR and its bounded flag the OR of both roots, so a union with B's set always makes the set bounded. Union by size keeps every find within 11 hops.
+
+Lanes and banks
+---------------
+
+Every support update is a read-modify-write of an edge word, so the four single-port edge banks carry at most two updates a cycle. Eight growth lanes keep that rate busy while each request spends 4 cycles in flight. From the edge-support read to the vertex-bank address the path takes 4 cycles without bank conflicts: the support read, the compare and increment, the crossbar, and the vertex-bank address. The crossbar has a register at each end, so its wire across the die gets a whole cycle. Conflicting requests are served in lane order. Requests in flight together on one edge word are merged, or the pending write is forwarded to the later read, so each of them adds its half-edge. An assertion flags a read that misses a pending write.
+
+Budget guard
+============
+
+The sequencer stops growth early when the window would otherwise miss its budget of 9,900 cycles, which is 11 rounds at 900 MHz. The guard works on a fixed cost model, so that the testbench's model reproduces every decision.
+
+The fixed cost of a window is ``F = 166 + N P`` for ``N`` of 2 to 4 and ``F = 166 + 2P`` for ``N = 1``, with ``P = 12G + 14``. After each step the sequencer adds the step's cost
+
+``K0 + K1 n_class + K2 n_active + K3 n_grown + K4 n_append``
+
+to the cycles used, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries grown, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. Before step ``s`` grows, with ``n_list`` the kept entries and ``n_active`` the active ones, the guard decides in this order:
+
+1. ``n_active = 0`` ends growth normally.
+2. ``s >= 126`` cuts growth, because the stamps 1 to 126 are used up.
+3. ``n_list + 12 n_active > 512`` cuts growth, because the next list must fit one list macro.
+4. ``Q + 12 n_active > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
+5. ``used + RESERVE + PEEL0 + PEEL1 (Q + 12 n_active) + SWEEP1 C > 9900`` cuts growth.
+
+.. list-table:: Cost model constants
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Constant
+     - Cycles
+     - Covers
+   * - ``K0``
+     - 24
+     - Each step
+   * - ``K1``
+     - 12
+     - Each entry classified
+   * - ``K2``
+     - 8
+     - Each active entry grown
+   * - ``K3``
+     - 24
+     - Each edge newly grown, with its union
+   * - ``K4``
+     - 4
+     - Each list entry written
+   * - ``RESERVE``
+     - 400
+     - Pipeline drain and the step that the check admits
+   * - ``PEEL0``
+     - 200
+     - Peeling start and finish
+   * - ``PEEL1``
+     - 24
+     - One clustered vertex in forest and peeling
+   * - ``SWEEP1``
+     - 20
+     - One committed round's share of the mask sweep and its mask
+
+The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. A cut window is counted in the CUT register, and its odd clusters get the peeling fallback.
+
+Note that the fifth check does not include the cost of the step that it admits, which ``RESERVE`` has to cover. A step with 20 active entries already costs 424 cycles in the model before any edge grows, so a long step admitted late can carry the model cost past the budget. The dense-burst run measures the real margin.
+
+Peeling and masks
+=================
+
+Peeling builds a spanning forest by breadth-first search. For each event vertex in ascending order that is not yet visited, it marks the vertex visited and starts the queue with it as the seed of a tree without a boundary link. It pops a vertex ``u`` and walks the directions 0 to 11 over the existing grown edges of ``u``. A boundary edge becomes the link when the tree has none, and its bitmap bit is set. An edge to an unvisited vertex ``w`` marks ``w`` visited, records ``opp(k)`` as the direction from ``w`` to its parent, sets the edge's bitmap bit and pushes ``w``. The guard keeps every forest within the 1,024-entry queue, and a push beyond it would be dropped.
+
+Peeling then walks the tree in reverse visit order, leaving out the seed, with each vertex's peeling parity set to its event at the visit. A vertex with parity 1 flips its parent's parity and keeps its parent edge. A vertex with parity 0 clears the bitmap bit of its parent edge. At the seed three cases remain:
+
+* Parity 1 with a link. The bits of the parent edges from the link's vertex up to the seed toggle, and the link bit stays set.
+* Parity 0 with a link. The link bit is cleared.
+* Parity 1 without a link, which only a cut window can leave. The tree stays as peeled and the seed's event stays unmatched. This is the fallback.
+
+The mask sweep then reads the bitmap words of the committed rounds, 128 words for 11 rounds, and forms one mask per round ``t`` from 0 to ``C - 1``. Bit ``q`` is the XOR of the bitmap bits of every slot of round ``t`` (detectors ``60t`` to ``60t + 59``, arrays 0 to 5) whose edge has data qubit ``q``. Bits 121 to 127 are 0, and the last mask of the window is marked. The masks go out in round order.
+
+In an open window the sweep is followed by the commit-boundary flips. Every set bitmap bit of a round-10 slot in arrays 2 to 5 whose edge ends at a round-11 detector flips that detector's event in its ingest slot, which becomes round 0 of the next window. The 60 flip bits go to the ingest in one cycle before the window's decode ends.
+
+The bitmap must be all zero when peeling starts. The peeling unit clears it from the start of BP, one word a cycle for 256 cycles. BP of a closing window of one or two rounds can be shorter than that (124 cycles for one round and one iteration), so the clear then runs on into growth, which does not use the bitmap, and peeling waits for the clear to finish.
+
+Window schedule
+===============
+
+.. list-table:: Window of 22 rounds with 3 iterations
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Phase
+     - Cycles
+     - Rule
+   * - Snapshot
+     - 166
+     - 165 cycles of eight detectors and one for word 660
+   * - BP
+     - 3,030
+     - Three passes of 83 groups at 12 cycles and the 14-cycle tail
+   * - Growth and union-find
+     - data dependent
+     - Ended normally or by the guard
+   * - Peeling and masks
+     - data dependent
+     - ``PEEL1`` a clustered vertex in the cost model, then the sweep and 11 masks
+
+The part before growth is ``166 + 3 * 1010 = 3196`` cycles, which leaves 6,704 of the 9,900. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 820 cycles for 11 committed rounds) from what is left, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+
+.. list-table:: Fixed cost and what the guard leaves, 22 rounds
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Iterations
+     - ``F``
+     - Left after ``F``
+     - Left for growth and ``PEEL1 Q``
+   * - 1
+     - 2,186
+     - 7,714
+     - 6,894
+   * - 2
+     - 2,186
+     - 7,714
+     - 6,894
+   * - 3
+     - 3,196
+     - 6,704
+     - 5,884
+   * - 4
+     - 4,206
+     - 5,694
+     - 4,874
+
+A closing window scales with the rounds it holds. Its snapshot still takes 166 cycles, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one. The window time includes every cycle in which the receiver holds ``corr_ready`` low, while the guard assumes that masks are accepted as they are offered.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``core_clk``
+     - Input port, middle of the north edge
+     - 1,111 ps
+     - Everything but the register port
+   * - ``axi_clk``
+     - ``core_clk`` through the divider's clock gate
+     - 2,222 ps
+     - Register port
+   * - ``axi_clk_out``
+     - ``axi_clk`` forwarded to an output port
+     - 2,222 ps
+     - The configuration spine, which times the AXI port from it
+   * - ``core_clk`` in shift
+     - Input port
+     - 10 ns
+     - Every scan flop, every clock gate forced on
+
+The divider's phase flop toggles every cycle and enables a clock gate on ``core_clk``. The gate passes every second high phase, so ``axi_clk`` rises with ``core_clk`` every 2,222 ps and is high for half a core period. The two clocks are synchronous, and every path between them is timed as a single-cycle path at the ``core_clk`` period. Only the resets cross through synchronisers. ``axi_clk`` is forwarded on ``axi_clk_out`` so that the spine gets the clock at the boundary, and the AXI delays count from that pin.
+
+Three root gates sit right after the clock root:
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Gate
+     - Enabled by
+     - Branch
+   * - Ingest
+     - ``syn_valid``, a pending window, the snapshot or the flips
+     - ``ufd_ingest``
+   * - BP
+     - BP phase
+     - ``ufd_bp`` and the message banks
+   * - Back end
+     - A decode in progress, from its start to its last mask
+     - Growth, union-find, peeling, and the edge, vertex, list and bitmap macros
+
+The sequencer, the divider and the synchronisers stay on the free branch, and the core reset forces every gate on. The rack's cooling budget sets the idle power, so with the syndrome stream paused and the last window committed only the free branch and the register port toggle. Each macro hangs on exactly one gate, which keeps the branches that meet at a macro few and limits the hold buffers in front of its 50 ps hold time.
+
+Insertion delay must stay within 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, SRAM clock pins included, with a skew within ``core_clk`` of at most 80 ps. The clock cells are LVT and the tree is routed on M5 to M7, because an RVT tree from the north pin to the south corners estimates at about 415 ps.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, and ``core_clk`` shifts every chain at 100 MHz through every clock gate, the divider's included, so the shift constraints create no divided or forwarded clock. ``test_mode`` also bypasses the reset synchronisers, so the reset ports act directly. The 16 scan chains are stitched by location after placement and balanced, and no chain ends on a synchroniser's first stage.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the register port. Both are asynchronous active-low inputs, each synchronised to its own clock by two flops and applied synchronously, because the library's scan flops have no asynchronous reset. While the core reset is applied, every root gate and every SRAM clock path is on, so every synchronously reset flop sees clock edges.
+
+Each reset must stay low long enough to cover its synchroniser (2 cycles), the latency of the clock gate in front of the flops it resets (1 cycle), and the deepest pipeline that it clears. In the core that pipeline is the growth-to-union path, whose 4 stages end in a vertex-bank read that returns data a cycle later, 5 cycles in all. In the register port it is the response register behind a taken request, 1 cycle. The gate in front of the register port is the divider's, which a core reset starting at the same time can hold back by a core cycle.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 30 16 16 18
+
+   * - Reset
+     - Covers
+     - ``core_clk`` cycles
+     - ``axi_clk`` cycles
+     - Time
+   * - ``rst_n``
+     - 2 + 1 + 5 core cycles
+     - 8
+     - 4
+     - 8.9 ns
+   * - ``s_axi_aresetn``
+     - 2 + 1 + 1 AXI cycles
+     - 8
+     - 4
+     - 8.9 ns
+
+A core reset alone clears the ingest slots, the previous syndrome, the window and the whole decode state, and the status counters. It holds ``syn_ready`` and ``corr_valid`` low, and the window in progress is lost. It keeps the registers, and the register port goes on serving transfers. In the first cycle of a core reset the divider's phase flop is cleared for one cycle, which stretches at most one AXI period to three core cycles, and the divider never stops.
+
+A register-port reset alone restores the priors, the active priors and the iteration count to their reset values and drops any open AXI transfer. The core goes on decoding with the copies it took at its window's start, and the divider keeps running. The sequencer copies the active priors and the iteration count at every decode start, so neither reset nor a register write changes a window that is running. No port takes a transfer while the logic behind it is in reset.
+
+Port timing
+===========
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - Interface
+     - Edge
+     - External delay
+     - Left inside the tile, clock pin to clock pin
+   * - Syndrome stream
+     - North
+     - 610 ps in and out
+     - 1,111 - 610 - 33 = 468 ps
+   * - Correction stream
+     - South
+     - 445 ps in and out
+     - 1,111 - 445 - 33 = 633 ps
+   * - Register port
+     - West
+     - 1,000 ps in and out, from ``axi_clk_out``
+     - 2,222 - 1,000 - 33 = 1,189 ps, and 2,222 - 2 * 1,000 - 33 = 189 ps from an input to an output
+   * - Test
+     - East
+     - 3 ns in and out, in ``shift``
+     - 10 ns period
+
+Ports are driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. An input path gains the clock insertion delay of its capturing flop, and an output path loses that of its launching flop. The AXI delays count from ``axi_clk_out``, which shares the tree with the register port's flops, so most of their insertion delay cancels. ``syn_ready`` has the tightest output budget, so it comes straight from a flop in the north band near the clock root, where the insertion delay is smallest. It never depends on ``syn_valid`` in the same cycle, because 610 ps in and 610 ps out exceed the period. The register port's ``awready`` and ``wready`` depend on ``awvalid`` and ``wvalid`` in the same cycle, so those four pins sit next to each other on the west edge to fit the 189 ps.
+
+Inside the tile the find hop sets the tightest budget. From the vertex bank's clock it has 1,111 - 33 - 218 - 50 = 810 ps for the bank select, the compare, the address select and the wires between the four vertex banks, before the 5% OCV derate.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as high as it is wide. Utilisation of 53%, counting standard cells at the floorplan stage and macros over the core, fixes it at RTL freeze from the frozen netlist. The RTL is not frozen yet, so the figures below come from the cell estimate, and you recompute them from the frozen netlist. About 5,500 um2 of cells and 12,290 um2 of macros (sixteen 256x64 macros of 16.72 by 42 um and three 256x32 macros of 8.36 by 42 um) give a core of ``17,790 / 0.53 = 33,570 um2``, which is about 150 by 225 um (149.6 by 224.4 um).
+
+The sixteen 256x64 macros stand in four columns of four, 168 um high, with their pins on M4 at one side. The west and east columns sit at the die edges with their pins facing inward, and the two middle columns stand back to back in the centre with their pins facing out. That leaves two logic channels of ``(149.6 - 4 * 16.72) / 2 = 41.4 um`` running north to south, and ``224.4 - 168 = 56.4 um`` of height, about 50 um after halos, for a band along each of the north and south edges. A netlist 10% smaller shrinks the core to about 147 by 221 um and still leaves 53 um for the bands.
+
+The data flows down the channels:
+
+* The north band holds the ingest and the clock root.
+* Macro rows 1 and 2 are the message banks, beside the BP lanes.
+* Row 3 is the edge banks, beside the growth lanes.
+* Row 4 is the vertex banks, beside union-find.
+* The south band holds peeling and the correction pins.
+
+The three 256x32 macros stand as islands in the channels, the boundary lists beside row 3 near the growth lanes and the peel bitmap beside row 4 near peeling. Each island keeps rows of at least 14 um on both sides, so that those rows get well taps, and ``14 + 8.36 + 14 = 36.4 um`` fits the channel. The growth-to-union crossbar crosses the centre columns between its two registers.
+
+The macros block M1 to M4, so east-west wires cross the columns on M6, the only horizontal signal layer above them. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pins
+     - Layer
+   * - North
+     - ``core_clk`` at the middle, ``rst_n``, the syndrome stream (68 pins)
+     - M5 or M7
+   * - South
+     - The correction stream (131 pins)
+     - M5 or M7
+   * - West
+     - The register port and ``axi_clk_out`` (106 pins), level with macro rows 1 and 2 so that the prior registers lie beside the BP lanes
+     - M6
+   * - East
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (34 pins)
+     - M6
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that reach every macro's M4 supply pins, and an M8 and M9 mesh fed by the chip's grid. Static IR drop is taken with the feed points where the chip's grid lands, not along whole straps, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro (35.6 mW for the macros at full activity). It must stay within 3% per rail, 18.9 mV at 0.63 V.
+
+Targets
+=======
+
+Every target holds at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, in both modes. The sign-off command measures timing, IR drop and the window time against the locked limits, and the project's own scripts measure the rest. No target has been measured yet.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup and hold
+     - Met in ``func`` and ``shift``
+     - Sign-off command
+   * - Static IR drop
+     - 3% per rail
+     - Sign-off command
+   * - Window time (``FIGURE window_cycles``)
+     - 9,900 cycles
+     - Testbench workload run, sign-off command
+   * - SLVT share
+     - 35% of cells
+     - Project script
+   * - Skew within ``core_clk``
+     - 80 ps
+     - Project script
+   * - Insertion delay
+     - 350 ps, 420 ps on ``axi_clk``
+     - Project script, per macro group and gated branch
+   * - Hold buffers
+     - Under 10% of cell area
+     - Project script
+   * - Idle standard-cell power
+     - 15% of full-load power
+     - Project script, testbench activity
+   * - Utilisation
+     - 53% at the floorplan stage
+     - Floorplan check
