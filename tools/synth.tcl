@@ -1,0 +1,53 @@
+# Synthesis of ufd_tile
+# Run as: gatesyn tools/synth.tcl RTL_DIR NETLIST
+
+lassign $argv rtl_dir netlist
+set out_dir [file dirname $netlist]
+file mkdir $out_dir
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 4
+
+# read the slow corner, LVT first for the time unit
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# read the macros last, their views are in ns and pF
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+# Bar the flops that have no scan twin, so that every register can be
+# swapped to SDFH after the floorplan. Scan flops come only from that swap
+# and clock gates only from the RTL.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+
+# keep every register as written
+# The sign-off RTL check pairs registers by name, so none may be merged,
+# dropped as constant or stored inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# keep unit names on a flat netlist
+set_keep_hierarchy -all -across
+
+# read the design
+set sources [list $rtl_dir/ufd_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
+  if {[file tail $file] ne "ufd_pkg.sv"} { lappend sources $file }
+}
+read_rtl -top ufd_tile {*}$sources
+read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/func.sdc
+
+synthesize -stages $out_dir/stages
+
+# write netlist and reports
+write_netlist -flat -paths $netlist
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 10 > $out_dir/paths.rpt

@@ -1,0 +1,117 @@
+# Tool rules for ufd_tile
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+FLOW_DIR     ?= build/flow
+SYNTH_NET    ?= $(FLOW_DIR)/synth/ufd_tile.synth.v
+SYNTH_DIR    := $(patsubst %/,%,$(dir $(SYNTH_NET)))
+RTL_DIR      ?= rtl
+RTL_SOURCES  := $(wildcard $(RTL_DIR)/*.sv)
+FUNC_SDC     := constraints/func.sdc
+ASAP7_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# slow-corner views, LVT first, macros last
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+
+# environment of the layout steps
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC)
+
+# run a step into its log, and show the log's end if it fails
+define logged
+  $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+.PHONY: synth floorplan scan place floorplan-check equiv-synth equiv-place sim
+
+# synthesis
+synth: $(SYNTH_NET)
+$(SYNTH_NET): tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)
+	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET),$(SYNTH_DIR)/synth.log)
+
+# floorplan, power grid and pins
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NET) flow/floorplan.tcl flow/pdn.tcl $(FUNC_SDC)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# scan flop swap
+scan: $(FLOW_DIR)/2_scan.odb
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
+
+# global and detailed placement
+place: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl $(FUNC_SDC)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
+
+# floorplan targets on the placed design
+floorplan-check: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def \
+	  --placed $(FLOW_DIR)/3_place.def --flow flow
+
+# equivalence with the RTL
+# The checker refuses inputs behind a symbolic link or in its working
+# folder, so it runs in the real folder with its inputs one level down.
+# Both resets are held for 16 core cycles, which covers eight cycles of the
+# register-port clock and both synchronisers. The reference reads some
+# arrays past their end, which gives x, so an x of the RTL may take any
+# value. Arguments: the netlist, the working folder, further lines of the
+# job and the command that copies the netlist.
+EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+define run_equiv
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top ufd_tile $(addprefix --lib ,$(SLOW_LIBS)) -o $(2)/in/ref.v \
+	  --findings $(2)/in/ref.findings $(RTL_DIR)/ufd_pkg.sv \
+	  $(filter-out $(RTL_DIR)/ufd_pkg.sv,$(RTL_SOURCES)) > $(2)/ref.log 2>&1
+	$(4) $(1) > $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ufd_tile'"; \
+	  echo "verilog_design2_top: 'ufd_tile'"; \
+	  echo "liberty_files: [$(LIB_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "reset: {rst_n: 0, s_axi_aresetn: 0}"; \
+	  echo "reset_cycles: 16"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; $(3) } > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || { tail -n 30 equiv.log; exit 1; }
+endef
+
+equiv-synth: $(SYNTH_NET)
+	$(call run_equiv,$(SYNTH_NET),$(EQUIV_DIR)/synth,,cat)
+
+# The placed netlist has scan flops, which keep their function with scan_en
+# low. The checker refuses an open pin, so the copy ties low the scan inputs
+# that are not stitched yet.
+TIE_OPEN_SCAN = /^ *SDFH/ { block = ""; open = 1 } \
+  open { block = block $$0 "\n"; if ($$0 ~ /;$$/) { \
+    if (block !~ /\.SI\(/) sub(/\.SE\(/, ".SI(1\047b0), .SE(", block); printf "%s", block; open = 0 }; next } \
+  { print }
+equiv-place: $(FLOW_DIR)/3_place.odb
+	$(call run_equiv,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place,echo "constants: {scan_en: 0}";,awk '$(TIE_OPEN_SCAN)')
+
+# four-state simulation of a bench, named by the caller
+# Give SIM_FILES (a file list) and SIM_TOP, and SIM_SEED for another draw.
+SIM_SEED ?= 1
+sim:
+	test -n "$(SIM_FILES)" && test -n "$(SIM_TOP)" || { echo "sim: set SIM_FILES and SIM_TOP"; exit 1; }
+	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
