@@ -1,0 +1,68 @@
+# Placement of ufd_tile
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set_thread_count 4
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_db $flow_dir/2_scan.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+# Keep repair to the cells that synthesis may use, and to flops with a
+# scan twin.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
+
+# signal wires on M2 to M7, the clock tree on M5 to M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# buffer the ports
+# The two test inputs are held by case analysis, which buffer_ports passes
+# over, so they get their buffers by name.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port \
+  -net_name scan_en_buffered
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_port \
+  -net_name test_mode_buffered
+
+# place
+global_placement -timing_driven -density 0.62
+estimate_parasitics -placement
+
+# repair slew, load and fan-out, the scan enable tree included
+# A second round catches the nets that legalisation stretched.
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# report at the slow corner with ideal clocks
+report_design_area
+report_cell_usage
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+
+# leave the taps out of the netlist, they have no logic view
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $flow_dir/3_place.v
