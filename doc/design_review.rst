@@ -2,7 +2,9 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. Runs are the testbench's runs by name, and a run marked planned has not been made yet. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. Sections named here are those of the specification unless the interface specification is named.
+
+Runs are the testbench's runs by name. A run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. A check marked planned has not been made yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -17,42 +19,42 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Each round has 121 space edges but only 120 plus space slots, so 11 boundary edges a round exist only as minus halves and get no weight, support or bitmap bit. A single X error on data qubit 0 gives one event at detector ``60t + 5``, and the edge of that error (space NW to the boundary) can never grow.
      - Serious
      - Every minus-only boundary edge is stored in its detector's hook slot that never holds an edge (section Edge slots). The spare slots first proposed stay unused (see S5).
-     - Model check that every edge has exactly one slot and every slot at most one edge (planned), run singles (planned)
+     - Model check that every edge has exactly one slot and every slot at most one edge (passes), run singles (passes)
    * - R2
      - A write 12 cycles after its read needs SRAM to lane to SRAM in one cycle, about 1,120 ps at SS with LVT. With one pipeline register the write of a slot meets the next group's read in the same half twice a group, which costs 166 cycles a pass and pushes four iterations past the window budget.
      - Serious
      - Directions alternate plus and minus, and each write lands exactly 14 cycles after its read, in the half that the current read does not use. The in-place visibility rule is stated (section Schedule).
-     - Bank-access assertion in every run (planned), pass length of at most 1,010 cycles in run workload (planned)
+     - Bank-access assertion in every run (passes), pass-length assertion of at most 1,010 cycles in run workload (passes)
    * - R3
      - Growth stops just under its own limit and leaves an even cluster of 500 to 1,000 vertices. Forest, bitmap updates and peeling then take 1,500 to 2,000 cycles and the window ends past 10,000 cycles. A cluster can also outgrow the 1,024-entry queue.
      - Serious
      - A total-time guard over growth, peeling and the mask sweep, with list and queue limits, a peeling fallback for the odd clusters of a cut window, and one mask sweep (sections Budget guard and Peeling and masks).
-     - Run burst, which checks every window against the budget, CUT above 0 and a cluster stopped at the queue limit (planned)
+     - Run burst, which checks every window against the budget and the model's bound and CUT above 0 (passes). No run stops a cluster at the queue limit (planned)
    * - R4
      - At power-up the sequencer resets to idle and closes the root gates two cycles later, so ``corr_valid`` and ``syn_ready`` on gated branches never see a clock edge and stay unknown. With the divider held during both resets, the register port's synchronous reset gets no edge either.
      - Serious
      - The synchronised core reset forces every root gate and SRAM clock path on, the divider never stops, and each reset's minimum length covers its synchroniser, gate and pipeline (section Resets).
-     - Four-state reset simulation (planned), run resets (planned)
+     - Four-state reset simulation (planned), run resets (passes)
    * - R5
      - A 23-round shot closes with a window that can start only after the previous decode, about 9,400 cycles later, so a window time counted from its last round reads about 17,900 cycles. Back-to-back 3-round shots need a window every 2,700 cycles, while a full BP sweep costs 3,200. The closing window's lattice also spans rounds that it does not hold.
      - Serious
      - Window time runs from decode start. BP groups and the guard scale with the rounds held, and the lattice ends at the last held round. The closing window waits while the stream stalls, and stalls are counted.
-     - Run shots (planned)
+     - Run shots (passes)
    * - R6
      - Messages are updated in place and never cleared, so about half of the first pass's partner reads return the previous window's messages, unknown after power-up. A snapshot of 660 words leaves B's record with the previous window's parent.
      - Serious
      - Pass 0 reads no partner and takes it as 0, and the snapshot writes 661 words, B's included.
-     - Run chains (planned), run iter1 (planned), four-state simulation (planned)
+     - Run chains (passes), run iter1 (passes), four-state simulation (planned)
    * - R7
      - One X error on data qubit (2, 1) gives events at detectors ``60t + 10`` and ``60t + 15``. Both grow the shared edge in one step, and two read-modify-writes of one word in flight together each add 1 to the value read before the other's write, so the support rises by 1 instead of 2.
      - Serious
-     - Requests in flight to one word are merged, or the pending write is forwarded to the later read, and the outcome is stated (interface specification, section Where requests meet).
-     - Run singles (planned), pending-write assertion (planned)
+     - An edge bank is never read while its write is pending, so two updates of one word land one after the other (section Lanes and banks), and the outcome is stated (interface specification, section Where requests meet).
+     - Run singles (passes), pending-write assertion in every run (passes)
    * - R8
      - Errors on data qubits (2, 1) and (3, 1) give events at detectors 10 and 20. The second union writes cluster parity 0 into record 10, so a tree peeled from 20 reads event 0 there and leaves both errors uncorrected.
      - Serious
      - The snapshot writes each vertex's event into a bit that never changes, apart from the cluster parity held at the root (section Layouts).
-     - Run chains (planned)
+     - Run chains (passes)
    * - R9
      - 53% of 5,500 and 12,290 um2 gives a core of 149.6 by 224.4 um, and five macro rows of 42 um plus a 15 um band need 225 um before any halo. A netlist 10% smaller leaves the stack 4 um too tall.
      - Serious
@@ -62,12 +64,12 @@ The plan was reviewed before design work by working concrete cases through it, a
      - Eight growth lanes against four single-port edge banks give at most two support updates a cycle.
      - Minor
      - The rate is stated and the guard's cost model assumes it.
-     - Window time in run burst (planned)
+     - Window time in run burst (passes)
    * - M2
      - The last BP group, detectors 1,312 to 1,327, would write word 165 of a half, which is word 0 of the next array.
      - Minor
      - Lanes 8 to 15 of that group write nothing.
-     - Bank-access assertion and model comparison in every run (planned)
+     - Bank-access assertion and model comparison in every run (passes)
    * - M3
      - Only M6 crosses the macro columns east to west.
      - Minor
@@ -92,34 +94,44 @@ The plan was reviewed before design work by working concrete cases through it, a
      - The size bound of 100,000 cells is twice the estimate.
      - Minor
      - None needed, because synthesis settings alone move the count by half. The first synthesis sets the estimate.
-     - Cell count of the first synthesis in the table of runs (planned)
+     - First synthesis, about 62,000 cells including buffers at ``BP_LANES = 16``, the placed count of the trial netlist. The exact figure goes to the run records
    * - M8
      - The plan left open what the receiver sees when a core reset drops ``corr_valid`` mid-transfer, a first round after reset without the first-round marker, an iteration count of 0 or above 4, and how the 16 priors change together.
      - Minor
      - Each outcome is stated (interface specification, section Where requests meet), and a LOAD bit moves the priors together.
-     - Runs resets, shots and axi (planned)
+     - Runs resets, shots and axi (pass)
    * - S1
      - An open window had no boundary after its newest round. A measurement fault in that round leaves one event whose partner arrives only with the next round, so growth in this window cannot pair it.
      - Serious
      - Time and hook edges from the newest round of an open window end on the boundary (classes 14 and 15, section Edges of a window).
-     - Run open_end (planned)
+     - Run open_end (passes)
    * - S2
      - Vertices of an even cluster left the growth list. When a later merge made the cluster odd again, those vertices were not listed and did not grow.
      - Serious
      - Every unbounded vertex with ungrown edges stays listed whatever its cluster's parity (section Growth steps).
-     - Run open_end (planned)
+     - Run open_end (passes)
    * - S3
      - After a stall the waiting rounds arrive in consecutive cycles and could overwrite round slots that the snapshot was still copying.
      - Serious
      - A slot is released only after the snapshot has copied it (section Window and ingest).
-     - Run shots (planned)
+     - Run shots (passes)
    * - S4
      - With one iteration the only pass starts from zero partner messages, so every weight carried the evidence of one endpoint only.
      - Serious
      - A posterior sweep after pass 0 forms the weights from both endpoints, at the cost of one more pass (section Weights).
-     - Run iter1 (planned)
+     - Run iter1 (passes)
    * - S5
      - The mask sweep covered only the slots of the committed rounds, so a boundary edge kept in a spare slot never reached a mask and a single error on its qubit went uncorrected.
      - Serious
      - Those edges take their detector's hook slot that never holds an edge, which the sweep covers (section Edge slots).
-     - Run singles (planned)
+     - Run singles (passes)
+   * - D1
+     - The first budget guard cut about a third of ordinary windows at a physical error rate of 0.1%. The second guard did not bound a large first step.
+     - Serious
+     - A probe after classify counts the edges that can grow in the step, and the check uses that count for the growth, the next list, the next classify and peeling (sections Growth steps and Budget guard). The limits that remain are stated there.
+     - Model checks of the guard formula, the guard logs and the bound under random priors (pass), run workload with no cut (passes), run burst (passes)
+   * - D2
+     - With 1,000 ps in and 1,000 ps out of the 2,222 ps register-port period, too little time was left for ``awready`` and ``wready`` to follow ``awvalid`` and ``wvalid`` in the same cycle.
+     - Serious
+     - The ready outputs are formed from registers alone, and AW and W are taken in the same cycle or in different cycles in either order (interface specification, section Register port).
+     - Run axi (passes), register-port timing at sign-off (planned)

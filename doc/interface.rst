@@ -245,7 +245,7 @@ Each window sends its masks in round order, one per committed round, and marks t
 Register port
 =============
 
-The port is an AXI4-Lite slave on ``axi_clk_out`` with 32-bit data and one transfer at a time on each side. It takes AW and W together, by raising ``awready`` and ``wready`` in a cycle in which ``awvalid`` and ``wvalid`` are both high and no write response is pending. ``bvalid`` follows in the next cycle and stays until ``bready``. It takes AR in a cycle in which ``arvalid`` is high and no read response is pending, and ``rvalid`` follows in the next cycle and stays until ``rready``. A write and a read can be in progress at the same time.
+The port is an AXI4-Lite slave on ``axi_clk_out`` with 32-bit data and one transfer at a time on each side. ``awready``, ``wready`` and ``arready`` are formed from register outputs alone and never depend on the valid inputs. ``awready`` and ``wready`` are high whenever the port can take that half of a write, so you can offer AW and W in the same cycle or in different cycles in either order. The half taken first is held, with its ready low, until the other half is taken. ``bvalid`` rises in the cycle after the later half is taken and stays until ``bready``, and ``awready`` and ``wready`` stay low while it is high. ``arready`` is high whenever no read response is pending, and ``rvalid`` rises in the cycle after AR is taken and stays until ``rready``. A write and a read can be in progress at the same time.
 
 Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies in byte 0 of its register, so a write changes a register only when ``wstrb[0]`` is set. A write with ``wstrb[0]`` clear changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
 
@@ -320,7 +320,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - 0x37373737
      - Active priors, class ``4r + b`` in byte ``b`` of ACTIVE\ ``r``
 
-A write to ITER whose byte 0 holds 1 to 4 sets the count. Any other value in byte 0, such as 0 or 5, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
+A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
 
 WINDOWS, CUT and STALLS wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
 
@@ -357,13 +357,15 @@ Where requests meet
    * - Case
      - Outcome
    * - Two growth lanes on one edge word in one step
-     - Both updates land. When they are the two halves of one edge, because both ends grow, the edge gains two half-edges. The result does not depend on which lane goes first.
+     - Both updates land, one after the other. When they are the two halves of one edge, because both ends grow, the edge gains two half-edges. The result does not depend on which lane goes first.
    * - Two lanes on one bank, or two unions on one cluster
-     - Served in lane order. The order is free, and the masks and counters are the same for every order.
+     - Served one at a time in rotating order. The order is free, and the masks and counters are the same for every order.
    * - A register write while a window decodes
      - Takes effect at the next window start. A write taken in the cycle in which a decode starts also waits for the next window.
    * - A write and a read of one register taken in the same cycle
      - The read returns the value from before the write.
+   * - AW and W offered in different cycles
+     - The half that comes first is taken and held. The write takes effect, and ``bvalid`` rises, in the cycle after the other half is taken.
    * - Staging priors written and LOAD
      - The staging registers never reach BP by themselves. LOAD copies all 16 to the active priors at once, and the next window to start uses them.
    * - ITER written as 0 or above 4

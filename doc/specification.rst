@@ -7,7 +7,7 @@ Design
 
 Lagginhorn-UFD is one decoder tile of the quantum control chip, which carries 16 tiles, one per logical qubit. The tile decodes the Z-type detectors of a distance-11 surface-code patch with 60 detectors a round and 121 data qubits. It turns a stream of syndrome rounds into detection events, decodes a window of 22 rounds with belief propagation (BP) followed by weighted union-find, and sends one 128-bit correction mask for every committed round. A round arrives once every 1 us, and the tile decodes a window and commits its 11 oldest rounds every 11 rounds.
 
-The tile is one flat level, ``ufd_tile``, in ASAP7 at 900 MHz with about 50,000 standard cells (estimate) and 19 SRAM macros. Because the design is flat, its own timing is its flat timing, and the whole static IR-drop limit belongs to this level. The signals at its ports and the registers are specified in the interface specification (Lagginhorn-UFD interface).
+The tile is one flat level, ``ufd_tile``, in ASAP7 at 900 MHz with 19 SRAM macros. The plan estimated about 50,000 standard cells, which the unit table below splits up. The first synthesis gives about 62,000 cells including buffers at ``BP_LANES = 16``, which is the placed count of the trial netlist, and the exact figure goes to the run records. Because the design is flat, its own timing is its flat timing, and the whole static IR-drop limit belongs to this level. The signals at its ports and the registers are specified in the interface specification (Lagginhorn-UFD interface).
 
 Data flows from the north edge to the south edge through the units below. SRAMs, clock gates and synchronisers are instanced only through the wrappers ``ufd_sram_256x64``, ``ufd_sram_256x32``, ``ufd_clock_gate`` and ``ufd_sync``.
 
@@ -37,11 +37,11 @@ Data flows from the north edge to the south edge through the units below. SRAMs,
      - 18,000
    * - Growth engine
      - ``ufd_grow``, ``ufd_grow_lane``
-     - Eight lanes of half-edge growth, merge requests
+     - Eight lanes of half-edge growth, the probe, growth lists
      - 6,000
    * - Union-find
      - ``ufd_uf``, ``ufd_uf_xbar``
-     - Find with path compression, union by size, crossbar from eight lanes to four banks
+     - One engine for find with path compression, union by size and list stamps, crossbar from eight lanes to four bank ports
      - 7,000
    * - Peeling
      - ``ufd_peel``
@@ -305,11 +305,11 @@ The record of vertex ``v`` (0 to 1,320) lies in word ``v >> 1``, vertex bank ``(
    * - 21:11
      - size
      - Set size, valid at a root
-     - Unused
+     - 0 once visited
    * - 22
      - parity
      - Cluster parity, valid at a root
-     - Peeling parity
+     - Peeling parity, set to the event at the visit
    * - 23
      - bounded
      - Set contains B, valid at a root
@@ -321,7 +321,7 @@ The record of vertex ``v`` (0 to 1,320) lies in word ``v >> 1``, vertex bank ``(
    * - 31:25
      - aux
      - List stamp (section Growth and union-find)
-     - Bit 25 visited, bits 29 to 26 the direction to the forest parent
+     - Bit 25 visited, bits 29 to 26 the direction to the forest parent, bits 31 and 30 zero
 
 A boundary-list entry is 16 bits, the active flag in bit 15 and the vertex in bits 10 to 0, two entries a word and 512 a macro. During growth one list macro holds the current list and the other the next list. During peeling both macros form one queue of 1,024 entries. The peel bitmap holds the bit of slot ``s`` in word ``s >> 5``, bit ``s mod 32``.
 
@@ -372,9 +372,11 @@ The ingest forms each round's events as ``event(t, p) = syndrome(t, p) XOR syndr
 
 A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. The decode of a pending window starts as soon as the engine is idle, and the window time runs from that cycle to the cycle in which its last mask is accepted.
 
-The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
+The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 write cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
 
 The snapshot copies the rounds in order, 7.5 cycles a round, and frees the slot of a committed round only after copying it. A round that arrives during the snapshot can only take a slot that has been copied, which matters after a stall, when waiting rounds arrive in consecutive cycles. Rounds ``t >= C`` stay held and become rounds 0 to ``H - C - 1`` of the next window. A closing window frees every slot as it copies it.
+
+The ingest holds the commit-boundary flips of an open window (section Peeling and masks) in a 60-bit register, because the round that they change stays in its ring slot as the oldest one held. The snapshot of the next window applies them when it reads round 0 and then clears the register.
 
 After a last-round marker the ingest accepts nothing until that window's decode starts. It also accepts nothing while all 22 slots are held. In both cases ``syn_ready`` is low. Cycles with ``syn_valid`` high and ``syn_ready`` low outside a core reset are counted as stall cycles. A closing window therefore waits for the engine while the stream stalls, and no round is lost.
 
@@ -384,9 +386,9 @@ Belief propagation
 Schedule
 --------
 
-Group ``g`` (0 to 82) holds detectors ``16g`` to ``16g + 15``, one per lane. Only groups with ``16g < 60H`` run, so a window of ``H`` rounds runs ``G = ceil(15H / 4)`` groups. A group reads the 12 directions in the order 0, 6, 1, 7, 2, 8, 3, 9, 4, 10, 5, 11, one a cycle, so group ``g`` reads position ``j`` of that order in pass cycle ``12g + j``. The lane writes the new message of that direction exactly 14 cycles later, behind two pipeline registers. A pass therefore takes ``12G + 14`` cycles, 1,010 for 83 groups.
+Group ``g`` (0 to 82) holds detectors ``16g`` to ``16g + 15``, one per lane. Only groups with ``16g < 60H`` run, so a window of ``H`` rounds runs ``G = ceil(15H / 4)`` groups. A group reads the 12 directions in the order 0, 6, 1, 7, 2, 8, 3, 9, 4, 10, 5, 11, one a cycle, so group ``g`` reads position ``j`` of that order in pass cycle ``12g + j``, its read slot. The lane writes the new message of that direction exactly 14 cycles after the read slot. A pass therefore takes ``12G + 14`` cycles, 1,010 for 83 groups. BP runs ``N`` passes for ``N`` of 2 to 4 and two passes for ``N = 1`` (section Weights), and ``bp_done`` follows ``bp_start`` by the passes times ``12G + 14`` cycles plus 8.
 
-In each cycle a group reads four consecutive words of the partner array ``opp(k)``, one from each bank of that half, and each lane picks its partner byte from them. The partners of 16 lanes in one direction span at most three words, so four words always hold them. A write in a cycle carries the direction read two positions earlier, which lies in the half that the current read does not use, and its two words lie in two different banks, so reads and writes never meet on a bank. The last group holds detectors 1,312 to 1,319, and its lanes 8 to 15 write nothing, because word 165 of an array is word 0 of the next. The group's 16 event bits come from the vertex banks, which hold the snapshot and have no other user during BP.
+In each cycle a group reads four consecutive words of the partner array ``opp(k)``, one from each bank of that half, and each lane picks its partner byte from them. The partners of 16 lanes in one direction span at most three words, so four words always hold them. These partner reads are issued 4 cycles ahead of the read slot, so that the read data is registered before the byte select. The writes that land in those 4 cycles never touch the partner array, so an early read returns exactly what a read at the read slot would, and the results are unchanged. A write in a cycle carries the direction read two positions earlier, which lies in the half that the current read does not use, and its two words lie in two different banks, so reads and writes never meet on a bank. The last group holds detectors 1,312 to 1,319, and its lanes 8 to 15 write nothing, because word 165 of an array is word 0 of the next. The group's 16 event bits come from the vertex banks, which hold the snapshot and have no other user during BP.
 
 Messages are updated in place. A read in pass cycle ``n`` sees every write of cycles before ``n``, in this pass or earlier, and no write of cycle ``n`` or later. For this order and lag the rule works out as follows. The message of a partner in group ``g'`` comes from the current pass when ``g' <= g - 2`` and from the previous pass otherwise. Space partners lie in groups ``g - 1`` to ``g + 1`` and later-round partners in later groups, so reads in directions 0 to 7 see the previous pass. The partners of directions 8 to 11 lie a round earlier, at least three groups back, so those reads see the current pass. The first pass (pass 0) reads no partner and takes every partner message as 0, so the message banks need no clearing.
 
@@ -414,14 +416,17 @@ Growth and union-find
 Growth steps
 ------------
 
-Edge ``e`` is grown when its weight is above 0 and its support has reached its weight. Clusters are the components of vertices joined by grown edges, and a cluster with a grown boundary edge contains B and is bounded. The parity of a cluster is the XOR of its vertices' events. Growth runs in steps ``s = 0, 1, ...`` over the list ``L(s)``, where ``L(0)`` holds every event vertex in ascending order. A step has four parts:
+Edge ``e`` is grown when its weight is above 0 and its support has reached its weight. Clusters are the components of vertices joined by grown edges, and a cluster with a grown boundary edge contains B and is bounded. The parity of a cluster is the XOR of its vertices' events. Growth first scans the event bits of the vertex banks into the list ``L(0)``, which holds every event vertex in ascending order. It then runs in steps ``s = 0, 1, ...`` over the list ``L(s)``, and a step has five parts:
 
 1. Classify. For every entry ``v`` of ``L(s)`` a find gives its root. Entries of bounded clusters are dropped. Each kept entry is active when its cluster's parity is odd.
-2. Guard. The sequencer checks the budget (section Budget guard) and may stop growth here.
-3. Grow. For every active entry, every existing edge with support below weight gains 1. An edge whose two ends are both active entries gains 2 in the step, and support never passes the weight. Every edge that becomes grown in the step unites its two ends.
-4. Build the next list. ``L(s+1)`` holds the kept entries of ``L(s)``, except active entries whose edges are now all grown, together with every end other than B of an edge grown in the step.
+2. Probe. For every active entry and every existing edge of it whose support is 1 or 2 below its weight, the probe count ``g`` rises by 1, so an edge between two active entries counts from both ends. The probe reads edge words and writes nothing. Classify uses the vertex banks, so the probe of an active entry runs while classify goes on with later entries.
+3. Guard. The sequencer checks the budget (section Budget guard) and may stop growth here.
+4. Grow. For every active entry, every existing edge with support below weight gains 1. An edge whose two ends are both active entries gains 2 in the step, and support never passes the weight. Every edge that becomes grown in the step unites its two ends.
+5. Build the next list. ``L(s+1)`` holds the kept entries of ``L(s)``, except active entries whose edges are now all grown, together with every end other than B of an edge grown in the step.
 
 An even cluster keeps its entries, because a later merge can make it odd again, and then every vertex with ungrown edges must grow. Every vertex written to ``L(s+1)``, kept or new, gets the stamp ``aux = s + 1``, and a write is skipped when the stamp already equals ``s + 1``, so the list has no duplicates. A vertex whose stamp was 127 before its first write is newly clustered and increments the clustered-vertex count ``Q``, which starts at the number of events. The order of entries in a list is free.
+
+A list holds 512 entries. Entries due beyond that are stamped but not written, so that a repeat of one is still skipped, and the list is marked overflowed, which makes the guard cut growth at its next check. The guard keeps every later list within 512 entries, so in practice only ``L(0)`` overflows, with more than 512 events.
 
 Growth ends normally when a step has no active entry, and it ends cut when the guard stops it. Root identity, list order, lane assignment and union order never change the output.
 
@@ -433,24 +438,33 @@ A find follows parent pointers to the root, one hop a cycle. A hop is a vertex-b
 Lanes and banks
 ---------------
 
-Every support update is a read-modify-write of an edge word, so the four single-port edge banks carry at most two updates a cycle. Eight growth lanes keep that rate busy while each request spends 4 cycles in flight. From the edge-support read to the vertex-bank address the path takes 4 cycles without bank conflicts: the support read, the compare and increment, the crossbar, and the vertex-bank address. The crossbar has a register at each end, so its wire across the die gets a whole cycle. Conflicting requests are served in lane order. Requests in flight together on one edge word are merged, or the pending write is forwarded to the later read, so each of them adds its half-edge. An assertion flags a read that misses a pending write.
+Every support update is a read-modify-write of an edge word. Each edge bank alternates the read of an update with its write-back and is never read while that write is pending, so the four single-port banks carry at most two updates a cycle, and two half-edges on one word land one after the other and both count. An assertion flags an edge-bank read while its write is pending. The probe writes nothing back and can read a bank every cycle. Eight growth lanes keep the banks busy, and lanes that want the same bank get it in rotating order.
+
+The eight lanes share one union-find engine, which serves one request at a time. Classify sends a find for each entry, growth sends a union for each edge that becomes grown and a stamp for each entry carried to the next list. A union runs both finds, links the two roots when they differ and stamps the ends of the edge into the next list. The requests reach the engine through a crossbar that sorts them by the vertex bank of their first vertex. The crossbar takes the requests straight from the lane registers, which form its input end, and registers the bank side, so its wire across the die gets a whole cycle. The engine takes the four bank ports in rotating order.
 
 Budget guard
 ============
 
-The sequencer stops growth early when the window would otherwise miss its budget of 9,900 cycles, which is 11 rounds at 900 MHz. The guard works on a fixed cost model, so that the testbench's model reproduces every decision.
+The sequencer stops growth early when the window would otherwise miss its budget of 9,900 cycles, which is 11 rounds at 900 MHz. The guard works on a fixed cost model, so that the reference model reproduces every decision. It checks each step after the probe and before the step grows, and because the probe bounds what the step can add, the window time stays within the budget whatever the priors, as long as the constants bound the real cycles and within the limits given below.
 
-The fixed cost of a window is ``F = 166 + N P`` for ``N`` of 2 to 4 and ``F = 166 + 2P`` for ``N = 1``, with ``P = 12G + 14``. After each step the sequencer adds the step's cost
+The fixed cost of a window is ``F = 166 + SCAN + N P`` for ``N`` of 2 to 4 and ``F = 166 + SCAN + 2P`` for ``N = 1``, with ``P = 12G + 14``. After each step the sequencer adds the step's cost
 
 ``K0 + K1 n_class + K2 n_active + K3 n_grown + K4 n_append``
 
-to the cycles used, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries grown, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. Before step ``s`` grows, with ``n_list`` the kept entries and ``n_active`` the active ones, the guard decides in this order:
+to the cycles used, ``used``, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. At the check of step ``s`` the guard also has the kept entries ``n_list``, the probe count ``g``, the clustered vertices ``Q`` and the overflow mark of ``L(s)``, and it decides in this order:
 
 1. ``n_active = 0`` ends growth normally.
 2. ``s >= 126`` cuts growth, because the stamps 1 to 126 are used up.
-3. ``n_list + 12 n_active > 512`` cuts growth, because the next list must fit one list macro.
-4. ``Q + 12 n_active > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
-5. ``used + RESERVE + PEEL0 + PEEL1 (Q + 12 n_active) + SWEEP1 C > 9900`` cuts growth.
+3. An overflowed ``L(s)`` cuts growth.
+4. ``n_list + g > 512`` cuts growth, because the next list must fit one list macro.
+5. ``Q + g > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
+6. An estimate above 9,900 cuts growth, where the estimate is
+
+   ``used + 2 K0 + K1 n_class + K2 n_active + K3 g + (K1 + K4)(n_list + g) + RESERVE + PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
+
+Otherwise the step grows. A cut is counted in the CUT register. The supports and unions made so far stay, peeling runs on that state, and the odd clusters that remain get the peeling fallback.
+
+The estimate bounds the window time because the probe bounds the step. An edge gains at most two half-edges in a step, so only an edge that the probe counted can become grown, and each grown edge brings at most one new clustered vertex and one new list entry. The step therefore grows at most ``g`` edges, writes at most ``n_list + g`` entries and leaves at most ``Q + g`` clustered vertices, and the next step classifies at most ``n_list + g`` entries. The estimate thus covers the classify and probe just done, the growth of the step, the classify of the next step, peeling and the mask sweep. When the next check ends growth, the window's cost stays within the last estimate admitted, apart from the limits below.
 
 .. list-table:: Cost model constants
    :header-rows: 1
@@ -459,24 +473,27 @@ to the cycles used, which start at ``F``. Here ``n_class`` counts the entries cl
    * - Constant
      - Cycles
      - Covers
+   * - ``SCAN``
+     - 170
+     - Scan of the event bits into ``L(0)``
    * - ``K0``
-     - 24
+     - 40
      - Each step
    * - ``K1``
-     - 12
+     - 6
      - Each entry classified
    * - ``K2``
-     - 8
-     - Each active entry grown
+     - 12
+     - Each active entry, probed and grown
    * - ``K3``
-     - 24
+     - 12
      - Each edge newly grown, with its union
    * - ``K4``
-     - 4
+     - 2
      - Each list entry written
    * - ``RESERVE``
-     - 400
-     - Pipeline drain and the step that the check admits
+     - 100
+     - Pipeline drain and the probe of the step that the next check cuts
    * - ``PEEL0``
      - 200
      - Peeling start and finish
@@ -487,26 +504,38 @@ to the cycles used, which start at ``F``. Here ``n_class`` counts the entries cl
      - 20
      - One committed round's share of the mask sweep and its mask
 
-The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. A cut window is counted in the CUT register, and its odd clusters get the peeling fallback.
+The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference, and every bench run checks the window time against the model's bound.
 
-Note that the fifth check does not include the cost of the step that it admits, which ``RESERVE`` has to cover. A step with 20 active entries already costs 424 cycles in the model before any edge grows, so a long step admitted late can carry the model cost past the budget. The dense-burst run measures the real margin.
+Limits
+------
+
+The bound holds only within these limits:
+
+* Events alone. No check comes before the classify and probe of step 0, so a window cut at its first check still pays ``F``, the classify and probe of every event and peeling of every event. A closing window of 22 rounds at 3 iterations passes the budget in this way with more than about 137 events, and the reference model's test under random priors finds such windows.
+* Backpressure. The guard assumes that masks are accepted as they are offered. Every cycle in which the receiver holds ``corr_ready`` low adds to the window time.
+* The probe of the step that is cut. The estimate that admits a step covers the next step's classify but not its probe, which only ``RESERVE`` covers. In a sweep of the reference model over 46 windows with random priors that ran at least one step, one window went 52 cycles past the last estimate admitted. That figure is in the cost model, and the real cycles are lower.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 512 events packed eight to a row take up to 361 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
 
 Peeling and masks
 =================
 
-Peeling builds a spanning forest by breadth-first search. For each event vertex in ascending order that is not yet visited, it marks the vertex visited and starts the queue with it as the seed of a tree without a boundary link. It pops a vertex ``u`` and walks the directions 0 to 11 over the existing grown edges of ``u``. A boundary edge becomes the link when the tree has none, and its bitmap bit is set. An edge to an unvisited vertex ``w`` marks ``w`` visited, records ``opp(k)`` as the direction from ``w`` to its parent, sets the edge's bitmap bit and pushes ``w``. The guard keeps every forest within the 1,024-entry queue, and a push beyond it would be dropped.
+Peeling builds a spanning forest by breadth-first search. For each event vertex in ascending order that is not yet visited, it marks the vertex visited and starts the queue with it as the seed of a tree without a boundary link. It pops a vertex ``u`` and walks the directions 0 to 11 over the existing grown edges of ``u``. A boundary edge becomes the link when the tree has none. An edge to an unvisited vertex ``w`` marks ``w`` visited, records ``opp(k)`` as the direction from ``w`` to its parent and pushes ``w``. The guard keeps every forest within the 1,024-entry queue, and a push beyond it would be dropped.
 
-Peeling then walks the tree in reverse visit order, leaving out the seed, with each vertex's peeling parity set to its event at the visit. A vertex with parity 1 flips its parent's parity and keeps its parent edge. A vertex with parity 0 clears the bitmap bit of its parent edge. At the seed three cases remain:
+A visit writes the vertex record with size 0, aux bit 0 (bit 25) set, the parent direction in aux and the peeling parity set to the event. A record counts as visited when aux bit 0 is set and its size is 0. A growth stamp can leave aux bit 0 set, but union-find never leaves a size of 0, so no record from growth reads as visited.
 
-* Parity 1 with a link. The bits of the parent edges from the link's vertex up to the seed toggle, and the link bit stays set.
-* Parity 0 with a link. The link bit is cleared.
+Peeling then walks the tree in reverse visit order, leaving out the seed. A vertex with parity 1 flips its parent's parity and sets the bitmap bit of its parent edge. A vertex with parity 0 leaves that bit clear. At the seed three cases remain:
+
+* Parity 1 with a link. The link's bit is set, and the bits of the parent edges on the path from the link's vertex up to the seed toggle. Peeling does the toggle by flipping the link vertex's parity before its parent edge is decided, so every edge on that path takes the opposite decision.
+* Parity 0 with a link. The link's bit stays clear.
 * Parity 1 without a link, which only a cut window can leave. The tree stays as peeled and the seed's event stays unmatched. This is the fallback.
+
+The bitmap that results is the same as if every tree edge and the link were set at the visit and then cleared or toggled as the peeling decides, which is how the reference model forms it.
 
 The mask sweep then reads the bitmap words of the committed rounds, 128 words for 11 rounds, and forms one mask per round ``t`` from 0 to ``C - 1``. Bit ``q`` is the XOR of the bitmap bits of every slot of round ``t`` (detectors ``60t`` to ``60t + 59``, arrays 0 to 5) whose edge has data qubit ``q``. Bits 121 to 127 are 0, and the last mask of the window is marked. The masks go out in round order.
 
-In an open window the sweep is followed by the commit-boundary flips. Every set bitmap bit of a round-10 slot in arrays 2 to 5 whose edge ends at a round-11 detector flips that detector's event in its ingest slot, which becomes round 0 of the next window. The 60 flip bits go to the ingest in one cycle before the window's decode ends.
+In an open window the sweep is followed by the commit-boundary flips. Every set bitmap bit of a round-10 slot in arrays 2 to 5 whose edge ends at a round-11 detector flips that detector's event, and that detector's round becomes round 0 of the next window. The 60 flip bits go to the ingest in one cycle before the window's decode ends, and the ingest holds them until the next snapshot (section Window and ingest).
 
-The bitmap must be all zero when peeling starts. The peeling unit clears it from the start of BP, one word a cycle for 256 cycles. BP of a closing window of one or two rounds can be shorter than that (124 cycles for one round and one iteration), so the clear then runs on into growth, which does not use the bitmap, and peeling waits for the clear to finish.
+The bitmap must be all zero when peeling starts. The peeling unit clears it from the start of BP, a word a cycle. It writes the 42 words of each of the six arrays, a word of each array in turn, where neighbouring arrays share a word at their seam, and then the last eight words, so all 256 words are written in 260 cycles. BP of a window of one or two rounds can end sooner (132 cycles for one round and one iteration), so the clear then runs on into growth, which does not use the bitmap, and peeling waits for the clear to finish.
 
 Window schedule
 ===============
@@ -519,19 +548,19 @@ Window schedule
      - Cycles
      - Rule
    * - Snapshot
-     - 166
-     - 165 cycles of eight detectors and one for word 660
+     - 167
+     - The 166 write cycles and one from decode start
    * - BP
-     - 3,030
-     - Three passes of 83 groups at 12 cycles and the 14-cycle tail
+     - 3,038
+     - Three passes of 83 groups at 12 cycles with the 14-cycle tail, then 8 cycles to ``bp_done``
    * - Growth and union-find
      - data dependent
-     - Ended normally or by the guard
+     - The scan into ``L(0)``, then the steps, ended normally or by the guard
    * - Peeling and masks
      - data dependent
-     - ``PEEL1`` a clustered vertex in the cost model, then the sweep and 11 masks
+     - Forest and peeling, then the sweep and 11 masks
 
-The part before growth is ``166 + 3 * 1010 = 3196`` cycles, which leaves 6,704 of the 9,900. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 820 cycles for 11 committed rounds) from what is left, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, 22 rounds
    :header-rows: 1
@@ -542,23 +571,23 @@ The part before growth is ``166 + 3 * 1010 = 3196`` cycles, which leaves 6,704 o
      - Left after ``F``
      - Left for growth and ``PEEL1 Q``
    * - 1
-     - 2,186
-     - 7,714
-     - 6,894
+     - 2,356
+     - 7,544
+     - 7,024
    * - 2
-     - 2,186
-     - 7,714
-     - 6,894
+     - 2,356
+     - 7,544
+     - 7,024
    * - 3
-     - 3,196
-     - 6,704
-     - 5,884
+     - 3,366
+     - 6,534
+     - 6,014
    * - 4
-     - 4,206
-     - 5,694
-     - 4,874
+     - 4,376
+     - 5,524
+     - 5,004
 
-A closing window scales with the rounds it holds. Its snapshot still takes 166 cycles, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one. The window time includes every cycle in which the receiver holds ``corr_ready`` low, while the guard assumes that masks are accepted as they are offered.
+A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one.
 
 Clocks
 ======
@@ -668,13 +697,13 @@ Port timing
    * - Register port
      - West
      - 1,000 ps in and out, from ``axi_clk_out``
-     - 2,222 - 1,000 - 33 = 1,189 ps, and 2,222 - 2 * 1,000 - 33 = 189 ps from an input to an output
+     - 2,222 - 1,000 - 33 = 1,189 ps, with no path from an input to an output
    * - Test
      - East
      - 3 ns in and out, in ``shift``
      - 10 ns period
 
-Ports are driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. An input path gains the clock insertion delay of its capturing flop, and an output path loses that of its launching flop. The AXI delays count from ``axi_clk_out``, which shares the tree with the register port's flops, so most of their insertion delay cancels. ``syn_ready`` has the tightest output budget, so it comes straight from a flop in the north band near the clock root, where the insertion delay is smallest. It never depends on ``syn_valid`` in the same cycle, because 610 ps in and 610 ps out exceed the period. The register port's ``awready`` and ``wready`` depend on ``awvalid`` and ``wvalid`` in the same cycle, so those four pins sit next to each other on the west edge to fit the 189 ps.
+Ports are driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. An input path gains the clock insertion delay of its capturing flop, and an output path loses that of its launching flop. The AXI delays count from ``axi_clk_out``, which shares the tree with the register port's flops, so most of their insertion delay cancels. ``syn_ready`` has the tightest output budget, so it comes straight from a flop in the north band near the clock root, where the insertion delay is smallest. It never depends on ``syn_valid`` in the same cycle, because 610 ps in and 610 ps out exceed the period. The register port's ready outputs likewise come from flops and never depend on the valid inputs, because its input and output delays together leave too little of its period for a path from a valid input to a ready output.
 
 Inside the tile the find hop sets the tightest budget. From the vertex bank's clock it has 1,111 - 33 - 218 - 50 = 810 ps for the bank select, the compare, the address select and the wires between the four vertex banks, before the 5% OCV derate.
 
