@@ -1,0 +1,42 @@
+# Simulation checks for ufd_tile
+
+POPPY     ?= poppy
+FLOW_DIR  ?= build/flow
+CHECK_DIR ?= build/simchecks
+
+.PHONY: reset-xcheck scan-shift
+
+# four-state reset from an unknown start
+# RESET_XCHECK_RTL points the bench at another copy of the RTL, for example
+# one with a reset taken out, to see the check fail.
+RESET_XCHECK_RTL  ?= rtl
+RESET_XCHECK_SEED ?= 1
+RESET_XCHECK_DIR  ?= $(CHECK_DIR)/reset_xcheck
+RESET_XCHECK_BENCH := tb/kit_cells.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv tests/reset_xcheck_tb.sv
+
+reset-xcheck:
+	mkdir -p $(RESET_XCHECK_DIR)
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open("design.json"))["files"]))' \
+	  $(RESET_XCHECK_RTL) > $(RESET_XCHECK_DIR)/files.f
+	printf '%s\n' $(RESET_XCHECK_BENCH) >> $(RESET_XCHECK_DIR)/files.f
+	@echo "reset-xcheck: RTL from $(RESET_XCHECK_RTL), log in $(RESET_XCHECK_DIR)/sim.log"
+	set -o pipefail; $(POPPY) sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) 2>&1 \
+	  | tee $(RESET_XCHECK_DIR)/sim.log
+	grep -q '^RESET XCHECK PASS' $(RESET_XCHECK_DIR)/sim.log
+
+# shift through every stitched scan chain
+# The netlist is the stitched one, as Verilog where the flow wrote it, or
+# else the DEF. The gate-level run starts every flop unknown and leaves out
+# the cells' timing.
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DESIGN ?= $(firstword $(wildcard $(FLOW_DIR)/4_scan_stitch.v) $(FLOW_DIR)/4_scan_stitch.def)
+SCAN_DIR    ?= $(CHECK_DIR)/scan_shift
+SCAN_SEED   ?= 1
+
+scan-shift:
+	python3 scripts/scan_shift.py prepare --chains $(SCAN_CHAINS) --design $(SCAN_DESIGN) \
+	  --out $(SCAN_DIR) --seed $(SCAN_SEED)
+	@echo "scan-shift: simulating, log in $(SCAN_DIR)/sim.log"
+	$(POPPY) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify --seed $(SCAN_SEED) \
+	  $$(cat $(SCAN_DIR)/plusargs) > $(SCAN_DIR)/sim.log 2>&1 || { tail -n 30 $(SCAN_DIR)/sim.log; exit 1; }
+	python3 scripts/scan_shift.py check --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log
