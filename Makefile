@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/ufd_tile.toml
 SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all cases model-test bench function early image ci signoff clean
 
