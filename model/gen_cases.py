@@ -6,10 +6,10 @@ import sys
 import numpy as np
 
 from bp import run_bp
-from growth import grow
+from growth import check_estimate, grow
 from lattice import window_lattice
 from noise import events_of, mark_shot, sample_shot, shot_edges, syndromes_of
-from params import PLAQUETTES, PRIOR_RESET, QUEUE_ENTRIES, WINDOW_BUDGET
+from params import DETECTORS, K1, K3, K4, PEEL1, PLAQUETTES, PRIOR_RESET, QUEUE_ENTRIES, WINDOW_BUDGET
 from ufd_model import Tile, event_vector
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -91,6 +91,18 @@ def boundary_path(rounds, round_index, plaquette):
     return path
 
 
+def mixed_shot(rng, rounds, errors, singles):
+    """Marked syn_data words of a shot with random error mechanisms and isolated events."""
+    first, second, _, _ = shot_edges(rounds)
+    fired = np.zeros(len(first), dtype=bool)
+    fired[rng.choice(len(first), errors, replace=False)] = True
+    events = events_of(fired, first, second, rounds)
+    for detector in rng.choice(rounds * PLAQUETTES, singles, replace=False):
+        events[detector] ^= 1
+    marked = [(int(detector) // PLAQUETTES, int(detector) % PLAQUETTES) for detector in np.nonzero(events)[0]]
+    return event_shot(rounds, marked)
+
+
 # Build every case
 def workload_case():
     case = Case("workload")
@@ -100,11 +112,46 @@ def workload_case():
     return case
 
 
+def first_check_estimate(rounds, detectors, priors, iterations):
+    """Estimate of the guard's first check for a closing shot with the given event detectors."""
+    events = np.zeros(DETECTORS, dtype=np.int64)
+    events[list(detectors)] = 1
+    weights, _ = run_bp(events, rounds, 0, priors, iterations)
+    growth = grow(window_lattice(rounds, 0), weights, events, iterations, rounds)
+    _, n_class, n_list, n_active, probed, clustered, _, used, _ = growth.checks[0]
+    return check_estimate(used, n_class, n_list, n_active, probed, clustered, rounds)
+
+
+def budget_edge_shot(rounds, anchor, seed, priors, iterations):
+    """A closing shot whose first guard check lands less than one probed edge over the budget.
+
+    Events are added in a random order to the anchor event until the estimate passes the budget.
+    """
+    rng = np.random.default_rng(seed)
+    pool = [int(detector) for detector in rng.permutation(rounds * PLAQUETTES) if detector != anchor]
+    low, high = 0, len(pool)
+    while low < high:
+        middle = (low + high) // 2
+        if first_check_estimate(rounds, [anchor] + pool[:middle], priors, iterations) > WINDOW_BUDGET:
+            high = middle
+        else:
+            low = middle + 1
+    detectors = sorted([anchor] + pool[:low])
+    over = first_check_estimate(rounds, detectors, priors, iterations) - WINDOW_BUDGET
+    if not 0 < over <= K3 + K1 + K4 + PEEL1:
+        raise RuntimeError("budget edge shot %d cycles over the budget" % over)
+    return event_shot(rounds, [(detector // PLAQUETTES, detector % PLAQUETTES) for detector in detectors])
+
+
 def iter1_case():
     case = Case("iter1", iterations=1)
     rng = np.random.default_rng(1002)
     for rounds in (33, 7):
         case.add_shot(sample_shot(rng, rounds, 0.002)[0])
+
+    # A window cut at its first check by less than one probed edge, with an event at the mapped
+    # east boundary slot of detector 144, plaquette (4, 10) of round 2
+    case.add_shot(budget_edge_shot(8, 144, 1, case.priors, case.iterations))
     return case
 
 
@@ -152,6 +199,13 @@ def chains_case():
 
     # back-to-back windows with different events
     case.add_shot(sample_shot(rng, 44, 0.002)[0])
+
+    # Windows of several clusters each, pairs and isolated events that grow over many steps, so
+    # that growth fills several lanes, merges clusters of four or more and keeps even clusters
+    for seed, rounds, errors, singles in ((11, 6, 5, 2), (302, 6, 5, 2), (324, 6, 3, 5), (413, 10, 6, 2)):
+        shot_rng = np.random.default_rng(seed)
+        for _ in range(3):
+            case.add_shot(mixed_shot(shot_rng, rounds, errors, singles))
     return case
 
 
@@ -220,6 +274,22 @@ def open_end_case():
     return case
 
 
+def long_list_case():
+    # Put 120 isolated events on the even rows of rounds 0, 2, 4 and 6 and ten pairs on space
+    # edges of the last round, 140 entries in the first list. Priors of 127 keep the isolated
+    # events' edges out of the probe, so the guard admits step 0, in which the pairs at the
+    # end of the list close.
+    case = Case("long_list", priors=[127] * 16)
+    rounds = 9
+    events = [(round_index, 5 * row + m) for round_index in range(0, rounds - 1, 2)
+              for row in range(0, 12, 2) for m in range(5)]
+    pairs = [(row, m) for row in range(1, 11, 2) for m in range(0, 5, 2)][:10]
+    for row, m in pairs:
+        events += [(rounds - 1, 5 * row + m), (rounds - 1, 5 * (row + 1) + m)]
+    case.add_shot(event_shot(rounds, events))
+    return case
+
+
 def resets_case():
     case = Case("resets")
     rng = np.random.default_rng(1007)
@@ -264,6 +334,8 @@ def write_case(case):
         out.write("%08x\n" % len(tile.windows))
         out.write("%08x\n" % cut)
         out.write("%08x\n" % bound)
+        for window in tile.windows:
+            out.write("%08x\n" % window.cost_bound)
 
     # check the model's own invariants for the case
     if len(tile.outputs) != len(case.rounds):
@@ -297,7 +369,7 @@ def unguarded_growth(window, priors, iterations):
 
 def main():
     builders = [workload_case, iter1_case, iter4_case, singles_case, chains_case, burst_case,
-                shots_case, open_end_case, resets_case, axi_case]
+                shots_case, open_end_case, resets_case, axi_case, long_list_case]
     tiles = {}
     for builder in builders:
         case = builder()
@@ -334,6 +406,12 @@ def main():
         raise RuntimeError("burst: no window would grow a cluster beyond the queue without the guard")
     if burst.largest_cost_bound() > WINDOW_BUDGET:
         raise RuntimeError("burst: a window bound exceeds %d cycles" % WINDOW_BUDGET)
+
+    # the long first list must be admitted, so that growth reads all of it
+    long_list = tiles["long_list"].windows[0]
+    print("long_list: %d events, %d steps, bound %d" % (long_list.events, long_list.steps, long_list.cost_bound))
+    if long_list.events <= 128 or long_list.steps == 0:
+        raise RuntimeError("long_list: the first list is not longer than 128 entries or step 0 is cut")
 
 
 if __name__ == "__main__":
