@@ -63,7 +63,8 @@
       "+test=shots",
       "+test=resets",
       "+test=axi",
-      "+test=open_end"
+      "+test=open_end",
+      "+test=long_list"
     ],
     "timescale": "1ns/1ps"
   },
