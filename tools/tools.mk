@@ -11,6 +11,7 @@ SYNTH_DIR    := $(patsubst %/,%,$(dir $(SYNTH_NET)))
 RTL_DIR      ?= rtl
 RTL_SOURCES  := $(wildcard $(RTL_DIR)/*.sv)
 FUNC_SDC     := constraints/func.sdc
+SHIFT_SDC    := constraints/shift.sdc
 ASAP7_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # slow-corner views, LVT first, macros last
@@ -25,14 +26,16 @@ space := $(empty) $(empty)
 LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
 
 # environment of the layout steps
-LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC)
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
+  FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
 # run a step into its log, and show the log's end if it fails
 define logged
   $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan place floorplan-check equiv-synth equiv-place sim
+.PHONY: synth floorplan scan place scan-stitch cts route finish gds eco floorplan-check \
+  equiv-synth equiv-place sim
 
 # synthesis
 synth: $(SYNTH_NET)
@@ -54,6 +57,42 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
 place: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl $(FUNC_SDC)
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
+
+# both corners and both modes, for the stages behind the clock tree
+TIMING_FILES := flow/corners.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+# scan chains, stitched by location
+scan-stitch: $(FLOW_DIR)/4_scan_stitch.odb
+$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb flow/scan_stitch.tcl $(FUNC_SDC)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/scan_stitch.tcl,$(FLOW_DIR)/4_scan_stitch.log)
+
+# clock tree and repair at both corners
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb flow/cts.tcl $(TIMING_FILES)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
+
+# global and detailed routing
+route: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(TIMING_FILES)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/6_route.log)
+
+# ECO on the routed design, for the last timing misses
+# The stage copies the routed database when nothing misses, so that finish
+# always reads eco.odb.
+eco: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(TIMING_FILES)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/eco.log)
+
+# fill, final database and DEF
+finish: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb flow/finish.tcl $(TIMING_FILES)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl,$(FLOW_DIR)/7_finish.log)
+
+# GDS merge and layout picture
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/def_to_gds.py
+	$(call logged,$(or $(PYTHON_EXE),python3) scripts/def_to_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds,$(FLOW_DIR)/8_gds.log)
+	$(call logged,$(or $(PYTHON_EXE),python3) scripts/layout_image.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png,$(FLOW_DIR)/8_image.log)
 
 # floorplan targets on the placed design
 floorplan-check: $(FLOW_DIR)/3_place.odb
