@@ -124,7 +124,15 @@ foreach island $islands {
   place_macro -macro_name [$inst getName] -location [list $x [row_y $row]] -orientation $orient
 }
 
+# cut rows round the macros and add taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+source [file dirname [info script]]/pdn.tcl
+
 # place the pins by interface
+# The grid is built first, so that the pin placer keeps every pin off the
+# supply straps, which run out to the die edge.
 # North and south pins are on M5, west and east pins on M6, the only
 # horizontal layer that crosses the macro columns.
 set north_ports {rst_n syn_*}
@@ -153,12 +161,6 @@ foreach port $register_ports {
 }
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
-
-# cut rows round the macros and add taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
-
-source [file dirname [info script]]/pdn.tcl
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

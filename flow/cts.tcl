@@ -1,0 +1,150 @@
+# Clock tree of ufd_tile
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set_thread_count 4
+
+source [file dirname [info script]]/corners.tcl
+read_db $flow_dir/4_scan_stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
+
+# estimate and route clock wires on M5 to M7
+# The platform's clock estimate is 51 ohm/um, while M5 has 19.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# move the root gates beside the clock pin
+# The ingest, BP and back-end gates sit in a row just south of core_clk,
+# so that the three gated branches split at the root and their trees start
+# level with the free branch.
+set root_box [[$block findBTerm core_clk] getBBox]
+set root_x [$root_box xCenter]
+set root_y [$root_box yMin]
+set gate_offset -4.0
+foreach name {ingest bp backend} {
+  set gate [$block findInst clkrst.${name}_gate.gate_cell]
+  if {$gate eq "NULL"} { error "cts: no $name clock gate" }
+  $gate setLocation [expr {$root_x + round($gate_offset * $dbu)}] [expr {$root_y - round(4.0 * $dbu)}]
+  set gate_offset [expr {$gate_offset + 4.0}]
+}
+detailed_placement
+
+# take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. Each macro keeps the gated clock that it had, and
+# joins that gate's register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
+
+# build the tree with LVT buffers
+# Skew is bounded, because the tree builder otherwise spends it on timing.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 50 -max_sink_slew 75
+
+# give each SRAM a buffer beside its clock pin
+# The buffer takes the net that feeds the nearest leaf buffer of the
+# macro's own gate, so the macro stays on that branch and its pin is
+# clocked level with the registers of the leaf.
+proc leaf_buffers {root_net} {
+  set leaves {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set drives_registers 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+        foreach load [[$output getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "CLK"} { set drives_registers 1 }
+        }
+      }
+      if {$drives_registers} { lappend leaves $inst }
+    }
+  }
+  return $leaves
+}
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_index 0
+dict for {name net_name} $macro_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  set pin_x [[$pin getBBox] xCenter]
+  set pin_y [[$pin getBBox] yCenter]
+  set best ""
+  foreach leaf [leaf_buffers [$block findNet $net_name]] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no leaf buffer of $net_name for $name" }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$macro_index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  $buffer setDoNotTouch 1
+  puts [format "cts: %s fed from %s beside leaf %s, %.1f um away" $name [$feed getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr macro_index
+}
+global_connect
+detailed_placement
+
+# time the ports against the built tree, in both modes
+source [file dirname [info script]]/modes.tcl
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup, then hold at both corners of both modes
+# The hold margin is small because repair sees both corners at once and
+# pads ends that sign-off, one corner at a time, passes.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# report both corners
+report_design_area
+report_cell_usage
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $flow_dir/5_cts.odb
+write_def $flow_dir/5_cts.def
