@@ -24,11 +24,15 @@ link_design ufd_tile
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
-# size the outline from the netlist
-# The core is 1.5 times as high as wide, with the standard cells of this
-# netlist and the macros filling 53% of it.
-set utilisation 0.53
-set aspect 1.5
+# fixed outline of the frozen RTL
+# The outline was sized at RTL freeze (commit 305413d) so that the standard
+# cells of that netlist at the floorplan stage (7,120.4 um2) and the macros
+# (12,289.2 um2) fill 53% of a core 1.5 times as high as wide. It no longer
+# follows the netlist.
+set width 156.276
+set height 234.360
+set site_width 0.054
+set row_height 0.27
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -41,13 +45,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set height [expr {$row_height * round($aspect * $width / $row_height)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
-  $cell_area $macro_area $width $height]
+set utilisation_now [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, utilisation %.2f%%" \
+  $cell_area $macro_area $width $height $utilisation_now]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]

@@ -146,11 +146,12 @@ def read_flow_settings(flow_dir):
             raise CheckError(f"{path} does not exist")
     with open(floorplan) as handle:
         text = handle.read()
-    for name in ("utilisation", "aspect", "halo"):
+    for name in ("width", "height", "halo"):
         match = re.search(rf"^set {name} (\S+)$", text, re.M)
         if not match:
             raise CheckError(f"{floorplan} does not set {name}")
         settings[name] = float(match.group(1))
+    settings["aspect"] = settings["height"] / settings["width"]
     with open(place) as handle:
         text = handle.read()
     match = re.search(r"set_routing_layers -signal (\S+)-(\S+)(?: -clock (\S+)-(\S+))?", text)
@@ -172,13 +173,12 @@ def check(args):
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     sizes = read_lef_sizes(lef_dir)
     settings = read_flow_settings(args.flow)
-    progress(f"flow settings: utilisation {settings['utilisation']}, aspect {settings['aspect']}, "
+    progress(f"flow settings: outline {settings['width']} x {settings['height']} um, aspect {settings['aspect']:.4f}, "
              f"halo {settings['halo']} um, signal layers {'-'.join(settings['signal_layers'])}")
 
     # flow settings against the targets
-    expect(abs(settings["utilisation"] - UTILISATION) < 1e-9,
-           f"flow utilisation {settings['utilisation']} is not the target {UTILISATION}")
-    expect(abs(settings["aspect"] - ASPECT) < 1e-9, f"flow aspect {settings['aspect']} is not {ASPECT}")
+    expect(abs(settings["aspect"] - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           f"flow outline aspect {settings['aspect']:.4f} is not {ASPECT}")
     top = settings["signal_layers"][1]
     expect(top == TOP_SIGNAL_LAYER, f"signal routing ends on {top}, not {TOP_SIGNAL_LAYER}")
     if settings["clock_layers"]:
