@@ -710,9 +710,25 @@ Inside the tile the find hop sets the tightest budget. From the vertex bank's cl
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as high as it is wide. Utilisation of 53%, counting standard cells at the floorplan stage and macros over the core, fixes it at RTL freeze from the frozen netlist. The RTL is not frozen yet, so the figures below come from the cell estimate, and you recompute them from the frozen netlist. About 5,500 um2 of cells and 12,290 um2 of macros (sixteen 256x64 macros of 16.72 by 42 um and three 256x32 macros of 8.36 by 42 um) give a core of ``17,790 / 0.53 = 33,570 um2``, which is about 150 by 225 um (149.6 by 224.4 um).
+The outline is a rectangle 1.5 times as high as it is wide. Utilisation of 53%, counting standard cells at the floorplan stage and macros over the core, fixed it at RTL freeze from the frozen netlist. The RTL was frozen at commit 305413d. Its netlist has 7,120.4 um2 of standard cells at the floorplan stage, and with 12,289.2 um2 of macros (sixteen 256x64 macros of 16.72 by 42 um and three 256x32 macros of 8.36 by 42 um) that gives a core of ``19,409.6 / 0.53 = 36,622 um2``. Rounded to the placement grid, the die and the core are both 156.276 by 234.360 um, and ``die_area_um2`` is 36,624.8. The plan's estimate of 5,500 um2 of cells would have given 149.6 by 224.4 um. A later RTL change needs a reason from a report, a review or a failing test, and the outline stays as it is.
 
-The sixteen 256x64 macros stand in four columns of four, 168 um high, with their pins on M4 at one side. The west and east columns sit at the die edges with their pins facing inward, and the two middle columns stand back to back in the centre with their pins facing out. That leaves two logic channels of ``(149.6 - 4 * 16.72) / 2 = 41.4 um`` running north to south, and ``224.4 - 168 = 56.4 um`` of height, about 50 um after halos, for a band along each of the north and south edges. A netlist 10% smaller shrinks the core to about 147 by 221 um and still leaves 53 um for the bands.
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die and core
+     - 156.276 by 234.360 um
+   * - die_area_um2
+     - 36,624.8
+   * - Standard cells at the floorplan stage
+     - 7,120.4 um2
+   * - Macros
+     - 12,289.2 um2
+   * - Utilisation at the floorplan stage
+     - 53.00%
+
+The sixteen 256x64 macros stand in four columns of four, 168 um high, with their pins on M4 at one side. The west and east columns sit at the die edges with their pins facing inward, and the two middle columns stand back to back in the centre with their pins facing out. That leaves two logic channels of about 44.7 um running north to south (the flow places the columns on the site grid), and ``234.36 - 168 = 66.4 um`` of height, which gives a band of about 32 um along each of the north and south edges once the gaps between the rows are taken out.
 
 The data flows down the channels:
 
