@@ -24,6 +24,21 @@ link_design ufd_tile
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
+# keep the reset synchronisers' test bypass as synthesised
+# Case analysis holds the inverted select constant in both modes, so repair
+# never looks at its slew. Once a repair step rewires that net it keeps a slow
+# edge that sign-off still checks, so the cells and that net are held.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {reset_sync\.bypass_} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  if {![regexp {bypass_inverter} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # fixed outline of the frozen RTL
 # The outline was sized at RTL freeze (commit 305413d) so that the standard
 # cells of that netlist at the floorplan stage (7,120.4 um2) and the macros
