@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all cases model-test bench function early image ci signoff clean
+.PHONY: all cases model-test bench function early image ci signoff measure clean
 
 all: place
 
@@ -43,10 +43,17 @@ image: $(FLOW_DIR)/3_place.odb
 # placement, floorplan check, equivalence of the placed netlist, early sign-off
 ci: model-test function place floorplan-check equiv-place early
 
-# whole sign-off; the stages after placement are not written yet, so this
-# target fails at its first missing stage
-signoff: ci
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# whole sign-off: every stage to GDS, the own simulation checks, the sign-off
+# command, then the own measurements of the targets that it does not take
+signoff: ci gds reset-xcheck scan-shift
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status
+
+# target figures that sign-off does not measure, on the newest layout stage
+measure:
+	python3 scripts/measure_targets.py --flow $(FLOW_DIR) --out build/measure
 
 clean:
 	rm -rf build/flow build/bench build/signoff-function build/signoff-early

@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+"""Target figures of ufd_tile."""
+
+import argparse
+import concurrent.futures
+import glob
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TCL_SCRIPT = os.path.join("scripts", "measure_targets.tcl")
+
+# newest stage first
+STAGES = ["final.def", "6_route.def", "5_cts.def", "4_scan_stitch.def", "3_place.def"]
+
+BENCH_FILES = ["tb/fakeram_256x64.sv", "tb/fakeram7_256x32.sv", "tb/ufd_tile_tb.sv"]
+WORKLOAD = ["+test=workload", "+period_ns=1.111"]
+SCOPE = "activity_top/bench/dut"
+
+# limits as (kind, value): max is "at most", below is "under", near is "within 1 of"
+LIMITS = {
+    "utilisation_floorplan_pct": ("near", 53.0),
+    "slvt_pct": ("max", 35.0),
+    "skew_core_clk_ps": ("max", 80.0),
+    "insertion_core_clk_ps": ("max", 350.0),
+    "insertion_axi_clk_ps": ("max", 420.0),
+    "hold_buffer_area_pct": ("below", 10.0),
+    "idle_power_ratio_pct": ("max", 15.0),
+}
+NEAR_TOLERANCE = 1.0
+
+MACRO_GROUPS = ["message_banks", "edge_banks", "vertex_banks", "boundary_lists", "peel_bitmap"]
+BRANCHES = [("ingest", "core_clk"), ("bp", "core_clk"), ("backend", "core_clk"),
+            ("free", "core_clk"), ("axi", "axi_clk")]
+
+
+class MeasureError(Exception):
+    pass
+
+
+def progress(text):
+    print(f"measure_targets: {text}", flush=True)
+
+
+def run_logged(command, log_path, env=None, cwd=ROOT):
+    progress(f"running {' '.join(command[:3])} ... into {os.path.relpath(log_path, ROOT)}")
+    start = time.time()
+    with open(log_path, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env, cwd=cwd).returncode
+    progress(f"  finished with status {status} after {time.time() - start:.0f} s")
+    return status
+
+
+def tail(path, lines=15):
+    with open(path, errors="replace") as handle:
+        return "".join(handle.readlines()[-lines:])
+
+
+def openroad(parts, def_file, log_path, extra_env=None):
+    env = dict(os.environ, MEASURE_DEF=def_file, MEASURE_PARTS=",".join(parts))
+    env.update(extra_env or {})
+    status = run_logged(["openroad", "-exit", "-no_init", "-threads", "4", TCL_SCRIPT], log_path, env=env)
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    results = {}
+    for name, value in re.findall(r"^RESULT (\S+) (\S+)$", text, re.M):
+        results[name] = value
+    if status != 0 or re.search(r"^Error", text, re.M) or not re.search(r"^measure: done$", text, re.M):
+        progress(f"  the OpenROAD session failed, see {os.path.relpath(log_path, ROOT)}")
+        print(tail(log_path, 8), end="", flush=True)
+        results["session_failed"] = "1"
+    return results, text
+
+
+def number(results, name):
+    if results.get("session_failed"):
+        raise MeasureError(f"the OpenROAD session failed, so {name} is not trusted")
+    if name not in results:
+        raise MeasureError(f"no figure {name}")
+    try:
+        return float(results[name])
+    except ValueError:
+        raise MeasureError(f"figure {name} is not a number: {results[name]}")
+
+
+# activity of the workload on the layout's own netlist
+
+def cell_models(sim_dir):
+    # The kit ships models of its RVT cells only. The LVT and SLVT cells
+    # share their functions, so renamed copies stand in for them.
+    source = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
+    files = sorted(glob.glob(os.path.join(source, "asap7sc7p5t_*_RVT_*.v")))
+    if not files:
+        raise MeasureError(f"no cell models in {source}")
+    model_dir = os.path.join(sim_dir, "cells")
+    os.makedirs(model_dir, exist_ok=True)
+    models = []
+    for path in files:
+        with open(path) as handle:
+            text = handle.read()
+        for threshold in ("R", "L", "SL"):
+            target = os.path.join(model_dir, f"{os.path.basename(path)[:-2]}_{threshold}.v")
+            with open(target, "w") as handle:
+                handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
+            models.append(target)
+    return models
+
+
+WRAPPER = """`timescale 1ns/1ps
+module activity_top;
+  ufd_tile_tb bench();
+  real start_ns;
+  real end_ns;
+  string dump_file;
+  initial begin
+    if ($value$plusargs("dump_start_ns=%f", start_ns) && $value$plusargs("dump_end_ns=%f", end_ns)
+        && $value$plusargs("dump_file=%s", dump_file)) begin
+      #(start_ns);
+      $dumpfile(dump_file);
+      $dumpvars(0, activity_top.bench.dut);
+      #(end_ns - start_ns);
+      $display("ACTIVITY dumped %0.1f ns to %0.1f ns", start_ns, $realtime);
+      $finish;
+    end
+  end
+endmodule
+"""
+
+
+def build_simulation(netlist, sim_dir):
+    # reuse a build of the same netlist and bench
+    hasher = hashlib.sha256(WRAPPER.encode())
+    for path in [netlist, *BENCH_FILES]:
+        with open(path, "rb") as handle:
+            hasher.update(handle.read())
+    digest = hasher.hexdigest()[:16]
+    binary = os.path.join(sim_dir, "obj", "Vactivity")
+    stamp = os.path.join(sim_dir, "build.sha")
+    if os.path.isfile(binary) and os.path.isfile(stamp):
+        with open(stamp) as handle:
+            if handle.read().strip() == digest:
+                progress(f"simulation {digest} of this netlist and bench already built")
+                return binary
+    shutil.rmtree(os.path.join(sim_dir, "obj"), ignore_errors=True)
+    models = cell_models(sim_dir)
+    wrapper = os.path.join(sim_dir, "activity_top.sv")
+    with open(wrapper, "w") as handle:
+        handle.write(WRAPPER)
+    command = ["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-j", "4", "--timescale", "1ns/1ps", "--top-module", "activity_top", wrapper,
+               *BENCH_FILES, netlist, *models, "-Mdir", os.path.join(sim_dir, "obj"), "-o", "Vactivity"]
+    progress("building the bench on the netlist, about ten minutes")
+    log = os.path.join(sim_dir, "build.log")
+    if run_logged(command, log) != 0 or not os.path.isfile(binary):
+        print(tail(log), end="", flush=True)
+        raise MeasureError("the bench does not build on the netlist")
+    with open(stamp, "w") as handle:
+        handle.write(digest + "\n")
+    return binary
+
+
+def bench_figures(log_path):
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)}
+    verdict = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
+    return figures, verdict.group(1) if verdict else "no verdict"
+
+
+def simulate(binary, sim_dir):
+    # full run for the windows and the bench's own verdict
+    full_log = os.path.join(sim_dir, "workload.log")
+    run_logged([binary, *WORKLOAD], full_log)
+    figures, verdict = bench_figures(full_log)
+    progress(f"bench on the netlist: {verdict}")
+    windows = {}
+    for window in ("busy", "idle"):
+        start, end = f"{window}_start_ns", f"{window}_end_ns"
+        if start not in figures or end not in figures or figures[end] <= figures[start]:
+            raise MeasureError(f"the bench printed no {window} window")
+        windows[window] = (figures[start], figures[end])
+        progress(f"{window} window {figures[start]:.0f} ns to {figures[end]:.0f} ns")
+
+    # one dump run for each window, side by side
+    def dump(window):
+        start, end = windows[window]
+        vcd = os.path.join(sim_dir, f"{window}.vcd")
+        if os.path.exists(vcd):
+            os.remove(vcd)
+        log = os.path.join(sim_dir, f"{window}.log")
+        run_logged([binary, *WORKLOAD, f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
+                    f"+dump_file={vcd}"], log)
+        with open(log, errors="replace") as handle:
+            if not re.search(r"^ACTIVITY dumped", handle.read(), re.M) or not os.path.isfile(vcd):
+                raise MeasureError(f"the {window} run wrote no activity")
+        progress(f"{window} activity {os.path.getsize(vcd) / 1e6:.0f} MB")
+        return vcd
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        vcds = dict(zip(("busy", "idle"), pool.map(dump, ("busy", "idle"))))
+    return vcds, windows, verdict
+
+
+def standard_cell_power(text, window):
+    # Total less the macro group of report_power, in watts
+    match = re.search(rf"^POWER BEGIN {window}$(.*?)^POWER END {window}$", text, re.M | re.S)
+    if not match:
+        raise MeasureError(f"no power report for the {window} window")
+    rows = {}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+            try:
+                rows[words[0]] = float(words[4])
+            except ValueError:
+                raise MeasureError(f"unreadable power row: {line.strip()}")
+    if "Total" not in rows or "Macro" not in rows:
+        raise MeasureError(f"the {window} power report has no total or macro row")
+    annotated = re.search(rf"reading {window} activity .*?^Annotated (\d+) pin activities", text, re.M | re.S)
+    if not annotated or int(annotated.group(1)) == 0:
+        raise MeasureError(f"no activity annotated from the {window} window")
+    rows["annotated"] = int(annotated.group(1))
+    return rows["Total"] - rows["Macro"], rows
+
+
+# limits and the verdict
+
+def load_limits(path):
+    limits = dict(LIMITS)
+    if path:
+        with open(path, "rb") as handle:
+            overrides = tomllib.load(handle)
+        for name, value in overrides.items():
+            if name not in limits:
+                raise MeasureError(f"unknown limit {name} in {path}")
+            limits[name] = (limits[name][0], float(value))
+    return limits
+
+
+def judge(kind, limit, value):
+    if value is None:
+        return False
+    if kind == "max":
+        return value <= limit
+    if kind == "below":
+        return value < limit
+    return abs(value - limit) <= NEAR_TOLERANCE
+
+
+def limit_text(kind, limit):
+    if kind == "max":
+        return f"<={limit:g}"
+    if kind == "below":
+        return f"<{limit:g}"
+    return f"{limit - NEAR_TOLERANCE:g}..{limit + NEAR_TOLERANCE:g}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--flow", default="build/flow", help="folder of the layout stages")
+    parser.add_argument("--floorplan", help="floorplan DEF (default: the flow's 1_floorplan.def)")
+    parser.add_argument("--layout", help="layout DEF (default: the newest stage in the flow folder)")
+    parser.add_argument("--spef", default="", help="parasitics of the layout")
+    parser.add_argument("--limits", help="TOML file of tighter or test limits")
+    parser.add_argument("--out", default="build/measure", help="work folder")
+    parser.add_argument("--only", default="layout,clock,power",
+                        help="comma list of layout (utilisation, SLVT, hold buffers), clock and power")
+    args = parser.parse_args()
+    only = set(args.only.split(","))
+    if not only or only - {"layout", "clock", "power"}:
+        raise MeasureError(f"--only takes layout, clock and power, not {args.only}")
+    os.chdir(ROOT)
+    os.makedirs(args.out, exist_ok=True)
+
+    limits = load_limits(args.limits)
+    floorplan = args.floorplan or os.path.join(args.flow, "1_floorplan.def")
+    layout = args.layout
+    if not layout:
+        layout = next((os.path.join(args.flow, s) for s in STAGES if os.path.isfile(os.path.join(args.flow, s))), None)
+    progress(f"floorplan {floorplan}, layout {layout}")
+
+    # Copy the inputs first, because the flow may write a stage again while
+    # the sessions below read it.
+    stage = os.path.basename(layout) if layout else "none"
+    floorplan_stage = os.path.basename(floorplan)
+    for name, path in (("floorplan", floorplan), ("layout", layout)):
+        copy = os.path.join(args.out, f"{name}.def")
+        if os.path.exists(copy):
+            os.remove(copy)
+        if path and os.path.isfile(path):
+            shutil.copyfile(path, copy)
+            progress(f"{name} {path} ({time.ctime(os.path.getmtime(path))}) copied to {copy}")
+    floorplan = os.path.join(args.out, "floorplan.def")
+    layout = os.path.join(args.out, "layout.def")
+
+    rows = []          # (target, value, limit text, verdict, note)
+    info = []          # (item, value, note)
+
+    def measure(name, value, note=""):
+        kind, limit = limits[name]
+        verdict = "PASS" if judge(kind, limit, value) else "FAIL"
+        rows.append((name, value, limit_text(kind, limit), verdict, note))
+
+    def attempt(name, compute, note=""):
+        try:
+            measure(name, compute(), note)
+        except MeasureError as error:
+            progress(f"{name} cannot be measured: {error}")
+            measure(name, None, str(error))
+
+    # utilisation at the floorplan
+    if "layout" not in only:
+        pass
+    elif os.path.isfile(floorplan):
+        floorplan_results, _ = openroad(["layout"], floorplan, os.path.join(args.out, "floorplan.log"))
+    else:
+        progress(f"no floorplan DEF {floorplan}")
+        floorplan_results = {}
+    if "layout" in only:
+        attempt("utilisation_floorplan_pct", lambda: number(floorplan_results, "utilisation_pct"),
+                f"cells and macros over the core, {floorplan_stage}")
+
+    # layout figures, clock tree and the netlist for the simulation
+    netlist = os.path.join(args.out, "layout.v")
+    layout_results = {}
+    if os.path.isfile(layout):
+        if os.path.exists(netlist):
+            os.remove(netlist)
+        parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist"] if "power" in only else [])
+        layout_results, _ = openroad(
+            parts, layout, os.path.join(args.out, "layout.log"),
+            {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist})
+    else:
+        progress("no layout DEF")
+
+    if "layout" in only:
+        try:
+            info.append(("utilisation_final_pct", number(layout_results, "utilisation_pct"),
+                         f"cells and macros over the core, {stage}"))
+        except MeasureError:
+            pass
+        attempt("slvt_pct", lambda: number(layout_results, "slvt_pct"),
+                f"{layout_results.get('slvt_count', '?')} of {layout_results.get('cell_count', '?')} cells, {stage}")
+        attempt("hold_buffer_area_pct", lambda: number(layout_results, "hold_buffer_area_pct"),
+                f"{layout_results.get('hold_buffer_count', '?')} hold buffers, {stage}")
+
+    # clock tree at the slow corner
+    parasitics = layout_results.get("parasitics", "none")
+
+    def clock_figure(key):
+        unclocked = layout_results.get("unclocked_sinks", "?")
+        unknown = layout_results.get("unknown_branch_sinks", "?")
+        if layout_results.get("session_failed") or unclocked != "0" or unknown != "0":
+            raise MeasureError(f"clock analysis incomplete, {unclocked} sinks without a clock arrival, "
+                               f"{unknown} on no known branch")
+        return number(layout_results, key)
+
+    def clock_row(name, key, limit_name, note):
+        try:
+            value = clock_figure(f"{key}_insertion_ps")
+            note += f", spread {number(layout_results, f'{key}_spread_ps'):.1f} ps"
+        except MeasureError as error:
+            value = None
+            note = str(error)
+        kind, limit = limits[limit_name]
+        rows.append((name, value, limit_text(kind, limit), "PASS" if judge(kind, limit, value) else "FAIL", note))
+
+    if "clock" in only:
+        attempt("skew_core_clk_ps", lambda: clock_figure("clock_core_clk_spread_ps"),
+                f"{layout_results.get('clock_core_clk_sinks', '?')} sinks, {parasitics} parasitics")
+        attempt("insertion_core_clk_ps", lambda: clock_figure("clock_core_clk_insertion_ps"),
+                f"{parasitics} parasitics")
+        attempt("insertion_axi_clk_ps", lambda: clock_figure("clock_axi_clk_insertion_ps"),
+                f"{layout_results.get('clock_axi_clk_sinks', '?')} sinks")
+        for group in MACRO_GROUPS:
+            key = f"macro_{group}"
+            clock_row(f"insertion_{group}_ps", key, "insertion_core_clk_ps",
+                      f"{layout_results.get(key + '_sinks', '?')} SRAM clock pins on the "
+                      f"{layout_results.get(key + '_branch', '?')} branch")
+        for branch, clock in BRANCHES:
+            key = f"branch_{branch}"
+            label = "divider" if branch == "axi" else branch
+            clock_row(f"insertion_branch_{label}_ps", key, f"insertion_{clock}_ps",
+                      f"{layout_results.get(key + '_sinks', '?')} sinks")
+
+    # idle over full-load power, standard cells only
+    def idle_ratio():
+        if not os.path.isfile(layout):
+            raise MeasureError("no layout DEF")
+        if not os.path.isfile(netlist):
+            raise MeasureError("no netlist written from the layout")
+        sim_dir = os.path.join(args.out, "sim")
+        os.makedirs(sim_dir, exist_ok=True)
+        binary = build_simulation(netlist, sim_dir)
+        vcds, windows, verdict = simulate(binary, sim_dir)
+        results, text = openroad(["power"], layout, os.path.join(args.out, "power.log"),
+                                 {"MEASURE_SPEF": args.spef, "MEASURE_SCOPE": SCOPE,
+                                  "MEASURE_VCD_BUSY": vcds["busy"], "MEASURE_VCD_IDLE": vcds["idle"]})
+        if results.get("session_failed"):
+            raise MeasureError("the power session failed")
+        busy, busy_rows = standard_cell_power(text, "busy")
+        idle, idle_rows = standard_cell_power(text, "idle")
+        for window, rows_of in (("busy", busy_rows), ("idle", idle_rows)):
+            info.append((f"power_{window}_mw", 1e3 * (rows_of["Total"] - rows_of["Macro"]),
+                         f"standard cells, {windows[window][0]:.0f} to {windows[window][1]:.0f} ns, "
+                         f"{rows_of['annotated']} pins annotated"))
+        if busy <= 0:
+            raise MeasureError("full-load power is not positive")
+        if verdict != "PASS":
+            # The figure is still shown, but a bench that fails on this
+            # netlist gives no trustworthy activity.
+            rows.append(("idle_power_ratio_pct", 100.0 * idle / busy, limit_text(*limits["idle_power_ratio_pct"]),
+                         "FAIL", f"bench on the netlist: {verdict[:60]}"))
+            return None
+        return 100.0 * idle / busy
+
+    if "power" in only:
+        try:
+            ratio = idle_ratio()
+            if ratio is not None:
+                measure("idle_power_ratio_pct", ratio, f"workload on {stage}")
+        except MeasureError as error:
+            progress(f"idle_power_ratio_pct cannot be measured: {error}")
+            measure("idle_power_ratio_pct", None, str(error))
+
+    # table, then the machine-readable lines
+    print()
+    print(f"{'target':34} {'value':>10} {'limit':>10} {'verdict':8} note")
+    for name, value, limit, verdict, note in rows:
+        shown = "-" if value is None else f"{value:.2f}"
+        print(f"{name:34} {shown:>10} {limit:>10} {verdict:8} {note}")
+    for name, value, note in info:
+        print(f"{name:34} {value:>10.2f} {'':>10} {'info':8} {note}")
+    print()
+    for name, value, limit, verdict, _ in rows:
+        print(f"MEASURE {name} {'-' if value is None else f'{value:.3f}'} {limit} {verdict}")
+    failed = [row[0] for row in rows if row[3] != "PASS"]
+    if only != {"layout", "clock", "power"}:
+        progress(f"partial run, only {', '.join(sorted(only))}")
+    print(f"measure_targets: {len(rows) - len(failed)} passed, {len(failed)} failed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except MeasureError as error:
+        print(f"measure_targets: FAIL: {error}", flush=True)
+        sys.exit(1)

@@ -1,0 +1,337 @@
+# Target figures of ufd_tile
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def_file $::env(MEASURE_DEF)
+set parts [split [expr {[info exists ::env(MEASURE_PARTS)] ? $::env(MEASURE_PARTS) : "layout"}] ,]
+
+proc progress {text} {
+  puts "measure: $text"
+  flush stdout
+}
+
+# The database keeps the escapes of bus brackets in instance names and the
+# timer does not, so names are compared without them.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# A step that cannot run stops with an error, and the driver then counts
+# its figures as unmeasured.
+proc result {name value} {
+  puts "RESULT $name $value"
+  flush stdout
+}
+
+# read the kit
+# The kit's Liberty files give one warning for each output-pin timing
+# group, which hides the progress lines.
+suppress_message STA 1212
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+if {"clock" in $parts || "power" in $parts} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+# read the layout
+if {![file exists $def_file]} {
+  error "no DEF $def_file"
+}
+progress "reading $def_file"
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# classify the instances
+# Taps, fillers and decaps are physical only and count in no share.
+set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}
+set cell_count 0
+set cell_area 0.0
+set slvt_count 0
+set slvt_area 0.0
+set hold_count 0
+set hold_area 0.0
+set macro_count 0
+set macro_area 0.0
+set physical_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    incr macro_count
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in $physical_types || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    incr physical_count
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL $name]} {
+    incr slvt_count
+    set slvt_area [expr {$slvt_area + $area}]
+  }
+  # hold repair names its buffers hold<N>
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+progress [format "%d cells (%.1f um2), %d macros (%.1f um2), %d physical cells, core %.1f um2" \
+  $cell_count $cell_area $macro_count $macro_area $physical_count $core_area]
+if {$cell_count == 0 || $core_area <= 0} {
+  error "no standard cells or no core in $def_file"
+}
+
+# utilisation, SLVT share and hold buffers
+if {"layout" in $parts} {
+  result cell_count $cell_count
+  result cell_area_um2 [format %.3f $cell_area]
+  result macro_count $macro_count
+  result macro_area_um2 [format %.3f $macro_area]
+  result core_area_um2 [format %.3f $core_area]
+  result utilisation_pct [format %.3f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  result slvt_count $slvt_count
+  result slvt_pct [format %.3f [expr {100.0 * $slvt_count / $cell_count}]]
+  result slvt_area_pct [format %.3f [expr {100.0 * $slvt_area / $cell_area}]]
+  result hold_buffer_count $hold_count
+  result hold_buffer_area_um2 [format %.3f $hold_area]
+  result hold_buffer_area_pct [format %.3f [expr {100.0 * $hold_area / $cell_area}]]
+}
+
+# netlist of the layout for the simulation, without the physical cells
+if {"netlist" in $parts} {
+  set physical_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ([$master getType] in $physical_types || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]])} {
+      dict set physical_masters [$master getName] 1
+    }
+  }
+  write_verilog -remove_cells [dict keys $physical_masters] $::env(MEASURE_NETLIST)
+  progress "netlist written to $::env(MEASURE_NETLIST)"
+}
+
+if {!("clock" in $parts || "power" in $parts)} {
+  progress "done"
+  exit 0
+}
+
+# constraints and parasitics at the slow corner
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set sdc_file [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/func.sdc"}]
+progress "reading $sdc_file"
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+  progress "reading parasitics $::env(MEASURE_SPEF)"
+  read_spef $::env(MEASURE_SPEF)
+  result parasitics spef
+} elseif {$routed} {
+  # Extract a routed layout without a SPEF with the kit's rules. The
+  # timer sees the extracted values only once they are read back.
+  set spef_file [file rootname $def_file].spef
+  progress "extracting parasitics from the routed wires into $spef_file"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  result parasitics extracted
+} else {
+  progress "estimating parasitics from placement"
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  result parasitics placement
+}
+report_parasitic_annotation
+
+if {"clock" in $parts} {
+  # clock sinks
+  # Every edge-triggered register clock pin and every SRAM clock pin is a
+  # sink. The clock gates are part of the tree, not sinks.
+  set sinks {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    lappend sinks $pin
+  }
+  set macros [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeram7_256x32"]
+  foreach pin [get_pins -of_objects $macros -filter "name == clk"] {
+    lappend sinks $pin
+  }
+  progress "[llength $sinks] clock sinks, [llength $macros] of them SRAM clock pins"
+  if {[llength $macros] != 19} {
+    error "expected 19 SRAM macros, found [llength $macros]"
+  }
+
+  # branch of each sink
+  # Walk down from each gate output through the tree's buffers and
+  # inverters. A sink that no gate reaches is on the free branch.
+  set gates {}
+  foreach name {ingest bp backend axi} {
+    set gate [get_cells -quiet "clkrst.${name}_gate.gate_cell"]
+    if {[llength $gate] != 1} {
+      error "no clock gate clkrst.${name}_gate"
+    }
+    dict set gates $name [$block findInst [get_full_name $gate]]
+  }
+  set branch_of {}
+  dict for {name gate} $gates {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {$inst eq $gate} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } else {
+          dict set branch_of [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"] $name
+        }
+      }
+    }
+  }
+
+  # macro group of each SRAM
+  set group_patterns {
+    message_banks  {^g_message_bank\[[0-9]+\]\.} 8
+    edge_banks     {^g_edge_bank\[[0-9]+\]\.}    4
+    vertex_banks   {^g_vertex_bank\[[0-9]+\]\.}  4
+    boundary_lists {^g_list_bank\[[0-9]+\]\.}    2
+    peel_bitmap    {^bitmap_bank\.}              1
+  }
+
+  # insertion delay of each sink
+  # This is the late rising arrival at the pin, from the clock edge at
+  # core_clk, with the constraints' derates, so the register-port clock
+  # includes the divider's own delay. The skew of a group is the spread of
+  # these arrivals over all its sinks, whether or not they share a path.
+  set arrivals {}
+  foreach pin $sinks {
+    set name [plain_name [get_full_name $pin]]
+    if {[dict exists $arrivals $name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e6} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set clock_names [lsort -unique [lmap clock $clocks {get_property $clock name}]]
+    set clock [lindex $clock_names 0]
+    dict set arrivals $name [list $arrival $clock]
+  }
+  set sink_names [lsort -unique [lmap pin $sinks {plain_name [get_full_name $pin]}]]
+  progress "[dict size $arrivals] of [llength $sink_names] sinks have a clock arrival"
+  set unclocked [expr {[llength $sink_names] - [dict size $arrivals]}]
+  result unclocked_sinks $unclocked
+
+  # group the arrivals
+  set groups {}
+  dict for {name entry} $arrivals {
+    lassign $entry arrival clock
+    set branch [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : "free"}]
+    if {$branch eq "free" && $clock ne "core_clk"} {
+      set branch "unknown"
+    }
+    dict lappend groups clock:$clock $arrival
+    dict lappend groups branch:$branch $arrival
+    set instance [file dirname $name]
+    foreach {group pattern count} $group_patterns {
+      if {[regexp $pattern $instance]} {
+        dict lappend groups macro:$group $arrival
+        dict lappend groups macro_branch:$group $branch
+      }
+    }
+  }
+
+  result unknown_branch_sinks [expr {[dict exists $groups branch:unknown] ? [llength [dict get $groups branch:unknown]] : 0}]
+  foreach key [lsort [dict keys $groups]] {
+    if {[string match macro_branch:* $key]} continue
+    set values [dict get $groups $key]
+    set label [string map {: _} $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    result ${label}_sinks [llength $values]
+    result ${label}_insertion_ps [format %.2f $high]
+    result ${label}_earliest_ps [format %.2f $low]
+    result ${label}_spread_ps [format %.2f [expr {$high - $low}]]
+  }
+  foreach {group pattern count} $group_patterns {
+    if {![dict exists $groups macro:$group] || [llength [dict get $groups macro:$group]] != $count} {
+      error "expected $count SRAM clock pins in $group"
+    }
+    result macro_${group}_branch [join [lsort -unique [dict get $groups macro_branch:$group]] +]
+  }
+}
+
+if {"power" in $parts} {
+  # power in each activity window, standard cells only
+  # The SRAM macros are left out of both figures, as the target asks.
+  set scope $::env(MEASURE_SCOPE)
+
+  # find the free-running part of the core clock network
+  set free_clock_pins {}
+  set nets [get_nets core_clk]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      lappend free_clock_pins $pin
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
+  progress "[llength $free_clock_pins] pins on the free-running core clock network"
+  foreach window {busy idle} {
+    set variable MEASURE_VCD_[string toupper $window]
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      error "no activity file for the $window window"
+    }
+    progress "reading $window activity $::env($variable)"
+    read_vcd -scope $scope $::env($variable)
+
+    # The simulator's dump misses most edges of the bench's own clock, so
+    # the free-running network gets two edges a core_clk period, as the
+    # bench runs it in both windows. The gate outputs keep their dumped
+    # activity.
+    set density [expr {2.0 / ([get_property [get_clocks core_clk] period] * 1e-12)}]
+    foreach pin $free_clock_pins {
+      sta::set_power_pin_activity $pin $density 0.5
+    }
+    report_activity_annotation
+    puts "POWER BEGIN $window"
+    report_power -digits 6
+    puts "POWER END $window"
+  }
+}
+
+progress "done"
