@@ -29,12 +29,12 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - Growth stops just under its own limit and leaves an even cluster of 500 to 1,000 vertices. Forest, bitmap updates and peeling then take 1,500 to 2,000 cycles and the window ends past 10,000 cycles. A cluster can also outgrow the 1,024-entry queue.
      - Serious
      - A total-time guard over growth, peeling and the mask sweep, with list and queue limits, a peeling fallback for the odd clusters of a cut window, and one mask sweep (sections Budget guard and Peeling and masks).
-     - Run burst, which checks every window against the budget and the model's bound and CUT above 0 (passes). No run stops a cluster at the queue limit (planned)
+     - Run burst, which checks every window against the budget and the model's bound and CUT above 0 (passes). It includes windows in which growth without the guard would build a cluster of 1,320 vertices, larger than the queue, and the guard cuts them in time (passes). The queue-limit rule itself never decides first, because the cost rule always cuts earlier
    * - R4
      - At power-up the sequencer resets to idle and closes the root gates two cycles later, so ``corr_valid`` and ``syn_ready`` on gated branches never see a clock edge and stay unknown. With the divider held during both resets, the register port's synchronous reset gets no edge either.
      - Serious
      - The synchronised core reset forces every root gate and SRAM clock path on, the divider never stops, and each reset's minimum length covers its synchroniser, gate and pipeline (section Resets).
-     - Four-state reset simulation (planned), run resets (passes)
+     - Four-state reset simulation (``make reset-xcheck``, passes at bfa018c), run resets (passes)
    * - R5
      - A 23-round shot closes with a window that can start only after the previous decode, about 9,400 cycles later, so a window time counted from its last round reads about 17,900 cycles. Back-to-back 3-round shots need a window every 2,700 cycles, while a full BP sweep costs 3,200. The closing window's lattice also spans rounds that it does not hold.
      - Serious
@@ -44,7 +44,7 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - Messages are updated in place and never cleared, so about half of the first pass's partner reads return the previous window's messages, unknown after power-up. A snapshot of 660 words leaves B's record with the previous window's parent.
      - Serious
      - Pass 0 reads no partner and takes it as 0, and the snapshot writes 661 words, B's included.
-     - Run chains (passes), run iter1 (passes), four-state simulation (planned)
+     - Run chains (passes), run iter1 (passes), four-state reset simulation (passes at bfa018c)
    * - R7
      - One X error on data qubit (2, 1) gives events at detectors ``60t + 10`` and ``60t + 15``. Both grow the shared edge in one step, and two read-modify-writes of one word in flight together each add 1 to the value read before the other's write, so the support rises by 1 instead of 2.
      - Serious
@@ -59,7 +59,7 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - 53% of 5,500 and 12,290 um2 gives a core of 149.6 by 224.4 um, and five macro rows of 42 um plus a 15 um band need 225 um before any halo. A netlist 10% smaller leaves the stack 4 um too tall.
      - Serious
      - The 256x64 macros stand in columns of four (168 um), and the 256x32 macros are islands in the channels with rows of at least 14 um on both sides, which leaves about 50 um for the bands (section Floorplan).
-     - Floorplan check in CI on the placed design (planned), outline recomputed at RTL freeze (planned)
+     - Floorplan check in CI on the placed design (passes), outline recomputed at RTL freeze (156.276 by 234.360 um, commit b3fb634)
    * - M1
      - Eight growth lanes against four single-port edge banks give at most two support updates a cycle.
      - Minor
@@ -74,22 +74,22 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - Only M6 crosses the macro columns east to west.
      - Minor
      - West and east pins are on M6.
-     - Floorplan check of pin layers (planned)
+     - Floorplan check of pin sides and layers (passes)
    * - M4
      - An RVT clock tree estimates at about 415 ps, above the insertion limit.
      - Minor
      - Clock cells are LVT and the tree is routed on M5 to M7.
-     - Insertion-delay report (planned)
+     - Insertion-delay report per macro group and branch (``make measure``, 299 ps on core_clk and 283 ps on axi_clk at bfa018c)
    * - M5
      - Macros on branches of more than one gate need hold buffers in front of their 50 ps hold time.
      - Minor
      - Each macro hangs on exactly one root gate.
-     - Hold-buffer area measurement (planned)
+     - Hold-buffer area measurement (0.71% of cell area at bfa018c)
    * - M6
      - In ``shift`` the divider's gate is forced on, so a divided clock in the shift constraints would be wrong.
      - Minor
      - The shift constraints create no divided or forwarded clock, and the ``axi_clk`` limits bind only in ``func``.
-     - Shift-mode timing at sign-off (planned), scan shift simulation (planned)
+     - Shift-mode timing at sign-off (passes at bfa018c), scan shift simulation through all 16 chains (passes)
    * - M7
      - The size bound of 100,000 cells is twice the estimate.
      - Minor
@@ -134,4 +134,4 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - With 1,000 ps in and 1,000 ps out of the 2,222 ps register-port period, too little time was left for ``awready`` and ``wready`` to follow ``awvalid`` and ``wvalid`` in the same cycle.
      - Serious
      - The ready outputs are formed from registers alone, and AW and W are taken in the same cycle or in different cycles in either order (interface specification, section Register port).
-     - Run axi (passes), register-port timing at sign-off (planned)
+     - Run axi (passes), register-port timing at sign-off (passes at bfa018c)

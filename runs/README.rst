@@ -27,3 +27,73 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - -
      - 8,458 placed (7,115 synthesised)
      - ``r01-trial-placement.rst``
+   * - r02 cts-1
+     - 12f26a3 (work tree)
+     - clock tree
+     - +12.8 (flow estimate)
+     - 0
+     - +6.9
+     - -
+     - -
+     - 8,584
+     - ``r02-scan-tree-route.rst``
+   * - r02 cts-3
+     - 12f26a3 (work tree)
+     - clock tree
+     - +31.7
+     - 0
+     - +6.9
+     - -
+     - -
+     - 8,587
+     - ``r02-scan-tree-route.rst``
+   * - r02 grt-1
+     - 12f26a3 (work tree)
+     - global route
+     - +34.2
+     - 0
+     - +9.7
+     - 0
+     - -
+     - 8,652
+     - ``r02-scan-tree-route.rst``
+   * - r02 route-1
+     - 12f26a3 (work tree)
+     - detailed route
+     - +33.7
+     - 0
+     - +5.2
+     - 0
+     - 19
+     - 8,591
+     - ``r02-scan-tree-route.rst``
+   * - r02 signoff-1
+     - 12f26a3 (work tree)
+     - sign-off of layout and timing
+     - -279.7 (sign-off)
+     - -
+     - -64.0 (shift, sign-off)
+     - 0
+     - 0
+     - 8,477
+     - ``r02-scan-tree-route.rst``
+   * - r02 flow-5
+     - 12f26a3
+     - GDS after ECO
+     - +33.2
+     - 0
+     - +4.25
+     - 0
+     - 0
+     - 8,658
+     - ``r02-scan-tree-route.rst``
+   * - r03
+     - bfa018c
+     - whole sign-off, SIGNOFF PASS
+     - +48.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 8,535
+     - ``r03-first-signoff.rst``

@@ -1,39 +1,45 @@
 # Lagginhorn-UFD
 
-Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 57,000 standard cells and 19 SRAM macros.
+Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 57,500 standard cells and 19 SRAM macros.
 
-**Status: not signed off.** The tile is placed at 900 MHz. The clock tree, routing, GDS and a whole sign-off run are not done yet.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the routed tile in both modes at every corner (run r03, commit bfa018c), but the project's own measurement of idle power over full-load power fails its 15% limit, and it stands in `signoff/pending`.
 
-![Placed tile, run r01: SRAM columns, the two logic channels and the pins on the die edges](runs/img/r01-place.png)
+![Routed tile, run r03: SRAM columns (dark), the two logic channels and the islands, pins on the die edges (red)](runs/img/r03-final.png)
 
 ## Targets and results
 
-Figures come from commit bdc3e26 (run r01 in `runs/`), except where a row names another source.
+Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, func | met | +3.8 ps after placement, ideal clocks | open: no clock tree or parasitics yet |
-| Hold at SS and FF, both modes | met | not measured | open |
-| Setup and hold, shift | met | not measured | open |
-| Window time, workload run | 9,900 cycles | 4,357 cycles (`FIGURE window_cycles`, bench on bdc3e26) | met on RTL |
-| Every window of the dense-burst run | 9,900 cycles | within the model's bound, 4 of 4 windows cut by the guard | met on RTL |
-| BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met on RTL |
-| Floorplan utilisation | 53% | 53.00% (outline 156.2 x 234.4 um, not frozen) | met |
-| Cells | 100,000 planned bound | 57,147 after synthesis | met |
-| SLVT share | at most 35% of cells | 4.8% after synthesis | open until routed |
-| Clock skew within core_clk | 80 ps | no tree yet | open |
-| Insertion delay | 350 ps, 420 ps on axi_clk | no tree yet | open |
-| Hold-buffer area | under 10% of cell area | no hold repair yet | open |
-| Idle power over full-load power | at most 15% | not measured | open |
-| Static IR drop | 3% per rail | not measured | open |
-| Line and branch coverage | 90% | passes (`signoff` coverage check) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 13 of 20 | open, listed in `signoff/pending` |
+| Setup at SS, func and shift | met | +48.9 ps worst (sign-off) | met |
+| Hold at SS, TT and FF, func and shift | met | +4.8 ps worst, shift at FF (sign-off) | met |
+| Window time, workload run | 9,900 cycles | 4,357 cycles (`FIGURE window_cycles`) | met |
+| Every window of the dense-burst run | 9,900 cycles | within each window's model bound, 4 of 4 windows cut by the guard | met |
+| BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
+| Floorplan utilisation | 53% | 53.12% (outline 156.276 x 234.360 um, frozen at b3fb634) | met |
+| SLVT share | at most 35% of cells | 3.67% | met |
+| Clock skew within core_clk | 80 ps | 34.0 ps (own script), 24.9 ps (sign-off) | met |
+| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 299.0 ps, 283.3 ps on axi_clk | met |
+| Hold-buffer area | under 10% of cell area | 0.71% | met |
+| Idle power over full-load power, standard cells | at most 15% | 17.96% (own script, r02 layout, not trusted); sign-off leakage alone is 32% of busy standard-cell power | open |
+| Static IR drop | 3% per rail | 2.05% (sign-off, feed points every 43.2 um on M9) | met |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
+| Line and branch coverage | 90% | 99.2% and 98.0% | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | met |
+| Cells | 100,000 planned bound | 57,553 logic cells | met |
+
+Per macro group and per gated branch insertion delays are in `runs/r03-first-signoff.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the reference model with its generated cases, the full-size RTL, the self-checking testbench (ten runs, all passing), the constraints of both modes, synthesis, floorplan, power grid, scan flop swap and placement with WNS 0 at SS, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off run.
+Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with eleven runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
 
-Open: the mutation bars; scan stitching; the clock tree, routing, fill and GDS; the whole sign-off run in both modes; the project's own scripts for scan shift, the four-state reset simulation and the targets that `signoff` does not measure; RTL freeze and the frozen outline. The budget guard bounds the window time only while the events alone can be peeled in time and the correction receiver keeps `corr_ready` high (see the specification, section Budget guard).
+Open:
+- Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
+- The budget guard bounds the window time only while the events alone can be peeled in time (about 137 events for a closing window at three iterations) and the correction receiver keeps `corr_ready` high (see the specification, section Budget guard).
+- `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
+- No handoff views yet (LEF, Liberty, SPEF, netlist and SDC copies under one target).
 
 ## Using the repository
 
@@ -44,7 +50,10 @@ Open: the mutation bars; scan stitching; the clock tree, routing, fill and GDS; 
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 | `make place` | Synthesis, floorplan, scan flop swap and placement into `build/flow`. |
 | `make image` | The layout picture of the placed design. |
-| `make signoff` | Everything above, then a whole sign-off run, which fails at the stages that are not written yet. |
+| `make gds` | Every stage from synthesis to `build/flow/final.gds`, `final.def` and the picture. |
+| `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
+| `make measure` | The targets that `signoff` does not measure. |
+| `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
 
@@ -53,11 +62,11 @@ The project needs the installed sign-off command `signoff` (configured in `signo
 | `doc/` | Specification, interface and plan-review table |
 | `model/` | Reference model, noise sampler and case generator |
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | Testbench and SRAM and clock-gate models |
-| `tests/cases/` | Generated bench cases |
+| `tb/` | Testbench and SRAM and kit-cell models |
+| `tests/` | Reset X-check and scan shift benches, generated cases in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Floorplan, power grid, scan and placement stages |
-| `scripts/` | Floorplan check and layout picture |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing stages |
+| `scripts/` | Floorplan check, feed points, GDS merge, scan shift and target measurement, layout picture |
 | `signoff/` | Sign-off configuration, limits and open items |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands and versions |
