@@ -112,9 +112,15 @@ layout (``make measure`` with layout and clock parts).
    MEASURE insertion_branch_free_ps 282.000 <=350 PASS
    MEASURE insertion_branch_divider_ps 283.290 <=420 PASS
 
-The idle power ratio failed. On the layout of 06:08 (the r02 series) the script
-read 1.31 mW idle over 7.29 mW busy at SS, 17.96% against the 15% limit. That
-figure is not trusted in either direction, because the script's own gate-level
+The idle power ratio failed. On this layout the script read 1.32 mW idle over
+7.24 mW busy at SS, 18.24% against the 15% limit (17.96% on the r02 layout).
+
+.. code-block:: text
+
+   measure_targets: bench on the netlist: FAIL 17 errors, first: mask 0 (window 0 round 0) at cycle 25161
+   MEASURE idle_power_ratio_pct 18.238 <=15 FAIL
+
+That figure is not trusted in either direction, because the script's own gate-level
 simulation of the workload fails the bench's mask checks, while the sign-off
 command's gate-level simulation of the same bench passes. The sign-off power
 figures point the same way as the script: leakage alone is 2.48 mW of the

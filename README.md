@@ -8,7 +8,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ## Targets and results
 
-Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. Later commits changed only RTL assertions, documents, the measurement record and the hand-off target, so no figure below has moved. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures come from commit bfa018c (run r03 in `runs/`), except where a row names 
 | Clock skew within core_clk | 80 ps | 34.0 ps (own script), 24.9 ps (sign-off) | met |
 | Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 299.0 ps, 283.3 ps on axi_clk | met |
 | Hold-buffer area | under 10% of cell area | 0.71% | met |
-| Idle power over full-load power, standard cells | at most 15% | 17.96% (own script, r02 layout, not trusted); sign-off leakage alone is 32% of busy standard-cell power | open |
+| Idle power over full-load power, standard cells | at most 15% | 18.24% (own script at SS, not trusted); sign-off leakage alone is 32% of busy standard-cell power at TT | open |
 | Static IR drop | 3% per rail | 2.05% (sign-off, feed points every 43.2 um on M9) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
 | Line and branch coverage | 90% | 99.2% and 98.0% | met |
@@ -33,13 +33,13 @@ Per macro group and per gated branch insertion delays are in `runs/r03-first-sig
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with eleven runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
+Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with eleven runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, the hand-off views, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
 
 Open:
 - Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
 - The budget guard bounds the window time only while the events alone can be peeled in time (about 137 events for a closing window at three iterations) and the correction receiver keeps `corr_ready` high (see the specification, section Budget guard).
 - `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
-- No handoff views yet (LEF, Liberty, SPEF, netlist and SDC copies under one target).
+- The hand-off timing models (`make handoff`) carry no arcs for the register port, because its divided clock is generated inside the block. The chip times that port from the budgets in the constraints, or flat. The three SPEFs are equal, since the kit has one set of RC rules.
 
 ## Using the repository
 
@@ -54,6 +54,7 @@ Open:
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make measure` | The targets that `signoff` does not measure. |
 | `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements. |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist, both constraint files and the insertion-delay report, in `build/handoff`. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
 
