@@ -99,4 +99,4 @@ handoff:
 	exit $$status
 
 clean:
-	rm -rf build/flow build/bench build/signoff-function build/signoff-early
+	rm -rf build/flow build/bench build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks
