@@ -5,7 +5,7 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count 4
 
 source [file dirname [info script]]/corners.tcl
-read_db $flow_dir/6_route.odb
+read_db $flow_dir/6_recover.odb
 source [file dirname [info script]]/modes.tcl
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
