@@ -34,7 +34,7 @@ define logged
   $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan place scan-stitch cts route finish gds eco floorplan-check \
+.PHONY: synth floorplan scan place scan-stitch cts route recover finish gds eco floorplan-check \
   equiv-synth equiv-place sim
 
 # synthesis
@@ -76,11 +76,16 @@ route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(TIMING_FILES)
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
+# threshold recovery on the routed design
+recover: $(FLOW_DIR)/6_recover.odb
+$(FLOW_DIR)/6_recover.odb: $(FLOW_DIR)/6_route.odb flow/recover.tcl $(TIMING_FILES)
+	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/recover.tcl,$(FLOW_DIR)/6_recover.log)
+
 # ECO on the routed design, for the last timing misses
 # The stage copies the routed database when nothing misses, so that finish
 # always reads eco.odb.
 eco: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(TIMING_FILES)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_recover.odb flow/eco.tcl $(TIMING_FILES)
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
 # fill, final database and DEF
