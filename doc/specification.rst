@@ -607,7 +607,7 @@ Clocks
    * - ``axi_clk``
      - ``core_clk`` through the divider's clock gate
      - 2,222 ps
-     - Register port
+     - Register port, and ``config_gate`` in front of its storage
    * - ``axi_clk_out``
      - ``axi_clk`` forwarded to an output port
      - 2,222 ps
@@ -619,26 +619,64 @@ Clocks
 
 The divider's phase flop toggles every cycle and enables a clock gate on ``core_clk``. The gate passes every second high phase, so ``axi_clk`` rises with ``core_clk`` every 2,222 ps and is high for half a core period. The two clocks are synchronous, and every path between them is timed as a single-cycle path at the ``core_clk`` period. Only the resets cross through synchronisers. ``axi_clk`` is forwarded on ``axi_clk_out`` so that the spine gets the clock at the boundary, and the AXI delays count from that pin.
 
-Three root gates sit right after the clock root:
+Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`` sits beside them. Each gate latches its enable while its input clock is low and passes the next rising edge, so a register enable set at one edge opens the branch from the following edge. Every enable below is ORed with the reset of its own domain, so each gate is on while that reset is applied.
 
-.. list-table:: Root clock gates
+.. list-table:: Clock gates
    :header-rows: 1
-   :widths: 16 36 48
+   :widths: 14 14 36 36
 
    * - Gate
+     - Input clock
      - Enabled by
      - Branch
-   * - Ingest
-     - ``syn_valid``, a pending window, the snapshot or the flips
-     - ``ufd_ingest``
-   * - BP
-     - BP phase
+   * - ``ingest_gate``
+     - ``core_clk``
+     - ``syn_valid``, or ``ufd_ingest`` busy (a pending window, a held-back round, a round in its input register, the snapshot and its last bank write), or ``flip_valid``, or ``core_rst``
+     - ``ufd_ingest``, and the sequencer's window parameters and working priors
+   * - ``bp_gate``
+     - ``core_clk``
+     - ``en_bp``, set with ``bp_start`` when the snapshot is done and cleared when BP is done, or ``core_rst``
      - ``ufd_bp`` and the message banks
-   * - Back end
-     - A decode in progress, from its start to its last mask
-     - Growth, union-find, peeling, and the edge, vertex, list and bitmap macros
+   * - ``backend_gate``
+     - ``core_clk``
+     - ``en_backend``, set with ``decode_start`` and cleared when the last mask of the window is accepted, or ``core_rst``
+     - Growth, union-find, peeling, the edge, vertex, list and bitmap macros, and the sequencer's guard registers, window and cut counters and window times
+   * - ``config_gate``
+     - ``axi_clk``
+     - A register write taken with ``s_axi_wstrb[0]`` set, or ``axi_rst``
+     - Staging and active priors and ITER
 
-The sequencer, the divider and the synchronisers stay on the free branch, and the core reset forces every gate on. The rack's cooling budget sets the idle power, so with the syndrome stream paused and the last window committed only the free branch and the register port toggle. Each macro hangs on exactly one gate, which keeps the branches that meet at a macro few and limits the hold buffers in front of its 50 ps hold time.
+The sequencer copies the window parameters and the active priors at the edge that also sets ``en_backend``, which the back-end gate does not pass yet. Those registers therefore hang on the ingest branch, whose gate is open in every cycle with a pending window.
+
+The flops on each branch, counted by the gate that drives their clock pin in the synthesized netlist of commit 8edf444:
+
+.. list-table:: Flops per clock branch
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Branch
+     - Flops
+     - Units
+   * - ``bp_gate``
+     - 5,552
+     - ``ufd_bp``
+   * - ``backend_gate``
+     - 3,909
+     - Growth and union-find 1,990, peeling 1,532, sequencer 387
+   * - ``ingest_gate``
+     - 2,105
+     - ``ufd_ingest`` 1,963, sequencer 142
+   * - ``config_gate``
+     - 259
+     - Register port
+   * - ``core_clk``, free
+     - 65
+     - Sequencer 61, divider and core reset synchroniser 4
+   * - ``axi_clk``, free
+     - 57
+     - Register port handshake, responses and read data 55, reset synchroniser 2
+
+The free branches hold the sequencer's phase register, start pulses and branch enables, its window timer, stall counter and pending flag, the register port's handshake, response and read-data registers, the divider and the two reset synchronisers. The window timer stays free because it restarts in the first idle cycle, after the back-end gate has closed. The rack's cooling budget sets the idle power, so with the syndrome stream paused and the last window committed only these 122 free flops and the two clock roots toggle. The register-port reset opens ``config_gate`` from the cycle after it is applied, like every other gate, so the minimum reset lengths below already cover it. Each macro hangs on exactly one gate, which keeps the branches that meet at a macro few and limits the hold buffers in front of its 50 ps hold time.
 
 Insertion delay must stay within 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, SRAM clock pins included, with a skew within ``core_clk`` of at most 80 ps. The clock cells are LVT and the tree is routed on M5 to M7, because an RVT tree from the north pin to the south corners estimates at about 415 ps.
 
