@@ -619,7 +619,7 @@ Clocks
 
 The divider's phase flop toggles every cycle and enables a clock gate on ``core_clk``. The gate passes every second high phase, so ``axi_clk`` rises with ``core_clk`` every 2,222 ps and is high for half a core period. The two clocks are synchronous, and every path between them is timed as a single-cycle path at the ``core_clk`` period. Only the resets cross through synchronisers. ``axi_clk`` is forwarded on ``axi_clk_out`` so that the spine gets the clock at the boundary, and the AXI delays count from that pin.
 
-Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`` sits beside them. Each gate latches its enable while its input clock is low and passes the next rising edge, so a register enable set at one edge opens the branch from the following edge. Every enable below is ORed with the reset of its own domain, so each gate is on while that reset is applied.
+Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`` sits beside them. Each gate latches its enable while its input clock is low and passes the next rising edge, so a register enable set at one edge opens the branch from the following edge. Every enable below is ORed with the core reset, and the register-port gate's also with the register-port reset, so every gate is on while a reset of its branch is applied. The core reset opens the register-port gate too, because at power-up the register-port reset leaves its synchroniser only some cycles after the divider has started, and the gate would latch an unknown enable until then.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -643,7 +643,7 @@ Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`
      - Growth, union-find, peeling, the edge, vertex, list and bitmap macros, and the sequencer's guard registers, window and cut counters and window times
    * - ``config_gate``
      - ``axi_clk``
-     - A register write taken with ``s_axi_wstrb[0]`` set, or ``axi_rst``
+     - A register write taken with ``s_axi_wstrb[0]`` set, or ``axi_rst``, or ``core_rst``
      - Staging and active priors and ITER
 
 The sequencer copies the window parameters and the active priors at the edge that also sets ``en_backend``, which the back-end gate does not pass yet. Those registers therefore hang on the ingest branch, whose gate is open in every cycle with a pending window.
