@@ -648,7 +648,7 @@ Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`
 
 The sequencer copies the window parameters and the active priors at the edge that also sets ``en_backend``, which the back-end gate does not pass yet. Those registers therefore hang on the ingest branch, whose gate is open in every cycle with a pending window.
 
-The flops on each branch, counted by the gate that drives their clock pin in the synthesized netlist of commit 8edf444:
+The flops on each branch, counted by the gate that drives their clock pin in the synthesized netlist of commit fa08f25:
 
 .. list-table:: Flops per clock branch
    :header-rows: 1
