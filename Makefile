@@ -9,6 +9,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/ufd_tile.toml
 SIGNOFF_CORES ?= 8
 
+# rebuild by content
+# A stage's output depends on a signature of its input files and settings
+# instead of on their dates. The signature is worked out each time make
+# starts, and its file is rewritten only when the content differs, so a fresh
+# checkout reuses a kept build folder. Arguments: the stage, its input files
+# and its settings, each setting quoted. When an input is missing, the stage
+# depends on a file that no rule makes, so it stops there.
+SIGNATURE_DIR = $(FLOW_DIR)/signatures
+signature = $(or $(shell bash scripts/signature.sh $(SIGNATURE_DIR)/$(1).txt $(3) -- $(2)),$(SIGNATURE_DIR)/$(1).missing)
+
+# drop the output of a step that fails
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -36,7 +49,8 @@ early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-early
 
 # layout picture of the placed design
-image: $(FLOW_DIR)/3_place.odb
+image: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb $(call signature,image,scripts/layout_image.py,'python=$(PYTHON_IMAGE)')
 	$(PYTHON_IMAGE) scripts/layout_image.py $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
 
 # continuous integration: model, sign-off function checks, flow through
