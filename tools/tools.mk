@@ -29,6 +29,11 @@ LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
   FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
+# tool versions and platform, signed with each stage's inputs
+SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)'
+LAYOUT_SETTINGS := 'FLOW_HOME=$(FLOW_HOME)' 'laypnr=$(shell $(LAYPNR) --version 2>/dev/null || echo not found)'
+GDS_SETTINGS    := 'FLOW_HOME=$(FLOW_HOME)' 'python=$(or $(PYTHON_EXE),python3)'
+
 # run a step into its log, and show the log's end if it fails
 define logged
   $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
@@ -39,23 +44,23 @@ endef
 
 # synthesis
 synth: $(SYNTH_NET)
-$(SYNTH_NET): tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC)
+$(SYNTH_NET): $(call signature,synth,tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC),$(SYNTH_SETTINGS))
 	mkdir -p $(SYNTH_DIR)
 	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET),$(SYNTH_DIR)/synth.log)
 
 # floorplan, power grid and pins
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NET) flow/floorplan.tcl flow/pdn.tcl $(FUNC_SDC)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NET) $(call signature,floorplan,flow/floorplan.tcl flow/pdn.tcl $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
 # scan flop swap
 scan: $(FLOW_DIR)/2_scan.odb
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(call signature,scan,flow/scan_swap.tcl,$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
 
 # global and detailed placement
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb flow/place.tcl $(FUNC_SDC)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 # both corners and both modes, for the stages behind the clock tree
@@ -63,34 +68,34 @@ TIMING_FILES := flow/corners.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # scan chains, stitched by location
 scan-stitch: $(FLOW_DIR)/4_scan_stitch.odb
-$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb flow/scan_stitch.tcl $(FUNC_SDC)
+$(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb $(call signature,scan-stitch,flow/scan_stitch.tcl $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/scan_stitch.tcl,$(FLOW_DIR)/4_scan_stitch.log)
 
 # clock tree and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb flow/cts.tcl $(TIMING_FILES)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
 
 # global and detailed routing
 route: $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(TIMING_FILES)
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
 # ECO on the routed design, for the last timing misses
 # The stage copies the routed database when nothing misses, so that finish
 # always reads eco.odb.
 eco: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(TIMING_FILES)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_route.odb $(call signature,eco,flow/eco.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
 # fill, final database and DEF
 finish: $(FLOW_DIR)/final.def
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb flow/finish.tcl $(TIMING_FILES)
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb $(call signature,finish,flow/finish.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl,$(FLOW_DIR)/7_finish.log)
 
 # GDS merge and layout picture
 gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/def_to_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call signature,gds,scripts/def_to_gds.py scripts/layout_image.py,$(GDS_SETTINGS))
 	$(call logged,$(or $(PYTHON_EXE),python3) scripts/def_to_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds,$(FLOW_DIR)/8_gds.log)
 	$(call logged,$(or $(PYTHON_EXE),python3) scripts/layout_image.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png,$(FLOW_DIR)/8_image.log)
 
