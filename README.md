@@ -58,6 +58,8 @@ Open:
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
 
+A stage is redone when the content of its inputs changes, not their dates. Each time make starts, `scripts/signature.sh` hashes every stage's scripts, sources, constraints, tool version and platform into `build/flow/signatures/`, and rewrites a stage's file only when that hash changes, which redoes the stage and those after it. A fresh checkout over a kept `build/` therefore redoes nothing, and `make -n` refreshes the signatures as well. A stage that fails loses its output. To redo a stage for another reason, such as an edited rule in `tools/tools.mk`, delete its file in `build/flow/signatures/`.
+
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface and plan-review table |
@@ -67,7 +69,7 @@ The project needs the installed sign-off command `signoff` (configured in `signo
 | `tests/` | Reset X-check and scan shift benches, generated cases in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing stages |
-| `scripts/` | Floorplan check, feed points, GDS merge, scan shift and target measurement, layout picture |
+| `scripts/` | Floorplan check, feed points, GDS merge, scan shift and target measurement, layout picture, stage signatures |
 | `signoff/` | Sign-off configuration, limits and open items |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands and versions |
