@@ -50,6 +50,8 @@ else
 fi
 
 # replace the file in one step
+# The scratch file is made readable to all, because mktemp makes it private.
 scratch=$(mktemp "$signature.XXXXXX") || exit 1
-printf '%s\n' "$text" > "$scratch" && mv -f "$scratch" "$signature" || { rm -f "$scratch"; exit 1; }
+printf '%s\n' "$text" > "$scratch" && chmod 644 "$scratch" && mv -f "$scratch" "$signature" \
+  || { rm -f "$scratch"; exit 1; }
 echo "$signature"
