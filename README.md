@@ -8,7 +8,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ## Targets and results
 
-Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. Later commits changed only RTL assertions, documents, the measurement record and the hand-off target, so no figure below has moved. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. Later commits changed only RTL assertions, documents, the measurement record, the hand-off target and how make decides what to redo, so no figure below has moved. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
