@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=axi",
       "+test=open_end",
-      "+test=long_list"
+      "+test=long_list",
+      "+test=east_boundary"
     ],
     "timescale": "1ns/1ps"
   },

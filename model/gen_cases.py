@@ -369,7 +369,7 @@ def unguarded_growth(window, priors, iterations):
 
 def main():
     builders = [workload_case, iter1_case, iter4_case, singles_case, chains_case, burst_case,
-                shots_case, open_end_case, resets_case, axi_case, long_list_case]
+                shots_case, open_end_case, resets_case, axi_case, long_list_case, east_boundary_case]
     tiles = {}
     for builder in builders:
         case = builder()
@@ -413,6 +413,42 @@ def main():
     if long_list.events <= 128 or long_list.steps == 0:
         raise RuntimeError("long_list: the first list is not longer than 128 entries or step 0 is cut")
 
+
+def east_boundary_case():
+    # Detector 144, plaquette (4, 10) of round 2, is in lane 0, which holds the weight of its
+    # minus-only east boundary edge until the write of slot 5. In the first shot the event at 144
+    # gives that edge a weight of 1 or 2, so it is probed at the first check, which cuts the
+    # window by less than one probed edge. A held weight of 0 or above 2 lets the window run.
+    # In the second shot a lone event at plaquette (3, 9) has 144 as a neighbour whose boundary
+    # edges weigh 3 or more, so a lighter held weight moves the correction onto qubit (3, 10).
+    case = Case("east_boundary")
+    anchor = 2 * PLAQUETTES + 24
+
+    def held_weight(words):
+        rounds = len(words)
+        syndromes = [word & ((1 << PLAQUETTES) - 1) for word in words]
+        events = event_vector([now ^ before for now, before in zip(syndromes, [0] + syndromes[:-1])])
+        weights, _ = run_bp(events, rounds, 0, case.priors, case.iterations)
+        return int(weights[window_lattice(rounds, 0).slot[7, anchor]])
+
+    # take the first seed whose budget edge shot weighs the held edge at 1 or 2
+    for seed in range(1, 65):
+        try:
+            words = budget_edge_shot(8, anchor, seed, case.priors, case.iterations)
+        except RuntimeError:
+            continue
+        if held_weight(words) <= 2:
+            break
+    else:
+        raise RuntimeError("east_boundary: no budget edge shot probes the held edge")
+    case.add_shot(words)
+
+    # lone event beside detector 144
+    words = event_shot(4, [(2, 19)])
+    if held_weight(words) < 3:
+        raise RuntimeError("east_boundary: the held edge of the lone event weighs %d" % held_weight(words))
+    case.add_shot(words)
+    return case
 
 if __name__ == "__main__":
     sys.exit(main())
