@@ -20,7 +20,8 @@ TCL_SCRIPT = os.path.join("scripts", "measure_targets.tcl")
 STAGES = ["final.def", "6_route.def", "5_cts.def", "4_scan_stitch.def", "3_place.def"]
 
 BENCH_FILES = ["tb/fakeram_256x64.sv", "tb/fakeram7_256x32.sv", "tb/ufd_tile_tb.sv"]
-WORKLOAD = ["+test=workload", "+period_ns=1.111"]
+KIT_CELLS = "tb/kit_cells.sv"
+WORKLOAD = ["+test=workload", "+period_ns=1.111", "+verilator+seed+1"]
 SCOPE = "activity_top/bench/dut"
 
 # limits as (kind, value): max is "at most", below is "under", near is "within 1 of"
@@ -62,10 +63,10 @@ def tail(path, lines=15):
         return "".join(handle.readlines()[-lines:])
 
 
-def openroad(parts, def_file, log_path, extra_env=None):
+def openroad(parts, def_file, log_path, extra_env=None, threads=4):
     env = dict(os.environ, MEASURE_DEF=def_file, MEASURE_PARTS=",".join(parts))
     env.update(extra_env or {})
-    status = run_logged(["openroad", "-exit", "-no_init", "-threads", "4", TCL_SCRIPT], log_path, env=env)
+    status = run_logged(["openroad", "-exit", "-no_init", "-threads", str(threads), TCL_SCRIPT], log_path, env=env)
     with open(log_path, errors="replace") as handle:
         text = handle.read()
     results = {}
@@ -91,25 +92,33 @@ def number(results, name):
 
 # activity of the workload on the layout's own netlist
 
-def cell_models(sim_dir):
-    # The kit ships models of its RVT cells only. The LVT and SLVT cells
-    # share their functions, so renamed copies stand in for them.
-    source = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
-    files = sorted(glob.glob(os.path.join(source, "asap7sc7p5t_*_RVT_*.v")))
-    if not files:
-        raise MeasureError(f"no cell models in {source}")
-    model_dir = os.path.join(sim_dir, "cells")
-    os.makedirs(model_dir, exist_ok=True)
-    models = []
-    for path in files:
-        with open(path) as handle:
-            text = handle.read()
-        for threshold in ("R", "L", "SL"):
-            target = os.path.join(model_dir, f"{os.path.basename(path)[:-2]}_{threshold}.v")
-            with open(target, "w") as handle:
-                handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
-            models.append(target)
-    return models
+def kit_liberty(corner):
+    folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
+    files = []
+    for threshold in ("LVT", "RVT", "SLVT"):
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            files += glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{threshold}_{corner}_nldm_*.lib.gz"))
+        files.append(os.path.join(folder, f"asap7sc7p5t_SEQ_{threshold}_{corner}_nldm_220123.lib"))
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing or len(files) != 15:
+        raise MeasureError(f"kit Liberty incomplete: {len(files)} files, missing {', '.join(missing)}")
+    return files
+
+
+# Models are written from the Liberty functions, because the bench fails
+# on the netlist with the register models of the kit's Verilog, whose
+# UDPs the two-state simulator runs in zero delay. The clock gates and the
+# reset bypass cells come from the bench's kit_cells.sv.
+def cell_models(netlist, sim_dir):
+    target = os.path.join(sim_dir, "cells.sv")
+    command = [sys.executable, os.path.join("scripts", "cell_models.py"), "--netlist", netlist,
+               "--given", KIT_CELLS, "-o", target]
+    for path in kit_liberty("SS"):
+        command += ["--liberty", path]
+    if run_logged(command, os.path.join(sim_dir, "cells.log")) != 0:
+        print(tail(os.path.join(sim_dir, "cells.log")), end="", flush=True)
+        raise MeasureError("no cell models for the netlist")
+    return [KIT_CELLS, target]
 
 
 WRAPPER = """`timescale 1ns/1ps
@@ -134,9 +143,10 @@ endmodule
 
 
 def build_simulation(netlist, sim_dir):
-    # reuse a build of the same netlist and bench
+    # reuse a build of the same netlist, models and bench
+    models = cell_models(netlist, sim_dir)
     hasher = hashlib.sha256(WRAPPER.encode())
-    for path in [netlist, *BENCH_FILES]:
+    for path in [netlist, *models, *BENCH_FILES]:
         with open(path, "rb") as handle:
             hasher.update(handle.read())
     digest = hasher.hexdigest()[:16]
@@ -148,14 +158,14 @@ def build_simulation(netlist, sim_dir):
                 progress(f"simulation {digest} of this netlist and bench already built")
                 return binary
     shutil.rmtree(os.path.join(sim_dir, "obj"), ignore_errors=True)
-    models = cell_models(sim_dir)
     wrapper = os.path.join(sim_dir, "activity_top.sv")
     with open(wrapper, "w") as handle:
         handle.write(WRAPPER)
     command = ["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", "4", "--timescale", "1ns/1ps", "--top-module", "activity_top", wrapper,
+               "-j", "4", "-O1", "--output-split-cfuncs", "1000", "--x-initial", "unique", "--x-assign", "unique",
+               "--timescale", "1ns/1ps", "--top-module", "activity_top", wrapper,
                *BENCH_FILES, netlist, *models, "-Mdir", os.path.join(sim_dir, "obj"), "-o", "Vactivity"]
-    progress("building the bench on the netlist, about ten minutes")
+    progress("building the bench on the netlist, about three minutes")
     log = os.path.join(sim_dir, "build.log")
     if run_logged(command, log) != 0 or not os.path.isfile(binary):
         print(tail(log), end="", flush=True)
@@ -176,9 +186,11 @@ def bench_figures(log_path):
 def simulate(binary, sim_dir):
     # full run for the windows and the bench's own verdict
     full_log = os.path.join(sim_dir, "workload.log")
-    run_logged([binary, *WORKLOAD], full_log)
+    status = run_logged([binary, *WORKLOAD], full_log)
     figures, verdict = bench_figures(full_log)
     progress(f"bench on the netlist: {verdict}")
+    if status != 0 or verdict != "PASS":
+        raise MeasureError(f"the bench fails on the netlist (status {status}): {verdict}")
     windows = {}
     for window in ("busy", "idle"):
         start, end = f"{window}_start_ns", f"{window}_end_ns"
@@ -197,8 +209,11 @@ def simulate(binary, sim_dir):
         run_logged([binary, *WORKLOAD, f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
                     f"+dump_file={vcd}"], log)
         with open(log, errors="replace") as handle:
-            if not re.search(r"^ACTIVITY dumped", handle.read(), re.M) or not os.path.isfile(vcd):
-                raise MeasureError(f"the {window} run wrote no activity")
+            text = handle.read()
+        if re.search(r"\bERROR\b", text):
+            raise MeasureError(f"the {window} run reports errors, see {log}")
+        if not re.search(r"^ACTIVITY dumped", text, re.M) or not os.path.isfile(vcd):
+            raise MeasureError(f"the {window} run wrote no activity")
         progress(f"{window} activity {os.path.getsize(vcd) / 1e6:.0f} MB")
         return vcd
 
@@ -207,26 +222,75 @@ def simulate(binary, sim_dir):
     return vcds, windows, verdict
 
 
-def standard_cell_power(text, window):
-    # Total less the macro group of report_power, in watts
-    match = re.search(rf"^POWER BEGIN {window}$(.*?)^POWER END {window}$", text, re.M | re.S)
-    if not match:
-        raise MeasureError(f"no power report for the {window} window")
-    rows = {}
-    for line in match.group(1).splitlines():
-        words = line.split()
-        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-            try:
-                rows[words[0]] = float(words[4])
-            except ValueError:
-                raise MeasureError(f"unreadable power row: {line.strip()}")
-    if "Total" not in rows or "Macro" not in rows:
-        raise MeasureError(f"the {window} power report has no total or macro row")
-    annotated = re.search(rf"reading {window} activity .*?^Annotated (\d+) pin activities", text, re.M | re.S)
-    if not annotated or int(annotated.group(1)) == 0:
-        raise MeasureError(f"no activity annotated from the {window} window")
-    rows["annotated"] = int(annotated.group(1))
-    return rows["Total"] - rows["Macro"], rows
+def power_figures(text, corner):
+    # Each window's report_power rows and the sums of the cell groups, in
+    # watts. The groups must add up to the report's total less its macro
+    # row, or a cell was lost or counted twice.
+    figures = {}
+    for window in ("busy", "idle"):
+        match = re.search(rf"^POWER BEGIN {window}$(.*?)^POWER END {window}$", text, re.M | re.S)
+        if not match:
+            raise MeasureError(f"no {corner} power report for the {window} window")
+        rows = {}
+        for line in match.group(1).splitlines():
+            words = line.split()
+            if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+                try:
+                    rows[words[0]] = float(words[4])
+                except ValueError:
+                    raise MeasureError(f"unreadable power row: {line.strip()}")
+        if "Total" not in rows or "Macro" not in rows:
+            raise MeasureError(f"the {corner} {window} power report has no total or macro row")
+        annotated = re.search(rf"reading {window} activity .*?^Annotated (\d+) pin activities", text, re.M | re.S)
+        if not annotated or int(annotated.group(1)) == 0:
+            raise MeasureError(f"no activity annotated from the {window} window")
+        groups = {}
+        for line in text.splitlines():
+            if not line.startswith(f"GROUP {window} "):
+                continue
+            words = line.split(None, 7)
+            if len(words) != 8:
+                raise MeasureError(f"unreadable group line: {line}")
+            groups[(words[2], words[7])] = (int(words[3]), float(words[4]), float(words[5]), float(words[6]))
+        if ("total", "all") not in groups:
+            raise MeasureError(f"no {corner} cell groups for the {window} window")
+        cells = rows["Total"] - rows["Macro"]
+        summed = sum(groups[("total", "all")][1:])
+        if cells <= 0 or abs(summed - cells) > 0.005 * cells:
+            raise MeasureError(f"{corner} {window}: the cell groups add up to {summed:.6g} W, "
+                               f"the report to {cells:.6g} W")
+        figures[window] = {"cells": cells, "rows": rows, "groups": groups, "annotated": int(annotated.group(1))}
+    return figures
+
+
+def write_breakdown(path, figures, windows, stage):
+    idle = figures["SS"]["idle"]
+    busy = figures["SS"]["busy"]
+    total = idle["cells"]
+    lines = [f"Standard-cell power on {stage}, workload run, SS (0.63 V, 100 C) unless a column says TT",
+             f"idle window {windows['idle'][0]:.0f} to {windows['idle'][1]:.0f} ns, "
+             f"busy window {windows['busy'][0]:.0f} to {windows['busy'][1]:.0f} ns", ""]
+    for corner in ("SS", "TT"):
+        lines.append(f"{corner}: idle {1e3 * figures[corner]['idle']['cells']:.3f} mW, "
+                     f"busy {1e3 * figures[corner]['busy']['cells']:.3f} mW, "
+                     f"ratio {100 * figures[corner]['idle']['cells'] / figures[corner]['busy']['cells']:.2f} %, "
+                     f"SRAM macros (in neither) idle {1e3 * figures[corner]['idle']['rows']['Macro']:.3f} mW")
+    for table, title in (("unit", "Idle power by unit (instance-name prefix)"),
+                         ("clock", "Idle power by clock branch"),
+                         ("threshold", "Idle power by threshold class and cell kind")):
+        lines += ["", title, f"{'group':34} {'cells':>6} {'internal':>10} {'switching':>10} {'leakage':>10} "
+                  f"{'total uW':>10} {'share':>6} {'busy uW':>10} {'TT idle':>10}"]
+        rows = [(group, values) for (kind, group), values in idle["groups"].items() if kind == table]
+        rows.sort(key=lambda row: -sum(row[1][1:]))
+        for group, (count, internal, switching, leakage) in rows:
+            busy_total = sum(busy["groups"].get((table, group), (0, 0, 0, 0))[1:])
+            tt_total = sum(figures["TT"]["idle"]["groups"].get((table, group), (0, 0, 0, 0))[1:])
+            group_total = internal + switching + leakage
+            lines.append(f"{group:34} {count:>6} {1e6 * internal:>10.2f} {1e6 * switching:>10.2f} "
+                         f"{1e6 * leakage:>10.2f} {1e6 * group_total:>10.2f} {100 * group_total / total:>5.1f}% "
+                         f"{1e6 * busy_total:>10.2f} {1e6 * tt_total:>10.2f}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 # limits and the verdict
@@ -332,7 +396,7 @@ def main():
     if os.path.isfile(layout):
         if os.path.exists(netlist):
             os.remove(netlist)
-        parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist"] if "power" in only else [])
+        parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist", "parasitics"] if "power" in only else [])
         layout_results, _ = openroad(
             parts, layout, os.path.join(args.out, "layout.log"),
             {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist})
@@ -389,42 +453,56 @@ def main():
             clock_row(f"insertion_branch_{label}_ps", key, f"insertion_{clock}_ps",
                       f"{layout_results.get(key + '_sinks', '?')} sinks")
 
-    # idle over full-load power, standard cells only
+    # idle over full-load power, standard cells only, at SS with TT beside
     def idle_ratio():
         if not os.path.isfile(layout):
             raise MeasureError("no layout DEF")
         if not os.path.isfile(netlist):
             raise MeasureError("no netlist written from the layout")
+        spef = args.spef or layout_results.get("spef_file", "")
+        if not spef or not os.path.isfile(spef):
+            raise MeasureError("no parasitics for the power sessions")
         sim_dir = os.path.join(args.out, "sim")
         os.makedirs(sim_dir, exist_ok=True)
         binary = build_simulation(netlist, sim_dir)
-        vcds, windows, verdict = simulate(binary, sim_dir)
-        results, text = openroad(["power"], layout, os.path.join(args.out, "power.log"),
-                                 {"MEASURE_SPEF": args.spef, "MEASURE_SCOPE": SCOPE,
-                                  "MEASURE_VCD_BUSY": vcds["busy"], "MEASURE_VCD_IDLE": vcds["idle"]})
-        if results.get("session_failed"):
-            raise MeasureError("the power session failed")
-        busy, busy_rows = standard_cell_power(text, "busy")
-        idle, idle_rows = standard_cell_power(text, "idle")
-        for window, rows_of in (("busy", busy_rows), ("idle", idle_rows)):
-            info.append((f"power_{window}_mw", 1e3 * (rows_of["Total"] - rows_of["Macro"]),
-                         f"standard cells, {windows[window][0]:.0f} to {windows[window][1]:.0f} ns, "
-                         f"{rows_of['annotated']} pins annotated"))
-        if busy <= 0:
-            raise MeasureError("full-load power is not positive")
-        if verdict != "PASS":
-            # The figure is still shown, but a bench that fails on this
-            # netlist gives no trustworthy activity.
-            rows.append(("idle_power_ratio_pct", 100.0 * idle / busy, limit_text(*limits["idle_power_ratio_pct"]),
-                         "FAIL", f"bench on the netlist: {verdict[:60]}"))
-            return None
-        return 100.0 * idle / busy
+        vcds, windows, _ = simulate(binary, sim_dir)
+
+        def session(corner):
+            log = os.path.join(args.out, f"power_{corner.lower()}.log")
+            results, text = openroad(["power"], layout, log,
+                                     {"MEASURE_SPEF": spef, "MEASURE_SCOPE": SCOPE, "MEASURE_CORNER": corner,
+                                      "MEASURE_VCD_BUSY": vcds["busy"], "MEASURE_VCD_IDLE": vcds["idle"]},
+                                     threads=2)
+            if results.get("session_failed"):
+                raise MeasureError(f"the {corner} power session failed")
+            return corner, power_figures(text, corner)
+
+        start = time.time()
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            figures = dict(pool.map(session, ("SS", "TT")))
+        progress(f"power at SS and TT took {time.time() - start:.0f} s")
+        for corner in ("SS", "TT"):
+            for window in ("busy", "idle"):
+                start_ns, end_ns = windows[window]
+                info.append((f"power_{window}_{corner.lower()}_mw", 1e3 * figures[corner][window]["cells"],
+                             f"standard cells, {start_ns:.0f} to {end_ns:.0f} ns, "
+                             f"{figures[corner][window]['annotated']} pins annotated"))
+        info.append(("idle_power_ratio_tt_pct",
+                     100.0 * figures["TT"]["idle"]["cells"] / figures["TT"]["busy"]["cells"], "at TT, no limit"))
+        for corner in ("SS", "TT"):
+            for threshold in ("LVT", "RVT", "SLVT"):
+                leakage = sum(values[3] for (table, group), values in figures[corner]["idle"]["groups"].items()
+                              if table == "threshold" and group.startswith(threshold + " "))
+                info.append((f"leakage_{threshold.lower()}_{corner.lower()}_uw", 1e6 * leakage,
+                             "standard cells, idle window state"))
+        breakdown = os.path.join(args.out, "idle_power.txt")
+        write_breakdown(breakdown, figures, windows, stage)
+        progress(f"idle power by unit, clock branch and threshold class in {breakdown}")
+        return 100.0 * figures["SS"]["idle"]["cells"] / figures["SS"]["busy"]["cells"]
 
     if "power" in only:
         try:
-            ratio = idle_ratio()
-            if ratio is not None:
-                measure("idle_power_ratio_pct", ratio, f"workload on {stage}")
+            measure("idle_power_ratio_pct", idle_ratio(), f"workload on {stage}, SS")
         except MeasureError as error:
             progress(f"idle_power_ratio_pct cannot be measured: {error}")
             measure("idle_power_ratio_pct", None, str(error))

@@ -32,12 +32,18 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-if {"clock" in $parts || "power" in $parts} {
+set timed [expr {"clock" in $parts || "power" in $parts || "parasitics" in $parts}]
+set corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : "SS"}]
+if {$corner ni {SS TT}} {
+  error "unknown corner $corner"
+}
+if {$timed} {
+  progress "reading the $corner Liberty"
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
@@ -126,7 +132,7 @@ if {"netlist" in $parts} {
   progress "netlist written to $::env(MEASURE_NETLIST)"
 }
 
-if {!("clock" in $parts || "power" in $parts)} {
+if {!$timed} {
   progress "done"
   exit 0
 }
@@ -157,6 +163,7 @@ if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
   write_spef $spef_file
   read_spef $spef_file
   result parasitics extracted
+  result spef_file $spef_file
 } else {
   progress "estimating parasitics from placement"
   source $platform/setRC.tcl
@@ -289,28 +296,97 @@ if {"clock" in $parts} {
 }
 
 if {"power" in $parts} {
-  # power in each activity window, standard cells only
-  # The SRAM macros are left out of both figures, as the target asks.
+  # power of each window, standard cells only
+  # The SRAM macros are left out of every figure, as the target asks.
   set scope $::env(MEASURE_SCOPE)
+  set scene [sta::cmd_scene]
 
-  # find the free-running part of the core clock network
-  set free_clock_pins {}
-  set nets [get_nets core_clk]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -quiet -of_objects $net] {
-      lappend free_clock_pins $pin
-      if {[get_property $pin direction] ne "input"} continue
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend nets [get_nets -of_objects $output]
+  # clock branch of each tree cell and register
+  # Walk from the core clock port through buffers and inverters. A root
+  # gate of clkrst starts its own branch, so the walk goes on from its
+  # output under the gate's name.
+  set tree_branch {}
+  set register_branch {}
+  set pending [list [list [[$block findBTerm core_clk] getNet] free]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net branch
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set name [plain_name [$inst getName]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[regexp {^ICG} $master]} {
+        if {![regexp {^clkrst\.([a-z]+)_gate\.} $name -> gate]} {
+          error "clock gate $name is not a root gate of clkrst"
         }
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        dict set tree_branch $name $gate
+        lappend pending [list [[$inst findITerm GCLK] getNet] $gate]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        if {[dict exists $tree_branch $name]} continue
+        dict set tree_branch $name $branch
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $branch]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set register_branch $name $branch
       }
     }
   }
-  progress "[llength $free_clock_pins] pins on the free-running core clock network"
+  progress "[dict size $tree_branch] clock tree cells and [dict size $register_branch] registers on the core clock"
+
+  # unit and threshold class of each cell
+  proc unit_of {name} {
+    if {[regexp {^([A-Za-z_]+[A-Za-z])(\[[0-9]+\])?\.} $name -> unit]} {
+      return $unit
+    }
+    foreach {pattern label} {
+      ^clkbuf        "clock tree (top)"
+      ^hold          "hold buffers (top)"
+      ^(rebuffer|load_slew|split|wire) "repair buffers (top)"
+      ^(input|output|.*_port$|scan_) "port buffers (top)"
+    } {
+      if {[regexp $pattern $name]} {
+        return $label
+      }
+    }
+    return "logic (top)"
+  }
+  set cells {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {^fakeram} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> suffix]} {
+      error "cell $master has no threshold class"
+    }
+    set name [plain_name [get_full_name $cell]]
+    set threshold [dict get {L LVT R RVT SL SLVT} $suffix]
+    if {[regexp {^ICG} $master]} {
+      set kind "clock gates"
+    } elseif {[dict exists $register_branch $name]} {
+      set kind "registers"
+    } elseif {[dict exists $tree_branch $name]} {
+      set kind "clock buffers"
+    } else {
+      set kind "logic"
+    }
+    if {[dict exists $tree_branch $name]} {
+      set clock "[dict get $tree_branch $name] branch, tree"
+    } elseif {[dict exists $register_branch $name]} {
+      set clock "[dict get $register_branch $name] branch, registers"
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+      error "register $name has no clock from core_clk"
+    } else {
+      set clock "data logic"
+    }
+    lappend cells [list $cell [unit_of $name] $clock $threshold $kind]
+  }
+  progress "[llength $cells] standard cells grouped"
+
   foreach window {busy idle} {
     set variable MEASURE_VCD_[string toupper $window]
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
@@ -318,19 +394,29 @@ if {"power" in $parts} {
     }
     progress "reading $window activity $::env($variable)"
     read_vcd -scope $scope $::env($variable)
-
-    # The simulator's dump misses most edges of the bench's own clock, so
-    # the free-running network gets two edges a core_clk period, as the
-    # bench runs it in both windows. The gate outputs keep their dumped
-    # activity.
-    set density [expr {2.0 / ([get_property [get_clocks core_clk] period] * 1e-12)}]
-    foreach pin $free_clock_pins {
-      sta::set_power_pin_activity $pin $density 0.5
-    }
     report_activity_annotation
     puts "POWER BEGIN $window"
     report_power -digits 6
     puts "POWER END $window"
+
+    # sum the cells of each group
+    set sums {}
+    foreach entry $cells {
+      lassign $entry cell unit clock threshold kind
+      lassign [sta::instance_power $cell $scene] internal switching leakage
+      foreach key [list [list unit $unit] [list clock $clock] [list threshold "$threshold $kind"] [list total all]] {
+        if {![dict exists $sums $key]} {
+          dict set sums $key {0 0.0 0.0 0.0}
+        }
+        lassign [dict get $sums $key] count sum_internal sum_switching sum_leakage
+        dict set sums $key [list [incr count] [expr {$sum_internal + $internal}] \
+          [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}]]
+      }
+    }
+    dict for {key values} $sums {
+      lassign $key table group
+      puts "GROUP $window $table [join [concat $values] { }] $group"
+    }
   }
 }
 
