@@ -806,3 +806,24 @@ Every target holds at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, in both mo
    * - Utilisation
      - 53% at the floorplan stage
      - Floorplan check
+
+Idle power
+----------
+
+The idle power target compares two windows of the testbench's workload run (``+test=workload``) on the routed netlist, both with the design's own activity and the extracted parasitics at SS. Each term is the standard-cell power of its window, so the SRAM macros are in neither. The bench prints the window bounds as ``FIGURE`` lines, in whole nanoseconds rounded inward, and the sign-off power stage takes the same busy window.
+
+.. list-table:: Power windows of the workload run
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Window
+     - Starts
+     - Ends
+   * - Busy (``busy_start_ns``, ``busy_end_ns``)
+     - When the round that triggers the first open window is accepted
+     - When the round that triggers the last open window of the first run of open windows is accepted, so the window covers whole periods of the open-window schedule (ingest, decode and masks)
+   * - Idle (``idle_start_ns``, ``idle_end_ns``)
+     - 100 core cycles after the stream's final register reads, which follow the last mask by at least 200 cycles
+     - 2,000 core cycles later, with the syndrome stream paused, no masks and no register-port traffic
+
+The ratio is the idle figure over the busy figure at SS, and it must not exceed 15%. The TT figure is reported beside it for reference. The measurement script also writes the idle power of each unit, clock branch and threshold class into ``idle_power.txt`` in its output folder, so that you can see what still toggles while the stream is paused. The bench must pass on the netlist, or no ratio is given.
