@@ -38,7 +38,7 @@ NEAR_TOLERANCE = 1.0
 
 MACRO_GROUPS = ["message_banks", "edge_banks", "vertex_banks", "boundary_lists", "peel_bitmap"]
 BRANCHES = [("ingest", "core_clk"), ("bp", "core_clk"), ("backend", "core_clk"),
-            ("free", "core_clk"), ("axi", "axi_clk")]
+            ("free", "core_clk"), ("axi", "axi_clk"), ("config", "axi_clk")]
 
 
 class MeasureError(Exception):

@@ -193,7 +193,7 @@ if {"clock" in $parts} {
   # Walk down from each gate output through the tree's buffers and
   # inverters. A sink that no gate reaches is on the free branch.
   set gates {}
-  foreach name {ingest bp backend axi} {
+  foreach name {ingest bp backend axi config} {
     set gate [get_cells -quiet "clkrst.${name}_gate.gate_cell"]
     if {[llength $gate] != 1} {
       error "no clock gate clkrst.${name}_gate"
