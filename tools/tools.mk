@@ -103,10 +103,9 @@ floorplan-check: $(FLOW_DIR)/3_place.odb
 # The checker refuses inputs behind a symbolic link or in its working
 # folder, so it runs in the real folder with its inputs one level down.
 # Both resets are held for 16 core cycles, which covers eight cycles of the
-# register-port clock and both synchronisers. The reference reads some
-# arrays past their end, which gives x, so an x of the RTL may take any
-# value. Arguments: the netlist, the working folder, further lines of the
-# job and the command that copies the netlist.
+# register-port clock and both synchronisers. Arguments: the netlist, the
+# working folder, further lines of the job and the command that copies the
+# netlist.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 define run_equiv
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -122,7 +121,6 @@ define run_equiv
 	  echo "verilog_design2_top: 'ufd_tile'"; \
 	  echo "liberty_files: [$(LIB_LIST)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk']"; \
 	  echo "reset: {rst_n: 0, s_axi_aresetn: 0}"; \
