@@ -18,10 +18,12 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# move the root gates beside the clock pin
-# The ingest, BP and back-end gates sit in a row just south of core_clk,
-# so that the three gated branches split at the root and their trees start
-# level with the free branch.
+# start the root gates beside the clock pin
+# The ingest, BP and back-end gates start in a row just south of core_clk.
+# Note that the tree builder then moves each gate toward the registers of
+# its branch, 60 to 175 um from the pin in run r03, so the trunk up to the
+# gates stays ungated. Gates held at the pin were tried once and broke
+# setup and placement legality at the tree stage (run r04 record).
 set root_box [[$block findBTerm core_clk] getBBox]
 set root_x [$root_box xCenter]
 set root_y [$root_box yMin]
