@@ -32,12 +32,16 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
+# The corner is SS unless MEASURE_CORNER names another. Of the kit's two
+# fast views of the RVT simple cells the older one is taken, as in the flow.
+set process [expr {[info exists ::env(MEASURE_CORNER)] ? [string toupper $::env(MEASURE_CORNER)] : "SS"}]
 if {"clock" in $parts || "power" in $parts} {
+  progress "reading the $process views"
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
@@ -131,7 +135,7 @@ if {!("clock" in $parts || "power" in $parts)} {
   exit 0
 }
 
-# constraints and parasitics at the slow corner
+# constraints and parasitics at the chosen corner
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
