@@ -59,43 +59,64 @@ measure:
 # The rule does not rebuild the layout, so run gds first. Each corner's
 # timing model comes from a session of its own, because with several
 # corners loaded the fast model gets the slow clock-to-output. The views'
-# SDC leaves out the driving cell, which the model would add to every arc.
+# SDCs leave out the driving cell, which the model would add to every arc.
+# The kit has one set of RC rules, so the slow session extracts once and
+# every corner gets the same parasitics.
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_VIEWS := ufd_tile.gds ufd_tile.lef $(foreach corner,$(HANDOFF_CORNERS),ufd_tile_$(corner).lib ufd_tile_$(corner).spef) \
-  ufd_tile.v ufd_tile_func.sdc ufd_tile_shift.sdc ufd_tile_clock_report.txt
+HANDOFF_CLOCK_CORNERS := ss ff
+HANDOFF_MODEL_SDC := constraints/func_model.sdc
+HANDOFF_VIEWS := ufd_tile.gds ufd_tile.lef ufd_tile.v ufd_tile_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),ufd_tile_$(corner).lib ufd_tile_$(corner).spef) \
+  ufd_tile_func.sdc ufd_tile_shift.sdc ufd_tile_func_model.sdc ufd_tile_clock_report.txt \
+  ufd_tile_register_port.txt
+HANDOFF_SESSION = openroad -exit -no_init -threads 4
 
 handoff:
-	@for input in final.def final.v final.gds; do \
+	@for input in final.def final.gds; do \
 	  test -s $(FLOW_DIR)/$$input || { echo "handoff: $(FLOW_DIR)/$$input is missing, run make gds first"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: copying the layout, netlist and constraints"
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: copying the layout and the model constraints"
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/ufd_tile.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/ufd_tile.v
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/ufd_tile_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/ufd_tile_shift.sdc
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: $$corner corner, log in $(HANDOFF_DIR)/$$corner.log"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(FLOW_DIR)/final.def \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
-	    HANDOFF_LEF=$$(test $$corner = ss && echo $(HANDOFF_DIR)/ufd_tile.lef) \
-	    openroad -exit -no_init -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -n 30 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	  grep -q '^handoff: done$$' $(HANDOFF_DIR)/$$corner.log || { tail -n 30 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	cp $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/ufd_tile_func_model.sdc
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/func.sdc
+	grep -v '^ *set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_WORK)/shift.sdc
+	@for step in ss:func tt:func ff:func ss:shift; do \
+	  corner=$${step%:*}; mode=$${step#*:}; \
+	  first=$$(test $$corner = ss && echo 1 || echo 0); \
+	  log=$(HANDOFF_WORK)/$$corner-$$mode.log; \
+	  test $$first = 1 || cp $(HANDOFF_DIR)/ufd_tile_ss.spef $(HANDOFF_DIR)/ufd_tile_$$corner.spef; \
+	  echo "handoff: $$corner corner, $$mode mode, log in $$log"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_FIRST=$$first HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DEF=$(FLOW_DIR)/final.def \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/ufd_tile_$$corner.spef HANDOFF_SDC=$(HANDOFF_WORK)/$$mode.sdc \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) $(HANDOFF_SESSION) flow/handoff.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; exit 1; }; \
+	  grep -q '^handoff: done$$' $$log || { tail -n 30 $$log; exit 1; }; \
 	done
-	@echo "handoff: measuring the clock tree, log in $(HANDOFF_DIR)/measure.log"
-	python3 scripts/measure_targets.py --flow $(FLOW_DIR) --out $(HANDOFF_DIR)/measure --only clock \
-	  > $(HANDOFF_DIR)/measure.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/measure.log; exit 1; }
-	awk '/^target +value/ { table = 1 } table && /^$$/ { exit } table' $(HANDOFF_DIR)/measure.log \
+	@echo "handoff: cleaning up the abstract"
+	$(PYTHON_IMAGE) scripts/handoff_views.py lef $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/ufd_tile.lef
+	@for corner in $(HANDOFF_CLOCK_CORNERS); do \
+	  log=$(HANDOFF_WORK)/clock-$$corner.log; \
+	  echo "handoff: insertion delay at $$corner, log in $$log"; \
+	  MEASURE_CORNER=$$corner MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_PARTS=clock \
+	    MEASURE_SPEF=$(HANDOFF_DIR)/ufd_tile_$$corner.spef MEASURE_SDC=$(HANDOFF_WORK)/func.sdc \
+	    $(HANDOFF_SESSION) scripts/measure_targets.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	done
+	python3 scripts/handoff_views.py clock --layout $(FLOW_DIR)/final.def \
+	  $(foreach corner,$(HANDOFF_CLOCK_CORNERS),--log $(corner)=$(HANDOFF_WORK)/clock-$(corner).log) \
 	  > $(HANDOFF_DIR)/ufd_tile_clock_report.txt
+	@echo "handoff: register-port arcs against flat timing"
+	python3 scripts/handoff_views.py register \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_WORK)/$(corner)-func.log=$(HANDOFF_DIR)/ufd_tile_$(corner).lib) \
+	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	@status=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	  if test -s $(HANDOFF_DIR)/$$view; then echo "handoff: $$view"; \
 	  else echo "handoff: $$view is missing or empty"; status=1; fi; \
 	done; \
-	grep -q '^insertion_' $(HANDOFF_DIR)/ufd_tile_clock_report.txt || { echo "handoff: no insertion delays in the clock report"; status=1; }; \
 	exit $$status
 
 clean:

@@ -2,7 +2,9 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set out_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
 set process [dict get {ss SS tt TT ff FF} $corner]
 set_thread_count 4
 
@@ -39,20 +41,39 @@ read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 # read the routed layout
 progress "reading $::env(HANDOFF_DEF)"
 read_def $::env(HANDOFF_DEF)
+set block [ord::get_db_block]
 
-# write the abstract
-if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne ""} {
-  progress "writing $::env(HANDOFF_LEF)"
-  write_abstract_lef $::env(HANDOFF_LEF)
+# write the abstract and the netlists, once
+# The abstract is cleaned up afterwards, outside this session.
+if {$::env(HANDOFF_FIRST) && $mode eq "func"} {
+  progress "writing the abstract into $work_dir/abstract.lef"
+  write_abstract_lef $work_dir/abstract.lef
+
+  progress "writing the netlist with supply pins"
+  write_verilog -include_pwr_gnd $out_dir/ufd_tile_pg.v
+
+  # Taps and fillers have no logic, so the plain netlist leaves them out.
+  set physical {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      lappend physical $master
+    }
+  }
+  progress "writing the netlist without [join $physical {, }]"
+  write_verilog -remove_cells $physical $out_dir/ufd_tile.v
 }
 
-# extract the routed wires
-# The timer sees the extracted values only once they are read back.
-set spef_file $out_dir/ufd_tile_$corner.spef
-progress "extracting parasitics into $spef_file"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef_file
+# extract the routed wires once, or read them
+# The kit has one set of RC rules, so every corner reads the same values.
+# The timer sees extracted values only once they are read back.
+set spef_file $::env(HANDOFF_SPEF)
+if {$::env(HANDOFF_FIRST) && $mode eq "func"} {
+  progress "extracting parasitics into $spef_file"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+}
+progress "reading parasitics $spef_file"
 read_spef $spef_file
 
 # constrain behind the built tree
@@ -65,7 +86,79 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# write the timing model
+# write the constraints with their reference pins resolved, once
+# The shift mode needs nothing else from this session.
+if {$::env(HANDOFF_FIRST)} {
+  progress "writing $out_dir/ufd_tile_$mode.sdc"
+  write_sdc -no_timestamp $out_dir/ufd_tile_$mode.sdc
+}
+if {$mode eq "shift"} {
+  progress done
+  exit
+}
+
+# flat timing of the register port
+# Each value is the arc that the model gives: a setup or hold margin to the
+# core_clk edge at which the register port's clock rises, or a delay from
+# that edge to an output. Lines read FLAT LABEL PORT ARC EDGE PS.
+proc launch_time {path} {
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]} {
+    error "no launch clock in the tag [$path tag]"
+  }
+  set waveform [[lindex [get_clocks $clock] 0] waveform]
+  return [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]
+}
+
+proc flat_arcs {label} {
+  set count 0
+  foreach port [lsort -dictionary [lmap port [get_ports {s_axi_*}] {get_full_name $port}]] {
+    set pin [get_ports $port]
+    foreach rf {rise fall} {
+      if {[get_property $pin direction] eq "input"} {
+        foreach {arc side} {setup max hold min} {
+          set worst ""
+          foreach end [find_timing_paths -${rf}_from $pin -path_delay $side \
+                         -group_path_count 10000 -endpoint_path_count 1] {
+            if {[$end is_output_delay] || [$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
+            set path [$end path]
+            set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+            if {$arc eq "setup"} {
+              set value [expr {$delay - [$end target_clk_delay] + [$end margin]}]
+            } else {
+              set value [expr {[$end target_clk_delay] - $delay + [$end margin]}]
+            }
+            if {$worst eq "" || $value > $worst} {
+              set worst $value
+            }
+          }
+          if {$worst ne ""} {
+            puts [format "FLAT %s %s %s %s %.3f" $label $port $arc $rf [expr {$worst * 1e12}]]
+            incr count
+          }
+        }
+      } else {
+        foreach {arc side} {clock_to_output max clock_to_output_min min} {
+          set ends [find_timing_paths -${rf}_to $pin -path_delay $side -group_path_count 1]
+          if {![llength $ends]} continue
+          set path [[lindex $ends 0] path]
+          set value [expr {[$path arrival] - [launch_time $path]}]
+          puts [format "FLAT %s %s %s %s %.3f" $label $port $arc $rf [expr {$value * 1e12}]]
+          incr count
+        }
+      }
+    }
+  }
+  progress "$count flat register-port arcs, $label"
+}
+
+# once as signed off, and once without derates, as the model writer takes them
+flat_arcs ocv
+unset_timing_derate
+flat_arcs plain
+
+# write the timing model from the model variant
+progress "reading $::env(HANDOFF_MODEL_SDC)"
+read_sdc $::env(HANDOFF_MODEL_SDC)
 set lib_file $out_dir/ufd_tile_$corner.lib
 progress "writing $lib_file"
 write_timing_model -library_name ufd_tile_$corner -cell_name ufd_tile $lib_file
