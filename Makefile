@@ -112,12 +112,7 @@ handoff:
 	python3 scripts/handoff_views.py register \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_WORK)/$(corner)-func.log=$(HANDOFF_DIR)/ufd_tile_$(corner).lib) \
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
-	@status=0; \
-	for view in $(HANDOFF_VIEWS); do \
-	  if test -s $(HANDOFF_DIR)/$$view; then echo "handoff: $$view"; \
-	  else echo "handoff: $$view is missing or empty"; status=1; fi; \
-	done; \
-	exit $$status
+	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
 
 clean:
 	rm -rf build/flow build/bench build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks
