@@ -129,14 +129,16 @@ def model_pins(library, cell_name="ufd_tile"):
     return pins
 
 
-def model_arc(pin, related, kind, load_ff):
-    """Worst value of one arc of a pin over rise and fall, or None."""
+def model_arc(pin, related, kind, load_ff, edge=None):
+    """Worst value of one arc of a pin over rise and fall, or at one edge of the pin, or None."""
+    tables = {"rise": ("rise_constraint", "cell_rise"), "fall": ("fall_constraint", "cell_fall")}
+    wanted = tables[edge] if edge else tables["rise"] + tables["fall"]
     values = []
     for timing in pin.find("timing"):
         if timing.attributes.get("related_pin") != related or timing.attributes.get("timing_type") != kind:
             continue
         for table in timing.groups:
-            if table.kind not in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+            if table.kind not in wanted:
                 continue
             points = numbers(table.complex["values"][0][0])
             if "index_1" not in table.complex:
@@ -315,8 +317,7 @@ def flat_arcs(log):
         raise ViewError(f"{log}: the corner session did not finish")
     arcs = {}
     for label, port, arc, edge, value in re.findall(r"^FLAT (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
-        key = (label, port, arc)
-        arcs[key] = max(arcs.get(key, float("-inf")), float(value))
+        arcs[(label, port, arc, edge)] = float(value)
     if not arcs:
         raise ViewError(f"{log}: no flat register-port arcs")
     return arcs
@@ -332,7 +333,7 @@ def register_report(corners):
     for corner, log, library_path in corners:
         flat = flat_arcs(log)
         pins = model_pins(parse_liberty(library_path))
-        ports = sorted({port for _, port, _ in flat} | {name for name in pins if name.startswith("s_axi_")},
+        ports = sorted({key[1] for key in flat} | {name for name in pins if name.startswith("s_axi_")},
                        key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
         for port in ports:
             pin = pins.get(port)
@@ -343,19 +344,29 @@ def register_report(corners):
             load = float(pin.attributes.get("capacitance", 0)) if output else 0.0
             arcs = ("clock_to_output", "clock_to_output_min") if output else ("setup", "hold")
             for arc in arcs:
-                model = model_arc(pin, "core_clk", MODEL_KIND[arc], load)
-                plain = flat.get(("plain", port, arc))
-                ocv = flat.get(("ocv", port, arc))
-                if model is None and plain is None:
-                    continue
+                # judge each edge, and show the worst of the two
                 judged = arc != "clock_to_output_min"
-                if model is None or plain is None:
-                    failures.append(f"{corner}: {port} {arc} only in the {'flat timing' if model is None else 'model'}")
-                elif judged and abs(model - plain) > ARC_TOLERANCE_PS:
-                    failures.append(f"{corner}: {port} {arc} model {model:.1f} against flat {plain:.1f} ps")
-                rows.append((corner, port, arc, model, plain, ocv, judged))
+                pick = min if arc == "clock_to_output_min" else max
+                shown = []
+                for edge in ("rise", "fall"):
+                    model = model_arc(pin, "core_clk", MODEL_KIND[arc], load, edge)
+                    plain = flat.get(("plain", port, arc, edge))
+                    ocv = flat.get(("ocv", port, arc, edge))
+                    if model is None and plain is None:
+                        continue
+                    if model is None or plain is None:
+                        failures.append(f"{corner}: {port} {arc} {edge} only in the "
+                                        f"{'flat timing' if model is None else 'model'}")
+                    elif judged and abs(model - plain) > ARC_TOLERANCE_PS:
+                        failures.append(f"{corner}: {port} {arc} {edge} model {model:.1f} against flat {plain:.1f} ps")
+                    shown.append((model, plain, ocv))
+                if shown:
+                    worst = [pick(values) if values else None
+                             for values in ([value for value in column if value is not None] for column in zip(*shown))]
+                    rows.append((corner, port, arc, *worst, judged))
     out = [f"Register-port arcs of ufd_tile in ps, from the core_clk edge at which axi_clk_out rises,",
-           f"worst of rise and fall; outputs at the load of their own wire, as the flat session sees them.",
+           f"worst of rise and fall, each judged alone; outputs at the load of their own wire, as the flat",
+           f"session sees them.",
            f"'flat' is the block's own timing without derates, as the model writer takes it, and",
            f"'flat OCV' with the 5% derates of sign-off. The model has no minimum clock-to-output,",
            f"so its row compares the maximum and is not judged.", "",
