@@ -1,0 +1,541 @@
+=================================
+Lagginhorn-UFD integration notes
+=================================
+
+``ufd_tile`` is one decoder tile of the quantum control chip, which places 16 tiles in a 4 by 4 array, one for each logical qubit. The tile is a flat hard block in ASAP7 with 19 SRAM macros and about 57,500 logic cells. It runs on ``core_clk`` at 900 MHz, and its register port runs at 450 MHz on a clock that the tile divides from ``core_clk`` and forwards on ``axi_clk_out``. The ports and registers are specified in the interface specification (Lagginhorn-UFD interface), and the design in the specification (Lagginhorn-UFD specification).
+
+Figures in this guide come from the layout of run r03 (commit bfa018c), either from its sign-off run or from ``make handoff`` on that layout at commit 8a91af0 (the hand-off run). The tile is not signed off yet, because the idle-power target is open. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
+
+Views
+=====
+
+``make handoff`` builds every view from the final routed database (``build/flow/final.def`` and ``final.gds``, or the folder that ``FLOW_DIR`` names) into ``build/handoff``, and reads each one back. It does not rebuild the layout, so run ``make gds`` first.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``ufd_tile.gds``
+     - Merged layout with the kit's cells, top cell ``ufd_tile``. The SRAMs are the kit's abstract views, as in the kit.
+   * - ``ufd_tile.v``
+     - Final netlist without supply pins and without taps and fillers
+   * - ``ufd_tile_pg.v``
+     - Final netlist with supply pins and every cell
+   * - ``ufd_tile.lef``
+     - Outline, signal pins, ``VDD`` and ``VSS`` on the M9 straps, obstructions on M1 to M8
+   * - ``ufd_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models, one for each corner, each written in a session of its own
+   * - ``ufd_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics. The kit has one set of RC rules, so the three files are equal.
+   * - ``ufd_tile_func.sdc``, ``ufd_tile_shift.sdc``
+     - The block's constraints for each mode, written out by the timer with every reference pin resolved, so they need no helper script
+   * - ``ufd_tile_func_model.sdc``
+     - The functional variant from which the models are written (section Register port)
+   * - ``ufd_tile_clock_report.txt``
+     - Insertion delay per macro group and per gated branch at SS and FF
+   * - ``ufd_tile_register_port.txt``
+     - Register-port arcs of the models against the flat timing of the block, at every corner
+
+The views' constraints and models leave out the driving cell that the block's own constraints put on every input, because the model would add that cell's delay to every arc. Your own drivers take its place.
+
+Placement in the array
+======================
+
+The outline is 156.276 by 234.360 um with its origin at the lower left corner. Place every tile unrotated and unmirrored (R0). The abstract gives no symmetry, because a mirrored tile would swap its north and south or west and east interfaces. The 16 tiles then form four columns of four, and every tile has its clock pin at the middle of its north edge.
+
+Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apart from a small cut-out at each pin. Leave a routing channel along each edge, so that your wires can reach the pins from outside. Tiles can abut only where you route nothing to that edge. M9 inside the tile carries only the supply straps, which are the supply pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 26 8 9 8 49
+
+   * - Port
+     - Dir
+     - Edge
+     - Layer
+     - Budget in ``func``
+   * - ``core_clk``
+     - in
+     - north
+     - M5
+     - Clock, x = 78.16 um
+   * - ``rst_n``
+     - in
+     - north
+     - M5
+     - Asynchronous, at most 1,111 ps to the synchroniser
+   * - ``syn_valid``, ``syn_data[63:0]``
+     - in
+     - north
+     - M5
+     - 610 ps before ``core_clk``
+   * - ``syn_ready``
+     - out
+     - north
+     - M5
+     - 610 ps after ``core_clk``
+   * - ``corr_ready``
+     - in
+     - south
+     - M5
+     - 445 ps before ``core_clk``
+   * - ``corr_valid``, ``corr_mask[127:0]``, ``corr_last``
+     - out
+     - south
+     - M5
+     - 445 ps after ``core_clk``
+   * - ``axi_clk_out``
+     - out
+     - west
+     - M6
+     - Forwarded register-port clock
+   * - ``s_axi_aresetn``
+     - in
+     - west
+     - M6
+     - Asynchronous, at most 2,222 ps to the synchroniser
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_ar*``, ``s_axi_bready``, ``s_axi_rready``
+     - in
+     - west
+     - M6
+     - 1,000 ps of the 2,222 ps period, from ``axi_clk_out``
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_b*``, ``s_axi_arready``, ``s_axi_r*``
+     - out
+     - west
+     - M6
+     - 1,000 ps of the 2,222 ps period, from ``axi_clk_out``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - east
+     - M6
+     - ``test_mode`` static. In ``shift``, ``scan_en`` 3 ns of 10 ns.
+   * - ``scan_in[15:0]``
+     - in
+     - east
+     - M6
+     - 555 ps in ``func``, 3 ns of 10 ns in ``shift``
+   * - ``scan_out[15:0]``
+     - out
+     - east
+     - M6
+     - 555 ps in ``func``, 3 ns of 10 ns in ``shift``
+
+Each budget is the delay outside the tile, counted from the clock at the tile's registers, so it holds as long as your tree delivers ``core_clk`` to each tile as section Clock asks. The derivation of the budgets is in the specification, section Port timing. The tile's signals use M1 to M7, and M8 and M9 carry its supply mesh. The inputs and outputs have a buffer at each port, so their load and drive do not depend on the logic behind them.
+
+Clock
+=====
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge and drives a tree that the tile balances to its own registers and SRAM clock pins, with three clock gates near its root and the divider's gate. Your tree must deliver the clock edge to the ``core_clk`` pins of all 16 tiles at the same time, and it must balance each tile against the insertion delay below. The timing models give the same delays without the derates as the clock-tree path of ``core_clk`` (276.1 ps for the latest rising arrival at SS).
+
+.. list-table:: Insertion delay in ps, ``core_clk`` pin to the sinks, with 5% OCV (hand-off run)
+   :header-rows: 1
+   :widths: 28 10 16 16 16 16
+
+   * - Group
+     - Sinks
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - All ``core_clk`` sinks
+     - 11,650
+     - 289.9
+     - 255.9
+     - 172.5
+     - 148.6
+   * - All ``axi_clk`` sinks
+     - 316
+     - 274.2
+     - 269.9
+     - 160.3
+     - 157.0
+   * - Message banks
+     - 8
+     - 289.9
+     - 277.3
+     - 171.9
+     - 158.6
+   * - Edge banks
+     - 4
+     - 282.6
+     - 276.8
+     - 172.5
+     - 166.9
+   * - Vertex banks
+     - 4
+     - 278.4
+     - 269.8
+     - 169.4
+     - 161.0
+   * - Boundary lists
+     - 2
+     - 282.2
+     - 276.1
+     - 172.0
+     - 166.4
+   * - Peel bitmap
+     - 1
+     - 272.0
+     - 272.0
+     - 163.4
+     - 163.4
+   * - Ingest branch
+     - 1,963
+     - 272.1
+     - 262.1
+     - 159.8
+     - 149.4
+   * - BP branch
+     - 5,560
+     - 289.9
+     - 261.7
+     - 171.9
+     - 148.7
+   * - Back-end branch
+     - 3,533
+     - 282.6
+     - 262.8
+     - 172.5
+     - 157.8
+   * - Free branch
+     - 594
+     - 272.9
+     - 255.9
+     - 162.5
+     - 148.6
+   * - Divider branch (``axi_clk``)
+     - 316
+     - 274.2
+     - 269.9
+     - 160.3
+     - 157.0
+
+The rows are the latest and earliest rising arrival at the sinks of each group with the derates of sign-off, from the ``core_clk`` pin with an ideal edge. The project's target measurement adds a ``BUFx2`` driver in front of the pin and gave 299.0 ps at SS for the tree on run r03. ``axi_clk`` includes the divider's gate. The SRAM clock pins are the macros' pins, so these delays do not rest on the SRAM views.
+
+Register port
+-------------
+
+The register port runs on ``axi_clk``, which the divider's clock gate makes from every second ``core_clk`` pulse. It rises with ``core_clk`` every 2,222 ps and is high for 555 ps, and the tile forwards it on ``axi_clk_out``. The configuration spine must time the port from the ``axi_clk_out`` of the same tile, because each tile divides in its own divider and nothing aligns the dividers of different tiles.
+
+The timing-model writer makes arcs only to clocks that are defined on ports, so it leaves out a clock generated inside the block. The models are therefore written from the variant ``ufd_tile_func_model.sdc``, in which the register port's flops are clocked by ``core_clk`` through the divider's gate. Each register-port arc counts from the ``core_clk`` edge at which ``axi_clk_out`` rises, and ``axi_clk_out`` itself has an arc from ``core_clk``. To time a tile at the chip, give its ``axi_clk_out`` pin the divided clock and give its register-port arcs two core cycles, for example for the instance ``tile_0_0``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name axi_clk_0_0 -source [get_pins tile_0_0/core_clk] \
+     -edges {1 2 5} [get_pins tile_0_0/axi_clk_out]
+   set axi_in [get_pins -of_objects [get_cells tile_0_0] -filter "direction == input && name =~ s_axi_*"]
+   set axi_out [get_pins -of_objects [get_cells tile_0_0] -filter "direction == output && name =~ s_axi_*"]
+   set_multicycle_path -setup 2 -to $axi_in
+   set_multicycle_path -hold 1 -to $axi_in
+   set_multicycle_path -setup 2 -start -through $axi_out
+   set_multicycle_path -hold 1 -start -through $axi_out
+
+The table below compares the models with the flat timing of the same paths in the block, at the corner where each arc binds. Each row gives the worst bit of the bus and the worse of rise and fall, or the least for the shortest clock-to-output. The model writer takes no derates and no clock reconvergence credit, so the model matches the flat timing without derates, within 0.1 ps on every arc, and the column with 5% OCV shows what the derates add. Add that difference to your margins, because your derates do not reach the check arcs of the model. Outputs are compared at the load of their own wire, and the models' tables carry the delay on to your load. The full table, bit by bit and at every corner, is ``ufd_tile_register_port.txt``.
+
+.. list-table:: Register-port arcs in ps from the ``core_clk`` edge at which ``axi_clk_out`` rises (hand-off run)
+   :header-rows: 1
+   :widths: 22 26 10 14 14 14
+
+   * - Port
+     - Arc
+     - Corner
+     - Model
+     - Flat
+     - Flat, 5% OCV
+   * - ``s_axi_awvalid``
+     - setup
+     - SS
+     - 196.3
+     - 196.3
+     - 229.0
+   * - ``s_axi_awvalid``
+     - hold
+     - FF
+     - 85.0
+     - 85.0
+     - 96.0
+   * - ``s_axi_awaddr``
+     - setup
+     - SS
+     - 212.4
+     - 212.4
+     - 245.9
+   * - ``s_axi_awaddr``
+     - hold
+     - FF
+     - 117.6
+     - 117.6
+     - 126.9
+   * - ``s_axi_wvalid``
+     - setup
+     - SS
+     - 202.3
+     - 202.3
+     - 235.3
+   * - ``s_axi_wvalid``
+     - hold
+     - FF
+     - 107.1
+     - 107.1
+     - 117.0
+   * - ``s_axi_wdata``
+     - setup
+     - SS
+     - 224.1
+     - 224.1
+     - 258.9
+   * - ``s_axi_wdata``
+     - hold
+     - FF
+     - 121.5
+     - 121.5
+     - 130.7
+   * - ``s_axi_wstrb``
+     - setup
+     - SS
+     - 158.8
+     - 158.8
+     - 189.6
+   * - ``s_axi_wstrb``
+     - hold
+     - FF
+     - 111.6
+     - 111.6
+     - 121.3
+   * - ``s_axi_bready``
+     - setup
+     - SS
+     - -128.0
+     - -128.0
+     - -111.4
+   * - ``s_axi_bready``
+     - hold
+     - FF
+     - 118.9
+     - 118.9
+     - 128.3
+   * - ``s_axi_arvalid``
+     - setup
+     - SS
+     - 203.1
+     - 203.1
+     - 235.8
+   * - ``s_axi_arvalid``
+     - hold
+     - FF
+     - 91.4
+     - 91.4
+     - 102.1
+   * - ``s_axi_araddr``
+     - setup
+     - SS
+     - 368.3
+     - 368.3
+     - 410.3
+   * - ``s_axi_araddr``
+     - hold
+     - FF
+     - 82.2
+     - 82.2
+     - 93.4
+   * - ``s_axi_rready``
+     - setup
+     - SS
+     - -87.4
+     - -87.4
+     - -68.6
+   * - ``s_axi_rready``
+     - hold
+     - FF
+     - 101.6
+     - 101.6
+     - 111.8
+   * - ``s_axi_aresetn``
+     - setup
+     - SS
+     - -132.9
+     - -132.9
+     - -116.5
+   * - ``s_axi_awready``
+     - clock to output
+     - SS
+     - 617.4
+     - 617.4
+     - 648.2
+   * - ``s_axi_awready``
+     - clock to output, shortest
+     - FF
+     - 308.6
+     - 273.2
+     - 259.5
+   * - ``s_axi_wready``
+     - clock to output
+     - SS
+     - 616.1
+     - 616.1
+     - 646.9
+   * - ``s_axi_wready``
+     - clock to output, shortest
+     - FF
+     - 320.0
+     - 257.0
+     - 244.2
+   * - ``s_axi_bvalid``
+     - clock to output
+     - SS
+     - 506.3
+     - 506.3
+     - 531.6
+   * - ``s_axi_bvalid``
+     - clock to output, shortest
+     - FF
+     - 256.2
+     - 246.8
+     - 234.5
+   * - ``s_axi_bresp``
+     - clock to output
+     - SS
+     - 507.2
+     - 507.2
+     - 532.6
+   * - ``s_axi_bresp``
+     - clock to output, shortest
+     - FF
+     - 238.7
+     - 229.6
+     - 218.1
+   * - ``s_axi_arready``
+     - clock to output
+     - SS
+     - 652.9
+     - 652.9
+     - 685.5
+   * - ``s_axi_arready``
+     - clock to output, shortest
+     - FF
+     - 332.6
+     - 262.3
+     - 249.2
+   * - ``s_axi_rvalid``
+     - clock to output
+     - SS
+     - 505.7
+     - 505.7
+     - 530.9
+   * - ``s_axi_rvalid``
+     - clock to output, shortest
+     - FF
+     - 258.9
+     - 249.5
+     - 237.0
+   * - ``s_axi_rdata``
+     - clock to output
+     - SS
+     - 501.1
+     - 501.1
+     - 526.2
+   * - ``s_axi_rdata``
+     - clock to output, shortest
+     - FF
+     - 235.1
+     - 225.2
+     - 214.0
+   * - ``s_axi_rresp``
+     - clock to output
+     - SS
+     - 464.0
+     - 464.0
+     - 487.3
+   * - ``s_axi_rresp``
+     - clock to output, shortest
+     - FF
+     - 240.0
+     - 230.9
+     - 219.3
+
+The model has one clock-to-output table for each output, built from the longest path, so a hold check on the outputs at the chip sees that delay instead of the shortest one. The rows of the shortest clock-to-output show the gap, up to 128 ps at SS (``s_axi_wready``) and 70 ps at FF (``s_axi_arready``). Use the flat figure for hold checks on these outputs. ``s_axi_aresetn`` is asynchronous, and its setup arc only bounds the path to its synchroniser, which the block's constraints hold to 2,222 ps.
+
+Resets
+======
+
+``rst_n`` resets the core and ``s_axi_aresetn`` the register port. Both are asynchronous, active low, and synchronised inside the tile to their own clock. Each can be asserted alone.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 30 12 42
+
+   * - Reset
+     - Clears alone
+     - Minimum low
+     - Ports while it is applied
+   * - ``rst_n``
+     - The held rounds, the window in progress, the decode state and the status counters. The registers keep their values.
+     - 8 ``core_clk`` cycles (8.9 ns)
+     - ``syn_ready`` and ``corr_valid`` are low from the third ``core_clk`` rising edge after ``rst_n`` falls at the latest. The register port keeps working.
+   * - ``s_axi_aresetn``
+     - The priors, the active priors and the iteration count, and any open AXI transfer. The core keeps decoding with its copies.
+     - 8 ``core_clk`` cycles (8.9 ns)
+     - ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low, and an open transfer is dropped without a response.
+
+No port takes a transfer while the logic behind it is in reset. At the start of a core reset one period of ``axi_clk_out`` can stretch to three ``core_clk`` cycles, and the clock never stops. What each port does after its reset ends is given in the interface specification, section Resets.
+
+Power
+=====
+
+The tile has one supply, ``VDD`` at 0.63 V at the slow corner, and ground ``VSS``. Its grid ends in M9 straps 1.6 um wide that run the full height of the tile, which are the supply pins of the abstract. ``VDD`` straps are centred at x = 7.2 + 21.6 k um (7 straps) and ``VSS`` straps at x = 4.0 + 21.6 k um (8 straps). Your horizontal grid above M9 must land on every strap at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um, which gives 35 ``VDD`` and 40 ``VSS`` feed points. The static IR drop of the tile was taken with exactly these feed points. They are written from the final DEF by ``scripts/feed_points.py`` into the sign-off configuration, so regenerate them there if the grid moves.
+
+.. list-table:: Power in mW (run r03)
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Part
+     - Busy
+     - Idle
+     - Source
+   * - Standard cells, TT
+     - 7.69
+     - not measured
+     - Sign-off power of the workload, total less macros
+   * - Macros, TT (estimate)
+     - 55.45
+     - not measured
+     - Sign-off power of the workload
+   * - Leakage, TT
+     - 2.48
+     - 2.48
+     - Sign-off power. Leakage does not stop when the stream pauses.
+   * - Standard cells, SS
+     - 7.24
+     - 1.32
+     - Project measurement script. Not trusted, because its own gate-level workload run fails the bench's mask checks.
+   * - Macros, SS
+     - not measured
+     - not measured
+     -
+
+The idle-power measurement is being reworked, and the idle figures above will change with it.
+
+The static IR drop of the tile is 2.05% (14.4 mV) of the 3% per rail (18.9 mV at 0.63 V) that the specification allows in total (run r03 sign-off, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro, so an estimate). The drop of the chip grid adds to it, so your grid may drop at most 0.95% (4.5 mV) from its supply to the feed points of each tile.
+
+Scan
+====
+
+The tile has full scan with 16 chains, stitched by location after placement. Each chain fills one horizontal band of the die, south to north, and starts and ends at the east edge. Chains 0 to 10 hold 747 flops and chains 11 to 15 hold 746 (run r03). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain passes its data without inversion.
+
+For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at up to 100 MHz. ``scan_en`` also forces every clock gate on, the divider's included, so every scan flop shifts on ``core_clk``. ``test_mode`` bypasses the reset synchronisers, so ``rst_n`` and ``s_axi_aresetn`` act directly. In functional mode both must be 0. The shift constraints are ``ufd_tile_shift.sdc``. ``make scan-shift`` shifts through every chain of the stitched netlist in the simulator, and passed on run r03.
+
+Limits
+======
+
+A window's decode finishes within 9,900 ``core_clk`` cycles (11 rounds) from its start, as long as the receiver keeps ``corr_ready`` high. Every cycle with ``corr_ready`` low adds to the window's time, and rounds that arrive meanwhile wait with ``syn_ready`` low. The guard that keeps the bound is described in the specification, section Budget guard.
+
+These figures rest on the typical-only SRAM views and are estimates:
+
+* the macros' power in section Power, and the static IR drop, which takes the macros at their stated power,
+* every SRAM read and setup figure, and so the internal slack of paths that start or end at a macro,
+* the delays inside the models for any path through a macro. No port path of the tile passes through one.

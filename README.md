@@ -39,7 +39,7 @@ Open:
 - Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
 - The budget guard bounds the window time only while the events alone can be peeled in time (about 137 events for a closing window at three iterations) and the correction receiver keeps `corr_ready` high (see the specification, section Budget guard).
 - `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
-- The hand-off timing models (`make handoff`) carry no arcs for the register port, because its divided clock is generated inside the block. The chip times that port from the budgets in the constraints, or flat. The three SPEFs are equal, since the kit has one set of RC rules.
+- The hand-off timing models (`make handoff`) give the register port's arcs against `core_clk`, because the model writer leaves out the divided clock that is generated inside the block. The chip then times that port over two core cycles, as the integration notes (Lagginhorn-UFD integration notes) describe. The models carry no derates and only the longest clock-to-output of each output, so a hold check on the tile's outputs at the chip is optimistic. The three SPEFs are equal, since the kit has one set of RC rules.
 
 ## Using the repository
 
@@ -54,7 +54,7 @@ Open:
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make measure` | The targets that `signoff` does not measure. |
 | `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements. |
-| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist, both constraint files and the insertion-delay report, in `build/handoff`. |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
 
