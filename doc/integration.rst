@@ -18,7 +18,7 @@ Views
    * - File
      - Content
    * - ``ufd_tile.gds``
-     - Merged layout with the kit's cells, top cell ``ufd_tile``. The SRAMs are the kit's abstract views, as in the kit.
+     - Merged layout with the kit's cells, top cell ``ufd_tile``. The kit has no layout of the SRAMs, so they are empty cells named after their macro, and your merge must fill them in.
    * - ``ufd_tile.v``
      - Final netlist without supply pins and without taps and fillers
    * - ``ufd_tile_pg.v``
@@ -45,7 +45,7 @@ Placement in the array
 
 The outline is 156.276 by 234.360 um with its origin at the lower left corner. Place every tile unrotated and unmirrored (R0). The abstract gives no symmetry, because a mirrored tile would swap its north and south or west and east interfaces. The 16 tiles then form four columns of four, and every tile has its clock pin at the middle of its north edge.
 
-Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apart from a small cut-out at each pin. Leave a routing channel along each edge, so that your wires can reach the pins from outside. Tiles can abut only where you route nothing to that edge. M9 inside the tile carries only the supply straps, which are the supply pins.
+Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apart from a small cut-out at each pin. The tiles therefore do not abut. Leave a routing channel along each edge, so that your wires can reach the pins from outside. M9 inside the tile carries only the supply straps, which are the supply pins.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -65,7 +65,7 @@ Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apa
      - in
      - north
      - M5
-     - Asynchronous, at most 1,111 ps to the synchroniser
+     - Asynchronous. The tile bounds its path to the synchroniser to 1,111 ps.
    * - ``syn_valid``, ``syn_data[63:0]``
      - in
      - north
@@ -95,7 +95,7 @@ Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apa
      - in
      - west
      - M6
-     - Asynchronous, at most 2,222 ps to the synchroniser
+     - Asynchronous. The tile bounds its path to the synchroniser to 2,222 ps.
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_ar*``, ``s_axi_bready``, ``s_axi_rready``
      - in
      - west
@@ -122,7 +122,7 @@ Every edge carries pins, and the tile blocks M1 to M8 over its whole outline apa
      - M6
      - 555 ps in ``func``, 3 ns of 10 ns in ``shift``
 
-Each budget is the delay outside the tile, counted from the clock at the tile's registers, so it holds as long as your tree delivers ``core_clk`` to each tile as section Clock asks. The derivation of the budgets is in the specification, section Port timing. The tile's signals use M1 to M7, and M8 and M9 carry its supply mesh. The inputs and outputs have a buffer at each port, so their load and drive do not depend on the logic behind them.
+Each budget is the delay outside the tile, counted from the clock at the tile's registers (from ``axi_clk_out`` for the register port), so it holds as long as your tree delivers ``core_clk`` to each tile as section Clock asks. The derivation of the budgets is in the specification, section Port timing. The tile's signals use M1 to M7, and M8 and M9 carry its supply mesh. The inputs and outputs have a buffer at each port, so their load and drive do not depend on the logic behind them.
 
 Clock
 =====
@@ -517,8 +517,6 @@ The tile has one supply, ``VDD`` at 0.63 V at the slow corner, and ground ``VSS`
      - not measured
      - not measured
      -
-
-The idle-power measurement is being reworked, and the idle figures above will change with it.
 
 The static IR drop of the tile is 2.05% (14.4 mV) of the 3% per rail (18.9 mV at 0.63 V) that the specification allows in total (run r03 sign-off, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro, so an estimate). The drop of the chip grid adds to it, so your grid may drop at most 0.95% (4.5 mV) from its supply to the feed points of each tile.
 
