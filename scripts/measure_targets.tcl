@@ -32,16 +32,18 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
+# The corner is SS unless MEASURE_CORNER names another. Of the kit's two
+# fast views of the RVT simple cells the older one is taken, as in the flow.
 set timed [expr {"clock" in $parts || "power" in $parts || "parasitics" in $parts}]
-set corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : "SS"}]
-if {$corner ni {SS TT}} {
+set corner [expr {[info exists ::env(MEASURE_CORNER)] ? [string toupper $::env(MEASURE_CORNER)] : "SS"}]
+if {$corner ni {SS TT FF}} {
   error "unknown corner $corner"
 }
 if {$timed} {
   progress "reading the $corner Liberty"
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
@@ -137,7 +139,7 @@ if {!$timed} {
   exit 0
 }
 
-# constraints and parasitics at the slow corner
+# constraints and parasitics at the chosen corner
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
