@@ -687,6 +687,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the register port. Both are asynchronous active-low inputs, each synchronised to its own clock by two flops and applied synchronously, because the library's scan flops have no asynchronous reset. While the core reset is applied, every root gate and every SRAM clock path is on, so every synchronously reset flop sees clock edges.
 
+The SRAM controls are known from the first ``core_clk`` edge at which the synchronised core reset is applied. From that edge on, every macro's ``ce_in`` is 0 or 1, and ``we_in`` and ``addr_in`` are known in every cycle with ``ce_in`` at 1. Before the reset is first applied the controls are undefined, like every register. The request registers behind them are cleared only by a reset edge, so an enable that comes straight from such a register must be held low while the reset is applied. The testbench on the RTL checks the rule at every core edge in the four-state simulator, and the macro models check their own controls from the first edge with a known ``ce_in``.
+
 Each reset must stay low long enough to cover its synchroniser (2 cycles), the latency of the clock gate in front of the flops it resets (1 cycle), and the deepest pipeline that it clears. In the core that pipeline is the growth-to-union path, whose 4 stages end in a vertex-bank read that returns data a cycle later, 5 cycles in all. In the register port it is the response register behind a taken request, 1 cycle. The gate in front of the register port is the divider's, which a core reset starting at the same time can hold back by a core cycle.
 
 .. list-table:: Minimum reset lengths
