@@ -40,7 +40,7 @@ define logged
 endef
 
 .PHONY: synth floorplan scan place scan-stitch cts route recover finish gds eco floorplan-check \
-  equiv-synth equiv-place sim
+  equiv-synth equiv-place sim bench-4state
 
 # synthesis
 synth: $(SYNTH_NET)
@@ -159,8 +159,45 @@ equiv-place: $(FLOW_DIR)/3_place.odb
 	$(call run_equiv,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place,echo "constants: {scan_en: 0}";,awk '$(TIE_OPEN_SCAN)')
 
 # four-state simulation of a bench, named by the caller
-# Give SIM_FILES (a file list) and SIM_TOP, and SIM_SEED for another draw.
-SIM_SEED ?= 1
+# Give SIM_FILES (a file list) and SIM_TOP, SIM_SEED for another draw,
+# SIM_THREADS for the simulator's threads and SIM_ARGS for plusargs.
+SIM_SEED    ?= 1
+SIM_THREADS ?= 3
+SIM_ARGS    ?=
+SIM_COMMAND = $(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS)
 sim:
 	test -n "$(SIM_FILES)" && test -n "$(SIM_TOP)" || { echo "sim: set SIM_FILES and SIM_TOP"; exit 1; }
-	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+	$(SIM_COMMAND) $(SIM_ARGS)
+
+# every bench run of design.json in four states
+# A run passes when the simulator exits 0 and the bench's last line is
+# BENCH PASS. Each run gets the first clock's period, as in sign-off, and the
+# bench gets its checks on internal signals, which sign-off leaves out.
+BENCH_4STATE_DIR ?= build/bench-4state
+BENCH_INTERNAL   ?= tb/ufd_tile_tb_internal.sv
+bench-4state: SIM_FILES = $(BENCH_4STATE_DIR)/bench.f
+bench-4state: SIM_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+bench-4state:
+	mkdir -p $(BENCH_4STATE_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(BENCH_4STATE_DIR)/bench.f
+	echo $(BENCH_INTERNAL) >> $(BENCH_4STATE_DIR)/bench.f
+	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	  [print(p.replace("+", "").replace(" ", ","), b.get("timescale") or "1ns/1ps", p, "+period_ns=%g" % d["clocks"][0]["period_ns"], sep="\t") \
+	   for p in b["plusargs"]]' > $(BENCH_4STATE_DIR)/runs
+	@test -s $(BENCH_4STATE_DIR)/runs || { echo "bench-4state: design.json lists no runs"; exit 1; }
+	@failed=0; total=0; \
+	while IFS=$$'\t' read -r run timescale plusargs period; do \
+	  total=$$((total + 1)); log=$(BENCH_4STATE_DIR)/$$run.log; \
+	  $(SIM_COMMAND) --timescale $$timescale $$plusargs $$period > $$log 2>&1 < /dev/null; status=$$?; \
+	  last=$$(grep -v '^ *$$' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "bench-4state: $$run PASS"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench-4state: $$run FAIL, exit $$status, log in $$log"; \
+	    grep -m 3 -e 'ERROR' -e 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	  fi; \
+	done < $(BENCH_4STATE_DIR)/runs; \
+	echo "bench-4state: $$failed of $$total runs failed"; \
+	test $$total -gt 0 && test $$failed -eq 0
