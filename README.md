@@ -46,7 +46,8 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Model checks, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
-| `make bench` | The ten testbench runs on the RTL. |
+| `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
+| `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 | `make place` | Synthesis, floorplan, scan flop swap and placement into `build/flow`. |
 | `make image` | The layout picture of the placed design. |
@@ -65,7 +66,7 @@ A stage is redone when the content of its inputs changes, not their dates. Each 
 | `doc/` | Specification, interface and plan-review table |
 | `model/` | Reference model, noise sampler and case generator |
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | Testbench and SRAM and kit-cell models |
+| `tb/` | Testbench, its checks on internal signals, and SRAM and kit-cell models |
 | `tests/` | Reset X-check and scan shift benches, generated cases in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing stages |
