@@ -97,3 +97,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,535
      - ``r03-first-signoff.rst``
+   * - r04
+     - 58f8a3a
+     - whole sign-off, only the run record failed
+     - +43.3 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 8,516
+     - ``r04-idle-power.rst``

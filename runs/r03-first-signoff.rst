@@ -121,11 +121,15 @@ The idle power ratio failed. On this layout the script read 1.32 mW idle over
    MEASURE idle_power_ratio_pct 18.238 <=15 FAIL
 
 That figure is not trusted in either direction, because the script's own gate-level
-simulation of the workload fails the bench's mask checks, while the sign-off
-command's gate-level simulation of the same bench passes. The sign-off power
-figures point the same way as the script: leakage alone is 2.48 mW of the
-7.69 mW of standard-cell power in the busy window at the typical corner, so
-the idle figure cannot fall below about 32% until leakage drops. The cause is
-leakage, not the gating: with the stream paused only the free branch and the
-port registers toggle. The next work is a threshold-voltage recovery on the
-routed database and a fix of the script's simulation.
+simulation of the workload failed the bench's mask checks, while the sign-off
+command's gate-level simulation of the same bench passed.
+
+This paragraph first said that leakage sets the idle figure, reading the
+2.48 mW of leakage in the sign-off power report. That was wrong. The 2.48 mW
+is almost all macro leakage: the kit's Liberty gives each fakeram macro
+128.9 uW, so the 19 macros account for 2.45 mW. Measured again with the
+repaired script (commit 43d4974, run r04 record), this layout's standard
+cells leaked 0.28 mW at SS in the idle window (LVT 61.9, RVT 83.2 and SLVT
+134.8 uW), and the ratio was 29.04% at SS and 24.65% at TT. The idle figure
+was set by the clocks of the sequencer and register-port registers that
+never stopped, which run r04 gates.
