@@ -8,6 +8,8 @@ PYTHON_IMAGE ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/ufd_tile.toml
 SIGNOFF_CORES ?= 8
+# for example --record, to write the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # rebuild by content
 # A stage's output depends on a signature of its input files and settings
@@ -59,9 +61,9 @@ ci: model-test function place floorplan-check equiv-place early
 
 # whole sign-off: every stage to GDS, the own simulation checks, the sign-off
 # command, then the own measurements of the targets that it does not take
-signoff: ci gds reset-xcheck scan-shift
+signoff: ci gds reset-xcheck bench-4state scan-shift
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
 
