@@ -445,26 +445,24 @@ The eight lanes share one union-find engine, which serves one request at a time.
 Budget guard
 ============
 
-The sequencer stops growth early when the window would otherwise miss its budget of 9,900 cycles, which is 11 rounds at 900 MHz. The guard works on a fixed cost model, so that the reference model reproduces every decision. It checks each step after the probe and before the step grows, and because the probe bounds what the step can add, the window time stays within the budget whatever the priors, as long as the constants bound the real cycles and within the limits given below.
+The sequencer keeps every window within its budget of 9,900 cycles, which is 11 rounds at 900 MHz, as long as ``corr_ready`` stays high. It decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count.
 
-The fixed cost of a window is ``F = 166 + SCAN + N P`` for ``N`` of 2 to 4 and ``F = 166 + SCAN + 2P`` for ``N = 1``, with ``P = 12G + 14``. After each step the sequencer adds the step's cost
+Cost model
+----------
+
+A window of ``H`` rounds runs ``G = ceil(15H / 4)`` BP groups, a pass takes ``P = 12G + 14`` cycles and the window commits ``C`` rounds. With ``n`` iterations the fixed cost is
+
+``F(n) = 166 + SCAN + max(n, 2) P``
+
+because one iteration costs two passes (section Weights). Every growth step ``s`` that runs adds its cost
 
 ``K0 + K1 n_class + K2 n_active + K3 n_grown + K4 n_append``
 
-to the cycles used, ``used``, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. At the check of step ``s`` the guard also has the kept entries ``n_list``, the probe count ``g``, the clustered vertices ``Q`` and the overflow mark of ``L(s)``, and it decides in this order:
+to the cycles used, ``used``, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. The cost of a window whose growth ends at the check of step ``S`` is
 
-1. ``n_active = 0`` ends growth normally.
-2. ``s >= 126`` cuts growth, because the stamps 1 to 126 are used up.
-3. An overflowed ``L(s)`` cuts growth.
-4. ``n_list + g > 512`` cuts growth, because the next list must fit one list macro.
-5. ``Q + g > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
-6. An estimate above 9,900 cuts growth, where the estimate is
+``T = used + K0 + K1 n_class + K2 n_active + RESERVE + PEEL0 + PEEL1 Q + SWEEP1 C``
 
-   ``used + 2 K0 + K1 n_class + K2 n_active + K3 g + (K1 + K4)(n_list + g) + RESERVE + PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
-
-Otherwise the step grows. A cut is counted in the CUT register. The supports and unions made so far stay, peeling runs on that state, and the odd clusters that remain get the peeling fallback.
-
-The estimate bounds the window time because the probe bounds the step. An edge gains at most two half-edges in a step, so only an edge that the probe counted can become grown, and each grown edge brings at most one new clustered vertex and one new list entry. The step therefore grows at most ``g`` edges, writes at most ``n_list + g`` entries and leaves at most ``Q + g`` clustered vertices, and the next step classifies at most ``n_list + g`` entries. The estimate thus covers the classify and probe just done, the growth of the step, the classify of the next step, peeling and the mask sweep. When the next check ends growth, the window's cost stays within the last estimate admitted, apart from the limits below.
+with the counts of step ``S``, whose classify and probe run before its check, and the clustered vertices ``Q`` at that check. A skipped window costs ``T = 166 + PEEL0 + SWEEP1 C``.
 
 .. list-table:: Cost model constants
    :header-rows: 1
@@ -484,7 +482,7 @@ The estimate bounds the window time because the probe bounds the step. An edge g
      - Each entry classified
    * - ``K2``
      - 12
-     - Each active entry, probed and grown
+     - Each active entry, probed and grown, or probed alone in the step that ends growth
    * - ``K3``
      - 12
      - Each edge newly grown, with its union
@@ -493,10 +491,10 @@ The estimate bounds the window time because the probe bounds the step. An edge g
      - Each list entry written
    * - ``RESERVE``
      - 100
-     - Pipeline drain and the probe of the step that the next check cuts
+     - Pipeline drain at the end of growth
    * - ``PEEL0``
      - 200
-     - Peeling start and finish
+     - Peeling start and finish, or the start of the masks of a skipped window
    * - ``PEEL1``
      - 24
      - One clustered vertex in forest and peeling
@@ -504,17 +502,112 @@ The estimate bounds the window time because the probe bounds the step. An edge g
      - 20
      - One committed round's share of the mask sweep and its mask
 
-The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference, and every bench run checks the window time against the model's bound.
+The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference. Every bench run checks each window's time against the model's bound for that window, which is the largest estimate that the guard admitted, the overload estimate included.
+
+Overload check
+--------------
+
+The ingest counts the events as the snapshot writes them, eight detectors a cycle, and the count ``E`` (0 to 1,320) is complete in the cycle in which the snapshot writes word 660. Detectors of rounds ``t >= H`` count as 0, and round 0 is counted after the commit-boundary flips. In the same cycle the sequencer forms, for ``n`` from the window's copy ``N`` of ITER down to 1, the overload estimate
+
+``X(n) = F(n) + K0 + (K1 + K2 + PEEL1) E + RESERVE + PEEL0 + SWEEP1 C``
+
+and the window runs the largest ``n`` with ``X(n) <= 9,900``. When no ``n`` fits, the decode is skipped. BP starts in the cycle it would start in without the check, so the check costs no cycles. Written as a limit on the event count, the window runs ``n`` iterations when
+
+``E <= E_max(n) = floor((9,224 - max(n, 2) P - 20 C) / 42)``
+
+where 9,224 is the budget less ``166 + SCAN + K0 + RESERVE + PEEL0`` and 42 is ``K1 + K2 + PEEL1``. Because ``F(1) = F(2)``, a window never drops from two or more iterations to one.
+
+.. list-table:: Largest event count decoded, 22 rounds
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Iterations
+     - ``F``
+     - Open window (``C = 11``)
+     - Closing window (``C = 22``)
+   * - 1 or 2
+     - 2,356
+     - 166
+     - 161
+   * - 3
+     - 3,366
+     - 142
+     - 137
+   * - 4
+     - 4,376
+     - 118
+     - 112
+
+At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 142 events, 2 iterations with 143 to 166 events, and is skipped above 166. Shorter closing windows allow more events, and ``E_max`` is at most 216, for a window of one round. A decoded window therefore never overflows ``L(0)``.
+
+A window with fewer iterations is decoded exactly as if ITER had held the smaller count. A skipped window runs no BP, growth or peeling. After the snapshot the peeling unit sends ``C`` masks of all zeros in round order, the last with ``corr_last``, and gives no commit-boundary flips. The rounds ``t >= C`` of an open window stay held and become the first rounds of the next window as usual. The all-zero mask was chosen for three reasons:
+
+* It needs no decode state, so the skipped window's time is short and fixed (at most 806 cycles in the cost model).
+* A skipped window holds at least 162 events, more than seven a round, which is far more than a distance-11 code corrects. No correction of such a window would be reliable, and a zero mask leaves the receiver's Pauli frame as it was, so you can treat the shot as failed when SKIPPED rises.
+* Without flips, the next window starts from the events as received, so its decode is consistent with what was committed.
+
+The STATUS register and the REDUCED and SKIPPED counters show both cases (interface specification, section Register port).
+
+Growth check
+------------
+
+At the check of step ``s`` the guard has the kept entries ``n_list``, the active entries ``n_active``, the probe count ``g``, the clustered vertices ``Q`` and the overflow mark of ``L(s)``, and it decides in this order:
+
+1. ``n_active = 0`` ends growth normally.
+2. ``s >= 126`` cuts growth, because the stamps 1 to 126 are used up.
+3. An overflowed ``L(s)`` cuts growth.
+4. ``n_list + g > 512`` cuts growth, because the next list must fit one list macro.
+5. ``Q + g > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
+6. An estimate above 9,900 cuts growth, where the estimate is
+
+   ``used + 2 K0 + K1 n_class + K2 n_active + K3 g + (K1 + K2 + K4)(n_list + g) + RESERVE + PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
+
+Otherwise the step grows. A cut is counted in the CUT register. The supports and unions made so far stay, peeling runs on that state, and the odd clusters that remain get the peeling fallback.
+
+.. list-table:: Terms of the growth estimate
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Covers
+   * - ``used``
+     - ``F`` and every step before step ``s``
+   * - ``K0 + K1 n_class + K2 n_active``
+     - Classify, probe and growth of step ``s``
+   * - ``K3 g``
+     - The edges that step ``s`` grows, at most ``g``
+   * - ``K4 (n_list + g)``
+     - The entries written to ``L(s+1)``, at most ``n_list + g``
+   * - ``K0 + (K1 + K2)(n_list + g)``
+     - Classify and probe of step ``s + 1``, with every entry of ``L(s+1)`` charged as active, because its parity is not known at the check
+   * - ``RESERVE``
+     - Pipeline drain at the end of growth
+   * - ``PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
+     - Peeling of at most ``Q + g`` clustered vertices, and the mask sweep
+
+The probe bounds what the step can add. An edge gains at most two half-edges in a step, so only an edge that the probe counted can become grown. Every grown edge has an active entry at one end, so it brings at most one new list entry and one new clustered vertex. The step therefore grows at most ``g`` edges, writes at most ``n_list + g`` entries and leaves at most ``Q + g`` clustered vertices, and the next step classifies and probes at most ``n_list + g`` entries.
+
+Every entry of the next list is charged at least ``K1 + K2 + K4 + PEEL1 = 44`` cycles, and the smallest window pays 860 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 205 entries, and ``PEEL1`` alone keeps ``Q + g`` below 377. With the constants above, the rules 3 to 5 never cut, and they stay as a safeguard for retuned constants.
+
+Bound for every syndrome
+------------------------
+
+Let growth end at the check of step ``S``. The window's cost ``T`` stays within 9,900 cycles in each case:
+
+* ``S = 0``. Here ``used = F(n)``, ``n_class`` is ``E`` or 512 if smaller, ``n_active <= n_class`` and ``Q = E``, so ``T <= X(n)``, which the overload check admitted.
+* ``S >= 1``. The check of step ``S - 1`` admitted that step. Its cost added to ``used`` is covered by the first four terms of its estimate, because ``n_grown <= g`` and ``n_append <= n_list + g``. Step ``S`` classifies ``n_append`` entries, of which at most all are active, and ``Q`` has grown by at most ``g``. So ``T`` is at most that admitted estimate.
+* A skipped window costs at most ``166 + 200 + 20 x 22 = 806`` cycles.
+
+Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within ``E_max`` only for ``H <= 3`` at every iteration count (180 events at most, at ``X`` up to 8,928 cycles for four iterations). From four rounds on, ``60H`` passes ``E_max``, so such windows are skipped at every iteration count.
 
 Limits
 ------
 
-The bound holds only within these limits:
+The bound holds within these limits:
 
-* Events alone. No check comes before the classify and probe of step 0, so a window cut at its first check still pays ``F``, the classify and probe of every event and peeling of every event. A closing window of 22 rounds at 3 iterations passes the budget in this way with more than about 137 events, and the reference model's test under random priors finds such windows.
-* Backpressure. The guard assumes that masks are accepted as they are offered. Every cycle in which the receiver holds ``corr_ready`` low adds to the window time.
-* The probe of the step that is cut. The estimate that admits a step covers the next step's classify but not its probe, which only ``RESERVE`` covers. In a sweep of the reference model over 46 windows with random priors that ran at least one step, one window went 52 cycles past the last estimate admitted. That figure is in the cost model, and the real cycles are lower.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 512 events packed eight to a row take up to 361 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
+* Backpressure. The bound assumes that masks are accepted as they are offered. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time, and that is a condition of the interface that the guard does not cover.
+* The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 216 events, more than a decoded window can hold, packed eight to a row take about 250 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
 
 Peeling and masks
 =================
@@ -560,32 +653,39 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the snapshot's last write cycle, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
-.. list-table:: Fixed cost and what the guard leaves, 22 rounds
+.. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 16 22 26 20
 
    * - Iterations
      - ``F``
      - Left after ``F``
      - Left for growth and ``PEEL1 Q``
+     - Events decoded at most
    * - 1
      - 2,356
      - 7,544
      - 7,024
+     - 166
    * - 2
      - 2,356
      - 7,544
      - 7,024
+     - 166
    * - 3
      - 3,366
      - 6,534
      - 6,014
+     - 142
    * - 4
      - 4,376
      - 5,524
      - 5,004
+     - 118
+
+A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks. BP, growth and the bitmap clear do not run.
 
 A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one.
 
