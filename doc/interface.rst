@@ -242,6 +242,21 @@ A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr
 
 Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. The masks of a window leave within the window budget from its decode start as long as ``corr_ready`` stays high. The cycles in which you hold ``corr_ready`` low add to the window's time.
 
+A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard).
+
+.. list-table:: Windows above an event limit
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Output at the ports
+   * - Fewer iterations
+     - The masks, ``corr_last`` and the flips carried into the next window are exactly those of a decode with the lowered count, as if ITER had held it for that window. ITER keeps its value. REDUCED counts the window, and STATUS bit 4 is set.
+   * - Skipped decode
+     - One all-zero mask for each committed round, in round order, the last with ``corr_last``, as for any window. No correction is carried into the next window, whose rounds are decoded as received. SKIPPED counts the window, and STATUS bit 3 is set.
+
+A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 160 events, far beyond what the code corrects, so you should treat its shot as failed.
+
 Register port
 =============
 
@@ -280,9 +295,9 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
    * - 0x48
      - STATUS
      - RO
-     - 2:0
+     - 4:0
      - 0
-     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset
+     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window ran fewer iterations than ITER
    * - 0x4C
      - WINDOWS
      - RO
@@ -319,10 +334,24 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - 31:0
      - 0x37373737
      - Active priors, class ``4r + b`` in byte ``b`` of ACTIVE\ ``r``
+   * - 0x70
+     - SKIPPED
+     - RO
+     - 31:0
+     - 0
+     - Windows whose decode was skipped
+   * - 0x74
+     - REDUCED
+     - RO
+     - 31:0
+     - 0
+     - Windows decoded with fewer iterations than ITER
 
 A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
 
-WINDOWS, CUT and STALLS wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
+STATUS bits 3 and 4, SKIPPED, REDUCED, WINDOWS, LAST_TIME and MAX_TIME change in the cycle in which a window's last mask is taken, so a read never sees one of them updated without the others. Bits 3 and 4 describe that window and hold until the next window's last mask is taken. A skipped window is never counted in CUT, and a window with fewer iterations can be.
+
+WINDOWS, CUT, STALLS, SKIPPED and REDUCED wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
 
 The sequencer copies the active priors and ITER in the cycle in which a window's decode starts, and the window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
 
@@ -385,8 +414,10 @@ Where requests meet
    * - A first round after a core reset without the first-round marker
      - The reference is zero after the reset, so the round behaves as a first round.
    * - A core reset during an AXI transfer
-     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME and MAX_TIME read their reset values.
+     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME, MAX_TIME, SKIPPED and REDUCED read their reset values.
    * - An AXI transfer during a register-port reset
      - No handshake. The master must offer it again after the reset.
    * - A register-port reset while a window decodes
      - The window keeps its copies. The next window to start uses the reset values.
+   * - A window whose event count passes the limit of its ITER copy
+     - Runs the largest lower iteration count that fits, or is skipped with all-zero masks when none fits. The decision depends only on the event count, the rounds held and committed and the ITER copy.
