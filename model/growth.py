@@ -33,11 +33,13 @@ def peel_cost(clustered, commit_rounds):
 def check_estimate(used, n_class, n_list, n_active, probed, clustered, commit_rounds):
     """Left-hand side of the cost check at step s.
 
-    It covers the classify just done, the grow of step s, the classify of step s + 1 and
-    peeling, with the probe count g (probed) bounding the edges, appends and new vertices.
+    It covers the classify and probe just done, the grow of step s, the classify and probe of
+    step s + 1 and peeling, with the probe count g (probed) bounding the edges, appends and
+    new vertices. Every entry of the next list is charged as active, because its parity is
+    not known at the check.
     """
     return (used + 2 * K0 + K1 * n_class + K2 * n_active + K3 * probed
-            + (K1 + K4) * (n_list + probed) + RESERVE + peel_cost(clustered + probed, commit_rounds))
+            + (K1 + K2 + K4) * (n_list + probed) + RESERVE + peel_cost(clustered + probed, commit_rounds))
 
 
 def guard_decision(step, n_class, n_list, n_active, probed, clustered, overflow, used, commit_rounds):
@@ -58,8 +60,27 @@ def guard_decision(step, n_class, n_list, n_active, probed, clustered, overflow,
 
 
 def closing_estimate(used, n_class, n_active, clustered, commit_rounds):
-    """Cycles of a window whose first check admits no step: that classify and probe, then peeling."""
+    """Cycles of a window whose growth ends at this check: its classify and probe, then peeling."""
     return used + K0 + K1 * n_class + K2 * n_active + RESERVE + peel_cost(clustered, commit_rounds)
+
+
+def overload_estimate(events, rounds_held, iterations, commit_rounds):
+    """Cost of a window whose first check ends growth, with every event classified, probed and peeled."""
+    return (fixed_cost(rounds_held, iterations) + K0 + (K1 + K2 + PEEL1) * events + RESERVE + PEEL0
+            + SWEEP1 * commit_rounds)
+
+
+def overload_iterations(events, rounds_held, iterations, commit_rounds):
+    """Iterations that the window runs after the overload check, or 0 when its decode is skipped."""
+    for candidate in range(iterations, 0, -1):
+        if overload_estimate(events, rounds_held, candidate, commit_rounds) <= WINDOW_BUDGET:
+            return candidate
+    return 0
+
+
+def skip_cost(commit_rounds):
+    """Cost of a skipped decode: the snapshot, then a mask of zeros for every committed round."""
+    return SNAPSHOT_CYCLES + PEEL0 + SWEEP1 * commit_rounds
 
 
 class Clusters:
@@ -105,6 +126,7 @@ class GrowthResult:
         self.cut = False
         self.used = 0
         self.bound = 0
+        self.cost = 0
         self.clustered = 0
         self.reactivated = 0
         self.step_costs = []
@@ -129,7 +151,8 @@ def grow(lattice, weights, events, iterations, commit_rounds, guarded=True):
     Every check is logged in result.checks as (step, n_class, n_list, n_active, g, Q, overflow,
     used, decision), and result.step_costs holds (n_class, n_active, n_grown, n_append, cost) of
     every step that ran. With guarded False the guard and the list limit are left out, which
-    shows how far growth would go on its own.
+    shows how far growth would go on its own. The bound starts at the overload estimate, so the
+    caller applies the overload check first and passes the iterations that it leaves.
     """
     result = GrowthResult()
     support = np.zeros(SLOTS, dtype=np.int64)
@@ -146,7 +169,8 @@ def grow(lattice, weights, events, iterations, commit_rounds, guarded=True):
     unwritten = event_vertices[list_limit:]
     clustered = len(event_vertices)
     used = fixed_cost(lattice.rounds_held, iterations)
-    bound = 0
+    bound = overload_estimate(clustered, lattice.rounds_held, iterations, commit_rounds)
+    window_cost = 0
     was_active = {}
     step = 0
 
@@ -189,14 +213,13 @@ def grow(lattice, weights, events, iterations, commit_rounds, guarded=True):
         result.checks.append((step, len(entries), len(kept), n_active, probed, clustered, overflow,
                               used, decision))
 
-        # Report as the window bound the largest check estimate of an admitted step, rather than
-        # F + sum of step costs + peeling, because only the former also covers the last classify.
-        # A window that runs no step gets the closing estimate of its first check instead.
+        # Keep as the window bound the largest estimate admitted, the overload check included,
+        # and as the cost the classify and probe of the last check followed by peeling.
         if decision == GO:
             bound = max(bound, check_estimate(used, len(entries), len(kept), n_active, probed,
                                               clustered, commit_rounds))
-        elif step == 0:
-            bound = closing_estimate(used, len(entries), n_active, clustered, commit_rounds)
+        else:
+            window_cost = closing_estimate(used, len(entries), n_active, clustered, commit_rounds)
         if decision == DONE:
             break
         if decision != GO:
@@ -259,6 +282,7 @@ def grow(lattice, weights, events, iterations, commit_rounds, guarded=True):
     result.steps = step
     result.used = used
     result.bound = bound
+    result.cost = window_cost
     result.clustered = clustered
     members = {}
     for vertex in range(DETECTORS):

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import params
 from bp import group_count, run_bp, signed_byte
-from growth import check_estimate, closing_estimate, fixed_cost, grow, guard_decision, step_cost
+from growth import (check_estimate, closing_estimate, fixed_cost, grow, guard_decision, overload_estimate,
+                    overload_iterations, skip_cost, step_cost)
 from lattice import edge, opposite, window_lattice
 from noise import sample_shot, shot_edges
 from ufd_model import Tile, decode_window, event_vector
@@ -344,43 +345,60 @@ def test_guard_formula():
     assert fixed_cost(1, 4) == 166 + 170 + 4 * 62
     assert step_cost(10, 4, 7, 9) == 40 + 60 + 48 + 84 + 18
     assert check_estimate(5000, 100, 80, 40, 60, 150, 22) == (
-        5000 + 80 + 600 + 480 + 720 + 8 * 140 + 100 + 200 + 24 * 210 + 440)
+        5000 + 80 + 600 + 480 + 720 + 20 * 140 + 100 + 200 + 24 * 210 + 440)
     assert closing_estimate(5000, 100, 30, 150, 11) == 5000 + 40 + 600 + 360 + 100 + 200 + 3600 + 220
+    assert overload_estimate(137, 22, 3, 22) == 3366 + 40 + 42 * 137 + 100 + 200 + 440 == 9900
+    assert overload_estimate(161, 22, 2, 22) == 2356 + 40 + 42 * 161 + 100 + 200 + 440 == 9898
+    assert skip_cost(22) == 166 + 200 + 440 and skip_cost(11) == 166 + 200 + 220
 
     # (step, n_class, n_list, n_active, g, Q, overflow, used, C) and the expected answer
     cases = [
-        ((0, 10, 10, 10, 20, 10, False, 3366, 11), "go"),         # 5346
-        ((4, 10, 10, 10, 20, 10, False, 7920, 11), "go"),         # 9900 exactly
-        ((4, 10, 10, 10, 20, 10, False, 7921, 11), "cost"),       # 9901
-        ((4, 10, 10, 10, 21, 10, False, 7876, 11), "go"),         # 9900, g = 21
-        ((4, 10, 10, 10, 22, 10, False, 7876, 11), "cost"),       # 9944, g = 22 decides
-        ((4, 12, 8, 10, 20, 10, False, 7920, 11), "go"),          # 9900, dropped entries
-        ((4, 10, 10, 11, 20, 10, False, 7920, 11), "cost"),       # 9912, one more active
+        ((0, 10, 10, 10, 20, 10, False, 3366, 11), "go"),         # 5706
+        ((4, 10, 10, 10, 20, 10, False, 7560, 11), "go"),         # 9900 exactly
+        ((4, 10, 10, 10, 20, 10, False, 7561, 11), "cost"),       # 9901
+        ((4, 10, 10, 10, 21, 10, False, 7504, 11), "go"),         # 9900, g = 21
+        ((4, 10, 10, 10, 22, 10, False, 7504, 11), "cost"),       # 9956, g = 22 decides
+        ((4, 12, 8, 10, 20, 10, False, 7588, 11), "go"),          # 9900, dropped entries
+        ((4, 10, 10, 11, 20, 10, False, 7560, 11), "cost"),       # 9912, one more active
+        ((4, 10, 11, 10, 20, 10, False, 7560, 11), "cost"),       # 9920, one more next entry
         ((1, 300, 300, 30, 212, 300, False, 0, 11), "cost"),      # n_list + g = 512 passes
         ((1, 300, 300, 30, 213, 300, False, 0, 11), "list"),      # 513 cuts
         ((1, 20, 20, 5, 29, 995, False, 0, 11), "cost"),          # Q + g = 1024 passes
         ((1, 20, 20, 5, 30, 995, False, 0, 11), "queue"),         # 1025 cuts
         ((200, 600, 600, 0, 0, 2000, True, 20000, 11), "done"),
         ((126, 5, 5, 5, 10, 5, False, 3000, 11), "step"),
-        ((125, 5, 5, 5, 10, 5, False, 3000, 11), "go"),           # 4290
+        ((125, 5, 5, 5, 10, 5, False, 3000, 11), "go"),           # 4470
         ((1, 512, 500, 3, 30, 600, True, 4000, 11), "overflow"),
     ]
+
+    # (events, H, N, C) and the iterations left, 0 for a skipped decode
+    overloads = [
+        ((137, 22, 3, 22), 3), ((138, 22, 3, 22), 2), ((161, 22, 3, 22), 2), ((162, 22, 3, 22), 0),
+        ((112, 22, 4, 22), 4), ((113, 22, 4, 22), 3), ((161, 22, 1, 22), 1), ((162, 22, 1, 22), 0),
+        ((142, 22, 3, 11), 3), ((143, 22, 3, 11), 2), ((166, 22, 4, 11), 2), ((167, 22, 4, 11), 0),
+        ((1320, 22, 4, 22), 0), ((180, 3, 4, 3), 4), ((240, 4, 1, 4), 0), ((0, 1, 4, 1), 4),
+    ]
+    for arguments, expected in overloads:
+        answer = overload_iterations(*arguments)
+        assert answer == expected, "overload%s gives %d, expected %d" % (arguments, answer, expected)
     for arguments, expected in cases:
         answer = guard_decision(*arguments)
         assert answer == expected, "guard%s gives %s, expected %s" % (arguments, answer, expected)
-    print("  %d hand-worked guard checks and the cost helpers agree" % len(cases))
+    print("  %d hand-worked guard checks, %d overload checks and the cost helpers agree" % (
+        len(cases), len(overloads)))
 
 
 def check_guard_log(growth, rounds_held, iterations, commit_rounds):
-    """Raise AssertionError unless every logged step cost, guard answer and the bound follow the cost model."""
+    """Raise AssertionError unless every logged step cost, guard answer, the bound and the cost follow the cost model."""
     used = 166 + 170 + (iterations + (iterations == 1)) * (12 * group_count(rounds_held) + 14)
-    bound = 0
+    events = growth.checks[0][5]
+    bound = used + 40 + 42 * events + 100 + 200 + 20 * commit_rounds
     assert len(growth.step_costs) == len(growth.checks) - 1, "a step ran without a check"
     for index, (step, n_class, n_list, n_active, probed, clustered, overflow, logged_used,
                 decision) in enumerate(growth.checks):
         assert step == index and logged_used == used, (
             "check %d logs used %d, expected %d" % (index, logged_used, used))
-        estimate = (used + 2 * 40 + 6 * n_class + 12 * n_active + 12 * probed + 8 * (n_list + probed)
+        estimate = (used + 2 * 40 + 6 * n_class + 12 * n_active + 12 * probed + 20 * (n_list + probed)
                     + 100 + 200 + 24 * (clustered + probed) + 20 * commit_rounds)
         if n_active == 0:
             expected = "done"
@@ -393,10 +411,12 @@ def check_guard_log(growth, rounds_held, iterations, commit_rounds):
         assert answer == expected, "check %d answers %s, the formula %s (estimate %d)" % (
             index, decision, expected, estimate)
         if decision != "go":
-            closing = used + 40 + 6 * n_class + 100 + 200 + 24 * clustered + 20 * commit_rounds
-            if index == 0:
-                bound = closing + 12 * n_active
-            assert closing <= bound, "last classify and peeling take %d, above the bound %d" % (closing, bound)
+            closing = (used + 40 + 6 * n_class + 12 * n_active + 100 + 200 + 24 * clustered
+                       + 20 * commit_rounds)
+            assert growth.cost == closing, "growth reports cost %d, the last check gives %d" % (
+                growth.cost, closing)
+            assert closing <= bound, "last classify, probe and peeling take %d, above the bound %d" % (
+                closing, bound)
             break
         bound = max(bound, estimate)
 
@@ -452,17 +472,35 @@ def test_guard_log():
     else:
         raise AssertionError("checker passed a step cost one cycle too high")
 
+    # report a window cost one cycle short
+    growth = windows[1][2]
+    growth.cost -= 1
+    try:
+        check_guard_log(growth, 22, 3, 22)
+    except AssertionError as error:
+        print("  wrong window cost rejected: %s" % error)
+    else:
+        raise AssertionError("checker passed a window cost one cycle too low")
+
 
 def test_list_overflow():
-    """More than a list of events cuts at the first check, and a dense burst is cut before a list fills."""
+    """More than a list of events skips the decode, and a dense burst is cut before a list fills."""
     rounds = [0] * 22
     for detector in range(0, 1320, 2):
         rounds[detector // params.PLAQUETTES] ^= 1 << (detector % params.PLAQUETTES)
     window = decode_window(rounds, 0, [params.PRIOR_RESET] * 16, params.ITER_RESET)
-    assert window.events == 660 and window.overflows == 1, (window.events, window.overflows)
-    assert window.cut and window.cut_reason == "overflow" and window.steps == 0, window.cut_reason
-    assert window.cost_bound == closing_estimate(fixed_cost(22, 3), 512, 512, 660, 22), window.cost_bound
-    print("  660 events: first list overflowed, cut at step 0, cost bound %d" % window.cost_bound)
+    assert window.events == 660 and window.skipped and window.iterations == 0, (window.events, window.iterations)
+    assert window.masks == [0] * 22 and window.cost_bound == skip_cost(22), window.cost_bound
+    print("  660 events: decode skipped, 22 zero masks, cost bound %d" % window.cost_bound)
+
+    # The guard still cuts an overflowed first list when growth is run without the overload check.
+    events = event_vector(rounds)
+    weights, _ = run_bp(events, 22, 0, [params.PRIOR_RESET] * 16, 3)
+    growth = grow(window_lattice(22, 0), weights, events, 3, 22)
+    assert growth.overflows == 1 and growth.cut_reason == "overflow" and growth.steps == 0, growth.cut_reason
+    assert growth.cost == closing_estimate(fixed_cost(22, 3), 512, 512, 660, 22), growth.cost
+    print("  660 events without the overload check: first list overflowed, cut at step 0, cost %d" %
+          growth.cost)
 
     # a 1% burst on weight-1 edges is cut by the probe before any list can overflow
     tile = Tile(LOW_PRIORS, 3)
@@ -481,11 +519,12 @@ def test_list_overflow():
 
 
 def test_bound_any_priors():
-    """Windows under random priors keep their bound within the budget and never overflow after the first list."""
+    """Windows under random priors keep their cost within the bound and the budget and never overflow a list."""
     rng = np.random.default_rng(2026)
     windows = 0
     cut = 0
-    unstarted = 0
+    reduced = 0
+    skipped = 0
     largest = 0
     for trial in range(40):
         priors = [int(value) for value in rng.integers(-128, 128, size=16)]
@@ -496,28 +535,170 @@ def test_bound_any_priors():
         iterations = int(rng.integers(1, 5))
         syndromes = [word & ((1 << 60) - 1) for word in sample_shot(rng, 22, rate)[0]]
         events = event_vector([word ^ previous for word, previous in zip(syndromes, [0] + syndromes)])
-        lattice = window_lattice(22, open_end)
-        weights, _ = run_bp(events, 22, open_end, priors, iterations)
         commit_rounds = 11 if open_end else 22
-        growth = grow(lattice, weights, events, iterations, commit_rounds)
-        check_guard_log(growth, 22, iterations, commit_rounds)
-        if len(growth.checks) > 1:
-            assert growth.bound <= params.WINDOW_BUDGET, (trial, growth.bound)
-        elif growth.bound > params.WINDOW_BUDGET:
-            unstarted += 1
-        assert growth.overflows <= int(events.sum() > params.LIST_ENTRIES), (trial, growth.overflows)
-        assert growth.clustered <= max(params.QUEUE_ENTRIES, int(events.sum())), (trial, growth.clustered)
         windows += 1
+        used_iterations = overload_iterations(int(events.sum()), 22, iterations, commit_rounds)
+        if used_iterations == 0:
+            skipped += 1
+            continue
+        reduced += used_iterations < iterations
+        lattice = window_lattice(22, open_end)
+        weights, _ = run_bp(events, 22, open_end, priors, used_iterations)
+        growth = grow(lattice, weights, events, used_iterations, commit_rounds)
+        check_guard_log(growth, 22, used_iterations, commit_rounds)
+        assert growth.cost <= growth.bound <= params.WINDOW_BUDGET, (trial, growth.cost, growth.bound)
+        assert growth.overflows == 0, (trial, growth.overflows)
+        assert growth.clustered <= params.QUEUE_ENTRIES, (trial, growth.clustered)
         cut += growth.cut
-        largest = max(largest, growth.bound)
-    print("  %d windows under random priors: %d cut, largest bound %d, %d over the budget on their events alone" % (
-        windows, cut, largest, unstarted))
+        largest = max(largest, growth.cost)
+    print("  %d windows under random priors: %d cut, %d with fewer iterations, %d skipped, largest cost %d" % (
+        windows, cut, reduced, skipped, largest))
+
+
+def largest_decoded(rounds_held, iterations, commit_rounds):
+    """Largest event count that the overload rule decodes at the given iterations, worked out from the constants."""
+    passes = max(iterations, 2)
+    fixed = 166 + 170 + passes * (12 * group_count(rounds_held) + 14)
+    return (9900 - fixed - 40 - 100 - 200 - 20 * commit_rounds) // (6 + 12 + 24)
+
+
+def check_window_cost(window, iterations):
+    """Raise AssertionError unless a decoded window followed the overload rule and kept within its bound."""
+    expected = 0
+    for candidate in range(iterations, 0, -1):
+        if window.events <= largest_decoded(window.rounds_held, candidate, window.commit_rounds):
+            expected = candidate
+            break
+    assert window.iterations == expected, "%d events at H=%d C=%d N=%d ran %d iterations, expected %d" % (
+        window.events, window.rounds_held, window.commit_rounds, iterations, window.iterations, expected)
+    assert window.skipped == (expected == 0) and window.reduced == (0 < expected < iterations)
+    if window.skipped:
+        assert window.masks == [0] * window.commit_rounds and window.flips == 0
+        assert window.cost == window.cost_bound == 166 + 200 + 20 * window.commit_rounds
+        return
+    check_guard_log(window.growth, window.rounds_held, window.iterations, window.commit_rounds)
+    assert window.cost <= window.cost_bound <= params.WINDOW_BUDGET, (window.cost, window.cost_bound)
+
+
+def events_rounds(rng, rounds_held, count):
+    """Event words of a window with count events on random detectors."""
+    rounds = [0] * rounds_held
+    for detector in rng.choice(rounds_held * params.PLAQUETTES, count, replace=False):
+        rounds[int(detector) // params.PLAQUETTES] ^= 1 << (int(detector) % params.PLAQUETTES)
+    return rounds
+
+
+def test_overload_every_detector():
+    """Closing windows with every detector set keep within the budget at one to four iterations."""
+    for iterations in range(1, 5):
+        decoded = []
+        worst = 0
+        for rounds_held in range(1, 23):
+            rounds = [(1 << params.PLAQUETTES) - 1] * rounds_held
+            window = decode_window(rounds, 0, [params.PRIOR_RESET] * 16, iterations)
+            check_window_cost(window, iterations)
+            worst = max(worst, window.cost)
+            if not window.skipped:
+                decoded.append(rounds_held)
+        print("  N=%d: decoded H=%s, skipped H=%d to 22, largest cost %d, margin %d" % (
+            iterations, decoded, max(decoded) + 1, worst, params.WINDOW_BUDGET - worst))
+        assert decoded == [1, 2, 3], decoded
+
+
+def test_overload_thresholds():
+    """Windows on both sides of every event threshold take the expected iterations or skip."""
+    rng = np.random.default_rng(4242)
+    for rounds_held, open_end in ((22, 1), (22, 0), (12, 0)):
+        commit_rounds = 11 if open_end else rounds_held
+        limits = sorted({largest_decoded(rounds_held, passes, commit_rounds) for passes in (2, 3, 4)})
+        answers = []
+        for count in [value + offset for value in limits for offset in (0, 1)]:
+            rounds = events_rounds(rng, rounds_held, count)
+            row = []
+            for iterations in range(1, 5):
+                window = decode_window(rounds, open_end, [params.PRIOR_RESET] * 16, iterations)
+                check_window_cost(window, iterations)
+                row.append(window.iterations)
+
+                # a reduced decode gives exactly the masks of the smaller iteration count
+                if window.reduced:
+                    direct = decode_window(rounds, open_end, [params.PRIOR_RESET] * 16, window.iterations)
+                    assert direct.masks == window.masks and direct.flips == window.flips
+            answers.append("E=%d %s" % (count, row))
+        print("  H=%d open_end=%d thresholds %s: iterations run for N=1..4: %s" % (
+            rounds_held, open_end, limits, ", ".join(answers)))
+
+    # a skipped open window commits zero masks and carries its later rounds on
+    words = [0] * 33
+    for detector in rng.choice(22 * params.PLAQUETTES, 180, replace=False):
+        words[int(detector) // params.PLAQUETTES] ^= 1 << (int(detector) % params.PLAQUETTES)
+    syndromes = []
+    syndrome = 0
+    for word in words:
+        syndrome ^= word
+        syndromes.append(syndrome)
+    syndromes[0] |= 1 << 60
+    syndromes[-1] |= 1 << 61
+    tile = Tile()
+    outputs = tile.run(syndromes)
+    first = tile.windows[0]
+    assert first.skipped and [mask for mask, _ in outputs[:11]] == [0] * 11 and outputs[10][1] == 1
+    assert len(outputs) == 33 and tile.skip_count() == 1 + tile.windows[1].skipped
+
+    print("  shot of 33 rounds, 180 events in the first window: skipped with 11 zero masks, "
+          "next window %d events, %s; SKIPPED %d, REDUCED %d" % (
+              tile.windows[1].events, "skipped" if tile.windows[1].skipped else
+              "%d iterations" % tile.windows[1].iterations, tile.skip_count(), tile.reduced_count()))
+
+    # a window that ran more iterations than the rule allows is rejected
+    tile.windows[1].iterations += 1
+    try:
+        check_window_cost(tile.windows[1], params.ITER_RESET)
+    except AssertionError as error:
+        print("  wrong iteration count rejected: %s" % error)
+    else:
+        raise AssertionError("checker passed a window with the wrong iteration count")
+
+
+def test_window_cost_sweep():
+    """Seeded windows of every size under random priors never cost more than the budget."""
+    rng = np.random.default_rng(9900)
+    trials = 240
+    worst = 0
+    worst_case = None
+    tally = {"cut": 0, "reduced": 0, "skipped": 0}
+    for trial in range(trials):
+        priors = [int(value) for value in rng.integers(-128, 128, size=16)]
+        if trial % 4 == 0:
+            priors = [int(value) for value in rng.integers(1, 6, size=12)] + [127, 127, 127, 127]
+        rate = (0.001, 0.003, 0.01, 0.015, 0.02)[trial % 5]
+        open_end = int(rng.random() < 0.5)
+        rounds_held = 22 if open_end else int(rng.integers(1, 23))
+        iterations = int(rng.integers(1, 5))
+        syndromes = [word & ((1 << 60) - 1) for word in sample_shot(rng, rounds_held, rate)[0]]
+        rounds = [word ^ previous for word, previous in zip(syndromes, [0] + syndromes)]
+        window = decode_window(rounds, open_end, priors, iterations)
+        check_window_cost(window, iterations)
+        tally["cut"] += window.cut
+        tally["reduced"] += window.reduced
+        tally["skipped"] += window.skipped
+        if window.cost > worst:
+            worst = window.cost
+            worst_case = (trial, rounds_held, open_end, iterations, window.iterations, window.events)
+        if trial % 60 == 59:
+            print("  %d windows, largest cost so far %d" % (trial + 1, worst))
+    print("  %d windows: %d cut, %d with fewer iterations, %d skipped" % (
+        trials, tally["cut"], tally["reduced"], tally["skipped"]))
+    print("  largest cost %d in trial %d (H=%d open_end=%d N=%d ran %d, %d events), worst margin %d cycles" % (
+        (worst,) + worst_case + (params.WINDOW_BUDGET - worst,)))
+    assert worst <= params.WINDOW_BUDGET
 
 
 TESTS = [test_round_counts, test_slot_map, test_slot_map_checker_fails, test_edge_symmetry,
          test_constants_match_package, test_noise_template, test_bp_schedule, test_two_error_chain,
          test_correction_matches_events, test_commit_boundary, test_shot_lengths,
-         test_single_errors, test_guard_formula, test_guard_log, test_list_overflow, test_bound_any_priors]
+         test_single_errors, test_guard_formula, test_guard_log, test_list_overflow, test_bound_any_priors,
+         test_overload_every_detector, test_overload_thresholds, test_window_cost_sweep]
 
 
 def main():

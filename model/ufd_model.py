@@ -3,9 +3,9 @@
 import numpy as np
 
 from bp import run_bp
-from growth import grow, grown_slots
+from growth import grow, grown_slots, overload_iterations, skip_cost
 from lattice import window_lattice
-from params import (COMMIT_ROUNDS, DETECTORS, ITER_RESET, PLAQUETTES, PRIOR_RESET, ROUNDS)
+from params import (COMMIT_ROUNDS, DETECTORS, ITER_RESET, PLAQUETTES, PRIOR_RESET, ROUNDS, SLOTS)
 from peel import boundary_flips, peel, round_masks
 
 FIRST_BIT = 60
@@ -22,6 +22,9 @@ class Window:
         self.open_end = open_end
         self.commit_rounds = COMMIT_ROUNDS if open_end else self.rounds_held
         self.events = 0
+        self.iterations = 0
+        self.reduced = False
+        self.skipped = False
         self.cut = False
         self.cut_reason = None
         self.overflows = 0
@@ -32,11 +35,13 @@ class Window:
         self.clustered = 0
         self.reactivated = 0
         self.cost_bound = 0
+        self.cost = 0
         self.unmatched = 0
         self.dropped = 0
         self.bitmap = None
         self.masks = []
         self.flips = 0
+        self.growth = None
 
 
 def event_vector(rounds):
@@ -54,16 +59,29 @@ def decode_window(rounds, open_end, priors, iterations):
     events = event_vector(rounds)
     window.events = int(events.sum())
 
+    # choose the iterations from the event count, or skip the decode
+    window.iterations = overload_iterations(window.events, window.rounds_held, iterations,
+                                            window.commit_rounds)
+    window.reduced = 0 < window.iterations < iterations
+    if window.iterations == 0:
+        window.skipped = True
+        window.cost_bound = window.cost = skip_cost(window.commit_rounds)
+        window.bitmap = np.zeros(SLOTS, dtype=np.int64)
+        window.masks = [0] * window.commit_rounds
+        return window
+
     # BP weights
-    weights, _ = run_bp(events, window.rounds_held, int(open_end), priors, iterations)
+    weights, _ = run_bp(events, window.rounds_held, int(open_end), priors, window.iterations)
 
     # growth under the guard
-    growth = grow(lattice, weights, events, iterations, window.commit_rounds)
+    growth = grow(lattice, weights, events, window.iterations, window.commit_rounds)
+    window.growth = growth
     window.cut = growth.cut
     window.steps = growth.steps
     window.clustered = growth.clustered
     window.reactivated = growth.reactivated
     window.cost_bound = growth.bound
+    window.cost = growth.cost
     window.largest_cluster = growth.largest
     window.cut_reason = growth.cut_reason
     window.overflows = growth.overflows
@@ -133,6 +151,12 @@ class Tile:
 
     def cut_count(self):
         return sum(1 for window in self.windows if window.cut)
+
+    def skip_count(self):
+        return sum(1 for window in self.windows if window.skipped)
+
+    def reduced_count(self):
+        return sum(1 for window in self.windows if window.reduced)
 
     def largest_cost_bound(self):
         return max((window.cost_bound for window in self.windows), default=0)
