@@ -9,7 +9,7 @@ from bp import run_bp
 from growth import check_estimate, grow
 from lattice import window_lattice
 from noise import events_of, mark_shot, sample_shot, shot_edges, syndromes_of
-from params import DETECTORS, K1, K3, K4, PEEL1, PLAQUETTES, PRIOR_RESET, QUEUE_ENTRIES, WINDOW_BUDGET
+from params import DETECTORS, K1, K2, K3, K4, PEEL1, PLAQUETTES, PRIOR_RESET, QUEUE_ENTRIES, WINDOW_BUDGET
 from ufd_model import Tile, event_vector
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -138,7 +138,7 @@ def budget_edge_shot(rounds, anchor, seed, priors, iterations):
             low = middle + 1
     detectors = sorted([anchor] + pool[:low])
     over = first_check_estimate(rounds, detectors, priors, iterations) - WINDOW_BUDGET
-    if not 0 < over <= K3 + K1 + K4 + PEEL1:
+    if not 0 < over <= K3 + K1 + K2 + K4 + PEEL1:
         raise RuntimeError("budget edge shot %d cycles over the budget" % over)
     return event_shot(rounds, [(detector // PLAQUETTES, detector % PLAQUETTES) for detector in detectors])
 
