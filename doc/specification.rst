@@ -600,6 +600,8 @@ Let growth end at the check of step ``S``. The window's cost ``T`` stays within 
 
 Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within ``E_max`` only for ``H <= 3`` at every iteration count (180 events at most, at ``X`` up to 8,928 cycles for four iterations). From four rounds on, ``60H`` passes ``E_max``, so such windows are skipped at every iteration count.
 
+The reference model's tests at commit 3254681 check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 8,928 cycles. Windows on both sides of each threshold in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 144 were cut, 6 ran fewer iterations and 52 were skipped, and the largest cost was 9,846 cycles, 54 under the budget, for an open window of 165 events at two iterations. These figures are the model's cost. The RTL does not implement the overload check or the new estimate yet, so no bench run has measured them.
+
 Limits
 ------
 
