@@ -4,8 +4,8 @@ import numpy as np
 
 from bp import group_count
 from params import (BOUNDARY_VERTEX, DETECTORS, DIRECTIONS, GUARD_MAX_STEP, K0, K1, K2, K3, K4,
-                    LIST_ENTRIES, PEEL0, PEEL1, QUEUE_ENTRIES, RESERVE, SCAN, SLOTS, SNAPSHOT_CYCLES,
-                    SWEEP1, VERTICES, WINDOW_BUDGET, WRITE_LAG)
+                    LIST_ENTRIES, PEEL0, PEEL1, PROBE_ALLOWANCE, QUEUE_ENTRIES, RESERVE, SCAN, SLOTS,
+                    SNAPSHOT_CYCLES, SWEEP1, VERTICES, WINDOW_BUDGET, WRITE_LAG)
 
 DONE = "done"
 GO = "go"
@@ -65,16 +65,32 @@ def closing_estimate(used, n_class, n_active, clustered, commit_rounds):
 
 
 def overload_estimate(events, rounds_held, iterations, commit_rounds):
-    """Cost of a window whose first check ends growth, with every event classified, probed and peeled."""
-    return (fixed_cost(rounds_held, iterations) + K0 + (K1 + K2 + PEEL1) * events + RESERVE + PEEL0
-            + SWEEP1 * commit_rounds)
+    """Growth estimate of step 0 with no probe count, the least that any window with these events can meet.
+
+    At step 0 every event is a kept and active entry of its own cluster, so n_class, n_list,
+    n_active and Q all equal the event count.
+    """
+    return check_estimate(fixed_cost(rounds_held, iterations), events, events, events, 0, events,
+                          commit_rounds)
+
+
+def likely_estimate(events, rounds_held, iterations, commit_rounds):
+    """Overload estimate with the step-0 probe count that a window of this many events can be expected to have."""
+    return overload_estimate(events, rounds_held, iterations, commit_rounds) + PROBE_ALLOWANCE * events
 
 
 def overload_iterations(events, rounds_held, iterations, commit_rounds):
-    """Iterations that the window runs after the overload check, or 0 when its decode is skipped."""
+    """Iterations that the window runs after the overload check, or 0 when its decode is skipped.
+
+    The largest count whose likely estimate fits is taken. When none fits, the window runs the
+    fewest passes, one or two iterations, as long as step 0 can still be admitted at all.
+    """
     for candidate in range(iterations, 0, -1):
-        if overload_estimate(events, rounds_held, candidate, commit_rounds) <= WINDOW_BUDGET:
+        if likely_estimate(events, rounds_held, candidate, commit_rounds) <= WINDOW_BUDGET:
             return candidate
+    fewest = min(iterations, 2)
+    if overload_estimate(events, rounds_held, fewest, commit_rounds) <= WINDOW_BUDGET:
+        return fewest
     return 0
 
 

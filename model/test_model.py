@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import params
 from bp import group_count, run_bp, signed_byte
-from growth import (check_estimate, closing_estimate, fixed_cost, grow, guard_decision, overload_estimate,
-                    overload_iterations, skip_cost, step_cost)
+from growth import (check_estimate, closing_estimate, fixed_cost, grow, guard_decision, likely_estimate,
+                    overload_estimate, overload_iterations, skip_cost, step_cost)
 from lattice import edge, opposite, window_lattice
 from noise import sample_shot, shot_edges
 from ufd_model import Tile, decode_window, event_vector
@@ -347,8 +347,9 @@ def test_guard_formula():
     assert check_estimate(5000, 100, 80, 40, 60, 150, 22) == (
         5000 + 80 + 600 + 480 + 720 + 20 * 140 + 100 + 200 + 24 * 210 + 440)
     assert closing_estimate(5000, 100, 30, 150, 11) == 5000 + 40 + 600 + 360 + 100 + 200 + 3600 + 220
-    assert overload_estimate(137, 22, 3, 22) == 3366 + 40 + 42 * 137 + 100 + 200 + 440 == 9900
-    assert overload_estimate(161, 22, 2, 22) == 2356 + 40 + 42 * 161 + 100 + 200 + 440 == 9898
+    assert overload_estimate(92, 22, 3, 22) == 3366 + 80 + 62 * 92 + 100 + 200 + 440 == 9890
+    assert overload_estimate(112, 22, 2, 11) == 2356 + 80 + 62 * 112 + 100 + 200 + 220 == 9900
+    assert likely_estimate(44, 22, 3, 11) == 3366 + 80 + 132 * 44 + 100 + 200 + 220 == 9774
     assert skip_cost(22) == 166 + 200 + 440 and skip_cost(11) == 166 + 200 + 220
 
     # (step, n_class, n_list, n_active, g, Q, overflow, used, C) and the expected answer
@@ -373,10 +374,11 @@ def test_guard_formula():
 
     # (events, H, N, C) and the iterations left, 0 for a skipped decode
     overloads = [
-        ((137, 22, 3, 22), 3), ((138, 22, 3, 22), 2), ((161, 22, 3, 22), 2), ((162, 22, 3, 22), 0),
-        ((112, 22, 4, 22), 4), ((113, 22, 4, 22), 3), ((161, 22, 1, 22), 1), ((162, 22, 1, 22), 0),
-        ((142, 22, 3, 11), 3), ((143, 22, 3, 11), 2), ((166, 22, 4, 11), 2), ((167, 22, 4, 11), 0),
-        ((1320, 22, 4, 22), 0), ((180, 3, 4, 3), 4), ((240, 4, 1, 4), 0), ((0, 1, 4, 1), 4),
+        ((44, 22, 3, 11), 3), ((45, 22, 3, 11), 2), ((112, 22, 3, 11), 2), ((113, 22, 3, 11), 0),
+        ((37, 22, 4, 11), 4), ((38, 22, 4, 11), 3), ((44, 22, 4, 11), 3), ((45, 22, 4, 11), 2),
+        ((43, 22, 3, 22), 3), ((44, 22, 3, 22), 2), ((108, 22, 3, 22), 2), ((109, 22, 3, 22), 0),
+        ((35, 22, 4, 22), 4), ((36, 22, 4, 22), 3), ((108, 22, 1, 22), 1), ((109, 22, 1, 22), 0),
+        ((1320, 22, 4, 22), 0), ((120, 2, 4, 2), 2), ((180, 3, 4, 3), 0), ((0, 1, 4, 1), 4),
     ]
     for arguments, expected in overloads:
         answer = overload_iterations(*arguments)
@@ -392,7 +394,7 @@ def check_guard_log(growth, rounds_held, iterations, commit_rounds):
     """Raise AssertionError unless every logged step cost, guard answer, the bound and the cost follow the cost model."""
     used = 166 + 170 + (iterations + (iterations == 1)) * (12 * group_count(rounds_held) + 14)
     events = growth.checks[0][5]
-    bound = used + 40 + 42 * events + 100 + 200 + 20 * commit_rounds
+    bound = used + 80 + 62 * events + 100 + 200 + 20 * commit_rounds
     assert len(growth.step_costs) == len(growth.checks) - 1, "a step ran without a check"
     for index, (step, n_class, n_list, n_active, probed, clustered, overflow, logged_used,
                 decision) in enumerate(growth.checks):
@@ -555,20 +557,25 @@ def test_bound_any_priors():
         windows, cut, reduced, skipped, largest))
 
 
-def largest_decoded(rounds_held, iterations, commit_rounds):
-    """Largest event count that the overload rule decodes at the given iterations, worked out from the constants."""
+def event_limits(rounds_held, iterations, commit_rounds):
+    """Likely and skip limits on the event count at the given iterations, worked out from the constants."""
     passes = max(iterations, 2)
-    fixed = 166 + 170 + passes * (12 * group_count(rounds_held) + 14)
-    return (9900 - fixed - 40 - 100 - 200 - 20 * commit_rounds) // (6 + 12 + 24)
+    room = 9900 - (166 + 170 + passes * (12 * group_count(rounds_held) + 14)) - 80 - 100 - 200 - 20 * commit_rounds
+    return room // (62 + 70), room // 62
+
+
+def expected_iterations(events, rounds_held, iterations, commit_rounds):
+    for candidate in range(iterations, 0, -1):
+        if events <= event_limits(rounds_held, candidate, commit_rounds)[0]:
+            return candidate
+    if events <= event_limits(rounds_held, 2, commit_rounds)[1]:
+        return min(iterations, 2)
+    return 0
 
 
 def check_window_cost(window, iterations):
     """Raise AssertionError unless a decoded window followed the overload rule and kept within its bound."""
-    expected = 0
-    for candidate in range(iterations, 0, -1):
-        if window.events <= largest_decoded(window.rounds_held, candidate, window.commit_rounds):
-            expected = candidate
-            break
+    expected = expected_iterations(window.events, window.rounds_held, iterations, window.commit_rounds)
     assert window.iterations == expected, "%d events at H=%d C=%d N=%d ran %d iterations, expected %d" % (
         window.events, window.rounds_held, window.commit_rounds, iterations, window.iterations, expected)
     assert window.skipped == (expected == 0) and window.reduced == (0 < expected < iterations)
@@ -578,6 +585,14 @@ def check_window_cost(window, iterations):
         return
     check_guard_log(window.growth, window.rounds_held, window.iterations, window.commit_rounds)
     assert window.cost <= window.cost_bound <= params.WINDOW_BUDGET, (window.cost, window.cost_bound)
+
+    # step 0 is admitted whenever the events fit the likely limit and the probe count its allowance
+    probed = window.growth.checks[0][4]
+    likely = event_limits(window.rounds_held, window.iterations, window.commit_rounds)[0]
+    if window.events and window.events <= likely and 56 * probed <= 70 * window.events:
+        assert window.growth.checks[0][-1] in ("go", "done"), (
+            "%d events within the likely limit %d and probe %d, but step 0 answers %s" % (
+                window.events, likely, probed, window.growth.checks[0][-1]))
 
 
 def events_rounds(rng, rounds_held, count):
@@ -602,7 +617,7 @@ def test_overload_every_detector():
                 decoded.append(rounds_held)
         print("  N=%d: decoded H=%s, skipped H=%d to 22, largest cost %d, margin %d" % (
             iterations, decoded, max(decoded) + 1, worst, params.WINDOW_BUDGET - worst))
-        assert decoded == [1, 2, 3], decoded
+        assert decoded == [1, 2], decoded
 
 
 def test_overload_thresholds():
@@ -610,7 +625,8 @@ def test_overload_thresholds():
     rng = np.random.default_rng(4242)
     for rounds_held, open_end in ((22, 1), (22, 0), (12, 0)):
         commit_rounds = 11 if open_end else rounds_held
-        limits = sorted({largest_decoded(rounds_held, passes, commit_rounds) for passes in (2, 3, 4)})
+        limits = sorted({event_limits(rounds_held, passes, commit_rounds)[0] for passes in (2, 3, 4)}
+                        | {event_limits(rounds_held, 2, commit_rounds)[1]})
         answers = []
         for count in [value + offset for value in limits for offset in (0, 1)]:
             rounds = events_rounds(rng, rounds_held, count)
@@ -630,7 +646,7 @@ def test_overload_thresholds():
 
     # a skipped open window commits zero masks and carries its later rounds on
     words = [0] * 33
-    for detector in rng.choice(22 * params.PLAQUETTES, 180, replace=False):
+    for detector in rng.choice(22 * params.PLAQUETTES, 120, replace=False):
         words[int(detector) // params.PLAQUETTES] ^= 1 << (int(detector) % params.PLAQUETTES)
     syndromes = []
     syndrome = 0
@@ -645,7 +661,7 @@ def test_overload_thresholds():
     assert first.skipped and [mask for mask, _ in outputs[:11]] == [0] * 11 and outputs[10][1] == 1
     assert len(outputs) == 33 and tile.skip_count() == 1 + tile.windows[1].skipped
 
-    print("  shot of 33 rounds, 180 events in the first window: skipped with 11 zero masks, "
+    print("  shot of 33 rounds, 120 events in the first window: skipped with 11 zero masks, "
           "next window %d events, %s; SKIPPED %d, REDUCED %d" % (
               tile.windows[1].events, "skipped" if tile.windows[1].skipped else
               "%d iterations" % tile.windows[1].iterations, tile.skip_count(), tile.reduced_count()))
