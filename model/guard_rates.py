@@ -18,7 +18,8 @@ SEED = 9911
 def tally_rate(rate):
     """Decode seeded 33-round shots, each an open and a closing window of 22 rounds, and count the outcomes."""
     rng = np.random.default_rng([SEED, int(rate * 1e6)])
-    counts = {kind: {"windows": 0, "cut": 0, "cut at step 0": 0, "reduced": 0, "skipped": 0, "events": 0}
+    counts = {kind: {"windows": 0, "cut": 0, "cut at step 0": 0, "reduced": 0, "skipped": 0, "events": 0,
+                     "probed": 0, "probed events": 0}
               for kind in ("open", "closing")}
     for _ in range(SHOTS):
         tile = Tile(iterations=ITER_RESET)
@@ -31,6 +32,9 @@ def tally_rate(rate):
             row["reduced"] += window.reduced
             row["skipped"] += window.skipped
             row["events"] += window.events
+            if window.growth is not None:
+                row["probed"] += window.growth.checks[0][4]
+                row["probed events"] += window.events
     return rate, counts
 
 
@@ -41,9 +45,11 @@ def main():
         results = pool.map(tally_rate, RATES)
     for rate, counts in results:
         for kind, row in counts.items():
-            print("  rate %.1f%% %-7s windows %3d  mean events %5.1f  cut %3d (at step 0 %3d)  reduced %3d  skipped %3d" % (
-                100 * rate, kind, row["windows"], row["events"] / row["windows"], row["cut"],
-                row["cut at step 0"], row["reduced"], row["skipped"]))
+            print("  rate %.1f%% %-7s windows %3d  mean events %5.1f  step-0 probes an event %4.2f  "
+                  "cut %3d (at step 0 %3d)  reduced %3d  skipped %3d" % (
+                      100 * rate, kind, row["windows"], row["events"] / row["windows"],
+                      row["probed"] / max(row["probed events"], 1), row["cut"], row["cut at step 0"],
+                      row["reduced"], row["skipped"]))
     return 0
 
 
