@@ -255,7 +255,7 @@ A window with many events is decoded with fewer BP iterations than ITER holds, o
    * - Skipped decode
      - One all-zero mask for each committed round, in round order, the last with ``corr_last``, as for any window. No correction is carried into the next window, whose rounds are decoded as received. SKIPPED counts the window, and STATUS bit 3 is set.
 
-A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 160 events, far beyond what the code corrects, so you should treat its shot as failed.
+A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 108 events, far beyond what the code corrects, so you should treat its shot as failed.
 
 Register port
 =============
@@ -297,7 +297,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - RO
      - 4:0
      - 0
-     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window ran fewer iterations than ITER
+     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window was reduced
    * - 0x4C
      - WINDOWS
      - RO
@@ -321,7 +321,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - RO
      - 15:0
      - 0
-     - Time of the last window in ``core_clk`` cycles, from decode start to its last mask taken
+     - Time of the last window in ``core_clk`` cycles, ``c1 - c0 + 2`` for a window started in cycle ``c0`` whose last mask is taken in cycle ``c1`` (specification, section Window and ingest)
    * - 0x5C
      - MAX_TIME
      - RO
@@ -345,11 +345,11 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - RO
      - 31:0
      - 0
-     - Windows decoded with fewer iterations than ITER
+     - Reduced windows, which ran fewer iterations than their copy of ITER
 
 A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
 
-STATUS bits 3 and 4, SKIPPED, REDUCED, WINDOWS, LAST_TIME and MAX_TIME change in the cycle in which a window's last mask is taken, so a read never sees one of them updated without the others. Bits 3 and 4 describe that window and hold until the next window's last mask is taken. A skipped window is never counted in CUT, and a window with fewer iterations can be.
+STATUS bits 3 and 4, SKIPPED, REDUCED, WINDOWS, LAST_TIME and MAX_TIME change in the cycle in which a window's last mask is taken, so a read never sees one of them updated without the others. Bits 3 and 4 describe that window and hold until the next window's last mask is taken. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bit 4 and counts in SKIPPED alone, never in REDUCED or CUT. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window that runs its whole ITER copy clears both bits.
 
 WINDOWS, CUT, STALLS, SKIPPED and REDUCED wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
 

@@ -370,7 +370,7 @@ Window and ingest
 
 The ingest forms each round's events as ``event(t, p) = syndrome(t, p) XOR syndrome(t-1, p)``. For the first round of a shot, and for the first round after a core reset, the previous syndrome is taken as zero. The ingest keeps 22 round slots of 60 event bits in a ring, and the previous syndrome.
 
-A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. The decode of a pending window starts as soon as the engine is idle, and the window time runs from that cycle to the cycle in which its last mask is accepted.
+A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. The sequencer takes a pending window in a cycle in which it is idle, or in the cycle in which the previous decode ends, and that cycle is the window's start cycle ``c0``. If the last mask is accepted in cycle ``c1``, the decode ends in cycle ``c1 + 2``, after the commit-boundary flips, and the window time is ``c1 - c0 + 2`` cycles. LAST_TIME shows this time, and the next window can start in cycle ``c0`` plus the window time. Open windows are triggered 9,900 cycles apart at the nominal round rate, so a stream of windows that each take 9,900 cycles starts every decode on its trigger and never falls behind.
 
 The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 write cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
 
@@ -426,7 +426,7 @@ Edge ``e`` is grown when its weight is above 0 and its support has reached its w
 
 An even cluster keeps its entries, because a later merge can make it odd again, and then every vertex with ungrown edges must grow. Every vertex written to ``L(s+1)``, kept or new, gets the stamp ``aux = s + 1``, and a write is skipped when the stamp already equals ``s + 1``, so the list has no duplicates. A vertex whose stamp was 127 before its first write is newly clustered and increments the clustered-vertex count ``Q``, which starts at the number of events. The order of entries in a list is free.
 
-A list holds 512 entries. Entries due beyond that are stamped but not written, so that a repeat of one is still skipped, and the list is marked overflowed, which makes the guard cut growth at its next check. The guard keeps every later list within 512 entries, so in practice only ``L(0)`` overflows, with more than 512 events.
+A list holds 512 entries. Entries due beyond that would be stamped but not written, so that a repeat of one is still skipped, and the list would be marked overflowed, which makes the guard cut growth at its next check. With the constants of the cost model no list ever overflows, because a decoded window holds at most 145 events and the growth check admits no next list of more than 205 entries (section Budget guard). The logic stays as a safeguard for retuned constants, and an assertion in the sequencer fails any bench run in which a check sees an overflowed list.
 
 Growth ends normally when a step has no active entry, and it ends cut when the guard stops it. Root identity, list order, lane assignment and union order never change the output.
 
@@ -501,23 +501,28 @@ with the counts of step ``S``, whose classify and probe run before its check, an
    * - ``SWEEP1``
      - 20
      - One committed round's share of the mask sweep and its mask
+   * - ``PROBE_ALLOWANCE``
+     - 70
+     - The probe count that step 0 is expected to find, charged to each event when the overload check chooses the iterations
 
 The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference. Every bench run checks each window's time against the model's bound for that window, which is the largest estimate that the guard admitted, the overload estimate included.
 
 Overload check
 --------------
 
-The ingest counts the events as the snapshot writes them, eight detectors a cycle, and the count ``E`` (0 to 1,320) is complete in the cycle in which the snapshot writes word 660. Detectors of rounds ``t >= H`` count as 0, and round 0 is counted after the commit-boundary flips. In the same cycle the sequencer forms, for ``n`` from the window's copy ``N`` of ITER down to 1, the overload estimate
+The ingest counts the events as the snapshot writes them, eight detectors a cycle, and the count ``E`` (0 to 1,320) is complete when the snapshot writes word 660. Detectors of rounds ``t >= H`` count as 0, and round 0 is counted after the commit-boundary flips. The check is based on the growth estimate of step 0 (section Growth check). At step 0 every event is an entry of its own odd cluster, so ``n_class``, ``n_list``, ``n_active`` and ``Q`` all equal ``E``. With no probe count the estimate is the overload estimate
 
-``X(n) = F(n) + K0 + (K1 + K2 + PEEL1) E + RESERVE + PEEL0 + SWEEP1 C``
+``X(n) = F(n) + 2 K0 + 62 E + RESERVE + PEEL0 + SWEEP1 C``
 
-and the window runs the largest ``n`` with ``X(n) <= 9,900``. When no ``n`` fits, the decode is skipped. BP starts in the cycle it would start in without the check, so the check costs no cycles. Written as a limit on the event count, the window runs ``n`` iterations when
+where 62 is ``2 K1 + 2 K2 + K4 + PEEL1``. Each probe count adds 56 cycles (``K3 + K1 + K2 + K4 + PEEL1``). The likely estimate ``X(n) + PROBE_ALLOWANCE E`` charges 1.25 probe counts an event, close to the mean of 1.1 to 1.3 that the model finds at step 0 under the reset priors (section Outcomes at the target error rates). With the window's copy ``N`` of ITER, the sequencer chooses as follows:
 
-``E <= E_max(n) = floor((9,224 - max(n, 2) P - 20 C) / 42)``
+1. The window runs the largest ``n`` from ``N`` down to 1 whose likely estimate is at most 9,900.
+2. When no ``n`` fits, the window runs ``min(N, 2)`` iterations if ``X(2)`` is at most 9,900.
+3. Otherwise its decode is skipped.
 
-where 9,224 is the budget less ``166 + SCAN + K0 + RESERVE + PEEL0`` and 42 is ``K1 + K2 + PEEL1``. Because ``F(1) = F(2)``, a window never drops from two or more iterations to one.
+Written as limits on the event count, with the room ``R(n) = 9,184 - max(n, 2) P - 20 C`` that the budget leaves after ``166 + SCAN + 2 K0 + RESERVE + PEEL0``, the window runs ``n`` iterations under rule 1 when ``E <= floor(R(n) / 132)``, the likely limit, and it is skipped when ``E > floor(R(2) / 62)``, the skip limit. Because ``F(1) = F(2)``, a window never drops from two or more iterations to one.
 
-.. list-table:: Largest event count decoded, 22 rounds
+.. list-table:: Event limits, 22 rounds
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -527,26 +532,32 @@ where 9,224 is the budget less ``166 + SCAN + K0 + RESERVE + PEEL0`` and 42 is `
      - Closing window (``C = 22``)
    * - 1 or 2
      - 2,356
-     - 166
-     - 161
+     - 52
+     - 50
    * - 3
      - 3,366
-     - 142
-     - 137
+     - 44
+     - 43
    * - 4
      - 4,376
-     - 118
+     - 37
+     - 35
+   * - Skip limit
+     - 2,356
      - 112
+     - 108
 
-At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 142 events, 2 iterations with 143 to 166 events, and is skipped above 166. Shorter closing windows allow more events, and ``E_max`` is at most 216, for a window of one round. A decoded window therefore never overflows ``L(0)``.
+At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 44 events, 2 iterations with 45 to 112 events, and is skipped above 112. Shorter closing windows allow more events, and the skip limit is at most 145, for a window of one round. A decoded window therefore never overflows ``L(0)``.
 
-A window with fewer iterations is decoded exactly as if ITER had held the smaller count. A skipped window runs no BP, growth or peeling. After the snapshot the peeling unit sends ``C`` masks of all zeros in round order, the last with ``corr_last``, and gives no commit-boundary flips. The rounds ``t >= C`` of an open window stay held and become the first rounds of the next window as usual. The all-zero mask was chosen for three reasons:
+The likely estimate makes a reduced window decode. If its probe count at step 0 is at most ``1.25 E``, the growth estimate of step 0 is at most the likely estimate that rule 1 admitted, so step 0 grows. For example, an open window of 100 events at ITER 3 has the likely estimate 17,166 at three iterations and 16,156 at two, so rule 1 fails, and rule 2 runs two iterations with ``X(2) = 9,156``. Its step 0 then grows only if its probe count is at most 13, which needs high weights. Otherwise step 0 is cut and the window sends all-zero masks, as a skipped window would, after its BP. The model's tests check on every decoded window that step 0 grows when ``E`` is within the likely limit of the iterations run and the probe count within its allowance.
+
+A reduced window runs fewer iterations than its copy ``N`` of ITER and is decoded exactly as if ITER had held the smaller count. It counts in REDUCED and sets STATUS bit 4. A skipped window runs no BP, growth or peeling, counts in SKIPPED alone, never in REDUCED or CUT, and sets STATUS bit 3 and clears bit 4. A window that runs ``N`` iterations clears both bits. After the snapshot of a skipped window the peeling unit sends ``C`` masks of all zeros in round order, the last with ``corr_last``, and gives no commit-boundary flips. The rounds ``t >= C`` of an open window stay held and become the first rounds of the next window as usual. The all-zero mask was chosen for three reasons:
 
 * It needs no decode state, so the skipped window's time is short and fixed (at most 806 cycles in the cost model).
-* A skipped window holds at least 162 events, more than seven a round, which is far more than a distance-11 code corrects. No correction of such a window would be reliable, and a zero mask leaves the receiver's Pauli frame as it was, so you can treat the shot as failed when SKIPPED rises.
+* A skipped window holds at least 109 events, about five a round and nearly three times the mean of a window at a physical error rate of 0.3%. No correction of such a window would be reliable, and a zero mask leaves the receiver's Pauli frame as it was, so you can treat the shot as failed when SKIPPED rises.
 * Without flips, the next window starts from the events as received, so its decode is consistent with what was committed.
 
-The STATUS register and the REDUCED and SKIPPED counters show both cases (interface specification, section Register port).
+The STATUS register and the REDUCED and SKIPPED counters are described in the interface specification, section Register port.
 
 Growth check
 ------------
@@ -587,20 +598,69 @@ Otherwise the step grows. A cut is counted in the CUT register. The supports and
 
 The probe bounds what the step can add. An edge gains at most two half-edges in a step, so only an edge that the probe counted can become grown. Every grown edge has an active entry at one end, so it brings at most one new list entry and one new clustered vertex. The step therefore grows at most ``g`` edges, writes at most ``n_list + g`` entries and leaves at most ``Q + g`` clustered vertices, and the next step classifies and probes at most ``n_list + g`` entries.
 
-Every entry of the next list is charged at least ``K1 + K2 + K4 + PEEL1 = 44`` cycles, and the smallest window pays 860 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 205 entries, and ``PEEL1`` alone keeps ``Q + g`` below 377. With the constants above, the rules 3 to 5 never cut, and they stay as a safeguard for retuned constants.
+The estimate is formed without wrapping for every value that its inputs can take. The terms ``K3 g + (K1 + K2 + K4)(n_list + g)`` reach 282,572 for a 13-bit ``g`` and a 10-bit ``n_list`` and take 19 bits, and the whole sum takes 22 bits. Within a decoded window the growth terms alone can exceed 170,000, so a 16-bit sum would wrap to a small value and admit the step.
+
+Every entry of the next list is charged at least ``K1 + K2 + K4 + PEEL1 = 44`` cycles, and the smallest window pays 860 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 205 entries, and ``PEEL1`` alone keeps ``Q + g`` below 377 at every admitted check. With the constants above, rule 3 therefore never holds at a check, and rules 4 and 5 never hold unless rule 6 cuts as well. The rules stay for retuned constants, and assertions in the sequencer fail any bench run in which one of them would decide alone.
 
 Bound for every syndrome
 ------------------------
 
 Let growth end at the check of step ``S``. The window's cost ``T`` stays within 9,900 cycles in each case:
 
-* ``S = 0``. Here ``used = F(n)``, ``n_class`` is ``E`` or 512 if smaller, ``n_active <= n_class`` and ``Q = E``, so ``T <= X(n)``, which the overload check admitted.
+* ``S = 0``. Here ``used = F(n)``, and ``n_class = n_active = Q = E``, so ``T = F(n) + K0 + 42 E + RESERVE + PEEL0 + SWEEP1 C``, which is less than ``X(n)``. The overload check admitted ``X(n)`` under rule 1 or rule 2.
 * ``S >= 1``. The check of step ``S - 1`` admitted that step. Its cost added to ``used`` is covered by the first four terms of its estimate, because ``n_grown <= g`` and ``n_append <= n_list + g``. Step ``S`` classifies ``n_append`` entries, of which at most all are active, and ``Q`` has grown by at most ``g``. So ``T`` is at most that admitted estimate.
 * A skipped window costs at most ``166 + 200 + 20 x 22 = 806`` cycles.
 
-Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within ``E_max`` only for ``H <= 3`` at every iteration count (180 events at most, at ``X`` up to 8,928 cycles for four iterations). From four rounds on, ``60H`` passes ``E_max``, so such windows are skipped at every iteration count.
+Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 2``. Such a window of one round runs ``N`` iterations and one of two rounds runs ``min(N, 2)``. From three rounds on, every such window is skipped at every iteration count.
 
-The reference model's tests at commit 3254681 check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 8,928 cycles. Windows on both sides of each threshold in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 144 were cut, 6 ran fewer iterations and 52 were skipped, and the largest cost was 9,846 cycles, 54 under the budget, for an open window of 165 events at two iterations. These figures are the model's cost. The RTL does not implement the overload check or the new estimate yet, so no bench run has measured them.
+The reference model's tests at commit df2ceaf check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,976 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 109 were cut, 25 ran fewer iterations and 87 were skipped, and the largest cost was 9,034 cycles, 866 under the budget, for a closing window of one round with 7 events at four iterations. These figures are the model's cost.
+
+Outcomes at the target error rates
+----------------------------------
+
+The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rate with the circuit-level sampler, the reset priors and ITER at 3. Each shot gives an open window and a closing window of 22 rounds. A window cut at step 0 has no grown edge and sends all-zero masks.
+
+.. list-table:: Guard outcomes in 200 windows of each kind, model at commit 1a92d20
+   :header-rows: 1
+   :widths: 12 14 14 16 16 14 14
+
+   * - Rate
+     - Window
+     - Mean events
+     - Probe counts an event at step 0
+     - Cut (at step 0)
+     - Reduced
+     - Skipped
+   * - 0.1%
+     - Open
+     - 14.0
+     - 1.14
+     - 0
+     - 0
+     - 0
+   * - 0.1%
+     - Closing
+     - 13.0
+     - 1.08
+     - 0
+     - 0
+     - 0
+   * - 0.3%
+     - Open
+     - 39.3
+     - 1.28
+     - 35 (30)
+     - 57
+     - 0
+   * - 0.3%
+     - Closing
+     - 39.1
+     - 1.22
+     - 37 (25)
+     - 50
+     - 0
+
+At 0.1% the guard never acts. At 0.3% the charge for the next step's classify and probe still cuts about one window in six, most of them at step 0, and about a quarter of the windows run two iterations instead of three. With the likely allowance set to 0, so that only the step-0 limits decide, the same shots give 50 open and 56 closing windows cut (48 and 49 at step 0) and none reduced. A cheaper bound would need the real probe cycles measured on the RTL, which has not been done, so these figures stand as the guard's cost in quality.
 
 Limits
 ------
@@ -609,7 +669,7 @@ The bound holds within these limits:
 
 * Backpressure. The bound assumes that masks are accepted as they are offered. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time, and that is a condition of the interface that the guard does not cover.
 * The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 216 events, more than a decoded window can hold, packed eight to a row take about 250 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 145 events, the most that a decoded window can hold, packed eight to a row take about 225 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
 
 Peeling and masks
 =================
@@ -655,7 +715,7 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the snapshot's last write cycle, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started anyway, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
@@ -665,31 +725,31 @@ With a cycle at each of the two hand-overs, the part before growth is 3,207 cycl
      - ``F``
      - Left after ``F``
      - Left for growth and ``PEEL1 Q``
-     - Events decoded at most
+     - Likely limit
    * - 1
      - 2,356
      - 7,544
      - 7,024
-     - 166
+     - 52
    * - 2
      - 2,356
      - 7,544
      - 7,024
-     - 166
+     - 52
    * - 3
      - 3,366
      - 6,534
      - 6,014
-     - 142
+     - 44
    * - 4
      - 4,376
      - 5,524
      - 5,004
-     - 118
+     - 37
 
 A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks. BP, growth and the bitmap clear do not run.
 
-A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one.
+A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one, and a window that takes its whole budget ends in the cycle in which the next one can start (section Window and ingest).
 
 Clocks
 ======
