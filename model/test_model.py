@@ -316,7 +316,8 @@ def test_constants_match_package():
              "COST_PEEL_VERTEX": "PEEL1", "COST_SWEEP_ROUND": "SWEEP1",
              "WINDOW_BUDGET": "WINDOW_BUDGET", "GUARD_MAX_STEP": "GUARD_MAX_STEP",
              "PRIOR_RESET": "PRIOR_RESET", "ITER_RESET": "ITER_RESET", "WRITE_LAG": "WRITE_LAG",
-             "QUEUE_ENTRIES": "QUEUE_ENTRIES", "LIST_ENTRIES": "LIST_ENTRIES", "COST_SCAN": "SCAN"}
+             "QUEUE_ENTRIES": "QUEUE_ENTRIES", "LIST_ENTRIES": "LIST_ENTRIES", "COST_SCAN": "SCAN",
+             "COST_PROBE_ALLOWANCE": "PROBE_ALLOWANCE"}
     mismatches = []
     for package_name, model_name in names.items():
         found = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % package_name, text)
