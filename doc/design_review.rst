@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. A run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. A check marked planned has not been made yet.
 
@@ -135,3 +135,33 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - Serious
      - The ready outputs are formed from registers alone, and AW and W are taken in the same cycle or in different cycles in either order (interface specification, section Register port).
      - Run axi (passes), register-port timing at sign-off (passes at bfa018c)
+   * - G1
+     - The overload check charged 42 cycles an event, while the growth check at step 0 charges 62 an event and 56 a probe count. An open window of 150 events at ITER 3 was reduced to two iterations (``X(2) = 9,216``) and then cut at step 0 with an estimate of 12,256, and a window of 100 events at ITER 3 or 4 ran its full count and was cut at step 0. Every reduced window was cut at step 0, so the limit tables were wrong and SKIPPED missed windows whose masks were all zero.
+     - Serious
+     - The overload estimate is now the step-0 growth estimate. The iterations come from it with an allowance of 1.25 probe counts an event, and a window is skipped only above the limit at which step 0 cannot grow even with no probe count (section Overload check). Skips start at 109 to 113 events for 22 rounds.
+     - Model checks of the limits on both sides of each threshold and of step 0 growing within the allowance (pass at 1a92d20), run burst with two reduced windows (passes at ca50913). Bench cases at the thresholds planned
+   * - G2
+     - The probe charge for the next step cut about 30% more of the event count that can grow, and no quality figure at a realistic error rate was given.
+     - Moderate
+     - The fractions cut, reduced and skipped at 0.1% and 0.3% are stated (section Outcomes at the target error rates). At 0.3% about one window in six is still cut. No cheaper bound was adopted, because the real probe cycles have not been measured.
+     - The model's ``guard_rates.py`` at 1a92d20
+   * - G3
+     - REDUCED and STATUS bit 4 were defined against ITER, which can change while a window decodes, and a skipped window's bit 4 and counters were not given.
+     - Moderate
+     - Both are defined against the window's copy of ITER. A skipped window sets bit 3, clears bit 4 and counts in SKIPPED alone (interface specification, section Register port).
+     - Bench checks of STATUS bits 3 and 4, SKIPPED and REDUCED planned. At ca50913 run axi still reads 0x70 and 0x74 as unmapped and fails, and run long_list, now a skipped window, fails on STATUS bit 3
+   * - G4
+     - The width of the growth estimate was not given. Within a decoded window its growth terms reach about 173,000, so a 16-bit sum wraps, for example from 65,884 to 348 for an open window of 100 events at two iterations with all weights 1 and ``g = 1,013``.
+     - Minor
+     - The growth terms take 19 bits and the sum 22, which holds every value of the inputs (section Growth check). The RTL forms them at these widths.
+     - Synthesis and the equivalence proof of its netlist (pass at ca50913)
+   * - G5
+     - The window time was not defined at the threshold, and the next decode could start only one cycle after the end of the previous one, so a stream of 9,900-cycle windows fell behind by a cycle a window.
+     - Minor
+     - LAST_TIME is ``c1 - c0 + 2``, and the sequencer takes a pending window in the cycle in which the previous decode ends, so the next window can start in cycle ``c0`` plus the window time (section Window and ingest).
+     - LAST_TIME checks of every bench run against the port's cycles (pass at ca50913 in the nine runs other than axi and long_list)
+   * - G6
+     - Guard rules 3 to 5, the overflow of ``L(0)`` and entries stamped but not written can never act with the present constants, and the text said both that only ``L(0)`` overflows and that a decoded window never overflows it.
+     - Minor
+     - The rules stay as a safeguard for retuned constants, and the text says that they never act. Assertions in the sequencer fail a run in which a check sees an overflowed list or rule 4 or 5 would cut without rule 6 (sections Growth steps and Growth check).
+     - Assertions active in every bench run (none fired at ca50913)
