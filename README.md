@@ -37,7 +37,7 @@ Closed: the specification, interface and review documents, the reference model a
 
 Open:
 - Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
-- The specification and the reference model now make the budget guard a bound for every syndrome while `corr_ready` stays high, with an overload check that lowers the BP iterations or skips the decode of a window with too many events (see the specification, section Budget guard). The RTL does not implement these rules yet, so the bench fails on the regenerated cases, and the long_list case no longer admits its first step under the new estimate.
+- The budget guard bounds every window while `corr_ready` stays high, with an overload check that lowers the BP iterations or skips the decode of a window with too many events (see the specification, section Budget guard). The RTL implements it at ca50913. The bench does not know the SKIPPED and REDUCED registers or STATUS bits 3 and 4 yet, so run axi fails on 0x70 and 0x74, and run long_list, whose window is now skipped, fails on STATUS and needs a new design. At 0.3% the guard still cuts about one window in six.
 - `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
 - The hand-off timing models (`make handoff`) carry no arcs for the register port, because its divided clock is generated inside the block. The chip times that port from the budgets in the constraints, or flat. The three SPEFs are equal, since the kit has one set of RC rules.
 
