@@ -838,7 +838,7 @@ The flops on each branch, counted by the gate that drives their clock pin in the
      - 57
      - Register port handshake, responses and read data 55, reset synchroniser 2
 
-The free branches hold the sequencer's phase register, start pulses and branch enables, its window timer, stall counter and pending flag, the register port's handshake, response and read-data registers, the divider and the two reset synchronisers. The window timer stays free because it restarts in the first idle cycle, after the back-end gate has closed. The rack's cooling budget sets the idle power, so with the syndrome stream paused and the last window committed only these 122 free flops and the two clock roots toggle. The register-port reset opens ``config_gate`` from the cycle after it is applied, like every other gate, so the minimum reset lengths below already cover it. Each macro hangs on exactly one gate, which keeps the branches that meet at a macro few and limits the hold buffers in front of its 50 ps hold time.
+The free branches hold the sequencer's phase register, start pulses and branch enables, its window timer, stall counter and pending flag, the register port's handshake, response and read-data registers, the divider and the two reset synchronisers. The window timer stays free because it restarts at the end of each window and in every idle cycle, edges that the back-end gate may no longer pass. The rack's cooling budget sets the idle power, so with the syndrome stream paused and the last window committed only these 122 free flops and the two clock roots toggle. The register-port reset opens ``config_gate`` from the cycle after it is applied, like every other gate, so the minimum reset lengths below already cover it. Each macro hangs on exactly one gate, which keeps the branches that meet at a macro few and limits the hold buffers in front of its 50 ps hold time.
 
 Insertion delay must stay within 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, SRAM clock pins included, with a skew within ``core_clk`` of at most 80 ps. The clock cells are LVT and the tree is routed on M5 to M7, because an RVT tree from the north pin to the south corners estimates at about 415 ps.
 
