@@ -149,7 +149,7 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - REDUCED and STATUS bit 4 were defined against ITER, which can change while a window decodes, and a skipped window's bit 4 and counters were not given.
      - Moderate
      - Both are defined against the window's copy of ITER. A skipped window sets bit 3, clears bit 4 and counts in SKIPPED alone (interface specification, section Register port).
-     - Bench checks of STATUS bits 3 and 4, SKIPPED and REDUCED planned. At ca50913 run axi still reads 0x70 and 0x74 as unmapped and fails, and run long_list, now a skipped window, fails on STATUS bit 3
+     - Bench checks of STATUS bits 3 and 4, SKIPPED and REDUCED after every window of every stream run, and of the register map in run axi (pass at cd0eaed)
    * - G4
      - The width of the growth estimate was not given. Within a decoded window its growth terms reach about 173,000, so a 16-bit sum wraps, for example from 65,884 to 348 for an open window of 100 events at two iterations with all weights 1 and ``g = 1,013``.
      - Minor
@@ -159,7 +159,7 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - The window time was not defined at the threshold, and the next decode could start only one cycle after the end of the previous one, so a stream of 9,900-cycle windows fell behind by a cycle a window.
      - Minor
      - LAST_TIME is ``c1 - c0 + 2``, and the sequencer takes a pending window in the cycle in which the previous decode ends, so the next window can start in cycle ``c0`` plus the window time (section Window and ingest).
-     - LAST_TIME checks of every bench run against the port's cycles (pass at ca50913 in the nine runs other than axi and long_list)
+     - LAST_TIME checks of every bench run against the port's cycles, and the window time at the ports against 9,900 cycles and the model's bound (pass at cd0eaed in all 12 runs)
    * - G6
      - Guard rules 3 to 5, the overflow of ``L(0)`` and entries stamped but not written can never act with the present constants, and the text said both that only ``L(0)`` overflows and that a decoded window never overflows it.
      - Minor

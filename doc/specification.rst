@@ -613,7 +613,7 @@ Let growth end at the check of step ``S``. The window's cost ``T`` stays within 
 
 Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 2``. Such a window of one round runs ``N`` iterations and one of two rounds runs ``min(N, 2)``. From three rounds on, every such window is skipped at every iteration count.
 
-The reference model's tests at commit df2ceaf check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,976 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 109 were cut, 25 ran fewer iterations and 87 were skipped, and the largest cost was 9,034 cycles, 866 under the budget, for a closing window of one round with 7 events at four iterations. These figures are the model's cost. The RTL implements the rules at commit ca50913, where the bench runs compare masks and window bounds with the model. Only run burst holds reduced windows (two) and only run long_list a skipped one, so the limits themselves are not yet tested at their thresholds on the RTL.
+The reference model's tests at commit df2ceaf check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,976 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 109 were cut, 25 ran fewer iterations and 87 were skipped, and the largest cost was 9,034 cycles, 866 under the budget, for a closing window of one round with 7 events at four iterations. These figures are the model's cost. The RTL implements the rules at commit ca50913. At commit cd0eaed the bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds (50, 55 and 126 events). Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. In these three runs 33 windows are reduced and 44 skipped, and the longest window takes 6,370 cycles (MAX_TIME of run long_list).
 
 Outcomes at the target error rates
 ----------------------------------

@@ -33,11 +33,11 @@ Per macro group and per gated branch insertion delays are in `runs/r03-first-sig
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with eleven runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, the hand-off views, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
+Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with twelve runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, the hand-off views, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
 
 Open:
 - Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
-- The budget guard bounds every window while `corr_ready` stays high, with an overload check that lowers the BP iterations or skips the decode of a window with too many events (see the specification, section Budget guard). The RTL implements it at ca50913. The bench does not know the SKIPPED and REDUCED registers or STATUS bits 3 and 4 yet, so run axi fails on 0x70 and 0x74, and run long_list, whose window is now skipped, fails on STATUS and needs a new design. At 0.3% the guard still cuts about one window in six.
+- The budget guard bounds every window while `corr_ready` stays high, with an overload check that lowers the BP iterations or skips the decode of a window with too many events (see the specification, section Budget guard). The RTL implements it at ca50913, and at cd0eaed the bench checks its outcomes, registers and window times, at the event limits among other windows. The bench cannot see how many BP iterations a window ran. It infers them from the window time, which must equal that of the same window run at the lower ITER. At 0.3% the guard still cuts about one window in six.
 - `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
 - The hand-off timing models (`make handoff`) carry no arcs for the register port, because its divided clock is generated inside the block. The chip times that port from the budgets in the constraints, or flat. The three SPEFs are equal, since the kit has one set of RC rules.
 
