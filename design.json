@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=iter1",
