@@ -2,9 +2,9 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. Sections named here are those of the specification unless the interface specification is named.
 
-Runs are the testbench's runs by name. A run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. A check marked planned has not been made yet.
+Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. A check marked planned has not been made yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -139,7 +139,7 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - The overload check charged 42 cycles an event, while the growth check at step 0 charges 62 an event and 56 a probe count. An open window of 150 events at ITER 3 was reduced to two iterations (``X(2) = 9,216``) and then cut at step 0 with an estimate of 12,256, and a window of 100 events at ITER 3 or 4 ran its full count and was cut at step 0. Every reduced window was cut at step 0, so the limit tables were wrong and SKIPPED missed windows whose masks were all zero.
      - Serious
      - The overload estimate is now the step-0 growth estimate. The iterations come from it with an allowance of 1.25 probe counts an event, and a window is skipped only above the limit at which step 0 cannot grow even with no probe count (section Overload check). Skips start at 109 to 113 events for 22 rounds.
-     - Model checks of the limits on both sides of each threshold and of step 0 growing within the allowance (pass at 1a92d20), run burst with two reduced windows (passes at ca50913). Bench cases at the thresholds planned
+     - Model checks of the limits on both sides of each threshold and of step 0 growing within the allowance (pass at 1a92d20), run burst with two reduced windows (passes at ca50913), and the threshold windows in run burst, each on both sides of its limit (pass at cd0eaed)
    * - G2
      - The probe charge for the next step cut about 30% more of the event count that can grow, and no quality figure at a realistic error rate was given.
      - Moderate
@@ -165,3 +165,48 @@ Runs are the testbench's runs by name. A run or check marked passes passed at co
      - Minor
      - The rules stay as a safeguard for retuned constants, and the text says that they never act. Assertions in the sequencer fail a run in which a check sees an overflowed list or rule 4 or 5 would cut without rule 6 (sections Growth steps and Growth check).
      - Assertions active in every bench run (none fired at ca50913)
+   * - P1
+     - The r03 record put the idle figure down to leakage, reading 2.48 mW of leakage in the sign-off power report at TT. That leakage is the SRAM macros': the kit's Liberty gives each fakeram macro 128.9 uW, 2.45 mW for the 19. Standard cells leaked 0.28 mW at SS in the idle window, a fifth of the idle figure.
+     - Moderate
+     - The r03 record and the open list are corrected, and the measurement reports standard-cell leakage by threshold class at SS and TT.
+     - ``make measure`` leakage rows (run r04)
+   * - P2
+     - The measurement's own gate simulation of the workload failed the bench's mask checks (17 errors, first at cycle 25161) while the sign-off gate simulation passed, and the script still printed a ratio.
+     - Serious
+     - The script's cell models are written from the kit's Liberty functions, since the kit's Verilog register primitives failed in the two-state simulator. A failing bench gives no figure. The idle and busy windows are defined in the specification (section Targets, Idle power).
+     - ``make measure`` with the bench passing on the netlist (run r04); seen to fail on a netlist with one output buffer swapped for an inverter
+   * - P3
+     - Idle over busy standard-cell power was 29.0% at SS on r03 (corrected measurement), against 15%. The sequencer's 594 registers on the free core clock and the register port's 316 on the divided clock took every edge while the stream was paused.
+     - Serious
+     - Decode-time sequencer registers hang on the back-end and ingest branches, and a gate under the divider clocks the prior and iteration storage (section Clocks). A recovery stage after routing moves LVT and SLVT cells to a higher threshold where the slack allows.
+     - ``make measure`` (6.81% at SS and 4.02% at TT in run r04); bench checks that every gate enable is low while the tile idles and that a pending window opens the ingest gate (``make bench``, passes)
+   * - P4
+     - The guard bounded the window time only while the events alone could be peeled in time. A closing window of 22 rounds at three iterations passed 9,900 cycles with more than about 137 events, and the cut step's probe was covered by RESERVE alone (52 cycles past the last estimate in 1 of 46 random-prior windows of the model).
+     - Serious
+     - An overload check from the event count before BP runs fewer iterations or skips the decode with all-zero masks, counted in SKIPPED and REDUCED, and the growth estimate charges the next step's probe (section Budget guard). Findings G1 to G6 cover the review of this change.
+     - Runs burst (thresholds, dense shots), long_list (every detector set, skipped window), shots (80 random-prior shots, each window within 9,900 cycles at the ports); model sweep of 240 windows (all pass)
+   * - P5
+     - Equivalence was proved with golden X as don't-care, because the reference had 159 X findings from reads past array ends in the lattice tables and the ingest ring.
+     - Moderate
+     - The lattice tables are padded to their index range and the ring is read through a padded copy, with the function unchanged. The proofs run without the setting.
+     - ``make equiv-synth`` and ``make equiv-place`` (equivalent), the sign-off rtl and equiv checks
+   * - P6
+     - In the four-state simulator every bench run printed BENCH PASS and exited 1, because the vertex banks' enables were still unknown at the first reset edge and the SRAM models flag unknown controls. The failing run was listed nowhere.
+     - Moderate
+     - SRAM controls must be known from the first core edge with reset applied (section Resets). The vertex-bank enables are gated by the reset, the testbench asserts the rule, and the models' own check starts at the first known enable.
+     - ``make bench-4state`` (12 of 12 exit 0); seen to fail with a forced unknown enable during reset
+   * - P7
+     - A lost hold of lane 0's east boundary weight (a control mutant) was caught only through a register's power-up value with one seed.
+     - Minor
+     - Run east_boundary makes that weight decide the correction for every power-up value.
+     - The sign-off mutant run (caught by east_boundary), the mutation by hand for all 16 power-up values
+   * - P8
+     - Rebuilds were decided by file dates, so a fresh checkout over a kept build folder redid every stage.
+     - Minor
+     - Each stage depends on a signature of its inputs' content (``scripts/signature.sh``).
+     - A fresh clone over a built folder redoes nothing, and an edited comment in the clock-tree stage redoes that stage and those after it
+   * - P9
+     - The layout picture drew all standard cells in one colour, so the units could not be told apart.
+     - Minor
+     - The picture colours cells by unit and labels the macro groups, root clock gates and pins.
+     - ``runs/img/r03-final-units.png`` and the pictures of later runs
