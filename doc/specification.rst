@@ -810,7 +810,7 @@ Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`
 
 The sequencer copies the window parameters and the active priors at the edge that also sets ``en_backend``, which the back-end gate does not pass yet. Those registers therefore hang on the ingest branch, whose gate is open in every cycle with a pending window.
 
-The flops on each branch, counted by the gate that drives their clock pin in the synthesized netlist of commit fa08f25:
+The flops on each branch, counted by the gate that drives their clock pin in the synthesized netlist of commit e6ebf79:
 
 .. list-table:: Flops per clock branch
    :header-rows: 1
@@ -823,11 +823,11 @@ The flops on each branch, counted by the gate that drives their clock pin in the
      - 5,552
      - ``ufd_bp``
    * - ``backend_gate``
-     - 3,909
-     - Growth and union-find 1,990, peeling 1,532, sequencer 387
+     - 4,055
+     - Growth and union-find 1,990, peeling 1,532, sequencer 533
    * - ``ingest_gate``
-     - 2,105
-     - ``ufd_ingest`` 1,963, sequencer 142
+     - 2,116
+     - ``ufd_ingest`` 1,974, sequencer 142
    * - ``config_gate``
      - 259
      - Register port
