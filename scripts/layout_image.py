@@ -21,7 +21,7 @@ CLASSES = [
     ("clock_reset", "Clocks and resets", "#000000"),
     ("top", "Top level", "#8c564b"),
     ("clock_tree", "Clock tree", "#6e6e6e"),
-    ("buffer", "Repair buffers", "#b4b4b4"),
+    ("buffer", "Repair cells", "#b4b4b4"),
     ("tap", "Taps, end caps", "#d2d2d2"),
     ("fill", "Fill", "#ededed"),
     ("unmatched", "Unmatched", "#ff00ff"),
@@ -46,7 +46,7 @@ UNIT_PREFIXES = [
     (r"_\d+_(_\d+)?$", "top"),
     (r"clkbuf_", "clock_tree"),
     (r"clkload\d+$", "clock_tree"),
-    (r"(rebuffer|hold|input|output|load_slew|split|wire)\d+$", "buffer"),
+    (r"(rebuffer|hold|input|output|load_slew|split|wire|remap)\d+$", "buffer"),
     (r"\w+_port\d+$", "buffer"),
     (r"scan_out_turn\d+$", "buffer"),
     (r"TAP_", "tap"),
@@ -71,6 +71,7 @@ ROOT_GATES = {
     "clkrst.bp_gate.gate_cell": "BP gate",
     "clkrst.backend_gate.gate_cell": "back-end gate",
     "clkrst.axi_gate.gate_cell": "divider gate (axi_clk)",
+    "clkrst.config_gate.gate_cell": "register storage gate",
 }
 GATE_MASTER = "ICGx2_ASAP7_75t_L"
 CLOCK_PINS = ("core_clk", "axi_clk_out")
