@@ -107,3 +107,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,516
      - ``r04-idle-power.rst``
+   * - r05
+     - b8cbbd8
+     - whole sign-off, SIGNOFF PASS
+     - +28.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 8,645
+     - ``r05-guard-signoff.rst``
