@@ -4,7 +4,7 @@ Lagginhorn-UFD integration notes
 
 ``ufd_tile`` is one decoder tile of the quantum control chip, which places 16 tiles in a 4 by 4 array, one for each logical qubit. The tile is a flat hard block in ASAP7 with 19 SRAM macros and about 57,500 logic cells. It runs on ``core_clk`` at 900 MHz, and its register port runs at 450 MHz on a clock that the tile divides from ``core_clk`` and forwards on ``axi_clk_out``. The ports and registers are specified in the interface specification (Lagginhorn-UFD interface), and the design in the specification (Lagginhorn-UFD specification).
 
-Figures in this guide come from the layout of run r03 (commit bfa018c), either from its sign-off run or from ``make handoff`` on that layout at commit 8a91af0 (the hand-off run). The tile is not signed off yet, because the idle-power target is open. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
+Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run in ``runs/`` repeats them from a clean checkout. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
 
 Views
 =====
@@ -132,7 +132,7 @@ Clock tree
 
 ``core_clk`` enters at the middle of the north edge and drives a tree that the tile balances to its own registers and SRAM clock pins, with three clock gates near its root and the divider's gate. Your tree must deliver the clock edge to the ``core_clk`` pins of all 16 tiles at the same time, and it must balance each tile against the insertion delay below. The timing models give the same delays without the derates as the clock-tree path of ``core_clk`` (276.1 ps for the latest rising arrival at SS).
 
-.. list-table:: Insertion delay in ps, ``core_clk`` pin to the sinks, with 5% OCV (hand-off run)
+.. list-table:: Insertion delay in ps, ``core_clk`` pin to the sinks, with 5% OCV (hand-off run on r03)
    :header-rows: 1
    :widths: 28 10 16 16 16 16
 
@@ -215,7 +215,7 @@ Clock tree
      - 160.3
      - 157.0
 
-The rows are the latest and earliest rising arrival at the sinks of each group with the derates of sign-off, from the ``core_clk`` pin with an ideal edge. The project's target measurement adds a ``BUFx2`` driver in front of the pin and gave 299.0 ps at SS for the tree on run r03. ``axi_clk`` includes the divider's gate. The SRAM clock pins are the macros' pins, so these delays do not rest on the SRAM views.
+The rows are the latest and earliest rising arrival at the sinks of each group with the derates of sign-off, from the ``core_clk`` pin with an ideal edge. The project's target measurement adds a ``BUFx2`` driver in front of the pin and gave 314.7 ps at SS for the tree on run r05. ``axi_clk`` includes the divider's gate. The SRAM clock pins are the macros' pins, so these delays do not rest on the SRAM views.
 
 Register port
 -------------
@@ -237,7 +237,7 @@ The timing-model writer makes arcs only to clocks that are defined on ports, so 
 
 The table below compares the models with the flat timing of the same paths in the block, at the corner where each arc binds. Each row gives the worst bit of the bus and the worse of rise and fall, or the least for the shortest clock-to-output. The model writer takes no derates and no clock reconvergence credit, so the model matches the flat timing without derates, within 0.1 ps on every arc, and the column with 5% OCV shows what the derates add. Add that difference to your margins, because your derates do not reach the check arcs of the model. Outputs are compared at the load of their own wire, and the models' tables carry the delay on to your load. The full table, bit by bit and at every corner, is ``ufd_tile_register_port.txt``.
 
-.. list-table:: Register-port arcs in ps from the ``core_clk`` edge at which ``axi_clk_out`` rises (hand-off run)
+.. list-table:: Register-port arcs in ps from the ``core_clk`` edge at which ``axi_clk_out`` rises (hand-off run on r03)
    :header-rows: 1
    :widths: 22 26 10 14 14 14
 
@@ -489,7 +489,7 @@ Power
 
 The tile has one supply, ``VDD`` at 0.63 V at the slow corner, and ground ``VSS``. Its grid ends in M9 straps 1.6 um wide that run the full height of the tile, which are the supply pins of the abstract. ``VDD`` straps are centred at x = 7.2 + 21.6 k um (7 straps) and ``VSS`` straps at x = 4.0 + 21.6 k um (8 straps). Your horizontal grid above M9 must land on every strap at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um, which gives 35 ``VDD`` and 40 ``VSS`` feed points. The static IR drop of the tile was taken with exactly these feed points. They are written from the final DEF by ``scripts/feed_points.py`` into the sign-off configuration, so regenerate them there if the grid moves.
 
-.. list-table:: Power in mW (run r03)
+.. list-table:: Power in mW (run r05)
    :header-rows: 1
    :widths: 30 17 17 36
 
@@ -497,35 +497,33 @@ The tile has one supply, ``VDD`` at 0.63 V at the slow corner, and ground ``VSS`
      - Busy
      - Idle
      - Source
-   * - Standard cells, TT
-     - 7.69
-     - not measured
-     - Sign-off power of the workload, total less macros
-   * - Macros, TT (estimate)
-     - 55.45
-     - not measured
-     - Sign-off power of the workload
-   * - Leakage, TT
-     - 2.48
-     - 2.48
-     - Sign-off power. Leakage does not stop when the stream pauses.
    * - Standard cells, SS
-     - 7.24
-     - 1.32
-     - Project measurement script. Not trusted, because its own gate-level workload run fails the bench's mask checks.
+     - 5.70
+     - 0.40
+     - Target measurement on the workload run, extracted parasitics
+   * - Standard cells, TT
+     - 6.98
+     - 0.27
+     - Target measurement on the workload run, extracted parasitics
+   * - Macros, TT (estimate)
+     - about 55
+     - 2.45
+     - Sign-off power of the workload (62.41 mW in all), and the macros' Liberty leakage of 128.9 uW each
    * - Macros, SS
      - not measured
      - not measured
-     -
+     - The kit has typical views of the macros only
 
-The static IR drop of the tile is 2.05% (14.4 mV) of the 3% per rail (18.9 mV at 0.63 V) that the specification allows in total (run r03 sign-off, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro, so an estimate). The drop of the chip grid adds to it, so your grid may drop at most 0.95% (4.5 mV) from its supply to the feed points of each tile.
+The busy window runs from the round that triggers the workload's first open window to the one that triggers its last, and the idle window is 2,000 cycles with the stream paused after the last register reads (specification, section Targets). With the stream paused, standard cells take 7.0% of their busy power at SS. Their leakage in the idle window is 0.20 mW at SS (LVT 44.9, RVT 89.0 and SLVT 66.2 uW). Note that the macros' leakage, 2.45 mW at TT, does not stop when the stream pauses and is larger than the standard cells' whole idle power.
+
+The static IR drop of the tile is 2.06% (14.4 mV) on ``VDD`` and 1.28% on ``VSS`` of the 3% per rail (18.9 mV at 0.63 V) that the specification allows in total (run r05 sign-off, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro, so an estimate). The drop of the chip grid adds to it, so your grid may drop at most 0.94% (4.5 mV) from its supply to the feed points of each tile.
 
 Scan
 ====
 
-The tile has full scan with 16 chains, stitched by location after placement. Each chain fills one horizontal band of the die, south to north, and starts and ends at the east edge. Chains 0 to 10 hold 747 flops and chains 11 to 15 hold 746 (run r03). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain passes its data without inversion.
+The tile has full scan with 16 chains, stitched by location after placement. Each chain fills one horizontal band of the die, south to north, and starts and ends at the east edge. Eight chains hold 757 flops and eight hold 756, 12,104 in all (run r05). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain passes its data without inversion.
 
-For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at up to 100 MHz. ``scan_en`` also forces every clock gate on, the divider's included, so every scan flop shifts on ``core_clk``. ``test_mode`` bypasses the reset synchronisers, so ``rst_n`` and ``s_axi_aresetn`` act directly. In functional mode both must be 0. The shift constraints are ``ufd_tile_shift.sdc``. ``make scan-shift`` shifts through every chain of the stitched netlist in the simulator, and passed on run r03.
+For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at up to 100 MHz. ``scan_en`` also forces every clock gate on, the divider's included, so every scan flop shifts on ``core_clk``. ``test_mode`` bypasses the reset synchronisers, so ``rst_n`` and ``s_axi_aresetn`` act directly. In functional mode both must be 0. The shift constraints are ``ufd_tile_shift.sdc``. ``make scan-shift`` shifts through every chain of the stitched netlist in the simulator, and passed on run r05.
 
 Limits
 ======
