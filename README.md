@@ -1,45 +1,45 @@
 # Lagginhorn-UFD
 
-Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 57,500 standard cells and 19 SRAM macros.
+Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the routed tile in both modes at every corner (run r03, commit bfa018c), but the project's own measurement of idle power over full-load power fails its 15% limit, and it stands in `signoff/pending`.
+**Status: signed off on run r05 (commit b8cbbd8).** The sign-off command gives SIGNOFF PASS in both modes at SS, TT and FF, and the four-state reset simulation, the four-state bench, the scan shift simulation and every target measurement pass. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits. The release run from a clean checkout is recorded in `runs/`.
 
-![Routed tile, run r03: SRAM columns (dark), the two logic channels and the islands, pins on the die edges (red)](runs/img/r03-final.png)
+![Routed tile, run r05: standard cells coloured by unit, SRAM banks by group, root clock gates and pins](runs/img/r05-final.png)
 
 ## Targets and results
 
-Figures come from commit bfa018c (run r03 in `runs/`), except where a row names another source. Later commits changed only RTL assertions, documents, the measurement record, the hand-off target and how make decides what to redo, so no figure below has moved. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from run r05 (commit b8cbbd8, record `runs/r05-guard-signoff.rst`). Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, func and shift | met | +48.9 ps worst (sign-off) | met |
-| Hold at SS, TT and FF, func and shift | met | +4.8 ps worst, shift at FF (sign-off) | met |
-| Window time, workload run | 9,900 cycles | 4,357 cycles (`FIGURE window_cycles`) | met |
-| Every window of the dense-burst run | 9,900 cycles | within each window's model bound, 4 of 4 windows cut by the guard | met |
+| Setup at SS, func and shift | met | +28.4 ps worst (sign-off) | met |
+| Hold at SS, TT and FF, func and shift | met | +6.3 ps worst, at FF (sign-off) | met |
+| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 and the model's bound; workload 4,357 cycles, largest random-prior window 5,777 | met |
 | BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
-| Floorplan utilisation | 53% | 53.12% (outline 156.276 x 234.360 um, frozen at b3fb634) | met |
-| SLVT share | at most 35% of cells | 3.67% | met |
-| Clock skew within core_clk | 80 ps | 34.0 ps (own script), 24.9 ps (sign-off) | met |
-| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 299.0 ps, 283.3 ps on axi_clk | met |
-| Hold-buffer area | under 10% of cell area | 0.71% | met |
-| Idle power over full-load power, standard cells | at most 15% | 18.24% (own script at SS, not trusted); sign-off leakage alone is 32% of busy standard-cell power at TT | open |
-| Static IR drop | 3% per rail | 2.05% (sign-off, feed points every 43.2 um on M9) | met |
+| Outline | 36,625 um2, height over width 1.49 to 1.51 | 156.276 x 234.360 um, 36,624.8 um2, 1.4997 (frozen at RTL freeze) | met |
+| Floorplan utilisation | 53% | 53.4% | met |
+| SLVT share | at most 35% of cells | 1.21% | met |
+| Clock skew within core_clk | 80 ps | 34.1 ps | met |
+| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 314.7 ps, 295.0 ps on axi_clk | met |
+| Hold-buffer area | under 10% of cell area | 0.81% | met |
+| Idle over full-load standard-cell power | at most 15% at SS | 6.98% at SS (0.40 / 5.70 mW), 3.83% at TT | met |
+| Static IR drop | 3% per rail | 2.06% VDD, 1.28% VSS (sign-off, feed points every 43.2 um on M9) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
-| Line and branch coverage | 90% | 99.2% and 98.0% | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | met |
-| Cells | 100,000 planned bound | 57,553 logic cells | met |
+| Line and branch coverage | 90% | 99.3% and 98.1% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | met |
+| Cells | 1.5 times the planned 50,000 | 59,238 synthesised | met |
 
-Per macro group and per gated branch insertion delays are in `runs/r03-first-signoff.rst`.
+Insertion delay per macro group and per gated branch is in `runs/r05-guard-signoff.rst` and, for integration, in `doc/integration.rst` and the hand-off clock report.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the reference model and cases, the full-size RTL (frozen at 305413d, with one later fix of the reset bypass from a crossing report), the testbench with twelve runs, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock tree, routing, ECO and finishing to GDS, the hand-off views, a whole sign-off run with SIGNOFF PASS, the four-state reset simulation, the scan shift simulation and the measurements of skew, insertion delay, utilisation, SLVT share and hold-buffer area.
+Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL with the changes after freeze that the design review lists (reset bypass, clock gating of the free registers, the reworked budget guard, reset-gated vertex-bank enables, padded tables), the testbench with twelve runs, constraints for both modes, synthesis, floorplan, power grid, scan, clock tree, routing, threshold recovery, ECO and finishing to GDS, hand-off views that are each read back, and a whole sign-off run with every own check passing. Stages are redone by the content of their inputs.
 
 Open:
-- Idle power over full-load power misses 15%. Leakage sets the idle figure, and the measurement script's own gate-level workload simulation fails its mask checks, so its figure is not trusted.
-- The budget guard bounds every window while `corr_ready` stays high, with an overload check that lowers the BP iterations or skips the decode of a window with too many events (see the specification, section Budget guard). The RTL implements it at ca50913, and at cd0eaed the bench checks its outcomes, registers and window times, at the event limits among other windows. The bench cannot see how many BP iterations a window ran. It infers them from the window time, which must equal that of the same window run at the lower ITER. At 0.3% the guard still cuts about one window in six.
-- `make signoff` has not yet been run as one job from a clean checkout; r03 ran its stages one after the other on the same tree.
-- The hand-off timing models (`make handoff`) give the register port's arcs against `core_clk`, because the model writer leaves out the divided clock that is generated inside the block. The chip then times that port over two core cycles, as the integration notes (Lagginhorn-UFD integration notes) describe. The models carry no derates and only the longest clock-to-output of each output, so a hold check on the tile's outputs at the chip is optimistic. The three SPEFs are equal, since the kit has one set of RC rules.
+- The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
+- The budget guard bounds the window time for every syndrome only while the correction receiver keeps `corr_ready` high. Its cost model is pessimistic: at a circuit-level error rate of 0.3% the reference model cuts about one window in six and reduces the iterations of about a quarter (specification, section Budget guard). Tighter constants need the real per-step cycles, which were not measured.
+- The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
+- Surviving mutants and the lists over 128 entries, which one run reaches, are discussed in the release run's record.
 
 ## Using the repository
 
