@@ -4,7 +4,7 @@ Lagginhorn-UFD integration notes
 
 ``ufd_tile`` is one decoder tile of the quantum control chip, which places 16 tiles in a 4 by 4 array, one for each logical qubit. The tile is a flat hard block in ASAP7 with 19 SRAM macros and about 57,500 logic cells. It runs on ``core_clk`` at 900 MHz, and its register port runs at 450 MHz on a clock that the tile divides from ``core_clk`` and forwards on ``axi_clk_out``. The ports and registers are specified in the interface specification (Lagginhorn-UFD interface), and the design in the specification (Lagginhorn-UFD specification).
 
-Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run in ``runs/`` repeats them from a clean checkout. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
+Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run (r06, tag v1.0) repeated them from a clean checkout with the same figures, and its hand-off gives the insertion-delay table. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
 
 Views
 =====
@@ -130,9 +130,9 @@ Clock
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the north edge and drives a tree that the tile balances to its own registers and SRAM clock pins, with three clock gates near its root and the divider's gate. Your tree must deliver the clock edge to the ``core_clk`` pins of all 16 tiles at the same time, and it must balance each tile against the insertion delay below. The timing models give the same delays without the derates as the clock-tree path of ``core_clk`` (276.1 ps for the latest rising arrival at SS).
+``core_clk`` enters at the middle of the north edge and drives a tree that the tile balances to its own registers and SRAM clock pins, with three clock gates near its root and the divider's gate. Your tree must deliver the clock edge to the ``core_clk`` pins of all 16 tiles at the same time, and it must balance each tile against the insertion delay below. The timing models give the same delays without the derates as the clock-tree path of ``core_clk`` (276.1 ps for the latest rising arrival at SS in the hand-off run on r03).
 
-.. list-table:: Insertion delay in ps, ``core_clk`` pin to the sinks, with 5% OCV (hand-off run on r03)
+.. list-table:: Insertion delay in ps, ``core_clk`` pin to the sinks, with 5% OCV (release run)
    :header-rows: 1
    :widths: 28 10 16 16 16 16
 
@@ -143,77 +143,83 @@ Clock tree
      - FF latest
      - FF earliest
    * - All ``core_clk`` sinks
-     - 11,650
-     - 289.9
-     - 255.9
-     - 172.5
-     - 148.6
+     - 11,807
+     - 305.5
+     - 271.4
+     - 185.3
+     - 155.7
    * - All ``axi_clk`` sinks
      - 316
-     - 274.2
-     - 269.9
-     - 160.3
-     - 157.0
+     - 285.8
+     - 282.8
+     - 166.0
+     - 164.5
    * - Message banks
      - 8
-     - 289.9
-     - 277.3
-     - 171.9
-     - 158.6
+     - 294.4
+     - 284.8
+     - 174.3
+     - 164.7
    * - Edge banks
      - 4
-     - 282.6
-     - 276.8
-     - 172.5
-     - 166.9
+     - 305.5
+     - 302.6
+     - 185.3
+     - 175.6
    * - Vertex banks
      - 4
-     - 278.4
-     - 269.8
-     - 169.4
-     - 161.0
+     - 300.8
+     - 285.4
+     - 175.2
+     - 167.0
    * - Boundary lists
      - 2
-     - 282.2
-     - 276.1
-     - 172.0
-     - 166.4
+     - 304.5
+     - 303.4
+     - 183.4
+     - 177.5
    * - Peel bitmap
      - 1
-     - 272.0
-     - 272.0
-     - 163.4
-     - 163.4
+     - 290.2
+     - 290.2
+     - 172.2
+     - 172.2
    * - Ingest branch
-     - 1,963
-     - 272.1
-     - 262.1
-     - 159.8
-     - 149.4
+     - 2,116
+     - 284.8
+     - 273.4
+     - 166.3
+     - 158.1
    * - BP branch
      - 5,560
-     - 289.9
-     - 261.7
-     - 171.9
-     - 148.7
+     - 294.4
+     - 271.4
+     - 174.3
+     - 156.8
    * - Back-end branch
-     - 3,533
-     - 282.6
-     - 262.8
-     - 172.5
-     - 157.8
-   * - Free branch
-     - 594
-     - 272.9
-     - 255.9
-     - 162.5
-     - 148.6
-   * - Divider branch (``axi_clk``)
-     - 316
+     - 4,066
+     - 305.5
      - 274.2
-     - 269.9
-     - 160.3
-     - 157.0
+     - 185.3
+     - 159.8
+   * - Free branch
+     - 65
+     - 284.0
+     - 276.5
+     - 165.7
+     - 155.7
+   * - Divider branch (``axi_clk``)
+     - 57
+     - 285.8
+     - 283.8
+     - 165.6
+     - 164.6
+   * - Register storage branch (``axi_clk``)
+     - 259
+     - 284.1
+     - 282.8
+     - 166.0
+     - 164.5
 
 The rows are the latest and earliest rising arrival at the sinks of each group with the derates of sign-off, from the ``core_clk`` pin with an ideal edge. The project's target measurement adds a ``BUFx2`` driver in front of the pin and gave 314.7 ps at SS for the tree on run r05. ``axi_clk`` includes the divider's gate. The SRAM clock pins are the macros' pins, so these delays do not rest on the SRAM views.
 

@@ -117,3 +117,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,645
      - ``r05-guard-signoff.rst``
+   * - r06
+     - 0d52241 (v1.0)
+     - release, clean checkout, SIGNOFF PASS
+     - +28.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 8,645
+     - ``r06-release.rst``

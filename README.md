@@ -2,13 +2,13 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: signed off on run r05 (commit b8cbbd8).** The sign-off command gives SIGNOFF PASS in both modes at SS, TT and FF, and the four-state reset simulation, the four-state bench, the scan shift simulation and every target measurement pass. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits. The release run from a clean checkout is recorded in `runs/`.
+**Status: signed off, release 1.0 (tag `v1.0`, commit 0d52241).** One `make signoff` run from a clean checkout of that commit (run r06) gave SIGNOFF PASS in both modes at SS, TT and FF, and the four-state reset simulation, the four-state bench, the scan shift simulation and every target measurement passed. `make handoff` then built and read back every view. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits.
 
-![Routed tile, run r05: standard cells coloured by unit, SRAM banks by group, root clock gates and pins](runs/img/r05-final.png)
+![Routed tile, release run r06: standard cells coloured by unit, SRAM banks by group, root clock gates and pins](runs/img/r06-final.png)
 
 ## Targets and results
 
-Figures come from run r05 (commit b8cbbd8, record `runs/r05-guard-signoff.rst`). Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from the release run r06 (commit 0d52241, tag `v1.0`, record `runs/r06-release.rst`), whose every recorded figure equalled run r05's (commit b8cbbd8). Later commits change only documents and run records. Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -27,9 +27,9 @@ Figures come from run r05 (commit b8cbbd8, record `runs/r05-guard-signoff.rst`).
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
 | Line and branch coverage | 90% | 99.3% and 98.1% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | met |
-| Cells | 1.5 times the planned 50,000 | 59,238 synthesised | met |
+| Cells | 1.5 times the planned 50,000 | 59,219 synthesised (sign-off count) | met |
 
-Insertion delay per macro group and per gated branch is in `runs/r05-guard-signoff.rst` and, for integration, in `doc/integration.rst` and the hand-off clock report.
+Insertion delay per macro group and per gated branch, at SS and FF, is in `doc/integration.rst` (from the release run's hand-off clock report).
 
 ## What is closed and what is open
 
@@ -39,7 +39,7 @@ Open:
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
 - The budget guard bounds the window time for every syndrome only while the correction receiver keeps `corr_ready` high. Its cost model is pessimistic: at a circuit-level error rate of 0.3% the reference model cuts about one window in six and reduces the iterations of about a quarter (specification, section Budget guard). Tighter constants need the real per-step cycles, which were not measured.
 - The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
-- Surviving mutants and the lists over 128 entries, which one run reaches, are discussed in the release run's record.
+- Mutants 104 (the fetch path of list entries 128 and up) and 105 (a growth lane's lookup flag) survive with no test. Four other survivors are answered by a reason and a check in the project's own bench (release run record).
 
 ## Using the repository
 
