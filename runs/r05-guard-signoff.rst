@@ -4,10 +4,10 @@ Run r05: sign-off with the reworked guard
 This run rebuilt commit b8cbbd8 from synthesis to GDS in one build folder and
 ran the whole sign-off command with ``--record``, the measurement script, the
 four-state reset simulation, the four-state bench and the scan shift
-simulation on it. The RTL adds three changes to r04: the reworked budget
+simulation on it. The RTL adds two changes to r04: the reworked budget
 guard (overload check before BP, the next step's probe in the estimate,
-SKIPPED and REDUCED), the padded lattice tables and ingest ring that let
-equivalence run without treating X as don't-care, and nothing else. The
+SKIPPED and REDUCED), and the padded lattice tables and ingest ring that let
+equivalence run without treating X as don't-care. The
 sign-off verdict was SIGNOFF PASS, and every own check passed. The run was
 not made from a clean checkout; the release run that follows is.
 

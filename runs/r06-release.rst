@@ -35,8 +35,10 @@ Verdict
    measure_targets: 18 passed, 0 failed
    check_views: 8 of 8 read-backs passed
 
-The record check compared every figure with ``runs/signoff.csv`` from run
-r05, and all 19 were equal. The layout is therefore the one of r05, and the
+The record check compared all 19 figures with ``runs/signoff.csv`` from run
+r05. Eighteen printed equal, and ``die_aspect`` read 1.4997 against 1.4996
+recorded, the same outline rounded differently. The layout is therefore the
+one of r05, and the
 figures of ``runs/r05-guard-signoff.rst`` and of the README hold for this
 run. The design is signed off on this run.
 

@@ -8,7 +8,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ## Targets and results
 
-Figures come from the release run r06 (commit 0d52241, tag `v1.0`, record `runs/r06-release.rst`), whose every recorded figure equalled run r05's (commit b8cbbd8). Later commits change only documents and run records. Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from the release run r06 (commit 0d52241, tag `v1.0`, record `runs/r06-release.rst`), whose recorded figures matched run r05's (commit b8cbbd8) within the record check. Later commits change only documents and run records. Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
