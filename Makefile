@@ -27,7 +27,7 @@ signature = $(or $(shell bash scripts/signature.sh $(SIGNATURE_DIR)/$(1).txt $(3
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all cases model-test bench function early image ci signoff measure handoff clean
+.PHONY: all cases model-test bench formal function early image ci signoff measure handoff clean
 
 all: place
 
@@ -42,6 +42,15 @@ model-test:
 bench:
 	bash tb/run_bench.sh
 
+# guard check handshake proofs of the sequencer and the growth unit
+# The sequencer's proof assumes the handshake that the growth unit's proof shows. The
+# free_request task drops that assumption and must fail.
+formal:
+	mkdir -p build/formal
+	cd formal && sby -f -d $(CURDIR)/build/formal/grow_handshake grow_handshake.sby
+	cd formal && sby -f -d $(CURDIR)/build/formal/ctrl_guard_prove ctrl_guard.sby prove
+	cd formal && sby -f -d $(CURDIR)/build/formal/ctrl_guard_free_request ctrl_guard.sby free_request
+
 # lock, design, bench, coverage and mutants through the sign-off command
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-function
@@ -55,9 +64,9 @@ image: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb $(call signature,image,scripts/layout_image.py,'python=$(PYTHON_IMAGE)')
 	$(PYTHON_IMAGE) scripts/layout_image.py $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
 
-# continuous integration: model, sign-off function checks, flow through
+# continuous integration: model, guard handshake proofs, sign-off function checks, flow through
 # placement, floorplan check, equivalence of the placed netlist, early sign-off
-ci: model-test function place floorplan-check equiv-place early
+ci: model-test formal function place floorplan-check equiv-place early
 
 # whole sign-off: every stage to GDS, the own simulation checks, the sign-off
 # command, then the own measurements of the targets that it does not take
@@ -131,4 +140,4 @@ handoff:
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
 
 clean:
-	rm -rf build/flow build/bench build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks
+	rm -rf build/flow build/bench build/formal build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks
