@@ -26,6 +26,9 @@ LOW_PRIORS = [2] * 12 + [127, 127, PRIOR_RESET, PRIOR_RESET]
 # Weight-15 bulk edges and weight-1 space boundary edges
 CARRY_PRIORS = [127] * 12 + [2, 2, 127, 127]
 
+# Weight-15 edges but for the west space boundary
+WEST_PRIORS = [127] * 12 + [2, 127, 127, 127]
+
 
 class Case:
     """One bench case with its rounds, gaps and decoder settings.
@@ -373,6 +376,21 @@ def long_list_case():
     events += [(rounds - 1, 37), (rounds - 1, 42)]
     case.add_shot(event_shot(rounds, events), outcomes=[2])
 
+    # The same rows with 128 isolated events and a lone event at plaquette 55 of round 8, entry 128
+    # of the first list. Only west boundary edges are light, so the lone event grows onto the
+    # boundary in step 0 and its qubit's correction hangs on the read of list word 64.
+    events = [(round_index, 5 * row + m) for round_index in range(0, rounds - 1, 2)
+              for row in range(0, 12, 2) for m in range(5)]
+    events += [(rounds - 1, plaquette) for plaquette in (0, 1, 2, 3, 4, 10, 11, 12)]
+    events += [(rounds - 1, 55)]
+    case.add_shot(event_shot(rounds, events), priors=WEST_PRIORS, outcomes=[2])
+
+    # Eight events over the two rounds of a short window, whose growth often holds a lane's lookup
+    # stage at a missing direction (minus in round 0, plus in round 1) while the lane waits for a
+    # bank or a union. A missing direction taken as existing grows the wrong edge.
+    events = [(0, 15), (0, 29), (0, 44), (1, 0), (1, 21), (1, 26), (1, 40), (1, 49)]
+    case.add_shot(event_shot(2, events), priors=DEFAULT_PRIORS)
+
     # Closing windows with every detector set run ITER at one round, at most two iterations at
     # two rounds, and are skipped from three rounds on
     for iterations in range(1, 5):
@@ -578,6 +596,13 @@ def main():
         long_list.events, long_list.iterations, long_list.steps, long_list.cost_bound))
     if long_list.events <= 128 or long_list.skipped or long_list.steps == 0:
         raise RuntimeError("long_list: the first list is not longer than 128 entries or step 0 is cut")
+
+    # entry 128 of the second window's first list must decide a correction
+    lone = tiles["long_list"].windows[1]
+    print("long_list: second window %d events, %d iterations, %d steps, round 8 mask %032x" % (
+        lone.events, lone.iterations, lone.steps, lone.masks[8]))
+    if lone.events != 129 or lone.skipped or lone.steps == 0 or not lone.masks[8]:
+        raise RuntimeError("long_list: the second window does not grow its list entry 128 onto the boundary")
     carried = tiles["long_list"].windows[-3:]
     rounds = list(carried[2].rounds)
     rounds[0] ^= carried[0].flips
