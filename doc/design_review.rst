@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. A check marked planned has not been made yet.
 
@@ -210,3 +210,18 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - The picture colours cells by unit and labels the macro groups, root clock gates and pins.
      - ``runs/img/r03-final-units.png`` and the pictures of later runs
+   * - V1
+     - Mutant 104, bit 6 of the growth list's ``fetch_word`` stuck at 0, reads list entries 128 to 255 from words 0 to 63. Run long_list held a list of 129 entries, but its outcome did not depend on entry 128, so every run passed.
+     - Minor
+     - None needed in the RTL. Run long_list has a second window with 128 isolated events and a lone event at entry 128, next to the west boundary, whose light boundary edge grows in step 0. Its round 8 correction needs the read of list word 64.
+     - Run long_list (passes at b267ed5, and fails at mask 17, window 1 round 8, with the mutation applied to a copy of the RTL)
+   * - V2
+     - Mutant 105 holds lane 2's ``lookup_exists`` at 1 whenever the lookup stage does not load. A lane whose lookup stage waits with a missing direction then passes that direction on as existing, and reads and can grow the edge in slot 0. No run held lane 2 at a missing direction where that edge could grow.
+     - Minor
+     - None needed in the RTL. Run long_list has a third window, eight events over two rounds at the default priors, whose growth holds lanes at the missing minus directions of round 0 and plus directions of round 1.
+     - Run long_list (passes at b267ed5, and fails at mask 19, window 2 round 1, with the mutation applied to a copy of the RTL)
+   * - V3
+     - Mutant 107, the ``!check_answer`` term of ``check_start`` in the sequencer stuck at 1. None, because the term is redundant. Growth raises ``gs_check`` only on entering its wait phase and leaves that phase only after ``gs_go`` or ``gs_stop``, which follow ``check_answer`` by a cycle. The check pipeline therefore holds one request, and ``check_answer`` is never high together with ``gs_check`` or ``check_wait``.
+     - None
+     - No test can catch an equivalent mutant. The sign-off proof lists a mutant that it has not decided within about a minute as a survivor.
+     - ``make formal`` at b66ba9d: the growth handshake and the sequencer's invariant are each proved by induction, and the sequencer's proof without the handshake assumption fails at step 4. The function-only mutant runs at 0352035 and at b267ed5, the second with four more bench processes running and a load average of about 15 on 15 cores, each proved it equivalent

@@ -39,13 +39,14 @@ Open:
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
 - The budget guard bounds the window time for every syndrome only while the correction receiver keeps `corr_ready` high. Its cost model is pessimistic: at a circuit-level error rate of 0.3% the reference model cuts about one window in six and reduces the iterations of about a quarter (specification, section Budget guard). Tighter constants need the real per-step cycles, which were not measured.
 - The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
-- Mutants 104 (the fetch path of list entries 128 and up) and 105 (a growth lane's lookup flag) survive with no test. Four other survivors are answered by a reason and a check in the project's own bench (release run record).
+- Four survivors of release 1.0 are answered by a reason and a check in the project's own bench (release run record). Since commit b267ed5 run long_list catches mutants 104 (the fetch path of list entries 128 and up) and 105 (a growth lane's lookup flag), and `make formal` proves mutant 107 (a redundant term of the guard check start) equivalent. The design review lists these as V1 to V3. No whole sign-off run has been made with them.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
+| `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
@@ -57,7 +58,7 @@ Open:
 | `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements. |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
-The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
+The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, SymbiYosys with Yices, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
 
 A stage is redone when the content of its inputs changes, not their dates. Each time make starts, `scripts/signature.sh` hashes every stage's scripts, sources, constraints, tool version and platform into `build/flow/signatures/`, and rewrites a stage's file only when that hash changes, which redoes the stage and those after it. A fresh checkout over a kept `build/` therefore redoes nothing, and `make -n` refreshes the signatures as well. A stage that fails loses its output. To redo a stage for another reason, such as an edited rule in `tools/tools.mk`, delete its file in `build/flow/signatures/`.
 
@@ -67,6 +68,7 @@ A stage is redone when the content of its inputs changes, not their dates. Each 
 | `model/` | Reference model, noise sampler and case generator |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | Testbench, its checks on internal signals, and SRAM and kit-cell models |
+| `formal/` | Property files and proof scripts of the guard check handshake |
 | `tests/` | Reset X-check and scan shift benches, generated cases in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing stages |
