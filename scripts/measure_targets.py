@@ -36,6 +36,11 @@ LIMITS = {
 }
 NEAR_TOLERANCE = 1.0
 
+# Pins without simulated activity get the timer's propagated estimate, which
+# misses the real correlation of the data, so a power figure needs nearly all
+# of them from the dump.
+MIN_ANNOTATED_PCT = 95.0
+
 MACRO_GROUPS = ["message_banks", "edge_banks", "vertex_banks", "boundary_lists", "peel_bitmap"]
 BRANCHES = [("ingest", "core_clk"), ("bp", "core_clk"), ("backend", "core_clk"),
             ("free", "core_clk"), ("axi", "axi_clk"), ("config", "axi_clk")]
@@ -142,10 +147,17 @@ endmodule
 """
 
 
+# Trace names that begin with an underscore too. The synthesized cells and
+# nets are named _NNNNN_, and without the option the dump leaves them out, so
+# the power session would estimate most combinational pins instead of reading
+# them.
+TRACE_OPTIONS = ["--trace-vcd", "--trace-underscore"]
+
+
 def build_simulation(netlist, sim_dir):
     # reuse a build of the same netlist, models and bench
     models = cell_models(netlist, sim_dir)
-    hasher = hashlib.sha256(WRAPPER.encode())
+    hasher = hashlib.sha256((WRAPPER + " ".join(TRACE_OPTIONS)).encode())
     for path in [netlist, *models, *BENCH_FILES]:
         with open(path, "rb") as handle:
             hasher.update(handle.read())
@@ -161,7 +173,7 @@ def build_simulation(netlist, sim_dir):
     wrapper = os.path.join(sim_dir, "activity_top.sv")
     with open(wrapper, "w") as handle:
         handle.write(WRAPPER)
-    command = ["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", *TRACE_OPTIONS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", "4", "-O1", "--output-split-cfuncs", "1000", "--x-initial", "unique", "--x-assign", "unique",
                "--timescale", "1ns/1ps", "--top-module", "activity_top", wrapper,
                *BENCH_FILES, netlist, *models, "-Mdir", os.path.join(sim_dir, "obj"), "-o", "Vactivity"]
@@ -244,6 +256,13 @@ def power_figures(text, corner):
         annotated = re.search(rf"reading {window} activity .*?^Annotated (\d+) pin activities", text, re.M | re.S)
         if not annotated or int(annotated.group(1)) == 0:
             raise MeasureError(f"no activity annotated from the {window} window")
+        summary = re.search(rf"^vcd\s+(\d+)\s*^unannotated\s+(\d+)$", text[annotated.end():], re.M)
+        if not summary:
+            raise MeasureError(f"no annotation summary for the {window} window")
+        share = 100.0 * int(summary.group(1)) / (int(summary.group(1)) + int(summary.group(2)))
+        if share < MIN_ANNOTATED_PCT:
+            raise MeasureError(f"{corner} {window}: only {share:.1f}% of pins have simulated activity, "
+                               f"the rest would be estimated")
         groups = {}
         for line in text.splitlines():
             if not line.startswith(f"GROUP {window} "):
@@ -259,7 +278,8 @@ def power_figures(text, corner):
         if cells <= 0 or abs(summed - cells) > 0.005 * cells:
             raise MeasureError(f"{corner} {window}: the cell groups add up to {summed:.6g} W, "
                                f"the report to {cells:.6g} W")
-        figures[window] = {"cells": cells, "rows": rows, "groups": groups, "annotated": int(annotated.group(1))}
+        figures[window] = {"cells": cells, "rows": rows, "groups": groups, "annotated": int(annotated.group(1)),
+                           "annotated_pct": share}
     return figures
 
 
@@ -486,7 +506,8 @@ def main():
                 start_ns, end_ns = windows[window]
                 info.append((f"power_{window}_{corner.lower()}_mw", 1e3 * figures[corner][window]["cells"],
                              f"standard cells, {start_ns:.0f} to {end_ns:.0f} ns, "
-                             f"{figures[corner][window]['annotated']} pins annotated"))
+                             f"{figures[corner][window]['annotated']} pins annotated "
+                             f"({figures[corner][window]['annotated_pct']:.1f}%)"))
         info.append(("idle_power_ratio_tt_pct",
                      100.0 * figures["TT"]["idle"]["cells"] / figures["TT"]["busy"]["cells"], "at TT, no limit"))
         for corner in ("SS", "TT"):
