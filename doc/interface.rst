@@ -242,7 +242,7 @@ A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr
 
 Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. The masks of a window leave within the window budget from its decode start as long as ``corr_ready`` stays high. The cycles in which you hold ``corr_ready`` low add to the window's time.
 
-A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard).
+A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The register port shows each one as a count and, for the last window, as a STATUS bit.
 
 .. list-table:: Windows above an event limit
    :header-rows: 1
@@ -255,7 +255,7 @@ A window with many events is decoded with fewer BP iterations than ITER holds, o
    * - Skipped decode
      - One all-zero mask for each committed round, in round order, the last with ``corr_last``, as for any window. No correction is carried into the next window, whose rounds are decoded as received. SKIPPED counts the window, and STATUS bit 3 is set.
 
-A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 108 events, far beyond what the code corrects, so you should treat its shot as failed.
+A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 176 events, far beyond what the code corrects, so you should treat its shot as failed.
 
 Register port
 =============
@@ -309,7 +309,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - RO
      - 31:0
      - 0
-     - Windows whose growth the budget guard cut
+     - Windows whose growth the budget guard cut. Such a window's masks come from the edges grown up to the cut, and an odd cluster left at the cut keeps one event unmatched
    * - 0x54
      - STALLS
      - RO

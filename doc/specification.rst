@@ -419,14 +419,14 @@ Growth steps
 Edge ``e`` is grown when its weight is above 0 and its support has reached its weight. Clusters are the components of vertices joined by grown edges, and a cluster with a grown boundary edge contains B and is bounded. The parity of a cluster is the XOR of its vertices' events. Growth first scans the event bits of the vertex banks into the list ``L(0)``, which holds every event vertex in ascending order. It then runs in steps ``s = 0, 1, ...`` over the list ``L(s)``, and a step has five parts:
 
 1. Classify. For every entry ``v`` of ``L(s)`` a find gives its root. Entries of bounded clusters are dropped. Each kept entry is active when its cluster's parity is odd.
-2. Probe. For every active entry and every existing edge of it whose support is 1 or 2 below its weight, the probe count ``g`` rises by 1, so an edge between two active entries counts from both ends. The probe reads edge words and writes nothing. Classify uses the vertex banks, so the probe of an active entry runs while classify goes on with later entries.
+2. Probe. For every active entry and every existing edge of it whose support is 1 or 2 below its weight, the probe count ``g`` rises by 1, so an edge between two active entries counts from both ends. The count ``g1`` rises with it for an edge whose support is 1 below its weight. The probe reads edge words and writes nothing. Classify uses the vertex banks, so the probe of an active entry runs while classify goes on with later entries.
 3. Guard. The sequencer checks the budget (section Budget guard) and may stop growth here.
 4. Grow. For every active entry, every existing edge with support below weight gains 1. An edge whose two ends are both active entries gains 2 in the step, and support never passes the weight. Every edge that becomes grown in the step unites its two ends.
 5. Build the next list. ``L(s+1)`` holds the kept entries of ``L(s)``, except active entries whose edges are now all grown, together with every end other than B of an edge grown in the step.
 
 An even cluster keeps its entries, because a later merge can make it odd again, and then every vertex with ungrown edges must grow. Every vertex written to ``L(s+1)``, kept or new, gets the stamp ``aux = s + 1``, and a write is skipped when the stamp already equals ``s + 1``, so the list has no duplicates. A vertex whose stamp was 127 before its first write is newly clustered and increments the clustered-vertex count ``Q``, which starts at the number of events. The order of entries in a list is free.
 
-A list holds 512 entries. Entries due beyond that would be stamped but not written, so that a repeat of one is still skipped, and the list would be marked overflowed, which makes the guard cut growth at its next check. With the constants of the cost model no list ever overflows, because a decoded window holds at most 145 events and the growth check admits no next list of more than 205 entries (section Budget guard). The logic stays as a safeguard for retuned constants, and an assertion in the sequencer fails any bench run in which a check sees an overflowed list.
+A list holds 512 entries. Entries due beyond that would be stamped but not written, so that a repeat of one is still skipped, and the list would be marked overflowed, which makes the guard cut growth at its next check. With the constants of the cost model no list ever overflows, because a decoded window holds at most 238 events and the growth check admits no next list of more than 327 entries (section Budget guard). The logic stays as a safeguard for retuned constants, and an assertion in the sequencer fails any bench run in which a check sees an overflowed list.
 
 Growth ends normally when a step has no active entry, and it ends cut when the guard stops it. Root identity, list order, lane assignment and union order never change the output.
 
@@ -447,6 +447,8 @@ Budget guard
 
 The sequencer keeps every window within its budget of 9,900 cycles, which is 11 rounds at 900 MHz, as long as ``corr_ready`` stays high. It decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count.
 
+Release 1.1 keeps this structure and changes three things, from the cycles measured on the RTL of release 1.0 (section Measured cycles). The constants are those of the measurements. The probe counts the edges one half-edge short of grown apart from those two short, because only the first kind can bring a new vertex. The next step's probe is no longer charged apart from its classify, because the two overlap. The files in ``rtl/`` stay those of release 1.0, from which its routed database is rebuilt, and the change is a patch in ``eco/guard/`` that the ECO applies to a copy. Release 1.0 cut about one window in six at a physical error rate of 0.3%, most of them at step 0, and release 1.1 cuts 4 of 400 and none at step 0 (section Outcomes at the target error rates).
+
 Cost model
 ----------
 
@@ -460,67 +462,118 @@ because one iteration costs two passes (section Weights). Every growth step ``s`
 
 to the cycles used, ``used``, which start at ``F``. Here ``n_class`` counts the entries classified, ``n_active`` the active entries, ``n_grown`` the edges newly grown and ``n_append`` the list entries written. The cost of a window whose growth ends at the check of step ``S`` is
 
-``T = used + K0 + K1 n_class + K2 n_active + RESERVE + PEEL0 + PEEL1 Q + SWEEP1 C``
+``T = used + K0 + K1 n_class + RESERVE + PEEL0 + PEEL1 Q + SWEEP1 C``
 
-with the counts of step ``S``, whose classify and probe run before its check, and the clustered vertices ``Q`` at that check. A skipped window costs ``T = 166 + PEEL0 + SWEEP1 C``.
+with the count of step ``S``, whose classify and probe run before its check, and the clustered vertices ``Q`` at that check. A skipped window costs ``T = 166 + PEEL0 + SWEEP1 C``.
 
 .. list-table:: Cost model constants
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 18 10 12 60
 
    * - Constant
      - Cycles
+     - Release 1.0
      - Covers
    * - ``SCAN``
      - 170
+     - 170
      - Scan of the event bits into ``L(0)``
    * - ``K0``
+     - 60
      - 40
-     - Each step
+     - Each step, its classify and its growth
    * - ``K1``
+     - 5
      - 6
-     - Each entry classified
+     - Each entry classified, with the probe of an active entry, which overlaps classify
    * - ``K2``
+     - 5
      - 12
-     - Each active entry, probed and grown, or probed alone in the step that ends growth
+     - Each active entry's growth
    * - ``K3``
+     - 7
      - 12
      - Each edge newly grown, with its union
    * - ``K4``
      - 2
+     - 2
      - Each list entry written
    * - ``RESERVE``
+     - 10
      - 100
      - Pipeline drain at the end of growth
    * - ``PEEL0``
+     - 450
      - 200
-     - Peeling start and finish, or the start of the masks of a skipped window
+     - Peeling start and finish and the sweep's fixed part, or the start of the masks of a skipped window
    * - ``PEEL1``
+     - 20
      - 24
      - One clustered vertex in forest and peeling
    * - ``SWEEP1``
      - 20
+     - 20
      - One committed round's share of the mask sweep and its mask
    * - ``PROBE_ALLOWANCE``
+     - 49
      - 70
-     - The probe count that step 0 is expected to find, charged to each event when the overload check chooses the iterations
+     - The probe charge that step 0 is expected to add, charged to each event when the overload check chooses the iterations
 
 The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference. Every bench run checks each window's time against the model's bound for that window, which is the largest estimate that the guard admitted, the overload estimate included.
+
+Measured cycles
+---------------
+
+A cycle trace bound into the testbench (``scripts/cycle_trace.sh``) records every phase of every window. It ran on the RTL of release 1.0 (commit 0352035) over the twelve bench runs and over the 200 shots at each of the rates 0.1%, 0.3% and 0.5% (section Outcomes at the target error rates), 1,582 decoded windows with 3,165 growth steps in all. The constants above bound every step, every tail and every skipped window of these runs, with the least margin shown.
+
+.. list-table:: Measured cycles against the constants, release 1.0 RTL
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Part
+     - Least linear bound over every sample
+     - Charged by the cost model
+   * - Classify and probe of a step
+     - 35 + 4.17 ``n_class``, least margin 14
+     - Part of ``K0`` and ``K1`` per entry
+   * - Growth and appends of a step
+     - 24.1 + 4.83 ``n_active`` + 6.80 ``n_grown`` + 1.47 ``n_append``, least margin 3
+     - Rest of ``K0``, ``K2``, ``K3`` and ``K4``
+   * - Drain from the last check to peeling
+     - at most 7 cycles
+     - ``RESERVE``
+   * - Forest and peeling
+     - 176 + 20 ``Q``, least margin 0
+     - ``PEEL0`` and ``PEEL1``
+   * - Mask sweep and masks
+     - at most 457 cycles (open window, 11 rounds) and 332 (22 rounds)
+     - Rest of ``PEEL0`` and ``SWEEP1 C``
+   * - Tail from the last check to the window's end
+     - 403 + 20 ``Q`` + 20 ``C``
+     - ``RESERVE + PEEL0 + PEEL1 Q + SWEEP1 C``, 460 + 20 ``Q`` + 20 ``C``
+   * - Skipped window
+     - 171 + ``C``
+     - ``166 + PEEL0 + SWEEP1 C``
+   * - Scan into ``L(0)``
+     - 167 cycles and one for each stall of two further events in a row, at most 213
+     - ``SCAN`` and the slack of ``K1``
+
+Classify costs about four cycles an entry because the eight lanes share one union-find engine, and every step classifies every kept entry, including those of even clusters. A window that grows for many steps therefore spends most of its cycles there, and the guard cannot charge those steps less than they take.
 
 Overload check
 --------------
 
 The ingest counts the events as the snapshot writes them, eight detectors a cycle, and the count ``E`` (0 to 1,320) is complete when the snapshot writes word 660. Detectors of rounds ``t >= H`` count as 0, and round 0 is counted after the commit-boundary flips. The check is based on the growth estimate of step 0 (section Growth check). At step 0 every event is an entry of its own odd cluster, so ``n_class``, ``n_list``, ``n_active`` and ``Q`` all equal ``E``. With no probe count the estimate is the overload estimate
 
-``X(n) = F(n) + 2 K0 + 62 E + RESERVE + PEEL0 + SWEEP1 C``
+``X(n) = F(n) + 2 K0 + 37 E + RESERVE + PEEL0 + SWEEP1 C``
 
-where 62 is ``2 K1 + 2 K2 + K4 + PEEL1``. Each probe count adds 56 cycles (``K3 + K1 + K2 + K4 + PEEL1``). The likely estimate ``X(n) + PROBE_ALLOWANCE E`` charges 1.25 probe counts an event, close to the mean of 1.1 to 1.3 that the model finds at step 0 under the reset priors (section Outcomes at the target error rates). With the window's copy ``N`` of ITER, the sequencer chooses as follows:
+where 37 is ``2 K1 + K2 + K4 + PEEL1``. Each probe pair one half-edge short adds 34 cycles (``K3 + K1 + K4 + PEEL1``), and each pair two short adds half of ``K3``. The likely estimate ``X(n) + PROBE_ALLOWANCE E`` charges 49 cycles an event, somewhat above the mean probe charge at step 0 under the reset priors (section Outcomes at the target error rates). With the window's copy ``N`` of ITER, the sequencer chooses as follows:
 
 1. The window runs the largest ``n`` from ``N`` down to 1 whose likely estimate is at most 9,900.
 2. When no ``n`` fits, the window runs ``min(N, 2)`` iterations if ``X(2)`` is at most 9,900.
 3. Otherwise its decode is skipped.
 
-Written as limits on the event count, with the room ``R(n) = 9,184 - max(n, 2) P - 20 C`` that the budget leaves after ``166 + SCAN + 2 K0 + RESERVE + PEEL0``, the window runs ``n`` iterations under rule 1 when ``E <= floor(R(n) / 132)``, the likely limit, and it is skipped when ``E > floor(R(2) / 62)``, the skip limit. Because ``F(1) = F(2)``, a window never drops from two or more iterations to one.
+Written as limits on the event count, with the room ``R(n) = 8,984 - max(n, 2) P - 20 C`` that the budget leaves after ``166 + SCAN + 2 K0 + RESERVE + PEEL0``, the window runs ``n`` iterations under rule 1 when ``E <= floor(R(n) / 86)``, the likely limit, and it is skipped when ``E > floor(R(2) / 37)``, the skip limit. Because ``F(1) = F(2)``, a window never drops from two or more iterations to one.
 
 .. list-table:: Event limits, 22 rounds
    :header-rows: 1
@@ -532,29 +585,29 @@ Written as limits on the event count, with the room ``R(n) = 9,184 - max(n, 2) P
      - Closing window (``C = 22``)
    * - 1 or 2
      - 2,356
-     - 52
-     - 50
+     - 78
+     - 75
    * - 3
      - 3,366
-     - 44
-     - 43
+     - 66
+     - 64
    * - 4
      - 4,376
-     - 37
-     - 35
+     - 54
+     - 52
    * - Skip limit
      - 2,356
-     - 112
-     - 108
+     - 182
+     - 176
 
-At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 44 events, 2 iterations with 45 to 112 events, and is skipped above 112. Shorter closing windows allow more events, and the skip limit is at most 145, for a window of one round. A decoded window therefore never overflows ``L(0)``.
+At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 66 events, 2 iterations with 67 to 182 events, and is skipped above 182. Shorter closing windows allow more events, and the skip limit is at most 238, for a window of one round. A decoded window therefore never overflows ``L(0)``.
 
-The likely estimate makes a reduced window decode. If its probe count at step 0 is at most ``1.25 E``, the growth estimate of step 0 is at most the likely estimate that rule 1 admitted, so step 0 grows. For example, an open window of 100 events at ITER 3 has the likely estimate 17,166 at three iterations and 16,156 at two, so rule 1 fails, and rule 2 runs two iterations with ``X(2) = 9,156``. Its step 0 then grows only if its probe count is at most 13, which needs high weights. Otherwise step 0 is cut and the window sends all-zero masks, as a skipped window would, after its BP. The model's tests check on every decoded window that step 0 grows when ``E`` is within the likely limit of the iterations run and the probe count within its allowance.
+The likely estimate makes a reduced window decode. If its probe charge at step 0 is at most ``PROBE_ALLOWANCE E``, the growth estimate of step 0 is at most the likely estimate that rule 1 admitted, so step 0 grows. For example, an open window of 100 events at ITER 3 has the likely estimate 12,766 at three iterations and 11,756 at two, so rule 1 fails, and rule 2 runs two iterations with ``X(2) = 6,856``. Its step 0 then grows if its probe charge is at most 3,044 cycles, which is about 89 pairs one half-edge short. Otherwise step 0 is cut and the window sends all-zero masks, as a skipped window would, after its BP. The model's tests check on every decoded window that step 0 grows when ``E`` is within the likely limit of the iterations run and the probe charge within its allowance.
 
 A reduced window runs fewer iterations than its copy ``N`` of ITER and is decoded exactly as if ITER had held the smaller count. It counts in REDUCED and sets STATUS bit 4. A skipped window runs no BP, growth or peeling, counts in SKIPPED alone, never in REDUCED or CUT, and sets STATUS bit 3 and clears bit 4. A window that runs ``N`` iterations clears both bits. After the snapshot of a skipped window the peeling unit sends ``C`` masks of all zeros in round order, the last with ``corr_last``, and gives no commit-boundary flips. The rounds ``t >= C`` of an open window stay held and become the first rounds of the next window as usual. The all-zero mask was chosen for three reasons:
 
-* It needs no decode state, so the skipped window's time is short and fixed (at most 806 cycles in the cost model).
-* A skipped window holds at least 109 events, about five a round and nearly three times the mean of a window at a physical error rate of 0.3%. No correction of such a window would be reliable, and a zero mask leaves the receiver's Pauli frame as it was, so you can treat the shot as failed when SKIPPED rises.
+* It needs no decode state, so the skipped window's time is short and fixed (at most 1,056 cycles in the cost model).
+* A skipped window holds at least 177 events, about eight a round and more than four times the mean of a window at a physical error rate of 0.3%. No correction of such a window would be reliable, and a zero mask leaves the receiver's Pauli frame as it was, so you can treat the shot as failed when SKIPPED rises.
 * Without flips, the next window starts from the events as received, so its decode is consistent with what was committed.
 
 The STATUS register and the REDUCED and SKIPPED counters are described in the interface specification, section Register port.
@@ -562,16 +615,16 @@ The STATUS register and the REDUCED and SKIPPED counters are described in the in
 Growth check
 ------------
 
-At the check of step ``s`` the guard has the kept entries ``n_list``, the active entries ``n_active``, the probe count ``g``, the clustered vertices ``Q`` and the overflow mark of ``L(s)``, and it decides in this order:
+At the check of step ``s`` the guard has the kept entries ``n_list``, the active entries ``n_active``, the two probe counts ``g`` and ``g1``, the clustered vertices ``Q`` and the overflow mark of ``L(s)``. ``g`` counts the pairs of an active entry and an existing edge of it that is one or two half-edges short of grown, and ``g1`` those that are one half-edge short (section Growth steps). The guard decides in this order:
 
 1. ``n_active = 0`` ends growth normally.
 2. ``s >= 126`` cuts growth, because the stamps 1 to 126 are used up.
 3. An overflowed ``L(s)`` cuts growth.
-4. ``n_list + g > 512`` cuts growth, because the next list must fit one list macro.
-5. ``Q + g > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
+4. ``n_list + g1 > 512`` cuts growth, because the next list must fit one list macro.
+5. ``Q + g1 > 1024`` cuts growth, because the clustered vertices must fit the peeling queue.
 6. An estimate above 9,900 cuts growth, where the estimate is
 
-   ``used + 2 K0 + K1 n_class + K2 n_active + K3 g + (K1 + K2 + K4)(n_list + g) + RESERVE + PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
+   ``used + 2 K0 + K1 n_class + K2 n_active + K3 floor((g + g1) / 2) + (K1 + K4)(n_list + g1) + RESERVE + PEEL0 + PEEL1 (Q + g1) + SWEEP1 C``
 
 Otherwise the step grows. A cut is counted in the CUT register. The supports and unions made so far stay, peeling runs on that state, and the odd clusters that remain get the peeling fallback.
 
@@ -585,82 +638,89 @@ Otherwise the step grows. A cut is counted in the CUT register. The supports and
      - ``F`` and every step before step ``s``
    * - ``K0 + K1 n_class + K2 n_active``
      - Classify, probe and growth of step ``s``
-   * - ``K3 g``
-     - The edges that step ``s`` grows, at most ``g``
-   * - ``K4 (n_list + g)``
-     - The entries written to ``L(s+1)``, at most ``n_list + g``
-   * - ``K0 + (K1 + K2)(n_list + g)``
-     - Classify and probe of step ``s + 1``, with every entry of ``L(s+1)`` charged as active, because its parity is not known at the check
+   * - ``K3 floor((g + g1) / 2)``
+     - The edges that step ``s`` grows
+   * - ``K4 (n_list + g1)``
+     - The entries written to ``L(s+1)``
+   * - ``K0 + K1 (n_list + g1)``
+     - Classify and probe of step ``s + 1``
    * - ``RESERVE``
      - Pipeline drain at the end of growth
-   * - ``PEEL0 + PEEL1 (Q + g) + SWEEP1 C``
-     - Peeling of at most ``Q + g`` clustered vertices, and the mask sweep
+   * - ``PEEL0 + PEEL1 (Q + g1) + SWEEP1 C``
+     - Peeling of at most ``Q + g1`` clustered vertices, and the mask sweep
 
-The probe bounds what the step can add. An edge gains at most two half-edges in a step, so only an edge that the probe counted can become grown. Every grown edge has an active entry at one end, so it brings at most one new list entry and one new clustered vertex. The step therefore grows at most ``g`` edges, writes at most ``n_list + g`` entries and leaves at most ``Q + g`` clustered vertices, and the next step classifies and probes at most ``n_list + g`` entries.
+The probe bounds what the step can add. An edge gains one half-edge from each active end in a step, so only a counted edge can become grown. An edge one half-edge short grows from one active end, and it is counted from each of them. An edge two short grows only when both of its ends are active entries, and it is counted from both. The step therefore grows at most ``g1 + (g - g1) / 2`` edges. Only an edge with an end outside ``L(s)`` can bring a new entry or a new clustered vertex, and such an edge has one active end, so it grows only when it is one half-edge short. The step therefore writes at most ``n_list + g1`` entries and leaves at most ``Q + g1`` clustered vertices, and the next step classifies at most ``n_list + g1`` entries. An entry of ``L(s)`` that classify dropped as bounded and a growth stamp rewrites counts among those new entries too, through the edge one half-edge short that reaches it.
 
-The estimate is formed without wrapping for every value that its inputs can take. The terms ``K3 g + (K1 + K2 + K4)(n_list + g)`` reach 282,572 for a 13-bit ``g`` and a 10-bit ``n_list`` and take 19 bits, and the whole sum takes 22 bits. Within a decoded window the growth terms alone can exceed 170,000, so a 16-bit sum would wrap to a small value and admit the step.
+The estimate is formed without wrapping for every value that its inputs can take. The terms ``K3 floor((g + g1) / 2) + (K1 + K4)(n_list + g1)`` reach 121,835 for 13-bit probe counts and a 10-bit ``n_list`` and take 17 bits, ``PEEL1 (Q + g1)`` takes 18 bits, and the whole sum takes 20 bits. Within a decoded window the growth terms alone can exceed 100,000, so a 16-bit sum would wrap to a small value and admit the step.
 
-Every entry of the next list is charged at least ``K1 + K2 + K4 + PEEL1 = 44`` cycles, and the smallest window pays 860 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 205 entries, and ``PEEL1`` alone keeps ``Q + g`` below 377 at every admitted check. With the constants above, rule 3 therefore never holds at a check, and rules 4 and 5 never hold unless rule 6 cuts as well. The rules stay for retuned constants, and assertions in the sequencer fail any bench run in which one of them would decide alone.
+Every entry of the next list is charged at least ``K1 + K4 + PEEL1 = 27`` cycles, and the smallest window pays 1,060 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 327 entries, and ``PEEL1`` alone keeps ``Q + g1`` below 443 at every admitted check. With the constants above, rule 3 therefore never holds at a check, and rules 4 and 5 never hold unless rule 6 cuts as well. The rules stay for retuned constants, and assertions in the sequencer fail any bench run in which one of them would decide alone.
 
 Bound for every syndrome
 ------------------------
 
 Let growth end at the check of step ``S``. The window's cost ``T`` stays within 9,900 cycles in each case:
 
-* ``S = 0``. Here ``used = F(n)``, and ``n_class = n_active = Q = E``, so ``T = F(n) + K0 + 42 E + RESERVE + PEEL0 + SWEEP1 C``, which is less than ``X(n)``. The overload check admitted ``X(n)`` under rule 1 or rule 2.
-* ``S >= 1``. The check of step ``S - 1`` admitted that step. Its cost added to ``used`` is covered by the first four terms of its estimate, because ``n_grown <= g`` and ``n_append <= n_list + g``. Step ``S`` classifies ``n_append`` entries, of which at most all are active, and ``Q`` has grown by at most ``g``. So ``T`` is at most that admitted estimate.
-* A skipped window costs at most ``166 + 200 + 20 x 22 = 806`` cycles.
+* ``S = 0``. Here ``used = F(n)``, and ``n_class = Q = E``, so ``T = F(n) + K0 + 25 E + RESERVE + PEEL0 + SWEEP1 C``, which is less than ``X(n)``. The overload check admitted ``X(n)`` under rule 1 or rule 2.
+* ``S >= 1``. The check of step ``S - 1`` admitted that step. Its cost added to ``used`` is covered by the first four terms of its estimate, because ``n_grown <= floor((g + g1) / 2)`` and ``n_append <= n_list + g1``. Step ``S`` classifies ``n_append`` entries, and ``Q`` has grown by at most ``g1``. So ``T`` is at most that admitted estimate.
+* A skipped window costs at most ``166 + 450 + 20 x 22 = 1,056`` cycles.
 
-Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 2``. Such a window of one round runs ``N`` iterations and one of two rounds runs ``min(N, 2)``. From three rounds on, every such window is skipped at every iteration count.
+Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 3``. Such a window of one round runs ``N`` iterations, and one of two or three rounds runs ``min(N, 2)``. From four rounds on, every such window is skipped at every iteration count.
 
-The reference model's tests at commit df2ceaf check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,976 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 109 were cut, 25 ran fewer iterations and 87 were skipped, and the largest cost was 9,034 cycles, 866 under the budget, for a closing window of one round with 7 events at four iterations. These figures are the model's cost. The RTL implements the rules at commit ca50913. At commit cd0eaed the bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds (50, 55 and 126 events). Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. In these three runs 33 windows are reduced and 44 skipped, and the longest window takes 6,370 cycles (MAX_TIME of run long_list).
+The reference model's tests check these rules on three sets of windows: closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, windows on both sides of each limit in the table above, and 240 seeded windows of random size, rate and priors. The bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds. Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. Every run checks each window's time at the ports against 9,900 cycles and against the model's bound for that window. The figures of these runs are in the record of the release 1.1 sign-off run.
 
 Outcomes at the target error rates
 ----------------------------------
 
-The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rate with the circuit-level sampler, the reset priors and ITER at 3. Each shot gives an open window and a closing window of 22 rounds. A window cut at step 0 has no grown edge and sends all-zero masks.
+The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rate with the circuit-level sampler, the reset priors and ITER at 3. Each shot gives an open window and a closing window of 22 rounds. A window cut at step 0 has no grown edge and sends all-zero masks. Run rate_0p3 of the bench sends the 200 shots at 0.3% to the RTL, compares every mask with the model and prints the outcomes as figures, which the sign-off configuration of the ECO holds as goals.
 
-.. list-table:: Guard outcomes in 200 windows of each kind, model at commit 1a92d20
+.. list-table:: Guard outcomes in 400 windows (200 open, 200 closing) at each rate
    :header-rows: 1
-   :widths: 12 14 14 16 16 14 14
+   :widths: 10 14 14 16 16 14 16
 
    * - Rate
-     - Window
+     - Release
      - Mean events
-     - Probe counts an event at step 0
-     - Cut (at step 0)
+     - Cut
+     - Cut at step 0
      - Reduced
      - Skipped
    * - 0.1%
-     - Open
-     - 14.0
-     - 1.14
+     - 1.0
+     - 13.5
+     - 0
      - 0
      - 0
      - 0
    * - 0.1%
-     - Closing
-     - 13.0
-     - 1.08
+     - 1.1
+     - 13.5
      - 0
      - 0
      - 0
-   * - 0.3%
-     - Open
-     - 39.3
-     - 1.28
-     - 35 (30)
-     - 57
      - 0
    * - 0.3%
-     - Closing
-     - 39.1
-     - 1.22
-     - 37 (25)
-     - 50
+     - 1.0
+     - 39.2
+     - 72
+     - 55
+     - 107
+     - 0
+   * - 0.3%
+     - 1.1
+     - 39.2
+     - 4
+     - 0
+     - 5
+     - 0
+   * - 0.5%
+     - 1.1
+     - 66
+     - 122
+     - 76
+     - 187
      - 0
 
-At 0.1% the guard never acts. At 0.3% the charge for the next step's classify and probe still cuts about one window in six, most of them at step 0, and about a quarter of the windows run two iterations instead of three. With the likely allowance set to 0, so that only the step-0 limits decide, the same shots give 50 open and 56 closing windows cut (48 and 49 at step 0) and none reduced. A cheaper bound would need the real probe cycles measured on the RTL, which has not been done, so these figures stand as the guard's cost in quality.
+At 0.1% the guard never acts. At 0.3% the four cut windows each grow for five or more steps, and at 0.5% about a third of the windows are cut, most at step 0. Section Measured cycles gives the cause: classify costs about four cycles for each kept entry in every step, so a window whose clusters grow slowly reaches the budget in its real cycles. Without any guard, the model's count of those real cycles puts 3 of the 400 windows at 0.3% above 9,900 cycles at three iterations, and 41 of 400 at 0.5%.
 
 Limits
 ------
@@ -668,8 +728,8 @@ Limits
 The bound holds within these limits:
 
 * Backpressure. The bound assumes that masks are accepted as they are offered. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time, and that is a condition of the interface that the guard does not cover.
-* The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 145 events, the most that a decoded window can hold, packed eight to a row take about 225 cycles. The excess is less than half a cycle an event, and the step-0 term ``K1`` per event covers it.
+* The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs, and section Measured cycles gives the margins seen.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 238 events, the most that a decoded window can hold, packed eight to a row take about 260 cycles. The excess is less than half a cycle an event, and the slack of ``K1`` at step 0, about 0.8 cycles an entry, covers it.
 
 Peeling and masks
 =================
@@ -715,7 +775,7 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started anyway, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 520 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started anyway, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
@@ -729,23 +789,23 @@ With a cycle at each of the two hand-overs, the part before growth is 3,207 cycl
    * - 1
      - 2,356
      - 7,544
-     - 7,024
-     - 52
+     - 6,864
+     - 78
    * - 2
      - 2,356
      - 7,544
-     - 7,024
-     - 52
+     - 6,864
+     - 78
    * - 3
      - 3,366
      - 6,534
-     - 6,014
-     - 44
+     - 5,854
+     - 66
    * - 4
      - 4,376
      - 5,524
-     - 5,004
-     - 37
+     - 4,844
+     - 54
 
 A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks. BP, growth and the bitmap clear do not run.
 
