@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. A check marked planned has not been made yet.
 
@@ -225,3 +225,33 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - None
      - No test can catch an equivalent mutant. The sign-off proof lists a mutant that it has not decided within about a minute as a survivor.
      - ``make formal`` at b66ba9d: the growth handshake and the sequencer's invariant are each proved by induction, and the sequencer's proof without the handshake assumption fails at step 4. The function-only mutant runs at 0352035 and at b267ed5, the second with four more bench processes running and a load average of about 15 on 15 cores, each proved it equivalent
+   * - E1
+     - The interface's table of outcomes said that a window above its limit runs the largest lower iteration count that fits, or is skipped when none fits. An open window at ITER 3 with 100 events fits no likely limit, so a testbench written from that row expects a skip, while the specification runs two iterations (rule 2, ``X(2) = 6,856``). At 70 events ``X(3)`` fits, and the row predicts three iterations where the specification runs two.
+     - Moderate
+     - The interface's row states the three rules of section Overload check and that ITER 1 or 2 never reduces a window.
+     - Run burst, which sends windows on both sides of each limit and compares masks, REDUCED and SKIPPED with the model (release 1.1 sign-off run)
+   * - E2
+     - A window cut at step 0 sends all-zero masks like a skipped window but counts only in CUT, and the changed interface paragraph claimed a STATUS bit for every decision. An open window at ITER 3 with 100 events and 90 probe pairs one half-edge short has the step-0 estimate 9,916 and is cut, with STATUS bit 4 set and SKIPPED unchanged. CUT also counts at the check, before the window's masks, unlike the registers that change with the last mask.
+     - Moderate
+     - The register map of release 1.0 is kept, because the ECO should not add registers to the register port. The interface now says that no STATUS bit marks a cut, that a cut at step 0 sends all-zero masks and counts only in CUT, and that CUT counts at the cut. The targets allow no cut at step 0 at 0.3%.
+     - Run rate_0p3, which reads CUT, REDUCED and SKIPPED and prints the cuts at step 0 (release 1.1 sign-off run)
+   * - E3
+     - The growth estimate was said to take 20 bits. With 13-bit probe counts, 10-bit list counts, an 11-bit ``Q`` and ``C = 22`` it is at most 354,228, which takes 19 bits.
+     - Minor
+     - The text says 19 bits. The sequencer's 22-bit sum has room to spare.
+     - Model test of the estimate's range
+   * - E4
+     - The scan limit took 238 events as the most that a decoded window can hold. A window of one round has only 60 detectors, and the largest decoded window is a closing window of four rounds with 230 events.
+     - Minor
+     - The figures say 230 events and a scan of 257 cycles, which the slack of ``K1`` still covers.
+     - Run long_list, whose windows of every detector set are checked against the model's bound
+   * - E5
+     - The window schedule said that BP is started in the overload check's cycle whatever the decision. A skipped window would then run BP for 3,038 cycles while the next window's snapshot writes the vertex banks.
+     - Minor
+     - The text says that BP starts unless the decode is skipped, which the sequencer already does.
+     - Run burst, with skipped windows followed by pending windows (passes in every release)
+   * - E6
+     - The outcomes text blamed the cuts at 0.5% on classify cycles accumulated over many steps, but 76 of 122 are at step 0, where nothing has accumulated. They are windows above the likely limit of three iterations whose step-0 probe charge passes the allowance of 49 cycles an event.
+     - Minor
+     - The text gives both causes. A higher allowance reduces more windows at 0.3% (11 of 400 at 55) and barely changes the cuts at step 0 at 0.5% (75), so 49 stays. The rate 0.5% has no target.
+     - ``model/guard_rates.py`` (release 1.1 figures in section Outcomes at the target error rates)

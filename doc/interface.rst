@@ -242,7 +242,7 @@ A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr
 
 Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. The masks of a window leave within the window budget from its decode start as long as ``corr_ready`` stays high. The cycles in which you hold ``corr_ready`` low add to the window's time.
 
-A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The register port shows each one as a count and, for the last window, as a STATUS bit.
+A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps, or whose first growth step would add too many edges, can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The register port counts each kind in REDUCED, SKIPPED and CUT, and STATUS bits 3 and 4 mark a skipped or reduced last window. No STATUS bit marks a cut. A window cut at its first growth step has no grown edge and sends all-zero masks, like a skipped window, but counts only in CUT, so you should watch CUT as well as SKIPPED.
 
 .. list-table:: Windows above an event limit
    :header-rows: 1
@@ -309,7 +309,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - RO
      - 31:0
      - 0
-     - Windows whose growth the budget guard cut. Such a window's masks come from the edges grown up to the cut, and an odd cluster left at the cut keeps one event unmatched
+     - Windows whose growth the budget guard cut, counted at the cut, before the window's masks. Such a window's masks come from the edges grown up to the cut, and an odd cluster left at the cut keeps one event unmatched
    * - 0x54
      - STALLS
      - RO
@@ -419,5 +419,5 @@ Where requests meet
      - No handshake. The master must offer it again after the reset.
    * - A register-port reset while a window decodes
      - The window keeps its copies. The next window to start uses the reset values.
-   * - A window whose event count passes the limit of its ITER copy
-     - Runs the largest lower iteration count that fits, or is skipped with all-zero masks when none fits. The decision depends only on the event count, the rounds held and committed and the ITER copy.
+   * - A window whose event count passes the likely limit of its ITER copy
+     - Runs the largest count ``n`` up to the ITER copy ``N`` whose likely limit holds the event count, else ``min(N, 2)`` iterations if the count is within the skip limit, else is skipped with all-zero masks (specification, section Overload check). With ITER at 1 or 2 a window is therefore never reduced. The decision depends only on the event count, the rounds held and committed and the ITER copy.

@@ -426,7 +426,7 @@ Edge ``e`` is grown when its weight is above 0 and its support has reached its w
 
 An even cluster keeps its entries, because a later merge can make it odd again, and then every vertex with ungrown edges must grow. Every vertex written to ``L(s+1)``, kept or new, gets the stamp ``aux = s + 1``, and a write is skipped when the stamp already equals ``s + 1``, so the list has no duplicates. A vertex whose stamp was 127 before its first write is newly clustered and increments the clustered-vertex count ``Q``, which starts at the number of events. The order of entries in a list is free.
 
-A list holds 512 entries. Entries due beyond that would be stamped but not written, so that a repeat of one is still skipped, and the list would be marked overflowed, which makes the guard cut growth at its next check. With the constants of the cost model no list ever overflows, because a decoded window holds at most 238 events and the growth check admits no next list of more than 327 entries (section Budget guard). The logic stays as a safeguard for retuned constants, and an assertion in the sequencer fails any bench run in which a check sees an overflowed list.
+A list holds 512 entries. Entries due beyond that would be stamped but not written, so that a repeat of one is still skipped, and the list would be marked overflowed, which makes the guard cut growth at its next check. With the constants of the cost model no list ever overflows, because a decoded window holds at most 230 events and the growth check admits no next list of more than 327 entries (section Budget guard). The logic stays as a safeguard for retuned constants, and an assertion in the sequencer fails any bench run in which a check sees an overflowed list.
 
 Growth ends normally when a step has no active entry, and it ends cut when the guard stops it. Root identity, list order, lane assignment and union order never change the output.
 
@@ -600,7 +600,7 @@ Written as limits on the event count, with the room ``R(n) = 8,984 - max(n, 2) P
      - 182
      - 176
 
-At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 66 events, 2 iterations with 67 to 182 events, and is skipped above 182. Shorter closing windows allow more events, and the skip limit is at most 238, for a window of one round. A decoded window therefore never overflows ``L(0)``.
+At the reset value of ITER (3) an open window of 22 rounds therefore runs 3 iterations with up to 66 events, 2 iterations with 67 to 182 events, and is skipped above 182. Shorter closing windows allow more events, and the skip limit is at most 238, for a window of one round, whose 60 detectors stay below it. The largest decoded window holds 230 events (a closing window of four rounds), so a decoded window never overflows ``L(0)``.
 
 The likely estimate makes a reduced window decode. If its probe charge at step 0 is at most ``PROBE_ALLOWANCE E``, the growth estimate of step 0 is at most the likely estimate that rule 1 admitted, so step 0 grows. For example, an open window of 100 events at ITER 3 has the likely estimate 12,766 at three iterations and 11,756 at two, so rule 1 fails, and rule 2 runs two iterations with ``X(2) = 6,856``. Its step 0 then grows if its probe charge is at most 3,044 cycles, which is about 89 pairs one half-edge short. Otherwise step 0 is cut and the window sends all-zero masks, as a skipped window would, after its BP. The model's tests check on every decoded window that step 0 grows when ``E`` is within the likely limit of the iterations run and the probe charge within its allowance.
 
@@ -651,7 +651,7 @@ Otherwise the step grows. A cut is counted in the CUT register. The supports and
 
 The probe bounds what the step can add. An edge gains one half-edge from each active end in a step, so only a counted edge can become grown. An edge one half-edge short grows from one active end, and it is counted from each of them. An edge two short grows only when both of its ends are active entries, and it is counted from both. The step therefore grows at most ``g1 + (g - g1) / 2`` edges. Only an edge with an end outside ``L(s)`` can bring a new entry or a new clustered vertex, and such an edge has one active end, so it grows only when it is one half-edge short. The step therefore writes at most ``n_list + g1`` entries and leaves at most ``Q + g1`` clustered vertices, and the next step classifies at most ``n_list + g1`` entries. An entry of ``L(s)`` that classify dropped as bounded and a growth stamp rewrites counts among those new entries too, through the edge one half-edge short that reaches it.
 
-The estimate is formed without wrapping for every value that its inputs can take. The terms ``K3 floor((g + g1) / 2) + (K1 + K4)(n_list + g1)`` reach 121,835 for 13-bit probe counts and a 10-bit ``n_list`` and take 17 bits, ``PEEL1 (Q + g1)`` takes 18 bits, and the whole sum takes 20 bits. Within a decoded window the growth terms alone can exceed 100,000, so a 16-bit sum would wrap to a small value and admit the step.
+The estimate is formed without wrapping for every value that its inputs can take. The terms ``K3 floor((g + g1) / 2) + (K1 + K4)(n_list + g1)`` reach 121,835 for 13-bit probe counts and a 10-bit ``n_list`` and take 17 bits, ``PEEL1 (Q + g1)`` takes 18 bits, and the whole sum takes 19 bits. Within a decoded window the growth terms alone can exceed 100,000, so a 16-bit sum would wrap to a small value and admit the step.
 
 Every entry of the next list is charged at least ``K1 + K4 + PEEL1 = 27`` cycles, and the smallest window pays 1,060 cycles before any entry (``F = 460`` for one round, ``2 K0``, ``RESERVE``, ``PEEL0`` and one round of sweep). No check can thus admit a next list of more than 327 entries, and ``PEEL1`` alone keeps ``Q + g1`` below 443 at every admitted check. With the constants above, rule 3 therefore never holds at a check, and rules 4 and 5 never hold unless rule 6 cuts as well. The rules stay for retuned constants, and assertions in the sequencer fail any bench run in which one of them would decide alone.
 
@@ -720,7 +720,7 @@ The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rat
      - 187
      - 0
 
-At 0.1% the guard never acts. At 0.3% the four cut windows each grow for five or more steps, and at 0.5% about a third of the windows are cut, most at step 0. Section Measured cycles gives the cause: classify costs about four cycles for each kept entry in every step, so a window whose clusters grow slowly reaches the budget in its real cycles. Without any guard, the model's count of those real cycles puts 3 of the 400 windows at 0.3% above 9,900 cycles at three iterations, and 41 of 400 at 0.5%.
+At 0.1% the guard never acts. At 0.3% the four cut windows each grow for five or more steps. Section Measured cycles gives their cause: classify costs about four cycles for each kept entry in every step, so a window whose clusters grow slowly reaches the budget in its real cycles. At 0.5% about a third of the windows are cut, most at step 0. Those windows hold more events than the likely limit of three iterations, run two, and then probe more than the allowance of 49 cycles an event, which is set near the mean probe charge at 0.3%, so their first step's estimate passes the budget. A cut at step 0 sends all-zero masks and counts only in CUT (interface specification, section Correction stream). Without any guard, the model's count of those real cycles puts 3 of the 400 windows at 0.3% above 9,900 cycles at three iterations, and 41 of 400 at 0.5%.
 
 Limits
 ------
@@ -729,7 +729,7 @@ The bound holds within these limits:
 
 * Backpressure. The bound assumes that masks are accepted as they are offered. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time, and that is a condition of the interface that the guard does not cover.
 * The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs, and section Measured cycles gives the margins seen.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 238 events, the most that a decoded window can hold, packed eight to a row take about 260 cycles. The excess is less than half a cycle an event, and the slack of ``K1`` at step 0, about 0.8 cycles an entry, covers it.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take 257 cycles. The excess is less than half a cycle an event, and the slack of ``K1`` at step 0, about 0.8 cycles an entry, covers it.
 
 Peeling and masks
 =================
@@ -775,7 +775,7 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started anyway, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started unless the decode is skipped, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
