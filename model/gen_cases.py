@@ -20,6 +20,12 @@ STREAM_GAP = 900
 DEFAULT_PRIORS = [PRIOR_RESET] * 16
 SWEEP_SHOTS = 80
 
+# Shots of the guard outcome tally, drawn as model/guard_rates.py draws them
+RATE_SHOTS = 200
+RATE_SHOT_ROUNDS = 33
+RATE_SEED = 9911
+RATES = (0.001, 0.003, 0.005)
+
 # Weight-1 bulk edges and weight-15 space boundary edges, so clusters spread wide
 LOW_PRIORS = [2] * 12 + [127, 127, PRIOR_RESET, PRIOR_RESET]
 
@@ -326,6 +332,14 @@ def shots_case():
     return case
 
 
+def rate_case(rate):
+    case = Case("rate_" + ("%.1f" % (100 * rate)).replace(".", "p"))
+    rng = np.random.default_rng([RATE_SEED, int(rate * 1e6)])
+    for _ in range(RATE_SHOTS):
+        case.add_shot(sample_shot(rng, RATE_SHOT_ROUNDS, rate)[0], gap=STREAM_GAP)
+    return case
+
+
 def event_shot(rounds, events):
     """Marked syn_data words of a shot with the given (round, plaquette) detection events."""
     words = [0] * rounds
@@ -534,10 +548,26 @@ def unguarded_growth(window, priors, iterations):
 def main():
     builders = [workload_case, iter1_case, iter4_case, singles_case, chains_case, burst_case,
                 shots_case, open_end_case, resets_case, axi_case, long_list_case, east_boundary_case]
+    rate_builders = {"rate_" + ("%.1f" % (100 * rate)).replace(".", "p"): (lambda rate=rate: rate_case(rate))
+                     for rate in RATES}
+
+    # Write only the named cases, when some are named
+    if len(sys.argv) > 1:
+        named = {builder.__name__[:-len("_case")]: builder for builder in builders}
+        named["iter4_backpressure"] = iter4_case
+        named.update(rate_builders)
+        for name in sys.argv[1:]:
+            if name not in named:
+                raise RuntimeError("no case named %s" % name)
+            write_case(named[name]())
+        return 0
+
     tiles = {}
     for builder in builders:
         case = builder()
         tiles[case.name] = write_case(case)
+    for builder in rate_builders.values():
+        write_case(builder())
 
     # model figures
     workload = tiles["workload"]
