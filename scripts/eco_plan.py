@@ -1,0 +1,593 @@
+# Functional ECO plan
+
+import argparse
+import gzip
+import json
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{};:,.=#]")
+REGISTER_SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
+FIXED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Random words for the leaves, with a share of ones that changes from word to
+# word, so that wide compares and decoders also see both values.
+WORDS = 96
+ONE_SHARES = (0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.01, 0.99)
+LEAVES = {}
+
+
+class Library:
+    """Pin directions from the kit's LEF, and output functions from its Liberty."""
+
+    def __init__(self, lef_paths, liberty_paths):
+        self.directions = {}
+        self.blocks = set()
+        for path in lef_paths:
+            self.read_lef(path)
+        self.functions = {}
+        for path in liberty_paths:
+            self.read_liberty(path)
+
+    def read_lef(self, path):
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                    self.directions[master] = {}
+                elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                    master = None
+                elif master and words[0] == "CLASS" and words[1] == "BLOCK":
+                    self.blocks.add(master)
+                elif master and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[0] == "DIRECTION":
+                    self.directions[master][pin] = words[1]
+
+    def read_liberty(self, path):
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                if "cell" not in line and "pin" not in line and "function" not in line:
+                    continue
+                found = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and cell and pin:
+                    self.functions.setdefault(cell, {})[pin] = compile_function(found.group(1))
+
+    def pins(self, master):
+        if master not in self.directions:
+            raise SystemExit("eco_plan: cell %s is in no LEF given" % master)
+        return self.directions[master]
+
+    def kind(self, master):
+        """macro, register, fixed, constant or logic"""
+        if master in self.blocks:
+            return "macro"
+        pins = self.pins(master)
+        if "CLK" in pins:
+            return "register"
+        if FIXED_CELLS.match(master):
+            return "fixed"
+        if not [pin for pin, direction in pins.items() if direction == "INPUT"]:
+            return "constant"
+        return "logic"
+
+    def function(self, master, pin):
+        try:
+            return self.functions[master][pin]
+        except KeyError:
+            raise SystemExit("eco_plan: no Liberty function for %s/%s" % (master, pin)) from None
+
+
+def compile_function(text):
+    """A Liberty function as a Python function of a dict of bit-vector ints."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = "(~%s)" % primary()
+        elif token == "(":
+            result = expression()
+            if take() != ")":
+                raise ValueError("unbalanced function %r" % text)
+        elif token in ("0", "1"):
+            result = "0" if token == "0" else "-1"
+        else:
+            result = "v[%r]" % token
+        while peek() == "'":
+            take()
+            result = "(~%s)" % result
+        return result
+
+    def term():
+        result = primary()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            result = "(%s & %s)" % (result, primary())
+        return result
+
+    def exclusive():
+        result = term()
+        while peek() == "^":
+            take()
+            result = "(%s ^ %s)" % (result, term())
+        return result
+
+    def expression():
+        result = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            result = "(%s | %s)" % (result, exclusive())
+        return result
+
+    body = expression()
+    if position[0] != len(tokens):
+        raise ValueError("unread tokens in function %r" % text)
+    return eval("lambda v, mask: (%s) & mask" % body)
+
+
+class Netlist:
+    """One flat gate-level module: cells with their pin nets, and the ports."""
+
+    def __init__(self, path, library):
+        self.path = path
+        self.library = library
+        self.cells = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.read(path)
+        self.index()
+
+    def read(self, path):
+        with open(path) as handle:
+            text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        tokens = TOKEN.findall(text)
+        position = tokens.index(";", tokens.index("module")) + 1
+        while position < len(tokens):
+            word = tokens[position]
+            if word == "endmodule":
+                break
+            end = tokens.index(";", position)
+            statement = tokens[position:end]
+            position = end + 1
+            if word in ("input", "output", "inout"):
+                self.declare(word, statement[1:])
+            elif word == "assign":
+                raise SystemExit("eco_plan: %s: assign statements are not handled (%s)"
+                                 % (self.path, " ".join(statement)))
+            elif word != "wire":
+                self.instance(statement)
+
+    def declare(self, kind, words):
+        width = None
+        if words and words[0] == "[":
+            width = (int(words[1]), int(words[3]))
+            words = words[5:]
+        for name in words:
+            if name == ",":
+                continue
+            name = unescape(name)
+            bits = [name] if width is None else [
+                "%s[%d]" % (name, bit) for bit in range(min(width), max(width) + 1)]
+            (self.inputs if kind == "input" else self.outputs).update(bits)
+
+    def instance(self, words):
+        master, name = words[0], unescape(words[1])
+        pins = {}
+        position = 3
+        while position < len(words) - 1:
+            if words[position] != ".":
+                position += 1
+                continue
+            pin = unescape(words[position + 1])
+            depth, close = 0, position + 2
+            while True:
+                depth += {"(": 1, ")": -1}.get(words[close], 0)
+                if depth == 0:
+                    break
+                close += 1
+            inside = words[position + 3:close]
+            position = close + 1
+            if not inside:
+                continue
+            if inside[0] == "{":
+                parts = split_list(inside[1:-1])
+                for bit, part in enumerate(reversed(parts)):
+                    pins["%s[%d]" % (pin, bit)] = net_name(part)
+            else:
+                pins[pin] = net_name(inside)
+        self.cells[name] = (master, pins)
+
+    def index(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            directions = self.library.pins(master)
+            for pin, net in pins.items():
+                if net.startswith("1'b"):
+                    continue
+                if pin not in directions:
+                    raise SystemExit("eco_plan: %s: %s has no pin %s" % (self.path, master, pin))
+                if directions[pin] == "OUTPUT":
+                    if net in self.driver:
+                        raise SystemExit("eco_plan: %s: net %s has two drivers" % (self.path, net))
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in self.inputs:
+            if port in self.driver:
+                raise SystemExit("eco_plan: %s: input port %s is driven inside" % (self.path, port))
+            self.driver[port] = ("port", port)
+
+    def kind(self, name):
+        return self.library.kind(self.cells[name][0])
+
+
+def split_list(words):
+    parts, current = [], []
+    for word in words:
+        if word == ",":
+            parts.append(current)
+            current = []
+        else:
+            current.append(word)
+    parts.append(current)
+    return parts
+
+
+def unescape(word):
+    return word[1:] if word.startswith("\\") else word
+
+
+def net_name(words):
+    name = unescape(words[0])
+    if len(words) == 4 and words[1] == "[":
+        name = "%s[%s]" % (name, words[2])
+    return name
+
+
+def database_name(name):
+    """The layout database's spelling of a netlist name."""
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$", name):
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def register_key(name):
+    found = REGISTER_SUFFIX.match(name)
+    return found.group(1) if found else name
+
+
+class Simulation:
+    """Bit-parallel values of every net from random leaf values.
+
+    Leaves are register and macro outputs, named by register and pin, and the
+    input ports. Equal leaf names get equal values in every netlist."""
+
+    def __init__(self, netlist, seed):
+        self.netlist = netlist
+        self.seed = seed
+        self.width = WORDS * 64
+        self.mask = (1 << self.width) - 1
+        self.values = {}
+
+    def leaf(self, key):
+        if (self.seed, key) in LEAVES:
+            return LEAVES[(self.seed, key)]
+        generator = np.random.default_rng([self.seed] + list(key.encode()))
+        shares = np.repeat(np.resize(np.array(ONE_SHARES), WORDS), 64)
+        bits = generator.random(self.width) < shares
+        LEAVES[(self.seed, key)] = int.from_bytes(np.packbits(bits, bitorder="little").tobytes(), "little")
+        return LEAVES[(self.seed, key)]
+
+    def net(self, start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            if net.startswith("1'b"):
+                self.values[net] = self.mask if net.endswith("1") else 0
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                raise SystemExit("eco_plan: %s: net %s has no driver" % (self.netlist.path, net))
+            cell, pin = driver
+            kind = "port" if cell == "port" else self.netlist.kind(cell)
+            if kind in ("port", "register", "macro"):
+                name = register_key(cell) if kind == "register" else cell
+                self.values[net] = self.leaf("%s %s %s" % (kind, name, pin))
+                stack.pop()
+                continue
+            master, pins = self.netlist.cells[cell]
+            inputs = [p for p, d in self.netlist.library.pins(master).items() if d == "INPUT"]
+            unknown = [p for p in inputs if p not in pins]
+            if unknown:
+                raise SystemExit("eco_plan: %s: %s has open inputs %s" % (self.netlist.path, cell, unknown))
+            missing = [pins[p] for p in inputs if pins[p] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = self.netlist.library.function(master, pin)
+            self.values[net] = function({p: self.values[pins[p]] for p in inputs}, self.mask)
+            stack.pop()
+        return self.values[start]
+
+
+def endpoints(netlist):
+    """Every input pin of a register or macro, and every output port, with its net."""
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        kind = netlist.kind(name)
+        if kind not in ("register", "macro"):
+            continue
+        key = register_key(name) if kind == "register" else name
+        for pin, net in pins.items():
+            if netlist.library.pins(master).get(pin) == "INPUT":
+                found[(key, pin)] = net
+    for port in netlist.outputs:
+        found[("port", port)] = port
+    return found
+
+
+def copy_cones(keys, new, new_ends, database, eco_name):
+    """Copy the cones of the changed endpoints from the new netlist.
+
+    A cone stops at the registers, macros and ports that it reads, which the
+    database holds under the same names, so no other logic is shared."""
+    register_names = {register_key(name): name for name in database.cells
+                      if database.kind(name) == "register"}
+    cells, nets, connections, reconnect = {}, {}, [], []
+    counters = defaultdict(int)
+
+    def fresh(prefix, kind):
+        counters[kind] += 1
+        unit = prefix.rsplit(".", 1)[0] + "." if "." in prefix else ""
+        return "%seco_%s_%s%d" % (unit, eco_name, kind, counters[kind])
+
+    def source(net):
+        if net.startswith("1'b"):
+            raise SystemExit("eco_plan: a cone reads the constant %s, which the layout stage cannot tie" % net)
+        cell, pin = new.driver[net]
+        if cell == "port":
+            return ("port", pin)
+        kind = new.kind(cell)
+        if kind == "register":
+            if register_key(cell) not in register_names:
+                raise SystemExit("eco_plan: register %s is not in the database" % cell)
+            return ("pin", register_names[register_key(cell)], pin)
+        if kind == "macro":
+            if cell not in database.cells:
+                raise SystemExit("eco_plan: macro %s is not in the database" % cell)
+            return ("pin", cell, pin)
+        if net not in nets:
+            nets[net] = fresh(cell, "net_")
+            pending.append(cell)
+        return ("new", nets[net])
+
+    pending = []
+    for key in keys:
+        if key[0] == "port" or key[0] not in register_names:
+            raise SystemExit("eco_plan: changed endpoint %s/%s is not a register input; "
+                             "only register inputs can be rewired" % key)
+        reconnect.append((register_names[key[0]], key[1], source(new_ends[key])))
+        while pending:
+            cell = pending.pop()
+            if cell in cells:
+                continue
+            master, pins = new.cells[cell]
+            cells[cell] = (fresh(cell, ""), master)
+            for pin, net in sorted(pins.items()):
+                if new.library.pins(master).get(pin) == "OUTPUT":
+                    if net not in nets:
+                        nets[net] = fresh(cell, "net_")
+                    connections.append((cells[cell][0], pin, ("new", nets[net])))
+                else:
+                    connections.append((cells[cell][0], pin, source(net)))
+    return cells, nets, connections, reconnect
+
+
+def sweep(database, reconnect):
+    """Cells of the database that drive nothing once the endpoints are rewired."""
+    loads = {net: set(pins) for net, pins in database.loads.items()}
+    for cell, pin, _ in reconnect:
+        loads[database.cells[cell][1][pin]].discard((cell, pin))
+    removed = set()
+    queue = [database.cells[cell][1][pin] for cell, pin, _ in reconnect]
+    while queue:
+        net = queue.pop()
+        if loads.get(net) or net in database.outputs:
+            continue
+        cell = database.driver.get(net, ("port",))[0]
+        if cell == "port" or cell in removed or database.kind(cell) not in ("logic", "constant"):
+            continue
+        master, pins = database.cells[cell]
+        directions = database.library.pins(master)
+        if any(loads.get(n) or n in database.outputs for p, n in pins.items() if directions.get(p) == "OUTPUT"):
+            continue
+        removed.add(cell)
+        for pin, input_net in pins.items():
+            if directions.get(pin) == "INPUT" and not input_net.startswith("1'b"):
+                loads[input_net].discard((cell, pin))
+                queue.append(input_net)
+    return removed
+
+
+def reference(target):
+    if target[0] == "pin":
+        return "pin %s %s" % (database_name(target[1]), target[2])
+    return "%s %s" % (target[0], database_name(target[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan a functional ECO from two synthesised netlists")
+    parser.add_argument("--old", required=True, help="synthesised netlist of the frozen release")
+    parser.add_argument("--new", required=True, help="synthesised netlist of the patched RTL")
+    parser.add_argument("--database", required=True, help="final netlist of the frozen release's layout")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--name", required=True, help="name of the ECO")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--repair-allowance", type=float, required=True,
+                        help="cells allowed for timing repair, as a share of the cells added")
+    parser.add_argument("--router-allowance", type=float, required=True,
+                        help="neighbour nets allowed for the router, as a share of the nets touched")
+    parser.add_argument("--out", required=True, help="folder of plan.txt, plan.json and edits.txt")
+    args = parser.parse_args()
+
+    print("eco_plan: reading the kit's views")
+    library = Library(args.lef, args.liberty)
+    netlists = []
+    for label, path in (("release", args.old), ("patched", args.new), ("layout", args.database)):
+        netlists.append(Netlist(path, library))
+        print("eco_plan: %s netlist %s, %d cells" % (label, path, len(netlists[-1].cells)))
+    old, new, database = netlists
+
+    # changed endpoints by simulated values
+    old_ends, new_ends = endpoints(old), endpoints(new)
+    added_ends = sorted(new_ends.keys() - old_ends.keys())
+    gone_ends = sorted(old_ends.keys() - new_ends.keys())
+    for key in added_ends:
+        print("eco_plan: endpoint %s/%s is new" % key)
+    for key in gone_ends:
+        print("eco_plan: endpoint %s/%s is gone" % key)
+    if added_ends or gone_ends:
+        raise SystemExit("eco_plan: registers, macro pins or ports were added or removed, "
+                         "which a cone copy cannot follow")
+    print("eco_plan: simulating %d endpoints on %d random words" % (len(new_ends), WORDS))
+    old_values, new_values = Simulation(old, args.seed), Simulation(new, args.seed)
+    changed = sorted(key for key in new_ends
+                     if old_values.net(old_ends[key]) != new_values.net(new_ends[key]))
+    if not changed:
+        raise SystemExit("eco_plan: no endpoint of the patched netlist differs from the release")
+
+    # check the layout netlist against the release, so that the cones land on a
+    # layout that still holds the release's logic
+    database_ends = endpoints(database)
+    database_values = Simulation(database, args.seed)
+    functional = {key: net for key, net in database_ends.items() if key in old_ends
+                  and not (key[1] in ("SE", "SI") or key[0] == "port" and key[1].startswith("scan_out"))}
+    differ = [key for key, net in functional.items()
+              if old_values.net(old_ends[key]) != database_values.net(net)]
+    missing = sorted(set(old_ends) - set(database_ends))
+    if missing or differ:
+        for key in (missing + differ)[:20]:
+            print("eco_plan: layout endpoint %s/%s is missing or differs from the release" % key)
+        raise SystemExit("eco_plan: the layout netlist does not hold the release's logic")
+    print("eco_plan: the layout netlist agrees with the release at %d endpoints" % len(functional))
+
+    cells, nets, connections, reconnect = copy_cones(changed, new, new_ends, database, args.name)
+    removed = sweep(database, reconnect)
+
+    # nets whose pins change in the database
+    touched = set()
+    for _, _, target in connections + reconnect:
+        if target[0] == "pin":
+            touched.add(database.cells[target[1]][1][target[2]])
+        elif target[0] == "port":
+            touched.add(target[1])
+    for cell, pin, _ in reconnect:
+        touched.add(database.cells[cell][1][pin])
+    for cell in removed:
+        touched.update(net for net in database.cells[cell][1].values() if not net.startswith("1'b"))
+    gone = {net for net in touched if database.driver.get(net, ("port",))[0] in removed
+            and all(load[0] in removed or (load[0], load[1], None) in {(c, p, None) for c, p, _ in reconnect}
+                    for load in database.loads.get(net, []))}
+    kept = touched - gone
+
+    touched_count = len(nets) + len(kept)
+    budget = {
+        "cells_added": len(cells) + max(4, round(len(cells) * args.repair_allowance)),
+        "cells_removed": len(removed),
+        "cells_moved": 0,
+        "nets_rerouted": touched_count + max(10, round(touched_count * args.router_allowance)),
+    }
+    registers = sorted({key[0] for key in changed})
+    plan = {
+        "name": args.name,
+        "changed_endpoints": ["%s/%s" % key for key in changed],
+        "changed_registers": registers,
+        "cells_added": sorted([name, master] for name, master in cells.values()),
+        "cells_removed": sorted(removed),
+        "nets_added": sorted(nets.values()),
+        "nets_removed": sorted(gone),
+        "nets_changed": sorted(kept),
+        "budget": budget,
+    }
+    with open("%s/plan.json" % args.out, "w") as handle:
+        json.dump(plan, handle, indent=1)
+
+    # edits for the layout stage, in the database's spelling
+    with open("%s/edits.txt" % args.out, "w") as handle:
+        handle.write("# generated by scripts/eco_plan.py, do not edit\n")
+        for name, master in sorted(cells.values()):
+            handle.write("cell %s %s\n" % (database_name(name), master))
+        for net in sorted(nets.values()):
+            handle.write("net %s\n" % database_name(net))
+        for cell, pin, target in connections:
+            handle.write("connect %s %s %s\n" % (database_name(cell), pin, reference(target)))
+        for cell, pin, target in reconnect:
+            handle.write("endpoint %s %s %s\n" % (database_name(cell), pin, reference(target)))
+        for cell in sorted(removed):
+            handle.write("remove %s\n" % database_name(cell))
+
+    by_master = defaultdict(int)
+    for _, master in cells.values():
+        by_master[master] += 1
+    with open("%s/plan.txt" % args.out, "w") as handle:
+        handle.write("ECO %s, planned from the synthesised difference\n\n" % args.name)
+        handle.write("release netlist  %s\npatched netlist  %s\nlayout netlist   %s\n\n"
+                     % (args.old, args.new, args.database))
+        handle.write("changed registers: %d, with %d changed inputs\n" % (len(registers), len(changed)))
+        for name in registers:
+            handle.write("  %s\n" % name)
+        handle.write("\ncells to add: %d\n" % len(cells))
+        for master, count in sorted(by_master.items()):
+            handle.write("  %-28s %d\n" % (master, count))
+        handle.write("\ncells to remove: %d\n" % len(removed))
+        for name in sorted(removed):
+            handle.write("  %-48s %s\n" % (name, database.cells[name][0]))
+        handle.write("\nnets: %d added, %d removed, %d kept with changed pins\n" % (len(nets), len(gone), len(kept)))
+        for net in sorted(kept):
+            handle.write("  %s\n" % net)
+        handle.write("\nbudget (repair allowance %.2f of the cells added, router allowance %.2f of the nets touched)\n"
+                     % (args.repair_allowance, args.router_allowance))
+        for figure, value in budget.items():
+            handle.write("  %-14s %d\n" % (figure, value))
+    print("eco_plan: %d registers changed, %d cells to add, %d to remove, %d nets added, %d removed, %d changed"
+          % (len(registers), len(cells), len(removed), len(nets), len(gone), len(kept)))
+    print("eco_plan: budget %s" % ", ".join("%s %d" % item for item in budget.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
