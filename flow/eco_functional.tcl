@@ -1,0 +1,464 @@
+# Functional ECO on the routed release
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set start_dir $::env(FLOW_DIR)
+set eco_dir $::env(ECO_FLOW_DIR)
+set eco_name $::env(ECO_NAME)
+set edits_file $::env(ECO_EDITS)
+set_thread_count 4
+
+source [file dirname [info script]]/corners.tcl
+read_db $start_dir/final.odb
+source [file dirname [info script]]/modes.tcl
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# worst slack of each scene, in ps
+proc scene_slacks {{through {}}} {
+  set result {}
+  foreach {mode scene} {func slow func fast shift shift_slow shift_fast shift_fast} {
+    set_mode $mode
+    foreach delay {max min} {
+      set options [list -path_delay $delay -scenes $scene -group_path_count 1]
+      if {[llength $through]} { lappend options -to $through }
+      set worst ""
+      foreach path [find_timing_paths {*}$options] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      dict set result $scene $delay $worst
+    }
+  }
+  set_mode func
+  return $result
+}
+
+proc report_slacks {label slacks} {
+  dict for {scene values} $slacks {
+    puts [format "eco: %-7s %-10s setup %8s ps   hold %8s ps" $label $scene \
+      [dict get $values max] [dict get $values min]]
+  }
+}
+
+proc worst_of {slacks delay} {
+  set worst 1e30
+  dict for {scene values} $slacks {
+    set value [dict get $values $delay]
+    if {$value ne "" && $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+
+# time the release as it stands
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set start_slacks [scene_slacks]
+report_slacks start $start_slacks
+
+# note every cell's master, place and status
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set touched {}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+}
+
+# read the planned edits
+set cells {}
+set new_nets {}
+set connections {}
+set endpoints {}
+set planned_removals {}
+set handle [open $edits_file]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  set fields [split $line " "]
+  switch -- [lindex $fields 0] {
+    cell     { lappend cells [lrange $fields 1 2] }
+    net      { lappend new_nets [lindex $fields 1] }
+    connect  { lappend connections [lrange $fields 1 end] }
+    endpoint { lappend endpoints [lrange $fields 1 end] }
+    remove   { dict set planned_removals [lindex $fields 1] 1 }
+    default  { error "eco: unknown edit: $line" }
+  }
+}
+close $handle
+puts "eco: [llength $cells] cells, [llength $new_nets] nets, [llength $endpoints] endpoints and\
+  [dict size $planned_removals] removals planned"
+
+# find the net that an edit names
+proc edit_net {reference} {
+  global block
+  switch -- [lindex $reference 0] {
+    new {
+      set net [$block findNet [lindex $reference 1]]
+    }
+    pin {
+      set inst [$block findInst [lindex $reference 1]]
+      if {$inst eq "NULL"} { error "eco: no instance [lindex $reference 1]" }
+      set iterm [$inst findITerm [lindex $reference 2]]
+      if {$iterm eq "NULL"} { error "eco: no pin [lindex $reference 2] on [lindex $reference 1]" }
+      set net [$iterm getNet]
+    }
+    port {
+      set bterm [$block findBTerm [lindex $reference 1]]
+      if {$bterm eq "NULL"} { error "eco: no port [lindex $reference 1]" }
+      set net [$bterm getNet]
+    }
+    default { error "eco: unknown net reference $reference" }
+  }
+  if {$net eq "NULL"} { error "eco: no net for $reference" }
+  return $net
+}
+
+# take out the fill, and keep it to put back
+# Fillers are put back where no new cell lands, under their own names, so
+# that the fill of the release stays as it was elsewhere.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+puts "eco: [llength $fillers] fillers taken out"
+
+global_route -start_incremental
+
+# create the new cells and nets
+foreach net_name $new_nets {
+  if {[$block findNet $net_name] ne "NULL"} { error "eco: net $net_name exists already" }
+  odb::dbNet_create $block $net_name
+}
+set new_insts {}
+foreach cell $cells {
+  lassign $cell name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no master $master_name" }
+  if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
+  lappend new_insts [odb::dbInst_create $block $master $name]
+}
+global_connect
+foreach connection $connections {
+  set inst [$block findInst [lindex $connection 0]]
+  set net [edit_net [lrange $connection 2 end]]
+  [$inst findITerm [lindex $connection 1]] connect $net
+  touch $net
+}
+
+# move each changed register's input to its new cone
+set old_inputs {}
+foreach endpoint $endpoints {
+  set inst [$block findInst [lindex $endpoint 0]]
+  if {$inst eq "NULL"} { error "eco: no register [lindex $endpoint 0]" }
+  set iterm [$inst findITerm [lindex $endpoint 1]]
+  set net [edit_net [lrange $endpoint 2 end]]
+  lappend old_inputs [$iterm getNet]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+puts "eco: [llength $endpoints] register inputs moved to their new cones"
+
+# sweep the logic that drives nothing any more
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} { return 0 }
+  return [expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+set removed {}
+set queue $old_inputs
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {![is_logic $inst] || ![drives_nothing $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $planned_removals $name]} { error "eco: $name drives nothing but is not in the plan" }
+    dict set removed $name 1
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net eq "NULL" || [$input_net isSpecial]} continue
+      touch $input_net
+      if {[$iterm isInputSignal]} { lappend queue $input_net }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+dict for {name value} $planned_removals {
+  if {![dict exists $removed $name]} { error "eco: planned removal $name still drives a load" }
+}
+set dead_nets 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr dead_nets
+  }
+}
+puts "eco: [dict size $removed] cells and $dead_nets nets removed"
+
+# place each new cell at the mean of the pins it connects
+# Pins of placed cells and ports pull from the start, and new cells join in
+# once they have a place, over a few rounds, so a chain of new cells spreads
+# between the registers it joins.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set new_names {}
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+set points {}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        set other_name [$other_inst getName]
+        if {[dict exists $new_names $other_name]} {
+          if {![dict exists $points $other_name]} continue
+          lassign [dict get $points $other_name] x y
+        } else {
+          lassign [pin_point $other] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+      }
+    }
+    if {$count} { dict set points [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $points [$inst getName]]} { error "eco: [$inst getName] connects to nothing placed" }
+  lassign [dict get $points [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# legalise the new cells with every other cell locked
+# The release's statuses come back after, so only new cells have moved.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement 20
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# clear the wires of every net at a new, resized or moved cell
+proc touch_changed_cells {} {
+  global block before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+}
+proc clear_wires {} {
+  global block touched
+  set cleared 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+touch_changed_cells
+puts "eco: [clear_wires] wires cleared, [dict size $touched] nets to route"
+global_route -end_incremental
+
+# route the patch in detail
+# A pin without an access point (DRT-1231) can stop the router on a net
+# that the patch never touched. Its wires are then cleared too and the
+# router runs again, once.
+proc route_patch {label} {
+  global eco_dir block
+  set_thread_count 8
+  if {[catch {detailed_route -output_drc $eco_dir/eco_${label}_drc.rpt -verbose 1} message]} {
+    if {![string match "*DRT-1231*" $message]} { error $message }
+    puts "eco: detailed routing stopped on a pin without access: $message"
+    foreach name [regexp -all -inline {[^\s]+} $message] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $eco_dir/eco_${label}_drc.rpt -verbose 1
+  }
+  set_thread_count 4
+  set antennas [check_antennas]
+  puts "eco: $antennas antenna violations after detailed routing"
+}
+route_patch route
+
+# time the routed patch
+# The patch is held to 20 ps of setup and, at the moved register inputs,
+# 10 ps of hold, because sign-off's extraction reads a few ps worse than
+# this one. Paths that started under those margins only keep their slack.
+set setup_margin 20
+set hold_margin 10
+set changed_pins {}
+foreach endpoint $endpoints {
+  lappend changed_pins [get_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"]
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set slacks [scene_slacks]
+set patch_slacks [scene_slacks $changed_pins]
+report_slacks routed $slacks
+report_slacks patch $patch_slacks
+
+# repair the new logic only, if it misses
+# Every cell of the release is held as it is, so that repair can only size
+# new cells and add buffers.
+set setup_floor [expr {min($setup_margin, [worst_of $start_slacks max])}]
+set hold_floor [expr {min(0.0, [worst_of $start_slacks min])}]
+if {[worst_of $slacks max] < $setup_floor || [worst_of $slacks min] < $hold_floor
+    || [worst_of $patch_slacks min] < $hold_margin} {
+  puts "eco: the patch misses timing, repairing the new cells"
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  foreach inst $held { $inst setDoNotTouch 0 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement 20
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  touch_changed_cells
+  puts "eco: [clear_wires] wires cleared after repair"
+  global_route -end_incremental
+  route_patch repair
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set slacks [scene_slacks]
+  report_slacks repaired $slacks
+  report_slacks patch [scene_slacks $changed_pins]
+} else {
+  puts "eco: the patch meets timing, no repair"
+}
+
+# put the fill back
+# Each release filler that no new cell overlaps returns under its name, and
+# the gaps that are left get new fillers.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set overlap 0
+  if {[dict exists $new_boxes $y]} {
+    foreach span [dict get $new_boxes $y] {
+      if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} { set overlap 1; break }
+    }
+  }
+  if {$overlap} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType DIST
+  incr restored
+}
+set filler_masters {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILLER_ECO_${eco_name}_ $filler_masters
+global_connect
+check_placement
+puts "eco: $restored of [llength $fillers] release fillers put back"
+
+# count the changes against the release
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  if {![dict exists $before $name]} { incr added; continue }
+  lassign [dict get $before $name] master x y
+  if {[[$inst getMaster] getName] ne $master} { incr resized }
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} { incr moved }
+}
+puts "eco: cells added $added, removed [dict size $removed], resized $resized, moved $moved;\
+  nets routed again [dict size $touched]"
+
+# Save before extraction, which drops the router's patches.
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$filler_masters] $eco_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set final_slacks [scene_slacks]
+report_slacks final $final_slacks
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
+
+# stop on a miss, which sign-off would only fail later
+if {[worst_of $final_slacks max] < 0 || [worst_of $final_slacks min] < $hold_floor} {
+  error "eco: the patched design misses timing"
+}
+puts "eco: done"
