@@ -24,10 +24,26 @@ signature = $(or $(shell bash scripts/signature.sh $(SIGNATURE_DIR)/$(1).txt $(3
 # drop the output of a step that fails
 .DELETE_ON_ERROR:
 
+# functional ECO on the routed release
+# The ECO's patches apply to a copy of the sources under build/, so the
+# release's files stay as they are and make still rebuilds its database.
+ECO_NAME      ?= guard
+ECO_DIR       := eco/$(ECO_NAME)
+ECO_BUILD     := build/eco/$(ECO_NAME)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_FLOW      := $(ECO_BUILD)/flow
+ECO_SYNTH_NET := $(ECO_BUILD)/synth/ufd_tile.synth.v
+ECO_PATCHES   := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_SOURCES   := design.json $(sort $(shell find rtl model tb tests -type f ! -name '*.pyc'))
+ECO_CONFIG    := signoff/ufd_tile_eco.toml
+eco_signature = $(or $(shell bash scripts/signature.sh $(ECO_BUILD)/signatures/$(1).txt $(3) -- $(2)),$(ECO_BUILD)/signatures/$(1).missing)
+
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 
-.PHONY: all cases model-test bench function early image ci signoff measure handoff clean
+.PHONY: all cases model-test bench function early image ci signoff measure handoff clean \
+  eco eco-config eco-config-check signoff-eco handoff-eco
 
 all: place
 
@@ -65,7 +81,12 @@ signoff: ci gds reset-xcheck bench-4state scan-shift
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
+
+# whole sign-off of the ECO's database, after the release's
+signoff-eco: eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff-eco
 
 # target figures that sign-off does not measure, on the newest layout stage
 measure:
@@ -78,7 +99,9 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-HANDOFF_DIR := build/handoff
+# HANDOFF_FLOW_DIR names another routed design, such as an ECO's.
+HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
+HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CLOCK_CORNERS := ss ff
@@ -91,11 +114,11 @@ HANDOFF_SESSION = openroad -exit -no_init -threads 4
 
 handoff:
 	@for input in final.def final.gds; do \
-	  test -s $(FLOW_DIR)/$$input || { echo "handoff: $(FLOW_DIR)/$$input is missing, run make gds first"; exit 1; }; \
+	  test -s $(HANDOFF_FLOW_DIR)/$$input || { echo "handoff: $(HANDOFF_FLOW_DIR)/$$input is missing, run make gds first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: copying the layout and the model constraints"
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/ufd_tile.gds
+	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/ufd_tile.gds
 	cp $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/ufd_tile_func_model.sdc
 	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/func.sdc
 	grep -v '^ *set_driving_cell' $(SHIFT_SDC) > $(HANDOFF_WORK)/shift.sdc
@@ -106,7 +129,7 @@ handoff:
 	  test $$first = 1 || cp $(HANDOFF_DIR)/ufd_tile_ss.spef $(HANDOFF_DIR)/ufd_tile_$$corner.spef; \
 	  echo "handoff: $$corner corner, $$mode mode, log in $$log"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_FIRST=$$first HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DEF=$(FLOW_DIR)/final.def \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DEF=$(HANDOFF_FLOW_DIR)/final.def \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/ufd_tile_$$corner.spef HANDOFF_SDC=$(HANDOFF_WORK)/$$mode.sdc \
 	    HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) $(HANDOFF_SESSION) flow/handoff.tcl > $$log 2>&1 \
 	    || { tail -n 30 $$log; exit 1; }; \
@@ -117,11 +140,11 @@ handoff:
 	@for corner in $(HANDOFF_CLOCK_CORNERS); do \
 	  log=$(HANDOFF_WORK)/clock-$$corner.log; \
 	  echo "handoff: insertion delay at $$corner, log in $$log"; \
-	  MEASURE_CORNER=$$corner MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_PARTS=clock \
+	  MEASURE_CORNER=$$corner MEASURE_DEF=$(HANDOFF_FLOW_DIR)/final.def MEASURE_PARTS=clock \
 	    MEASURE_SPEF=$(HANDOFF_DIR)/ufd_tile_$$corner.spef MEASURE_SDC=$(HANDOFF_WORK)/func.sdc \
 	    $(HANDOFF_SESSION) scripts/measure_targets.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
 	done
-	python3 scripts/handoff_views.py clock --layout $(FLOW_DIR)/final.def \
+	python3 scripts/handoff_views.py clock --layout $(HANDOFF_FLOW_DIR)/final.def \
 	  $(foreach corner,$(HANDOFF_CLOCK_CORNERS),--log $(corner)=$(HANDOFF_WORK)/clock-$(corner).log) \
 	  > $(HANDOFF_DIR)/ufd_tile_clock_report.txt
 	@echo "handoff: register-port arcs against flat timing"
@@ -130,5 +153,72 @@ handoff:
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
 
+# views of the ECO's database, in a folder of their own
+handoff-eco:
+	$(MAKE) handoff HANDOFF_FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=build/handoff-eco
+
+# patched copy of the sources
+# A patch that needs fuzz or an offset stops the copy, since every patch is
+# made against the release's files. The bench opens its cases by a path
+# from the project's root, where sign-off runs it, so the copy's bench is
+# pointed at the copy's cases.
+$(ECO_SRC)/.patched: $(call eco_signature,src,$(ECO_SOURCES) $(ECO_PATCHES))
+	@test -n "$(ECO_PATCHES)" || { echo "eco: $(ECO_DIR) holds no patch"; exit 1; }
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  log=$(ECO_BUILD)/$$(basename $$patch .patch).log; \
+	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(ECO_SRC) \
+	    -i $(CURDIR)/$$patch > $$log 2>&1 || { cat $$log; echo "eco: $$patch does not apply"; exit 1; }; \
+	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "eco: $$patch applies only with fuzz or an offset"; exit 1; fi; \
+	done
+	@test "$$(grep -c '"tests/cases/"' $(ECO_SRC)/tb/ufd_tile_tb.sv)" = 1 \
+	  || { echo "eco: the bench does not open its cases at exactly one place"; exit 1; }
+	sed -i 's|"tests/cases/"|"$(ECO_SRC)/tests/cases/"|' $(ECO_SRC)/tb/ufd_tile_tb.sv
+	touch $@
+
+# bench cases of the patched model
+$(ECO_SRC)/.cases: $(ECO_SRC)/.patched
+	@echo "eco: generating the cases in $(ECO_SRC), log in $(ECO_BUILD)/cases.log"
+	cd $(ECO_SRC) && python3 model/gen_cases.py > ../cases.log 2>&1 || { tail -n 30 ../cases.log; exit 1; }
+	touch $@
+
+# design description of the patched copy, for the ECO's sign-off
+$(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design.py
+	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
+
+# plan of the patch from the synthesised difference
+# The budget allows for a quarter more cells than the cones hold, for
+# timing repair, and half as many nets again as the patch touches, for
+# the neighbours that the router moves to make way.
+ECO_REPAIR_ALLOWANCE ?= 0.25
+ECO_ROUTER_ALLOWANCE ?= 0.5
+ECO_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
+$(ECO_BUILD)/plan.txt: $(SYNTH_NET) $(ECO_SYNTH_NET) $(FLOW_DIR)/final.def \
+  $(call eco_signature,plan,scripts/eco_plan.py,'repair=$(ECO_REPAIR_ALLOWANCE)' 'router=$(ECO_ROUTER_ALLOWANCE)')
+	$(call logged,python3 scripts/eco_plan.py --old $(SYNTH_NET) --new $(ECO_SYNTH_NET) \
+	  --database $(FLOW_DIR)/final.v $(addprefix --lef ,$(ECO_PLAN_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) \
+	  --name $(ECO_NAME) --repair-allowance $(ECO_REPAIR_ALLOWANCE) --router-allowance $(ECO_ROUTER_ALLOWANCE) \
+	  --out $(ECO_BUILD),$(ECO_BUILD)/plan.log)
+	tail -n 2 $(ECO_BUILD)/plan.log
+
+# GDS merge and layout picture of the ECO's database
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(call eco_signature,gds,scripts/def_to_gds.py scripts/layout_image.py,$(GDS_SETTINGS))
+	$(call logged,$(or $(PYTHON_EXE),python3) scripts/def_to_gds.py $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds,$(ECO_FLOW)/gds.log)
+	$(call logged,$(or $(PYTHON_EXE),python3) scripts/layout_image.py $(ECO_FLOW)/final.def $(ECO_FLOW)/final.png,$(ECO_FLOW)/image.log)
+
+# the removed cells and the budget in the ECO's configuration
+eco-config: $(ECO_BUILD)/plan.txt
+	python3 scripts/eco_config.py write --plan $(ECO_BUILD)/plan.json --config $(ECO_CONFIG)
+
+eco-config-check: $(ECO_BUILD)/plan.txt
+	python3 scripts/eco_config.py check --plan $(ECO_BUILD)/plan.json --config $(ECO_CONFIG)
+
+# patch, cases, synthesis, plan, ECO stage and GDS
+eco: $(ECO_SRC)/.cases $(ECO_BUILD)/design.json eco-config-check $(ECO_FLOW)/final.gds
+
 clean:
-	rm -rf build/flow build/bench build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks
+	rm -rf build/flow build/bench build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks \
+	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco
