@@ -18,7 +18,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# worst slack of each scene, in ps
+# worst slack and its endpoint for each scene, in ps
 proc scene_slacks {{through {}}} {
   set result {}
   foreach {mode scene} {func slow func fast shift shift_slow shift_fast shift_fast} {
@@ -27,11 +27,16 @@ proc scene_slacks {{through {}}} {
       set options [list -path_delay $delay -scenes $scene -group_path_count 1]
       if {[llength $through]} { lappend options -to $through }
       set worst ""
+      set endpoint ""
       foreach path [find_timing_paths {*}$options] {
         set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
       }
       dict set result $scene $delay $worst
+      dict set result $scene $delay-end $endpoint
     }
   }
   set_mode func
@@ -40,8 +45,8 @@ proc scene_slacks {{through {}}} {
 
 proc report_slacks {label slacks} {
   dict for {scene values} $slacks {
-    puts [format "eco: %-7s %-10s setup %8s ps   hold %8s ps" $label $scene \
-      [dict get $values max] [dict get $values min]]
+    puts [format "eco: %-8s %-10s setup %8.1f ps at %-40s hold %8.1f ps at %s" $label $scene \
+      [dict get $values max] [dict get $values max-end] [dict get $values min] [dict get $values min-end]]
   }
 }
 
@@ -64,6 +69,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
+set release_nets {}
+foreach net [$block getNets] { dict set release_nets [$net getName] 1 }
 set touched {}
 proc touch {net} {
   global touched
@@ -273,17 +280,28 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# legalise the new cells with every other cell locked
-# The release's statuses come back after, so only new cells have moved.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# lock every cell of the release, and free them again
+# The release's statuses come back after, so only new cells can move.
+proc lock_release {} {
+  global block before locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
+proc unlock_release {} {
+  global locked
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set locked {}
+}
+
+# legalise the new cells
+lock_release
 detailed_placement -max_displacement 20
-foreach inst $locked { $inst setPlacementStatus PLACED }
+unlock_release
 check_placement
 
 # clear the wires of every net at a new, resized or moved cell
@@ -308,6 +326,74 @@ proc clear_wires {} {
   }
   return $cleared
 }
+
+# repair the new logic only
+# Every cell and net of the release is held, so that repair can only size
+# new cells and buffer new nets. After routing, the release's nets that the
+# patch routes again anyway are freed too, so that hold can be padded where
+# a rerouted net reaches a scan input sooner. Each detailed route moves wires of
+# neighbouring nets, so repair is done ahead of routing where it can be.
+proc repair_new_cells {margin free_touched} {
+  global block before release_nets touched hold_margin
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$free_touched && [dict exists $touched $name]} continue
+    if {[dict exists $release_nets $name] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  lock_release
+  repair_timing -setup -setup_margin $margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  detailed_placement -max_displacement 20
+  unlock_release
+  check_placement
+  foreach inst $held_cells { $inst setDoNotTouch 0 }
+  foreach net $held_nets { $net setDoNotTouch 0 }
+}
+
+# Each scene is held to 20 ps of setup and 10 ps of hold, because
+# sign-off's extraction reads a few ps worse than this one. A scene that
+# started under a margin only keeps its own slack.
+set setup_margin 20
+set hold_margin 10
+proc misses {slacks} {
+  global start_slacks setup_margin hold_margin
+  dict for {scene values} $slacks {
+    set start [dict get $start_slacks $scene]
+    if {[dict get $values max] < min($setup_margin, [dict get $start max])} { return 1 }
+    if {[dict get $values min] < min($hold_margin, [dict get $start min])} { return 1 }
+  }
+  return 0
+}
+set changed_pins {}
+foreach endpoint $endpoints {
+  lappend changed_pins [get_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"]
+}
+if {[llength $changed_pins] != [llength $endpoints]} { error "eco: not every moved register input is found in timing" }
+
+# time the placed patch on estimated wires
+# The estimates read 14 to 22 ps better than the routed wires in the first
+# runs, so setup is repaired here to a margin of 45 ps.
+set placed_margin 45
+estimate_parasitics -placement
+set patch_slacks [scene_slacks $changed_pins]
+report_slacks placed $patch_slacks
+if {[worst_of $patch_slacks max] < $placed_margin || [worst_of $patch_slacks min] < $hold_margin} {
+  puts "eco: the placed patch misses its margins, repairing the new cells"
+  repair_new_cells $placed_margin 0
+  report_slacks repaired [scene_slacks $changed_pins]
+}
+
 touch_changed_cells
 puts "eco: [clear_wires] wires cleared, [dict size $touched] nets to route"
 global_route -end_incremental
@@ -334,51 +420,16 @@ proc route_patch {label} {
 }
 route_patch route
 
-# time the routed patch
-# The patch is held to 20 ps of setup and, at the moved register inputs,
-# 10 ps of hold, because sign-off's extraction reads a few ps worse than
-# this one. Paths that started under those margins only keep their slack.
-set setup_margin 20
-set hold_margin 10
-set changed_pins {}
-foreach endpoint $endpoints {
-  lappend changed_pins [get_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"]
-}
+# time the routed patch, and repair and route again if it still misses
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set slacks [scene_slacks]
 set patch_slacks [scene_slacks $changed_pins]
 report_slacks routed $slacks
 report_slacks patch $patch_slacks
-
-# repair the new logic only, if it misses
-# Every cell of the release is held as it is, so that repair can only size
-# new cells and add buffers.
-set setup_floor [expr {min($setup_margin, [worst_of $start_slacks max])}]
-set hold_floor [expr {min(0.0, [worst_of $start_slacks min])}]
-if {[worst_of $slacks max] < $setup_floor || [worst_of $slacks min] < $hold_floor
-    || [worst_of $patch_slacks min] < $hold_margin} {
-  puts "eco: the patch misses timing, repairing the new cells"
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
+if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin} {
+  puts "eco: the routed patch misses timing, repairing the new cells again"
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-  foreach inst $held { $inst setDoNotTouch 0 }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement 20
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement
+  repair_new_cells $setup_margin 1
   touch_changed_cells
   puts "eco: [clear_wires] wires cleared after repair"
   global_route -end_incremental
@@ -388,8 +439,21 @@ if {[worst_of $slacks max] < $setup_floor || [worst_of $slacks min] < $hold_floo
   report_slacks repaired $slacks
   report_slacks patch [scene_slacks $changed_pins]
 } else {
-  puts "eco: the patch meets timing, no repair"
+  puts "eco: the routed patch meets timing"
 }
+
+# check that no cell of the release has moved or changed
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[lrange [dict get $before $name] 0 2] ne $now} {
+    lappend changed_cells "$name [lrange [dict get $before $name] 0 2] -> $now"
+  }
+}
+foreach line [lrange $changed_cells 0 19] { puts "eco: release cell changed: $line" }
+if {[llength $changed_cells]} { error "eco: [llength $changed_cells] cells of the release moved or changed" }
 
 # put the fill back
 # Each release filler that no new cell overlaps returns under its name, and
@@ -424,9 +488,10 @@ set filler_masters {}
 foreach vt {L R SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+check_placement -verbose
 filler_placement -prefix FILLER_ECO_${eco_name}_ $filler_masters
 global_connect
-check_placement
+check_placement -verbose
 puts "eco: $restored of [llength $fillers] release fillers put back"
 
 # count the changes against the release
@@ -458,7 +523,7 @@ report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
 
 # stop on a miss, which sign-off would only fail later
-if {[worst_of $final_slacks max] < 0 || [worst_of $final_slacks min] < $hold_floor} {
-  error "eco: the patched design misses timing"
+if {[misses $final_slacks]} {
+  error "eco: the patched design misses the timing margins"
 }
 puts "eco: done"
