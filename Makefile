@@ -190,7 +190,7 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design.py
 
 # plan of the patch from the synthesised difference
 # The budget allows for a quarter more cells than the cones hold, for
-# timing repair, and half as many nets again as the patch touches, for
+# timing repair, and half as many nets again as the patch routes, for
 # the neighbours that the router moves to make way.
 ECO_REPAIR_ALLOWANCE ?= 0.25
 ECO_ROUTER_ALLOWANCE ?= 0.5

@@ -460,7 +460,7 @@ def main():
     parser.add_argument("--repair-allowance", type=float, required=True,
                         help="cells allowed for timing repair, as a share of the cells added")
     parser.add_argument("--router-allowance", type=float, required=True,
-                        help="neighbour nets allowed for the router, as a share of the nets touched")
+                        help="neighbour nets allowed for the router, as a share of the nets it routes")
     parser.add_argument("--out", required=True, help="folder of plan.txt, plan.json and edits.txt")
     args = parser.parse_args()
 
@@ -524,12 +524,14 @@ def main():
                     for load in database.loads.get(net, []))}
     kept = touched - gone
 
-    touched_count = len(nets) + len(kept)
+    # A removed net counts as rerouted too. The allowance covers the nets
+    # that the router moves beside those it routes.
+    routed_count = len(nets) + len(kept)
     budget = {
         "cells_added": len(cells) + max(4, round(len(cells) * args.repair_allowance)),
         "cells_removed": len(removed),
         "cells_moved": 0,
-        "nets_rerouted": touched_count + max(10, round(touched_count * args.router_allowance)),
+        "nets_rerouted": routed_count + len(gone) + max(10, round(routed_count * args.router_allowance)),
     }
     registers = sorted({key[0] for key in changed})
     plan = {
@@ -579,7 +581,7 @@ def main():
         handle.write("\nnets: %d added, %d removed, %d kept with changed pins\n" % (len(nets), len(gone), len(kept)))
         for net in sorted(kept):
             handle.write("  %s\n" % net)
-        handle.write("\nbudget (repair allowance %.2f of the cells added, router allowance %.2f of the nets touched)\n"
+        handle.write("\nbudget (repair allowance %.2f of the cells added, router allowance %.2f of the nets routed)\n"
                      % (args.repair_allowance, args.router_allowance))
         for figure, value in budget.items():
             handle.write("  %-14s %d\n" % (figure, value))
