@@ -59,10 +59,23 @@ proc worst_of {slacks delay} {
   return $worst
 }
 
+# slew and load limits missed, over both modes
+proc limit_misses {} {
+  set count 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set_mode func
+  return $count
+}
+
 # time the release as it stands
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set start_slacks [scene_slacks]
+set start_limit_misses [limit_misses]
 report_slacks start $start_slacks
+puts "eco: start    $start_limit_misses slew and load limits missed"
 
 # note every cell's master, place and status
 set before {}
@@ -329,12 +342,24 @@ proc clear_wires {} {
 
 # repair the new logic only
 # Every cell and net of the release is held, so that repair can only size
-# new cells and buffer new nets. After routing, the release's nets that the
-# patch routes again anyway are freed too, so that hold can be padded where
-# a rerouted net reaches a scan input sooner. Each detailed route moves wires of
-# neighbouring nets, so repair is done ahead of routing where it can be.
+# new cells and buffer new nets. Slew repair may also buffer the release's
+# nets that the patch routes again anyway, such as a register output that
+# now feeds a wide new cone. After routing, timing repair may too, so that
+# hold can be padded where a rerouted net reaches a scan input sooner.
+# Each detailed route moves wires of neighbouring nets, so repair is done
+# ahead of routing where it can be.
+proc hold_nets {names} {
+  global block held_nets
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 proc repair_new_cells {margin free_touched} {
-  global block before release_nets touched hold_margin
+  global block before release_nets touched hold_margin held_nets
   set held_cells {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -343,15 +368,12 @@ proc repair_new_cells {margin free_touched} {
     }
   }
   set held_nets {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {$free_touched && [dict exists $touched $name]} continue
-    if {[dict exists $release_nets $name] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
+  hold_nets [lmap name [dict keys $release_nets] { expr {[dict exists $touched $name] ? [continue] : $name} }]
   lock_release
+  repair_design
+  if {!$free_touched} {
+    hold_nets [lmap name [dict keys $touched] { expr {[dict exists $release_nets $name] ? $name : [continue]} }]
+  }
   repair_timing -setup -setup_margin $margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
   detailed_placement -max_displacement 20
@@ -359,6 +381,7 @@ proc repair_new_cells {margin free_touched} {
   check_placement
   foreach inst $held_cells { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
+  set held_nets {}
 }
 
 # Each scene is held to 20 ps of setup and 10 ps of hold, because
@@ -388,10 +411,13 @@ set placed_margin 45
 estimate_parasitics -placement
 set patch_slacks [scene_slacks $changed_pins]
 report_slacks placed $patch_slacks
-if {[worst_of $patch_slacks max] < $placed_margin || [worst_of $patch_slacks min] < $hold_margin} {
+puts "eco: placed   [limit_misses] slew and load limits missed"
+if {[worst_of $patch_slacks max] < $placed_margin || [worst_of $patch_slacks min] < $hold_margin
+    || [limit_misses] > $start_limit_misses} {
   puts "eco: the placed patch misses its margins, repairing the new cells"
   repair_new_cells $placed_margin 0
   report_slacks repaired [scene_slacks $changed_pins]
+  puts "eco: repaired [limit_misses] slew and load limits missed"
 }
 
 touch_changed_cells
@@ -426,7 +452,8 @@ set slacks [scene_slacks]
 set patch_slacks [scene_slacks $changed_pins]
 report_slacks routed $slacks
 report_slacks patch $patch_slacks
-if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin} {
+puts "eco: routed   [limit_misses] slew and load limits missed"
+if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin || [limit_misses] > $start_limit_misses} {
   puts "eco: the routed patch misses timing, repairing the new cells again"
   global_route -start_incremental
   repair_new_cells $setup_margin 1
@@ -438,6 +465,7 @@ if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin} {
   set slacks [scene_slacks]
   report_slacks repaired $slacks
   report_slacks patch [scene_slacks $changed_pins]
+  puts "eco: repaired [limit_misses] slew and load limits missed"
 } else {
   puts "eco: the routed patch meets timing"
 }
@@ -516,14 +544,16 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$filler_masters] $eco_d
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set final_slacks [scene_slacks]
+set final_limit_misses [limit_misses]
 report_slacks final $final_slacks
+puts "eco: final    $final_limit_misses slew and load limits missed"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
 
 # stop on a miss, which sign-off would only fail later
-if {[misses $final_slacks]} {
-  error "eco: the patched design misses the timing margins"
+if {[misses $final_slacks] || $final_limit_misses > $start_limit_misses} {
+  error "eco: the patched design misses the timing margins or the slew and load limits"
 }
 puts "eco: done"
