@@ -54,10 +54,13 @@ Open:
 | `make gds` | Every stage from synthesis to `build/flow/final.gds`, `final.def` and the picture. |
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make measure` | The targets that `signoff` does not measure. |
-| `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements. |
+| `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements, then `make signoff-eco`. |
+| `make eco` | The functional ECO of `eco/guard` on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. |
+| `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (configured in `signoff/ufd_tile_eco.toml`). |
+| `make handoff-eco` | The hand-off views of the ECO's database, in `build/handoff-eco`. |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
-The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout.
+The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout. Changes to the signed-off logic are made as functional ECOs on the release's routed database, which the ECO notes (Functional ECOs) describe.
 
 A stage is redone when the content of its inputs changes, not their dates. Each time make starts, `scripts/signature.sh` hashes every stage's scripts, sources, constraints, tool version and platform into `build/flow/signatures/`, and rewrites a stage's file only when that hash changes, which redoes the stage and those after it. A fresh checkout over a kept `build/` therefore redoes nothing, and `make -n` refreshes the signatures as well. A stage that fails loses its output. To redo a stage for another reason, such as an edited rule in `tools/tools.mk`, delete its file in `build/flow/signatures/`.
 
@@ -74,3 +77,4 @@ A stage is redone when the content of its inputs changes, not their dates. Each 
 | `signoff/` | Sign-off configuration, limits and open items |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands and versions |
+| `eco/` | Functional ECOs on the routed release, as patches |
