@@ -174,16 +174,17 @@ sim:
 BENCH_4STATE_DIR ?= build/bench-4state
 BENCH_INTERNAL   ?= tb/ufd_tile_tb_internal.sv
 bench-4state: SIM_FILES = $(BENCH_4STATE_DIR)/bench.f
-bench-4state: SIM_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_DESIGN ?= design.json
+bench-4state: SIM_TOP = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
 bench-4state:
 	mkdir -p $(BENCH_4STATE_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  > $(BENCH_4STATE_DIR)/bench.f
 	echo $(BENCH_INTERNAL) >> $(BENCH_4STATE_DIR)/bench.f
-	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); b = d["bench"]; \
 	  [print(p.replace("+", "").replace(" ", ","), b.get("timescale") or "1ns/1ps", p, "+period_ns=%g" % d["clocks"][0]["period_ns"], sep="\t") \
 	   for p in b["plusargs"]]' > $(BENCH_4STATE_DIR)/runs
-	@test -s $(BENCH_4STATE_DIR)/runs || { echo "bench-4state: design.json lists no runs"; exit 1; }
+	@test -s $(BENCH_4STATE_DIR)/runs || { echo "bench-4state: $(BENCH_DESIGN) lists no runs"; exit 1; }
 	@failed=0; total=0; \
 	while IFS=$$'\t' read -r run timescale plusargs period; do \
 	  total=$$((total + 1)); log=$(BENCH_4STATE_DIR)/$$run.log; \
