@@ -43,7 +43,7 @@ include tools/checks.mk
 include tools/eco.mk
 
 .PHONY: all cases model-test bench formal function early image ci signoff measure handoff clean \
-  eco eco-config eco-config-check signoff-eco handoff-eco
+  eco eco-config eco-config-check signoff-eco eco-checks handoff-eco
 
 all: place
 
@@ -93,9 +93,27 @@ signoff: ci gds reset-xcheck bench-4state scan-shift
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-# whole sign-off of the ECO's database, after the release's
+# whole sign-off of the ECO's database, after the release's, then the own
+# checks of the patched copy
 signoff-eco: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff-eco
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# own checks of the ECO: four-state reset and bench on the patched RTL, scan
+# shift through the ECO's netlist, the guard outcomes at the three rates and
+# the target measurements of the ECO's layout
+eco-checks: eco
+	status=0; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(ECO_SRC)/rtl RESET_XCHECK_DIR=$(ECO_BUILD)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(ECO_BUILD)/design.json BENCH_INTERNAL=$(ECO_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(ECO_BUILD)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_FLOW)/final.v SCAN_DIR=$(ECO_BUILD)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/checks/guard_outcomes || status=1; \
+	python3 scripts/measure_targets.py --flow $(ECO_FLOW) --floorplan $(FLOW_DIR)/1_floorplan.def \
+	  --layout $(ECO_FLOW)/final.def --out build/measure-eco || status=1; \
+	exit $$status
 
 # target figures that sign-off does not measure, on the newest layout stage
 measure:
@@ -230,4 +248,4 @@ eco: $(ECO_SRC)/.cases $(ECO_BUILD)/design.json eco-config-check $(ECO_FLOW)/fin
 
 clean:
 	rm -rf build/flow build/bench build/formal build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks \
-	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco
+	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco build/measure-eco
