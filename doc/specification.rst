@@ -666,12 +666,12 @@ Let growth end at the check of step ``S``. The window's cost ``T`` stays within 
 
 Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 3``. Such a window of one round runs ``N`` iterations, and one of two or three rounds runs ``min(N, 2)``. From four rounds on, every such window is skipped at every iteration count.
 
-The reference model's tests check these rules on three sets of windows: closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, windows on both sides of each limit in the table above, and 240 seeded windows of random size, rate and priors. The bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds. Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. Every run checks each window's time at the ports against 9,900 cycles and against the model's bound for that window. The figures of these runs are in the record of the release 1.1 sign-off run.
+The reference model's tests check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,732 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 143 were cut, 29 ran fewer iterations and 39 were skipped, and the largest cost was 9,170 cycles, 730 under the budget. These figures are the model's cost, from the model patch of the ECO (``eco/guard/model.patch``). The bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds. Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. Every run checks each window's time at the ports against 9,900 cycles and against the model's bound for that window. The figures of these runs are in the record of the release 1.1 sign-off run.
 
 Outcomes at the target error rates
 ----------------------------------
 
-The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rate with the circuit-level sampler, the reset priors and ITER at 3. Each shot gives an open window and a closing window of 22 rounds. A window cut at step 0 has no grown edge and sends all-zero masks. Run rate_0p3 of the bench sends the 200 shots at 0.3% to the RTL, compares every mask with the model and prints the outcomes as figures, which the sign-off configuration of the ECO holds as goals.
+The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rate with the circuit-level sampler, the reset priors and ITER at 3. Each shot gives an open window and a closing window of 22 rounds. A window cut at step 0 has no grown edge and sends all-zero masks. On the RTL, ``scripts/guard_outcomes.py`` runs the bench on all 200 shots at each rate and checks the targets, and run rate_0p3 of the bench sends the first 45 shots at 0.3% (90 windows), compares every mask with the model and prints the outcomes as figures, which the sign-off configuration of the ECO holds as goals. The whole bench must stay under 40 seconds, which the 200 shots alone would take. The RTL's outcomes equal the model's at every rate.
 
 .. list-table:: Guard outcomes in 400 windows (200 open, 200 closing) at each rate
    :header-rows: 1
@@ -714,7 +714,7 @@ The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rat
      - 0
    * - 0.5%
      - 1.1
-     - 66
+     - 65.6
      - 122
      - 76
      - 187
