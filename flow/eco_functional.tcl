@@ -430,7 +430,7 @@ global_route -end_incremental
 # router runs again, once.
 proc route_patch {label} {
   global eco_dir block
-  set_thread_count 8
+  set_thread_count 6
   if {[catch {detailed_route -output_drc $eco_dir/eco_${label}_drc.rpt -verbose 1} message]} {
     if {![string match "*DRT-1231*" $message]} { error $message }
     puts "eco: detailed routing stopped on a pin without access: $message"
