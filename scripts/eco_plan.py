@@ -1,6 +1,7 @@
 # Functional ECO plan
 
 import argparse
+import difflib
 import gzip
 import json
 import re
@@ -359,11 +360,13 @@ def endpoints(netlist):
     return found
 
 
-def copy_cones(keys, new, new_ends, database, eco_name):
-    """Copy the cones of the changed endpoints from the new netlist.
+def copy_cones(keys, added, new, new_ends, database, eco_name):
+    """Copy the cones of the changed endpoints and the added registers from the new netlist.
 
     A cone stops at the registers, macros and ports that it reads, which the
-    database holds under the same names, so no other logic is shared."""
+    database holds under the same names, so no other logic is shared. An
+    added register keeps the new netlist's name and takes its clock from its
+    sibling's pin in the database."""
     register_names = {register_key(name): name for name in database.cells
                       if database.kind(name) == "register"}
     cells, nets, connections, reconnect = {}, {}, [], []
@@ -382,6 +385,10 @@ def copy_cones(keys, new, new_ends, database, eco_name):
             return ("port", pin)
         kind = new.kind(cell)
         if kind == "register":
+            if cell in added:
+                if net not in nets:
+                    nets[net] = fresh(cell, "net_")
+                return ("new", nets[net])
             if register_key(cell) not in register_names:
                 raise SystemExit("eco_plan: register %s is not in the database" % cell)
             return ("pin", register_names[register_key(cell)], pin)
@@ -394,12 +401,7 @@ def copy_cones(keys, new, new_ends, database, eco_name):
             pending.append(cell)
         return ("new", nets[net])
 
-    pending = []
-    for key in keys:
-        if key[0] == "port" or key[0] not in register_names:
-            raise SystemExit("eco_plan: changed endpoint %s/%s is not a register input; "
-                             "only register inputs can be rewired" % key)
-        reconnect.append((register_names[key[0]], key[1], source(new_ends[key])))
+    def copy_pending():
         while pending:
             cell = pending.pop()
             if cell in cells:
@@ -413,7 +415,80 @@ def copy_cones(keys, new, new_ends, database, eco_name):
                     connections.append((cells[cell][0], pin, ("new", nets[net])))
                 else:
                     connections.append((cells[cell][0], pin, source(net)))
+
+    pending = []
+    for key in keys:
+        if key[0] == "port" or key[0] not in register_names:
+            raise SystemExit("eco_plan: changed endpoint %s/%s is not a register input; "
+                             "only register inputs can be rewired" % key)
+        reconnect.append((register_names[key[0]], key[1], source(new_ends[key])))
+        copy_pending()
+
+    # create the added registers, clocked like their siblings
+    for name, (master, sibling) in sorted(added.items()):
+        cells[name] = (name, master)
+        for pin, net in sorted(new.cells[name][1].items()):
+            direction = new.library.pins(master).get(pin)
+            if pin == "CLK":
+                connections.append((name, pin, ("pin", register_names[register_key(sibling)], "CLK")))
+            elif direction == "OUTPUT":
+                if net not in nets:
+                    nets[net] = fresh(name, "net_")
+                connections.append((name, pin, ("new", nets[net])))
+            else:
+                connections.append((name, pin, source(net)))
+            copy_pending()
     return cells, nets, connections, reconnect
+
+
+def bit_index(key):
+    found = re.search(r"\[(\d+)\]$", key)
+    return found.group(1) if found else None
+
+
+def unit_of(key):
+    base = re.sub(r"\[\d+\]$", "", key)
+    return base.rsplit(".", 1)[0] if "." in base else ""
+
+
+def find_siblings(names, new, database):
+    """Pick for each added register a register of the release with the same unit,
+    bit and clock net in the new netlist, whose name is nearest to its own.
+
+    Cell types with the same synthesis suffix (the same kind of enable and
+    reset) come first, then the name's likeness."""
+    known = {register_key(name) for name in database.cells if database.kind(name) == "register"}
+    by_clock = defaultdict(list)
+    for name, (master, pins) in new.cells.items():
+        if new.kind(name) == "register" and register_key(name) in known and "CLK" in pins:
+            by_clock[pins["CLK"]].append(name)
+    siblings = {}
+    for name in names:
+        key = register_key(name)
+        clock = new.cells[name][1].get("CLK")
+        if clock is None:
+            raise SystemExit("eco_plan: added register %s has no clock" % name)
+        suffix = name[len(key):]
+        base = re.sub(r"\[\d+\]$", "", key).rsplit(".", 1)[-1]
+        ranked = []
+        for other in by_clock[clock]:
+            other_key = register_key(other)
+            if unit_of(other_key) != unit_of(key) or bit_index(other_key) != bit_index(key):
+                continue
+            other_base = re.sub(r"\[\d+\]$", "", other_key).rsplit(".", 1)[-1]
+            likeness = difflib.SequenceMatcher(None, base, other_base).ratio()
+            ranked.append((other[len(other_key):] == suffix, likeness, other))
+        if not ranked:
+            raise SystemExit("eco_plan: added register %s has no register of the release "
+                             "in its unit on clock net %s" % (name, clock))
+        ranked.sort(reverse=True)
+        if len(ranked) > 1 and ranked[0][:2] == ranked[1][:2]:
+            raise SystemExit("eco_plan: added register %s is as near to %s as to %s"
+                             % (name, ranked[0][2], ranked[1][2]))
+        siblings[name] = ranked[0][2]
+        if new.cells[siblings[name]][1].get("CLK") != clock:
+            raise SystemExit("eco_plan: %s and its sibling %s are clocked apart" % (name, siblings[name]))
+    return siblings
 
 
 def sweep(database, reconnect):
@@ -476,17 +551,40 @@ def main():
     old_ends, new_ends = endpoints(old), endpoints(new)
     added_ends = sorted(new_ends.keys() - old_ends.keys())
     gone_ends = sorted(old_ends.keys() - new_ends.keys())
-    for key in added_ends:
-        print("eco_plan: endpoint %s/%s is new" % key)
     for key in gone_ends:
         print("eco_plan: endpoint %s/%s is gone" % key)
-    if added_ends or gone_ends:
-        raise SystemExit("eco_plan: registers, macro pins or ports were added or removed, "
-                         "which a cone copy cannot follow")
+    if gone_ends:
+        raise SystemExit("eco_plan: registers, macro pins or ports were removed, which the "
+                         "layout stage cannot take out of a routed database")
+
+    # Added endpoints are allowed only as every input of a new register.
+    register_cells = {register_key(name): name for name in new.cells if new.kind(name) == "register"}
+    added_keys = sorted({key[0] for key in added_ends})
+    refused = [key for key in added_ends if key[0] == "port" or key[0] not in register_cells]
+    for key in refused:
+        print("eco_plan: endpoint %s/%s is new and not on a register" % key)
+    if refused:
+        raise SystemExit("eco_plan: macro pins or ports were added, which a cone copy cannot follow")
+    old_keys = {key[0] for key in old_ends}
+    partly = [key for key in added_keys if key in old_keys]
+    if partly:
+        raise SystemExit("eco_plan: registers %s gained inputs, which the stage cannot add" % partly)
+    names = [register_cells[key] for key in added_keys]
+    siblings = find_siblings(names, new, database)
+    added = {}
+    for name in names:
+        master = new.cells[name][0]
+        if {"SE", "SI"} & set(library.pins(master)):
+            raise SystemExit("eco_plan: added register %s is a scan flop (%s)" % (name, master))
+        added[name] = (master, siblings[name])
+        clock = new.cells[name][1]["CLK"]
+        print("eco_plan: register %s (%s) is new, clocked with %s from %s" % (
+            name, master, siblings[name], "%s/%s" % new.driver.get(clock, ("?", "?"))))
+
     print("eco_plan: simulating %d endpoints on %d random words" % (len(new_ends), WORDS))
     old_values, new_values = Simulation(old, args.seed), Simulation(new, args.seed)
-    changed = sorted(key for key in new_ends
-                     if old_values.net(old_ends[key]) != new_values.net(new_ends[key]))
+    changed = sorted(key for key in new_ends if key in old_ends
+                     and old_values.net(old_ends[key]) != new_values.net(new_ends[key]))
     if not changed:
         raise SystemExit("eco_plan: no endpoint of the patched netlist differs from the release")
 
@@ -505,7 +603,7 @@ def main():
         raise SystemExit("eco_plan: the layout netlist does not hold the release's logic")
     print("eco_plan: the layout netlist agrees with the release at %d endpoints" % len(functional))
 
-    cells, nets, connections, reconnect = copy_cones(changed, new, new_ends, database, args.name)
+    cells, nets, connections, reconnect = copy_cones(changed, added, new, new_ends, database, args.name)
     removed = sweep(database, reconnect)
 
     # nets whose pins change in the database
@@ -539,6 +637,8 @@ def main():
         "changed_endpoints": ["%s/%s" % key for key in changed],
         "changed_registers": registers,
         "cells_added": sorted([name, master] for name, master in cells.values()),
+        "registers_added": [[name, database_name(name), master, sibling]
+                            for name, (master, sibling) in sorted(added.items())],
         "cells_removed": sorted(removed),
         "nets_added": sorted(nets.values()),
         "nets_removed": sorted(gone),
@@ -561,6 +661,8 @@ def main():
             handle.write("endpoint %s %s %s\n" % (database_name(cell), pin, reference(target)))
         for cell in sorted(removed):
             handle.write("remove %s\n" % database_name(cell))
+        for name, (_, sibling) in sorted(added.items()):
+            handle.write("register %s %s\n" % (database_name(name), database_name(sibling)))
 
     by_master = defaultdict(int)
     for _, master in cells.values():
@@ -572,7 +674,10 @@ def main():
         handle.write("changed registers: %d, with %d changed inputs\n" % (len(registers), len(changed)))
         for name in registers:
             handle.write("  %s\n" % name)
-        handle.write("\ncells to add: %d\n" % len(cells))
+        handle.write("\nregisters to add: %d, plain flops outside the scan chains\n" % len(added))
+        for name, (master, sibling) in sorted(added.items()):
+            handle.write("  %-44s %-22s clock of %s\n" % (name, master, sibling))
+        handle.write("\ncells to add: %d, the registers included\n" % len(cells))
         for master, count in sorted(by_master.items()):
             handle.write("  %-28s %d\n" % (master, count))
         handle.write("\ncells to remove: %d\n" % len(removed))
@@ -585,8 +690,8 @@ def main():
                      % (args.repair_allowance, args.router_allowance))
         for figure, value in budget.items():
             handle.write("  %-14s %d\n" % (figure, value))
-    print("eco_plan: %d registers changed, %d cells to add, %d to remove, %d nets added, %d removed, %d changed"
-          % (len(registers), len(cells), len(removed), len(nets), len(gone), len(kept)))
+    print("eco_plan: %d registers changed, %d added, %d cells to add, %d to remove, %d nets added, %d removed, %d changed"
+          % (len(registers), len(added), len(cells), len(removed), len(nets), len(gone), len(kept)))
     print("eco_plan: budget %s" % ", ".join("%s %d" % item for item in budget.items()))
     return 0
 
