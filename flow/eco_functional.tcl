@@ -59,6 +59,23 @@ proc worst_of {slacks delay} {
   return $worst
 }
 
+# clock arrival of each added register against its sibling, in ps
+proc report_added_registers {label} {
+  global added_registers
+  if {![llength $added_registers]} return
+  set_mode func
+  set worst_skew 0
+  foreach pair $added_registers {
+    lassign $pair name sibling
+    set late [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - [get_property [get_pins $sibling/CLK] arrival_max_rise]}]
+    set early [expr {[get_property [get_pins $name/CLK] arrival_min_rise] - [get_property [get_pins $sibling/CLK] arrival_min_rise]}]
+    puts [format "eco: %-8s clock of %-40s %+6.1f ps late, %+6.1f ps early against %s" $label $name $late $early $sibling]
+    set worst_skew [expr {max($worst_skew, abs($late), abs($early))}]
+  }
+  puts [format "eco: %-8s %d added registers, clock arrival within %.1f ps of their siblings" \
+    $label [llength $added_registers] $worst_skew]
+}
+
 # slew and load limits missed, over both modes
 proc limit_misses {} {
   set count 0
@@ -96,6 +113,7 @@ set new_nets {}
 set connections {}
 set endpoints {}
 set planned_removals {}
+set added_registers {}
 set handle [open $edits_file]
 while {[gets $handle line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -106,12 +124,13 @@ while {[gets $handle line] >= 0} {
     connect  { lappend connections [lrange $fields 1 end] }
     endpoint { lappend endpoints [lrange $fields 1 end] }
     remove   { dict set planned_removals [lindex $fields 1] 1 }
+    register { lappend added_registers [lrange $fields 1 2] }
     default  { error "eco: unknown edit: $line" }
   }
 }
 close $handle
-puts "eco: [llength $cells] cells, [llength $new_nets] nets, [llength $endpoints] endpoints and\
-  [dict size $planned_removals] removals planned"
+puts "eco: [llength $cells] cells, [llength $new_nets] nets, [llength $endpoints] endpoints,\
+  [llength $added_registers] added registers and [dict size $planned_removals] removals planned"
 
 # find the net that an edit names
 proc edit_net {reference} {
@@ -187,6 +206,23 @@ foreach endpoint $endpoints {
   touch $net
 }
 puts "eco: [llength $endpoints] register inputs moved to their new cones"
+
+# check that each added register hangs on a clock leaf of the release
+set clock_nets {}
+foreach pair $added_registers {
+  lassign $pair name sibling
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no added register $name" }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![dict exists $release_nets [$clock_net getName]]} {
+    error "eco: added register $name is not clocked from a net of the release"
+  }
+  if {$clock_net ne [[[$block findInst $sibling] findITerm CLK] getNet]} {
+    error "eco: added register $name is not on the clock net of $sibling"
+  }
+  dict set clock_nets [$clock_net getName] 1
+}
+puts "eco: [llength $added_registers] registers added on [dict size $clock_nets] clock nets of the release"
 
 # sweep the logic that drives nothing any more
 proc drives_nothing {inst} {
@@ -359,7 +395,7 @@ proc hold_nets {names} {
   }
 }
 proc repair_new_cells {margin free_touched} {
-  global block before release_nets touched hold_margin held_nets
+  global block before release_nets touched hold_margin held_nets clock_nets
   set held_cells {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -370,6 +406,10 @@ proc repair_new_cells {margin free_touched} {
   set held_nets {}
   hold_nets [lmap name [dict keys $release_nets] { expr {[dict exists $touched $name] ? [continue] : $name} }]
   lock_release
+
+  # Keep the clock leaves that gained a register out of repair, which may
+  # otherwise buffer them as data nets once their wires are cleared.
+  hold_nets [dict keys $clock_nets]
   repair_design
   if {!$free_touched} {
     hold_nets [lmap name [dict keys $touched] { expr {[dict exists $release_nets $name] ? $name : [continue]} }]
@@ -403,6 +443,16 @@ foreach endpoint $endpoints {
   lappend changed_pins [get_pins "[lindex $endpoint 0]/[lindex $endpoint 1]"]
 }
 if {[llength $changed_pins] != [llength $endpoints]} { error "eco: not every moved register input is found in timing" }
+set added_pins {}
+foreach pair $added_registers {
+  set name [lindex $pair 0]
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend added_pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+lappend changed_pins {*}$added_pins
 
 # time the placed patch on estimated wires
 # The estimates read 14 to 22 ps better than the routed wires in the first
@@ -452,6 +502,8 @@ set slacks [scene_slacks]
 set patch_slacks [scene_slacks $changed_pins]
 report_slacks routed $slacks
 report_slacks patch $patch_slacks
+if {[llength $added_pins]} { report_slacks added [scene_slacks $added_pins] }
+report_added_registers routed
 puts "eco: routed   [limit_misses] slew and load limits missed"
 if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin || [limit_misses] > $start_limit_misses} {
   puts "eco: the routed patch misses timing, repairing the new cells again"
@@ -546,6 +598,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set final_slacks [scene_slacks]
 set final_limit_misses [limit_misses]
 report_slacks final $final_slacks
+if {[llength $added_pins]} { report_slacks added [scene_slacks $added_pins] }
+report_added_registers final
 puts "eco: final    $final_limit_misses slew and load limits missed"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
