@@ -30,9 +30,10 @@ are then generated in the copy with the copy's ``model/gen_cases.py``, and
 ``build/eco/NAME/design.json`` names the copy's RTL, bench, cases and
 model.
 
-The patch in ``eco/guard`` changes only the guard constants of
-``rtl/ufd_pkg.sv`` so far. Without a model patch the cases still come from
-the release's model, so the ECO's bench runs are not expected to pass.
+The ECO in ``eco/guard`` is the release 1.1 guard. Its RTL patch changes
+the guard constants and adds a one-short probe count to the growth unit,
+which hands it to the sequencer, and its model and test patches carry the
+same change into the reference model and the bench.
 
 Steps of make eco
 -----------------
@@ -69,10 +70,30 @@ result with its equivalence and RTL checks.
 Each changed register gets a copy of its whole input cone from the patched
 netlist, down to the registers, macro outputs and ports that it reads.
 These are found by name in the release's final netlist. The cells that
-drive nothing once the registers are rewired are removed. The plan stops
-if a register, macro pin or port was added or removed, or if a changed
-input is anything other than a register's data input, since neither can be
-patched by a cone copy.
+drive nothing once the registers are rewired are removed.
+
+A register that only the patched netlist has is added. It is created as an
+instance of the flip-flop that synthesis chose, under the patched netlist's
+name, because sign-off pairs registers by name. Its data input gets a
+copied cone like a changed register's, and its output drives the new loads
+in the copied cones. Its clock is taken from a sibling, a register of the
+release in the same unit, with the same bit and the same clock net in the
+patched netlist. Where several qualify, the one with the same kind of
+enable and reset and the nearest name is taken, and the plan stops on a
+tie. For the guard this gives the following pairs, all clocked from
+``clkrst.backend_gate.gate_cell``.
+
+================================ ================================
+Added register                   Sibling
+================================ ================================
+``grow.probe_short_count[k]``    ``grow.probe_count[k]``
+``grow.gs_g1[k]``                ``grow.gs_g[k]``
+``ctrl.check_g1[k]``             ``ctrl.check_g[k]``
+================================ ================================
+
+The plan stops if a register, macro pin or port was removed, if a macro pin
+or port was added, or if a changed input is anything other than a
+register's data input, since none of these can be patched by a cone copy.
 
 The budget in ``plan.txt`` is worked out from the plan before any layout
 run, as follows.
@@ -80,7 +101,8 @@ run, as follows.
 ================ ==============================================================
 Figure           Budget
 ================ ==============================================================
-cells_added      cells of the copied cones, plus a quarter for timing repair
+cells_added      cells of the copied cones and the added registers, plus a
+                 quarter for timing repair
 cells_removed    cells swept
 cells_moved      0
 nets_rerouted    nets added, removed and changed, plus half the nets added and
@@ -96,7 +118,10 @@ ECO stage
 ``flow/eco_functional.tcl`` reads the release's ``final.odb``, takes out
 the fill, creates the new cells and nets of ``edits.txt``, moves each
 changed register's data input to its new cone and removes the dead cells.
-It stops if the cells that it finds dead differ from the plan's. Each new
+It stops if the cells that it finds dead differ from the plan's, or if an
+added register is not on its sibling's clock net. The clock leaves that
+gain a register are held through timing repair, so that repair does not
+buffer them as data nets. Each new
 cell is placed at the mean of the pins it connects to, and is then
 legalised while every cell of the release is locked.
 
@@ -118,9 +143,10 @@ Sign-off
 ``signoff/ufd_tile_eco.toml`` includes the locked limits and takes the
 patched netlist as its synthesis netlist. Its ``[frozen]`` table starts from
 the release's ``build/flow/final.def`` and keeps the ports, pin shapes and
-order, outline, clock tree and placement. The removed cells are listed under
-``except`` and the budget is given as goals, both below the file's
-generated line. When a patch changes, run ``make eco-config`` and commit
+order, outline, clock tree and placement. The removed cells and the added
+registers, which are new sinks on leaf nets of the clock tree, are listed
+under ``except`` with the reason, and the budget is given as goals, all
+below the file's generated line. When a patch changes, run ``make eco-config`` and commit
 the file, because ``make eco`` fails while the configuration differs from
 the plan.
 
@@ -136,3 +162,14 @@ Command                      What it does
 ============================ ==================================================
 
 ``make signoff`` runs ``make signoff-eco`` after the release's sign-off.
+
+Limits
+------
+
+The added registers are plain flip-flops, as synthesis maps them, and are
+left out of the scan chains, because stitching them in would rewire chains
+of the routed release. The guard ECO adds 39 such registers, which scan
+testing therefore does not reach. The stage also keeps each added register
+on its sibling's clock leaf as it stands, so the leaf driver sees one more
+load and its other sinks shift by a few ps. The stage log reports each
+added register's clock arrival against its sibling's.
