@@ -119,7 +119,10 @@ ECO stage
 the fill, creates the new cells and nets of ``edits.txt``, moves each
 changed register's data input to its new cone and removes the dead cells.
 It stops if the cells that it finds dead differ from the plan's, or if an
-added register is not on its sibling's clock net. The clock leaves that
+added register is not on its sibling's clock net. A release net whose
+driver has less than 50 ps of setup slack drives the new loads of the
+copied cones through a buffer of its own, because repair may not size the
+release's driver and the extra loads would slow its paths. The clock leaves that
 gain a register are held through timing repair, so that repair does not
 buffer them as data nets. Each new
 cell is placed at the mean of the pins it connects to, and is then

@@ -171,6 +171,27 @@ puts "eco: [llength $fillers] fillers taken out"
 
 global_route -start_incremental
 
+# pick the release nets that must not see the new loads
+# A copied cone that reads a release net slows every release path through
+# it, and repair may not size the release's driver. A net whose driver has
+# less than 50 ps of setup slack therefore drives its new loads through a
+# buffer of its own, so that the release's paths see one input pin more.
+set isolate_slack 50
+set isolated {}
+set_mode func
+foreach connection $connections {
+  set reference [lrange $connection 2 end]
+  if {[lindex $reference 0] ne "pin" || [lindex $connection 1] eq "CLK"} continue
+  set net [edit_net $reference]
+  if {[dict exists $isolated [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {[string is double -strict $slack] && $slack < $isolate_slack} { dict set isolated [$net getName] {} }
+  }
+}
+puts "eco: [dict size $isolated] release nets under $isolate_slack ps of setup slack get a buffer for their new loads"
+
 # create the new cells and nets
 foreach net_name $new_nets {
   if {[$block findNet $net_name] ne "NULL"} { error "eco: net $net_name exists already" }
@@ -184,10 +205,26 @@ foreach cell $cells {
   if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
   lappend new_insts [odb::dbInst_create $block $master $name]
 }
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+set count 0
+foreach name [dict keys $isolated] {
+  incr count
+  set buffer [odb::dbInst_create $block $isolation_master eco_${eco_name}_isolate$count]
+  set isolation_net [odb::dbNet_create $block eco_${eco_name}_isolate_net$count]
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $isolation_net
+  lappend new_insts $buffer
+  dict set isolated $name $isolation_net
+  touch $isolation_net
+}
 global_connect
 foreach connection $connections {
   set inst [$block findInst [lindex $connection 0]]
   set net [edit_net [lrange $connection 2 end]]
+  if {[lindex $connection 1] ne "CLK" && [dict exists $isolated [$net getName]]} {
+    touch $net
+    set net [dict get $isolated [$net getName]]
+  }
   [$inst findITerm [lindex $connection 1]] connect $net
   touch $net
 }
