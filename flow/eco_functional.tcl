@@ -461,17 +461,21 @@ proc repair_new_cells {margin free_touched} {
   set held_nets {}
 }
 
-# Each scene is held to 20 ps of setup and 10 ps of hold, because
-# sign-off's extraction reads a few ps worse than this one. A scene that
-# started under a margin only keeps its own slack.
+# New cells are repaired to 20 ps of setup and 10 ps of hold. The stage
+# stops only below 8 ps of either, because on the release's database this
+# extraction read 3.1 ps more setup and 3.8 ps more hold than sign-off, and
+# the patch's touched release paths can lose slack that only a new cell
+# could win back. A scene that started under a bar only keeps its own slack.
 set setup_margin 20
 set hold_margin 10
+set setup_bar 8
+set hold_bar 8
 proc misses {slacks} {
-  global start_slacks setup_margin hold_margin
+  global start_slacks setup_bar hold_bar
   dict for {scene values} $slacks {
     set start [dict get $start_slacks $scene]
-    if {[dict get $values max] < min($setup_margin, [dict get $start max])} { return 1 }
-    if {[dict get $values min] < min($hold_margin, [dict get $start min])} { return 1 }
+    if {[dict get $values max] < min($setup_bar, [dict get $start max])} { return 1 }
+    if {[dict get $values min] < min($hold_bar, [dict get $start min])} { return 1 }
   }
   return 0
 }
