@@ -24,15 +24,19 @@ CLASSES = [
     ("buffer", "Repair cells", "#b4b4b4"),
     ("tap", "Taps, end caps", "#d2d2d2"),
     ("fill", "Fill", "#ededed"),
-    ("unmatched", "Unmatched", "#ff00ff"),
+    ("eco", "ECO cells", "#ff00ff"),
+    ("unmatched", "Unmatched", "#00ff00"),
 ]
 
 # instance name prefixes by class, first match wins
+# Cells that a functional ECO creates are named eco_NAME_N, in their unit or
+# at the top level, and are shown as one class.
 # The flat names keep the hierarchy (bp.lanes[9].lane...), and the lattice
 # instances count with the unit that holds them. Cells that synthesis
 # names at the top level or inside the SRAM wrappers carry the tile's bank
 # request merge, so they form the top-level class.
 UNIT_PREFIXES = [
+    (r"(\w+\.)*eco_[a-z]+_[a-z]*\d+$", "eco"),
     (r"ingest\.", "ingest"),
     (r"bp\.", "bp"),
     (r"grow\.uf\.", "union_find"),
