@@ -10,6 +10,8 @@ SIGNOFF_CONFIG := signoff/ufd_tile.toml
 SIGNOFF_CORES ?= 8
 # for example --record, to write the run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
+# the same for the ECO's sign-off alone
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 # rebuild by content
 # A stage's output depends on a signature of its input files and settings
@@ -97,7 +99,7 @@ signoff: ci gds reset-xcheck bench-4state scan-shift
 # checks of the patched copy
 signoff-eco: eco
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
