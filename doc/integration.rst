@@ -9,6 +9,8 @@ Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run 
 Views
 =====
 
+Release 1.1 is the functional ECO of the budget guard on release 1.0's routed database (README, section Releases). Its ports, pins, outline, clock tree and every unchanged cell's placement are those of release 1.0, which its sign-off checks, so the placement, clock, power and scan rules below hold for both releases. Take the views of release 1.1 from ``make handoff-eco``, which builds and reads back the same set from the ECO's database into ``build/handoff-eco``. The 39 registers that the ECO adds are outside the scan chains (section Scan).
+
 ``make handoff`` builds every view from the final routed database (``build/flow/final.def`` and ``final.gds``, or the folder that ``FLOW_DIR`` names) into ``build/handoff``, and reads each one back. It does not rebuild the layout, so run ``make gds`` first.
 
 .. list-table:: Hand-off views
@@ -530,6 +532,8 @@ Scan
 The tile has full scan with 16 chains, stitched by location after placement. Each chain fills one horizontal band of the die, south to north, and starts and ends at the east edge. Eight chains hold 757 flops and eight hold 756, 12,104 in all (run r05). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and every chain passes its data without inversion.
 
 For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at up to 100 MHz. ``scan_en`` also forces every clock gate on, the divider's included, so every scan flop shifts on ``core_clk``. ``test_mode`` bypasses the reset synchronisers, so ``rst_n`` and ``s_axi_aresetn`` act directly. In functional mode both must be 0. The shift constraints are ``ufd_tile_shift.sdc``. ``make scan-shift`` shifts through every chain of the stitched netlist in the simulator, and passed on run r05.
+
+In release 1.1 the 39 registers that the ECO adds (``grow.probe_short_count``, ``grow.gs_g1`` and ``ctrl.check_g1``) are plain flops outside the chains, so scan does not observe their faults. The chains and their lengths are those of release 1.0.
 
 Limits
 ======
