@@ -255,3 +255,8 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - The text gives both causes. A higher allowance reduces more windows at 0.3% (11 of 400 at 55) and barely changes the cuts at step 0 at 0.5% (75), so 49 stays. The rate 0.5% has no target.
      - ``model/guard_rates.py`` (release 1.1 figures in section Outcomes at the target error rates)
+   * - V4
+     - Mutant 28 of the ECO's sign-off holds bit 3 of the sequencer's ``check_g`` at 1 where ``grown_reach`` is formed (release 1.1 RTL). It raises the growth estimate by at most 28 cycles, which changes a decision only for a window whose estimate lies that close under the budget with bit 3 of its probe count clear. No bench run holds such a window, so the mutant survives.
+     - Minor
+     - None in the RTL. A case that places a check within 28 cycles under the budget, built like the budget-edge shots of run burst, is still to be written.
+     - Open. The ECO's sign-off run at commit 2ba60a9 caught 27 of 30 mutants and 18 of 20 in control logic, above the bars of 26 and 14
