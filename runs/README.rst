@@ -127,3 +127,23 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,645
      - ``r06-release.rst``
+   * - r07
+     - 51dc9a5
+     - cycle trace of the release 1.0 RTL, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r07-guard-cycles.rst``
+   * - r08 A to D
+     - 305bfba to 0e4be24 (work tree)
+     - functional ECO on release 1.0's final database
+     - +12.0 (stage), +27.9 (sign-off of D)
+     - 0
+     - +9.6 (stage), +6.3 (sign-off of D)
+     - 58 at incremental global route, rerouted
+     - 0
+     - 8,723
+     - ``r08-eco-guard.rst``
