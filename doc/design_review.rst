@@ -224,7 +224,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Mutant 107, the ``!check_answer`` term of ``check_start`` in the sequencer stuck at 1. None, because the term is redundant. Growth raises ``gs_check`` only on entering its wait phase and leaves that phase only after ``gs_go`` or ``gs_stop``, which follow ``check_answer`` by a cycle. The check pipeline therefore holds one request, and ``check_answer`` is never high together with ``gs_check`` or ``check_wait``.
      - None
      - No test can catch an equivalent mutant. The sign-off proof lists a mutant that it has not decided within about a minute as a survivor.
-     - ``make formal`` at b66ba9d: the growth handshake and the sequencer's invariant are each proved by induction, and the sequencer's proof without the handshake assumption fails at step 4. The function-only mutant runs at 0352035 and at b267ed5, the second with four more bench processes running and a load average of about 15 on 15 cores, each proved it equivalent
+     - ``make formal`` at b66ba9d: the growth handshake and the sequencer's invariant are each proved by induction, and the sequencer's proof without the handshake assumption fails at step 4. The function-only mutant runs at 0352035 and at b267ed5, the second with four more bench processes running and a load average of about 15 on 15 cores, each proved it equivalent, as did a whole sign-off run of release 1.0 at 0352035. The whole sign-off run of the release 1.1 run r09 (release 1.0 configuration, commit 0e4be24, with about 20 processes on 15 cores) listed it as a survivor again, so its proof is left undecided under load, and the ECO's run of the same record set it aside
    * - E1
      - The interface's table of outcomes said that a window above its limit runs the largest lower iteration count that fits, or is skipped when none fits. An open window at ITER 3 with 100 events fits no likely limit, so a testbench written from that row expects a skip, while the specification runs two iterations (rule 2, ``X(2) = 6,856``). At 70 events ``X(3)`` fits, and the row predicts three iterations where the specification runs two.
      - Moderate
