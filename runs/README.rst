@@ -147,3 +147,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,723
      - ``r08-eco-guard.rst``
+   * - r09
+     - 2ba60a9 (v1.1)
+     - release, clean checkout, SIGNOFF PASS for release 1.0 and for the ECO
+     - +27.9 (sign-off, ECO)
+     - 0
+     - +6.3 (sign-off, ECO)
+     - 0
+     - 0
+     - 8,723
+     - ``r09-release-1v1.rst``

@@ -18,3 +18,29 @@ ufd_tile,setup_slack_ns,0.028415
 ufd_tile,synth_cells,59219
 ufd_tile,timed_endpoints,50949
 ufd_tile,wire_length_um,459326
+ufd_tile_eco,bench_busy_end_ns,55236
+ufd_tile_eco,bench_busy_start_ns,22203
+ufd_tile_eco,bench_guard_cut,0
+ufd_tile_eco,bench_guard_cut_step0,0
+ufd_tile_eco,bench_guard_reduced,1
+ufd_tile_eco,bench_guard_skipped,0
+ufd_tile_eco,bench_guard_windows,90
+ufd_tile_eco,bench_idle_end_ns,73689
+ufd_tile_eco,bench_idle_start_ns,71467
+ufd_tile_eco,bench_window_cycles,4357
+ufd_tile_eco,cell_area_um2,8722.57
+ufd_tile_eco,core_area_um2,36624.8
+ufd_tile_eco,die_area_um2,36624.8
+ufd_tile_eco,die_aspect,1.49965
+ufd_tile_eco,excepted_endpoints,8
+ufd_tile_eco,exceptions,8
+ufd_tile_eco,guard_all_zero_masks,0
+ufd_tile_eco,guard_cut_or_skipped,0
+ufd_tile_eco,hold_slack_ns,0.006265
+ufd_tile_eco,max_delays_ns,3.333
+ufd_tile_eco,period_ns,1.111
+ufd_tile_eco,power_mw,62.4936
+ufd_tile_eco,setup_slack_ns,0.027925
+ufd_tile_eco,synth_cells,59610
+ufd_tile_eco,timed_endpoints,51031
+ufd_tile_eco,wire_length_um,469934

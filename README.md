@@ -2,44 +2,62 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: signed off, release 1.0 (tag `v1.0`, commit 0d52241).** One `make signoff` run from a clean checkout of that commit (run r06) gave SIGNOFF PASS in both modes at SS, TT and FF, and the four-state reset simulation, the four-state bench, the scan shift simulation and every target measurement passed. `make handoff` then built and read back every view. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits.
+**Status: release 1.1 signed off (commit 2ba60a9, tag `v1.1`).** Release 1.1 is a functional ECO of the budget guard on the routed database of release 1.0, so that the guard no longer cuts windows at the target error rates. One `make signoff` run from a clean checkout with an empty build folder (run r09, 2 h 36 min) gave SIGNOFF PASS for release 1.0 with its record check and SIGNOFF PASS for the ECO, and every own check of both passed. The checkout was made at 0e4be24 and moved to 2ba60a9, which only adds the guard goals to the ECO's configuration, before the ECO part began. `make handoff-eco` built and read back every view of the ECO's database. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits.
 
-![Routed tile, release run r06: standard cells coloured by unit, SRAM banks by group, root clock gates and pins](runs/img/r06-final.png)
+![Routed tile of release 1.1, run r09: standard cells by unit, the ECO's cells in magenta, SRAM banks by group, root clock gates and pins](runs/img/r09-eco-final.png)
+
+## Releases
+
+| Version | Commit | What changed | Sign-off run record |
+|---|---|---|---|
+| 1.0 | 0d52241 (tag `v1.0`) | First release | `runs/r06-release.rst` |
+| 1.1 | 2ba60a9 (tag `v1.1`) | Functional ECO `eco/guard`: the guard's cost model retuned to cycles measured on the RTL (specification, section Budget guard) | `runs/r09-release-1v1.rst` |
+
+Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
 ## Targets and results
 
-Figures come from the release run r06 (commit 0d52241, tag `v1.0`, record `runs/r06-release.rst`), whose recorded figures matched run r05's (commit b8cbbd8) within the record check. Later commits change only documents and run records. Sign-off figures are the sign-off command's, the others the measurement script's. SRAM timing and power rest on typical-only abstract views and are estimates.
+Figures come from the release run r09 (commit 2ba60a9, record `runs/r09-release-1v1.rst`). Sign-off figures are the sign-off command's, the others the project's own scripts'. SRAM timing and power rest on typical-only abstract views and are estimates. Where release 1.0 differs, its figure from the same run follows in brackets.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Release 1.1 | Status |
 |---|---|---|---|
-| Setup at SS, func and shift | met | +28.4 ps worst (sign-off) | met |
-| Hold at SS, TT and FF, func and shift | met | +6.3 ps worst, at FF (sign-off) | met |
-| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 and the model's bound; workload 4,357 cycles, largest random-prior window 5,777 | met |
+| Setup at SS, func and shift | met | +27.9 ps worst (sign-off) [+28.4] | met |
+| Hold at SS, TT and FF, func and shift | met | +6.3 ps worst, at FF (sign-off) [+6.3] | met |
+| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 and the model's bound; workload 4,357 cycles | met |
+| Guard at 0.1%, 400 windows of the model's sampler on the RTL | none cut, skipped or reduced | none cut, skipped or reduced | met |
+| Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced [72 cut, 55 at step 0, 107 reduced] | met |
+| Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped | reported |
+| Guard outcomes of the bench's rate run (first 90 windows at 0.3%) | at most 0 cut or skipped, 0 all-zero, 4 reduced (sign-off goals) | 0, 0 and 1 | met |
+| ECO size | within the plan: 1,586 added, 611 removed, 0 moved, 3,867 nets | 1,390 added, 611 removed, 0 moved, 0 resized, 3,142 nets rerouted (sign-off frozen check) | met |
 | BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
-| Outline | 36,625 um2, height over width 1.49 to 1.51 | 156.276 x 234.360 um, 36,624.8 um2, 1.4997 (frozen at RTL freeze) | met |
+| Outline | 36,625 um2, height over width 1.49 to 1.51 | 156.276 x 234.360 um, 36,624.8 um2, 1.4997, kept from release 1.0 | met |
 | Floorplan utilisation | 53% | 53.4% | met |
-| SLVT share | at most 35% of cells | 1.21% | met |
-| Clock skew within core_clk | 80 ps | 34.1 ps | met |
-| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 314.7 ps, 295.0 ps on axi_clk | met |
-| Hold-buffer area | under 10% of cell area | 0.81% | met |
-| Idle over full-load standard-cell power | at most 15% at SS | 6.98% at SS (0.40 / 5.70 mW), 3.83% at TT | met |
+| SLVT share | at most 35% of cells | 1.93% [1.21%] | met |
+| Clock skew within core_clk | 80 ps | 36.4 ps [34.1 ps] | met |
+| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 317.0 ps, 295.0 ps on axi_clk [314.7 ps, 295.0 ps] | met |
+| Hold-buffer area | under 10% of cell area | 0.80% [0.81%] | met |
+| Idle over full-load standard-cell power | at most 15% at SS | 7.58% at SS (0.43 / 5.68 mW), 3.93% at TT [7.06%] | met |
 | Static IR drop | 3% per rail | 2.06% VDD, 1.28% VSS (sign-off, feed points every 43.2 um on M9) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
-| Line and branch coverage | 90% | 99.3% and 98.1% | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | met |
-| Cells | 1.5 times the planned 50,000 | 59,219 synthesised (sign-off count) | met |
+| Line and branch coverage | 90% | 99.3% and 98.1% [99.3% and 98.1%] | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [28 of 30, 17 of 20] | met |
+| Cells | 1.5 times the planned 50,000 | 59,610 synthesised [59,219] | met |
 
-Insertion delay per macro group and per gated branch, at SS and FF, is in `doc/integration.rst` (from the release run's hand-off clock report).
+The idle-power figure of release 1.0 is 7.06% since the measurement script traces every pin of the netlist (run r09). Run r06 gave 6.98% with two thirds of the pins on estimated activity (`runs/power-reconciliation-notes.rst`). Insertion delay per macro group and per gated branch is in the hand-off clock report (`build/handoff-eco/ufd_tile_clock_report.txt`), summarised in `doc/integration.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL with the changes after freeze that the design review lists (reset bypass, clock gating of the free registers, the reworked budget guard, reset-gated vertex-bank enables, padded tables), the testbench with twelve runs, constraints for both modes, synthesis, floorplan, power grid, scan, clock tree, routing, threshold recovery, ECO and finishing to GDS, hand-off views that are each read back, and a whole sign-off run with every own check passing. Stages are redone by the content of their inputs.
+Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the release 1.1 guard as specified, reviewed and patched in `eco/guard`, the testbench, constraints for both modes, the flow from synthesis to GDS, the functional ECO stage with its plan, hand-off views that are each read back, and one `make signoff` from a clean checkout with both sign-offs passing and every own check passing. The guard targets of release 1.1 are met on the RTL at both target rates. Mutants 104 and 105 are caught by run long_list, and mutant 107 is proved equivalent by `make formal` (design review rows V1 to V3).
 
 Open:
-- The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
-- The budget guard bounds the window time for every syndrome only while the correction receiver keeps `corr_ready` high. Its cost model is pessimistic: at a circuit-level error rate of 0.3% the reference model cuts about one window in six and reduces the iterations of about a quarter (specification, section Budget guard). Tighter constants need the real per-step cycles, which were not measured.
+- The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in. Both rows were tried again on the views of release 1.1, with each corner written in a session of its own, and stand.
+- The guard bounds the window time only while the correction receiver keeps `corr_ready` high. Its constants are the least bounds of the cycles seen on the RTL, rounded up, with no further margin. Long find paths and growth steps whose edge words all lie in one bank were not built as cases.
+- At 0.5% the guard cuts about a third of the windows, 76 of 400 at step 0, which then send all-zero masks and count only in CUT.
+- The 39 registers that the ECO adds are outside the scan chains.
+- The ECO stage's own extraction reads setup at SS as +12.0 ps on release paths whose wires the router moved, where sign-off reads +27.9 ps, so the stage stops only below 8 ps (record r08). The ECO's SLVT share rose from 1.21% to 1.93% and its SLVT leakage at SS from 65 to 97 uW.
+- The ECO's mutant 28 (a bit of the probe count in the new estimate) survives with no test (design review row V4). Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor.
+- The bench's rate run sends only the first 45 shots at 0.3%, because the whole bench must stay under 40 seconds. `scripts/guard_outcomes.py` runs all 200 shots at each rate in `make signoff`.
 - The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
-- Four survivors of release 1.0 are answered by a reason and a check in the project's own bench (release run record). Since commit b267ed5 run long_list catches mutants 104 (the fetch path of list entries 128 and up) and 105 (a growth lane's lookup flag), and `make formal` proves mutant 107 (a redundant term of the guard check start) equivalent. The design review lists these as V1 to V3. No whole sign-off run has been made with them.
 
 ## Using the repository
 
@@ -58,6 +76,7 @@ Open:
 | `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements, then `make signoff-eco`. |
 | `make eco` | The functional ECO of `eco/guard` on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. |
 | `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (configured in `signoff/ufd_tile_eco.toml`). |
+| `make eco-checks` | The ECO's own checks: four-state reset and bench of the patched RTL, scan shift through the ECO's netlist, the guard outcomes of all 200 shots at 0.1%, 0.3% and 0.5% (`scripts/guard_outcomes.py`) and the target measurements. `make signoff-eco` runs them after its sign-off. |
 | `make handoff-eco` | The hand-off views of the ECO's database, in `build/handoff-eco`. |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
