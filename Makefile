@@ -112,7 +112,8 @@ eco-checks: eco
 	$(MAKE) bench-4state BENCH_DESIGN=$(ECO_BUILD)/design.json BENCH_INTERNAL=$(ECO_SRC)/tb/ufd_tile_tb_internal.sv \
 	  BENCH_4STATE_DIR=$(ECO_BUILD)/checks/bench-4state || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_FLOW)/final.v SCAN_DIR=$(ECO_BUILD)/checks/scan_shift || status=1; \
-	python3 scripts/guard_outcomes.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/checks/guard_outcomes || status=1; \
+	python3 scripts/guard_outcomes.py --design $(ECO_BUILD)/design.json --internal $(ECO_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(ECO_BUILD)/checks/guard_outcomes || status=1; \
 	python3 scripts/measure_targets.py --flow $(ECO_FLOW) --floorplan $(FLOW_DIR)/1_floorplan.def \
 	  --layout $(ECO_FLOW)/final.def --out build/measure-eco || status=1; \
 	exit $$status

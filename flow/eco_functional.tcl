@@ -461,21 +461,22 @@ proc repair_new_cells {margin free_touched} {
   set held_nets {}
 }
 
-# New cells are repaired to 20 ps of setup and 10 ps of hold. The stage
-# stops only below 8 ps of either, because on the release's database this
-# extraction read 3.1 ps more setup and 3.8 ps more hold than sign-off, and
-# the patch's touched release paths can lose slack that only a new cell
-# could win back. A scene that started under a bar only keeps its own slack.
+# New cells are repaired whenever a scene is under 20 ps of setup or 10 ps
+# of hold. The stage stops only below 8 ps of either, because touched
+# release paths can lose slack that no new cell wins back, and this
+# extraction is not sign-off's: on the release it read 3.1 ps more setup
+# and 3.8 ps more hold, on the guard ECO 15.9 ps less setup. A scene that
+# started under a bar only keeps its own slack.
 set setup_margin 20
 set hold_margin 10
 set setup_bar 8
 set hold_bar 8
-proc misses {slacks} {
-  global start_slacks setup_bar hold_bar
+proc misses {slacks setup hold} {
+  global start_slacks
   dict for {scene values} $slacks {
     set start [dict get $start_slacks $scene]
-    if {[dict get $values max] < min($setup_bar, [dict get $start max])} { return 1 }
-    if {[dict get $values min] < min($hold_bar, [dict get $start min])} { return 1 }
+    if {[dict get $values max] < min($setup, [dict get $start max])} { return 1 }
+    if {[dict get $values min] < min($hold, [dict get $start min])} { return 1 }
   }
   return 0
 }
@@ -546,7 +547,7 @@ report_slacks patch $patch_slacks
 if {[llength $added_pins]} { report_slacks added [scene_slacks $added_pins] }
 report_added_registers routed
 puts "eco: routed   [limit_misses] slew and load limits missed"
-if {[misses $slacks] || [worst_of $patch_slacks min] < $hold_margin || [limit_misses] > $start_limit_misses} {
+if {[misses $slacks $setup_margin $hold_margin] || [worst_of $patch_slacks min] < $hold_margin || [limit_misses] > $start_limit_misses} {
   puts "eco: the routed patch misses timing, repairing the new cells again"
   global_route -start_incremental
   repair_new_cells $setup_margin 1
@@ -648,7 +649,7 @@ report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
 
 # stop on a miss, which sign-off would only fail later
-if {[misses $final_slacks] || $final_limit_misses > $start_limit_misses} {
+if {[misses $final_slacks $setup_bar $hold_bar] || $final_limit_misses > $start_limit_misses} {
   error "eco: the patched design misses the timing margins or the slew and load limits"
 }
 puts "eco: done"

@@ -168,3 +168,8 @@ What failed or went unchecked
 * The guard's constants are the least bounds of the cycles seen in run r07, rounded up, with no margin beyond that. No case builds a long find path or a growth step whose edge words lie in one bank.
 * The clone was moved from 0e4be24 to 2ba60a9 during the run, as said above. Nothing that the release 1.0 part read changed.
 * The hand-off timing models keep the two tool limits of ``signoff/pending``, with the release 1.1 figures given there.
+
+After the run
+=============
+
+Two mends followed the run, in commit order after it. The ECO stage's check ``misses`` now takes its bars as arguments, so the routed patch is repaired again below the repair margins of 20 and 10 ps, as before the stop bars of 8 ps were added, and only the final stop uses the bars. Rerun on the working tree, the stage took the same path and wrote a final DEF with the same checksum as this run's. ``scripts/guard_outcomes.py`` now runs the patched bench through the project's runner (``tb/run_bench.sh``) with the checks on internal signals, instead of a build and a pass rule of its own, and gave the same table (about 100 s for the three rates). It was seen to fail once with a tighter target at 0.3%, and once when the runner built the release's bench instead, which printed no guard figures.

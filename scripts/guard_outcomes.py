@@ -15,16 +15,11 @@ FIGURES = ("windows", "cut", "cut_step0", "reduced", "skipped")
 TARGETS = {"rate_0p1": (0, 0, 0), "rate_0p3": (4, 0, 20), "rate_0p5": None}
 
 
-def run(command, log):
-    with open(log, "w") as out:
-        return subprocess.call(command, stdout=out, stderr=subprocess.STDOUT)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design description of the patched copy")
+    parser.add_argument("--internal", required=True, help="the bench's checks on internal signals")
     parser.add_argument("--out", required=True, help="work folder")
-    parser.add_argument("--period", default="1.111")
     parser.add_argument("--targets", help="JSON of tighter targets by case, for testing the check")
     args = parser.parse_args()
     targets = dict(TARGETS)
@@ -32,44 +27,26 @@ def main():
         targets.update({name: tuple(value) if value is not None else None
                         for name, value in json.loads(args.targets).items()})
 
-    # build the bench of the patched copy
+    # run the patched copy's bench through the project's runner, which judges each run
     design = json.load(open(args.design))
     os.makedirs(args.out, exist_ok=True)
-    file_list = os.path.join(args.out, "bench.f")
+    # a list of its own name, since the runner rewrites bench.f from the release's design.json
+    file_list = os.path.join(args.out, "patched.f")
     with open(file_list, "w") as out:
-        out.write("\n".join(design["files"] + design["bench"]["files"]) + "\n")
-    print("guard_outcomes: building the bench in %s" % args.out, flush=True)
-    status = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4", "--timescale",
-                  design["bench"].get("timescale") or "1ns/1ps", "--top-module", design["bench"]["top"],
-                  "-f", file_list, "-Mdir", os.path.join(args.out, "obj"), "-o", "bench"],
-                 os.path.join(args.out, "build.log"))
-    if status != 0:
-        print("guard_outcomes: FAIL, the bench did not build (%s)" % os.path.join(args.out, "build.log"))
-        return 1
-
-    # run every rate at once
-    binary = os.path.join(args.out, "obj", "bench")
-    runs = {}
-    for name in RATES:
-        log = os.path.join(args.out, name + ".log")
-        print("guard_outcomes: running %s, log in %s" % (name, log), flush=True)
-        runs[name] = (subprocess.Popen([binary, "+test=" + name, "+period_ns=" + args.period],
-                                       stdout=open(log, "w"), stderr=subprocess.STDOUT), log)
+        out.write("\n".join(design["files"] + design["bench"]["files"] + [args.internal]) + "\n")
+    environment = dict(os.environ, BUILD_DIR=args.out, FILE_LIST=file_list)
+    runner = subprocess.call(["bash", "tb/run_bench.sh"] + list(RATES), env=environment)
 
     failed = 0
     print("%-9s %8s %5s %10s %8s %8s  %s" % ("case", "windows", "cut", "at step 0", "reduced", "skipped", "verdict"))
     for name in RATES:
-        process, log = runs[name]
-        status = process.wait()
-        text = open(log).read()
-        # the simulator appends its own report lines, which begin with a dash
-        lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+        log = os.path.join(args.out, name + ".log")
+        text = open(log).read() if os.path.exists(log) else ""
         figures = dict(re.findall(r"^\s*FIGURE guard_(\w+) (\d+)\s*$", text, re.M))
         missing = [figure for figure in FIGURES if figure not in figures]
-        if status != 0 or not lines or lines[-1].strip() != "BENCH PASS" or missing:
+        if missing:
             failed += 1
-            print("%-9s run failed: exit %d, last line '%s', missing %s" % (
-                name, status, lines[-1] if lines else "", ", ".join(missing) or "none"))
+            print("%-9s no figures %s in %s" % (name, ", ".join(missing), log))
             continue
         values = {figure: int(figures[figure]) for figure in FIGURES}
         verdict = "no target"
@@ -83,8 +60,10 @@ def main():
             failed += not met
         print("%-9s %8d %5d %10d %8d %8d  %s" % (name, values["windows"], values["cut"], values["cut_step0"],
                                                 values["reduced"], values["skipped"], verdict))
-    print("guard_outcomes: %s" % ("PASS" if failed == 0 else "FAIL, %d of %d cases" % (failed, len(RATES))))
-    return 0 if failed == 0 else 1
+    if runner != 0:
+        print("guard_outcomes: the bench runner failed a run")
+    print("guard_outcomes: %s" % ("PASS" if failed == 0 and runner == 0 else "FAIL"))
+    return 0 if failed == 0 and runner == 0 else 1
 
 
 if __name__ == "__main__":
