@@ -17,7 +17,7 @@ Tags are kept in the repository where it is cloned from. A copy that carries onl
 
 ## Targets and results
 
-Figures come from the release run r09 (commit 2ba60a9, record `runs/r09-release-1v1.rst`). Sign-off figures are the sign-off command's, the others the project's own scripts'. SRAM timing and power rest on typical-only abstract views and are estimates. Where release 1.0 differs, its figure from the same run follows in brackets.
+Figures come from the release run r09 (commit 2ba60a9, record `runs/r09-release-1v1.rst`). Later commits change documents and run records, the ECO stage's repair trigger and the runner of the guard outcomes, whose reruns gave the same ECO database and the same outcome table (record r09, section After the run). Sign-off figures are the sign-off command's, the others the project's own scripts'. SRAM timing and power rest on typical-only abstract views and are estimates. Where release 1.0 differs, its figure from the same run follows in brackets.
 
 | Target | Limit | Release 1.1 | Status |
 |---|---|---|---|
