@@ -445,9 +445,11 @@ The eight lanes share one union-find engine, which serves one request at a time.
 Budget guard
 ============
 
-The sequencer keeps every window within its budget of 9,900 cycles, which is 11 rounds at 900 MHz, as long as ``corr_ready`` stays high. It decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count.
+The sequencer keeps every window within its budget of 9,900 cycles, which is 11 rounds at 900 MHz, as long as ``corr_ready`` stays high. The budget guard decides first, and it decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count. The window deadline (section Window deadline) is the backstop. It counts real cycles and ends a window whose growth or peeling runs longer than the cost model predicted, so the bound on the real window time rests on the deadline and not on the cost model.
 
 Release 1.1 keeps this structure and changes three things, from the cycles measured on the RTL of release 1.0 (section Measured cycles). The constants are those of the measurements. The probe counts the edges one half-edge short of grown apart from those two short, because only the first kind can bring a new vertex. The next step's probe is no longer charged apart from its classify, because the two overlap. The files in ``rtl/`` stay those of release 1.0, from which its routed database is rebuilt, and the change is a patch in ``eco/guard/`` that the ECO applies to a copy. Release 1.0 cut about one window in six at a physical error rate of 0.3%, most of them at step 0, and release 1.1 cuts 4 of 400 and none at step 0 (section Outcomes at the target error rates).
+
+Release 1.2 leaves the guard exactly as release 1.1 has it, so its decisions and outcomes do not move, and adds the window deadline, the register BUDGET that sets it and the counter DEADLINE. Its change is a second set of patches in ``eco/deadline/``, made against the sources as ``eco/guard/`` leaves them and applied after those, so the files and patches of releases 1.0 and 1.1 stay as they are. The guard's constants are bounds of the cycles that run r07 measured. They do not bound the structural worst cases that r07 names, a find path as deep as union by size allows and a growth step whose edge reads meet in one bank (section Limits), so from release 1.2 on they decide only the guard's outcomes.
 
 Cost model
 ----------
@@ -519,7 +521,7 @@ with the count of step ``S``, whose classify and probe run before its check, and
      - 70
      - The probe charge that step 0 is expected to add, charged to each event when the overload check chooses the iterations
 
-The constants live once in the RTL package and once in the reference model. You can retune them as long as the RTL's real cycles stay below the model's cost, and you must then change both. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference. Every bench run checks each window's time against the model's bound for that window, which is the largest estimate that the guard admitted, the overload estimate included.
+The constants live once in the RTL package and once in the reference model, and when you retune them you must change both. They decide the guard's outcomes and nothing else. A window whose real cycles outrun the model's cost is ended by the deadline instead of overrunning its budget. ``F`` counts the snapshot as 166 cycles and BP as its passes alone, which is 11 cycles less than the real part before growth (section Window schedule). The step terms carry the difference. The model's bound for a window is the largest estimate that the guard admitted, the overload estimate included. The bench reports each window's time beside that bound as a measure of the constants, and checks the time against the limits of section Window deadline.
 
 Measured cycles
 ---------------
@@ -658,7 +660,7 @@ Every entry of the next list is charged at least ``K1 + K4 + PEEL1 = 27`` cycles
 Bound for every syndrome
 ------------------------
 
-Let growth end at the check of step ``S``. The window's cost ``T`` stays within 9,900 cycles in each case:
+The guard bounds the model's cost ``T`` of every window, and the deadline bounds its real cycles (section Window deadline). Let growth end at the check of step ``S``. The window's cost ``T`` stays within 9,900 cycles in each case:
 
 * ``S = 0``. Here ``used = F(n)``, and ``n_class = Q = E``, so ``T = F(n) + K0 + 25 E + RESERVE + PEEL0 + SWEEP1 C``, which is less than ``X(n)``. The overload check admitted ``X(n)`` under rule 1 or rule 2.
 * ``S >= 1``. The check of step ``S - 1`` admitted that step. Its cost added to ``used`` is covered by the first four terms of its estimate, because ``n_grown <= floor((g + g1) / 2)`` and ``n_append <= n_list + g1``. Step ``S`` classifies ``n_append`` entries, and ``Q`` has grown by at most ``g1``. So ``T`` is at most that admitted estimate.
@@ -666,7 +668,7 @@ Let growth end at the check of step ``S``. The window's cost ``T`` stays within 
 
 Every syndrome is covered, up to every detector set. A closing window with every detector set holds ``E = 60H``, which is within the skip limit only for ``H <= 3``. Such a window of one round runs ``N`` iterations, and one of two or three rounds runs ``min(N, 2)``. From four rounds on, every such window is skipped at every iteration count.
 
-The reference model's tests check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,732 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 143 were cut, 29 ran fewer iterations and 39 were skipped, and the largest cost was 9,170 cycles, 730 under the budget. These figures are the model's cost, from the model patch of the ECO (``eco/guard/model.patch``). The bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds. Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. Every run checks each window's time at the ports against 9,900 cycles and against the model's bound for that window. The figures of these runs are in the record of the release 1.1 sign-off run.
+The reference model's tests check these rules on three sets of windows. Closing windows with every detector set, of 1 to 22 rounds at 1 to 4 iterations, cost at most 5,732 cycles. Windows on both sides of each limit in the table above take the expected iteration count or are skipped. Of 240 seeded windows of random size, rate and priors, 143 were cut, 29 ran fewer iterations and 39 were skipped, and the largest cost was 9,170 cycles, 730 under the budget. These figures are the model's cost, from the model patch of the ECO (``eco/guard/model.patch``). The bench tests them on the RTL. Run burst sends windows on both sides of each limit in the table above, and of the limits of a closing window of 12 rounds. Run long_list sends the closing windows with every detector set of 1 to 3 rounds at ITER 1 to 4, and run shots 80 shots of random length, rate, priors and ITER. In the release 1.1 sign-off run every bench run checked each window's time at the ports against 9,900 cycles and against the model's bound for that window, and the figures are in the record of that run. These are bounds on the model's cost. The real cycles follow that cost only as far as the fitted constants do, so from release 1.2 on the real window time is bounded by the deadline alone, and the bench checks it against the limits of section Window deadline.
 
 Outcomes at the target error rates
 ----------------------------------
@@ -720,16 +722,258 @@ The model's ``guard_rates.py`` decodes 200 seeded shots of 33 rounds at each rat
      - 187
      - 0
 
+Release 1.2 leaves the guard as it is, so its outcomes are those of release 1.1 above, and it must still meet the same targets on the 200 shots at each rate: at 0.1% no window cut, skipped or reduced, and at 0.3% at most 4 of the 400 windows cut or skipped, none of them sending all-zero masks, and at most 20 reduced. At BUDGET 9,900 the deadline must end none of the 800 windows at 0.1% and 0.3%. ``scripts/guard_outcomes.py`` reports the deadline's count beside the guard's outcomes at every rate, 0.5% included. No figure of release 1.2 has been measured yet.
+
 At 0.1% the guard never acts. At 0.3% the four cut windows each grow for five or more steps. Section Measured cycles gives their cause: classify costs about four cycles for each kept entry in every step, so a window whose clusters grow slowly reaches the budget in its real cycles. At 0.5% about a third of the windows are cut, most at step 0. Those windows hold more events than the likely limit of three iterations, run two, and then probe more than the allowance of 49 cycles an event, which is set near the mean probe charge at 0.3%, so their first step's estimate passes the budget. A cut at step 0 sends all-zero masks and counts only in CUT (interface specification, section Correction stream). Without any guard, the model's count of those real cycles puts 3 of the 400 windows at 0.3% above 9,900 cycles at three iterations, and 41 of 400 at 0.5%.
 
 Limits
 ------
 
-The bound holds within these limits:
+The deadline bounds the real window time within these limits:
 
-* Backpressure. The bound assumes that masks are accepted as they are offered. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time, and that is a condition of the interface that the guard does not cover.
-* The constants. The guard bounds the model's cost, which bounds the real cycles only as far as the constants do. The bench checks this for every window that it runs, and section Measured cycles gives the margins seen.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take 257 cycles. The excess is less than half a cycle an event, and the slack of ``K1`` at step 0, about 0.8 cycles an entry, covers it.
+* Backpressure. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time. That is a condition of the interface, which neither the guard nor the deadline covers.
+* BUDGET. The bound is the window's copy of BUDGET, which is 9,900 after a register-port reset. A lower value ends more windows by the deadline, and no window runs longer than the value copied at its start (section Window deadline).
+
+The constants no longer limit the window time, but they decide how often the guard cuts, reduces or skips, and so how often the deadline has to act. They bound the cycles that run r07 measured, with no margin beyond rounding, and these structural costs lie well above them:
+
+* Find depth. A find costs ``2 + 3d`` cycles for a path of depth ``d`` (run r07). Union by size keeps ``d`` within 10 in a set without B. B wins every union whatever the sizes, so a set linked under B gains one more level and ``d`` can reach 11. A find can thus take about 35 cycles, where ``K1`` charges 5 an entry.
+* Bank conflicts in growth. Each edge bank carries one read-modify-write every two cycles, so a step whose lanes read their edge words from one bank runs at two cycles a word, 24 cycles for an entry with twelve edges, where ``K2`` charges 5 an active entry and ``K3`` 7 a grown edge. The twelve words of one entry never share one bank, because its plus slots in arrays 0 to 3 lie in four different banks, and at most four of its words share a bank. The case therefore needs several entries in the lanes at once whose words meet in one bank.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take 257 cycles. The slack of ``K1`` at step 0, about 0.8 cycles an entry, covers the excess.
+
+A window that meets one of these costs is cut later than the model's cost says, or is ended by the deadline. The bench must build a find path of the greatest depth and a growth step whose edge reads meet in one bank, and check those windows against the bounds of section Window deadline.
+
+Window deadline
+===============
+
+The deadline ends a window whose growth or peeling runs so long that its sweep and masks would no longer fit the budget. It compares the window timer with a threshold that starts at BUDGET less what the end of the window can take, and that falls as peeling sets bitmap bits, because each set bit lengthens the sweep. When it fires, the growth and peeling units are aborted and the window sends all-zero masks, as a skipped window does. The guard still decides first in every window, and the deadline acts only where the guard's fitted constants fall short, so at BUDGET 9,900 it is not expected to fire at the target error rates.
+
+Rule
+----
+
+The window timer ``t`` reads ``k`` in cycle ``c0 + k`` of a window started in cycle ``c0``, because it loads 1 at the end of the start cycle. In cycle ``c0`` the sequencer copies BUDGET together with ITER (interface specification, section Register port). In the next cycle, in which ``decode_start`` is high, it loads the threshold
+
+``D = BUDGET - TAIL(C)``
+
+with the window's copy of BUDGET and its committed rounds ``C``. From then on ``D`` falls by ``SWC = 2`` in the cycle after each set request of the peeling unit's bitmap engine, which is each cycle in which the engine leaves its idle state to set a bit. ``D`` is held at 0 rather than falling below it.
+
+The deadline fires in the first cycle ``f`` in which all of these hold:
+
+1. The window's skip flag is clear.
+2. The sequencer is in its growth phase, or in its peeling phase while the peeling unit is idle or in a phase before its sweep (seed scan, seed, search, final or peel). The cycle in which the sweep begins (``sweep_begin`` high) is the last in which the deadline can fire, and the peeling unit reports its phase to the sequencer for this.
+3. ``t >= D``.
+
+At the end of cycle ``f`` one abort register in each affected unit is set, all from the same fire condition, and so are the sequencer's skip flag and a deadline flag of its own. The set skip flag keeps the deadline from firing again in the window. In the abort cycle ``f + 1`` every register that the core reset sets in these units takes its reset value at the end of the cycle:
+
+.. list-table:: Aborted units
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Unit
+     - Abort register
+     - Registers that take their reset value
+   * - Growth engine
+     - ``grow.deadline_abort``
+     - Every reset register of ``ufd_grow`` and of its eight lanes
+   * - Union-find
+     - ``uf.deadline_abort``
+     - Every reset register of ``ufd_uf`` and of its crossbar
+   * - Peeling
+     - ``peel.deadline_abort``
+     - Every reset register of ``ufd_peel``, the bitmap clear's included
+   * - Sequencer
+     - ``ctrl.deadline_abort``
+     - The growth check and cost pipeline, ``cost_load``, ``cost_sum``, ``check_wait``, ``check_load``, ``check_test``, ``check_answer``, ``gs_go`` and ``gs_stop``
+
+Each of these registers is written so that its next state is its reset value while its unit's abort register is set and its release 1.1 next state otherwise. The ECO can then put one gate at the register's data input instead of copying its input cone. In the abort cycle the sequencer also enters its peeling phase and raises ``peel_start``, and the peeling unit, back in its reset state with no clear running, takes that start in cycle ``f + 2`` as the start of a skipped window.
+
+The abort changes nothing else. The sequencer's window parameters, iteration count, reduced flag, counters and window timer, the ingest, BP, the register port and every memory keep their state. A register without a reset in the aborted units keeps what the window left in it. Each such register is loaded in every window before it is read, behind a valid flag or a phase register that has a reset, so its value never reaches the next window. In a window in which the deadline does not fire every abort register stays clear, and the RTL does exactly what release 1.1 does. No logic is added for the bench alone.
+
+BUDGET sits behind ``config_gate`` with the priors and ITER, and its copy on the ingest branch with the copy of ITER. The threshold, the two flags, the abort registers and the DEADLINE counter hang on the back-end branch, whose gate passes the edge at the end of the ``decode_start`` cycle.
+
+Window ended by the deadline
+----------------------------
+
+A window that the deadline ends sends exactly what a skipped window sends, ``C`` masks of all zeros in round order, the last with ``corr_last``, and no commit-boundary flips, so the next window's round 0 is decoded as received. No mask of the window is offered before the deadline fires, because it can fire no later than the sweep's first cycle and a sweep hands over its first mask only after a round of word reads. A sweep that begins in the fire cycle is aborted before its first hand-over.
+
+The window counts in DEADLINE, not in SKIPPED, sets STATUS bit 5 and clears bit 3. The overload check decides before growth whether it is reduced, so it counts in REDUCED and sets bit 4 exactly when the model says. It counts in CUT when the guard answered a cut in cycle ``f + 1`` or earlier, and it cannot count in CUT otherwise, so the model can only say whether a cut is possible. The interface specification describes the registers (section Register port).
+
+Cycle bounds
+------------
+
+Every bound below follows from a rule of the RTL of release 1.1 and holds for every syndrome while ``corr_ready`` stays high.
+
+The abort path ``Z(C)`` runs from the fire cycle ``f`` to the window's end:
+
+.. list-table:: Abort path
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Cycle
+     - What happens
+     - Rule
+   * - ``f``
+     - The fire condition holds
+     - The abort registers load at the end of the cycle
+   * - ``f + 1``
+     - Abort. The units take their reset values, and the sequencer enters peeling and raises ``peel_start``
+     - One registered abort
+   * - ``f + 2``
+     - The peeling unit begins a skipped window's sweep
+     - A start is taken when the unit is idle and no clear runs, which its reset values give
+   * - ``f + 3`` to ``f + C + 2``
+     - One mask handed over a cycle, rounds 0 to ``C - 1``
+     - A skipped sweep reads no word, so it is ready to hand over every cycle, and a hand-over needs only the previous mask taken
+   * - ``f + C + 3``
+     - The last mask is taken (``c1``)
+     -
+   * - ``f + C + 4``
+     - Flip cycle, with no flips
+     - Flips are given only when the skip flag is clear
+   * - ``f + C + 5``
+     - ``peel_done``, and the window ends (``c1 + 2``)
+     -
+
+So ``Z(C) = C + 5`` exactly.
+
+The normal sweep ``S(C, b)`` runs from the cycle ``s`` in which the sweep begins to the window's end, where ``b`` counts the window's bitmap set requests. The sweep reads the ``W(C)`` bitmap words that hold bits of the committed rounds, array by array and round by round. The first bit of arrays 0 to 5 lies at bit 0, 8, 16, 24, 0 and 8 of its word, and with that offset ``o``
+
+``W(C) = sum over the six arrays of (floor((o + 60 C - 1) / 32) + 1)``
+
+which is 16 for one round, 128 for 11 and 252 for 22, and at most ``12 C + 4`` for every ``C`` from 1 to 22.
+
+.. list-table:: Terms of the sweep
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Term
+     - Cycles
+     - Rule
+   * - Begin to the first read
+     - 1
+     - The sweep's phase starts in the cycle after ``sweep_begin``
+   * - Word reads
+     - ``W(C)``, one a cycle
+     - A read is issued in every cycle in which at most one of a pending read, a held word and a word with bits left is present, so a cycle without a read consumes or retries a bit
+   * - Set bits
+     - 1 each
+     - The lowest set bit of the current word is consumed each cycle
+   * - Retries
+     - 1 for each set bit of arrays 4 and 5
+     - A bit whose plus edge does not exist is looked up again as direction 6 or 7, which holds the consume for a cycle
+   * - Drain of a round
+     - at most 4 a round
+     - The last read's data cycle, then the lattice and lookup stages of the last bits and of a retry
+   * - Hand-over to the next round's first read
+     - 1 for each round but the last
+     - A round's reads start in the cycle after the previous hand-over
+   * - Last hand-over to the window's end
+     - 3
+     - Last mask taken, flip cycle, ``peel_done``
+
+A set request sets one bit, and no bit is set twice, so at most ``b`` bits are consumed and at most ``b`` retried. This gives
+
+``S(C, b) <= W(C) + 5 C + 3 + 2 b <= 17 C + 7 + 2 b``
+
+so ``S0 = 7``, ``S1 = 17`` and ``SWC = 2``. A sweep with no set bit takes exactly ``W(C) + 2 C + 3`` cycles. The tail ``TAIL(C) = T0 + T1 C`` must cover both ``Z(C)`` and ``S0 + S1 C``, and
+
+``TAIL(C) = 7 + 17 C``
+
+does so. Growth starts in cycle ``c0 + t_g`` with
+
+``t_g(H, n) = 178 + max(n, 2) P``
+
+for ``n`` iterations run and the pass length ``P`` of ``H`` rounds (section Belief propagation). The snapshot signals done in cycle ``c0 + 168``, BP starts in the next cycle and signals done ``max(n, 2) P + 8`` cycles later, and growth starts in the cycle after that. Run r07 measured this growth start in every window. A skipped window's peeling starts in cycle ``c0 + 169`` and its sweep takes ``C + 3`` cycles, so the window takes ``172 + C`` cycles.
+
+.. list-table:: Bounds for one, 11 and 22 committed rounds
+   :header-rows: 1
+   :widths: 10 10 10 14 14 12 16 14
+
+   * - ``C``
+     - ``W(C)``
+     - ``Z(C)``
+     - ``S(C, 0)``, no set bit
+     - ``S(C, 0)`` bound
+     - ``TAIL(C)``
+     - ``D`` at BUDGET 9,900
+     - Skipped window
+   * - 1
+     - 16
+     - 6
+     - 21
+     - 24
+     - 24
+     - 9,876
+     - 173
+   * - 11
+     - 128
+     - 16
+     - 153
+     - 186
+     - 194
+     - 9,706
+     - 183
+   * - 22
+     - 252
+     - 27
+     - 299
+     - 365
+     - 381
+     - 9,519
+     - 194
+
+Each set request adds 2 cycles to ``S`` and takes 2 from ``D``.
+
+Bound for every window
+----------------------
+
+Let the window's growth start in cycle ``g``, with the timer at ``t_g``. The cycles in which the deadline can fire form one run from ``g`` to the sweep's first cycle ``s``, because the sequencer passes from growth to peeling without a gap. In each of them ``t`` rises by one, while ``D`` never rises. Four cases cover every window:
+
+* The deadline fires at ``g``. The window ends at ``t_g + Z(C)``.
+* The deadline fires in a later cycle ``f``. It did not fire in cycle ``f - 1``, so ``t(f) - 1 < D(f - 1) <= BUDGET - TAIL(C)``, and the window ends by ``t(f) + Z(C) <= BUDGET - TAIL(C) + Z(C) <= BUDGET``.
+* The deadline does not fire. The bitmap engine takes no request in the seed scan and is idle when the sweep begins, so every request comes before ``s``, ``D(s) = BUDGET - TAIL(C) - 2 b`` and ``t(s) < D(s)``. The window ends by ``t(s) + S(C, b) < BUDGET - TAIL(C) + 17 C + 7 = BUDGET``.
+* The window is skipped. It takes ``172 + C`` cycles, at most 194.
+
+The first case depends only on ``H``, the iterations run and ``C``, and is largest for a closing window of 22 rounds at four iterations, ``4,218 + 27 = 4,245`` cycles. BUDGET therefore takes values from 4,245 to 16,383 (interface specification, section Register port), and with any of them every window ends within BUDGET cycles of its start. At BUDGET 9,900 growth starts by cycle 4,218 and ``D`` starts at 9,519 or more, so the first case cannot occur. Every window, for every syndrome, every set of priors and every iteration count, then ends within 9,900 cycles of its start while ``corr_ready`` stays high. The bound uses none of the guard's constants.
+
+Memories after an abort
+-----------------------
+
+The abort leaves every memory as it is, including the writes that the aborted units issue in the abort cycle from registers set before it. That is safe because every memory word that a later window reads is rewritten in that window before it is read:
+
+.. list-table:: Memories that a window reads
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Memory
+     - Rewritten before it is read
+   * - Vertex banks
+     - The snapshot writes words 0 to 660, every word that BP, growth and peeling read, before BP starts.
+   * - Edge banks
+     - BP's last pass writes whole edge words for every group that runs, which hold every slot of an existing edge, and growth and peeling read only those slots.
+   * - Boundary lists in growth
+     - The scan writes ``L(0)``, and each step writes ``L(s+1)`` before the next step reads it. The reader reads only as many entries as were written.
+   * - Peeling queue
+     - Every entry is pushed before it is popped or fetched.
+   * - Peel bitmap
+     - The clear restarts when BP starts, on the rise of the BP phase, writes all 256 words in 260 cycles, and peeling waits for its end. After an abort the clear's registers read finished, so a skipped sweep does not wait.
+   * - Message banks
+     - BP alone uses them, and it is not aborted. Pass 0 reads no partner.
+
+A skipped window, whether the guard skipped it or the deadline ended it, reads no memory after its snapshot. Its sweep issues no bitmap read, and the search, the peel and the bitmap engine stay idle. The bits that an aborted peel set therefore stay in the bitmap until the next decoded window clears it.
+
+Verification
+------------
+
+The bench checks these properties on the RTL, and ``make formal`` proves them where a proof is practical:
+
+* The deadline fires at most once a window, and only in a cycle in which its three conditions hold.
+* Once it fires, the window ends within ``Z(C)`` cycles, not counting cycles with ``corr_valid`` high and ``corr_ready`` low.
+* No mask is offered in a window before its deadline fires.
+* A window ended by the deadline sends ``C`` zero masks, the last marked, and raises no flip.
+* A window whose sweep begins ends within ``S(C, b)`` cycles of that begin.
+* Every window ends within its copy of BUDGET.
+
+The reference model cannot predict real cycles. It takes the deadline's outcome from what the RTL reports, DEADLINE and STATUS bit 5, gives such a window ``C`` zero masks and no flips, and leaves the output of every other window as release 1.1 gives it. It also gives ``W(C)``, ``Z(C)``, ``S(C, b)``, ``TAIL(C)``, ``t_g(H, n)``, the skipped window's time and the window's set requests ``b``, so that the bench can check times. A bench run with BUDGET lowered through the register port must end windows by the deadline and check each such window's time and masks, and directed cases must reach the structural worst cases of section Limits.
 
 Peeling and masks
 =================
@@ -775,7 +1019,7 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started unless the decode is skipped, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles, so growth starts in cycle ``c0 + 3,208``, which is ``t_g(22, 3)`` (section Window deadline). From then until the first cycle of the sweep the deadline is armed. A window that it ends spends two cycles in the abort and then ``C + 3`` cycles on its zero masks. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started unless the decode is skipped, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
@@ -807,7 +1051,7 @@ With a cycle at each of the two hand-overs, the part before growth is 3,207 cycl
      - 4,844
      - 54
 
-A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks. BP, growth and the bitmap clear do not run.
+A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks, so the window takes ``172 + C`` cycles. BP, growth and the bitmap clear do not run, and the deadline is never armed.
 
 A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one, and a window that takes its whole budget ends in the cycle in which the next one can start (section Window and ingest).
 
@@ -866,7 +1110,7 @@ Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`
    * - ``config_gate``
      - ``axi_clk``
      - A register write taken with ``s_axi_wstrb[0]`` set, or ``axi_rst``, or ``core_rst``
-     - Staging and active priors and ITER
+     - Staging and active priors, ITER and BUDGET
 
 The sequencer copies the window parameters and the active priors at the edge that also sets ``en_backend``, which the back-end gate does not pass yet. Those registers therefore hang on the ingest branch, whose gate is open in every cycle with a pending window.
 
@@ -935,7 +1179,7 @@ Each reset must stay low long enough to cover its synchroniser (2 cycles), the l
 
 A core reset alone clears the ingest slots, the previous syndrome, the window and the whole decode state, and the status counters. It holds ``syn_ready`` and ``corr_valid`` low, and the window in progress is lost. It keeps the registers, and the register port goes on serving transfers. In the first cycle of a core reset the divider's phase flop is cleared for one cycle, which stretches at most one AXI period to three core cycles, and the divider never stops.
 
-A register-port reset alone restores the priors, the active priors and the iteration count to their reset values and drops any open AXI transfer. The core goes on decoding with the copies it took at its window's start, and the divider keeps running. The sequencer copies the active priors and the iteration count at every decode start, so neither reset nor a register write changes a window that is running. No port takes a transfer while the logic behind it is in reset.
+A register-port reset alone restores the priors, the active priors, the iteration count and BUDGET to their reset values and drops any open AXI transfer. The core goes on decoding with the copies it took at its window's start, and the divider keeps running. The sequencer copies the active priors, the iteration count and BUDGET at every decode start, so neither reset nor a register write changes a window that is running. No port takes a transfer while the logic behind it is in reset.
 
 Port timing
 ===========
