@@ -2,7 +2,7 @@
 Lagginhorn-UFD interface
 ========================
 
-The tile takes one syndrome round at a time on a valid/ready stream on the north edge and returns one correction mask for every round on a valid/ready stream on the south edge. A 32-bit AXI4-Lite slave on the west edge holds the priors, the iteration count and the status. The decoding itself and the timing budgets are described in the specification (Lagginhorn-UFD specification).
+The tile takes one syndrome round at a time on a valid/ready stream on the north edge and returns one correction mask for every round on a valid/ready stream on the south edge. A 32-bit AXI4-Lite slave on the west edge holds the priors, the iteration count, the window budget and the status. The decoding itself and the timing budgets are described in the specification (Lagginhorn-UFD specification).
 
 Ports
 =====
@@ -132,7 +132,7 @@ Every signal is active high except the two resets. The clock column names the cl
      - 4
      - ``axi_clk_out``
      - west
-     - Byte strobes, only bit 0 is used
+     - Byte strobes, only bits 0 and 1 are used
    * - ``s_axi_bvalid``
      - out
      - 1
@@ -240,11 +240,13 @@ Correction stream
 
 A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr_ready`` are both high. Once ``corr_valid`` is high, ``corr_valid``, ``corr_mask`` and ``corr_last`` stay unchanged until the mask is taken, unless a core reset intervenes. You can hold ``corr_ready`` low for as long as you need, and the tile waits.
 
-Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. The masks of a window leave within the window budget from its decode start as long as ``corr_ready`` stays high. The cycles in which you hold ``corr_ready`` low add to the window's time.
+Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. Every window ends within BUDGET cycles of its start, for every syndrome, every set of priors and every iteration count, as long as ``corr_ready`` stays high. BUDGET here is the copy that the window took at its start, 9,900 after a register-port reset, and a window ends two cycles after its last mask is taken (LAST_TIME). The cycles in which you hold ``corr_ready`` low add to the window's time. At 9,900 a stream of open windows at one round every 1 us never falls behind.
 
 A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps, or whose first growth step would add too many edges, can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The register port counts each kind in REDUCED, SKIPPED and CUT, and STATUS bits 3 and 4 mark a skipped or reduced last window. No STATUS bit marks a cut. A window cut at its first growth step has no grown edge and sends all-zero masks, like a skipped window, but counts only in CUT, so you should watch CUT as well as SKIPPED.
 
-.. list-table:: Windows above an event limit
+A window whose growth or peeling still runs too long is ended by the window deadline (specification, section Window deadline). The deadline compares the window's real cycles with its copy of BUDGET, so it depends on the RTL's timing and a model cannot predict it. DEADLINE counts the windows that it ends and STATUS bit 5 marks the last one. At BUDGET 9,900 it is a backstop that is not expected to act at the target error rates.
+
+.. list-table:: Windows that are not fully decoded
    :header-rows: 1
    :widths: 24 76
 
@@ -254,15 +256,17 @@ A window with many events is decoded with fewer BP iterations than ITER holds, o
      - The masks, ``corr_last`` and the flips carried into the next window are exactly those of a decode with the lowered count, as if ITER had held it for that window. ITER keeps its value. REDUCED counts the window, and STATUS bit 4 is set.
    * - Skipped decode
      - One all-zero mask for each committed round, in round order, the last with ``corr_last``, as for any window. No correction is carried into the next window, whose rounds are decoded as received. SKIPPED counts the window, and STATUS bit 3 is set.
+   * - Ended by the deadline
+     - Exactly what a skipped decode sends, ``C`` all-zero masks in round order, the last with ``corr_last``, and no correction carried into the next window. No mask of the window is offered before the deadline fires. DEADLINE counts the window, not SKIPPED, and STATUS bit 5 is set. The window also counts in REDUCED when it ran fewer iterations, and in CUT when the guard cut its growth before the deadline fired.
 
-A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 176 events, far beyond what the code corrects, so you should treat its shot as failed.
+A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 176 events, far beyond what the code corrects, so you should treat its shot as failed. A window ended by the deadline leaves its errors uncorrected too, and you should treat its shot as failed as well.
 
 Register port
 =============
 
 The port is an AXI4-Lite slave on ``axi_clk_out`` with 32-bit data and one transfer at a time on each side. ``awready``, ``wready`` and ``arready`` are formed from register outputs alone and never depend on the valid inputs. ``awready`` and ``wready`` are high whenever the port can take that half of a write, so you can offer AW and W in the same cycle or in different cycles in either order. The half taken first is held, with its ready low, until the other half is taken. ``bvalid`` rises in the cycle after the later half is taken and stays until ``bready``, and ``awready`` and ``wready`` stay low while it is high. ``arready`` is high whenever no read response is pending, and ``rvalid`` rises in the cycle after AR is taken and stays until ``rready``. A write and a read can be in progress at the same time.
 
-Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies in byte 0 of its register, so a write changes a register only when ``wstrb[0]`` is set. A write with ``wstrb[0]`` clear changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
+Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field but BUDGET lies in byte 0 of its register, so a write changes such a register only when ``wstrb[0]`` is set. BUDGET spans bytes 0 and 1, and a write changes it only when ``wstrb[0]`` and ``wstrb[1]`` are both set. A write without the strobes of its register's field changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -295,9 +299,9 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
    * - 0x48
      - STATUS
      - RO
-     - 4:0
+     - 5:0
      - 0
-     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window was reduced
+     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window was reduced, bit 5 the last window was ended by the deadline
    * - 0x4C
      - WINDOWS
      - RO
@@ -346,14 +350,26 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field lies
      - 31:0
      - 0
      - Reduced windows, which ran fewer iterations than their copy of ITER
+   * - 0x78
+     - BUDGET
+     - RW
+     - 13:0
+     - 0x26AC (9,900)
+     - Window budget in ``core_clk`` cycles, 4,245 to 16,383. Every window ends within its copy of BUDGET cycles of its start (specification, section Window deadline)
+   * - 0x7C
+     - DEADLINE
+     - RO
+     - 31:0
+     - 0
+     - Windows ended by the deadline
 
-A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
+A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 16,383 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244 or 16,384, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
 
-STATUS bits 3 and 4, SKIPPED, REDUCED, WINDOWS, LAST_TIME and MAX_TIME change in the cycle in which a window's last mask is taken, so a read never sees one of them updated without the others. Bits 3 and 4 describe that window and hold until the next window's last mask is taken. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bit 4 and counts in SKIPPED alone, never in REDUCED or CUT. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window that runs its whole ITER copy clears both bits.
+STATUS bits 3 to 5, SKIPPED, REDUCED, DEADLINE, WINDOWS, LAST_TIME and MAX_TIME all take their new values at the end of the window, in the cycle two after its last mask is taken, so a read never sees one of them updated without the others. Bits 3 to 5 describe that window and hold until the next window ends. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bits 4 and 5 and counts in SKIPPED alone, never in REDUCED, CUT or DEADLINE. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window ended by the deadline sets bit 5, clears bit 3 and counts in DEADLINE, never in SKIPPED. It sets bit 4 and counts in REDUCED when it is reduced, and it can also count in CUT. A window that runs its whole ITER copy clears bits 3 and 4, and a window that the deadline does not end clears bit 5.
 
-WINDOWS, CUT, STALLS, SKIPPED and REDUCED wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors and ITER belong to the register port, so only a register-port reset restores them.
+WINDOWS, CUT, STALLS, SKIPPED, REDUCED and DEADLINE wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors, ITER and BUDGET belong to the register port, so only a register-port reset restores them.
 
-The sequencer copies the active priors and ITER in the cycle in which a window's decode starts, and the window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
+The sequencer copies the active priors, ITER and BUDGET in the cycle in which a window's decode starts, and the window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
 
 Resets
 ======
@@ -399,6 +415,10 @@ Where requests meet
      - The staging registers never reach BP by themselves. LOAD copies all 16 to the active priors at once, and the next window to start uses them.
    * - ITER written as 0 or above 4
      - Ignored, with SLVERR. ITER keeps its value.
+   * - BUDGET written with both strobes and a value below 4,245 or above 16,383
+     - Ignored, with SLVERR. BUDGET keeps its value.
+   * - BUDGET written with only one of ``wstrb[0]`` and ``wstrb[1]`` set
+     - Ignored, with OKAY. BUDGET keeps its value.
    * - A round with the first-round marker while rounds are held
      - Only the event reference is reset. The held rounds stay, and no window closes.
    * - A round with the last-round marker
@@ -414,7 +434,7 @@ Where requests meet
    * - A first round after a core reset without the first-round marker
      - The reference is zero after the reset, so the round behaves as a first round.
    * - A core reset during an AXI transfer
-     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME, MAX_TIME, SKIPPED and REDUCED read their reset values.
+     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME, MAX_TIME, SKIPPED, REDUCED and DEADLINE read their reset values.
    * - An AXI transfer during a register-port reset
      - No handshake. The master must offer it again after the reset.
    * - A register-port reset while a window decodes
