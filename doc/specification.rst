@@ -759,10 +759,10 @@ with the window's copy of BUDGET and its committed rounds ``C``. From then on ``
 The deadline fires in the first cycle ``f`` in which all of these hold:
 
 1. The window's skip flag is clear.
-2. The sequencer is in its growth phase, or in its peeling phase while the peeling unit is idle or in a phase before its sweep (seed scan, seed, search, final or peel). The cycle in which the sweep begins (``sweep_begin`` high) is the last in which the deadline can fire, and the peeling unit reports its phase to the sequencer for this.
+2. The sequencer is in its growth phase, or in its peeling phase while the peeling unit has not begun the window's sweep. The unit reports this to the sequencer as being in one of its phases idle, seed scan, seed, search, final or peel with ``peel_done`` low. The condition on ``peel_done`` matters, because the unit is idle again in the window's last cycle, when ``peel_done`` is high and the sequencer is still in its peeling phase. The cycle in which the sweep begins (``sweep_begin`` high) is the last in which the deadline can fire.
 3. ``t >= D``.
 
-At the end of cycle ``f`` one abort register in each affected unit is set, all from the same fire condition, and so are the sequencer's skip flag and a deadline flag of its own. The set skip flag keeps the deadline from firing again in the window. In the abort cycle ``f + 1`` every register that the core reset sets in these units takes its reset value at the end of the cycle:
+At the end of cycle ``f`` one abort register in each affected unit is set, all from the same fire condition, and so are the sequencer's skip flag and a deadline flag of its own. The set skip flag keeps the deadline from firing again in the window. Both flags hold until the next window's overload check loads the skip flag, which also clears the deadline flag, so the counters at the window's end still see them. In the abort cycle ``f + 1`` every register that the core reset sets in these units takes its reset value at the end of the cycle:
 
 .. list-table:: Aborted units
    :header-rows: 1
