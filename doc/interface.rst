@@ -355,7 +355,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field but 
      - RW
      - 13:0
      - 0x26AC (9,900)
-     - Window budget in ``core_clk`` cycles, 4,245 to 16,383. Every window ends within its copy of BUDGET cycles of its start (specification, section Window deadline)
+     - Window budget in ``core_clk`` cycles, 4,245 to 9,900. Every window ends within its copy of BUDGET cycles of its start (specification, section Window deadline)
    * - 0x7C
      - DEADLINE
      - RO
@@ -363,7 +363,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field but 
      - 0
      - Windows ended by the deadline
 
-A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 16,383 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244 or 16,384, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
+A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 9,900 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244, 9,901 or 16,383, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. The upper end is the 9,900 cycles that the budget guard plans every window to, at which a stream of open windows never falls behind. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
 
 STATUS bits 3 to 5, SKIPPED, REDUCED, DEADLINE, WINDOWS, LAST_TIME and MAX_TIME all take their new values at the end of the window, in the cycle two after its last mask is taken, so a read never sees one of them updated without the others. Bits 3 to 5 describe that window and hold until the next window ends. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bits 4 and 5 and counts in SKIPPED alone, never in REDUCED, CUT or DEADLINE. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window ended by the deadline sets bit 5, clears bit 3 and counts in DEADLINE, never in SKIPPED. It sets bit 4 and counts in REDUCED when it is reduced, and it can also count in CUT. A window that runs its whole ITER copy clears bits 3 and 4, and a window that the deadline does not end clears bit 5.
 
@@ -415,7 +415,7 @@ Where requests meet
      - The staging registers never reach BP by themselves. LOAD copies all 16 to the active priors at once, and the next window to start uses them.
    * - ITER written as 0 or above 4
      - Ignored, with SLVERR. ITER keeps its value.
-   * - BUDGET written with both strobes and a value below 4,245 or above 16,383
+   * - BUDGET written with both strobes and a value below 4,245 or above 9,900
      - Ignored, with SLVERR. BUDGET keeps its value.
    * - BUDGET written with only one of ``wstrb[0]`` and ``wstrb[1]`` set
      - Ignored, with OKAY. BUDGET keeps its value.

@@ -445,7 +445,7 @@ The eight lanes share one union-find engine, which serves one request at a time.
 Budget guard
 ============
 
-The sequencer keeps every window within its budget of 9,900 cycles, which is 11 rounds at 900 MHz, as long as ``corr_ready`` stays high. The budget guard decides first, and it decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count. The window deadline (section Window deadline) is the backstop. It counts real cycles and ends a window whose growth or peeling runs longer than the cost model predicted, so the bound on the real window time rests on the deadline and not on the cost model.
+The budget guard plans every window to 9,900 cycles, which is 11 rounds at 900 MHz and the highest value that BUDGET takes (section Window deadline), as long as ``corr_ready`` stays high. The guard decides first, and it decides twice. Before BP, the overload check takes the window's event count ``E`` and chooses how many BP iterations the window runs, or skips its decode. During growth, the growth check runs at every step after the probe and may cut growth. Both work on a fixed cost model, so the reference model reproduces every decision, and together they bound the model's cost of every window for every syndrome, every set of priors and every iteration count. The window deadline (section Window deadline) is the backstop. It counts real cycles and ends a window whose growth or peeling runs longer than the cost model predicted, so the bound on the real window time rests on the deadline and not on the cost model.
 
 Release 1.1 keeps this structure and changes three things, from the cycles measured on the RTL of release 1.0 (section Measured cycles). The constants are those of the measurements. The probe counts the edges one half-edge short of grown apart from those two short, because only the first kind can bring a new vertex. The next step's probe is no longer charged apart from its classify, because the two overlap. The files in ``rtl/`` stay those of release 1.0, from which its routed database is rebuilt, and the change is a patch in ``eco/guard/`` that the ECO applies to a copy. Release 1.0 cut about one window in six at a physical error rate of 0.3%, most of them at step 0, and release 1.1 cuts 4 of 400 and none at step 0 (section Outcomes at the target error rates).
 
@@ -732,7 +732,7 @@ Limits
 The deadline bounds the real window time within these limits:
 
 * Backpressure. Every cycle in which ``corr_valid`` is high and ``corr_ready`` is low adds one cycle to the window time. That is a condition of the interface, which neither the guard nor the deadline covers.
-* BUDGET. The bound is the window's copy of BUDGET, which is 9,900 after a register-port reset. A lower value ends more windows by the deadline, and no window runs longer than the value copied at its start (section Window deadline).
+* BUDGET. The bound is the window's copy of BUDGET, which takes values from 4,245 to 9,900 and is 9,900 after a register-port reset. A lower value ends more windows by the deadline, and no window runs longer than the value copied at its start (section Window deadline).
 
 The constants no longer limit the window time, but they decide how often the guard cuts, reduces or skips, and so how often the deadline has to act. They bound the cycles that run r07 measured, with no margin beyond rounding, and these structural costs lie well above them:
 
@@ -933,7 +933,7 @@ Let the window's growth start in cycle ``g``, with the timer at ``t_g``. The cyc
 * The deadline does not fire. The bitmap engine takes no request in the seed scan and is idle when the sweep begins, so every request comes before ``s``, ``D(s) = BUDGET - TAIL(C) - 2 b`` and ``t(s) < D(s)``. The window ends by ``t(s) + S(C, b) < BUDGET - TAIL(C) + 17 C + 7 = BUDGET``.
 * The window is skipped. It takes ``172 + C`` cycles, at most 194.
 
-The first case depends only on ``H``, the iterations run and ``C``, and is largest for a closing window of 22 rounds at four iterations, ``4,218 + 27 = 4,245`` cycles. BUDGET therefore takes values from 4,245 to 16,383 (interface specification, section Register port), and with any of them every window ends within BUDGET cycles of its start. At BUDGET 9,900 growth starts by cycle 4,218 and ``D`` starts at 9,519 or more, so the first case cannot occur. Every window, for every syndrome, every set of priors and every iteration count, then ends within 9,900 cycles of its start while ``corr_ready`` stays high. The bound uses none of the guard's constants.
+The first case depends only on ``H``, the iterations run and ``C``, and is largest for a closing window of 22 rounds at four iterations, ``4,218 + 27 = 4,245`` cycles. BUDGET therefore takes no value below 4,245. It takes none above 9,900 either, the budget that the guard plans to and the spacing of open windows, because a stream of open windows falls behind when its windows take longer (section Window and ingest). With any value from 4,245 to 9,900 (interface specification, section Register port) every window ends within BUDGET cycles of its start. At BUDGET 9,900 growth starts by cycle 4,218 and ``D`` starts at 9,519 or more, so the first case cannot occur. Every window, for every syndrome, every set of priors and every iteration count, then ends within 9,900 cycles of its start while ``corr_ready`` stays high. The bound uses none of the guard's constants.
 
 Memories after an abort
 -----------------------
