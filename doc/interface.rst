@@ -233,7 +233,7 @@ A round is transferred in a ``core_clk`` cycle in which ``syn_valid`` and ``syn_
 
 The tile forms each round's events from the difference to the previous round of the same shot. The first-round marker (bit 60) starts that difference from zero and does nothing else. A round with the last-round marker (bit 61) closes the window, and every round still held is decoded and committed. A round with both markers is a shot of one round. Rounds of a shot that ends without a last-round marker stay held and are decoded together with the rounds that follow.
 
-``syn_ready`` is low while the core is in reset, while the tile holds 22 rounds, and from a round with the last-round marker until the window that it closes has started to decode. At one round every 1 us the tile keeps up, so rounds at that rate are taken without a stall as long as every window finishes within its budget. Every cycle with ``syn_valid`` high and ``syn_ready`` low outside a core reset is counted in STALLS.
+``syn_ready`` is low while the core is in reset, while the tile holds 22 rounds, and from a round with the last-round marker until the window that it closes has started to decode. Within a shot the tile keeps up with one round every 1 us, so a stream of open windows at that rate is taken without a stall while ``corr_ready`` stays high. Between shots the stream can stall. A round offered after a last-round marker is taken only once the closing window has started to decode, and that window waits for the window that was decoding when the marker was taken. The stall ends within BUDGET + 2 cycles of the marker round, plus the cycles in which you hold ``corr_ready`` low. For example, when the next round after the one that triggers an open window carries the last-round marker and the next shot starts in the following round slot, its first round waits more than 1,400 cycles at three iterations (specification, section Window and ingest). Every cycle with ``syn_valid`` high and ``syn_ready`` low outside a core reset is counted in STALLS.
 
 Correction stream
 =================
@@ -242,9 +242,9 @@ A mask is transferred in a ``core_clk`` cycle in which ``corr_valid`` and ``corr
 
 Each window sends its masks in round order, one per committed round, and marks the last with ``corr_last``. A window of a running shot commits its 11 oldest rounds, and the window that a last-round marker closes commits every round that it holds. The tile therefore returns exactly one mask for every round of a shot that ends with a last-round marker, in the order of the rounds, unless a core reset intervenes. Every window ends within BUDGET cycles of its start, for every syndrome, every set of priors and every iteration count, as long as ``corr_ready`` stays high. BUDGET here is the copy that the window took at its start, 9,900 after a register-port reset, and a window ends two cycles after its last mask is taken (LAST_TIME). The cycles in which you hold ``corr_ready`` low add to the window's time. At 9,900 a stream of open windows at one round every 1 us never falls behind.
 
-A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps, or whose first growth step would add too many edges, can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The register port counts each kind in REDUCED, SKIPPED and CUT, and STATUS bits 3 and 4 mark a skipped or reduced last window. No STATUS bit marks a cut. A window cut at its first growth step has no grown edge and sends all-zero masks, like a skipped window, but counts only in CUT, so you should watch CUT as well as SKIPPED.
+A window with many events is decoded with fewer BP iterations than ITER holds, or not decoded at all, so that it still fits its budget. The specification gives the limits on the event count (section Budget guard). A window whose clusters grow for many steps, or whose first growth step would add too many edges, can also have its growth cut. Each of these decisions depends only on the window's syndrome, the active priors and its copy of ITER, never on timing at the ports, so a model of the tile can reproduce it. The exception is the CUT count of a window that the deadline ends, described below. The register port counts each kind in REDUCED, SKIPPED and CUT, and STATUS bits 3 and 4 mark a skipped or reduced last window. No STATUS bit marks a cut. A window cut at its first growth step has no grown edge and sends all-zero masks, like a skipped window, but counts only in CUT, so you should watch CUT as well as SKIPPED.
 
-A window whose growth or peeling still runs too long is ended by the window deadline (specification, section Window deadline). The deadline compares the window's real cycles with its copy of BUDGET, so it depends on the RTL's timing and a model cannot predict it. DEADLINE counts the windows that it ends and STATUS bit 5 marks the last one. At BUDGET 9,900 it is a backstop that is not expected to act at the target error rates.
+A window whose growth or peeling still runs too long is ended by the window deadline (specification, section Window deadline). The deadline compares the window's real cycles with its copy of BUDGET, so it depends on the RTL's timing and a model cannot predict it. In such a window a cut counts only when the guard answered it no later than the cycle after the deadline fired, so a model can say only that a cut is possible, where it cuts the window itself. DEADLINE counts the windows that it ends and STATUS bit 5 marks the last one. At BUDGET 9,900 it is a backstop that is not expected to act at the target error rates.
 
 .. list-table:: Windows that are not fully decoded
    :header-rows: 1
@@ -257,7 +257,7 @@ A window whose growth or peeling still runs too long is ended by the window dead
    * - Skipped decode
      - One all-zero mask for each committed round, in round order, the last with ``corr_last``, as for any window. No correction is carried into the next window, whose rounds are decoded as received. SKIPPED counts the window, and STATUS bit 3 is set.
    * - Ended by the deadline
-     - Exactly what a skipped decode sends, ``C`` all-zero masks in round order, the last with ``corr_last``, and no correction carried into the next window. No mask of the window is offered before the deadline fires. DEADLINE counts the window, not SKIPPED, and STATUS bit 5 is set. The window also counts in REDUCED when it ran fewer iterations, and in CUT when the guard cut its growth before the deadline fired.
+     - Exactly what a skipped decode sends, ``C`` all-zero masks in round order, the last with ``corr_last``, and no correction carried into the next window. No mask of the window is offered before the deadline fires. DEADLINE counts the window, not SKIPPED, and STATUS bit 5 is set. The window also counts in REDUCED when it ran fewer iterations, and in CUT when the guard cut its growth no later than the cycle after the deadline fired.
 
 A skipped window leaves its errors uncorrected in your Pauli frame. Such a window holds more than 176 events, far beyond what the code corrects, so you should treat its shot as failed. A window ended by the deadline leaves its errors uncorrected too, and you should treat its shot as failed as well.
 
@@ -369,7 +369,7 @@ STATUS bits 3 to 5, SKIPPED, REDUCED, DEADLINE, WINDOWS, LAST_TIME and MAX_TIME 
 
 WINDOWS, CUT, STALLS, SKIPPED, REDUCED and DEADLINE wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors, ITER and BUDGET belong to the register port, so only a register-port reset restores them.
 
-The sequencer copies the active priors, ITER and BUDGET in the cycle in which a window's decode starts, and the window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
+The sequencer copies the active priors, ITER and BUDGET at the end of a window's start cycle ``c0``, the cycle in which it takes the pending window, one cycle before the window's decode starts. The window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
 
 Resets
 ======

@@ -41,7 +41,7 @@ Data flows from the north edge to the south edge through the units below. SRAMs,
      - 6,000
    * - Union-find
      - ``ufd_uf``, ``ufd_uf_xbar``
-     - One engine for find with path compression, union by size and list stamps, crossbar from eight lanes to four bank ports
+     - One engine for find with path compression, union by size with B always the root, and list stamps, crossbar from eight lanes to four bank ports
      - 7,000
    * - Peeling
      - ``ufd_peel``
@@ -380,6 +380,8 @@ The ingest holds the commit-boundary flips of an open window (section Peeling an
 
 After a last-round marker the ingest accepts nothing until that window's decode starts. It also accepts nothing while all 22 slots are held. In both cases ``syn_ready`` is low. Cycles with ``syn_valid`` high and ``syn_ready`` low outside a core reset are counted as stall cycles. A closing window therefore waits for the engine while the stream stalls, and no round is lost.
 
+The ingest takes a round again from cycle ``c0 + 2`` of the closing window, the cycle after ``decode_start``. That window starts when the window then decoding ends. No other window can be pending, because an open window is pending only while the ingest holds 22 rounds, and the ingest takes no round then. The window then decoding started before the marker round was taken, so the stall ends within that window's BUDGET + 2 cycles of that round, plus the cycles in which ``corr_ready`` was held low. A stream of open windows never meets this stall, but a shot that follows a last-round marker can. For example, the 22nd held round of a shot triggers an open window at ``T``, the next round carries the last-round marker, and the next shot starts in the following round slot, at ``T + 1,800``. Its first round waits until the open window ends, which at three iterations run is more than 1,400 cycles, because that window's growth alone starts 3,208 cycles after its start.
+
 Belief propagation
 ==================
 
@@ -433,7 +435,7 @@ Growth ends normally when a step has no active entry, and it ends cut when the g
 Union and find
 --------------
 
-A find follows parent pointers to the root, one hop a cycle. A hop is a vertex-bank read, a 4:1 bank select by the vertex's bank bits, an 11-bit compare with the record's parent, and the next-address select. Path compression then points every visited vertex at the root. Union by size makes the larger set's root the new root, and on equal sizes the root with the lower index wins. The new root's size is the sum, its parity the XOR and its bounded flag the OR of both roots, so a union with B's set always makes the set bounded. Union by size keeps every find within 11 hops.
+A find follows parent pointers to the root, one hop a cycle. A hop is a vertex-bank read, a 4:1 bank select by the vertex's bank bits, an 11-bit compare with the record's parent, and the next-address select. Path compression then points every visited vertex at the root. A union links the root that loses under the one that wins. B wins every union that it takes part in, whatever the sizes, so it is always the root of its set. In every other union the larger set's root wins, and on equal sizes the root with the lower index. The new root's size is the sum, its parity the XOR and its bounded flag the OR of both roots, so a union with B's set always makes the set bounded. Section Limits gives the depth of a find path that this rule allows.
 
 Lanes and banks
 ---------------
@@ -449,7 +451,7 @@ The budget guard plans every window to 9,900 cycles, which is 11 rounds at 900 M
 
 Release 1.1 keeps this structure and changes three things, from the cycles measured on the RTL of release 1.0 (section Measured cycles). The constants are those of the measurements. The probe counts the edges one half-edge short of grown apart from those two short, because only the first kind can bring a new vertex. The next step's probe is no longer charged apart from its classify, because the two overlap. The files in ``rtl/`` stay those of release 1.0, from which its routed database is rebuilt, and the change is a patch in ``eco/guard/`` that the ECO applies to a copy. Release 1.0 cut about one window in six at a physical error rate of 0.3%, most of them at step 0, and release 1.1 cuts 4 of 400 and none at step 0 (section Outcomes at the target error rates).
 
-Release 1.2 leaves the guard exactly as release 1.1 has it, so its decisions and outcomes do not move, and adds the window deadline, the register BUDGET that sets it and the counter DEADLINE. Its change is a second set of patches in ``eco/deadline/``, made against the sources as ``eco/guard/`` leaves them and applied after those, so the files and patches of releases 1.0 and 1.1 stay as they are. The guard's constants are bounds of the cycles that run r07 measured. They do not bound the structural worst cases that r07 names, a find path as deep as union by size allows and a growth step whose edge reads meet in one bank (section Limits), so from release 1.2 on they decide only the guard's outcomes.
+Release 1.2 leaves the guard exactly as release 1.1 has it, so its decisions and outcomes do not move, and adds the window deadline, the register BUDGET that sets it and the counter DEADLINE. Its change is a second set of patches in ``eco/deadline/``, made against the sources as ``eco/guard/`` leaves them and applied after those, so the files and patches of releases 1.0 and 1.1 stay as they are. The guard's constants are bounds of the cycles that run r07 measured. They do not bound the structural worst cases that r07 names, a find path as deep as the union rule allows and a growth step whose edge reads meet in one bank (section Limits), so from release 1.2 on they decide only the guard's outcomes.
 
 Cost model
 ----------
@@ -554,7 +556,7 @@ A cycle trace bound into the testbench (``scripts/cycle_trace.sh``) records ever
      - 403 + 20 ``Q`` + 20 ``C``
      - ``RESERVE + PEEL0 + PEEL1 Q + SWEEP1 C``, 460 + 20 ``Q`` + 20 ``C``
    * - Skipped window
-     - 171 + ``C``
+     - 172 + ``C`` window time, 171 + ``C`` from the ``decode_start`` cycle, from which run r07 counted it
      - ``166 + PEEL0 + SWEEP1 C``
    * - Scan into ``L(0)``
      - 167 cycles and one for each stall of two further events in a row, at most 213
@@ -736,11 +738,11 @@ The deadline bounds the real window time within these limits:
 
 The constants no longer limit the window time, but they decide how often the guard cuts, reduces or skips, and so how often the deadline has to act. They bound the cycles that run r07 measured, with no margin beyond rounding, and these structural costs lie well above them:
 
-* Find depth. A find costs ``2 + 3d`` cycles for a path of depth ``d`` (run r07). Union by size keeps ``d`` within 10 in a set without B. B wins every union whatever the sizes, so a set linked under B gains one more level and ``d`` can reach 11. A find can thus take about 35 cycles, where ``K1`` charges 5 an entry.
+* Find depth. A find costs ``2 + 3d`` cycles for a path of depth ``d`` (run r07). Only a root gains children, and in a union without B a vertex gains a level only when its root is linked under a root whose set is at least as large, so a set of ``s`` vertices without B has depth at most ``floor(log2 s)``. B is always the root of its set. A set linked under B adds one level to its own paths, and none of its vertices gains children afterwards, because only a root does. Path compression only shortens paths. Every vertex of a set other than B is a clustered vertex, because each union stamps both ends of its edge. Every admitted check has ``Q + g1 <= 442`` (section Growth check), so no set holds more than 442 vertices besides B, and ``d`` is at most 8 in a set without B and at most 9 in a set with B. A find therefore takes at most 29 cycles, where ``K1`` charges 5 an entry. Without the guard's limit on ``Q`` the 1,320 detectors would allow depths of 10 and 11.
 * Bank conflicts in growth. Each edge bank carries one read-modify-write every two cycles, so a step whose lanes read their edge words from one bank runs at two cycles a word, 24 cycles for an entry with twelve edges, where ``K2`` charges 5 an active entry and ``K3`` 7 a grown edge. The twelve words of one entry never share one bank, because its plus slots in arrays 0 to 3 lie in four different banks, and at most four of its words share a bank. The case therefore needs several entries in the lanes at once whose words meet in one bank.
-* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take 257 cycles. The slack of ``K1`` at step 0, about 0.8 cycles an entry, covers the excess.
+* The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take ``167 + 28 x 3 + 2 = 253`` cycles. The slack of ``K1`` at step 0, about 0.8 cycles an entry, covers the excess.
 
-A window that meets one of these costs is cut later than the model's cost says, or is ended by the deadline. The bench must build a find path of the greatest depth and a growth step whose edge reads meet in one bank, and check those windows against the bounds of section Window deadline.
+A window that meets one of these costs is cut later than the model's cost says, or is ended by the deadline. The deadline, not the depth bound or the bank bound, bounds its window time, so these costs decide only how often the deadline acts. The bench must build a growth step whose edge reads meet in one bank, and a window whose clusters merge in pairs of equal size to reach as deep a find path as syndromes allow. It reports the deepest find of that window and checks both windows against the bounds of section Window deadline. Syndromes cannot force a path of depth 9. The order of the unions in a step depends on the lanes, the crossbar and the engine's rotation, and the finds of every classify compress the paths built so far. No test forces that depth, and the bench record gives the depth that was reached.
 
 Window deadline
 ===============
@@ -750,7 +752,7 @@ The deadline ends a window whose growth or peeling runs so long that its sweep a
 Rule
 ----
 
-The window timer ``t`` reads ``k`` in cycle ``c0 + k`` of a window started in cycle ``c0``, because it loads 1 at the end of the start cycle. In cycle ``c0`` the sequencer copies BUDGET together with ITER (interface specification, section Register port). In the next cycle, in which ``decode_start`` is high, it loads the threshold
+The window timer ``t`` reads ``k`` in cycle ``c0 + k`` of a window started in cycle ``c0``, because it loads 1 at the end of the start cycle. The sequencer copies BUDGET together with ITER and the active priors at the end of the start cycle ``c0``, in which it takes the pending window (interface specification, section Register port). At the end of the next cycle, ``c0 + 1``, in which ``decode_start`` is high, it loads the threshold
 
 ``D = BUDGET - TAIL(C)``
 
@@ -795,7 +797,7 @@ Window ended by the deadline
 
 A window that the deadline ends sends exactly what a skipped window sends, ``C`` masks of all zeros in round order, the last with ``corr_last``, and no commit-boundary flips, so the next window's round 0 is decoded as received. No mask of the window is offered before the deadline fires, because it can fire no later than the sweep's first cycle and a sweep hands over its first mask only after a round of word reads. A sweep that begins in the fire cycle is aborted before its first hand-over.
 
-The window counts in DEADLINE, not in SKIPPED, sets STATUS bit 5 and clears bit 3. The overload check decides before growth whether it is reduced, so it counts in REDUCED and sets bit 4 exactly when the model says. It counts in CUT when the guard answered a cut in cycle ``f + 1`` or earlier, and it cannot count in CUT otherwise, so the model can only say whether a cut is possible. The interface specification describes the registers (section Register port).
+The window counts in DEADLINE, not in SKIPPED, sets STATUS bit 5 and clears bit 3. The overload check decides before growth whether it is reduced, so it counts in REDUCED and sets bit 4 exactly when the model says. It counts in CUT exactly when the guard answered a cut in cycle ``f + 1`` or earlier, because the abort clears the check pipeline at the end of that cycle. Which of those windows count depends on ``f``, which the model cannot know. The guard's decisions up to ``f + 1`` are those of the model, so a CUT increment in a window ended by the deadline is allowed only where the model cuts that window, and the window may also end without one. The interface specification describes the registers (section Register port).
 
 Cycle bounds
 ------------
@@ -835,11 +837,11 @@ The abort path ``Z(C)`` runs from the fire cycle ``f`` to the window's end:
 
 So ``Z(C) = C + 5`` exactly.
 
-The normal sweep ``S(C, b)`` runs from the cycle ``s`` in which the sweep begins to the window's end, where ``b`` counts the window's bitmap set requests. The sweep reads the ``W(C)`` bitmap words that hold bits of the committed rounds, array by array and round by round. The first bit of arrays 0 to 5 lies at bit 0, 8, 16, 24, 0 and 8 of its word, and with that offset ``o``
+The normal sweep ``S(C, b)`` runs from the cycle ``s`` in which the sweep begins to the window's end, where ``b`` counts the window's bitmap set requests. The sweep forms the masks round by round, and in each round it reads arrays 0 to 5 in turn, up to the word that holds the round's last bit in that array. Each array keeps its own word pointer from round to round, so every word is read once for each array with committed bits in it. A word that holds the end of round ``t`` and the start of round ``t + 1`` is read in round ``t``, and its bits of round ``t + 1`` are consumed then into the next round's mask, which the sweep forms beside the current one. The read masks off the bits of the other array in a word at the seam of two arrays (words 41, 82, 123 and 206) and the bits beyond the committed rounds, so each set bit is consumed exactly once. The first bit of arrays 0 to 5 lies at bit 0, 8, 16, 24, 0 and 8 of its word, and with that offset ``o`` the reads number
 
 ``W(C) = sum over the six arrays of (floor((o + 60 C - 1) / 32) + 1)``
 
-which is 16 for one round, 128 for 11 and 252 for 22, and at most ``12 C + 4`` for every ``C`` from 1 to 22.
+which is 16 for one round, 128 for 11 and 252 for 22, and at most ``12 C + 4`` for every ``C`` from 1 to 22. A seam word is counted once for each of its arrays.
 
 .. list-table:: Terms of the sweep
    :header-rows: 1
@@ -882,7 +884,7 @@ does so. Growth starts in cycle ``c0 + t_g`` with
 
 ``t_g(H, n) = 178 + max(n, 2) P``
 
-for ``n`` iterations run and the pass length ``P`` of ``H`` rounds (section Belief propagation). The snapshot signals done in cycle ``c0 + 168``, BP starts in the next cycle and signals done ``max(n, 2) P + 8`` cycles later, and growth starts in the cycle after that. Run r07 measured this growth start in every window. A skipped window's peeling starts in cycle ``c0 + 169`` and its sweep takes ``C + 3`` cycles, so the window takes ``172 + C`` cycles.
+for ``n`` iterations run and the pass length ``P`` of ``H`` rounds (section Belief propagation). The snapshot's last bank write and ``snap_done`` fall in cycle ``c0 + 168``, and the overload check decides in that cycle, loading the skip flag and the iteration count at its end. BP starts in the next cycle and signals done ``max(n, 2) P + 8`` cycles later, and growth starts in the cycle after that. Run r07 measured this growth start in every window. In a skipped window ``peel_start`` is high in cycle ``c0 + 169`` instead of ``bp_start``, and the sweep begins in that cycle. The last mask is taken in cycle ``c0 + 170 + C`` and the window ends in cycle ``c0 + 172 + C``, so it takes ``172 + C`` cycles. Run r07 measured exactly ``171 + C`` cycles from the ``decode_start`` cycle to the window's end in every skipped window, which is this time less the start cycle.
 
 .. list-table:: Bounds for one, 11 and 22 committed rounds
    :header-rows: 1
@@ -971,9 +973,10 @@ The bench checks these properties on the RTL, and ``make formal`` proves them wh
 * No mask is offered in a window before its deadline fires.
 * A window ended by the deadline sends ``C`` zero masks, the last marked, and raises no flip.
 * A window whose sweep begins ends within ``S(C, b)`` cycles of that begin.
-* Every window ends within its copy of BUDGET.
+* Every window ends within its copy of BUDGET, not counting cycles with ``corr_valid`` high and ``corr_ready`` low.
+* A window ended by the deadline counts in REDUCED exactly when the model reduces it, and in CUT only where the model cuts it.
 
-The reference model cannot predict real cycles. It takes the deadline's outcome from what the RTL reports, DEADLINE and STATUS bit 5, gives such a window ``C`` zero masks and no flips, and leaves the output of every other window as release 1.1 gives it. It also gives ``W(C)``, ``Z(C)``, ``S(C, b)``, ``TAIL(C)``, ``t_g(H, n)``, the skipped window's time and the window's set requests ``b``, so that the bench can check times. A bench run with BUDGET lowered through the register port must end windows by the deadline and check each such window's time and masks, and directed cases must reach the structural worst cases of section Limits.
+The reference model cannot predict real cycles. It takes the deadline's outcome from what the RTL reports, DEADLINE and STATUS bit 5, gives such a window ``C`` zero masks and no flips, and leaves the output of every other window as release 1.1 gives it. It also gives ``W(C)``, ``Z(C)``, ``S(C, b)``, ``TAIL(C)``, ``t_g(H, n)``, the skipped window's time and the window's set requests ``b``, so that the bench can check times. A bench run with BUDGET lowered through the register port must end windows by the deadline and check each such window's time and masks, and directed cases must build the bank conflict and the deepest find path of section Limits.
 
 Peeling and masks
 =================
@@ -1019,7 +1022,7 @@ Window schedule
      - data dependent
      - Forest and peeling, then the sweep and 11 masks
 
-With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles, so growth starts in cycle ``c0 + 3,208``, which is ``t_g(22, 3)`` (section Window deadline). From then until the first cycle of the sweep the deadline is armed. A window that it ends spends two cycles in the abort and then ``C + 3`` cycles on its zero masks. The overload check (section Budget guard) is decided in the cycle after the snapshot's last write, in which BP is started unless the decode is skipped, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
+With a cycle at each of the two hand-overs, the part before growth is 3,207 cycles, so growth starts in cycle ``c0 + 3,208``, which is ``t_g(22, 3)`` (section Window deadline). From then until the first cycle of the sweep the deadline is armed. A window that it ends spends two cycles in the abort and then ``C + 3`` cycles on its zero masks. The overload check (section Budget guard) is decided in cycle ``c0 + 168``, the cycle of the snapshot's last bank write and of ``snap_done``, and BP starts in the next cycle unless the decode is skipped, so BP starts in the same cycle whether or not the iteration count is lowered, and BP then runs the lowered count. The guard sets aside its fixed terms (``RESERVE``, ``PEEL0`` and ``SWEEP1 C``, 680 cycles for 11 committed rounds) from what ``F`` leaves, and the rest is shared by the growth steps and ``PEEL1`` a clustered vertex.
 
 .. list-table:: Fixed cost and what the guard leaves, open window of 22 rounds
    :header-rows: 1
@@ -1051,7 +1054,7 @@ With a cycle at each of the two hand-overs, the part before growth is 3,207 cycl
      - 4,844
      - 54
 
-A skipped window has only two phases. The snapshot takes its 167 cycles, and the peeling unit then sends the ``C`` zero masks, so the window takes ``172 + C`` cycles. BP, growth and the bitmap clear do not run, and the deadline is never armed.
+A skipped window has only two phases. The snapshot takes its 167 cycles, ``peel_start`` is high in cycle ``c0 + 169``, and the peeling unit then sends the ``C`` zero masks, so the window takes ``172 + C`` cycles. BP, growth and the bitmap clear do not run, and the deadline is never armed.
 
 A closing window scales with the rounds it holds. Its snapshot takes as long as any other, but BP runs only ``G`` groups and the sweep covers ``C`` rounds. Rounds arrive every 900 cycles, so the next open window is triggered 9,900 cycles after the previous one, and a window that takes its whole budget ends in the cycle in which the next one can start (section Window and ingest).
 
@@ -1105,7 +1108,7 @@ Three root gates sit right after the clock root, and a fourth gate on ``axi_clk`
      - ``ufd_bp`` and the message banks
    * - ``backend_gate``
      - ``core_clk``
-     - ``en_backend``, set with ``decode_start`` and cleared when the last mask of the window is accepted, or ``core_rst``
+     - ``en_backend``, set by the edge that raises ``decode_start``, or ``core_rst``. The edge at the end of the window's last cycle ``c1 + 2`` clears it unless the next window is taken in that cycle. That edge still passes the gate and is the last that the branch receives, and it loads the window counters, STATUS bits 3 to 5, LAST_TIME and MAX_TIME
      - Growth, union-find, peeling, the edge, vertex, list and bitmap macros, and the sequencer's guard registers, window and cut counters and window times
    * - ``config_gate``
      - ``axi_clk``
