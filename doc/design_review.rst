@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. A check marked planned has not been made yet.
 
@@ -260,3 +260,43 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - None in the RTL. A case that places a check within 28 cycles under the budget, built like the budget-edge shots of run burst, is still to be written.
      - Open. The ECO's sign-off run at commit 2ba60a9 caught 27 of 30 mutants and 18 of 20 in control logic, above the bars of 26 and 14
+   * - F1
+     - BUDGET took values up to 16,383 with OKAY while the guard plans every window to 9,900. At BUDGET 16,383 an open window admitted at a model cost near 9,900 whose growth steps meet bank conflicts has ``D = 16,383 - 194 = 16,189`` and can end at cycle 16,383 with ``corr_ready`` high, so rounds pile up. The interface's promise of no stall and the guard's "budget of 9,900" no longer held.
+     - Major
+     - BUDGET takes 4,245 to 9,900, and a write outside that range leaves it unchanged and gets SLVERR. The guard's text says that it plans to 9,900, the highest BUDGET.
+     - Model test ``test_budget_register`` (writes of 9,901 and 16,383 refused, passes, and fails with the old upper end). Register writes at the ends of the range in a bench run, planned
+   * - F2
+     - The find depth of Limits could not occur. Every admitted check has ``Q + g1 <= 442``, so no set holds 512 vertices besides B, and the depth is at most 8 without B and 9 with B (a find of 29 cycles, not 35). Section Union and find gave a size rule with ties to the lower index, which B (1,320) would lose, while Limits said that B wins every union.
+     - Moderate
+     - Both sections state the RTL's rule (``ufd_uf``): B wins every union it takes part in, otherwise the larger set's root, and on equal sizes the lower index. Limits derives the depths 8 and 9 from that rule and the guard's cap, and says that the deadline bounds the window time whatever the depth. Union order is free and classify compresses paths, so syndromes cannot force depth 9. No formal property or forced-state test of that depth is planned.
+     - Bench run worst, planned: clusters that merge in pairs of equal size, reporting the deepest find reached
+   * - F3
+     - The interface promised no stall at one round every 1 us. A shot of 23 rounds followed by a shot in the next slot stalls: the 23rd round's marker leaves a closing window pending, and the ingest takes nothing until it starts, so the next shot's first round waits for the open window before it, at least 1,728 cycles at ITER 3.
+     - Moderate
+     - The promise covers a stream of open windows. Both documents state the stall after a last-round marker and bound it by BUDGET + 2 cycles of the marker round, plus backpressure cycles (section Window and ingest).
+     - A case of back-to-back shots whose stall is checked against the bound, in bench run deadline, planned
+   * - F4
+     - The sweep's reads were not defined. Read round by round with one held word, a word holding the end of round ``t`` and the start of ``t + 1`` would be read twice, 180 reads for ``C = 11`` and a sweep of 410 cycles for ``C = 22``, above ``TAIL(22) = 381``.
+     - Minor
+     - The text now says what the RTL (``ufd_peel``) does. Each array keeps its own word pointer, so every word is read once for each array with committed bits in it, bits of the next round go to the next round's mask, and bits of another array or beyond the committed rounds are masked off at the read. ``W(C)`` counts those reads.
+     - Model test ``test_deadline_bounds`` (``W(C)`` of 16, 128 and 252). The sweep bound assertion in bench run deadline, planned
+   * - F5
+     - The skipped window's time was given as ``171 + C`` (Measured cycles) and ``172 + C`` (Cycle bounds, Window schedule), and the overload decision's cycle, said to follow the snapshot's last write, implied ``173 + C``.
+     - Minor
+     - The snapshot's last bank write, ``snap_done`` and the overload decision fall in ``c0 + 168``, and ``peel_start`` is high in ``c0 + 169``, so the window takes ``172 + C``. Run r07 counted ``171 + C`` from the ``decode_start`` cycle, and the measured row now says so.
+     - Model test ``test_deadline_bounds`` (skipped times 173, 183 and 194), the cycle trace of run r07
+   * - F6
+     - CUT in a deadline window was stated two ways ("before the deadline fired" and "in cycle ``f + 1`` or earlier"). The interface said that a model can reproduce every guard decision, which does not hold for CUT in a deadline window, and the check that every window ends within BUDGET left out backpressure.
+     - Minor
+     - Both documents use the ``f + 1`` wording. The bench allows a CUT increment in a deadline window only where the model cuts it. The interface names that exception, and the BUDGET check leaves out cycles with ``corr_valid`` high and ``corr_ready`` low.
+     - Model test ``test_deadline_window`` (CUT range). The CUT rule in bench run deadline, planned
+   * - F7
+     - The back-end gate's enable was said to clear when the last mask is taken (``c1``), but DEADLINE, the flags, LAST_TIME and STATUS take new values in ``c1 + 2`` on that branch.
+     - Minor
+     - ``en_backend`` is cleared by the edge at the end of ``c1 + 2`` unless the next window is taken then. That edge still passes the gate, is the last the branch receives, and loads the counters (``ufd_ctrl``).
+     - DEADLINE, STATUS and LAST_TIME read after a deadline window in bench run deadline, planned
+   * - F8
+     - Limits gave 257 cycles for a scan of 230 events, where ``167 + 28 x 3 + 2 = 253``. The specification put the copy of BUDGET and ITER in ``c0`` and the interface in the cycle in which decode starts, which is ``c0 + 1``.
+     - Minor
+     - The text says 253 cycles. Both documents say that the copy is taken at the end of ``c0``, one cycle before decode starts (``ufd_ctrl``).
+     - A BUDGET write just before a window's start in bench run deadline, planned
