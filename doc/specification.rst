@@ -756,7 +756,7 @@ The window timer ``t`` reads ``k`` in cycle ``c0 + k`` of a window started in cy
 
 ``D = BUDGET - TAIL(C)``
 
-with the window's copy of BUDGET and its committed rounds ``C``. From then on ``D`` falls by ``SWC = 2`` in the cycle after each set request of the peeling unit's bitmap engine, which is each cycle in which the engine leaves its idle state to set a bit. ``D`` is held at 0 rather than falling below it.
+with the window's copy of BUDGET and its committed rounds ``C``. From then on ``D`` falls by ``SWC = 2`` for each set request of the peeling unit's bitmap engine, which is each cycle in which the engine leaves its idle state to set a bit. The fall is taken at the end of the next cycle, the engine's read cycle, so ``D`` reads lower from the second cycle after the request. A set takes four cycles and the sweep begins only with the engine idle, so every fall is in before the sweep begins. ``D`` is held at 0 rather than falling below it.
 
 The deadline fires in the first cycle ``f`` in which all of these hold:
 
