@@ -26,26 +26,64 @@ signature = $(or $(shell bash scripts/signature.sh $(SIGNATURE_DIR)/$(1).txt $(3
 # drop the output of a step that fails
 .DELETE_ON_ERROR:
 
-# functional ECO on the routed release
+# functional ECOs on the routed release
 # The ECO's patches apply to a copy of the sources under build/, so the
 # release's files stay as they are and make still rebuilds its database.
-ECO_NAME      ?= guard
+# Each ECO lands on the routed database of its base, the release for guard
+# (release 1.1) and guard for deadline (release 1.2), and its copy takes the
+# patches of every folder in its list, in order. An ECO with override gates
+# patches a register whose new input is "X ? constant : old input" with one
+# gate instead of a copied cone. An ECO with scan brings its added registers,
+# and the plain flops of its base, into the scan chains, and recovers
+# thresholds on the cells that the ECOs added.
+ECO_NAME ?= guard
+
+guard_BASE          :=
+guard_PATCH_DIRS    ?= eco/guard
+guard_CONFIG        := signoff/ufd_tile_eco.toml
+guard_OVERRIDE      := no
+guard_SCAN          := no
+guard_SIGNOFF_DIR   := build/signoff-eco
+guard_MEASURE_DIR   := build/measure-eco
+
+deadline_BASE        := guard
+deadline_PATCH_DIRS  ?= eco/guard eco/deadline
+deadline_CONFIG      := signoff/ufd_tile_eco_deadline.toml
+deadline_OVERRIDE    := yes
+deadline_SCAN        := yes
+deadline_SIGNOFF_DIR := build/signoff-deadline
+deadline_MEASURE_DIR := build/measure-deadline
+
+ECO_BASE        := $($(ECO_NAME)_BASE)
+ECO_PATCH_DIRS  := $($(ECO_NAME)_PATCH_DIRS)
+ECO_CONFIG      := $($(ECO_NAME)_CONFIG)
+ECO_OVERRIDE    := $($(ECO_NAME)_OVERRIDE)
+ECO_SCAN        := $($(ECO_NAME)_SCAN)
+ECO_SIGNOFF_DIR := $($(ECO_NAME)_SIGNOFF_DIR)
+ECO_MEASURE_DIR := $($(ECO_NAME)_MEASURE_DIR)
 ECO_DIR       := eco/$(ECO_NAME)
 ECO_BUILD     := build/eco/$(ECO_NAME)
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_FLOW      := $(ECO_BUILD)/flow
 ECO_SYNTH_NET := $(ECO_BUILD)/synth/ufd_tile.synth.v
-ECO_PATCHES   := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES   := $(foreach dir,$(ECO_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
 ECO_SOURCES   := design.json $(sort $(shell find rtl model tb tests -type f ! -name '*.pyc'))
-ECO_CONFIG    := signoff/ufd_tile_eco.toml
+
+# the base's routed database and netlists
+ECO_BASE_FLOW      = $(if $(ECO_BASE),build/eco/$(ECO_BASE)/flow,$(FLOW_DIR))
+ECO_BASE_SYNTH_NET = $(if $(ECO_BASE),build/eco/$(ECO_BASE)/synth/ufd_tile.synth.v,$(SYNTH_NET))
+ECO_SCAN_CHAINS    = $(if $(filter yes,$(ECO_SCAN)),$(ECO_FLOW)/scan_chains.txt,$(FLOW_DIR)/scan_chains.txt)
+ifeq ($(ECO_CONFIG),)
+  $(error ECO_NAME $(ECO_NAME) is not in the Makefile's table of ECOs)
+endif
 eco_signature = $(or $(shell bash scripts/signature.sh $(ECO_BUILD)/signatures/$(1).txt $(3) -- $(2)),$(ECO_BUILD)/signatures/$(1).missing)
 
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: all cases model-test bench formal function early image ci signoff measure handoff clean \
-  eco eco-config eco-config-check signoff-eco eco-checks handoff-eco
+.PHONY: all cases model-test bench formal function early image ci signoff signoff-1v0 signoff-1v1 \
+  measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco
 
 all: place
 
@@ -86,20 +124,30 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb $(call signature,image,scripts/la
 # placement, floorplan check, equivalence of the placed netlist, early sign-off
 ci: model-test formal function place floorplan-check equiv-place early
 
-# whole sign-off: every stage to GDS, the own simulation checks, the sign-off
-# command, then the own measurements of the targets that it does not take
-signoff: ci gds reset-xcheck bench-4state scan-shift
+# sign-off of release 1.2
+# Releases 1.0 and 1.1 are rebuilt as the base databases, without their
+# sign-offs, and release 1.2 is then signed off with its own checks.
+signoff: gds eco-deadline
+	$(MAKE) signoff-eco ECO_NAME=deadline
+
+# sign-off of release 1.0: every stage to GDS, the own simulation checks,
+# the sign-off command, then the own measurements of the targets that it
+# does not take
+signoff-1v0: ci gds reset-xcheck bench-4state scan-shift
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-# whole sign-off of the ECO's database, after the release's, then the own
-# checks of the patched copy
+# sign-off of release 1.1 after release 1.0's
+signoff-1v1: signoff-1v0
+	$(MAKE) signoff-eco ECO_NAME=guard
+
+# whole sign-off of an ECO's database, then the own checks of the patched
+# copy
 signoff-eco: eco
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
@@ -111,11 +159,12 @@ eco-checks: eco
 	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(ECO_SRC)/rtl RESET_XCHECK_DIR=$(ECO_BUILD)/checks/reset_xcheck || status=1; \
 	$(MAKE) bench-4state BENCH_DESIGN=$(ECO_BUILD)/design.json BENCH_INTERNAL=$(ECO_SRC)/tb/ufd_tile_tb_internal.sv \
 	  BENCH_4STATE_DIR=$(ECO_BUILD)/checks/bench-4state || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_FLOW)/final.v SCAN_DIR=$(ECO_BUILD)/checks/scan_shift || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
+	  SCAN_DIR=$(ECO_BUILD)/checks/scan_shift || status=1; \
 	python3 scripts/guard_outcomes.py --design $(ECO_BUILD)/design.json --internal $(ECO_SRC)/tb/ufd_tile_tb_internal.sv \
 	  --out $(ECO_BUILD)/checks/guard_outcomes || status=1; \
 	python3 scripts/measure_targets.py --flow $(ECO_FLOW) --floorplan $(FLOW_DIR)/1_floorplan.def \
-	  --layout $(ECO_FLOW)/final.def --out build/measure-eco || status=1; \
+	  --layout $(ECO_FLOW)/final.def --out $(ECO_MEASURE_DIR) || status=1; \
 	exit $$status
 
 # target figures that sign-off does not measure, on the newest layout stage
@@ -129,8 +178,9 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# HANDOFF_FLOW_DIR names another routed design, such as an ECO's.
-HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
+# The views are those of release 1.2. HANDOFF_FLOW_DIR names another routed
+# design, such as the release's build/flow.
+HANDOFF_FLOW_DIR ?= build/eco/deadline/flow
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -144,7 +194,7 @@ HANDOFF_SESSION = openroad -exit -no_init -threads 4
 
 handoff:
 	@for input in final.def final.gds; do \
-	  test -s $(HANDOFF_FLOW_DIR)/$$input || { echo "handoff: $(HANDOFF_FLOW_DIR)/$$input is missing, run make gds first"; exit 1; }; \
+	  test -s $(HANDOFF_FLOW_DIR)/$$input || { echo "handoff: $(HANDOFF_FLOW_DIR)/$$input is missing, build that layout first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: copying the layout and the model constraints"
@@ -183,24 +233,26 @@ handoff:
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
 
-# views of the ECO's database, in a folder of their own
+# views of release 1.1's database, in a folder of their own
 handoff-eco:
-	$(MAKE) handoff HANDOFF_FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=build/handoff-eco
+	$(MAKE) handoff HANDOFF_FLOW_DIR=build/eco/guard/flow HANDOFF_DIR=build/handoff-eco
 
 # patched copy of the sources
 # A patch that needs fuzz or an offset stops the copy, since every patch is
-# made against the release's files. The bench opens its cases by a path
-# from the project's root, where sign-off runs it, so the copy's bench is
-# pointed at the copy's cases.
+# made against the files that the patches before it leave. The bench opens
+# its cases by a path from the project's root, where sign-off runs it, so
+# the copy's bench is pointed at the copy's cases.
 $(ECO_SRC)/.patched: $(call eco_signature,src,$(ECO_SOURCES) $(ECO_PATCHES))
-	@test -n "$(ECO_PATCHES)" || { echo "eco: $(ECO_DIR) holds no patch"; exit 1; }
+	@for dir in $(ECO_PATCH_DIRS); do \
+	  ls $$dir/*.patch > /dev/null 2>&1 || { echo "eco: $$dir holds no patch"; exit 1; }; \
+	done
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(abspath $(ECO_PATCHES)); do \
 	  echo "eco: applying $$patch"; \
-	  log=$(ECO_BUILD)/$$(basename $$patch .patch).log; \
+	  log=$(ECO_BUILD)/$$(basename $$(dirname $$patch))-$$(basename $$patch .patch).log; \
 	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(ECO_SRC) \
-	    -i $(CURDIR)/$$patch > $$log 2>&1 || { cat $$log; echo "eco: $$patch does not apply"; exit 1; }; \
+	    -i $$patch > $$log 2>&1 || { cat $$log; echo "eco: $$patch does not apply"; exit 1; }; \
 	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "eco: $$patch applies only with fuzz or an offset"; exit 1; fi; \
 	done
 	@test "$$(grep -c '"tests/cases/"' $(ECO_SRC)/tb/ufd_tile_tb.sv)" = 1 \
@@ -221,18 +273,32 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/.patched scripts/eco_design.py
 # plan of the patch from the synthesised difference
 # The budget allows for a quarter more cells than the cones hold, for
 # timing repair, and half as many nets again as the patch routes, for
-# the neighbours that the router moves to make way.
+# the neighbours that the router moves to make way. A new net with many
+# loads, such as an abort register's output, is budgeted a buffer for
+# every ECO_BUFFER_FANOUT loads at each level of its tree. An ECO on
+# another ECO also lists the cells that its bases added, for threshold
+# recovery.
 ECO_REPAIR_ALLOWANCE ?= 0.25
 ECO_ROUTER_ALLOWANCE ?= 0.5
+ECO_BUFFER_FANOUT    ?= 12
 ECO_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
-$(ECO_BUILD)/plan.txt: $(SYNTH_NET) $(ECO_SYNTH_NET) $(FLOW_DIR)/final.def \
-  $(call eco_signature,plan,scripts/eco_plan.py,'repair=$(ECO_REPAIR_ALLOWANCE)' 'router=$(ECO_ROUTER_ALLOWANCE)')
-	$(call logged,python3 scripts/eco_plan.py --old $(SYNTH_NET) --new $(ECO_SYNTH_NET) \
-	  --database $(FLOW_DIR)/final.v $(addprefix --lef ,$(ECO_PLAN_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) \
+ECO_PLAN_OPTIONS := $(if $(filter yes,$(ECO_OVERRIDE)),--override-gates) $(if $(filter yes,$(ECO_SCAN)),--scan) \
+  $(if $(ECO_BASE),--first-layout $(FLOW_DIR)/final.v)
+$(ECO_BUILD)/plan.txt: $(ECO_BASE_SYNTH_NET) $(ECO_SYNTH_NET) $(ECO_BASE_FLOW)/final.def $(FLOW_DIR)/final.def \
+  $(call eco_signature,plan,scripts/eco_plan.py,'repair=$(ECO_REPAIR_ALLOWANCE)' 'router=$(ECO_ROUTER_ALLOWANCE)' \
+    'fanout=$(ECO_BUFFER_FANOUT)' 'options=$(ECO_PLAN_OPTIONS)')
+	$(call logged,python3 scripts/eco_plan.py --old $(ECO_BASE_SYNTH_NET) --new $(ECO_SYNTH_NET) \
+	  --database $(ECO_BASE_FLOW)/final.v $(addprefix --lef ,$(ECO_PLAN_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) \
 	  --name $(ECO_NAME) --repair-allowance $(ECO_REPAIR_ALLOWANCE) --router-allowance $(ECO_ROUTER_ALLOWANCE) \
-	  --out $(ECO_BUILD),$(ECO_BUILD)/plan.log)
+	  --buffer-fanout $(ECO_BUFFER_FANOUT) $(ECO_PLAN_OPTIONS) --out $(ECO_BUILD),$(ECO_BUILD)/plan.log)
 	tail -n 2 $(ECO_BUILD)/plan.log
+
+# a base ECO's outputs come from its own make call
+ifneq ($(ECO_BASE),)
+$(ECO_BASE_SYNTH_NET) $(ECO_BASE_FLOW)/final.def $(ECO_BASE_FLOW)/final.odb:
+	@echo "eco: $@ is missing, run make eco ECO_NAME=$(ECO_BASE) first"; exit 1
+endif
 
 # GDS merge and layout picture of the ECO's database
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(call eco_signature,gds,scripts/def_to_gds.py scripts/layout_image.py,$(GDS_SETTINGS))
@@ -249,6 +315,12 @@ eco-config-check: $(ECO_BUILD)/plan.txt
 # patch, cases, synthesis, plan, ECO stage and GDS
 eco: $(ECO_SRC)/.cases $(ECO_BUILD)/design.json eco-config-check $(ECO_FLOW)/final.gds
 
+# release 1.2 on release 1.1
+eco-deadline:
+	$(MAKE) eco ECO_NAME=guard
+	$(MAKE) eco ECO_NAME=deadline
+
 clean:
 	rm -rf build/flow build/bench build/formal build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks \
-	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco build/measure-eco
+	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco build/measure-eco \
+	  build/signoff-deadline build/signoff-deadline-part build/measure-deadline
