@@ -1,11 +1,26 @@
-# Functional ECO on the routed release
+# Functional ECO on a routed database
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set start_dir $::env(FLOW_DIR)
+set start_dir $::env(ECO_BASE_DIR)
 set eco_dir $::env(ECO_FLOW_DIR)
 set eco_name $::env(ECO_NAME)
 set edits_file $::env(ECO_EDITS)
+set scan_wanted [expr {$::env(ECO_SCAN) eq "yes"}]
+set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 6}]
 set_thread_count 4
+
+# load the scan and threshold procedures
+# An ECO with scan cannot finish without them, so a missing file stops the
+# stage here.
+if {$scan_wanted} {
+  set scan_script $::env(ECO_SCAN_SCRIPT)
+  if {![file exists $scan_script]} { error "eco: the scan procedures $scan_script are missing" }
+  source $scan_script
+  foreach name {eco_scan_swap eco_scan_stitch eco_recover_thresholds} {
+    if {[info procs $name] eq ""} { error "eco: $scan_script does not define $name" }
+  }
+  puts "eco: scan procedures from $scan_script"
+}
 
 source [file dirname [info script]]/corners.tcl
 read_db $start_dir/final.odb
@@ -114,6 +129,8 @@ set connections {}
 set endpoints {}
 set planned_removals {}
 set added_registers {}
+set scan_swaps {}
+set recover_cells {}
 set handle [open $edits_file]
 while {[gets $handle line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -125,12 +142,20 @@ while {[gets $handle line] >= 0} {
     endpoint { lappend endpoints [lrange $fields 1 end] }
     remove   { dict set planned_removals [lindex $fields 1] 1 }
     register { lappend added_registers [lrange $fields 1 2] }
+    scan     { dict set scan_swaps [lindex $fields 1] [lindex $fields 2] }
+    recover  { lappend recover_cells [lindex $fields 1] }
     default  { error "eco: unknown edit: $line" }
   }
 }
 close $handle
 puts "eco: [llength $cells] cells, [llength $new_nets] nets, [llength $endpoints] endpoints,\
   [llength $added_registers] added registers and [dict size $planned_removals] removals planned"
+if {!$scan_wanted && ([dict size $scan_swaps] || [llength $recover_cells])} {
+  error "eco: the plan has scan swaps or cells to recover, but the ECO runs without scan procedures"
+}
+if {$scan_wanted} {
+  puts "eco: [dict size $scan_swaps] flops to swap to scan flops, [llength $recover_cells] cells of the base ECOs to recover"
+}
 
 # find the net that an edit names
 proc edit_net {reference} {
@@ -139,7 +164,7 @@ proc edit_net {reference} {
     new {
       set net [$block findNet [lindex $reference 1]]
     }
-    pin {
+    pin - data {
       set inst [$block findInst [lindex $reference 1]]
       if {$inst eq "NULL"} { error "eco: no instance [lindex $reference 1]" }
       set iterm [$inst findITerm [lindex $reference 2]]
@@ -366,12 +391,30 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# lock every cell of the release, and free them again
-# The release's statuses come back after, so only new cells can move.
+# swap the planned flops to scan flops in place
+# The swap may rebuild an instance, so cells are found again by name.
+if {[dict size $scan_swaps]} {
+  eco_scan_swap [dict keys $scan_swaps]
+  dict for {name twin} $scan_swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: swapped flop $name is gone" }
+    if {[[$inst getMaster] getName] ne $twin} {
+      error "eco: $name is [[$inst getMaster] getName] after the swap, not $twin"
+    }
+    if {[[$inst findITerm SE] getNet] eq "NULL"} { error "eco: swapped flop $name has no scan enable" }
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  puts "eco: [dict size $scan_swaps] flops swapped to scan flops"
+}
+
+# lock every cell of the base, and free them again
+# The base's statuses come back after, so only new cells and swapped flops
+# can move.
 proc lock_release {} {
-  global block before locked
+  global block before locked scan_swaps
   set locked {}
   foreach inst [$block getInsts] {
+    if {[dict exists $scan_swaps [$inst getName]]} continue
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -389,6 +432,45 @@ lock_release
 detailed_placement -max_displacement 20
 unlock_release
 check_placement
+
+# stitch the scan flops into the chains by location
+# Every stitched flop must read a driven net at SI, and the chain report
+# must list it.
+set scan_pins {}
+if {[dict size $scan_swaps]} {
+  eco_scan_stitch [dict keys $scan_swaps]
+  check_placement
+  set chain_file $eco_dir/scan_chains.txt
+  if {![file exists $chain_file]} { error "eco: the stitch wrote no chain report $chain_file" }
+  set chained {}
+  set handle [open $chain_file]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] >= 3} { dict set chained [lindex $line 2] 1 }
+  }
+  close $handle
+  dict for {name twin} $scan_swaps {
+    set inst [$block findInst $name]
+    set shift_net [[$inst findITerm SI] getNet]
+    set driven 0
+    if {$shift_net ne "NULL"} {
+      foreach iterm [$shift_net getITerms] { if {[$iterm isOutputSignal]} { set driven 1 } }
+      if {[llength [$shift_net getBTerms]]} { set driven 1 }
+    }
+    if {!$driven} { error "eco: scan flop $name has no driven scan input" }
+    if {![dict exists $chained $name] && ![dict exists $chained [string map {\\ {}} $name]]} {
+      error "eco: scan flop $name is not in $chain_file"
+    }
+    touch $shift_net
+    lappend scan_pins "$name/SI"
+    set out_net [[$inst findITerm QN] getNet]
+    if {$out_net ne "NULL"} {
+      foreach load [$out_net getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} { lappend scan_pins "[[$load getInst] getName]/SI" }
+      }
+    }
+  }
+  puts "eco: [dict size $scan_swaps] scan flops stitched, [llength $scan_pins] scan inputs to time"
+}
 
 # clear the wires of every net at a new, resized or moved cell
 proc touch_changed_cells {} {
@@ -495,6 +577,7 @@ foreach pair $added_registers {
   }
 }
 lappend changed_pins {*}$added_pins
+foreach pin $scan_pins { lappend changed_pins [get_pins $pin] }
 
 # time the placed patch on estimated wires
 # The estimates read 14 to 22 ps better than the routed wires in the first
@@ -521,8 +604,8 @@ global_route -end_incremental
 # that the patch never touched. Its wires are then cleared too and the
 # router runs again, once.
 proc route_patch {label} {
-  global eco_dir block
-  set_thread_count 6
+  global eco_dir block route_threads
+  set_thread_count $route_threads
   if {[catch {detailed_route -output_drc $eco_dir/eco_${label}_drc.rpt -verbose 1} message]} {
     if {![string match "*DRT-1231*" $message]} { error $message }
     puts "eco: detailed routing stopped on a pin without access: $message"
@@ -564,18 +647,50 @@ if {[misses $slacks $setup_margin $hold_margin] || [worst_of $patch_slacks min] 
   puts "eco: the routed patch meets timing"
 }
 
-# check that no cell of the release has moved or changed
+# recover thresholds on the cells that the ECOs added or swapped
+# These are the base ECOs' cells of the plan and every cell that this stage
+# added or swapped. The procedure keeps each footprint, so nothing is routed
+# again.
+if {$scan_wanted} {
+  set recover_names $recover_cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![dict exists $scan_swaps $name]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    lappend recover_names $name
+  }
+  foreach name $recover_names {
+    if {[$block findInst $name] eq "NULL"} { error "eco: cell $name to recover is not in the database" }
+  }
+  eco_recover_thresholds $recover_names
+  puts "eco: threshold recovery called on [llength $recover_names] cells"
+}
+
+# check that no cell of the base has moved or changed
+# A swapped flop may change to its scan twin and move, and a recovered cell
+# of a base ECO may change its master within the same footprint.
+set recoverable {}
+foreach name $recover_cells { dict set recoverable $name 1 }
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[lrange [dict get $before $name] 0 2] ne $now} {
-    lappend changed_cells "$name [lrange [dict get $before $name] 0 2] -> $now"
+  set was [lrange [dict get $before $name] 0 2]
+  if {$was eq $now} continue
+  if {[dict exists $scan_swaps $name] && [lindex $now 0] eq [dict get $scan_swaps $name]} continue
+  if {[dict exists $recoverable $name] && [lrange $was 1 2] eq [lrange $now 1 2]
+      && [[$db findMaster [lindex $was 0]] getWidth] == [[$inst getMaster] getWidth]} continue
+  lappend changed_cells "$name $was -> $now"
+}
+dict for {name value} $before {
+  if {[lindex $value 0] ne "" && ![string match FILLER* [lindex $value 0]]
+      && ![dict exists $removed $name] && [$block findInst $name] eq "NULL"} {
+    lappend changed_cells "$name [lrange $value 0 2] -> removed"
   }
 }
-foreach line [lrange $changed_cells 0 19] { puts "eco: release cell changed: $line" }
-if {[llength $changed_cells]} { error "eco: [llength $changed_cells] cells of the release moved or changed" }
+foreach line [lrange $changed_cells 0 19] { puts "eco: base cell changed: $line" }
+if {[llength $changed_cells]} { error "eco: [llength $changed_cells] cells of the base moved, changed or went" }
 
 # put the fill back
 # Each release filler that no new cell overlaps returns under its name, and
