@@ -13,6 +13,14 @@ import numpy as np
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{};:,.=#]")
 REGISTER_SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
 FIXED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
+SCAN_FLOP = "SDFHx%s_ASAP7_75t_%s"
+SCAN_CHAIN_COUNT = 16
+
+# cells of the override gates
+AND_GATE = "AND2x2_ASAP7_75t_R"
+OR_GATE = "OR2x2_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 
 # Random words for the leaves, with a share of ones that changes from word to
 # word, so that wide compares and decoders also see both values.
@@ -360,13 +368,14 @@ def endpoints(netlist):
     return found
 
 
-def copy_cones(keys, added, new, new_ends, database, eco_name):
+def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None):
     """Copy the cones of the changed endpoints and the added registers from the new netlist.
 
     A cone stops at the registers, macros and ports that it reads, which the
     database holds under the same names, so no other logic is shared. An
     added register keeps the new netlist's name and takes its clock from its
-    sibling's pin in the database."""
+    sibling's pin in the database. An endpoint in overrides gets one gate
+    instead, between its present data net and its register."""
     register_names = {register_key(name): name for name in database.cells
                       if database.kind(name) == "register"}
     cells, nets, connections, reconnect = {}, {}, [], []
@@ -424,6 +433,32 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
         reconnect.append((register_names[key[0]], key[1], source(new_ends[key])))
         copy_pending()
 
+    # put a gate in front of each overridden register
+    # The gate's data input is the net that the register reads now, which the
+    # stage finds by the register's pin before it moves the pin to the gate.
+    inverted = {}
+    override_reconnect = []
+    for key, (x_cell, x_pin, active_high, constant) in sorted((overrides or {}).items()):
+        x_net = new.cells[x_cell][1][x_pin]
+        x_reference = source(x_net)
+        if active_high != bool(constant):
+            if x_net not in inverted:
+                name = fresh(x_cell, "invert")
+                nets[("invert", x_net)] = fresh(x_cell, "net_")
+                inverted[x_net] = ("new", nets[("invert", x_net)])
+                cells[("invert", x_net)] = (name, INVERTER)
+                connections.append((name, "A", x_reference))
+                connections.append((name, "Y", inverted[x_net]))
+            x_reference = inverted[x_net]
+        gate = fresh(key[0], "override")
+        nets[("override",) + key] = fresh(key[0], "net_")
+        output = ("new", nets[("override",) + key])
+        cells[("override",) + key] = (gate, OR_GATE if constant else AND_GATE)
+        connections.append((gate, "A", x_reference))
+        connections.append((gate, "B", ("data", register_names[key[0]], key[1])))
+        connections.append((gate, "Y", output))
+        override_reconnect.append((register_names[key[0]], key[1], output))
+
     # create the added registers, clocked like their siblings
     for name, (master, sibling) in sorted(added.items()):
         cells[name] = (name, master)
@@ -438,7 +473,77 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
             else:
                 connections.append((name, pin, source(net)))
             copy_pending()
-    return cells, nets, connections, reconnect
+    return cells, nets, connections, reconnect, override_reconnect
+
+
+def register_support(netlist, start):
+    """The register outputs, as (cell, pin), that a net's logic cone reads."""
+    found, seen, stack = set(), set(), [start]
+    while stack:
+        net = stack.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        cell, pin = netlist.driver.get(net, ("port", net))
+        if cell == "port":
+            continue
+        kind = netlist.kind(cell)
+        if kind == "register":
+            found.add((cell, pin))
+        elif kind in ("logic", "constant"):
+            master, pins = netlist.cells[cell]
+            directions = netlist.library.pins(master)
+            stack.extend(n for p, n in pins.items() if directions.get(p) == "INPUT")
+    return found
+
+
+def find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends):
+    """Changed data inputs whose new function is 'X ? c : old function'.
+
+    X is the output of a register in the new cone, of either polarity, and c
+    is a constant. Added registers are tried first, then the others by name.
+    The test is by simulation, so the sign-off's equivalence check proves
+    the result."""
+    overrides = {}
+    mask = new_values.mask
+    for key in changed:
+        if key[1] != "D":
+            continue
+        old_value = old_values.net(old_ends[key])
+        new_value = new_values.net(new_ends[key])
+        difference = old_value ^ new_value
+        candidates = sorted(register_support(new, new_ends[key]),
+                            key=lambda item: (item[0] not in added, item))
+        for cell, pin in candidates:
+            x_value = new_values.net(new.cells[cell][1][pin])
+            for active_high, active in ((True, x_value), (False, ~x_value & mask)):
+                if difference & ~active or active in (0, mask):
+                    continue
+                forced = new_value & active
+                if forced not in (0, active):
+                    continue
+                overrides[key] = (cell, pin, active_high, int(forced == active))
+                break
+            if key in overrides:
+                break
+    return overrides
+
+
+def scan_twin(master, library):
+    found = PLAIN_FLOP.match(master)
+    twin = SCAN_FLOP % found.groups() if found else None
+    if twin is None or twin not in library.directions:
+        raise SystemExit("eco_plan: flop %s has no scan twin" % master)
+    return twin
+
+
+def buffer_tree(loads, fanout):
+    """Buffers of a tree that gives each buffer at most fanout loads."""
+    count = 0
+    while loads > fanout:
+        loads = -(-loads // fanout)
+        count += loads
+    return count
 
 
 def bit_index(key):
@@ -518,8 +623,8 @@ def sweep(database, reconnect):
 
 
 def reference(target):
-    if target[0] == "pin":
-        return "pin %s %s" % (database_name(target[1]), target[2])
+    if target[0] in ("pin", "data"):
+        return "%s %s %s" % (target[0], database_name(target[1]), target[2])
     return "%s %s" % (target[0], database_name(target[1]))
 
 
@@ -536,6 +641,14 @@ def main():
                         help="cells allowed for timing repair, as a share of the cells added")
     parser.add_argument("--router-allowance", type=float, required=True,
                         help="neighbour nets allowed for the router, as a share of the nets it routes")
+    parser.add_argument("--buffer-fanout", type=int, default=12,
+                        help="loads per buffer in the budget of a new net's buffer tree")
+    parser.add_argument("--override-gates", action="store_true",
+                        help="patch a register whose new input is 'X ? constant : old input' with one gate")
+    parser.add_argument("--scan", action="store_true",
+                        help="swap the added registers and the database's plain flops to scan flops")
+    parser.add_argument("--first-layout", help="final netlist of the release, when the database is an ECO's; "
+                        "the cells that the database adds to it are listed for threshold recovery")
     parser.add_argument("--out", required=True, help="folder of plan.txt, plan.json and edits.txt")
     args = parser.parse_args()
 
@@ -603,13 +716,42 @@ def main():
         raise SystemExit("eco_plan: the layout netlist does not hold the release's logic")
     print("eco_plan: the layout netlist agrees with the release at %d endpoints" % len(functional))
 
-    cells, nets, connections, reconnect = copy_cones(changed, added, new, new_ends, database, args.name)
+    # overrides, then cones for the rest
+    overrides = {}
+    if args.override_gates:
+        overrides = find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends)
+        print("eco_plan: %d of %d changed inputs take an override gate" % (len(overrides), len(changed)))
+    cone_keys = [key for key in changed if key not in overrides]
+    cells, nets, connections, reconnect, override_reconnect = copy_cones(
+        cone_keys, added, new, new_ends, database, args.name, overrides)
     removed = sweep(database, reconnect)
+    reconnect += override_reconnect
+
+    register_of = {register_key(name): name for name in database.cells if database.kind(name) == "register"}
+
+    # flops to swap to scan flops: the added registers and the database's plain flops
+    scan_swaps = {}
+    if args.scan:
+        for name in database.cells:
+            master = database.cells[name][0]
+            if database.kind(name) == "register" and "SE" not in library.pins(master):
+                scan_swaps[name] = (master, scan_twin(master, library))
+        for name, (master, _) in added.items():
+            scan_swaps[name] = (master, scan_twin(master, library))
+    base_swaps = sorted(name for name in scan_swaps if name not in added)
+
+    # cells that the database adds to the release, for threshold recovery
+    recover = []
+    if args.first_layout:
+        first = Netlist(args.first_layout, library)
+        print("eco_plan: release layout netlist %s, %d cells" % (args.first_layout, len(first.cells)))
+        recover = sorted(name for name in database.cells
+                         if name not in first.cells and database.kind(name) != "fixed")
 
     # nets whose pins change in the database
     touched = set()
     for _, _, target in connections + reconnect:
-        if target[0] == "pin":
+        if target[0] in ("pin", "data"):
             touched.add(database.cells[target[1]][1][target[2]])
         elif target[0] == "port":
             touched.add(target[1])
@@ -622,15 +764,35 @@ def main():
                     for load in database.loads.get(net, []))}
     kept = touched - gone
 
+    # buffer trees of the nets that drive the override gates
+    gate_names = {name for key, (name, _) in cells.items() if isinstance(key, tuple)}
+    loads = defaultdict(int)
+    for cell, pin, target in connections:
+        if cell in gate_names and pin == "A":
+            loads[reference(target)] += 1
+    buffers = {net: buffer_tree(count, args.buffer_fanout) for net, count in loads.items()
+               if buffer_tree(count, args.buffer_fanout)}
+
+    # Each flop taken into a chain splits a chain net, adds one and joins a
+    # leaf of the scan enable tree. A swapped flop of the database also has
+    # its own nets routed again, since the scan flop is wider and may move.
+    # A chain whose length turns odd may need an inverter at its end.
+    scan_nets_added = len(scan_swaps)
+    scan_nets_changed = 2 * len(scan_swaps) + 3 * len(base_swaps)
+    chain_end_cells = min(SCAN_CHAIN_COUNT, len(scan_swaps))
+
     # A removed net counts as rerouted too. The allowance covers the nets
     # that the router moves beside those it routes.
-    routed_count = len(nets) + len(kept)
+    new_cells = len(cells) + sum(buffers.values())
+    routed_count = len(nets) + len(kept) + sum(buffers.values()) + scan_nets_added + scan_nets_changed
     budget = {
-        "cells_added": len(cells) + max(4, round(len(cells) * args.repair_allowance)),
+        "cells_added": new_cells + chain_end_cells + max(4, round(new_cells * args.repair_allowance)),
         "cells_removed": len(removed),
-        "cells_moved": 0,
+        "cells_moved": len(base_swaps),
         "nets_rerouted": routed_count + len(gone) + max(10, round(routed_count * args.router_allowance)),
     }
+    if args.scan or recover:
+        budget["cells_resized"] = len(base_swaps) + len(recover)
     registers = sorted({key[0] for key in changed})
     plan = {
         "name": args.name,
@@ -643,6 +805,13 @@ def main():
         "nets_added": sorted(nets.values()),
         "nets_removed": sorted(gone),
         "nets_changed": sorted(kept),
+        "overrides": [[database_name(register_of[key[0]]), key[1], x_cell, x_pin,
+                       "high" if active_high else "low", constant]
+                      for key, (x_cell, x_pin, active_high, constant) in sorted(overrides.items())],
+        "scan_swaps": [[name, database_name(name), master, twin, "base" if name not in added else "added"]
+                       for name, (master, twin) in sorted(scan_swaps.items())],
+        "recover": [database_name(name) for name in recover],
+        "buffers": dict(sorted(buffers.items())),
         "budget": budget,
     }
     with open("%s/plan.json" % args.out, "w") as handle:
@@ -659,6 +828,10 @@ def main():
             handle.write("connect %s %s %s\n" % (database_name(cell), pin, reference(target)))
         for cell, pin, target in reconnect:
             handle.write("endpoint %s %s %s\n" % (database_name(cell), pin, reference(target)))
+        for name, (_, twin) in sorted(scan_swaps.items()):
+            handle.write("scan %s %s\n" % (database_name(name), twin))
+        for name in recover:
+            handle.write("recover %s\n" % database_name(name))
         for cell in sorted(removed):
             handle.write("remove %s\n" % database_name(cell))
         for name, (_, sibling) in sorted(added.items()):
@@ -674,9 +847,32 @@ def main():
         handle.write("changed registers: %d, with %d changed inputs\n" % (len(registers), len(changed)))
         for name in registers:
             handle.write("  %s\n" % name)
-        handle.write("\nregisters to add: %d, plain flops outside the scan chains\n" % len(added))
+        if overrides:
+            handle.write("\nregisters patched with one gate at the data input: %d\n" % len(overrides))
+            for key, (x_cell, x_pin, active_high, constant) in sorted(overrides.items()):
+                handle.write("  %-44s %s when %s/%s is %s\n" % ("%s/%s" % (register_of[key[0]], key[1]),
+                             constant, x_cell, x_pin, "high" if active_high else "low"))
+            handle.write("\nregisters patched with a copied cone: %d\n" % len({key[0] for key in cone_keys}))
+            for name in sorted({key[0] for key in cone_keys}):
+                handle.write("  %s\n" % name)
+        handle.write("\nregisters to add: %d, %s\n" % (
+            len(added), "swapped to scan flops in the stage" if args.scan else "plain flops outside the scan chains"))
         for name, (master, sibling) in sorted(added.items()):
             handle.write("  %-44s %-22s clock of %s\n" % (name, master, sibling))
+        if args.scan:
+            handle.write("\nflops of the database to swap to scan flops: %d\n" % len(base_swaps))
+            for name in base_swaps:
+                handle.write("  %-44s %s -> %s\n" % (name, *scan_swaps[name]))
+            handle.write("\nscan flops to stitch: %d, with %d nets added and %d changed in the chains "
+                         "and the scan enable tree, and up to %d chain-end cells\n"
+                         % (len(scan_swaps), scan_nets_added, scan_nets_changed, chain_end_cells))
+        if recover:
+            handle.write("\ncells that the database adds to the release, for threshold recovery: %d\n" % len(recover))
+        if buffers:
+            handle.write("\nbuffers budgeted on new nets with more than %d loads: %d\n"
+                         % (args.buffer_fanout, sum(buffers.values())))
+            for net, count in sorted(buffers.items()):
+                handle.write("  %-44s %d loads, %d buffers\n" % (net, loads[net], count))
         handle.write("\ncells to add: %d, the registers included\n" % len(cells))
         for master, count in sorted(by_master.items()):
             handle.write("  %-28s %d\n" % (master, count))
