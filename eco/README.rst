@@ -1,23 +1,41 @@
 Functional ECOs
 ===============
 
-A functional ECO changes the logic of the signed-off release 1.0 without
-touching its RTL, constraints or flow scripts, so that ``make`` still
-rebuilds the release's database. Each ECO has a folder ``eco/NAME`` that
-holds its changes as patches against the release's files. ``make eco``
-applies them to a copy under ``build/eco/NAME/src``, synthesises the
-patched RTL with the release's synthesis script, and copies the changed
-registers' input cones into the release's routed database. The result is
-signed off with a configuration of its own. ``ECO_NAME`` selects the
-folder and is ``guard`` by default.
+A functional ECO changes the logic of a signed-off database without
+touching the release's RTL, constraints or flow scripts, so that ``make``
+still rebuilds every earlier database. Each ECO has a folder ``eco/NAME``
+that holds its changes as patches. ``make eco`` applies them to a copy
+under ``build/eco/NAME/src``, synthesises the patched RTL with the
+release's synthesis script, and patches the changed registers into the
+routed database of the ECO's base. The result is signed off with a
+configuration of its own. ``ECO_NAME`` selects the ECO and is ``guard`` by
+default.
+
+Two ECOs are chained, and the Makefile's table gives each its base, its
+patch folders and its settings.
+
+============ ======= ============================ ==================================
+ECO          Release Base database                Patches, in order
+============ ======= ============================ ==================================
+``guard``    1.1     release 1.0, ``build/flow``  ``eco/guard``
+``deadline`` 1.2     ``build/eco/guard/flow``     ``eco/guard``, ``eco/deadline``
+============ ======= ============================ ==================================
+
+The deadline ECO's plan compares guard's synthesised netlist with its own,
+and its stage starts from guard's ``final.odb``. ``make eco`` builds guard
+alone, and ``make eco-deadline`` builds guard and then deadline. The
+patches of ``eco/guard`` are locked, so guard's database stays the same
+(its ``final.def`` has the MD5 sum ``4b7e0aead64e9269fea4ac426c69818c``).
 
 Patches
 -------
 
-Every ``*.patch`` in the folder is applied in name order with ``patch -p1``
-to a copy of ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json``.
-A hunk that fails, or that needs fuzz or an offset, stops the build,
-because each patch must be made against the release's files. Make the
+Every ``*.patch`` of each folder in the ECO's list is applied in name order
+with ``patch -p1`` to a copy of ``rtl/``, ``model/``, ``tb/``, ``tests/``
+and ``design.json``. A hunk that fails, or that needs fuzz or an offset,
+stops the build, because each patch must be made against the files that
+the patches before it leave. The deadline patches are therefore diffs
+against guard's patched copy, ``build/eco/guard/src``. Make the
 patches with ``diff -u`` from the project's root, for example
 ``rtl.patch`` for the RTL, ``model.patch`` for the reference model and
 ``tests.patch`` for the bench and the case generator.
@@ -29,6 +47,9 @@ and the build stops if the bench opens its cases anywhere else. The cases
 are then generated in the copy with the copy's ``model/gen_cases.py``, and
 ``build/eco/NAME/design.json`` names the copy's RTL, bench, cases and
 model.
+
+To try a patch kept elsewhere, give the list on the command line, for
+example ``make eco-deadline deadline_PATCH_DIRS="eco/guard /tmp/trial"``.
 
 The ECO in ``eco/guard`` is the release 1.1 guard. Its RTL patch changes
 the guard constants and adds a one-short probe count to the growth unit,
@@ -42,6 +63,7 @@ Steps of make eco
 Step                         Output in ``build/eco/NAME``
 ============================ ==================================================
 patched copy                 ``src/``, a log for each patch
+                             (``FOLDER-PATCH.log``)
 cases of the patched model   ``src/tests/cases/``, ``cases.log``
 design description           ``design.json``
 synthesis                    ``synth/ufd_tile.synth.v``
@@ -58,7 +80,7 @@ are. Their signatures lie in ``build/eco/NAME/signatures``.
 Plan
 ----
 
-``scripts/eco_plan.py`` compares the release's synthesised netlist with the
+``scripts/eco_plan.py`` compares the base's synthesised netlist with the
 patched one. Synthesis keeps every register under its name and polarity but
 does not map unchanged logic the same way twice, so registers are compared
 by function. Both netlists are simulated from equal random values at every
@@ -95,27 +117,78 @@ The plan stops if a register, macro pin or port was removed, if a macro pin
 or port was added, or if a changed input is anything other than a
 register's data input, since none of these can be patched by a cone copy.
 
+Override gates
+--------------
+
+An abort written as ``if (rst || abort) r <= RESET; else ...`` gives the
+register the next state "abort ? RESET : old next state". For the deadline
+ECO (``--override-gates``) the plan tests every changed data input for that
+form before it copies a cone. The candidates for X are the outputs of the
+registers in the new input's cone, added registers first, in either
+polarity, and the test passes when the simulated new input equals the old
+one wherever X is inactive and is one constant wherever X is active. The
+register then keeps its old data net, which now drives one gate whose
+output goes to the register.
+
+====================== =========================== ===========
+X forces when          Constant                    Gate
+====================== =========================== ===========
+X high                 1                           OR2 (X, D)
+X low                  0                           AND2 (X, D)
+X high                 0                           AND2 (!X, D)
+X low                  1                           OR2 (!X, D)
+====================== =========================== ===========
+
+The inverter for ``!X`` is shared by every gate on the same X. The old
+data net gets no isolation buffer, since it drives the gate in place of the
+register. Like the cone comparison, the test is a simulation and no proof,
+and the sign-off's equivalence check proves the result. ``plan.txt`` lists
+the registers patched each way. Guard was planned without this test, and
+keeps its plan.
+
+Scan
+----
+
+For an ECO with scan (deadline), the plan lists every flop to swap to its
+scan twin (``DFFHQNxN`` to ``SDFHxN`` of the same threshold): each added
+register, and each plain flop of the base's database, which for deadline
+are guard's 39 added registers. The added registers are created as
+synthesis chose them and swapped in the stage. Each is a ``scan`` line of
+``edits.txt``. An ECO on another ECO also lists the cells that its bases
+added to the release (``recover`` lines), found by comparing the base's
+final netlist with the release's.
+
 The budget in ``plan.txt`` is worked out from the plan before any layout
 run, as follows.
 
 ================ ==============================================================
 Figure           Budget
 ================ ==============================================================
-cells_added      cells of the copied cones and the added registers, plus a
-                 quarter for timing repair
+cells_added      cells of the copied cones, the added registers, the override
+                 gates and inverters and the buffers of the nets that drive
+                 the gates, plus a quarter for timing repair, and one cell per
+                 chain (16 at most) for the ends of chains whose length turns
+                 odd
 cells_removed    cells swept
-cells_moved      0
-nets_rerouted    nets added, removed and changed, plus half the nets added and
-                 changed, for the neighbours that the router moves
+cells_moved      the base's flops swapped to scan flops
+cells_resized    the base's flops swapped to scan flops and the base ECOs'
+                 cells listed for threshold recovery (ECOs with scan only)
+nets_rerouted    nets added, removed and changed, the buffered nets, and for
+                 each scan flop one chain net added, one split and one leaf of
+                 the scan enable tree, and for each swapped flop of the base
+                 its data, clock and output nets, plus half of all but the
+                 removed nets, for the neighbours that the router moves
 ================ ==============================================================
 
-The allowances are ``ECO_REPAIR_ALLOWANCE`` and ``ECO_ROUTER_ALLOWANCE``
-in the Makefile.
+A net that drives override gates is budgeted one buffer for every
+``ECO_BUFFER_FANOUT`` loads at each level of its tree. The allowances are
+``ECO_REPAIR_ALLOWANCE``, ``ECO_ROUTER_ALLOWANCE`` and
+``ECO_BUFFER_FANOUT`` in the Makefile.
 
 ECO stage
 ---------
 
-``flow/eco_functional.tcl`` reads the release's ``final.odb``, takes out
+``flow/eco_functional.tcl`` reads the base's ``final.odb``, takes out
 the fill, creates the new cells and nets of ``edits.txt``, moves each
 changed register's data input to its new cone and removes the dead cells.
 It stops if the cells that it finds dead differ from the plan's, or if an
@@ -136,43 +209,83 @@ route, each scene must keep 20 ps of setup and 10 ps of hold, or its own
 slack where the release had less, and no slew or load limit may be missed
 that the release met. Otherwise the stage repairs and routes once more, and
 it fails if the result still misses. Finally it stops if any cell of the
-release has moved or changed, puts back every release filler that no new
-cell overlaps, fills the gaps that are left and writes the database, DEF
-and netlist.
+base has moved, changed or gone, other than the swaps and recoveries below,
+puts back every base filler that no new cell overlaps, fills the gaps that
+are left and writes the database, DEF and netlist.
+
+An ECO with scan calls three procedures of ``flow/eco_scan.tcl``, and the
+stage stops before it reads the database if that file or one of the
+procedures is missing. Make treats the file as an input of the stage, so
+make stops first when it is absent.
+
+================================== ==============================================
+Call                               When, and what the stage checks after it
+================================== ==============================================
+``eco_scan_swap NAMES``            After the new cells have their first places and
+                                   before legalisation. Every flop of the plan's
+                                   ``scan`` lines must then be its planned twin
+                                   with SE connected. Swapped flops of the base
+                                   are left free in legalisation.
+``eco_scan_stitch NAMES``          After legalisation. Every stitched flop must
+                                   read a driven net at SI and be listed in
+                                   ``flow/scan_chains.txt``, which the procedure
+                                   writes in the release's format. The SI pins of
+                                   the stitched flops and of their successors join
+                                   the endpoints that repair times, so that hold
+                                   in shift mode is repaired on them.
+``eco_recover_thresholds NAMES``   After the last route and repair, on the base
+                                   ECOs' cells of the plan and every cell that the
+                                   stage added or swapped. A recovered cell of a
+                                   base ECO may change its master, but keep its
+                                   footprint and place.
+================================== ==============================================
+
+``ECO_ROUTE_THREADS`` sets the detailed router's threads (6 by default, as
+in guard's runs).
 
 Sign-off
 --------
 
-``signoff/ufd_tile_eco.toml`` includes the locked limits and takes the
-patched netlist as its synthesis netlist. Its ``[frozen]`` table starts from
-the release's ``build/flow/final.def`` and keeps the ports, pin shapes and
-order, outline, clock tree and placement. The removed cells and the added
-registers, which are new sinks on leaf nets of the clock tree, are listed
-under ``except`` with the reason, and the budget is given as goals, all
-below the file's generated line. When a patch changes, run ``make eco-config`` and commit
+``signoff/ufd_tile_eco.toml`` (release 1.1) and
+``signoff/ufd_tile_eco_deadline.toml`` (release 1.2) include the locked
+limits and take the patched netlist as their synthesis netlist. The
+``[frozen]`` table starts from the base's final DEF (``build/flow/final.def``
+and ``build/eco/guard/flow/final.def``) and keeps the ports, pin shapes and
+order, outline, clock tree and placement. The removed cells, the added
+registers, which are new sinks on leaf nets of the clock tree, and the
+base's flops that are swapped to scan flops are listed under ``except``
+with the reason, and the budget is given as goals, all below the file's
+generated line. Both configurations hold the guard outcomes of the bench's
+rate run as goals. Release 1.2's also asks for at least one window ended by
+the deadline in the bench's deadline run (``bench_deadline_windows``). When a patch changes, run ``make eco-config`` and commit
 the file, because ``make eco`` fails while the configuration differs from
 the plan.
 
 ============================ ==================================================
 Command                      What it does
 ============================ ==================================================
-``make eco``                 Every step above.
+``make eco``                 Every step above, for guard.
+``make eco-deadline``        The same for guard, then for deadline.
 ``make eco-config``          Writes the plan's removed cells and budget into
                              the ECO's configuration.
-``make signoff-eco``         ``make eco``, then the whole sign-off of the ECO.
-``make handoff-eco``         The hand-off views of the ECO's database, in
+``make signoff-eco``         ``make eco``, then the whole sign-off of the ECO
+                             and its own checks.
+``make handoff-eco``         The hand-off views of guard's database, in
                              ``build/handoff-eco``.
 ============================ ==================================================
 
-``make signoff`` runs ``make signoff-eco`` after the release's sign-off.
+``make signoff`` builds the databases of releases 1.0 and 1.1 and then
+runs ``make signoff-eco ECO_NAME=deadline``. The sign-offs of the earlier
+releases are ``make signoff-1v0`` and ``make signoff-1v1``, and
+``make handoff`` makes the views of release 1.2.
 
 Limits
 ------
 
-The added registers are plain flip-flops, as synthesis maps them, and are
-left out of the scan chains, because stitching them in would rewire chains
-of the routed release. The guard ECO adds 39 such registers, which scan
-testing therefore does not reach. The stage also keeps each added register
+Guard's added registers are plain flip-flops, as synthesis maps them, and
+are left out of the scan chains of release 1.1, which scan testing
+therefore does not reach. Release 1.2 swaps and stitches them, with its own
+added registers. The stage also keeps each added register
 on its sibling's clock leaf as it stands, so the leaf driver sees one more
 load and its other sinks shift by a few ps. The stage log reports each
 added register's clock arrival against its sibling's.

@@ -73,12 +73,15 @@ Open:
 | `make gds` | Every stage from synthesis to `build/flow/final.gds`, `final.def` and the picture. |
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make measure` | The targets that `signoff` does not measure. |
-| `make signoff` | `ci`, `gds`, both simulations, the whole sign-off run and the measurements, then `make signoff-eco`. |
-| `make eco` | The functional ECO of `eco/guard` on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. |
-| `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (configured in `signoff/ufd_tile_eco.toml`). |
+| `make signoff` | The sign-off of release 1.2: the databases of releases 1.0 and 1.1 (`make gds`, `make eco-deadline`) without their sign-offs, then `make signoff-eco ECO_NAME=deadline`. |
+| `make signoff-1v0` | `ci`, `gds`, both simulations, the whole sign-off run of release 1.0 and the measurements. |
+| `make signoff-1v1` | `make signoff-1v0`, then `make signoff-eco ECO_NAME=guard`. |
+| `make eco` | The functional ECO of `eco/guard` (release 1.1) on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. `ECO_NAME` selects another ECO, whose base must be built. |
+| `make eco-deadline` | `make eco`, then the ECO `deadline` (release 1.2) on release 1.1's database, in `build/eco/deadline`. |
+| `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (`signoff/ufd_tile_eco.toml` for guard, `signoff/ufd_tile_eco_deadline.toml` for deadline) and `make eco-checks`. |
 | `make eco-checks` | The ECO's own checks: four-state reset and bench of the patched RTL, scan shift through the ECO's netlist, the guard outcomes of all 200 shots at 0.1%, 0.3% and 0.5% (`scripts/guard_outcomes.py`) and the target measurements. `make signoff-eco` runs them after its sign-off. |
-| `make handoff-eco` | The hand-off views of the ECO's database, in `build/handoff-eco`. |
-| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
+| `make handoff-eco` | The hand-off views of release 1.1's database, in `build/handoff-eco`. |
+| `make handoff` | For release 1.2's database (`HANDOFF_FLOW_DIR` names another): GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, SymbiYosys with Yices, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout. Changes to the signed-off logic are made as functional ECOs on the release's routed database, which the ECO notes (Functional ECOs) describe.
 
