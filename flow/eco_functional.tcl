@@ -384,6 +384,15 @@ for {set round 0} {$round < 8} {incr round} {
     if {$count} { dict set points [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
   }
 }
+
+# An override gate goes beside its register instead, since its data input
+# is the register's old, often critical, input net and the gate's other
+# input comes from a register and has the whole cycle.
+foreach connection $connections {
+  if {[lindex $connection 2] ne "data"} continue
+  set register [$block findInst [lindex $connection 3]]
+  dict set points [lindex $connection 0] [pin_point [$register findITerm [lindex $connection 4]]]
+}
 foreach inst $new_insts {
   if {![dict exists $points [$inst getName]]} { error "eco: [$inst getName] connects to nothing placed" }
   lassign [dict get $points [$inst getName]] x y
@@ -697,7 +706,9 @@ if {[llength $changed_cells]} { error "eco: [llength $changed_cells] cells of th
 # the gaps that are left get new fillers.
 set new_boxes {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
     set box [$inst getBBox]
     dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
   }
