@@ -261,14 +261,11 @@ proc eco_scan_stitch {names} {
   set room [lmap length $lengths { expr {max(0, $cap - $length)} }]
 
   # cost of each flop in each chain, in database units of wire
+  set chain_points [lmap flops $chains { lmap flop $flops { eco_scan_centre $flop } }]
   set costs {}
   foreach inst $new_flops {
     set point [eco_scan_centre $inst]
-    set row {}
-    foreach flops $chains {
-      lappend row [lindex [eco_scan_best_gap [lmap flop $flops { eco_scan_centre $flop }] $point] 0]
-    }
-    lappend costs $row
+    lappend costs [lmap points $chain_points { lindex [eco_scan_best_gap $points $point] 0 }]
   }
   set chosen [eco_scan_assign $costs $room]
 
