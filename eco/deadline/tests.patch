@@ -12,7 +12,16 @@
    },
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -570,9 +570,105 @@
+@@ -7,7 +7,7 @@
+ 
+ from bp import run_bp
+ from growth import check_estimate, grow
+-from lattice import window_lattice
++from lattice import plaquette_at, plaquette_position, window_lattice
+ from noise import events_of, mark_shot, sample_shot, shot_edges, syndromes_of
+ from params import COMMIT_ROUNDS, DETECTORS, ROUNDS, K1, K3, K4, PEEL1, PLAQUETTES, PRIOR_RESET, QUEUE_ENTRIES, WINDOW_BUDGET
+ from ufd_model import Tile, decode_window, event_vector
+@@ -570,9 +570,179 @@
      return grow(lattice, weights, events, iterations, window.commit_rounds, guarded=False)
  
  
@@ -98,6 +107,74 @@
 +    return event_shot(rounds, [(detector // PLAQUETTES, detector % PLAQUETTES) for detector in detectors])
 +
 +
++# Priors of the hub cascade: light space edges in rows 1 to 10, every other class at 127
++HUB_PRIORS = [20, 20, 127, 127, 127, 127] + [127] * 10
++
++
++def space_region(start, size, avoid, order):
++    """Plaquettes of rows 1 to 10 joined by space edges, grown from start in the given order."""
++    def near(plaquette):
++        row, column = plaquette_position(plaquette)
++        return [plaquette_at(row + down, column + side) for down, side in ((1, 1), (1, -1), (-1, -1), (-1, 1))
++                if 1 <= row + down <= 10 and plaquette_at(row + down, column + side) >= 0]
++
++    chosen = [start]
++    while len(chosen) < size:
++        options = sorted({other for plaquette in chosen for other in near(plaquette)} - set(chosen) - avoid, key=order)
++        if not options:
++            raise RuntimeError("space region from plaquette %d stops at %d of %d" % (start, len(chosen), size))
++        chosen.append(options[0])
++    return chosen
++
++
++def with_neighbours(plaquettes):
++    grown = set(plaquettes)
++    for plaquette in plaquettes:
++        row, column = plaquette_position(plaquette)
++        grown |= {plaquette_at(row + down, column + side) for down in (1, -1) for side in (1, -1)} - {-1}
++    return grown
++
++
++def hub_cascade_shot(rounds, hub_round, column):
++    """A closing shot whose second growth step links five clusters under one another in a row.
++
++    The hub is a lone event in row 0, whose edges all have an end in row 0 and so take the heavy
++    priors. Its five neighbours in row 1 (space SE and SW, hook SE and SW, hook back SW) each lie
++    in a cluster of events joined by light space edges, of 2, 4, 8, 16 and 32 events in that
++    direction order. Step 0 closes the clusters, which are then even. The hub alone grows until
++    its five edges become grown together in step 1, and its lane unites them in direction order,
++    so each cluster's root goes under the next, larger one. A member of the first cluster is then
++    five hops from the root when step 2's classify finds it.
++    """
++    hub = plaquette_at(0, column)
++    east_neighbour = plaquette_at(1, column + 1)
++    west_neighbour = plaquette_at(1, column - 1)
++
++    def eastward(plaquette):
++        return (-plaquette_position(plaquette)[1], plaquette_position(plaquette)[0])
++
++    def westward(plaquette):
++        return (plaquette_position(plaquette)[1], plaquette_position(plaquette)[0])
++
++    first = space_region(east_neighbour, 2, {hub} | with_neighbours([west_neighbour]), eastward)
++    second = space_region(west_neighbour, 4, {hub} | with_neighbours(first), westward)
++    third = space_region(east_neighbour, 8, {hub} | with_neighbours([west_neighbour]), eastward)
++    fourth = space_region(west_neighbour, 16, {hub} | with_neighbours(third), westward)
++    fifth = space_region(west_neighbour, 32, {hub}, westward)
++    events = ([(hub_round, hub)] + [(hub_round, plaquette) for plaquette in first + second]
++              + [(hub_round + 1, plaquette) for plaquette in third + fourth]
++              + [(hub_round - 1, plaquette) for plaquette in fifth])
++
++    # Only the hub may be active in step 1
++    words = [0] * rounds
++    for round_index, plaquette in events:
++        words[round_index] |= 1 << plaquette
++    window = decode_window(words, False, HUB_PRIORS, 2)
++    if window.skipped or len(window.growth.checks) < 3 or window.growth.checks[1][3] != 1:
++        raise RuntimeError("hub cascade shot: step 1 does not grow the hub alone")
++    return event_shot(rounds, events)
++
++
 +def worst_case():
 +    case = Case("worst", priors=CARRY_PRIORS)
 +
@@ -106,6 +183,12 @@
 +    for rounds, bank, count, iterations in ((8, 0, 40, 2), (12, 2, 60, 2), (22, 1, 50, 3), (6, 3, 30, 2),
 +                                            (12, 0, 45, 1)):
 +        case.add_shot(event_shot(rounds, one_bank_events(rounds, bank, count)), gap=0, iterations=iterations)
++    for bank in (0, 2):
++        case.add_shot(event_shot(ROUNDS, one_bank_events(ROUNDS, bank, 48)), gap=0, iterations=2, priors=[127] * 16)
++
++    # Find paths five hops deep, the most that one hub's lane links in a step
++    for rounds, hub_round in ((4, 2), (5, 2), (6, 3)):
++        case.add_shot(hub_cascade_shot(rounds, hub_round, 6), gap=0, iterations=2, priors=HUB_PRIORS)
 +
 +    # A first growth check 13 cycles under the budget with bit 3 of both probe counts clear
 +    case.add_shot(budget_margin_shot(6, 23, DEFAULT_PRIORS, 3), gap=0, iterations=3, priors=DEFAULT_PRIORS)
@@ -165,7 +248,15 @@
                         ufd_tile_tb.dut.grow.gs_step, ufd_tile_tb.dut.grow.gs_n_class, ufd_tile_tb.dut.grow.gs_n_active,
 --- a/tb/ufd_tile_tb.sv
 +++ b/tb/ufd_tile_tb.sv
-@@ -269,6 +269,13 @@
+@@ -43,6 +43,7 @@
+   localparam int     OPEN_COMMIT    = 11;
+   localparam int     IDLE_CYCLES    = 2000;
+   localparam longint NEVER          = 64'h3fff_ffff_ffff_ffff;
++  localparam int     NEVER_INT      = 32'h7fff_ffff;
+   localparam real    DRIVE_NS       = 0.1;
+ 
+   // Reset kinds of the resets run
+@@ -269,6 +270,14 @@
    int           configure_done = 0;
    bit           ready_driver_running = 0;
  
@@ -174,14 +265,19 @@
 +  bit           bound_report_only = 0;
 +  int           windows_over_bound = 0;
 +  int           most_over_bound = 0;
++  int           least_under_bound = NEVER_INT;
 +  bit           internal_figures_due = 0;
 +
    // Messages
  
    function automatic void note(input string message);
-@@ -379,8 +386,15 @@
+@@ -378,9 +387,19 @@
+       fail($sformatf("window %0d (H=%0d) took %0d cycles at the port, budget %0d", window, rounds, port_time,
                       WINDOW_LIMIT));
      end
++    if (reader_check_bound && window_bound[window] - port_time < least_under_bound) begin
++      least_under_bound = window_bound[window] - port_time;
++    end
      if (reader_check_bound && port_time > window_bound[window]) begin
 -      fail($sformatf("window %0d (H=%0d) took %0d cycles at the port, above its model cost bound %0d", window,
 -                     rounds, port_time, window_bound[window]));
@@ -197,7 +293,7 @@
      end
  
      // A decode cannot end before its snapshot, its BP passes and one cycle a mask
-@@ -1255,7 +1269,8 @@
+@@ -1255,7 +1274,8 @@
        end
  
        // The cost model bounds the real cycles of each window while corr_ready stays high
@@ -207,7 +303,7 @@
          fail($sformatf("window %0d took %0d cycles, above its model cost bound %0d", window, last_time,
                         window_bound[window]));
        end
-@@ -1330,7 +1345,7 @@
+@@ -1330,7 +1350,7 @@
        fail($sformatf("MAX_TIME %0d differs from the largest LAST_TIME %0d", max_time, last_time_max));
      end
      if (enforce_limit && max_time > WINDOW_LIMIT) fail($sformatf("MAX_TIME %0d above %0d", max_time, WINDOW_LIMIT));
@@ -216,7 +312,7 @@
        fail($sformatf("MAX_TIME %0d above the model's cost bound %0d", max_time, case_cost_bound));
      end
      read_value(ADDR_SKIPPED, value, "SKIPPED");
-@@ -1393,6 +1408,17 @@
+@@ -1393,6 +1413,18 @@
      $display("FIGURE guard_skipped %0d", skipped_read);
    endtask
  
@@ -227,6 +323,7 @@
 +    $display("FIGURE worst_window_cycles %0d", max_time_read);
 +    $display("FIGURE worst_windows_over_model %0d", windows_over_bound);
 +    $display("FIGURE worst_most_over_model %0d", most_over_bound);
++    $display("FIGURE worst_least_under_model %0d", least_under_bound);
 +    internal_figures_due = 1'b1;
 +    wait_core_cycles(2);
 +  endtask
@@ -234,7 +331,7 @@
    // Reset the register port while a window decodes: that window keeps its copies, so its
    // masks still match the model, and the registers read their reset values after it
    task automatic axi_reset_in_window(input int window);
-@@ -2257,6 +2283,7 @@
+@@ -2257,6 +2289,7 @@
          write_skew_max = 3;
        end
        "rate_0p1", "rate_0p3", "rate_0p5": rate_figures = 1'b1;
@@ -242,7 +339,7 @@
        "singles", "chains", "burst", "shots", "open_end", "resets", "long_list", "east_boundary": ;
        default: begin
          fail({"unknown run '", name, "'"});
-@@ -2283,6 +2310,7 @@
+@@ -2283,6 +2316,7 @@
                       rounds_sent, mask_index, stall_cycles, status_pending_seen));
      end
      if (rate_figures) guard_figures();
