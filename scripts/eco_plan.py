@@ -391,7 +391,7 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None):
             raise SystemExit("eco_plan: a cone reads the constant %s, which the layout stage cannot tie" % net)
         cell, pin = new.driver[net]
         if cell == "port":
-            return ("port", pin)
+            return port_source(pin)
         kind = new.kind(cell)
         if kind == "register":
             if cell in added:
@@ -424,6 +424,18 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None):
                     connections.append((cells[cell][0], pin, ("new", nets[net])))
                 else:
                     connections.append((cells[cell][0], pin, source(net)))
+
+    # read an input port behind its port buffer
+    # The layout buffers every input port with a cell that the router must
+    # keep, so a copied cone takes the buffer's output, as the release's logic
+    # does, instead of loading the port's own net.
+    def port_source(port):
+        buffers = [(cell, pin) for cell, pin in database.loads.get(port, ())
+                   if database.kind(cell) == "logic" and database.library.pins(database.cells[cell][0]).get("Y") == "OUTPUT"
+                   and len(database.cells[cell][1]) == 2]
+        if len(buffers) == 1 and len(database.loads.get(port, ())) == 1:
+            return ("pin", buffers[0][0], "Y")
+        return ("port", port)
 
     pending = []
     for key in keys:
@@ -596,9 +608,13 @@ def find_siblings(names, new, database):
     return siblings
 
 
-def sweep(database, reconnect):
-    """Cells of the database that drive nothing once the endpoints are rewired."""
+def sweep(database, reconnect, read_nets=()):
+    """Cells of the database that drive nothing once the endpoints are rewired.
+
+    The nets in read_nets feed a copied cone, so their drivers stay."""
     loads = {net: set(pins) for net, pins in database.loads.items()}
+    for net in read_nets:
+        loads.setdefault(net, set()).add(("eco", "read"))
     for cell, pin, _ in reconnect:
         loads[database.cells[cell][1][pin]].discard((cell, pin))
     removed = set()
@@ -724,7 +740,9 @@ def main():
     cone_keys = [key for key in changed if key not in overrides]
     cells, nets, connections, reconnect, override_reconnect = copy_cones(
         cone_keys, added, new, new_ends, database, args.name, overrides)
-    removed = sweep(database, reconnect)
+    read_nets = {database.cells[target[1]][1][target[2]] for _, _, target in connections
+                 if target[0] == "pin" and target[1] in database.cells}
+    removed = sweep(database, reconnect, read_nets)
     reconnect += override_reconnect
 
     register_of = {register_key(name): name for name in database.cells if database.kind(name) == "register"}
