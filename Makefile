@@ -283,7 +283,7 @@ ECO_ROUTER_ALLOWANCE ?= 0.5
 ECO_BUFFER_FANOUT    ?= 12
 ECO_PLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
-ECO_PLAN_OPTIONS := $(if $(filter yes,$(ECO_OVERRIDE)),--override-gates) $(if $(filter yes,$(ECO_SCAN)),--scan) \
+ECO_PLAN_OPTIONS := $(if $(filter yes,$(ECO_OVERRIDE)),--override-gates --reuse-nets) $(if $(filter yes,$(ECO_SCAN)),--scan) \
   $(if $(ECO_BASE),--first-layout $(FLOW_DIR)/final.v)
 $(ECO_BUILD)/plan.txt: $(ECO_BASE_SYNTH_NET) $(ECO_SYNTH_NET) $(ECO_BASE_FLOW)/final.def $(FLOW_DIR)/final.def \
   $(call eco_signature,plan,scripts/eco_plan.py,'repair=$(ECO_REPAIR_ALLOWANCE)' 'router=$(ECO_ROUTER_ALLOWANCE)' \

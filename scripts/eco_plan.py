@@ -368,14 +368,16 @@ def endpoints(netlist):
     return found
 
 
-def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None):
+def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None, reuse=None, new_values=None):
     """Copy the cones of the changed endpoints and the added registers from the new netlist.
 
     A cone stops at the registers, macros and ports that it reads, which the
     database holds under the same names, so no other logic is shared. An
     added register keeps the new netlist's name and takes its clock from its
     sibling's pin in the database. An endpoint in overrides gets one gate
-    instead, between its present data net and its register."""
+    instead, between its present data net and its register. With reuse, a
+    net of the cone whose simulated values equal those of a logic net of the
+    database is taken from the database, and the copy stops there."""
     register_names = {register_key(name): name for name in database.cells
                       if database.kind(name) == "register"}
     cells, nets, connections, reconnect = {}, {}, [], []
@@ -405,6 +407,14 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None):
             if cell not in database.cells:
                 raise SystemExit("eco_plan: macro %s is not in the database" % cell)
             return ("pin", cell, pin)
+        if reuse is not None and net not in nets:
+            found = reuse.get(new_values.net(net))
+            if found:
+                unit = cell.rsplit(".", 1)[0] if "." in cell else ""
+                same_unit = [n for n in found if database.driver[n][0].startswith(unit + ".")] if unit else []
+                chosen = (same_unit or found)[0]
+                counters["reused"] += 1
+                return ("pin",) + tuple(database.driver[chosen])
         if net not in nets:
             nets[net] = fresh(cell, "net_")
             pending.append(cell)
@@ -608,6 +618,25 @@ def find_siblings(names, new, database):
     return siblings
 
 
+def reusable_nets(database, values):
+    """Logic nets of the database by their simulated values.
+
+    Constant nets, clock nets and nets of the scan chains are left out, and so
+    are nets without a load, which the layout may have left dangling."""
+    clock_nets = {net for net, loads in database.loads.items()
+                  if any(pin in ("CLK", "SE", "SI") for _, pin in loads)}
+    found = defaultdict(list)
+    for net in sorted(database.driver):
+        cell, pin = database.driver[net]
+        if cell == "port" or database.kind(cell) != "logic" or net in clock_nets or not database.loads.get(net):
+            continue
+        value = values.net(net)
+        if value in (0, values.mask):
+            continue
+        found[value].append(net)
+    return found
+
+
 def sweep(database, reconnect, read_nets=()):
     """Cells of the database that drive nothing once the endpoints are rewired.
 
@@ -661,6 +690,8 @@ def main():
                         help="loads per buffer in the budget of a new net's buffer tree")
     parser.add_argument("--override-gates", action="store_true",
                         help="patch a register whose new input is 'X ? constant : old input' with one gate")
+    parser.add_argument("--reuse-nets", action="store_true",
+                        help="take a cone's nets from the database where their simulated values are equal")
     parser.add_argument("--scan", action="store_true",
                         help="swap the added registers and the database's plain flops to scan flops")
     parser.add_argument("--first-layout", help="final netlist of the release, when the database is an ECO's; "
@@ -738,8 +769,14 @@ def main():
         overrides = find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends)
         print("eco_plan: %d of %d changed inputs take an override gate" % (len(overrides), len(changed)))
     cone_keys = [key for key in changed if key not in overrides]
+    reuse = None
+    if args.reuse_nets:
+        reuse = reusable_nets(database, database_values)
+        print("eco_plan: %d logic nets of the database can be reused" % sum(len(v) for v in reuse.values()))
     cells, nets, connections, reconnect, override_reconnect = copy_cones(
-        cone_keys, added, new, new_ends, database, args.name, overrides)
+        cone_keys, added, new, new_ends, database, args.name, overrides, reuse, new_values)
+    reused = sum(1 for _, _, target in connections if target[0] == "pin" and database.kind(target[1]) == "logic")
+    print("eco_plan: %d cone inputs taken from nets of the database" % reused)
     read_nets = {database.cells[target[1]][1][target[2]] for _, _, target in connections
                  if target[0] == "pin" and target[1] in database.cells}
     removed = sweep(database, reconnect, read_nets)
