@@ -698,6 +698,15 @@ def main():
     old_values, new_values = Simulation(old, args.seed), Simulation(new, args.seed)
     changed = sorted(key for key in new_ends if key in old_ends
                      and old_values.net(old_ends[key]) != new_values.net(new_ends[key]))
+
+    # An input that reads an added register is taken as changed too, since
+    # random patterns can miss a rare condition (a counter's top bit, say)
+    # that the added register now gates.
+    reading_added = sorted(key for key in new_ends if key in old_ends and key not in changed
+                           and any(cell in added for cell, _ in register_support(new, new_ends[key])))
+    for key in reading_added:
+        print("eco_plan: %s/%s simulates unchanged but reads an added register, so it is taken as changed" % key)
+    changed = sorted(changed + reading_added)
     if not changed:
         raise SystemExit("eco_plan: no endpoint of the patched netlist differs from the release")
 
