@@ -306,11 +306,15 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(call eco_signature,gds,scripts/de
 	$(call logged,$(or $(PYTHON_EXE),python3) scripts/layout_image.py $(ECO_FLOW)/final.def $(ECO_FLOW)/final.png,$(ECO_FLOW)/image.log)
 
 # the removed cells and the budget in the ECO's configuration
-eco-config: $(ECO_BUILD)/plan.txt
-	python3 scripts/eco_config.py write --plan $(ECO_BUILD)/plan.json --config $(ECO_CONFIG)
+# With scan, the swapped flops that moved are known only after the stage,
+# so the configuration is written and checked after it.
+ECO_CONFIG_INPUTS  = $(ECO_BUILD)/plan.txt $(if $(filter yes,$(ECO_SCAN)),$(ECO_FLOW)/final.def)
+ECO_CONFIG_OPTIONS = $(if $(filter yes,$(ECO_SCAN)),--moved $(ECO_FLOW)/swapped_moved.txt)
+eco-config: $(ECO_CONFIG_INPUTS)
+	python3 scripts/eco_config.py write --plan $(ECO_BUILD)/plan.json $(ECO_CONFIG_OPTIONS) --config $(ECO_CONFIG)
 
-eco-config-check: $(ECO_BUILD)/plan.txt
-	python3 scripts/eco_config.py check --plan $(ECO_BUILD)/plan.json --config $(ECO_CONFIG)
+eco-config-check: $(ECO_CONFIG_INPUTS)
+	python3 scripts/eco_config.py check --plan $(ECO_BUILD)/plan.json $(ECO_CONFIG_OPTIONS) --config $(ECO_CONFIG)
 
 # patch, cases, synthesis, plan, ECO stage and GDS
 eco: $(ECO_SRC)/.cases $(ECO_BUILD)/design.json eco-config-check $(ECO_FLOW)/final.gds

@@ -12,10 +12,16 @@ def quoted(name):
     return '"%s"' % name.replace("\\", "\\\\")
 
 
-def generated(plan):
+def generated(plan, moved):
     removed = plan["cells_removed"]
     added = [register[1] for register in plan.get("registers_added", [])]
     swapped = [swap[1] for swap in plan.get("scan_swaps", []) if swap[4] == "base"]
+    if swapped and moved is None:
+        sys.exit("eco_config: the plan swaps flops of the start database; give --moved from the ECO stage")
+    stray = sorted(set(moved or []) - set(swapped))
+    if stray:
+        sys.exit("eco_config: moved flops that the plan does not swap: %s" % ", ".join(stray[:5]))
+    swapped = [name for name in swapped if name in set(moved or [])]
     reasons = []
     if removed:
         reasons.append("the patch removes the old cones of the changed registers, which drive nothing "
@@ -24,8 +30,8 @@ def generated(plan):
         reasons.append("the %d registers that the patch adds are new sinks on leaf nets of the "
                        "release's clock tree" % len(added))
     if swapped:
-        reasons.append("the %d plain flops of the start database are swapped in place to their wider scan "
-                       "twins and legalised, so they change cell and may move" % len(swapped))
+        reasons.append("%d plain flops of the start database moved when they were swapped in place to "
+                       "their wider scan twins and legalised" % len(swapped))
     lines = [MARKER, "reason = %s" % quoted(", and ".join(reasons)), "except = ["]
     lines += ["  %s," % quoted(name) for name in removed + added + swapped]
     lines.append("]")
@@ -39,6 +45,7 @@ def main():
     parser.add_argument("mode", choices=("check", "write"))
     parser.add_argument("--plan", required=True, help="plan.json of the ECO")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--moved", help="the ECO stage's list of swapped flops that moved")
     args = parser.parse_args()
 
     with open(args.plan) as handle:
@@ -48,7 +55,11 @@ def main():
     if text.count(MARKER) != 1:
         sys.exit("eco_config: %s needs the generated part's first line exactly once" % args.config)
     head, tail = text.split(MARKER)
-    wanted = generated(plan)
+    moved = None
+    if args.moved:
+        with open(args.moved) as handle:
+            moved = [line.strip() for line in handle if line.strip()]
+    wanted = generated(plan, moved)
 
     if args.mode == "write":
         with open(args.config, "w") as handle:
