@@ -86,7 +86,12 @@ does not map unchanged logic the same way twice, so registers are compared
 by function. Both netlists are simulated from equal random values at every
 register output, macro output and input port, over 6,144 patterns whose
 share of ones runs from 1% to 99%. A register whose input differs in any
-pattern is changed. This is no proof, so the ECO's sign-off proves the
+pattern is changed, and so is one whose new input reads an added register.
+The second rule catches rare conditions that no pattern reaches. On the
+first deadline stand-in the top bit of a three-bit growth count was 0 in
+every pattern on both sides, so the plan missed its new abort term, and
+only the sign-off's equivalence check found it. The rule adds no register
+to guard's plan. This is no proof, so the ECO's sign-off proves the
 result with its equivalence and RTL checks.
 
 Each changed register gets a copy of its whole input cone from the patched
@@ -253,9 +258,13 @@ limits and take the patched netlist as their synthesis netlist. The
 and ``build/eco/guard/flow/final.def``) and keeps the ports, pin shapes and
 order, outline, clock tree and placement. The removed cells, the added
 registers, which are new sinks on leaf nets of the clock tree, and the
-base's flops that are swapped to scan flops are listed under ``except``
-with the reason, and the budget is given as goals, all below the file's
-generated line. Both configurations hold the guard outcomes of the bench's
+base's flops that move when they are swapped to scan flops are listed
+under ``except`` with the reason, and the budget is given as goals, all
+below the file's generated line. A swapped flop that keeps its place is
+not listed, because the frozen check refuses an exception that matches no
+change. The stage lists them in
+``flow/swapped_moved.txt``, so ``make eco-config`` and the configuration
+check of such an ECO run after its stage. Both configurations hold the guard outcomes of the bench's
 rate run as goals. Release 1.2's also asks for at least one window ended by
 the deadline in the bench's deadline run (``bench_deadline_windows``). When a patch changes, run ``make eco-config`` and commit
 the file, because ``make eco`` fails while the configuration differs from
