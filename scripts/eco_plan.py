@@ -512,6 +512,10 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
         old_value = old_values.net(old_ends[key])
         new_value = new_values.net(new_ends[key])
         difference = old_value ^ new_value
+        # With no pattern that tells the two apart, neither X nor its
+        # polarity can be chosen, so such an input gets its cone copied.
+        if not difference:
+            continue
         candidates = sorted(register_support(new, new_ends[key]),
                             key=lambda item: (item[0] not in added, item))
         for cell, pin in candidates:
