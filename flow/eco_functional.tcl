@@ -327,7 +327,39 @@ while {[llength $queue]} {
   }
 }
 dict for {name value} $planned_removals {
-  if {![dict exists $removed $name]} { error "eco: planned removal $name still drives a load" }
+  if {![dict exists $removed $name]} {
+    set loads {}
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+        }
+      }
+    }
+    set chain {}
+    set look $name
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set inst [$block findInst $look]
+      if {$inst eq "NULL"} break
+      set next ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set load_name [[$load getInst] getName]
+            lappend chain "$look/[[$iterm getMTerm] getName] -> $load_name/[[$load getMTerm] getName] planned [dict exists $planned_removals $load_name]"
+            if {[dict exists $planned_removals $load_name] && $next eq ""} { set next $load_name }
+          }
+        }
+      }
+      if {$next eq ""} break
+      set look $next
+    }
+    puts "eco: load chain of $name:\n  [join $chain "\n  "]"
+    error "eco: planned removal $name still drives a load ($loads)"
+  }
 }
 set dead_nets 0
 foreach name [dict keys $touched] {

@@ -377,7 +377,8 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None, r
     sibling's pin in the database. An endpoint in overrides gets one gate
     instead, between its present data net and its register. With reuse, a
     net of the cone whose simulated values equal those of a logic net of the
-    database is taken from the database, and the copy stops there."""
+    database in the same unit is taken from the database, and the copy stops
+    there."""
     register_names = {register_key(name): name for name in database.cells
                       if database.kind(name) == "register"}
     cells, nets, connections, reconnect = {}, {}, [], []
@@ -408,13 +409,16 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None, r
                 raise SystemExit("eco_plan: macro %s is not in the database" % cell)
             return ("pin", cell, pin)
         if reuse is not None and net not in nets:
-            found = reuse.get(new_values.net(net))
-            if found:
-                unit = cell.rsplit(".", 1)[0] if "." in cell else ""
-                same_unit = [n for n in found if database.driver[n][0].startswith(unit + ".")] if unit else []
-                chosen = (same_unit or found)[0]
-                counters["reused"] += 1
-                return ("pin",) + tuple(database.driver[chosen])
+            # Only a net of the same unit is taken, because a load from
+            # across the die would slow the release's paths through it.
+            # A net that reads an added register is never taken, because its
+            # difference from a database net can lie in values that the
+            # random words do not reach, such as a counter's upper carry.
+            unit = cell.rsplit(".", 1)[0] if "." in cell else ""
+            same_unit = [n for n in reuse.get(new_values.net(net), ())
+                         if unit and database.driver[n][0].startswith(unit + ".")]
+            if same_unit and not any(register in added for register, _ in register_support(new, net)):
+                return ("pin",) + tuple(database.driver[same_unit[0]])
         if net not in nets:
             nets[net] = fresh(cell, "net_")
             pending.append(cell)
@@ -791,7 +795,7 @@ def main():
     reused = sum(1 for _, _, target in connections if target[0] == "pin" and database.kind(target[1]) == "logic")
     print("eco_plan: %d cone inputs taken from nets of the database" % reused)
     read_nets = {database.cells[target[1]][1][target[2]] for _, _, target in connections
-                 if target[0] == "pin" and target[1] in database.cells}
+                 if target[0] in ("pin", "data") and target[1] in database.cells}
     removed = sweep(database, reconnect, read_nets)
     reconnect += override_reconnect
 
