@@ -1149,7 +1149,7 @@ The free branches hold the sequencer's phase register, start pulses and branch e
 
 Insertion delay must stay within 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, SRAM clock pins included, with a skew within ``core_clk`` of at most 80 ps. The clock cells are LVT and the tree is routed on M5 to M7, because an RVT tree from the north pin to the south corners estimates at about 415 ps.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, and ``core_clk`` shifts every chain at 100 MHz through every clock gate, the divider's included, so the shift constraints create no divided or forwarded clock. ``test_mode`` also bypasses the reset synchronisers, so the reset ports act directly. The 16 scan chains are stitched by location after placement and balanced, and no chain ends on a synchroniser's first stage.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, and ``core_clk`` shifts every chain at 100 MHz through every clock gate, the divider's included, so the shift constraints create no divided or forwarded clock. ``test_mode`` also bypasses the reset synchronisers, so the reset ports act directly. The 16 scan chains are stitched by location after placement and balanced, and no chain ends on a synchroniser's first stage. A flop that a functional ECO adds or turns into a scan flop is stitched between two flops of a chain, never next to a port, at the least total detour, and no chain may then be more than 1% longer than an even split of all scan flops. A chain that gains an odd number of flops also gains an inverter after its first new flop, so that every chain still passes data without inversion.
 
 Resets
 ======
