@@ -570,7 +570,7 @@ proc repair_new_cells {margin free_touched} {
   # Keep the clock leaves that gained a register out of repair, which may
   # otherwise buffer them as data nets once their wires are cleared.
   hold_nets [dict keys $clock_nets]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   if {!$free_touched} {
     hold_nets [lmap name [dict keys $touched] { expr {[dict exists $release_nets $name] ? $name : [continue]} }]
   }

@@ -300,14 +300,17 @@ class Simulation:
     Leaves are register and macro outputs, named by register and pin, and the
     input ports. Equal leaf names get equal values in every netlist."""
 
-    def __init__(self, netlist, seed):
+    def __init__(self, netlist, seed, held=None):
         self.netlist = netlist
         self.seed = seed
         self.width = WORDS * 64
         self.mask = (1 << self.width) - 1
         self.values = {}
+        self.held = {"%s %s %s" % name: value for name, value in (held or {}).items()}
 
     def leaf(self, key):
+        if key in self.held:
+            return self.held[key]
         if (self.seed, key) in LEAVES:
             return LEAVES[(self.seed, key)]
         generator = np.random.default_rng([self.seed] + list(key.encode()))
@@ -538,12 +541,26 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
         old_value = old_values.net(old_ends[key])
         new_value = new_values.net(new_ends[key])
         difference = old_value ^ new_value
-        # With no pattern that tells the two apart, neither X nor its
-        # polarity can be chosen, so such an input gets its cone copied.
-        if not difference:
-            continue
         candidates = sorted(register_support(new, new_ends[key]),
                             key=lambda item: (item[0] not in added, item))
+        # With no pattern that tells the two apart, the input is simulated
+        # again with each added register that it reads held at 0 and at 1.
+        # It takes a gate only if it then equals the old input at one value
+        # and a constant at the other; otherwise its cone is copied.
+        if not difference:
+            for cell, pin in candidates:
+                if cell not in added:
+                    continue
+                held = [Simulation(new, new_values.seed, {("register", register_key(cell), pin): value})
+                        for value in (0, mask)]
+                low, high = (sim.net(new_ends[key]) for sim in held)
+                for active_high, idle, busy in ((True, low, high), (False, high, low)):
+                    if idle == old_value and busy in (0, mask):
+                        overrides[key] = (cell, pin, active_high, int(busy == mask))
+                        break
+                if key in overrides:
+                    break
+            continue
         for cell, pin in candidates:
             x_value = new_values.net(new.cells[cell][1][pin])
             for active_high, active in ((True, x_value), (False, ~x_value & mask)):
