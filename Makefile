@@ -43,6 +43,7 @@ guard_PATCH_DIRS    ?= eco/guard
 guard_CONFIG        := signoff/ufd_tile_eco.toml
 guard_OVERRIDE      := no
 guard_SCAN          := no
+guard_PLACE         := pins
 guard_SIGNOFF_DIR   := build/signoff-eco
 guard_MEASURE_DIR   := build/measure-eco
 
@@ -51,6 +52,7 @@ deadline_PATCH_DIRS  ?= eco/guard eco/deadline
 deadline_CONFIG      := signoff/ufd_tile_eco_deadline.toml
 deadline_OVERRIDE    := yes
 deadline_SCAN        := yes
+deadline_PLACE       := nets
 deadline_SIGNOFF_DIR := build/signoff-deadline
 deadline_MEASURE_DIR := build/measure-deadline
 
@@ -59,6 +61,7 @@ ECO_PATCH_DIRS  := $($(ECO_NAME)_PATCH_DIRS)
 ECO_CONFIG      := $($(ECO_NAME)_CONFIG)
 ECO_OVERRIDE    := $($(ECO_NAME)_OVERRIDE)
 ECO_SCAN        := $($(ECO_NAME)_SCAN)
+ECO_PLACE       := $($(ECO_NAME)_PLACE)
 ECO_SIGNOFF_DIR := $($(ECO_NAME)_SIGNOFF_DIR)
 ECO_MEASURE_DIR := $($(ECO_NAME)_MEASURE_DIR)
 ECO_DIR       := eco/$(ECO_NAME)

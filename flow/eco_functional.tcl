@@ -372,15 +372,18 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $removed] cells and $dead_nets nets removed"
 
-# place each new cell at the mean of the pins it connects
-# Pins of placed cells and ports pull from the start, and new cells join in
-# once they have a place, over a few rounds, so a chain of new cells spreads
-# between the registers it joins.
+# place each new cell at the mean of the pins or nets it connects
+# With ECO_PLACE set to nets, each net pulls with the mean of its other
+# pins, so a net with many loads counts as much as a net with one; guard
+# keeps the mean of the pins, which its database was built with. Pins of placed cells and ports pull from
+# the start, and new cells join in once they have a place, over a few
+# rounds, so a chain of new cells spreads between the registers it joins.
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set place_by_net [expr {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "nets"}]
 set new_names {}
 foreach inst $new_insts { dict set new_names [$inst getName] 1 }
 set points {}
@@ -392,6 +395,9 @@ for {set round 0} {$round < 8} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
+      set net_x 0
+      set net_y 0
+      set net_count 0
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
@@ -402,15 +408,24 @@ for {set round 0} {$round < 8} {incr round} {
         } else {
           lassign [pin_point $other] x y
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set net_x [expr {$net_x + $x}]
+        set net_y [expr {$net_y + $y}]
+        incr net_count
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
+        set net_x [expr {$net_x + [$box xCenter]}]
+        set net_y [expr {$net_y + [$box yCenter]}]
+        incr net_count
+      }
+      if {$net_count && $place_by_net} {
+        set sum_x [expr {$sum_x + $net_x / $net_count}]
+        set sum_y [expr {$sum_y + $net_y / $net_count}]
         incr count
+      } else {
+        set sum_x [expr {$sum_x + $net_x}]
+        set sum_y [expr {$sum_y + $net_y}]
+        incr count $net_count
       }
     }
     if {$count} { dict set points [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
