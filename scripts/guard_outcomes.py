@@ -34,7 +34,8 @@ def main():
     # run the patched copy's bench through the project's runner, which judges each run
     design = json.load(open(args.design))
     deadline = args.deadline == "required" or (
-        args.deadline == "auto" and any(run.split()[0] == "+test=deadline" for run in design["bench"]["plusargs"]))
+        args.deadline == "auto" and any(word in ("+test=deadline", "+then=deadline")
+                                        for run in design["bench"]["plusargs"] for word in run.split()))
     figures_needed = FIGURES + (("deadline",) if deadline else ())
     os.makedirs(args.out, exist_ok=True)
     # a list of its own name, since the runner rewrites bench.f from the release's design.json
