@@ -13,6 +13,14 @@ import numpy as np
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{};:,.=#]")
 REGISTER_SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
 FIXED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
+SCAN_FLOP = "SDFHx%s_ASAP7_75t_%s"
+SCAN_CHAIN_COUNT = 16
+
+# cells of the override gates
+AND_GATE = "AND2x2_ASAP7_75t_R"
+OR_GATE = "OR2x2_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 
 # Random words for the leaves, with a share of ones that changes from word to
 # word, so that wide compares and decoders also see both values.
@@ -292,14 +300,17 @@ class Simulation:
     Leaves are register and macro outputs, named by register and pin, and the
     input ports. Equal leaf names get equal values in every netlist."""
 
-    def __init__(self, netlist, seed):
+    def __init__(self, netlist, seed, held=None):
         self.netlist = netlist
         self.seed = seed
         self.width = WORDS * 64
         self.mask = (1 << self.width) - 1
         self.values = {}
+        self.held = {"%s %s %s" % name: value for name, value in (held or {}).items()}
 
     def leaf(self, key):
+        if key in self.held:
+            return self.held[key]
         if (self.seed, key) in LEAVES:
             return LEAVES[(self.seed, key)]
         generator = np.random.default_rng([self.seed] + list(key.encode()))
@@ -360,13 +371,17 @@ def endpoints(netlist):
     return found
 
 
-def copy_cones(keys, added, new, new_ends, database, eco_name):
+def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None, reuse=None, new_values=None):
     """Copy the cones of the changed endpoints and the added registers from the new netlist.
 
     A cone stops at the registers, macros and ports that it reads, which the
     database holds under the same names, so no other logic is shared. An
     added register keeps the new netlist's name and takes its clock from its
-    sibling's pin in the database."""
+    sibling's pin in the database. An endpoint in overrides gets one gate
+    instead, between its present data net and its register. With reuse, a
+    net of the cone whose simulated values equal those of a logic net of the
+    database in the same unit is taken from the database, and the copy stops
+    there."""
     register_names = {register_key(name): name for name in database.cells
                       if database.kind(name) == "register"}
     cells, nets, connections, reconnect = {}, {}, [], []
@@ -382,7 +397,7 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
             raise SystemExit("eco_plan: a cone reads the constant %s, which the layout stage cannot tie" % net)
         cell, pin = new.driver[net]
         if cell == "port":
-            return ("port", pin)
+            return port_source(pin)
         kind = new.kind(cell)
         if kind == "register":
             if cell in added:
@@ -396,6 +411,17 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
             if cell not in database.cells:
                 raise SystemExit("eco_plan: macro %s is not in the database" % cell)
             return ("pin", cell, pin)
+        if reuse is not None and net not in nets:
+            # Only a net of the same unit is taken, because a load from
+            # across the die would slow the release's paths through it.
+            # A net that reads an added register is never taken, because its
+            # difference from a database net can lie in values that the
+            # random words do not reach, such as a counter's upper carry.
+            unit = cell.rsplit(".", 1)[0] if "." in cell else ""
+            same_unit = [n for n in reuse.get(new_values.net(net), ())
+                         if unit and database.driver[n][0].startswith(unit + ".")]
+            if same_unit and not any(register in added for register, _ in register_support(new, net)):
+                return ("pin",) + tuple(database.driver[same_unit[0]])
         if net not in nets:
             nets[net] = fresh(cell, "net_")
             pending.append(cell)
@@ -416,6 +442,18 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
                 else:
                     connections.append((cells[cell][0], pin, source(net)))
 
+    # read an input port behind its port buffer
+    # The layout buffers every input port with a cell that the router must
+    # keep, so a copied cone takes the buffer's output, as the release's logic
+    # does, instead of loading the port's own net.
+    def port_source(port):
+        buffers = [(cell, pin) for cell, pin in database.loads.get(port, ())
+                   if database.kind(cell) == "logic" and database.library.pins(database.cells[cell][0]).get("Y") == "OUTPUT"
+                   and len(database.cells[cell][1]) == 2]
+        if len(buffers) == 1 and len(database.loads.get(port, ())) == 1:
+            return ("pin", buffers[0][0], "Y")
+        return ("port", port)
+
     pending = []
     for key in keys:
         if key[0] == "port" or key[0] not in register_names:
@@ -423,6 +461,32 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
                              "only register inputs can be rewired" % key)
         reconnect.append((register_names[key[0]], key[1], source(new_ends[key])))
         copy_pending()
+
+    # put a gate in front of each overridden register
+    # The gate's data input is the net that the register reads now, which the
+    # stage finds by the register's pin before it moves the pin to the gate.
+    inverted = {}
+    override_reconnect = []
+    for key, (x_cell, x_pin, active_high, constant) in sorted((overrides or {}).items()):
+        x_net = new.cells[x_cell][1][x_pin]
+        x_reference = source(x_net)
+        if active_high != bool(constant):
+            if x_net not in inverted:
+                name = fresh(x_cell, "invert")
+                nets[("invert", x_net)] = fresh(x_cell, "net_")
+                inverted[x_net] = ("new", nets[("invert", x_net)])
+                cells[("invert", x_net)] = (name, INVERTER)
+                connections.append((name, "A", x_reference))
+                connections.append((name, "Y", inverted[x_net]))
+            x_reference = inverted[x_net]
+        gate = fresh(key[0], "override")
+        nets[("override",) + key] = fresh(key[0], "net_")
+        output = ("new", nets[("override",) + key])
+        cells[("override",) + key] = (gate, OR_GATE if constant else AND_GATE)
+        connections.append((gate, "A", x_reference))
+        connections.append((gate, "B", ("data", register_names[key[0]], key[1])))
+        connections.append((gate, "Y", output))
+        override_reconnect.append((register_names[key[0]], key[1], output))
 
     # create the added registers, clocked like their siblings
     for name, (master, sibling) in sorted(added.items()):
@@ -438,7 +502,95 @@ def copy_cones(keys, added, new, new_ends, database, eco_name):
             else:
                 connections.append((name, pin, source(net)))
             copy_pending()
-    return cells, nets, connections, reconnect
+    return cells, nets, connections, reconnect, override_reconnect
+
+
+def register_support(netlist, start):
+    """The register outputs, as (cell, pin), that a net's logic cone reads."""
+    found, seen, stack = set(), set(), [start]
+    while stack:
+        net = stack.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        cell, pin = netlist.driver.get(net, ("port", net))
+        if cell == "port":
+            continue
+        kind = netlist.kind(cell)
+        if kind == "register":
+            found.add((cell, pin))
+        elif kind in ("logic", "constant"):
+            master, pins = netlist.cells[cell]
+            directions = netlist.library.pins(master)
+            stack.extend(n for p, n in pins.items() if directions.get(p) == "INPUT")
+    return found
+
+
+def find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends):
+    """Changed data inputs whose new function is 'X ? c : old function'.
+
+    X is the output of a register in the new cone, of either polarity, and c
+    is a constant. Added registers are tried first, then the others by name.
+    The test is by simulation, so the sign-off's equivalence check proves
+    the result."""
+    overrides = {}
+    mask = new_values.mask
+    for key in changed:
+        if key[1] != "D":
+            continue
+        old_value = old_values.net(old_ends[key])
+        new_value = new_values.net(new_ends[key])
+        difference = old_value ^ new_value
+        candidates = sorted(register_support(new, new_ends[key]),
+                            key=lambda item: (item[0] not in added, item))
+        # With no pattern that tells the two apart, the input is simulated
+        # again with each added register that it reads held at 0 and at 1.
+        # It takes a gate only if it then equals the old input at one value
+        # and a constant at the other; otherwise its cone is copied.
+        if not difference:
+            for cell, pin in candidates:
+                if cell not in added:
+                    continue
+                held = [Simulation(new, new_values.seed, {("register", register_key(cell), pin): value})
+                        for value in (0, mask)]
+                low, high = (sim.net(new_ends[key]) for sim in held)
+                for active_high, idle, busy in ((True, low, high), (False, high, low)):
+                    if idle == old_value and busy in (0, mask):
+                        overrides[key] = (cell, pin, active_high, int(busy == mask))
+                        break
+                if key in overrides:
+                    break
+            continue
+        for cell, pin in candidates:
+            x_value = new_values.net(new.cells[cell][1][pin])
+            for active_high, active in ((True, x_value), (False, ~x_value & mask)):
+                if difference & ~active or active in (0, mask):
+                    continue
+                forced = new_value & active
+                if forced not in (0, active):
+                    continue
+                overrides[key] = (cell, pin, active_high, int(forced == active))
+                break
+            if key in overrides:
+                break
+    return overrides
+
+
+def scan_twin(master, library):
+    found = PLAIN_FLOP.match(master)
+    twin = SCAN_FLOP % found.groups() if found else None
+    if twin is None or twin not in library.directions:
+        raise SystemExit("eco_plan: flop %s has no scan twin" % master)
+    return twin
+
+
+def buffer_tree(loads, fanout):
+    """Buffers of a tree that gives each buffer at most fanout loads."""
+    count = 0
+    while loads > fanout:
+        loads = -(-loads // fanout)
+        count += loads
+    return count
 
 
 def bit_index(key):
@@ -491,9 +643,32 @@ def find_siblings(names, new, database):
     return siblings
 
 
-def sweep(database, reconnect):
-    """Cells of the database that drive nothing once the endpoints are rewired."""
+def reusable_nets(database, values):
+    """Logic nets of the database by their simulated values.
+
+    Constant nets, clock nets and nets of the scan chains are left out, and so
+    are nets without a load, which the layout may have left dangling."""
+    clock_nets = {net for net, loads in database.loads.items()
+                  if any(pin in ("CLK", "SE", "SI") for _, pin in loads)}
+    found = defaultdict(list)
+    for net in sorted(database.driver):
+        cell, pin = database.driver[net]
+        if cell == "port" or database.kind(cell) != "logic" or net in clock_nets or not database.loads.get(net):
+            continue
+        value = values.net(net)
+        if value in (0, values.mask):
+            continue
+        found[value].append(net)
+    return found
+
+
+def sweep(database, reconnect, read_nets=()):
+    """Cells of the database that drive nothing once the endpoints are rewired.
+
+    The nets in read_nets feed a copied cone, so their drivers stay."""
     loads = {net: set(pins) for net, pins in database.loads.items()}
+    for net in read_nets:
+        loads.setdefault(net, set()).add(("eco", "read"))
     for cell, pin, _ in reconnect:
         loads[database.cells[cell][1][pin]].discard((cell, pin))
     removed = set()
@@ -518,8 +693,8 @@ def sweep(database, reconnect):
 
 
 def reference(target):
-    if target[0] == "pin":
-        return "pin %s %s" % (database_name(target[1]), target[2])
+    if target[0] in ("pin", "data"):
+        return "%s %s %s" % (target[0], database_name(target[1]), target[2])
     return "%s %s" % (target[0], database_name(target[1]))
 
 
@@ -536,6 +711,16 @@ def main():
                         help="cells allowed for timing repair, as a share of the cells added")
     parser.add_argument("--router-allowance", type=float, required=True,
                         help="neighbour nets allowed for the router, as a share of the nets it routes")
+    parser.add_argument("--buffer-fanout", type=int, default=12,
+                        help="loads per buffer in the budget of a new net's buffer tree")
+    parser.add_argument("--override-gates", action="store_true",
+                        help="patch a register whose new input is 'X ? constant : old input' with one gate")
+    parser.add_argument("--reuse-nets", action="store_true",
+                        help="take a cone's nets from the database where their simulated values are equal")
+    parser.add_argument("--scan", action="store_true",
+                        help="swap the added registers and the database's plain flops to scan flops")
+    parser.add_argument("--first-layout", help="final netlist of the release, when the database is an ECO's; "
+                        "the cells that the database adds to it are listed for threshold recovery")
     parser.add_argument("--out", required=True, help="folder of plan.txt, plan.json and edits.txt")
     args = parser.parse_args()
 
@@ -585,6 +770,15 @@ def main():
     old_values, new_values = Simulation(old, args.seed), Simulation(new, args.seed)
     changed = sorted(key for key in new_ends if key in old_ends
                      and old_values.net(old_ends[key]) != new_values.net(new_ends[key]))
+
+    # An input that reads an added register is taken as changed too, since
+    # random patterns can miss a rare condition (a counter's top bit, say)
+    # that the added register now gates.
+    reading_added = sorted(key for key in new_ends if key in old_ends and key not in changed
+                           and any(cell in added for cell, _ in register_support(new, new_ends[key])))
+    for key in reading_added:
+        print("eco_plan: %s/%s simulates unchanged but reads an added register, so it is taken as changed" % key)
+    changed = sorted(changed + reading_added)
     if not changed:
         raise SystemExit("eco_plan: no endpoint of the patched netlist differs from the release")
 
@@ -603,13 +797,50 @@ def main():
         raise SystemExit("eco_plan: the layout netlist does not hold the release's logic")
     print("eco_plan: the layout netlist agrees with the release at %d endpoints" % len(functional))
 
-    cells, nets, connections, reconnect = copy_cones(changed, added, new, new_ends, database, args.name)
-    removed = sweep(database, reconnect)
+    # overrides, then cones for the rest
+    overrides = {}
+    if args.override_gates:
+        overrides = find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends)
+        print("eco_plan: %d of %d changed inputs take an override gate" % (len(overrides), len(changed)))
+    cone_keys = [key for key in changed if key not in overrides]
+    reuse = None
+    if args.reuse_nets:
+        reuse = reusable_nets(database, database_values)
+        print("eco_plan: %d logic nets of the database can be reused" % sum(len(v) for v in reuse.values()))
+    cells, nets, connections, reconnect, override_reconnect = copy_cones(
+        cone_keys, added, new, new_ends, database, args.name, overrides, reuse, new_values)
+    reused = sum(1 for _, _, target in connections if target[0] == "pin" and database.kind(target[1]) == "logic")
+    print("eco_plan: %d cone inputs taken from nets of the database" % reused)
+    read_nets = {database.cells[target[1]][1][target[2]] for _, _, target in connections
+                 if target[0] in ("pin", "data") and target[1] in database.cells}
+    removed = sweep(database, reconnect, read_nets)
+    reconnect += override_reconnect
+
+    register_of = {register_key(name): name for name in database.cells if database.kind(name) == "register"}
+
+    # flops to swap to scan flops: the added registers and the database's plain flops
+    scan_swaps = {}
+    if args.scan:
+        for name in database.cells:
+            master = database.cells[name][0]
+            if database.kind(name) == "register" and "SE" not in library.pins(master):
+                scan_swaps[name] = (master, scan_twin(master, library))
+        for name, (master, _) in added.items():
+            scan_swaps[name] = (master, scan_twin(master, library))
+    base_swaps = sorted(name for name in scan_swaps if name not in added)
+
+    # cells that the database adds to the release, for threshold recovery
+    recover = []
+    if args.first_layout:
+        first = Netlist(args.first_layout, library)
+        print("eco_plan: release layout netlist %s, %d cells" % (args.first_layout, len(first.cells)))
+        recover = sorted(name for name in database.cells
+                         if name not in first.cells and database.kind(name) != "fixed")
 
     # nets whose pins change in the database
     touched = set()
     for _, _, target in connections + reconnect:
-        if target[0] == "pin":
+        if target[0] in ("pin", "data"):
             touched.add(database.cells[target[1]][1][target[2]])
         elif target[0] == "port":
             touched.add(target[1])
@@ -622,15 +853,35 @@ def main():
                     for load in database.loads.get(net, []))}
     kept = touched - gone
 
+    # buffer trees of the nets that drive the override gates
+    gate_names = {name for key, (name, _) in cells.items() if isinstance(key, tuple)}
+    loads = defaultdict(int)
+    for cell, pin, target in connections:
+        if cell in gate_names and pin == "A":
+            loads[reference(target)] += 1
+    buffers = {net: buffer_tree(count, args.buffer_fanout) for net, count in loads.items()
+               if buffer_tree(count, args.buffer_fanout)}
+
+    # Each flop taken into a chain splits a chain net, adds one and joins a
+    # leaf of the scan enable tree. A swapped flop of the database also has
+    # its own nets routed again, since the scan flop is wider and may move.
+    # A chain whose length turns odd may need an inverter at its end.
+    scan_nets_added = len(scan_swaps)
+    scan_nets_changed = 2 * len(scan_swaps) + 3 * len(base_swaps)
+    chain_end_cells = min(SCAN_CHAIN_COUNT, len(scan_swaps))
+
     # A removed net counts as rerouted too. The allowance covers the nets
     # that the router moves beside those it routes.
-    routed_count = len(nets) + len(kept)
+    new_cells = len(cells) + sum(buffers.values())
+    routed_count = len(nets) + len(kept) + sum(buffers.values()) + scan_nets_added + scan_nets_changed
     budget = {
-        "cells_added": len(cells) + max(4, round(len(cells) * args.repair_allowance)),
+        "cells_added": new_cells + chain_end_cells + max(4, round(new_cells * args.repair_allowance)),
         "cells_removed": len(removed),
-        "cells_moved": 0,
+        "cells_moved": len(base_swaps),
         "nets_rerouted": routed_count + len(gone) + max(10, round(routed_count * args.router_allowance)),
     }
+    if args.scan or recover:
+        budget["cells_resized"] = len(base_swaps) + len(recover)
     registers = sorted({key[0] for key in changed})
     plan = {
         "name": args.name,
@@ -643,6 +894,13 @@ def main():
         "nets_added": sorted(nets.values()),
         "nets_removed": sorted(gone),
         "nets_changed": sorted(kept),
+        "overrides": [[database_name(register_of[key[0]]), key[1], x_cell, x_pin,
+                       "high" if active_high else "low", constant]
+                      for key, (x_cell, x_pin, active_high, constant) in sorted(overrides.items())],
+        "scan_swaps": [[name, database_name(name), master, twin, "base" if name not in added else "added"]
+                       for name, (master, twin) in sorted(scan_swaps.items())],
+        "recover": [database_name(name) for name in recover],
+        "buffers": dict(sorted(buffers.items())),
         "budget": budget,
     }
     with open("%s/plan.json" % args.out, "w") as handle:
@@ -659,6 +917,10 @@ def main():
             handle.write("connect %s %s %s\n" % (database_name(cell), pin, reference(target)))
         for cell, pin, target in reconnect:
             handle.write("endpoint %s %s %s\n" % (database_name(cell), pin, reference(target)))
+        for name, (_, twin) in sorted(scan_swaps.items()):
+            handle.write("scan %s %s\n" % (database_name(name), twin))
+        for name in recover:
+            handle.write("recover %s\n" % database_name(name))
         for cell in sorted(removed):
             handle.write("remove %s\n" % database_name(cell))
         for name, (_, sibling) in sorted(added.items()):
@@ -674,9 +936,32 @@ def main():
         handle.write("changed registers: %d, with %d changed inputs\n" % (len(registers), len(changed)))
         for name in registers:
             handle.write("  %s\n" % name)
-        handle.write("\nregisters to add: %d, plain flops outside the scan chains\n" % len(added))
+        if overrides:
+            handle.write("\nregisters patched with one gate at the data input: %d\n" % len(overrides))
+            for key, (x_cell, x_pin, active_high, constant) in sorted(overrides.items()):
+                handle.write("  %-44s %s when %s/%s is %s\n" % ("%s/%s" % (register_of[key[0]], key[1]),
+                             constant, x_cell, x_pin, "high" if active_high else "low"))
+            handle.write("\nregisters patched with a copied cone: %d\n" % len({key[0] for key in cone_keys}))
+            for name in sorted({key[0] for key in cone_keys}):
+                handle.write("  %s\n" % name)
+        handle.write("\nregisters to add: %d, %s\n" % (
+            len(added), "swapped to scan flops in the stage" if args.scan else "plain flops outside the scan chains"))
         for name, (master, sibling) in sorted(added.items()):
             handle.write("  %-44s %-22s clock of %s\n" % (name, master, sibling))
+        if args.scan:
+            handle.write("\nflops of the database to swap to scan flops: %d\n" % len(base_swaps))
+            for name in base_swaps:
+                handle.write("  %-44s %s -> %s\n" % (name, *scan_swaps[name]))
+            handle.write("\nscan flops to stitch: %d, with %d nets added and %d changed in the chains "
+                         "and the scan enable tree, and up to %d chain-end cells\n"
+                         % (len(scan_swaps), scan_nets_added, scan_nets_changed, chain_end_cells))
+        if recover:
+            handle.write("\ncells that the database adds to the release, for threshold recovery: %d\n" % len(recover))
+        if buffers:
+            handle.write("\nbuffers budgeted on new nets with more than %d loads: %d\n"
+                         % (args.buffer_fanout, sum(buffers.values())))
+            for net, count in sorted(buffers.items()):
+                handle.write("  %-44s %d loads, %d buffers\n" % (net, loads[net], count))
         handle.write("\ncells to add: %d, the registers included\n" % len(cells))
         for master, count in sorted(by_master.items()):
             handle.write("  %-28s %d\n" % (master, count))
