@@ -4,7 +4,7 @@ Lagginhorn-UFD design review
 
 The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. Sections named here are those of the specification unless the interface specification is named.
 
-Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. A check marked planned has not been made yet.
+Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -258,28 +258,28 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
    * - V4
      - Mutant 28 of the ECO's sign-off holds bit 3 of the sequencer's ``check_g`` at 1 where ``grown_reach`` is formed (release 1.1 RTL). It raises the growth estimate by at most 28 cycles, which changes a decision only for a window whose estimate lies that close under the budget with bit 3 of its probe count clear. No bench run holds such a window, so the mutant survives.
      - Minor
-     - None in the RTL. A case that places a check within 28 cycles under the budget, built like the budget-edge shots of run burst, is still to be written.
-     - Open. The ECO's sign-off run at commit 2ba60a9 caught 27 of 30 mutants and 18 of 20 in control logic, above the bars of 26 and 14
+     - None in the RTL. Run worst holds a closing window of 6 rounds whose first growth check lands 13 cycles under the budget with ``g = 192`` and ``g1 = 133``, both with bit 3 clear.
+     - Run worst (passes). With bit 3 of ``check_g`` or of ``check_g1`` held at 1 it fails, on copies of both the release 1.1 and the release 1.2 RTL. The sign-off mutant run of release 1.2, planned. The ECO's sign-off run at commit 2ba60a9 caught 27 of 30 mutants and 18 of 20 in control logic, above the bars of 26 and 14
    * - F1
      - BUDGET took values up to 16,383 with OKAY while the guard plans every window to 9,900. At BUDGET 16,383 an open window admitted at a model cost near 9,900 whose growth steps meet bank conflicts has ``D = 16,383 - 194 = 16,189`` and can end at cycle 16,383 with ``corr_ready`` high, so rounds pile up. The interface's promise of no stall and the guard's "budget of 9,900" no longer held.
      - Major
      - BUDGET takes 4,245 to 9,900, and a write outside that range leaves it unchanged and gets SLVERR. The guard's text says that it plans to 9,900, the highest BUDGET.
-     - Model test ``test_budget_register`` (writes of 9,901 and 16,383 refused, passes, and fails with the old upper end). Register writes at the ends of the range in a bench run, planned
+     - Model test ``test_budget_register`` (writes of 9,901 and 16,383 refused, passes, and fails with the old upper end). Run axi checks BUDGET's reset value, the range 4,245 to 9,900 with SLVERR outside it, the rule of both strobes and that DEADLINE is read-only (passes, and fails with BUDGET taking 9,901)
    * - F2
      - The find depth of Limits could not occur. Every admitted check has ``Q + g1 <= 442``, so no set holds 512 vertices besides B, and the depth is at most 8 without B and 9 with B (a find of 29 cycles, not 35). Section Union and find gave a size rule with ties to the lower index, which B (1,320) would lose, while Limits said that B wins every union.
      - Moderate
      - Both sections state the RTL's rule (``ufd_uf``): B wins every union it takes part in, otherwise the larger set's root, and on equal sizes the lower index. Limits derives the depths 8 and 9 from that rule and the guard's cap, and says that the deadline bounds the window time whatever the depth. Union order is free and classify compresses paths, so syndromes cannot force depth 9. No formal property or forced-state test of that depth is planned.
-     - Bench run worst, planned: clusters that merge in pairs of equal size, reporting the deepest find reached
+     - Run worst, with clusters that merge in pairs of equal size (passes). Its deepest find walked 5 hops and its longest union-find request took 18 cycles, so the syndromes did not reach the guard's bound of 8 hops without B or 9 with B. No forced-state test of that depth exists
    * - F3
      - The interface promised no stall at one round every 1 us. A shot of 23 rounds followed by a shot in the next slot stalls: the 23rd round's marker leaves a closing window pending, and the ingest takes nothing until it starts, so the next shot's first round waits for the open window before it, at least 1,728 cycles at ITER 3.
      - Moderate
      - The promise covers a stream of open windows. Both documents state the stall after a last-round marker and bound it by BUDGET + 2 cycles of the marker round, plus backpressure cycles (section Window and ingest).
-     - A case of back-to-back shots whose stall is checked against the bound, in bench run deadline, planned
+     - Run deadline offers a round at once after a last-round marker, and every bench run checks the stall after each marker against the bound, 44 times in run rate_0p3 (passes, and fails with the bound tightened)
    * - F4
      - The sweep's reads were not defined. Read round by round with one held word, a word holding the end of round ``t`` and the start of ``t + 1`` would be read twice, 180 reads for ``C = 11`` and a sweep of 410 cycles for ``C = 22``, above ``TAIL(22) = 381``.
      - Minor
      - The text now says what the RTL (``ufd_peel``) does. Each array keeps its own word pointer, so every word is read once for each array with committed bits in it, bits of the next round go to the next round's mask, and bits of another array or beyond the committed rounds are masked off at the read. ``W(C)`` counts those reads.
-     - Model test ``test_deadline_bounds`` (``W(C)`` of 16, 128 and 252). The sweep bound assertion in bench run deadline, planned
+     - Model test ``test_deadline_bounds`` (``W(C)`` of 16, 128 and 252). The sweep bound assertion in run deadline (passes, and fails with the bound tightened and with the deadline allowed to fire during the sweep)
    * - F5
      - The skipped window's time was given as ``171 + C`` (Measured cycles) and ``172 + C`` (Cycle bounds, Window schedule), and the overload decision's cycle, said to follow the snapshot's last write, implied ``173 + C``.
      - Minor
@@ -289,14 +289,14 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - CUT in a deadline window was stated two ways ("before the deadline fired" and "in cycle ``f + 1`` or earlier"). The interface said that a model can reproduce every guard decision, which does not hold for CUT in a deadline window, and the check that every window ends within BUDGET left out backpressure.
      - Minor
      - Both documents use the ``f + 1`` wording. The bench allows a CUT increment in a deadline window only where the model cuts it. The interface names that exception, and the BUDGET check leaves out cycles with ``corr_valid`` high and ``corr_ready`` low.
-     - Model test ``test_deadline_window`` (CUT range). The CUT rule in bench run deadline, planned
+     - Model test ``test_deadline_window`` (CUT range). The CUT rule in run deadline, and run deadline_backpressure, which drops ``corr_ready`` at random (up to 331 held cycles in one abort path) and meets ``C + 5`` with the held cycles left out (pass)
    * - F7
      - The back-end gate's enable was said to clear when the last mask is taken (``c1``), but DEADLINE, the flags, LAST_TIME and STATUS take new values in ``c1 + 2`` on that branch.
      - Minor
      - ``en_backend`` is cleared by the edge at the end of ``c1 + 2`` unless the next window is taken then. That edge still passes the gate, is the last the branch receives, and loads the counters (``ufd_ctrl``).
-     - DEADLINE, STATUS and LAST_TIME read after a deadline window in bench run deadline, planned
+     - DEADLINE, STATUS and LAST_TIME read after every window of run deadline, and DEADLINE cleared by a core reset with BUDGET kept in runs resets and deadline (pass, and fail with STATUS bit 5 never clearing)
    * - F8
      - Limits gave 257 cycles for a scan of 230 events, where ``167 + 28 x 3 + 2 = 253``. The specification put the copy of BUDGET and ITER in ``c0`` and the interface in the cycle in which decode starts, which is ``c0 + 1``.
      - Minor
      - The text says 253 cycles. Both documents say that the copy is taken at the end of ``c0``, one cycle before decode starts (``ufd_ctrl``).
-     - A BUDGET write just before a window's start in bench run deadline, planned
+     - Run deadline writes BUDGET while a window decodes, which keeps its copy, and well before the next window's start, which takes the new value (passes). No test writes BUDGET in the copy cycle itself, at the end of ``c0``
