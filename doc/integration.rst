@@ -11,7 +11,9 @@ Views
 
 Release 1.1 is the functional ECO of the budget guard on release 1.0's routed database (README, section Releases). Its ports, pins, outline, clock tree and every unchanged cell's placement are those of release 1.0, which its sign-off checks, so the placement, clock, power and scan rules below hold for both releases. Take the views of release 1.1 from ``make handoff-eco``, which builds and reads back the same set from the ECO's database into ``build/handoff-eco``. The 39 registers that the ECO adds are outside the scan chains (section Scan).
 
-``make handoff`` builds every view from the final routed database (``build/flow/final.def`` and ``final.gds``, or the folder that ``FLOW_DIR`` names) into ``build/handoff``, and reads each one back. It does not rebuild the layout, so run ``make gds`` first.
+Release 1.2 is the functional ECO of the window deadline on release 1.1's routed database. It keeps the same ports, pins, outline, clock tree and placement of every unchanged cell, so the placement, clock and power rules below hold for it as well. It adds two registers to the register port (section Windows and registers), and its added registers and those of release 1.1 are scan flops on the chains (section Scan).
+
+``make handoff`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``, or in the folder that ``HANDOFF_FLOW_DIR`` names) into ``build/handoff``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -535,10 +537,43 @@ For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at 
 
 In release 1.1 the 39 registers that the ECO adds (``grow.probe_short_count``, ``grow.gs_g1`` and ``ctrl.check_g1``) are plain flops outside the chains, so scan does not observe their faults. The chains and their lengths are those of release 1.0.
 
+In release 1.2 those 39 registers and the 89 that its own ECO adds are scan flops on the chains. Each is stitched between two flops of a chain, never next to a port, and a chain that gains an odd number of flops also gains an inverter, so every chain still passes its data without inversion (specification, section Clocks). The chain lengths of release 1.2 will be given by its release run and are not stated here yet.
+
+Windows and registers
+=====================
+
+Release 1.2 adds the window deadline, which ends a window whose growth or peeling runs so long that it would pass its budget (specification, section Window deadline). Two registers of the register port belong to it.
+
+.. list-table:: Registers added in release 1.2
+   :header-rows: 1
+   :widths: 12 14 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x78
+     - BUDGET
+     - RW
+     - 9,900
+     - Window budget in ``core_clk`` cycles, 4,245 to 9,900
+   * - 0x7C
+     - DEADLINE
+     - RO
+     - 0
+     - Windows ended by the deadline
+
+BUDGET spans bytes 0 and 1, so a write changes it only with ``wstrb[0]`` and ``wstrb[1]`` both set. A value outside 4,245 to 9,900 gets SLVERR and leaves BUDGET unchanged. Each window copies BUDGET at the end of its start cycle, so a write takes effect from the next window to start. STATUS bit 5 is set when the last window was ended by the deadline. DEADLINE and STATUS belong to the core and are cleared by a core reset, while BUDGET is restored only by a register-port reset. The exact rules are in the interface specification, section Register port.
+
+A window ended by the deadline sends what a skipped window sends, one all-zero mask for each committed round in round order, the last with ``corr_last``, and it carries no correction into the next window. Its errors stay uncorrected in your Pauli frame, so you should treat its shot as failed. It counts in DEADLINE and not in SKIPPED. At BUDGET 9,900 the deadline is a backstop that is not expected to act at the target error rates. The guard-outcome runs of ``scripts/guard_outcomes.py`` on the release 1.2 RTL (200 shots a rate, 400 windows) ended no window by the deadline at 0.1%, 0.3% or 0.5%, and their cut, reduced and skipped counts equal those of release 1.1. A lower BUDGET ends more windows by the deadline.
+
 Limits
 ======
 
-A window's decode finishes within 9,900 ``core_clk`` cycles (11 rounds) from its start, as long as the receiver keeps ``corr_ready`` high. Every cycle with ``corr_ready`` low adds to the window's time, and rounds that arrive meanwhile wait with ``syn_ready`` low. The guard that keeps the bound is described in the specification, section Budget guard.
+A window's decode finishes within 9,900 ``core_clk`` cycles (11 rounds) from its start, as long as the receiver keeps ``corr_ready`` high. Every cycle with ``corr_ready`` low adds to the window's time, and rounds that arrive meanwhile wait with ``syn_ready`` low. In releases 1.0 and 1.1 the budget guard alone keeps the bound (specification, section Budget guard). In release 1.2 the bound holds by construction, because the deadline ends every window within its copy of BUDGET, 9,900 after a register-port reset, for every syndrome, set of priors and iteration count while ``corr_ready`` stays high.
+
+Within a shot the tile takes one round every 1 us without a stall. A round offered after a last-round marker waits until the closing window starts to decode, and that window waits for the one that was decoding when the marker was taken. The stall ends within BUDGET + 2 cycles of the marker round, plus the cycles in which you hold ``corr_ready`` low, so a shot that starts in the round slot after the previous shot's last round can wait more than 1,400 cycles at three iterations (interface specification, section Syndrome stream). Every such cycle is counted in STALLS.
 
 These figures rest on the typical-only SRAM views and are estimates:
 
