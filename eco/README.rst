@@ -96,8 +96,12 @@ result with its equivalence and RTL checks.
 
 Each changed register gets a copy of its whole input cone from the patched
 netlist, down to the registers, macro outputs and ports that it reads.
-These are found by name in the release's final netlist. The cells that
-drive nothing once the registers are rewired are removed.
+These are found by name in the release's final netlist. A cone reads an
+input port behind its port buffer, as the release's logic does, when that
+buffer is the port's only load, because the layout keeps the buffer and the
+port's own net must not gain loads. The cells that drive nothing once the
+registers are rewired are removed, apart from those whose output a copied
+cone or an override gate reads.
 
 A register that only the patched netlist has is added. It is created as an
 instance of the flip-flop that synthesis chose, under the patched netlist's
@@ -135,6 +139,12 @@ one wherever X is inactive and is one constant wherever X is active. The
 register then keeps its old data net, which now drives one gate whose
 output goes to the register.
 
+An input that simulates unchanged but reads an added register gives this
+test no pattern to work on. It is simulated again with each added register
+that it reads held at 0 and then at 1 in every pattern, and it takes a gate
+on that register only if it equals the old input at one value and is one
+constant at the other. Otherwise its cone is copied.
+
 ====================== =========================== ===========
 X forces when          Constant                    Gate
 ====================== =========================== ===========
@@ -150,6 +160,21 @@ register. Like the cone comparison, the test is a simulation and no proof,
 and the sign-off's equivalence check proves the result. ``plan.txt`` lists
 the registers patched each way. Guard was planned without this test, and
 keeps its plan.
+
+Reused nets
+-----------
+
+For the deadline ECO (``--reuse-nets``) a copied cone takes a net of the
+layout in place of its own copy where their simulated values are equal, and
+the copy stops there. The layout net must be driven by a logic cell of the
+same unit, so that the new load does not slow release paths from across the
+die. It must have a load, must not be constant in the patterns and must
+not load a clock, scan enable or scan input pin. A net of the cone that reads
+an added register is always copied, because its difference from a layout
+net can lie in values that the random words do not reach, such as a
+counter's upper carry. The net's driver is kept by the removal of dead
+cells. As for the override gates, equal simulated values are no proof, and
+the sign-off's equivalence check proves the result.
 
 Scan
 ----
