@@ -44,6 +44,7 @@ guard_CONFIG        := signoff/ufd_tile_eco.toml
 guard_OVERRIDE      := no
 guard_SCAN          := no
 guard_PLACE         := pins
+guard_LIMIT_MARGIN  := 0
 guard_SIGNOFF_DIR   := build/signoff-eco
 guard_MEASURE_DIR   := build/measure-eco
 
@@ -53,6 +54,7 @@ deadline_CONFIG      := signoff/ufd_tile_eco_deadline.toml
 deadline_OVERRIDE    := yes
 deadline_SCAN        := yes
 deadline_PLACE       := nets
+deadline_LIMIT_MARGIN := 20
 deadline_SIGNOFF_DIR := build/signoff-deadline
 deadline_MEASURE_DIR := build/measure-deadline
 
@@ -62,6 +64,7 @@ ECO_CONFIG      := $($(ECO_NAME)_CONFIG)
 ECO_OVERRIDE    := $($(ECO_NAME)_OVERRIDE)
 ECO_SCAN        := $($(ECO_NAME)_SCAN)
 ECO_PLACE       := $($(ECO_NAME)_PLACE)
+ECO_LIMIT_MARGIN := $($(ECO_NAME)_LIMIT_MARGIN)
 ECO_SIGNOFF_DIR := $($(ECO_NAME)_SIGNOFF_DIR)
 ECO_MEASURE_DIR := $($(ECO_NAME)_MEASURE_DIR)
 ECO_DIR       := eco/$(ECO_NAME)

@@ -585,7 +585,14 @@ proc repair_new_cells {margin free_touched} {
   # Keep the clock leaves that gained a register out of repair, which may
   # otherwise buffer them as data nets once their wires are cleared.
   hold_nets [dict keys $clock_nets]
-  repair_design -slew_margin 20 -cap_margin 20
+  # A margin on the slew and load limits, in percent, keeps new nets within
+  # them once routed; guard's database was built without one.
+  set limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] && $::env(ECO_LIMIT_MARGIN) ne "" ? $::env(ECO_LIMIT_MARGIN) : 0}]
+  if {$limit_margin > 0} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  } else {
+    repair_design
+  }
   if {!$free_touched} {
     hold_nets [lmap name [dict keys $touched] { expr {[dict exists $release_nets $name] ? $name : [continue]} }]
   }
