@@ -21,6 +21,7 @@ SCAN_CHAIN_COUNT = 16
 AND_GATE = "AND2x2_ASAP7_75t_R"
 OR_GATE = "OR2x2_ASAP7_75t_R"
 INVERTER = "INVx2_ASAP7_75t_R"
+PORT_BUFFER = "BUFx2_ASAP7_75t_R"
 
 # Random words for the leaves, with a share of ones that changes from word to
 # word, so that wide compares and decoders also see both values.
@@ -452,7 +453,20 @@ def copy_cones(keys, added, new, new_ends, database, eco_name, overrides=None, r
                    and len(database.cells[cell][1]) == 2]
         if len(buffers) == 1 and len(database.loads.get(port, ())) == 1:
             return ("pin", buffers[0][0], "Y")
+        # A port that the release leaves unread gets a port buffer of its own.
+        if not database.loads.get(port):
+            if ("port buffer", port) not in cells:
+                name = "eco_%s_port_buffer%d" % (eco_name, len(port_buffers) + 1)
+                net = "eco_%s_port_net%d" % (eco_name, len(port_buffers) + 1)
+                port_buffers[port] = ("new", net)
+                nets[("port buffer", port)] = net
+                cells[("port buffer", port)] = (name, PORT_BUFFER)
+                connections.append((name, "A", ("port", port)))
+                connections.append((name, "Y", ("new", net)))
+            return port_buffers[port]
         return ("port", port)
+
+    port_buffers = {}
 
     pending = []
     for key in keys:
@@ -529,8 +543,8 @@ def register_support(netlist, start):
 def find_overrides(changed, new, added, old_values, new_values, old_ends, new_ends):
     """Changed data inputs whose new function is 'X ? c : old function'.
 
-    X is the output of a register in the new cone, of either polarity, and c
-    is a constant. Added registers are tried first, then the others by name.
+    X is the output of a register that the patch adds, read by the new cone,
+    of either polarity, and c is a constant.
     The test is by simulation, so the sign-off's equivalence check proves
     the result."""
     overrides = {}
@@ -541,8 +555,10 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
         old_value = old_values.net(old_ends[key])
         new_value = new_values.net(new_ends[key])
         difference = old_value ^ new_value
-        candidates = sorted(register_support(new, new_ends[key]),
-                            key=lambda item: (item[0] not in added, item))
+        # Only an added register is taken as X, because a register of the
+        # release that happens to fit the few patterns in which the inputs
+        # differ is no evidence of an override.
+        candidates = sorted(item for item in register_support(new, new_ends[key]) if item[0] in added)
         # With no pattern that tells the two apart, the input is simulated
         # again with each added register that it reads held at 0 and at 1.
         # It takes a gate only if it then equals the old input at one value
@@ -554,6 +570,8 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
                 held = [Simulation(new, new_values.seed, {("register", register_key(cell), pin): value})
                         for value in (0, mask)]
                 low, high = (sim.net(new_ends[key]) for sim in held)
+                if low == high:
+                    continue
                 for active_high, idle, busy in ((True, low, high), (False, high, low)):
                     if idle == old_value and busy in (0, mask):
                         overrides[key] = (cell, pin, active_high, int(busy == mask))
