@@ -99,7 +99,8 @@ netlist, down to the registers, macro outputs and ports that it reads.
 These are found by name in the release's final netlist. A cone reads an
 input port behind its port buffer, as the release's logic does, when that
 buffer is the port's only load, because the layout keeps the buffer and the
-port's own net must not gain loads. The cells that drive nothing once the
+port's own net must not gain loads. A port that the release leaves unread
+gets a port buffer of its own. The cells that drive nothing once the
 registers are rewired are removed, apart from those whose output a copied
 cone or an override gate reads.
 
@@ -133,8 +134,9 @@ An abort written as ``if (rst || abort) r <= RESET; else ...`` gives the
 register the next state "abort ? RESET : old next state". For the deadline
 ECO (``--override-gates``) the plan tests every changed data input for that
 form before it copies a cone. The candidates for X are the outputs of the
-registers in the new input's cone, added registers first, in either
-polarity, and the test passes when the simulated new input equals the old
+added registers in the new input's cone, in either polarity, because a
+register of the release that happens to fit the few patterns in which the
+inputs differ is no evidence of an override. The test passes when the simulated new input equals the old
 one wherever X is inactive and is one constant wherever X is active. The
 register then keeps its old data net, which now drives one gate whose
 output goes to the register.
@@ -142,8 +144,10 @@ output goes to the register.
 An input that simulates unchanged but reads an added register gives this
 test no pattern to work on. It is simulated again with each added register
 that it reads held at 0 and then at 1 in every pattern, and it takes a gate
-on that register only if it equals the old input at one value and is one
-constant at the other. Otherwise its cone is copied.
+on that register only if the two held inputs differ, and it then equals
+the old input at one value and is one constant at the other. Otherwise its
+cone is copied. Equivalence of a trial database (run r10) found three
+registers whose gate the test had misjudged before these two rules.
 
 ====================== =========================== ===========
 X forces when          Constant                    Gate
