@@ -157,3 +157,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,723
      - ``r09-release-1v1.rst``
+   * - r10 A to H
+     - 466a331 to 29fce36 (work tree)
+     - functional ECO deadline on release 1.1's final database, trial sign-off of G and H
+     - -4.0 (stage, H), sign-off slack passed (H)
+     - 0
+     - +8.3 (stage, H)
+     - 0
+     - 0 (H)
+     - 8,838
+     - ``r10-deadline-trial.rst``

@@ -2,7 +2,9 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: release 1.1 signed off (commit 2ba60a9, tag `v1.1`).** Release 1.1 is a functional ECO of the budget guard on the routed database of release 1.0, so that the guard no longer cuts windows at the target error rates. One `make signoff` run from a clean checkout with an empty build folder (run r09, 2 h 36 min) gave SIGNOFF PASS for release 1.0 with its record check and SIGNOFF PASS for the ECO, and every own check of both passed. The checkout was made at 0e4be24 and moved to 2ba60a9, which only adds the guard goals to the ECO's configuration, before the ECO part began. `make handoff-eco` built and read back every view of the ECO's database. `signoff/pending` holds only two limits of the hand-off timing models, marked as tool limits.
+**Status: release 1.1 signed off (commit 2ba60a9, tag `v1.1`). Release 1.2 is built and signed off on trial only, not released.** Release 1.1 is a functional ECO of the budget guard on the routed database of release 1.0, so that the guard no longer cuts windows at the target error rates. One `make signoff` run from a clean checkout with an empty build folder (run r09, 2 h 36 min) gave SIGNOFF PASS for release 1.0 with its record check and SIGNOFF PASS for the ECO, and every own check of both passed. The checkout was made at 0e4be24 and moved to 2ba60a9, which only adds the guard goals to the ECO's configuration, before the ECO part began. `make handoff-eco` built and read back every view of the ECO's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits, and the open items of release 1.2.
+
+Release 1.2 is a second functional ECO, `eco/deadline`, on release 1.1's database: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. Its specification, interface, review, model, RTL patch, testbench and ECO machinery are in place. Trial runs in a work tree (record r10) laid the patch on the database, and the sign-off of the last trial database is summarised there. No `make signoff` of release 1.2 has run from a clean checkout, and the ECO stage still stops on its own setup bar, so `make signoff` does not get past it (see the open list).
 
 ![Routed tile of release 1.1, run r09: standard cells by unit, the ECO's cells in magenta, SRAM banks by group, root clock gates and pins](runs/img/r09-eco-final.png)
 
@@ -12,6 +14,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 |---|---|---|---|
 | 1.0 | 0d52241 (tag `v1.0`) | First release | `runs/r06-release.rst` |
 | 1.1 | 2ba60a9 (tag `v1.1`) | Functional ECO `eco/guard`: the guard's cost model retuned to cycles measured on the RTL (specification, section Budget guard) | `runs/r09-release-1v1.rst` |
+| 1.2 | not released | Functional ECO `eco/deadline` on 1.1: window deadline, BUDGET and DEADLINE registers, scan flops for both ECOs' registers | trial only, `runs/r10-deadline-trial.rst` |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
@@ -51,11 +54,12 @@ Closed: the specification, interface, review and integration documents, the refe
 
 Open:
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in. Both rows were tried again on the views of release 1.1, with each corner written in a session of its own, and stand.
-- The guard bounds the window time only while the correction receiver keeps `corr_ready` high. Its constants are the least bounds of the cycles seen on the RTL, rounded up, with no further margin. Long find paths and growth steps whose edge words all lie in one bank were not built as cases.
+- Release 1.2 is not signed off. Its ECO stage ends with setup at SS of -4.0 ps on its own extraction (try H of record r10), under the stage's bar of 8 ps, so `make signoff` stops at the stage. The trial sign-off of that database, from a DEF written out of the stage's database, is in record r10. `signoff/pending` lists the items.
+- In release 1.1 the guard bounds the window time only while the correction receiver keeps `corr_ready` high, and its constants are the least bounds of the cycles seen on the RTL. Release 1.2's deadline makes the bound structural. Its directed cases reach a find path of 5 hops, short of the 8 or 9 that the guard's cap allows, and four of an entry's edge words in one bank, the most that the layout allows (design review rows F2 and worst-case notes in the specification, section Limits).
 - At 0.5% the guard cuts about a third of the windows, 76 of 400 at step 0, which then send all-zero masks and count only in CUT.
-- The 39 registers that the ECO adds are outside the scan chains.
+- In release 1.1 the 39 registers that the ECO adds are outside the scan chains. Release 1.2 swaps them and its own 89 registers to scan flops and stitches them into the chains (record r10).
 - The ECO stage's own extraction reads setup at SS as +12.0 ps on release paths whose wires the router moved, where sign-off reads +27.9 ps, so the stage stops only below 8 ps (record r08). The ECO's SLVT share rose from 1.21% to 1.93% and its SLVT leakage at SS from 65 to 97 uW.
-- The ECO's mutant 28 (a bit of the probe count in the new estimate) survives with no test (design review row V4). Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor.
+- The ECO's mutant 28 (a bit of the probe count in the new estimate) survives release 1.1's bench. Release 1.2's bench run worst catches it, seen on scratch copies of both RTLs (design review row V4). Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor.
 - The bench's rate run sends only the first 45 shots at 0.3%, because the whole bench must stay under 40 seconds. `scripts/guard_outcomes.py` runs all 200 shots at each rate in `make signoff`.
 - The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
 
