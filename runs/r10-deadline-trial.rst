@@ -211,6 +211,6 @@ Open
 
 * The ECO stage stops on its own setup bar of 8 ps (try H: -4.0 ps on the stage's extraction, +5.6 ps at sign-off), so ``make signoff`` does not get past the stage. Either the release paths that the patch loads are repaired to the bar, or the bar is set from the offset between the stage's extraction and sign-off's measured here (9.6 ps in H, 15.9 ps in release 1.1's run r08), with sign-off's slack check as the binding one.
 * No run was made from a clean checkout, and the figures were not recorded in ``runs/signoff.csv``, which sign-off's record check needs. Sign-off's lock check did not apply in the work tree, which does not sit beside the locked limits.
-* The hand-off views of release 1.2 were not built.
+* ``make handoff`` built and read back the views of try H's trial database in the work tree (8 of 8 read-backs, 459 register-port arcs within 2 ps of flat timing, 10 min 16 s), with insertion delay per macro group and gated branch in its clock report (core_clk latest 316.3 ps at SS, 186.6 ps at FF). Views of a release database of 1.2 do not exist yet.
 * The plan's override test and net reuse rest on random simulation. Equivalence caught the three misjudged registers of try G, and the rules were tightened, but the reuse of a net whose difference lies in rare values stays possible, and only sign-off's equivalence check would show it.
 * One CI run during these trials, with a sign-off run beside it, failed in sign-off's mutant step before any bench started ("Text file busy" when the step executed its own script). The run before it, on a quiet machine, passed.
