@@ -328,37 +328,27 @@ while {[llength $queue]} {
 }
 dict for {name value} $planned_removals {
   if {![dict exists $removed $name]} {
-    set loads {}
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load isInputSignal]} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
-        }
-      }
-    }
+    # follow the loads down the planned removals to the one that stays
     set chain {}
     set look $name
-    for {set depth 0} {$depth < 40} {incr depth} {
+    while {$look ne "" && [llength $chain] < 40} {
       set inst [$block findInst $look]
       if {$inst eq "NULL"} break
       set next ""
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            set load_name [[$load getInst] getName]
-            lappend chain "$look/[[$iterm getMTerm] getName] -> $load_name/[[$load getMTerm] getName] planned [dict exists $planned_removals $load_name]"
-            if {[dict exists $planned_removals $load_name] && $next eq ""} { set next $load_name }
-          }
+          if {![$load isInputSignal]} continue
+          set load_name [[$load getInst] getName]
+          set planned [dict exists $planned_removals $load_name]
+          lappend chain "$look/[[$iterm getMTerm] getName] -> $load_name/[[$load getMTerm] getName] planned $planned"
+          if {$planned && $next eq ""} { set next $load_name }
         }
       }
-      if {$next eq ""} break
       set look $next
     }
     puts "eco: load chain of $name:\n  [join $chain "\n  "]"
-    error "eco: planned removal $name still drives a load ($loads)"
+    error "eco: planned removal $name still drives a load"
   }
 }
 set dead_nets 0
@@ -374,10 +364,11 @@ puts "eco: [dict size $removed] cells and $dead_nets nets removed"
 
 # place each new cell at the mean of the pins or nets it connects
 # With ECO_PLACE set to nets, each net pulls with the mean of its other
-# pins, so a net with many loads counts as much as a net with one; guard
-# keeps the mean of the pins, which its database was built with. Pins of placed cells and ports pull from
-# the start, and new cells join in once they have a place, over a few
-# rounds, so a chain of new cells spreads between the registers it joins.
+# pins, so a net with many loads counts as much as a net with one. Guard
+# keeps the mean of the pins, which its database was built with. Pins of
+# placed cells and ports pull from the start, and new cells join in once
+# they have a place, over a few rounds, so a chain of new cells spreads
+# between the registers it joins.
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -846,9 +837,8 @@ report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
 
 # stop on a miss, which sign-off would only fail later
 # A scene that started under a bar may lose 0.5 ps to the extraction of
-# rerouted neighbours. The deadline stand-in's shift hold at axi_clk_out,
-# a port path that no edit touches, read 0.8 ps before and after and still
-# stopped the stage.
+# rerouted neighbours. Shift hold at axi_clk_out, a port path that no edit
+# touches, printed 0.8 ps before and after an ECO and still stopped it.
 if {[misses $final_slacks $setup_bar $hold_bar 0.5] || $final_limit_misses > $start_limit_misses} {
   error "eco: the patched design misses the timing margins or the slew and load limits"
 }

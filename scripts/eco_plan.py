@@ -544,9 +544,8 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
     """Changed data inputs whose new function is 'X ? c : old function'.
 
     X is the output of a register that the patch adds, read by the new cone,
-    of either polarity, and c is a constant.
-    The test is by simulation, so the sign-off's equivalence check proves
-    the result."""
+    of either polarity, and c is a constant. The test is by simulation, so
+    the sign-off's equivalence check proves the result."""
     overrides = {}
     mask = new_values.mask
     for key in changed:
@@ -565,8 +564,6 @@ def find_overrides(changed, new, added, old_values, new_values, old_ends, new_en
         # and a constant at the other; otherwise its cone is copied.
         if not difference:
             for cell, pin in candidates:
-                if cell not in added:
-                    continue
                 held = [Simulation(new, new_values.seed, {("register", register_key(cell), pin): value})
                         for value in (0, mask)]
                 low, high = (sim.net(new_ends[key]) for sim in held)
