@@ -35,7 +35,10 @@ signature = $(or $(shell bash scripts/signature.sh $(SIGNATURE_DIR)/$(1).txt $(3
 # patches a register whose new input is "X ? constant : old input" with one
 # gate instead of a copied cone. An ECO with scan brings its added registers,
 # and the plain flops of its base, into the scan chains, and recovers
-# thresholds on the cells that the ECOs added.
+# thresholds on the cells that the ECOs added. A release net whose driver has
+# little setup slack drives its new loads through a buffer; with isolation
+# "placed", each net that new cells read is judged again once they are
+# placed, by the estimated loss at its release loads.
 ECO_NAME ?= guard
 
 guard_BASE          :=
@@ -45,6 +48,7 @@ guard_OVERRIDE      := no
 guard_SCAN          := no
 guard_PLACE         := pins
 guard_LIMIT_MARGIN  := 0
+guard_ISOLATE       := driver
 guard_SIGNOFF_DIR   := build/signoff-eco
 guard_MEASURE_DIR   := build/measure-eco
 
@@ -55,6 +59,7 @@ deadline_OVERRIDE    := yes
 deadline_SCAN        := yes
 deadline_PLACE       := nets
 deadline_LIMIT_MARGIN := 20
+deadline_ISOLATE     := placed
 deadline_SIGNOFF_DIR := build/signoff-deadline
 deadline_MEASURE_DIR := build/measure-deadline
 
@@ -65,6 +70,7 @@ ECO_OVERRIDE    := $($(ECO_NAME)_OVERRIDE)
 ECO_SCAN        := $($(ECO_NAME)_SCAN)
 ECO_PLACE       := $($(ECO_NAME)_PLACE)
 ECO_LIMIT_MARGIN := $($(ECO_NAME)_LIMIT_MARGIN)
+ECO_ISOLATE     := $($(ECO_NAME)_ISOLATE)
 ECO_SIGNOFF_DIR := $($(ECO_NAME)_SIGNOFF_DIR)
 ECO_MEASURE_DIR := $($(ECO_NAME)_MEASURE_DIR)
 ECO_BUILD     := build/eco/$(ECO_NAME)

@@ -217,6 +217,70 @@ foreach connection $connections {
 }
 puts "eco: [dict size $isolated] release nets under $isolate_slack ps of setup slack get a buffer for their new loads"
 
+# With ECO_ISOLATE set to placed, a net is judged again once the new cells
+# have their places, since a new load far from a weak driver can cost more
+# than the driver's slack: in try H of release 1.2 a register output with
+# 91 ps of slack lost 95 ps to one new load on a long wire. The release loads of
+# each net that new cells read are timed on estimated wires before the edit
+# and after the placement, and a net whose release load would keep less than
+# the same 50 ps, its extracted slack less the estimated loss, gets the
+# buffer too.
+set isolate_placed [expr {[info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "placed"}]
+set read_nets {}
+# The slack of each release load of the named nets, in ps, by net and pin.
+# With paths_only set, a load's slack is that of its worst path that runs
+# through release cells only and ends at an unchanged pin of the release, so
+# that a path into or out of the new logic, which repair takes later, does
+# not count.
+proc release_load_slacks {names {paths_only 0}} {
+  global block before release_plain changed_plain
+  set result {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![dict exists $before [[$iterm getInst] getName]]} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$paths_only} {
+        set slack ""
+        foreach path [find_timing_paths -path_delay max -through [get_pins $pin] -group_path_count 20 -endpoint_path_count 1] {
+          set end [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+          if {[dict exists $changed_plain $end]} continue
+          set release_only 1
+          foreach point [get_property $path points] {
+            set owner [file dirname [string map {\\ {}} [get_full_name [get_property $point pin]]]]
+            if {$owner ne "." && ![dict exists $release_plain $owner]} { set release_only 0; break }
+          }
+          if {!$release_only} continue
+          set value [get_property $path slack]
+          if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+        if {$slack eq ""} { incr ::unjudged_loads }
+      } else {
+        set slack [get_property [get_pins $pin] slack_max]
+      }
+      if {[string is double -strict $slack] && abs($slack) < 1e6} { dict set result $name $pin $slack }
+    }
+  }
+  return $result
+}
+if {$isolate_placed} {
+  foreach connection $connections {
+    set reference [lrange $connection 2 end]
+    if {[lindex $reference 0] ne "pin" || [lindex $connection 1] eq "CLK"} continue
+    set name [[edit_net $reference] getName]
+    if {![dict exists $isolated $name]} { dict set read_nets $name 1 }
+  }
+  set release_plain {}
+  dict for {name value} $before { dict set release_plain [string map {\\ {}} $name] 1 }
+  set changed_plain {}
+  foreach endpoint $endpoints { dict set changed_plain [string map {\\ {}} "[lindex $endpoint 0]/[lindex $endpoint 1]"] 1 }
+  set extracted_before [release_load_slacks [dict keys $read_nets]]
+  estimate_parasitics -placement
+  set estimated_before [release_load_slacks [dict keys $read_nets]]
+  puts "eco: [dict size $read_nets] more release nets that new cells read are timed again once placed"
+}
+
 # create the new cells and nets
 foreach net_name $new_nets {
   if {[$block findNet $net_name] ne "NULL"} { error "eco: net $net_name exists already" }
@@ -436,6 +500,58 @@ foreach inst $new_insts {
   lassign [dict get $points [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# buffer the new loads of the release nets that they would slow too much
+# Each buffer stands at the release driver, so that the release's wire
+# keeps its length and gains one input pin.
+if {$isolate_placed} {
+  estimate_parasitics -placement
+  set ::unjudged_loads 0
+  set estimated_after [release_load_slacks [dict keys $read_nets] 1]
+  puts "eco: $::unjudged_loads release loads have no path of release cells to an unchanged pin among their 20 worst, and are not judged"
+  set late {}
+  dict for {name pins} $estimated_after {
+    set worst 1e30
+    dict for {pin slack} $pins {
+      if {![dict exists $estimated_before $name $pin] || ![dict exists $extracted_before $name $pin]} continue
+      set loss [expr {[dict get $estimated_before $name $pin] - $slack}]
+      set kept [expr {[dict get $extracted_before $name $pin] - max($loss, 0)}]
+      if {$kept < $worst} { set worst $kept }
+    }
+    if {$worst < $isolate_slack} { dict set late $name $worst }
+  }
+  set count [dict size $isolated]
+  dict for {name kept} $late {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    incr count
+    set buffer [odb::dbInst_create $block $isolation_master eco_${eco_name}_isolate$count]
+    set isolation_net [odb::dbNet_create $block eco_${eco_name}_isolate_net$count]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $isolation_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolation_net
+    lassign [pin_point $driver] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names [$buffer getName] 1
+    dict set isolated $name $isolation_net
+    touch $net
+    touch $isolation_net
+    puts [format "eco: placed new loads would leave %.1f ps at a release load of %s, buffered" $kept $name]
+  }
+  global_connect
+  puts "eco: [dict size $late] more release nets get a buffer for their new loads once placed"
 }
 
 # swap the planned flops to scan flops in place

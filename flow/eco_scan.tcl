@@ -400,13 +400,26 @@ proc eco_scan_pin_slacks {pins} {
   return [list $setup $hold]
 }
 
+# slew and load limits missed in both modes
+proc eco_scan_limit_misses {} {
+  set count 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set_mode func
+  return $count
+}
+
 # raise the threshold of cells where timing allows
 # Each named LVT or SLVT cell tries RVT, and an SLVT cell then LVT, most
 # slack first. A swap is kept while every path through the cell and
 # through the drivers of its inputs keeps the setup and hold margins in
 # every scene, or its own slack where it had less. The drivers are
-# watched because the new cell's input capacitance slows them. Clock
-# cells, ties and cells held from repair keep their threshold.
+# watched because the new cell's input capacitance slows them. A swap
+# that adds a slew or load miss anywhere is undone too, since a slower
+# driver gives a slower edge. Clock cells, ties and cells held from repair
+# keep their threshold.
 proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -425,6 +438,8 @@ proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
   # list the candidates with the pins to watch
   set start_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set start_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set start_limits [eco_scan_limit_misses]
+  set limit_undone 0
   set candidates {}
   set skipped 0
   foreach inst $named {
@@ -472,13 +487,16 @@ proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
       $inst swapMaster $twin
       lassign [eco_scan_pin_slacks $pins] new_setup new_hold
       if {$new_setup >= $setup_floor && $new_hold >= $hold_floor} {
-        dict set swapped [$inst getName] $master
-        break
+        if {[eco_scan_limit_misses] <= $start_limits} {
+          dict set swapped [$inst getName] $master
+          break
+        }
+        incr limit_undone
       }
       $inst swapMaster $master
     }
   }
-  puts "eco_recover_thresholds: [dict size $swapped] cells moved to a higher threshold"
+  puts "eco_recover_thresholds: [dict size $swapped] cells moved to a higher threshold, $limit_undone swaps not kept for a slew or load limit"
 
   # undo swaps on paths that the margins still miss
   # A path can gather the delay of several swaps that each kept the
