@@ -16,12 +16,12 @@ $(ECO_SYNTH_NET): $(ECO_SRC)/.patched \
 # start without them.
 ECO_SCAN_SCRIPT ?= flow/eco_scan.tcl
 ECO_STAGE_FILES = flow/eco_functional.tcl $(TIMING_FILES) $(if $(filter yes,$(ECO_SCAN)),$(ECO_SCAN_SCRIPT))
-ECO_LAYOUT_ENV = $(LAYOUT_ENV) ECO_BASE_DIR=$(ECO_BASE_FLOW) ECO_FLOW_DIR=$(ECO_FLOW) ECO_NAME=$(ECO_NAME) ECO_PLACE=$(ECO_PLACE) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) \
+ECO_LAYOUT_ENV = $(LAYOUT_ENV) ECO_BASE_DIR=$(ECO_BASE_FLOW) ECO_FLOW_DIR=$(ECO_FLOW) ECO_NAME=$(ECO_NAME) ECO_PLACE=$(ECO_PLACE) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_ISOLATE=$(ECO_ISOLATE) \
   ECO_EDITS=$(ECO_BUILD)/edits.txt ECO_SCAN=$(ECO_SCAN) ECO_SCAN_SCRIPT=$(ECO_SCAN_SCRIPT)
 
 eco-stage: $(ECO_FLOW)/final.def
 $(ECO_FLOW)/final.def: $(ECO_BASE_FLOW)/final.def $(ECO_BUILD)/plan.txt \
-  $(call eco_signature,stage,$(ECO_STAGE_FILES),$(LAYOUT_SETTINGS) 'place=$(ECO_PLACE)' 'limit_margin=$(ECO_LIMIT_MARGIN)')
+  $(call eco_signature,stage,$(ECO_STAGE_FILES),$(LAYOUT_SETTINGS) 'place=$(ECO_PLACE)' 'limit_margin=$(ECO_LIMIT_MARGIN)' 'isolate=$(ECO_ISOLATE)')
 	mkdir -p $(ECO_FLOW)
 	$(call logged,$(ECO_LAYOUT_ENV) $(LAYPNR) -exit flow/eco_functional.tcl,$(ECO_FLOW)/eco.log)
 	grep -q '^eco: done$$' $(ECO_FLOW)/eco.log || { tail -n 30 $(ECO_FLOW)/eco.log; exit 1; }
