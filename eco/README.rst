@@ -229,7 +229,15 @@ It stops if the cells that it finds dead differ from the plan's, or if an
 added register is not on its sibling's clock net. A release net whose
 driver has less than 50 ps of setup slack drives the new loads of the
 copied cones through a buffer of its own, because repair may not size the
-release's driver and the extra loads would slow its paths. The clock leaves that
+release's driver and the extra loads would slow its paths. With
+``ECO_ISOLATE`` set to ``placed`` (deadline), each other release net that
+new cells read is judged again once the new cells have their first places:
+its release loads are timed on estimated wires before the edit and after
+placement, over their worst paths that run through release cells only to an
+unchanged pin, and a net whose load would keep less than 50 ps, its
+extracted slack less the estimated loss, gets the buffer too, at its
+driver. Guard (``driver``) judges the driver's slack only, as its database
+was built. The clock leaves that
 gain a register are held through timing repair, so that repair does not
 buffer them as data nets. Each new
 cell is placed at the mean of the pins it connects to, and is then
@@ -271,7 +279,8 @@ Call                               When, and what the stage checks after it
                                    ECOs' cells of the plan and every cell that the
                                    stage added or swapped. A recovered cell of a
                                    base ECO may change its master, but keep its
-                                   footprint and place.
+                                   footprint and place. A swap that adds a slew or
+                                   load miss in either mode is not kept.
 ================================== ==============================================
 
 ``ECO_ROUTE_THREADS`` sets the detailed router's threads (6 by default, as
