@@ -4,7 +4,7 @@ POPPY     ?= poppy
 FLOW_DIR  ?= build/flow
 CHECK_DIR ?= build/simchecks
 
-.PHONY: reset-xcheck scan-shift
+.PHONY: reset-xcheck scan-shift uf-depth-sim
 
 # four-state reset from an unknown start
 # RESET_XCHECK_RTL points the bench at another copy of the RTL, for example
@@ -40,3 +40,20 @@ scan-shift:
 	$(POPPY) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify --seed $(SCAN_SEED) \
 	  $$(cat $(SCAN_DIR)/plusargs) > $(SCAN_DIR)/sim.log 2>&1 || { tail -n 30 $(SCAN_DIR)/sim.log; exit 1; }
 	python3 scripts/scan_shift.py check --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log
+
+# deepest find of the union-find engine
+# UF_DEPTH_RTL points the bench at another copy of the engine, and
+# UF_DEPTH_PLUSARGS passes plusargs, for example +cost_offset=1 to see the
+# check fail. A run that hangs is stopped after a minute and fails.
+UF_DEPTH_RTL      ?= rtl
+UF_DEPTH_DIR      ?= $(CHECK_DIR)/uf_depth
+UF_DEPTH_PLUSARGS ?=
+UF_DEPTH_BENCH := tb/fakeram_256x64.sv tests/uf_depth_tb.sv
+
+uf-depth-sim:
+	mkdir -p $(UF_DEPTH_DIR)
+	printf '%s\n' $(addprefix $(UF_DEPTH_RTL)/,ufd_pkg.sv ufd_uf_xbar.sv ufd_uf.sv) $(UF_DEPTH_BENCH) > $(UF_DEPTH_DIR)/files.f
+	@echo "uf-depth: RTL from $(UF_DEPTH_RTL), log in $(UF_DEPTH_DIR)/sim.log"
+	set -o pipefail; timeout 60 $(POPPY) sim -f $(UF_DEPTH_DIR)/files.f --top uf_depth_tb --seed 1 --threads 1 \
+	  --build-threads 2 $(UF_DEPTH_PLUSARGS) 2>&1 | tee $(UF_DEPTH_DIR)/sim.log
+	grep -q '^uf_depth: PASS' $(UF_DEPTH_DIR)/sim.log
