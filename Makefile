@@ -94,7 +94,7 @@ include tools/checks.mk
 include tools/eco.mk
 
 .PHONY: all cases model-test bench formal function early image ci signoff signoff-1v0 signoff-1v1 \
-  measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco
+  measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco uf-depth
 
 all: place
 
@@ -108,6 +108,11 @@ model-test:
 # testbench on the RTL, all runs
 bench:
 	bash tb/run_bench.sh
+
+# deepest find of the union-find engine, on the patched RTL of release 1.2
+uf-depth:
+	$(MAKE) build/eco/deadline/src/.patched ECO_NAME=deadline
+	$(MAKE) uf-depth-sim UF_DEPTH_RTL=build/eco/deadline/src/rtl
 
 # guard check handshake proofs of the sequencer and the growth unit
 # The sequencer's proof assumes the handshake that the growth unit's proof shows. The
