@@ -268,8 +268,8 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
    * - F2
      - The find depth of Limits could not occur. Every admitted check has ``Q + g1 <= 442``, so no set holds 512 vertices besides B, and the depth is at most 8 without B and 9 with B (a find of 29 cycles, not 35). Section Union and find gave a size rule with ties to the lower index, which B (1,320) would lose, while Limits said that B wins every union.
      - Moderate
-     - Both sections state the RTL's rule (``ufd_uf``): B wins every union it takes part in, otherwise the larger set's root, and on equal sizes the lower index. Limits derives the depths 8 and 9 from that rule and the guard's cap, and says that the deadline bounds the window time whatever the depth. Union order is free and classify compresses paths, so syndromes cannot force depth 9. No formal property or forced-state test of that depth is planned.
-     - Run worst, with clusters that merge in pairs of equal size (passes). Its deepest find walked 5 hops and its longest union-find request took 18 cycles, so the syndromes did not reach the guard's bound of 8 hops without B or 9 with B. No forced-state test of that depth exists
+     - Both sections state the RTL's rule (``ufd_uf``): B wins every union it takes part in, otherwise the larger set's root, and on equal sizes the lower index. Limits derives the depths 8 and 9 from that rule and the guard's cap, and says that the deadline bounds the window time whatever the depth. Union order is free and classify compresses paths, so syndromes cannot force depth 9. A unit testbench of the engine forces it, and no formal property of that depth is planned.
+     - Run worst, with clusters that merge in pairs of equal size (passes). Its deepest find walked 5 hops and its longest union-find request took 18 cycles, so the syndromes did not reach the guard's bound of 8 hops without B or 9 with B. Testbench ``tests/uf_depth_tb.sv`` (``make uf-depth`` at commit 4396871 on the release 1.2 RTL, passes, and also passes on the release 1.0 engine) starts from the snapshot's records and builds binomial trees of 256 vertices by unions through the engine's request port alone. It reaches depth 8 without B and depth 9 under B, and the deepest finds take 26 and 29 cycles from the port's handshake to ``found_valid``, exactly ``2 + 3d``, because each path lies in one vertex bank. Each find leaves its path pointing at the root, and a second find takes 4 cycles. It fails with ``+cost_offset=1``, and on a copy of the engine whose compression writes back the old parent
    * - F3
      - The interface promised no stall at one round every 1 us. A shot of 23 rounds followed by a shot in the next slot stalls: the 23rd round's marker leaves a closing window pending, and the ingest takes nothing until it starts, so the next shot's first round waits for the open window before it, at least 1,728 cycles at ITER 3.
      - Moderate

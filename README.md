@@ -76,6 +76,7 @@ Open:
 | `make image` | The layout picture of the placed design. |
 | `make gds` | Every stage from synthesis to `build/flow/final.gds`, `final.def` and the picture. |
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
+| `make uf-depth` | The union-find unit testbench on release 1.2's patched RTL, which builds a find path of depth 9 through the engine's own port and checks its 29 cycles. |
 | `make measure` | The targets that `signoff` does not measure. |
 | `make signoff` | The sign-off of release 1.2: the databases of releases 1.0 and 1.1 (`make gds`, `make eco-deadline`) without their sign-offs, then `make signoff-eco ECO_NAME=deadline`. |
 | `make signoff-1v0` | `ci`, `gds`, both simulations, the whole sign-off run of release 1.0 and the measurements. |
