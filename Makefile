@@ -138,7 +138,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb $(call signature,image,scripts/la
 
 # continuous integration: model, guard handshake proofs, sign-off function checks, flow through
 # placement, floorplan check, equivalence of the placed netlist, early sign-off
-ci: model-test formal function place floorplan-check equiv-place early
+ci: model-test formal uf-depth function place floorplan-check equiv-place early
 
 # sign-off of release 1.2
 # Releases 1.0 and 1.1 are rebuilt as the base databases, without their

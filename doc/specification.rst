@@ -742,7 +742,7 @@ The constants no longer limit the window time, but they decide how often the gua
 * Bank conflicts in growth. Each edge bank carries one read-modify-write every two cycles, so a step whose lanes read their edge words from one bank runs at two cycles a word, 24 cycles for an entry with twelve edges, where ``K2`` charges 5 an active entry and ``K3`` 7 a grown edge. The twelve words of one entry never share one bank, because its plus slots in arrays 0 to 3 lie in four different banks, and at most four of its words share a bank. The case therefore needs several entries in the lanes at once whose words meet in one bank.
 * The scan. The scan reads one row of eight vertex records a cycle and moves at most two events a cycle into ``L(0)``, so each further pair of events in a row holds it for a cycle. ``SCAN`` alone covers about one row of eight events in this way, and 230 events, the most that a decoded window can hold (a closing window of four rounds), packed eight to a row take ``167 + 28 x 3 + 2 = 253`` cycles. The slack of ``K1`` at step 0, about 0.8 cycles an entry, covers the excess.
 
-A window that meets one of these costs is cut later than the model's cost says, or is ended by the deadline. The deadline, not the depth bound or the bank bound, bounds its window time, so these costs decide only how often the deadline acts. The bench must build a growth step whose edge reads meet in one bank, and a window whose clusters merge in pairs of equal size to reach as deep a find path as syndromes allow. It reports the deepest find of that window and checks both windows against the bounds of section Window deadline. Syndromes cannot force a path of depth 9. The order of the unions in a step depends on the lanes, the crossbar and the engine's rotation, and the finds of every classify compress the paths built so far. No test forces that depth, and the bench record gives the depth that was reached.
+A window that meets one of these costs is cut later than the model's cost says, or is ended by the deadline. The deadline, not the depth bound or the bank bound, bounds its window time, so these costs decide only how often the deadline acts. The bench must build a growth step whose edge reads meet in one bank, and a window whose clusters merge in pairs of equal size to reach as deep a find path as syndromes allow. It reports the deepest find of that window and checks both windows against the bounds of section Window deadline. Syndromes cannot force a path of depth 9. The order of the unions in a step depends on the lanes, the crossbar and the engine's rotation, and the finds of every classify compress the paths built so far. The bench record gives the depth that the syndromes reached. A unit testbench of the engine (``make uf-depth``) builds trees of 256 vertices by unions through the engine's request port and reaches depth 8 without B and 9 under B, whose finds take ``2 + 3d`` cycles from the port's handshake, 26 and 29, because each path lies in one bank.
 
 Window deadline
 ===============

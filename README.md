@@ -67,7 +67,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
