@@ -44,3 +44,38 @@ ufd_tile_eco,setup_slack_ns,0.027925
 ufd_tile_eco,synth_cells,59610
 ufd_tile_eco,timed_endpoints,51031
 ufd_tile_eco,wire_length_um,469934
+ufd_tile_eco_deadline,bench_busy_end_ns,55249
+ufd_tile_eco_deadline,bench_busy_start_ns,22217
+ufd_tile_eco_deadline,bench_deadline_most_cycles,5788
+ufd_tile_eco_deadline,bench_deadline_next_without_flips,1
+ufd_tile_eco_deadline,bench_deadline_windows,8
+ufd_tile_eco_deadline,bench_guard_cut,0
+ufd_tile_eco_deadline,bench_guard_cut_step0,0
+ufd_tile_eco_deadline,bench_guard_deadline,0
+ufd_tile_eco_deadline,bench_guard_reduced,1
+ufd_tile_eco_deadline,bench_guard_skipped,0
+ufd_tile_eco_deadline,bench_guard_windows,90
+ufd_tile_eco_deadline,bench_idle_end_ns,73709
+ufd_tile_eco_deadline,bench_idle_start_ns,71487
+ufd_tile_eco_deadline,bench_window_cycles,4357
+ufd_tile_eco_deadline,bench_worst_least_under_model,1338
+ufd_tile_eco_deadline,bench_worst_most_over_model,0
+ufd_tile_eco_deadline,bench_worst_window_cycles,7819
+ufd_tile_eco_deadline,bench_worst_windows,11
+ufd_tile_eco_deadline,bench_worst_windows_over_model,0
+ufd_tile_eco_deadline,cell_area_um2,8841.43
+ufd_tile_eco_deadline,core_area_um2,36624.8
+ufd_tile_eco_deadline,die_area_um2,36624.8
+ufd_tile_eco_deadline,die_aspect,1.49965
+ufd_tile_eco_deadline,excepted_endpoints,8
+ufd_tile_eco_deadline,exceptions,8
+ufd_tile_eco_deadline,guard_all_zero_masks,0
+ufd_tile_eco_deadline,guard_cut_or_skipped,0
+ufd_tile_eco_deadline,hold_slack_ns,0.006555
+ufd_tile_eco_deadline,max_delays_ns,3.333
+ufd_tile_eco_deadline,period_ns,1.111
+ufd_tile_eco_deadline,power_mw,62.5494
+ufd_tile_eco_deadline,setup_slack_ns,0.021361
+ufd_tile_eco_deadline,synth_cells,60004
+ufd_tile_eco_deadline,timed_endpoints,51465
+ufd_tile_eco_deadline,wire_length_um,485175
