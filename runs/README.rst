@@ -167,3 +167,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0 (H)
      - 8,838
      - ``r10-deadline-trial.rst``
+   * - r11
+     - bb88f63 (v1.2)
+     - release, clean checkout, SIGNOFF PASS for release 1.2 (ECO deadline on release 1.1)
+     - +21.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 8,841
+     - ``r11-release-1v2.rst``

@@ -2,11 +2,11 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: release 1.1 signed off (commit 2ba60a9, tag `v1.1`). Release 1.2 is built and signed off on trial only, not released.** Release 1.1 is a functional ECO of the budget guard on the routed database of release 1.0, so that the guard no longer cuts windows at the target error rates. One `make signoff` run from a clean checkout with an empty build folder (run r09, 2 h 36 min) gave SIGNOFF PASS for release 1.0 with its record check and SIGNOFF PASS for the ECO, and every own check of both passed. The checkout was made at 0e4be24 and moved to 2ba60a9, which only adds the guard goals to the ECO's configuration, before the ECO part began. `make handoff-eco` built and read back every view of the ECO's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits, and the open items of release 1.2.
+**Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
 
-Release 1.2 is a second functional ECO, `eco/deadline`, on release 1.1's database: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. Its specification, interface, review, model, RTL patch, testbench and ECO machinery are in place. Trial runs in a work tree (record r10) laid the patch on the database, and the sign-off of the last trial database is summarised there. No `make signoff` of release 1.2 has run from a clean checkout, and the ECO stage still stops on its own setup bar, so `make signoff` does not get past it (see the open list).
+Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database, so that the guard no longer cuts windows at the target error rates.
 
-![Routed tile of release 1.1, run r09: standard cells by unit, the ECO's cells in magenta, SRAM banks by group, root clock gates and pins](runs/img/r09-eco-final.png)
+![Routed tile of release 1.2, run r11: standard cells by unit, both ECOs' cells in magenta, SRAM banks by group, root clock gates and pins](runs/img/r11-release-1v2.png)
 
 ## Releases
 
@@ -14,53 +14,57 @@ Release 1.2 is a second functional ECO, `eco/deadline`, on release 1.1's databas
 |---|---|---|---|
 | 1.0 | 0d52241 (tag `v1.0`) | First release | `runs/r06-release.rst` |
 | 1.1 | 2ba60a9 (tag `v1.1`) | Functional ECO `eco/guard`: the guard's cost model retuned to cycles measured on the RTL (specification, section Budget guard) | `runs/r09-release-1v1.rst` |
-| 1.2 | not released | Functional ECO `eco/deadline` on 1.1: window deadline, BUDGET and DEADLINE registers, scan flops for both ECOs' registers | trial only, `runs/r10-deadline-trial.rst` |
+| 1.2 | bb88f63 (tag `v1.2`) | Functional ECO `eco/deadline` on 1.1: window deadline, BUDGET and DEADLINE registers, scan flops for both ECOs' registers | `runs/r11-release-1v2.rst` (trials in `runs/r10-deadline-trial.rst`) |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
 ## Targets and results
 
-Figures come from the release run r09 (commit 2ba60a9, record `runs/r09-release-1v1.rst`). Later commits change documents and run records, the ECO stage's repair trigger and the runner of the guard outcomes, whose reruns gave the same ECO database and the same outcome table (record r09, section After the run). Sign-off figures are the sign-off command's, the others the project's own scripts'. SRAM timing and power rest on typical-only abstract views and are estimates. Where release 1.0 differs, its figure from the same run follows in brackets.
+Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and change no design, constraint or flow input. Figures in brackets are release 1.1's (run r09).
 
-| Target | Limit | Release 1.1 | Status |
+| Target | Limit | Release 1.2 | Status |
 |---|---|---|---|
-| Setup at SS, func and shift | met | +27.9 ps worst (sign-off) [+28.4] | met |
-| Hold at SS, TT and FF, func and shift | met | +6.3 ps worst, at FF (sign-off) [+6.3] | met |
-| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 and the model's bound; workload 4,357 cycles | met |
-| Guard at 0.1%, 400 windows of the model's sampler on the RTL | none cut, skipped or reduced | none cut, skipped or reduced | met |
-| Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced [72 cut, 55 at step 0, 107 reduced] | met |
-| Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped | reported |
+| Setup at SS, func and shift | met | +21.4 ps worst (sign-off) [+27.9] | met |
+| Hold at SS, TT and FF, func and shift | met | +6.6 ps worst, at FF (sign-off) [+6.3] | met |
+| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 by the deadline's structural bound; workload 4,357 cycles, run worst 7,819 | met |
+| Window deadline | at least one bench window ended by it, each checked | 8 windows in run deadline (longest 5,788 cycles) and 7 in run deadline_backpressure, masks checked against the model | met |
+| Find depth of union by size | reached by a directed case | 5 hops in the tile bench (run worst); 8 without B and 9 under B in the unit testbench (`make uf-depth`, 26 and 29 cycles), run after r11 | met at unit level |
+| Guard at 0.1%, 400 windows of the model's sampler on the RTL | none cut, skipped or reduced | none cut, skipped or reduced, none ended by the deadline | met |
+| Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced, none ended by the deadline [the same] | met |
+| Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped, none ended by the deadline | reported |
 | Guard outcomes of the bench's rate run (first 90 windows at 0.3%) | at most 0 cut or skipped, 0 all-zero, 4 reduced (sign-off goals) | 0, 0 and 1 | met |
-| ECO size | within the plan: 1,586 added, 611 removed, 0 moved, 3,867 nets | 1,390 added, 611 removed, 0 moved, 0 resized, 3,142 nets rerouted (sign-off frozen check) | met |
+| Full scan | every register of both ECOs on the chains | 128 flops swapped and stitched, chains of 756 to 772 flops, scan shift 16 of 16 | met |
+| ECO size | within the plan: 2,046 added, 469 removed, 39 moved, 1,429 resized, 5,320 nets | 1,737 added, 469 removed, 24 moved, 476 resized, 3,899 nets (sign-off goals) | met |
 | BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
 | Outline | 36,625 um2, height over width 1.49 to 1.51 | 156.276 x 234.360 um, 36,624.8 um2, 1.4997, kept from release 1.0 | met |
 | Floorplan utilisation | 53% | 53.4% | met |
-| SLVT share | at most 35% of cells | 1.93% [1.21%] | met |
-| Clock skew within core_clk | 80 ps | 36.4 ps [34.1 ps] | met |
-| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 317.0 ps, 295.0 ps on axi_clk [314.7 ps, 295.0 ps] | met |
-| Hold-buffer area | under 10% of cell area | 0.80% [0.81%] | met |
-| Idle over full-load standard-cell power | at most 15% at SS | 7.58% at SS (0.43 / 5.68 mW), 3.93% at TT [7.06%] | met |
-| Static IR drop | 3% per rail | 2.06% VDD, 1.28% VSS (sign-off, feed points every 43.2 um on M9) | met |
+| SLVT share | at most 35% of cells, and no higher than release 1.1 | 1.59% [1.93%] | met |
+| SLVT leakage at SS | no higher than release 1.1 | 85.8 uW [97 uW] | met |
+| Clock skew within core_clk | 80 ps | 44.9 ps [36.4 ps] | met |
+| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 325.6 ps, 305.0 ps on axi_clk [317.0 ps, 295.0 ps] | met |
+| Hold-buffer area | under 10% of cell area | 0.82% [0.80%] | met |
+| Idle over full-load standard-cell power | at most 15% at SS | 7.48% at SS (0.43 / 5.71 mW), 4.00% at TT [7.58%] | met |
+| Static IR drop | 3% per rail | 2.06% VDD, 1.28% VSS (sign-off) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
-| Line and branch coverage | 90% | 99.3% and 98.1% [99.3% and 98.1%] | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [28 of 30, 17 of 20] | met |
-| Cells | 1.5 times the planned 50,000 | 59,610 synthesised [59,219] | met |
+| Line and branch coverage | 90% | 99.3% and 98.2% [99.3% and 98.1%] | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [27 of 30, 18 of 20] | met |
+| Cells | 1.5 times the planned 50,000 | 60,004 synthesised [59,610] | met |
 
-The idle-power figure of release 1.0 is 7.06% since the measurement script traces every pin of the netlist (run r09). Run r06 gave 6.98% with two thirds of the pins on estimated activity (`runs/power-reconciliation-notes.rst`). Insertion delay per macro group and per gated branch is in the hand-off clock report (`build/handoff-eco/ufd_tile_clock_report.txt`), summarised in `doc/integration.rst`.
+The idle-power figure of release 1.0 is 7.06% since the measurement script traces every pin of the netlist (run r09). Run r06 gave 6.98% with two thirds of the pins on estimated activity (`runs/power-reconciliation-notes.rst`). Insertion delay per macro group and per gated branch is in the hand-off clock report (`build/handoff/ufd_tile_clock_report.txt`, release 1.2), summarised in `doc/integration.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the release 1.1 guard as specified, reviewed and patched in `eco/guard`, the testbench, constraints for both modes, the flow from synthesis to GDS, the functional ECO stage with its plan, hand-off views that are each read back, and one `make signoff` from a clean checkout with both sign-offs passing and every own check passing. The guard targets of release 1.1 are met on the RTL at both target rates. Mutants 104 and 105 are caught by run long_list, and mutant 107 is proved equivalent by `make formal` (design review rows V1 to V3).
+Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the guard of release 1.1 and the window deadline of release 1.2, each specified, reviewed and patched in `eco/`, the testbench, constraints for both modes, the flow from synthesis to GDS, the chained functional ECO stage with its plan, scan swap and stitch and threshold recovery, hand-off views that are each read back, and one `make signoff` of release 1.2 from a clean checkout with sign-off and every own check passing. Full scan now covers every register, and the window bound rests on the deadline, not on sampled cycles. Mutant 28 of release 1.1 is caught by run worst (design review row V4).
 
 Open:
-- The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in. Both rows were tried again on the views of release 1.1, with each corner written in a session of its own, and stand.
-- Release 1.2 is not signed off. Its ECO stage ends with setup at SS of -4.0 ps on its own extraction (try H of record r10), under the stage's bar of 8 ps, so `make signoff` stops at the stage. The trial sign-off of that database, from a DEF written out of the stage's database, is in record r10. `signoff/pending` lists the items.
-- In release 1.1 the guard bounds the window time only while the correction receiver keeps `corr_ready` high, and its constants are the least bounds of the cycles seen on the RTL. Release 1.2's deadline makes the bound structural. Its directed cases reach a find path of 5 hops, short of the 8 or 9 that the guard's cap allows, and four of an entry's edge words in one bank, the most that the layout allows (design review rows F2 and worst-case notes in the specification, section Limits).
+- The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
+- The tile bench's deepest find walks 5 hops, because the union order comes from growth and classify compresses paths. Only the unit testbench (`make uf-depth`) reaches depth 8 without B and 9 under B. One-bank growth reaches four of an entry's edge words in one bank, the most that the layout allows (design review row F2, specification, section Limits). The deadline bounds the window time whatever the depth.
+- The ECO stage's isolation judges a release net by its loads' worst paths through release cells. In run r11, 85 loads had no such path among their 20 worst and were not judged, and the threshold recovery's slew check was never seen to act.
+- Sign-off's rtl check, which compares the RTL with the synthesised netlist, rests 12 of 38,201 compare points (`ctrl.used_estimate` and 11 more) on 20,000 random cycles, not a proof.
+- Setup at SS fell from +27.9 ps (release 1.1) to +21.4 ps. The worst path runs from the input `corr_ready` to the peeling phase register, which gained an override gate.
 - At 0.5% the guard cuts about a third of the windows, 76 of 400 at step 0, which then send all-zero masks and count only in CUT.
-- In release 1.1 the 39 registers that the ECO adds are outside the scan chains. Release 1.2 swaps them and its own 89 registers to scan flops and stitches them into the chains (record r10).
-- The ECO stage's own extraction reads setup at SS as +12.0 ps on release paths whose wires the router moved, where sign-off reads +27.9 ps, so the stage stops only below 8 ps (record r08). The ECO's SLVT share rose from 1.21% to 1.93% and its SLVT leakage at SS from 65 to 97 uW.
-- The ECO's mutant 28 (a bit of the probe count in the new estimate) survives release 1.1's bench. Release 1.2's bench run worst catches it, seen on scratch copies of both RTLs (design review row V4). Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor.
 - The bench's rate run sends only the first 45 shots at 0.3%, because the whole bench must stay under 40 seconds. `scripts/guard_outcomes.py` runs all 200 shots at each rate in `make signoff`.
+- Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor (`make formal` proves it).
 - The three SPEFs are equal, since the kit has one set of RC rules, and the SRAMs are empty cells in the GDS, since the kit has no layout of them.
 
 ## Using the repository
