@@ -279,7 +279,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - The sweep's reads were not defined. Read round by round with one held word, a word holding the end of round ``t`` and the start of ``t + 1`` would be read twice, 180 reads for ``C = 11`` and a sweep of 410 cycles for ``C = 22``, above ``TAIL(22) = 381``.
      - Minor
      - The text now says what the RTL (``ufd_peel``) does. Each array keeps its own word pointer, so every word is read once for each array with committed bits in it, bits of the next round go to the next round's mask, and bits of another array or beyond the committed rounds are masked off at the read. ``W(C)`` counts those reads.
-     - Model test ``test_deadline_bounds`` (``W(C)`` of 16, 128 and 252). The sweep bound assertion in run deadline (passes, and fails with the bound tightened and with the deadline allowed to fire during the sweep)
+     - Model test ``test_deadline_bounds`` (``W(C)`` of 16, 128 and 252). The sweep bound assertion in run deadline (passes, and fails with the bound tightened and with the deadline allowed to fire during the sweep). The peeling unit's assertion that the deadline fires only before the sweep (``ufd_peel``) passes in run deadline after run open_end at commit 2c2e036. On a copy whose sequencer arms the deadline for the whole peeling phase, with the ``before_sweep`` term of ``deadline_armed`` dropped, it fails there with "deadline fires after the window's sweep has begun" and exit status 1. The bench runner, given run deadline alone, fails that run with the same message
    * - F5
      - The skipped window's time was given as ``171 + C`` (Measured cycles) and ``172 + C`` (Cycle bounds, Window schedule), and the overload decision's cycle, said to follow the snapshot's last write, implied ``173 + C``.
      - Minor
@@ -294,7 +294,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - The back-end gate's enable was said to clear when the last mask is taken (``c1``), but DEADLINE, the flags, LAST_TIME and STATUS take new values in ``c1 + 2`` on that branch.
      - Minor
      - ``en_backend`` is cleared by the edge at the end of ``c1 + 2`` unless the next window is taken then. That edge still passes the gate, is the last the branch receives, and loads the counters (``ufd_ctrl``).
-     - DEADLINE, STATUS and LAST_TIME read after every window of run deadline, and DEADLINE cleared by a core reset with BUDGET kept in runs resets and deadline (pass, and fail with STATUS bit 5 never clearing)
+     - DEADLINE, STATUS and LAST_TIME read after every window of run deadline, and DEADLINE cleared by a core reset with BUDGET kept in runs resets and deadline (pass, and fail with STATUS bit 5 never clearing). The sequencer's assertion that the deadline fires once in a window (``ufd_ctrl``) passes in run deadline after run open_end at commit 2c2e036. On a copy whose fire does not set the skip flag it fails there in the cycle after the first fire with "deadline fires twice in one window" and exit status 1. The bench runner, given run deadline alone, fails that run with the same message
    * - F8
      - Limits gave 257 cycles for a scan of 230 events, where ``167 + 28 x 3 + 2 = 253``. The specification put the copy of BUDGET and ITER in ``c0`` and the interface in the cycle in which decode starts, which is ``c0 + 1``.
      - Minor
