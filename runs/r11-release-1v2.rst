@@ -298,3 +298,8 @@ What failed or went unchecked
 * The recovery's slew check was not seen to act, and 85 release loads were not judged by the placed isolation (above).
 * Setup at SS fell from +27.9 ps to +21.4 ps against release 1.1.
 * The run was made without ``--release``. ``signoff/pending`` keeps the two ``tool:`` rows of the hand-off timing models, which such a run would count as open.
+
+After the run
+=============
+
+Three additions followed the run, in commit order after it. ``make uf-depth`` (commit dab0827, in ``make ci`` since 9995706) is the union-find unit testbench quoted above. The deadline's two fire-time assertions in ``ufd_ctrl`` and ``ufd_peel`` were each seen to fail on a faulty copy of the patched RTL in run deadline, and pass on the unmodified copy (design review rows F4 and F7). The bench runner ``tb/run_bench.sh`` passed a chained run such as ``open_end +then=deadline`` as one run name, which the bench refused as an unknown run. Sign-off and the four-state bench run these runs themselves and were not affected. The runner now passes the extra plusargs as words of their own, and the chained deadline run passes through it with the figures of this run.

@@ -20,7 +20,7 @@ Tags are kept in the repository where it is cloned from. A copy that carries onl
 
 ## Targets and results
 
-Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and change no design, constraint or flow input. Figures in brackets are release 1.1's (run r09).
+Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents, the union-find depth testbench (`make uf-depth`) and a fix of the bench runner for chained runs, and change no design, constraint or flow input. Figures in brackets are release 1.1's (run r09).
 
 | Target | Limit | Release 1.2 | Status |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Open:
 - The ECO stage's isolation judges a release net by its loads' worst paths through release cells. In run r11, 85 loads had no such path among their 20 worst and were not judged, and the threshold recovery's slew check was never seen to act.
 - Sign-off's rtl check, which compares the RTL with the synthesised netlist, rests 12 of 38,201 compare points (`ctrl.used_estimate` and 11 more) on 20,000 random cycles, not a proof.
 - Setup at SS fell from +27.9 ps (release 1.1) to +21.4 ps. The worst path runs from the input `corr_ready` to the peeling phase register, which gained an override gate.
-- No `make formal` task covers the deadline. The bench's checks of every deadline window (masks, abort path of C + 5 cycles, DEADLINE counter) and the RTL's assertions stand in.
+- No `make formal` task covers the deadline. The bench's checks of every deadline window (masks, abort path of C + 5 cycles, DEADLINE counter) and the RTL's assertions stand in. Each fire-time assertion was seen to fail on a faulty copy of the RTL after run r11 (design review rows F4 and F7).
 - The ECO plan's override gates and reuse of layout nets rest on random simulation. Sign-off's equivalence check proved release 1.2's netlist, but a rule that misjudges rare values would show only there.
 - The scan chains of release 1.2 stay within 1% of an even split (756 to 772 flops), not within one flop (specification, section Clocks).
 - One CI run with a sign-off beside it failed in sign-off's mutant step before any bench started ("Text file busy"). Runs on a quiet machine pass.
