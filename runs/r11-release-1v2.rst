@@ -302,4 +302,4 @@ What failed or went unchecked
 After the run
 =============
 
-Three additions followed the run, in commit order after it. ``make uf-depth`` (commit dab0827, in ``make ci`` since 9995706) is the union-find unit testbench quoted above. The deadline's two fire-time assertions in ``ufd_ctrl`` and ``ufd_peel`` were each seen to fail on a faulty copy of the patched RTL in run deadline, and pass on the unmodified copy (design review rows F4 and F7). The bench runner ``tb/run_bench.sh`` passed a chained run such as ``open_end +then=deadline`` as one run name, which the bench refused as an unknown run. Sign-off and the four-state bench run these runs themselves and were not affected. The runner now passes the extra plusargs as words of their own, and the chained deadline run passes through it with the figures of this run.
+Two additions followed the run, in commit order after it. ``make uf-depth`` (commit dab0827, in ``make ci`` since 9995706) is the union-find unit testbench quoted above. The deadline's two fire-time assertions in ``ufd_ctrl`` and ``ufd_peel`` were each seen to fail on a faulty copy of the patched RTL in run deadline, and pass on the unmodified copy (design review rows F4 and F7). The bench runner ``tb/run_bench.sh`` passed a chained run such as ``open_end +then=deadline`` as one run name, which the bench refused as an unknown run. Sign-off and the four-state bench run these runs themselves and were not affected. A runner that passes the extra plusargs as words of their own ran the chained deadline run with the figures of this run (commit 91249c4), but release 1.1's locked patch ``eco/guard/tests.patch`` patches the runner and no longer applied to it, so the change was taken back, and the limitation stays open.

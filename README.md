@@ -20,7 +20,7 @@ Tags are kept in the repository where it is cloned from. A copy that carries onl
 
 ## Targets and results
 
-Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents, the union-find depth testbench (`make uf-depth`) and a fix of the bench runner for chained runs, and change no design, constraint or flow input. Figures in brackets are release 1.1's (run r09).
+Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and change no design, constraint or flow input. Rebuilt from main after them, the three final DEFs keep the checksums of run r11. Figures in brackets are release 1.1's (run r09).
 
 | Target | Limit | Release 1.2 | Status |
 |---|---|---|---|
@@ -66,6 +66,7 @@ Open:
 - The ECO plan's override gates and reuse of layout nets rest on random simulation. Sign-off's equivalence check proved release 1.2's netlist, but a rule that misjudges rare values would show only there.
 - The scan chains of release 1.2 stay within 1% of an even split (756 to 772 flops), not within one flop (specification, section Clocks).
 - One CI run with a sign-off beside it failed in sign-off's mutant step before any bench started ("Text file busy"). Runs on a quiet machine pass.
+- The bench runner `tb/run_bench.sh` passes a chained run such as `open_end +then=deadline` as one run name, which the bench refuses as an unknown run, so it cannot run release 1.2's three chained runs. Sign-off and `make bench-4state` run them and are not affected. The runner cannot be changed in the repository, because release 1.1's locked patch `eco/guard/tests.patch` patches it and would no longer apply. A change in `eco/deadline/tests.patch` would mend it for release 1.2.
 - At 0.5% the guard cuts about a third of the windows, 76 of 400 at step 0, which then send all-zero masks and count only in CUT.
 - The bench's rate run sends only the first 45 shots at 0.3%, because the whole bench must stay under 40 seconds. `scripts/guard_outcomes.py` runs all 200 shots at each rate in `make signoff`.
 - Mutant 107's proof is left undecided by sign-off under heavy load, so a whole run can list it as a survivor (`make formal` proves it).
