@@ -2,7 +2,7 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
+**Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. A sign-off of the same database with the release bars (`--release`) passed too, its record check included. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
 
 Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database, so that the guard no longer cuts windows at the target error rates.
 
