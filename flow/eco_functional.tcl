@@ -294,18 +294,25 @@ foreach cell $cells {
   if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
   lappend new_insts [odb::dbInst_create $block $master $name]
 }
-set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
-set count 0
-foreach name [dict keys $isolated] {
-  incr count
-  set buffer [odb::dbInst_create $block $isolation_master eco_${eco_name}_isolate$count]
-  set isolation_net [odb::dbNet_create $block eco_${eco_name}_isolate_net$count]
+# give a release net a buffer of its own, and move the listed loads behind it
+proc add_isolation_buffer {name {loads {}}} {
+  global block db eco_name isolated new_insts
+  incr ::isolation_count
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_${eco_name}_isolate$::isolation_count]
+  set isolation_net [odb::dbNet_create $block eco_${eco_name}_isolate_net$::isolation_count]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $isolation_net
+  }
   [$buffer findITerm A] connect [$block findNet $name]
   [$buffer findITerm Y] connect $isolation_net
   lappend new_insts $buffer
   dict set isolated $name $isolation_net
   touch $isolation_net
+  return $buffer
 }
+set isolation_count 0
+foreach name [dict keys $isolated] { add_isolation_buffer $name }
 global_connect
 foreach connection $connections {
   set inst [$block findInst [lindex $connection 0]]
@@ -521,33 +528,21 @@ if {$isolate_placed} {
     }
     if {$worst < $isolate_slack} { dict set late $name $worst }
   }
-  set count [dict size $isolated]
   dict for {name kept} $late {
     set net [$block findNet $name]
     set driver ""
+    set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { lappend loads $iterm }
     }
     if {$driver eq ""} continue
-    incr count
-    set buffer [odb::dbInst_create $block $isolation_master eco_${eco_name}_isolate$count]
-    set isolation_net [odb::dbNet_create $block eco_${eco_name}_isolate_net$count]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-        $iterm disconnect
-        $iterm connect $isolation_net
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $isolation_net
+    set buffer [add_isolation_buffer $name $loads]
     lassign [pin_point $driver] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
     dict set new_names [$buffer getName] 1
-    dict set isolated $name $isolation_net
     touch $net
-    touch $isolation_net
     puts [format "eco: placed new loads would leave %.1f ps at a release load of %s, buffered" $kept $name]
   }
   global_connect

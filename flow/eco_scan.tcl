@@ -400,17 +400,6 @@ proc eco_scan_pin_slacks {pins} {
   return [list $setup $hold]
 }
 
-# slew and load limits missed in both modes
-proc eco_scan_limit_misses {} {
-  set count 0
-  foreach mode {func shift} {
-    set_mode $mode
-    incr count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  }
-  set_mode func
-  return $count
-}
-
 # raise the threshold of cells where timing allows
 # Each named LVT or SLVT cell tries RVT, and an SLVT cell then LVT, most
 # slack first. A swap is kept while every path through the cell and
@@ -418,8 +407,9 @@ proc eco_scan_limit_misses {} {
 # every scene, or its own slack where it had less. The drivers are
 # watched because the new cell's input capacitance slows them. A swap
 # that adds a slew or load miss anywhere is undone too, since a slower
-# driver gives a slower edge. Clock cells, ties and cells held from repair
-# keep their threshold.
+# driver gives a slower edge, counted in both modes by the ECO stage's
+# limit_misses. Clock cells, ties and cells held from repair keep their
+# threshold.
 proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -438,7 +428,7 @@ proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
   # list the candidates with the pins to watch
   set start_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set start_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set start_limits [eco_scan_limit_misses]
+  set start_limits [limit_misses]
   set limit_undone 0
   set candidates {}
   set skipped 0
@@ -487,7 +477,7 @@ proc eco_recover_thresholds {names {setup_margin 40} {hold_margin 10}} {
       $inst swapMaster $twin
       lassign [eco_scan_pin_slacks $pins] new_setup new_hold
       if {$new_setup >= $setup_floor && $new_hold >= $hold_floor} {
-        if {[eco_scan_limit_misses] <= $start_limits} {
+        if {[limit_misses] <= $start_limits} {
           dict set swapped [$inst getName] $master
           break
         }
