@@ -20,7 +20,7 @@ Tags are kept in the repository where it is cloned from. A copy that carries onl
 
 ## Targets and results
 
-Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and change no design, constraint or flow input. Rebuilt at commit 26f0f8f (`make gds`, `make eco-deadline`), the three final DEFs keep the checksums of run r11. Figures in brackets are release 1.1's (run r09).
+Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and simplify the ECO stage's isolation buffers and limit count without changing its result. Rebuilt at commit 1f029c6 (`make eco-deadline`), release 1.1's and 1.2's final DEFs keep the checksums of run r11, and release 1.0's was rebuilt with its checksum at 26f0f8f. Figures in brackets are release 1.1's (run r09).
 
 | Target | Limit | Release 1.2 | Status |
 |---|---|---|---|
