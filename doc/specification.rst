@@ -1274,7 +1274,183 @@ The macros block M1 to M4, so east-west wires cross the columns on M6, the only 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps that reach every macro's M4 supply pins, and an M8 and M9 mesh fed by the chip's grid. Static IR drop is taken with the feed points where the chip's grid lands, not along whole straps, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro (35.6 mW for the macros at full activity). It must stay within 3% per rail, 18.9 mV at 0.63 V.
+The grid has M1 and M2 rails, M5 and M6 straps that reach every macro's M4 supply pins, M7 straps every 21.6 um, and an M8 and M9 mesh fed by the chip's grid. Static IR drop is taken with the feed points where the chip's grid lands, not along whole straps, with 2.0 mW per 256x64 macro and 1.2 mW per 256x32 macro (35.6 mW for the macros at full activity). It must stay within 3% per rail, 18.9 mV at 0.63 V.
+
+Compact floorplan
+=================
+
+Release 2.0 is release 1.2's tile, with the same RTL, ports and targets, implemented again from its RTL for the tile slot of the chip's 4x4 tile array: at most 28,000 um2, with a height 1.49 to 1.51 times its width. The outline of release 1.x was fixed at RTL freeze by a starting utilisation of 53%, which would need 37,072 um2 for release 1.2's netlist. The slot therefore sets release 2.0's outline, at about 70%, and the floorplan check of release 2.0 holds that figure instead of 53%. The sections above describe release 1.x, which stays as it is. This section derives the compact outline and floorplan, and the flow settings that follow from them. Figures named "r11" come from release 1.2's release run (run r11): its synthesised netlist, its routed database and its sign-off.
+
+Outline
+-------
+
+The standard cells of release 1.2's synthesised netlist (the release 1.0 RTL with the patches of both functional ECOs) have 7,358.7 um2 at the floorplan stage. With the macros' 12,289.2 um2 the tile holds 19,647.9 um2. On the placement grid (sites of 0.054 um, rows of 0.27 um), the largest outline within the slot is 2,530 sites by 759 rows, whose height is exactly 1.5 times its width.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die and core
+     - 136.620 by 204.930 um (2,530 sites, 759 rows)
+   * - die_area_um2
+     - 27,997.5
+   * - Height over width
+     - 1.500
+   * - Standard cells at the floorplan stage
+     - 7,358.7 um2
+   * - Macros
+     - 12,289.2 um2
+   * - Utilisation at the floorplan stage
+     - 70.18%
+
+In r11 the routed tile held 8,988.8 um2 of standard cells, taps included: 22% more than its netlist at the floorplan stage, from scan flops, repair, hold buffers, the clock tree and the taps. The same growth is planned here.
+
+Macro stack
+-----------
+
+Each macro is 42 um high with all its signal pins on M4 along one side, so a macro's pin side must face a logic channel, and five macros stacked (210 um) exceed the height. The sixteen 256x64 macros therefore need at least four columns of four (66.88 um of the width). Three arrangements were weighed:
+
+* Four columns, the outer two at the die edges facing inward and the middle pair back to back at the centre line, as in release 1.x. This leaves two channels of 34.87 um, each faced by eight macros over their whole height.
+* Six columns of three rows. The macros then take 100.32 um of the width, and three channels of about 12 um are left beside them, with a band of 78 um away from every bank. BP, the largest unit (3,482 um2 placed in r11), would sit in the band, up to 120 um from the message banks that it reads and writes every cycle.
+* Two pairs of columns facing each other across pin channels, with the logic in one central band. Each pin channel would take the pins of eight macros (1,112 pins) in a few microns, and every bank's data would cross a macro column to reach its unit.
+
+The first keeps every bank one halo away from a channel in which its unit can sit, so it stays. What changes is the rest of the height. Four rows and three gaps of 0.54 um take 169.62 um of 204.93, so the bands along the north and south edges shrink from about 32 um each in release 1.x to 17.76 um (north) and 17.55 um (south). The north band of release 1.x held the clock root and the first BP rows, and its south band held most of peeling. Here the bands hold what must meet the pins, and the units move into the channels beside their banks.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Row (south edge y)
+     - Macros, west to east
+     - Reason
+   * - 1 (145.17 um)
+     - Message banks 0 to 3
+     - BP, in both channels
+   * - 2 (102.63 um)
+     - Message banks 4 to 7
+     - BP, beside row 1, so that the plus and minus arrays face the same channels
+   * - 3 (60.09 um)
+     - Edge banks 0 to 3
+     - Growth (read-modify-write every cycle), between BP above, which writes the weights, and union-find below
+   * - 4 (17.55 um)
+     - Vertex banks 0 to 3
+     - Union-find and peeling. The find hop runs between the four vertex banks' pins, 103 um apart against 123 um in release 1.x
+
+The columns stand at x = 0 (pins east), 51.59 (pins west), 68.31 (pins east) and 119.90 um (pins west), as the release 1.x formula gives them for this width. Macros need not stand on the site grid, since the rows are cut round each halo. The west channel runs from 16.72 to 51.59 um and the east channel from 85.03 to 119.90 um.
+
+Every BP lane and every growth lane reaches all banks of its group: a BP lane's partner reads take one word from each of the four banks of a half, and the growth lanes take the edge banks in rotating order. So the lanes of both channels cross the centre pair, and no region holds the lanes of particular banks. The edge bank's read-modify-write has the find hop's budget of 810 ps. From a lane in the west channel to edge bank 3 and back is at most 2 x (119.90 - 51.59) = 137 um of wire, against 2 x (139.56 - 61.42) = 156 um in release 1.x.
+
+The three 256x32 macros cannot stand in a band (42 um against 17.6 um) or against a column (their backs would cover that column's pins), so they stand as islands in the channels, each with 1 um halos:
+
+* Boundary list 0 in the west channel at row 3 (x = 28.728 um, pins east), beside edge banks 0 and 1.
+* Boundary list 1 in the east channel at row 3 (x = 99.522 um, pins west), beside edge banks 2 and 3.
+* The peel bitmap in the east channel at row 4 (x = 99.522 um, pins west), beside vertex banks 2 and 3 and peeling.
+
+Each island stands off centre, with 10.0 um of rows behind it and 12.5 um on its pin side, where the pins of the island and of the facing column meet. The taps of this kit are also its end caps, so each of those row pieces ends in a tap on both sides and no point of it is more than 12.5 um from one, within the 25 um tap distance. The compact floorplan therefore holds the rows beside an island to at least 10 um, instead of the 14 um of release 1.x, which do not fit a channel of 34.87 um beside an island (14 + 1 + 8.36 + 1 + 14 = 38.36 um).
+
+Halos and channels
+------------------
+
+A 256x64 macro has 139 signal pins on M4, 0.288 um apart (six M4 tracks at 0.048 um), along 40 um of its 42 um side, and a 256x32 macro has 75. Each pin leaves on M4 into the channel and rises to M5 (0.048 um pitch) or continues on M4. A halo of 1 um holds 20 M5 tracks along the macro's side and keeps 18 sites of each row clear of cells, room for the via of every pin. The halo of release 1.x therefore stays.
+
+In rows 1 and 2 each channel faces four 256x64 macros, 556 pins over 84.5 um of height. Between its halos a channel is 32.87 um wide, or 684 M5 tracks, of which the M5 straps (0.12 um each 5.4 um, with spacing) take 6%. Even if every pin took an M5 track of its own, that would be 86% of what is left. The tightest place is the 12.5 um pin side of an island, which meets 139 + 75 = 214 pins over 42 um with 245 M5 tracks clear of straps (87%). In practice most pins continue on M4 into the logic beside them. Wires across the columns use M6, and north to south over the macros M5 and M7, since the macros block M1 to M4 only.
+
+Pins
+----
+
+.. list-table:: Pins on the compact edges
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Edge
+     - Length
+     - Pins
+     - Share of the pin layer's tracks
+   * - North
+     - 136.620 um
+     - 68 on M5
+     - 2,846 M5 tracks, at least 2 tracks apart and off the straps: 68 of about 1,300 places (5%), ``core_clk`` at the middle
+   * - South
+     - 136.620 um
+     - 131 on M5
+     - 131 of about 1,300 places (10%)
+   * - West
+     - 84.54 um beside rows 1 and 2
+     - 106 on M6
+     - 1,320 M6 tracks, one pin every 0.79 um, spread evenly as in release 1.x
+   * - East
+     - 204.930 um
+     - 34 on M6
+     - Under 2%
+
+The pin map is that of release 1.x on shorter edges.
+
+Regions and units
+-----------------
+
+The standard cells sit in six regions. Usable area is the region less 1 um halos along the macros and islands. The planned use after repair is r11's placed area of each unit that the region holds. Of the cells that r11 counts to no unit (1,539 um2), the bank merges and the repair and hold buffers (1,070 um2) sit at the macro pins and are spread over the four channel regions by area, and the clock buffers, taps and ECO cells (469 um2) over all regions by area.
+
+.. list-table:: Regions after repair (plan)
+   :header-rows: 1
+   :widths: 22 12 46 10 10
+
+   * - Region
+     - Usable
+     - Units (r11 placed area)
+     - Planned
+     - Density
+   * - North band
+     - 2,290 um2
+     - Ingest 1,021 um2 (syndrome pins, round slots, snapshot), sequencer 418 um2
+     - 1,514 um2
+     - 66%
+   * - West channel, rows 1 and 2
+     - 2,779 um2
+     - BP 1,450 um2, register port 167 um2
+     - 2,013 um2
+     - 72%
+   * - East channel, rows 1 and 2
+     - 2,779 um2
+     - BP 1,550 um2
+     - 1,946 um2
+     - 70%
+   * - West channel, rows 3 and 4, beside list 0
+     - 2,323 um2
+     - Growth 548 um2, the union-find engine and crossbar 281 um2, BP's weight path 241 um2
+     - 1,401 um2
+     - 60%
+   * - East channel, rows 3 and 4, beside list 1 and the bitmap
+     - 1,867 um2
+     - Growth 548 um2, peeling's forest and bitmap side 183 um2, BP's weight path 241 um2
+     - 1,238 um2
+     - 66%
+   * - South band
+     - 2,261 um2
+     - Peeling's mask assembly and correction stream 800 um2
+     - 874 um2
+     - 39%
+   * - All
+     - 14,299 um2
+     -
+     - 8,986 um2
+     - 63%
+
+The placer is not fenced, so these are the plan's figures and not bounds. The layout picture of each run shows where the units went, and the run records compare them with this table. The south band and the lower channels have room to spare, so BP and the ingest may spill into them while every region stays under 75%.
+
+The union-find crossbar runs from the eight growth lanes, whose registers sit in both lower channels, to the four vertex banks of row 4, two of which face each channel. Its bank-side registers sit beside the vertex banks, so its whole-cycle wire crosses the centre pair (33.4 um) at most once.
+
+Flow settings
+-------------
+
+Placement density
+    At global placement the netlist, with its scan flops and port buffers, holds about 7,700 um2, 54% of the usable area. Repair and the tree then add about 17% (8,989 / 7,700). A target density of 0.64 lets each unit cluster beside its banks and still stays under 75% (0.64 x 1.17) where the units are densest after repair. Release 1.x placed at 0.62 with 36% of its free area used. At 70% utilisation the placement is also routability-driven, so that the placer spreads cells where its estimated congestion is high.
+
+Clock tree
+    The clock pin is at the middle of the north edge. The farthest sink, a vertex bank's clock pin in a south corner, is 68 + 205 = 273 um away in Manhattan distance, against 78 + 234 = 312 um in release 1.x, whose longest insertion delay was 325.6 ps (r11). The same LVT buffers, M5 wire estimate, skew bound of 50 ps and sink slew of 75 ps are kept, and the skew limit stays 80 ps. The three root gates of ``core_clk`` are placed at the centre of the flops and macro clock pins of their branch before the tree is built, legalised into the nearest free rows, instead of beside the clock pin: the ingest gate in the north band, the BP gate in the message rows and the back-end gate in the lower channels. Each gate still drives its whole branch as the first cell below the root, so gating stays at the root of the tree, and the trunk from the pin to each gate is the ungated part, as in release 1.x, where the tree builder moved each gate 60 to 175 um towards its registers. The back-end branch also holds 533 sequencer flops near the north band, so its longest path runs from the pin down to its gate and back up, about 300 to 325 um, no shorter than in release 1.x. The insertion delay is therefore expected near release 1.x's 325 ps, within the 350 ps limit and the 420 ps limit of ``axi_clk``, and the tree stage's report checks it. If it passes 350 ps, the gates go back beside the pin as in release 1.x. The divider's gate and the register storage gate stay where placement puts them, beside the register port.
+
+Power grid
+    The tile draws the same power as release 1.2 (62.5 mW at full activity in r11's IR analysis, of which the macros take 35.6 mW) on 76% of its area, and the standard cells fill 57% of the area outside the macros against 37% in r11, so the current of each rail and of each M5 and M6 strap in the logic rises by up to 1.55 times. r11's worst drop was 2.06% on VDD, at the 256x64 macros of the east column, and the same grid would reach about 2.7 to 3.2%, over the 3% limit at the upper end. The M8 and M9 mesh carries only supply, so its pitch is halved from 21.6 to 10.8 um: with the chip grid crossing every M9 strap of the tile every 43.2 um, as the feed points assume, each feed point serves half the area, and the M8 run from any point to the nearest M9 strap is halved. The integration notes state that assumption for the chip grid. The M5 and M6 straps stay at 5.4 um, three over each 256x64 macro, since they are signal layers in the channels. The M7 straps, which join M6 to the mesh, stay at 21.6 um, since M7 carries the clock tree and the long north to south signals. Sign-off's IR analysis of the first routed layout decides whether the M7 pitch must follow.
 
 Targets
 =======
