@@ -24,6 +24,9 @@ set dbu [$block getDbUnitsPerMicron]
 # its branch, 60 to 175 um from the pin in run r03, so the trunk up to the
 # gates stays ungated. Gates held at the pin were tried once and broke
 # setup and placement legality at the tree stage (run r04 record).
+# With the compact settings each gate starts at the centre of the clock
+# pins that it drives instead.
+source $::env(FLOW_SETTINGS)
 set root_box [[$block findBTerm core_clk] getBBox]
 set root_x [$root_box xCenter]
 set root_y [$root_box yMin]
@@ -31,8 +34,27 @@ set gate_offset -4.0
 foreach name {ingest bp backend} {
   set gate [$block findInst clkrst.${name}_gate.gate_cell]
   if {$gate eq "NULL"} { error "cts: no $name clock gate" }
-  $gate setLocation [expr {$root_x + round($gate_offset * $dbu)}] [expr {$root_y - round(4.0 * $dbu)}]
-  set gate_offset [expr {$gate_offset + 4.0}]
+  if {$root_gates eq "branch"} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr sinks
+    }
+    if {$sinks == 0} { error "cts: the $name gate drives no clock pin" }
+    set gate_x [expr {round($sum_x / $sinks)}]
+    set gate_y [expr {round($sum_y / $sinks)}]
+    puts [format "cts: %s gate starts at the centre of its %d clock pins, (%.1f, %.1f) um" $name $sinks \
+      [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+    $gate setLocation $gate_x $gate_y
+  } else {
+    $gate setLocation [expr {$root_x + round($gate_offset * $dbu)}] [expr {$root_y - round(4.0 * $dbu)}]
+    set gate_offset [expr {$gate_offset + 4.0}]
+  }
 }
 detailed_placement
 

@@ -39,13 +39,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# fixed outline of the frozen RTL
-# The outline was sized at RTL freeze (commit 305413d) so that the standard
-# cells of that netlist at the floorplan stage (7,120.4 um2) and the macros
-# (12,289.2 um2) fill 53% of a core 1.5 times as high as wide. It no longer
-# follows the netlist.
-set width 156.276
-set height 234.360
+# outline and floorplan settings
+# Release 1.x has the outline that the frozen RTL fixed at 53% utilisation,
+# and release 2.0 the compact tile slot. FLOW_SETTINGS names the file.
+source $::env(FLOW_SETTINGS)
 set site_width 0.054
 set row_height 0.27
 set block [ord::get_db_block]
@@ -129,11 +126,18 @@ set islands [list \
 foreach island $islands {
   lassign $island group index channel row orient
   lassign $channel left right
-  set x [expr {$site_width * round((($left + $right) / 2 - $island_width / 2) / $site_width)}]
-  set rows_beside [expr {$x - $left - 2 * $halo}]
-  puts [format "floorplan: %s bank %d leaves %.2f um of rows on each side" $group $index $rows_beside]
-  if {$rows_beside < 14.0} {
-    error "floorplan: rows beside the $group bank are under 14 um and would get no taps"
+  if {$island_back_rows eq "centred"} {
+    set x [expr {$site_width * round((($left + $right) / 2 - $island_width / 2) / $site_width)}]
+  } elseif {$orient eq "MY"} {
+    set x [expr {$site_width * round(($left + 2 * $halo + $island_back_rows) / $site_width)}]
+  } else {
+    set x [expr {$site_width * round(($right - 2 * $halo - $island_back_rows - $island_width) / $site_width)}]
+  }
+  set west_rows [expr {$x - $left - 2 * $halo}]
+  set east_rows [expr {$right - $x - $island_width - 2 * $halo}]
+  puts [format "floorplan: %s bank %d leaves %.2f um of rows west and %.2f um east" $group $index $west_rows $east_rows]
+  if {min($west_rows, $east_rows) < $island_rows} {
+    error "floorplan: rows beside the $group bank are under $island_rows um"
   }
   set inst [dict get $banks $group $index]
   place_macro -macro_name [$inst getName] -location [list $x [row_y $row]] -orientation $orient

@@ -38,8 +38,13 @@ insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_p
 insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_port \
   -net_name test_mode_buffered
 
-# place
-global_placement -timing_driven -density 0.62
+# place at the density of the floorplan settings
+source $::env(FLOW_SETTINGS)
+set placement_options [list -timing_driven -density $place_density]
+if {$place_routability} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 estimate_parasitics -placement
 
 # repair slew, load and fan-out, the scan enable tree included

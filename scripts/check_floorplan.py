@@ -8,13 +8,11 @@ import os
 import re
 import sys
 
-UTILISATION = 0.53
 UTILISATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 # Placement, repair and the clock tree may add this much utilisation.
 PLACED_GROWTH = 0.10
-ISLAND_ROWS_UM = 14.0
 CLOCK_CENTRE_UM = 1.0
 EDGE_UM = 0.2
 TOP_SIGNAL_LAYER = "M7"
@@ -137,19 +135,20 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
-def read_flow_settings(flow_dir):
+def read_flow_settings(flow_dir, settings_path):
     settings = {}
     floorplan = os.path.join(flow_dir, "floorplan.tcl")
     place = os.path.join(flow_dir, "place.tcl")
-    for path in (floorplan, place):
+    for path in (floorplan, place, settings_path):
         if not os.path.isfile(path):
             raise CheckError(f"{path} does not exist")
-    with open(floorplan) as handle:
-        text = handle.read()
-    for name in ("width", "height", "halo"):
-        match = re.search(rf"^set {name} (\S+)$", text, re.M)
+    sources = {"halo": floorplan, "width": settings_path, "height": settings_path,
+               "island_rows": settings_path, "utilisation": settings_path}
+    for name, path in sources.items():
+        with open(path) as handle:
+            match = re.search(rf"^set {name} (\S+)$", handle.read(), re.M)
         if not match:
-            raise CheckError(f"{floorplan} does not set {name}")
+            raise CheckError(f"{path} does not set {name}")
         settings[name] = float(match.group(1))
     settings["aspect"] = settings["height"] / settings["width"]
     with open(place) as handle:
@@ -172,9 +171,12 @@ def check(args):
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     sizes = read_lef_sizes(lef_dir)
-    settings = read_flow_settings(args.flow)
-    progress(f"flow settings: outline {settings['width']} x {settings['height']} um, aspect {settings['aspect']:.4f}, "
-             f"halo {settings['halo']} um, signal layers {'-'.join(settings['signal_layers'])}")
+    settings = read_flow_settings(args.flow, args.settings)
+    progress(f"flow settings from {args.settings}: outline {settings['width']} x {settings['height']} um, "
+             f"aspect {settings['aspect']:.4f}, utilisation {settings['utilisation']}, halo {settings['halo']} um, "
+             f"island rows {settings['island_rows']} um, signal layers {'-'.join(settings['signal_layers'])}")
+    utilisation = settings["utilisation"]
+    island_rows = settings["island_rows"]
 
     # flow settings against the targets
     expect(abs(settings["aspect"] - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
@@ -209,15 +211,15 @@ def check(args):
                     if c["master"] not in (WIDE_MACRO, NARROW_MACRO) and not TAP_MASTERS.match(c["master"]))
     start = (cell_area + macro_area) / core_area
     progress(f"floorplan utilisation {100 * start:.2f}% ({cell_area:.1f} um2 cells, {macro_area:.1f} um2 macros)")
-    expect(abs(start - UTILISATION) <= UTILISATION_TOLERANCE,
-           f"floorplan utilisation {100 * start:.2f}% is outside {100 * UTILISATION:.0f} +/- "
+    expect(abs(start - utilisation) <= UTILISATION_TOLERANCE,
+           f"floorplan utilisation {100 * start:.2f}% is outside {100 * utilisation:.0f} +/- "
            f"{100 * UTILISATION_TOLERANCE:.0f}%")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"])
     final = placed_area / core_area
     progress(f"placed utilisation {100 * final:.2f}% with taps, buffers and scan flops")
-    expect(start <= final <= UTILISATION + PLACED_GROWTH,
+    expect(start <= final <= utilisation + PLACED_GROWTH,
            f"placed utilisation {100 * final:.2f}% is outside {100 * start:.2f} to "
-           f"{100 * (UTILISATION + PLACED_GROWTH):.0f}%")
+           f"{100 * (utilisation + PLACED_GROWTH):.0f}%")
 
     # every cell placed
     unplaced = [c["name"] for c in placed["components"] if c["status"] == "UNPLACED"]
@@ -273,8 +275,8 @@ def check(args):
         west_rows = box[0] - left - 2 * halo
         east_rows = right - box[2] - 2 * halo
         progress(f"island {component['name']}: {west_rows:.2f} um of rows west, {east_rows:.2f} um east")
-        expect(min(west_rows, east_rows) >= ISLAND_ROWS_UM,
-               f"island {component['name']} has under {ISLAND_ROWS_UM} um of rows on a side")
+        expect(min(west_rows, east_rows) >= island_rows - 1e-6,
+               f"island {component['name']} has under {island_rows} um of rows on a side")
 
     # halos: no row and no cell within a macro's keep-out
     keepouts = [grow(box, halo - 1e-3) for box in boxes.values()]
@@ -348,6 +350,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--settings", default="flow/settings/release.tcl", help="floorplan settings of the build")
     args = parser.parse_args()
     try:
         failures = check(args)
