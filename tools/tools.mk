@@ -25,9 +25,13 @@ empty :=
 space := $(empty) $(empty)
 LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
 
+# floorplan settings, release for releases 1.0 to 1.2 and compact for 2.0
+FLOORPLAN     ?= release
+FLOW_SETTINGS := flow/settings/$(FLOORPLAN).tcl
+
 # environment of the layout steps
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
-  FLOW_SHIFT_SDC=$(SHIFT_SDC)
+  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 # tool versions and platform, signed with each stage's inputs
 SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)'
@@ -50,7 +54,7 @@ $(SYNTH_NET): $(call signature,synth,tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC),
 
 # floorplan, power grid and pins
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NET) $(call signature,floorplan,flow/floorplan.tcl flow/pdn.tcl $(FUNC_SDC),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NET) $(call signature,floorplan,flow/floorplan.tcl flow/pdn.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
 # scan flop swap
@@ -60,7 +64,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(call signature,scan,flow/s
 
 # global and detailed placement
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl $(FUNC_SDC),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 # both corners and both modes, for the stages behind the clock tree
@@ -73,7 +77,7 @@ $(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb $(call signature,scan-sti
 
 # clock tree and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
 
 # global and detailed routing
@@ -107,7 +111,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call signature,gds,scripts/def_to
 # floorplan targets on the placed design
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def \
-	  --placed $(FLOW_DIR)/3_place.def --flow flow
+	  --placed $(FLOW_DIR)/3_place.def --flow flow --settings $(FLOW_SETTINGS)
 
 # equivalence with the RTL
 # The checker refuses inputs behind a symbolic link or in its working
