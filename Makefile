@@ -93,8 +93,9 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
 
-.PHONY: all cases model-test bench formal function early image ci signoff signoff-1v0 signoff-1v1 \
-  measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco uf-depth
+.PHONY: all cases model-test bench formal function early image ci signoff signoff-1v0 signoff-1v1 signoff-1v2 \
+  measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco uf-depth \
+  releases compact-src compact-ci compact-early compact-function compact-checks handoff-1v2
 
 all: place
 
@@ -136,15 +137,85 @@ image: $(FLOW_DIR)/place.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb $(call signature,image,scripts/layout_image.py,'python=$(PYTHON_IMAGE)')
 	$(PYTHON_IMAGE) scripts/layout_image.py $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
 
-# continuous integration: model, guard handshake proofs, sign-off function checks, flow through
-# placement, floorplan check, equivalence of the placed netlist, early sign-off
-ci: model-test formal uf-depth function place floorplan-check equiv-place early
+# release 2.0, the compact tile
+# The compact build synthesises release 1.2's patched sources (the copy of
+# the deadline ECO) and runs the whole flow in a folder of its own with the
+# compact floorplan settings. It has no functional ECO stage.
+COMPACT_DIR    := build/compact
+COMPACT_FLOW   := $(COMPACT_DIR)/flow
+COMPACT_SRC    := build/eco/deadline/src
+COMPACT_DESIGN := build/eco/deadline/design.json
+COMPACT_CONFIG := signoff/ufd_tile_compact.toml
+COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT = $(MAKE) FLOW_DIR=$(COMPACT_FLOW) SYNTH_NET=$(COMPACT_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(COMPACT_SRC)/rtl FLOORPLAN=compact
+
+# patched sources, cases and design description of release 1.2
+compact-src:
+	$(MAKE) $(COMPACT_SRC)/.cases $(COMPACT_DESIGN) ECO_NAME=deadline
+
+# any flow target of the compact build, such as compact-place or compact-gds
+compact-%: compact-src
+	$(COMPACT) $*
+
+# constraints and taps on the compact placement
+compact-early:
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-compact-early
+
+# lock, design and bench through the sign-off command
+compact-function: compact-src
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-compact-function
+
+# compact flow through placement, its floorplan check and equivalence, early
+# sign-off and function checks
+compact-ci: compact-src
+	$(COMPACT) place floorplan-check equiv-place
+	$(MAKE) compact-early
+	$(MAKE) compact-function
+
+# continuous integration: model, guard handshake proofs, the union-find depth
+# bench, release 1.0's function checks, flow through placement, floorplan
+# check, equivalence and early sign-off, then the same for the compact tile
+ci: model-test formal uf-depth function place floorplan-check equiv-place early compact-ci
+
+# sign-off of release 2.0
+# The release run builds the compact tile alone. The sign-offs of releases
+# 1.0 to 1.2 are targets of their own.
+signoff: compact-src
+	$(COMPACT) gds
+	status=0; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(COMPACT_SIGNOFF_ARGS) --out build/signoff-compact || status=1; \
+	$(MAKE) compact-checks || status=1; \
+	exit $$status
+
+# own checks of release 2.0: four-state reset and bench on the patched RTL,
+# scan shift through the compact netlist, the guard outcomes at the three
+# rates and the target measurements of the compact layout
+compact-checks: compact-src
+	status=0; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(COMPACT_SRC)/rtl RESET_XCHECK_DIR=$(COMPACT_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(COMPACT_DESIGN) BENCH_INTERNAL=$(COMPACT_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(COMPACT_DIR)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(COMPACT_FLOW)/final.v SCAN_CHAINS=$(COMPACT_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(COMPACT_DIR)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(COMPACT_DESIGN) --internal $(COMPACT_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(COMPACT_DIR)/checks/guard_outcomes || status=1; \
+	python3 scripts/measure_targets.py --flow $(COMPACT_FLOW) --limits flow/settings/compact_targets.toml \
+	  --out build/measure-compact || status=1; \
+	exit $$status
 
 # sign-off of release 1.2
 # Releases 1.0 and 1.1 are rebuilt as the base databases, without their
 # sign-offs, and release 1.2 is then signed off with its own checks.
-signoff: gds eco-deadline
+signoff-1v2: gds eco-deadline
 	$(MAKE) signoff-eco ECO_NAME=deadline
+
+# released databases of 1.0, 1.1 and 1.2, rebuilt and compared with the
+# final DEF checksums of their release runs
+releases:
+	$(MAKE) gds
+	$(MAKE) eco-deadline
+	md5sum -c runs/release-checksums.txt
 
 # sign-off of release 1.0: every stage to GDS, the own simulation checks,
 # the sign-off command, then the own measurements of the targets that it
@@ -194,9 +265,9 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# The views are those of release 1.2. HANDOFF_FLOW_DIR names another routed
-# design, such as the release's build/flow.
-HANDOFF_FLOW_DIR ?= build/eco/deadline/flow
+# The views are those of release 2.0. HANDOFF_FLOW_DIR names another routed
+# design, such as release 1.2's build/eco/deadline/flow.
+HANDOFF_FLOW_DIR ?= $(COMPACT_FLOW)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -248,6 +319,10 @@ handoff:
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_WORK)/$(corner)-func.log=$(HANDOFF_DIR)/ufd_tile_$(corner).lib) \
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
+
+# views of release 1.2's database, in a folder of their own
+handoff-1v2:
+	$(MAKE) handoff HANDOFF_FLOW_DIR=build/eco/deadline/flow HANDOFF_DIR=build/handoff-1v2
 
 # views of release 1.1's database, in a folder of their own
 handoff-eco:
@@ -343,4 +418,6 @@ eco-deadline:
 clean:
 	rm -rf build/flow build/bench build/formal build/signoff-function build/signoff-early build/signoff build/handoff build/measure build/simchecks \
 	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco build/measure-eco \
-	  build/signoff-deadline build/signoff-deadline-part build/measure-deadline
+	  build/signoff-deadline build/signoff-deadline-part build/measure-deadline \
+	  build/compact build/signoff-compact build/signoff-compact-early build/signoff-compact-function build/measure-compact \
+	  build/handoff-1v2
