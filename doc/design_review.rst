@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
@@ -300,3 +300,48 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - The text says 253 cycles. Both documents say that the copy is taken at the end of ``c0``, one cycle before decode starts (``ufd_ctrl``).
      - Run deadline writes BUDGET while a window decodes, which keeps its copy, and well before the next window's start, which takes the new value (passes). No test writes BUDGET in the copy cycle itself, at the end of ``c0``
+   * - C1
+     - The requirements fix the outline by a starting utilisation of 53%, and the targets hold the floorplan to it, but release 1.2's netlist at 53% needs 37,072 um2, more than the 28,000 um2 tile slot of the chip's array. The compact outline reaches 70.18%.
+     - Serious
+     - The slot sets release 2.0's outline. Section Compact floorplan says so, release 1.x keeps 53%, and release 2.0's floorplan check and utilisation measurement hold 70% instead (compact settings). The departure from the requirements' 53% is listed as open in the README.
+     - Sign-off goals ``die_area_um2`` (27,998, at most 28,000) and ``die_aspect`` (1.500) pass in run r12. The floorplan check passes at 70.18% with the compact settings and fails with release 1.x's 53% on the same layout
+   * - C2
+     - Root gates at the centres of their branches lengthen the ungated trunk. The back-end branch holds 533 sequencer flops near the north band, so from a back-end gate in the lower channels the tree runs back up, 307 to 324 um from the pin, and the estimate of 285 ps from distance alone no longer holds. ``syn_ready``'s output budget loses the same delay.
+     - Serious
+     - The estimate now follows the longest path through the gate and expects release 1.x's 325 ps, the tree stage reports it, and the gates go back beside the pin if it passes 350 ps. Gating stays at the root of the tree (section Compact floorplan, Clock tree).
+     - Run r12: insertion 314.4 ps on ``core_clk`` (back-end branch) and 297.4 ps on ``axi_clk``, skew 34.0 ps. ``syn_ready``'s output setup at FF +334 ps, every output setup and hold met at all corners (sign-off slack)
+   * - C3
+     - The IR estimate scaled r11's 2.06% by the area alone, while the cells fill 57% of the area outside the macros against 37% in r11, so the rails and the M5 and M6 straps carry up to 1.55 times the current. Halving the M9 pitch only helps if the chip grid lands on every M9 strap, and the text named M7 straps that the release 1.x section did not mention.
+     - Serious
+     - The estimate now spans 2.7 to 3.2%. The M8 and M9 mesh is halved to 10.8 um and the feed-point assumption goes to the integration notes. The release 1.x power grid section now names its M7 straps. The first routed layout's sign-off IR analysis decides whether M7 must follow.
+     - Run r12: static IR drop 1.30% on VDD (at boundary list 1) and 1.06% on VSS, against 2.06% and 1.28% in r11, so M7 stays at 21.6 um
+   * - C4
+     - A centred island leaves 11.2 um of rows on its pin side, where its 75 pins and the 139 of the facing 256x64 macro meet: 214 pins against 219 free M5 tracks (98%).
+     - Serious
+     - Each island stands off centre with 10.0 um behind it and 12.5 um on its pin side (245 free M5 tracks, 87%).
+     - The floorplan log of run r12 (10.01 and 12.50 um beside list 0, 12.49 and 10.02 um beside list 1 and the bitmap). Global routing of run r12 had no overflow, and detailed routing ended with no violation
+   * - C5
+     - A placement density of 0.66 grows by 1.17 through repair and the tree to 77% where units cluster, above the plan's 75%, and the bank merges and hold buffers sit at the macro pins, not spread over the bands.
+     - Minor
+     - Density 0.64, and the cells without a unit that sit at the macro pins are spread over the channel regions only in the region table.
+     - Run r12: utilisation 75.3% after placement, 76.1% at the end, no global-route overflow
+   * - C6
+     - Every BP lane and growth lane reaches all banks of its group, so the regions "lanes of banks 0, 1, 4, 5" did not exist, and the edge read-modify-write from a west lane to edge bank 3 crosses the centre pair. The register port's stated reason (priors beside BP) was wrong.
+     - Minor
+     - The section says that the lanes of both channels reach every bank and bounds that path's wire at 137 um against 156 um in release 1.x. The pin map is kept from release 1.x without a further reason.
+     - Sign-off setup at SS in run r12: +45.3 ps worst, on a sequencer path
+   * - C7
+     - Two columns stand off the site grid (51.482 and 119.684 um are not multiples of 0.054 um).
+     - Minor
+     - No change. Macros need not stand on sites, since rows are cut round each halo, and release 1.x's columns (61.418 and 139.556 um) are off the grid too.
+     - Floorplan check of run r12 (columns at the die edges and back to back, no cell in a keep-out) and sign-off placement and DRC pass
+   * - C8
+     - 136.620 by 204.930 um (2,530 sites, 759 rows) gives 27,997.5 um2 at exactly 1.5, larger than the first choice of 136.404 by 205.200 um.
+     - Minor
+     - The larger outline is taken.
+     - Sign-off goals of run r12 (``die_area_um2`` 27,998, ``die_aspect`` 1.500)
+   * - C9
+     - Figure slips: 69 north pins where there are 68, 85.08 um for the message rows' 84.54 um, a halo said to clear two rows, and a find-hop span given as the die width.
+     - Minor
+     - Corrected in the section.
+     - The pin counts of run r12's layout picture (north 68, south 131, west 106, east 34)

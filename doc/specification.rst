@@ -1315,7 +1315,7 @@ Each macro is 42 um high with all its signal pins on M4 along one side, so a mac
 * Six columns of three rows. The macros then take 100.32 um of the width, and three channels of about 12 um are left beside them, with a band of 78 um away from every bank. BP, the largest unit (3,482 um2 placed in r11), would sit in the band, up to 120 um from the message banks that it reads and writes every cycle.
 * Two pairs of columns facing each other across pin channels, with the logic in one central band. Each pin channel would take the pins of eight macros (1,112 pins) in a few microns, and every bank's data would cross a macro column to reach its unit.
 
-The first keeps every bank one halo away from a channel in which its unit can sit, so it stays. What changes is the rest of the height. Four rows and three gaps of 0.54 um take 169.62 um of 204.93, so the bands along the north and south edges shrink from about 32 um each in release 1.x to 17.76 um (north) and 17.55 um (south). The north band of release 1.x held the clock root and the first BP rows, and its south band held most of peeling. Here the bands hold what must meet the pins, and the units move into the channels beside their banks.
+The first keeps every bank one halo away from a channel in which its unit can sit, so it stays. What changes is the rest of the height. Four rows and three gaps of 0.54 um take 169.62 um of 204.93, so the bands along the north and south edges shrink from about 32 um each in release 1.x to 17.73 um (north) and 17.57 um (south), once the flow has put each macro row on the M4 track grid (0.048 um). The north band of release 1.x held the clock root and the first BP rows, and its south band held most of peeling. Here the bands hold what must meet the pins, and the units move into the channels beside their banks.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -1324,16 +1324,16 @@ The first keeps every bank one halo away from a channel in which its unit can si
    * - Row (south edge y)
      - Macros, west to east
      - Reason
-   * - 1 (145.17 um)
+   * - 1 (145.200 um)
      - Message banks 0 to 3
      - BP, in both channels
-   * - 2 (102.63 um)
+   * - 2 (102.672 um)
      - Message banks 4 to 7
      - BP, beside row 1, so that the plus and minus arrays face the same channels
-   * - 3 (60.09 um)
+   * - 3 (60.096 um)
      - Edge banks 0 to 3
      - Growth (read-modify-write every cycle), between BP above, which writes the weights, and union-find below
-   * - 4 (17.55 um)
+   * - 4 (17.568 um)
      - Vertex banks 0 to 3
      - Union-find and peeling. The find hop runs between the four vertex banks' pins, 103 um apart against 123 um in release 1.x
 
@@ -1401,7 +1401,7 @@ The standard cells sit in six regions. Usable area is the region less 1 um halos
      - Planned
      - Density
    * - North band
-     - 2,290 um2
+     - 2,286 um2
      - Ingest 1,021 um2 (syndrome pins, round slots, snapshot), sequencer 418 um2
      - 1,514 um2
      - 66%
@@ -1426,12 +1426,12 @@ The standard cells sit in six regions. Usable area is the region less 1 um halos
      - 1,238 um2
      - 66%
    * - South band
-     - 2,261 um2
+     - 2,264 um2
      - Peeling's mask assembly and correction stream 800 um2
      - 874 um2
      - 39%
    * - All
-     - 14,299 um2
+     - 14,297 um2
      -
      - 8,986 um2
      - 63%
