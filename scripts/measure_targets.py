@@ -54,6 +54,24 @@ def progress(text):
     print(f"measure_targets: {text}", flush=True)
 
 
+def drop_real_values(vcd):
+    # With the bench's real values in the dump, the timer's activity reader
+    # lost nearly every rising edge of release 2.0's back-end clock, which
+    # follows a real value's change (identifier bJ') in each cycle, and read
+    # them all once those changes were left out. The real variables are no
+    # nets, so their declarations and changes are dropped.
+    kept = vcd + ".part"
+    dropped = 0
+    with open(vcd) as source, open(kept, "w") as target:
+        for line in source:
+            if line.lstrip().startswith("$var real") or (line.startswith("r") and line[1:2] in "-.0123456789"):
+                dropped += 1
+                continue
+            target.write(line)
+    os.replace(kept, vcd)
+    return dropped
+
+
 def run_logged(command, log_path, env=None, cwd=ROOT):
     progress(f"running {' '.join(command[:3])} ... into {os.path.relpath(log_path, ROOT)}")
     start = time.time()
@@ -226,7 +244,8 @@ def simulate(binary, sim_dir):
             raise MeasureError(f"the {window} run reports errors, see {log}")
         if not re.search(r"^ACTIVITY dumped", text, re.M) or not os.path.isfile(vcd):
             raise MeasureError(f"the {window} run wrote no activity")
-        progress(f"{window} activity {os.path.getsize(vcd) / 1e6:.0f} MB")
+        dropped = drop_real_values(vcd)
+        progress(f"{window} activity {os.path.getsize(vcd) / 1e6:.0f} MB, {dropped} real-valued changes dropped")
         return vcd
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
