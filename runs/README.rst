@@ -177,3 +177,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,841
      - ``r11-release-1v2.rst``
+   * - r12
+     - d46da7b
+     - compact tile, GDS and sign-off (record check failed, no row yet)
+     - +45.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 8,793
+     - ``r12-compact-first.rst``

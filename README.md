@@ -2,6 +2,8 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
+**Status: release 2.0 in progress, release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 2.0 is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot, 136.620 by 204.930 um (27,997.5 um2, 70.18% utilisation), derived in the specification (section Compact floorplan). Its first layout (run r12, commit d46da7b, record `runs/r12-compact-first.rst`) passed 28 checks of the sign-off command, every own check and 18 of 18 target measurements, but it is not signed off: the sign-off's record check failed for want of a recorded run, no release run from a clean checkout has been made, the hand-off views of the compact tile have not been built, and its idle power ratio was measured with a fault that commit 6e729c7 mends. `make signoff` now builds and signs off release 2.0. The rest of this README describes release 1.2 unless it names release 2.0.
+
 **Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. A sign-off of the same database with the release bars (`--release`) passed too, its record check included. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
 
 Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database, so that the guard no longer cuts windows at the target error rates.
@@ -15,6 +17,7 @@ Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget gua
 | 1.0 | 0d52241 (tag `v1.0`) | First release | `runs/r06-release.rst` |
 | 1.1 | 2ba60a9 (tag `v1.1`) | Functional ECO `eco/guard`: the guard's cost model retuned to cycles measured on the RTL (specification, section Budget guard) | `runs/r09-release-1v1.rst` |
 | 1.2 | bb88f63 (tag `v1.2`) | Functional ECO `eco/deadline` on 1.1: window deadline, BUDGET and DEADLINE registers, scan flops for both ECOs' registers | `runs/r11-release-1v2.rst` (trials in `runs/r10-deadline-trial.rst`) |
+| 2.0 | not released | Release 1.2's RTL in the compact outline of 136.620 by 204.930 um, built again from its RTL (specification, section Compact floorplan) | first layout `runs/r12-compact-first.rst`, no release run yet |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
@@ -57,6 +60,10 @@ The idle-power figure of release 1.0 is 7.06% since the measurement script trace
 Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the guard of release 1.1 and the window deadline of release 1.2, each specified, reviewed and patched in `eco/`, the testbench, constraints for both modes, the flow from synthesis to GDS, the chained functional ECO stage with its plan, scan swap and stitch and threshold recovery, hand-off views that are each read back, and one `make signoff` of release 1.2 from a clean checkout with sign-off and every own check passing. Full scan now covers every register, and the window bound rests on the deadline, not on sampled cycles. Mutant 28 of release 1.1 is caught by run worst (design review row V4).
 
 Open:
+- Release 2.0 (compact tile) is not signed off. Run r12's layout passed every sign-off check but the record check and every own check, but no release run (`make signoff` from a clean checkout, with `--record`) and no `make handoff` of the compact tile have been made, and the integration notes do not describe it yet.
+- Release 2.0's idle power ratio has no valid figure. In run r12 the timer's activity reader lost nearly every rising edge of the back-end clock while the bench's real-valued changes were in the dump, which gave 10.94% at SS. Commit 6e729c7 leaves those changes out. Release 1.x's figures were measured before that fix.
+- The compact outline departs from the requirements' starting utilisation of 53%, which would need 37,072 um2 for release 1.2's netlist. The tile slot of the chip's array (at most 28,000 um2) sets release 2.0's outline at 70.18% (design review row C1).
+- The feed points of release 2.0's IR analysis assume that the chip's grid crosses every M9 strap of the tile, which now stand 10.8 um apart, every 43.2 um along each strap.
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
 - The tile bench's deepest find walks 5 hops, because the union order comes from growth and classify compresses paths. Only the unit testbench (`make uf-depth`) reaches depth 8 without B and 9 under B. One-bank growth reaches four of an entry's edge words in one bank, the most that the layout allows (design review row F2, specification, section Limits). The deadline bounds the window time whatever the depth.
 - The ECO stage's isolation judges a release net by its loads' worst paths through release cells. In run r11, 85 loads had no such path among their 20 worst and were not judged, and the threshold recovery's slew check was never seen to act. The slacks before the edit count every path through a load, while the slack after placement counts only those paths, so the estimated loss of a load whose worst path ends at a changed register is not like for like. Changing the measure would change release 1.2's database.
@@ -76,7 +83,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, the sign-off function checks, the flow through placement, the floorplan check, equivalence of the placed netlist and the early sign-off run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, and then the same for the compact tile of release 2.0 (`make compact-ci`) with the lock, design and bench checks of `signoff/ufd_tile_compact.toml`. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
@@ -87,7 +94,10 @@ Open:
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make uf-depth` | The union-find unit testbench on release 1.2's patched RTL, which builds a find path of depth 9 through the engine's own port and checks its 29 cycles. |
 | `make measure` | The targets that `signoff` does not measure. |
-| `make signoff` | The sign-off of release 1.2: the databases of releases 1.0 and 1.1 (`make gds`, `make eco-deadline`) without their sign-offs, then `make signoff-eco ECO_NAME=deadline`. |
+| `make signoff` | The sign-off of release 2.0: the compact tile's whole flow in `build/compact` (`make compact-gds`), the sign-off command on `signoff/ufd_tile_compact.toml`, then `make compact-checks` (four-state reset and bench on the patched RTL, scan shift through the compact netlist, guard outcomes at three rates, target measurements). It leaves out the sign-offs of releases 1.0 to 1.2. |
+| `make signoff-1v2` | The sign-off of release 1.2: the databases of releases 1.0 and 1.1 (`make gds`, `make eco-deadline`) without their sign-offs, then `make signoff-eco ECO_NAME=deadline`. |
+| `make releases` | Rebuilds the routed databases of releases 1.0, 1.1 and 1.2 and compares their final DEFs with the checksums of run r11 (`runs/release-checksums.txt`). |
+| `make compact-STAGE` | A flow target of the compact tile with its settings (`flow/settings/compact.tcl`), such as `compact-place`, `compact-gds` or `compact-floorplan-check`. Release 1.x builds take `flow/settings/release.tcl`. |
 | `make signoff-1v0` | `ci`, `gds`, both simulations, the whole sign-off run of release 1.0 and the measurements. |
 | `make signoff-1v1` | `make signoff-1v0`, then `make signoff-eco ECO_NAME=guard`. |
 | `make eco` | The functional ECO of `eco/guard` (release 1.1) on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. `ECO_NAME` selects another ECO, whose base must be built. |
@@ -95,7 +105,7 @@ Open:
 | `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (`signoff/ufd_tile_eco.toml` for guard, `signoff/ufd_tile_eco_deadline.toml` for deadline) and `make eco-checks`. |
 | `make eco-checks` | The ECO's own checks: four-state reset and bench of the patched RTL, scan shift through the ECO's netlist, the guard outcomes of all 200 shots at 0.1%, 0.3% and 0.5% (`scripts/guard_outcomes.py`) and the target measurements. `make signoff-eco` runs them after its sign-off. |
 | `make handoff-eco` | The hand-off views of release 1.1's database, in `build/handoff-eco`. |
-| `make handoff` | For release 1.2's database (`HANDOFF_FLOW_DIR` names another): GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
+| `make handoff` | For release 2.0's database in `build/compact/flow` (`HANDOFF_FLOW_DIR` names another, and `make handoff-1v2` writes release 1.2's views into `build/handoff-1v2`): GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. The integration notes (Lagginhorn-UFD integration notes) describe them. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml`, with the specification's limits in `signoff/ufd_tile.limits.toml`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, SymbiYosys with Yices, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout. Changes to the signed-off logic are made as functional ECOs on the release's routed database, which the ECO notes (Functional ECOs) describe.
 
