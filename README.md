@@ -2,7 +2,7 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
 
-**Status: release 2.0 in progress, release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 2.0 is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot, 136.620 by 204.930 um (27,997.5 um2, 70.18% utilisation), derived in the specification (section Compact floorplan). Its first layout (run r12, commit d46da7b, record `runs/r12-compact-first.rst`) passed 28 checks of the sign-off command, every own check and 18 of 18 target measurements, but it is not signed off: the sign-off's record check failed for want of a recorded run, no release run from a clean checkout has been made, the hand-off views of the compact tile have not been built, and its idle power ratio was measured with a fault that commit 6e729c7 mends. `make signoff` now builds and signs off release 2.0. The rest of this README describes release 1.2 unless it names release 2.0.
+**Status: release 2.0 in progress, release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 2.0 is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot, 136.620 by 204.930 um (27,997.5 um2, 70.18% utilisation), derived in the specification (section Compact floorplan). Its first layout (run r12, commit d46da7b, record `runs/r12-compact-first.rst`) passed 28 checks of the sign-off command, every own check and 18 of 18 target measurements, but it is not signed off: the sign-off's record check failed for want of a recorded run, no release run from a clean checkout has been made, the hand-off views of the compact tile have not been built, and its idle power ratio (6.90% at SS) comes from a measurement repeated after commit 6e729c7 mended a fault in it. `make signoff` now builds and signs off release 2.0. The rest of this README describes release 1.2 unless it names release 2.0.
 
 **Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. A sign-off of the same database with the release bars (`--release`) passed too, its record check included. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
 
@@ -61,7 +61,7 @@ Closed: the specification, interface, review and integration documents, the refe
 
 Open:
 - Release 2.0 (compact tile) is not signed off. Run r12's layout passed every sign-off check but the record check and every own check, but no release run (`make signoff` from a clean checkout, with `--record`) and no `make handoff` of the compact tile have been made, and the integration notes do not describe it yet.
-- Release 2.0's idle power ratio has no valid figure. In run r12 the timer's activity reader lost nearly every rising edge of the back-end clock while the bench's real-valued changes were in the dump, which gave 10.94% at SS. Commit 6e729c7 leaves those changes out. Release 1.x's figures were measured before that fix.
+- In run r12 the timer's activity reader lost nearly every rising edge of the back-end clock while the bench's real-valued changes were in the dump, which gave an idle ratio of 10.94% at SS. Commit 6e729c7 leaves those changes out, and the same layout then measured 6.90%. Release 1.x's idle figures were measured before that fix.
 - The compact outline departs from the requirements' starting utilisation of 53%, which would need 37,072 um2 for release 1.2's netlist. The tile slot of the chip's array (at most 28,000 um2) sets release 2.0's outline at 70.18% (design review row C1).
 - The feed points of release 2.0's IR analysis assume that the chip's grid crosses every M9 strap of the tile, which now stand 10.8 um apart, every 43.2 um along each strap.
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
