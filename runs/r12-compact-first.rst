@@ -107,7 +107,7 @@ Every own check passed: the four-state reset simulation, the four-state bench (1
      - 6.90% (3.89% at TT), measured at commit 6e729c7. The first measurement gave 10.94%, which is not valid (see below)
      - 7.48%
 
-The idle ratio of this run is wrong. Its busy power at SS (3.55 mW, against 5.71 mW in r11) gave the back-end branch's 4,146 registers 38.6 uW, against 1,484.6 uW in r11, though the dump holds the same 24,351 edges of the back-end clock in both. The timer's activity reader lost nearly every rising edge of that clock, each of which follows a change of the bench's real-valued variable ``core_edge_time`` in the dump, and read them all once those changes were left out (activity 7.37e8 a second, duty 0.205, instead of 2.72e6 and 0.001). Commit 6e729c7 drops the real-valued changes from both dumps. Measured again at that commit on the same layout, the busy power at SS is 5.63 mW, the back-end registers take 1,452.2 uW of it, the idle power is 0.388 mW and the ratio 6.90% (18 of 18 targets pass). Release 1.x's idle figures were measured before the fix. Release 1.2's back-end clock was read correctly, as a run of the power session on r11's dump showed (duty 0.205), but no other signal of release 1.x was compared.
+The idle ratio of this run is wrong. Its busy power at SS (3.55 mW, against 5.71 mW in r11) gave the back-end branch's 4,146 registers 38.6 uW, against 1,484.6 uW in r11, though the dump holds the same 24,351 edges of the back-end clock in both. The timer's activity reader lost nearly every rising edge of that clock, each of which follows a change of the bench's real-valued variable ``core_edge_time`` in the dump, and read them all once those changes were left out (activity 7.37e8 a second, duty 0.205, instead of 2.72e6 and 0.001). Commit 6e729c7 drops the real-valued changes from both dumps. Measured again at that commit on the same layout, the busy power at SS is 5.63 mW, the back-end registers take 1,452.2 uW of it, the idle power is 0.388 mW and the ratio 6.90% (18 of 18 targets pass). Release 1.x's idle figures were measured before the fix. Leaving the bench's files out of the simulator's trace, so that the dump holds only the design as the wrapper's ``$dumpvars`` asks, was tried after the fix and is not used: with ``tracing_off`` on the wrapper and the bench file the dump held no signal at all. Release 1.2's back-end clock was read correctly, as a run of the power session on r11's dump showed (duty 0.205), but no other signal of release 1.x was compared.
 
 Not done
 ========
