@@ -18,6 +18,41 @@ ufd_tile,setup_slack_ns,0.028415
 ufd_tile,synth_cells,59219
 ufd_tile,timed_endpoints,50949
 ufd_tile,wire_length_um,459326
+ufd_tile_compact,bench_busy_end_ns,55249
+ufd_tile_compact,bench_busy_start_ns,22217
+ufd_tile_compact,bench_deadline_most_cycles,5788
+ufd_tile_compact,bench_deadline_next_without_flips,1
+ufd_tile_compact,bench_deadline_windows,8
+ufd_tile_compact,bench_guard_cut,0
+ufd_tile_compact,bench_guard_cut_step0,0
+ufd_tile_compact,bench_guard_deadline,0
+ufd_tile_compact,bench_guard_reduced,1
+ufd_tile_compact,bench_guard_skipped,0
+ufd_tile_compact,bench_guard_windows,90
+ufd_tile_compact,bench_idle_end_ns,73709
+ufd_tile_compact,bench_idle_start_ns,71487
+ufd_tile_compact,bench_window_cycles,4357
+ufd_tile_compact,bench_worst_least_under_model,1338
+ufd_tile_compact,bench_worst_most_over_model,0
+ufd_tile_compact,bench_worst_window_cycles,7819
+ufd_tile_compact,bench_worst_windows,11
+ufd_tile_compact,bench_worst_windows_over_model,0
+ufd_tile_compact,cell_area_um2,8792.61
+ufd_tile_compact,core_area_um2,27997.5
+ufd_tile_compact,die_area_um2,27997.5
+ufd_tile_compact,die_aspect,1.5
+ufd_tile_compact,excepted_endpoints,8
+ufd_tile_compact,exceptions,8
+ufd_tile_compact,guard_all_zero_masks,0
+ufd_tile_compact,guard_cut_or_skipped,0
+ufd_tile_compact,hold_slack_ns,0.005543
+ufd_tile_compact,max_delays_ns,3.333
+ufd_tile_compact,period_ns,1.111
+ufd_tile_compact,power_mw,62.4161
+ufd_tile_compact,setup_slack_ns,0.045335
+ufd_tile_compact,synth_cells,60004
+ufd_tile_compact,timed_endpoints,51465
+ufd_tile_compact,wire_length_um,468565
 ufd_tile_eco,bench_busy_end_ns,55236
 ufd_tile_eco,bench_busy_start_ns,22203
 ufd_tile_eco,bench_guard_cut,0
