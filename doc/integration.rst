@@ -4,7 +4,7 @@ Lagginhorn-UFD integration notes
 
 ``ufd_tile`` is one decoder tile of the quantum control chip, which places 16 tiles in a 4 by 4 array, one for each logical qubit. The tile is a flat hard block in ASAP7 with 19 SRAM macros and about 57,500 logic cells. It runs on ``core_clk`` at 900 MHz, and its register port runs at 450 MHz on a clock that the tile divides from ``core_clk`` and forwards on ``axi_clk_out``. The ports and registers are specified in the interface specification (Lagginhorn-UFD interface), and the design in the specification (Lagginhorn-UFD specification).
 
-Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run (r06, tag v1.0) repeated them from a clean checkout with the same figures, and its hand-off gives the insertion-delay table. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
+Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run (r06, tag v1.0) repeated them from a clean checkout with the same figures, and its hand-off gives the insertion-delay table. Section Compact tile gives release 2.0's figures, from its release run r13. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
 
 Views
 =====
@@ -13,7 +13,7 @@ Release 1.1 is the functional ECO of the budget guard on release 1.0's routed da
 
 Release 1.2 is the functional ECO of the window deadline on release 1.1's routed database. It keeps the same ports, pins, outline, clock tree and placement of every unchanged cell, so the placement, clock and power rules below hold for it as well. It adds two registers to the register port (section Windows and registers), and its added registers and those of release 1.1 are scan flops on the chains (section Scan).
 
-``make handoff`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``, or in the folder that ``HANDOFF_FLOW_DIR`` names) into ``build/handoff``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``.
+``make handoff-1v2`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``) into ``build/handoff-1v2``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``. ``make handoff`` builds the same views of release 2.0 into ``build/handoff`` (section Compact tile), and ``HANDOFF_FLOW_DIR`` names another routed database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -43,6 +43,169 @@ Release 1.2 is the functional ECO of the window deadline on release 1.1's routed
      - Register-port arcs of the models against the flat timing of the block, at every corner
 
 The views' constraints and models leave out the driving cell that the block's own constraints put on every input, because the model would add that cell's delay to every arc. Your own drivers take its place.
+
+Compact tile
+============
+
+Release 2.0 is release 1.2's tile implemented again from its RTL in the outline of the chip's tile slot (specification, section Compact floorplan). Its function, ports, registers, port budgets, modes and clocks are those of release 1.2, so sections Clock, Resets, Power, Scan, Windows and registers and Limits hold for it, apart from the figures that this section gives in their place. ``make handoff`` builds release 2.0's views, with the file names of the table above, from ``build/compact/flow``, which ``make signoff`` or ``make compact-gds`` builds. ``make handoff-1v2`` builds release 1.2's views into ``build/handoff-1v2``. Figures in this section come from run r13, the release run of release 2.0 (commit a254189), and from its hand-off.
+
+.. list-table:: Release 2.0 against release 1.2
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 1.2
+   * - Outline
+     - 136.620 by 204.930 um, 27,997.5 um2
+     - 156.276 by 234.360 um, 36,625 um2
+   * - ``core_clk`` pin, north edge
+     - x = 68.316 um
+     - x = 78.156 um
+   * - ``rst_n`` pin, north edge
+     - x = 31.404 um
+     - x = 105.228 um
+   * - Syndrome pins, north edge (66)
+     - 64 at x = 27.85 to 40.24 um, ``syn_data[63]`` at 2.03 and ``syn_data[62]`` at 134.41 um
+     - 64 at x = 105.32 to 128.65 um, ``syn_data[63]`` and ``syn_data[62]`` at x = 2.03 and 2.12 um
+   * - Correction pins, south edge (131)
+     - x = 36.59 to 77.58 um
+     - x = 101.48 to 135.56 um
+   * - Register-port pins and ``axi_clk_out``, west edge (106)
+     - y = 103.76 to 186.38 um
+     - y = 118.29 to 201.23 um
+   * - Scan pins, east edge (34)
+     - y = 1.36 to 203.60 um
+     - y = 19.98 to 228.94 um
+   * - M9 supply straps
+     - ``VDD`` at x = 7.2 + 10.8 k um (12), ``VSS`` at x = 4.0 + 10.8 k um (13)
+     - ``VDD`` at x = 7.2 + 21.6 k um (7), ``VSS`` at x = 4.0 + 21.6 k um (8)
+   * - Feed points of the IR analysis
+     - 60 ``VDD``, 65 ``VSS``
+     - 35 ``VDD``, 40 ``VSS``
+   * - Scan chains
+     - 16: eight of 765 flops, eight of 764, 12,232 in all
+     - 16, lengths in run r11's record
+
+The LEF gives each pin's exact position. The pins keep their edges and layers (M5 on the north and south edges, M6 on the west and east edges), but their positions along the edges differ from release 1.2's, so the two releases are not interchangeable in the same slot without new routing to the pins. In a 4 by 4 array of unrotated tiles with a channel of width c between neighbours, the array takes 546.48 + 3c by 819.72 + 3c um.
+
+Power. The M9 straps run the full height of the tile, 1.6 um wide, as in release 1.x, but at half the pitch. The static IR drop of release 2.0 was taken with your horizontal grid landing on every strap at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um, which gives the feed points of the table. Your grid must cross every strap at those heights, or the tile's drop is larger than stated. Run r13's drop is 1.30% (9.1 mV) on ``VDD`` and 1.06% on ``VSS`` of the 3% per rail, so your grid may drop at most 1.70% from its supply to the feed points of each tile (estimate, with the macros at the specification's powers, as in section Power).
+
+.. list-table:: Insertion delay in ps of release 2.0, ``core_clk`` pin to the sinks, with 5% OCV (hand-off of run r13)
+   :header-rows: 1
+   :widths: 28 10 16 16 16 16
+
+   * - Group
+     - Sinks
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - All ``core_clk`` sinks
+     - 11,912
+     - 305.1
+     - 271.2
+     - 181.6
+     - 156.3
+   * - All ``axi_clk`` sinks
+     - 339
+     - 288.1
+     - 281.5
+     - 166.7
+     - 161.5
+   * - Message banks
+     - 8
+     - 287.3
+     - 279.7
+     - 169.3
+     - 162.4
+   * - Edge banks
+     - 4
+     - 305.1
+     - 283.8
+     - 181.6
+     - 170.4
+   * - Vertex banks
+     - 4
+     - 302.0
+     - 278.0
+     - 178.4
+     - 163.5
+   * - Boundary lists
+     - 2
+     - 305.0
+     - 283.8
+     - 181.4
+     - 170.3
+   * - Peel bitmap
+     - 1
+     - 291.9
+     - 291.9
+     - 168.0
+     - 168.0
+   * - Ingest branch
+     - 2,130
+     - 285.8
+     - 271.2
+     - 166.9
+     - 156.3
+   * - BP branch
+     - 5,560
+     - 289.8
+     - 274.4
+     - 176.0
+     - 159.1
+   * - Back-end branch
+     - 4,157
+     - 305.1
+     - 271.8
+     - 181.6
+     - 159.6
+   * - Free branch
+     - 65
+     - 279.0
+     - 273.4
+     - 160.2
+     - 156.3
+   * - Divider branch (``axi_clk``)
+     - 66
+     - 285.2
+     - 281.5
+     - 163.9
+     - 161.5
+   * - Register storage branch (``axi_clk``)
+     - 273
+     - 288.1
+     - 283.6
+     - 166.7
+     - 163.1
+
+The rows are measured as in section Clock. The gated branches and macro groups are those of release 1.2, and the root gates sit at the centres of their branches (specification, section Compact floorplan).
+
+.. list-table:: Standard-cell power of release 2.0 in mW (target measurement of run r13)
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Part
+     - Busy
+     - Idle
+     - Source
+   * - Standard cells, SS
+     - 5.63
+     - 0.39
+     - Target measurement on the workload run, extracted parasitics
+   * - Standard cells, TT
+     - 6.91
+     - 0.27
+     - Target measurement on the workload run, extracted parasitics
+   * - Whole tile, TT (estimate)
+     - 62.42
+     - not measured
+     - Sign-off power of the workload, with the macros at what their views and the specification's powers state
+
+With the stream paused, the standard cells take 6.90% of their busy power at SS (3.89% at TT). Their leakage in the idle window is 0.19 mW at SS (LVT 48.5, RVT 90.1 and SLVT 49.6 uW). This ratio was measured with the activity reader's fix of commit 6e729c7 (the bench's real-valued changes left out of the dump), which release 1.x's figure in section Power predates.
+
+The register-port arcs of release 2.0's models match its flat timing without derates within 2 ps on all 459 arcs (``ufd_tile_register_port.txt``). The two limits of the models in section Register port hold for release 2.0 as well: the shortest clock-to-output lies up to 150 ps at SS and 74 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat setup and hold arcs by up to 49 ps at SS (``s_axi_araddr[3]`` setup).
 
 Placement in the array
 ======================
