@@ -187,3 +187,13 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,793
      - ``r12-compact-first.rst``
+   * - r13
+     - a254189 (v2.0)
+     - release, clean checkout, SIGNOFF PASS for release 2.0 (compact tile), recorded; then ``make releases`` and ``make handoff``
+     - +45.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 8,793
+     - ``r13-release-2v0.rst``
