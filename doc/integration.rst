@@ -700,7 +700,7 @@ For shifting, hold ``test_mode`` and ``scan_en`` at 1 and clock ``core_clk`` at 
 
 In release 1.1 the 39 registers that the ECO adds (``grow.probe_short_count``, ``grow.gs_g1`` and ``ctrl.check_g1``) are plain flops outside the chains, so scan does not observe their faults. The chains and their lengths are those of release 1.0.
 
-In release 1.2 those 39 registers and the 89 that its own ECO adds are scan flops on the chains. Each is stitched between two flops of a chain, never next to a port, and a chain that gains an odd number of flops also gains an inverter, so every chain still passes its data without inversion (specification, section Clocks). The chain lengths of release 1.2 will be given by its release run and are not stated here yet.
+In release 1.2 those 39 registers and the 89 that its own ECO adds are scan flops on the chains. Each is stitched between two flops of a chain, never next to a port, and a chain that gains an odd number of flops also gains an inverter, so every chain still passes its data without inversion (specification, section Clocks). Release 1.2's chains hold 756 to 772 flops (run r11), within 1% of an even split but not within one flop. Release 2.0's are given in section Compact tile.
 
 Windows and registers
 =====================

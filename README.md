@@ -1,14 +1,12 @@
 # Lagginhorn-UFD
 
-Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 59,000 standard cells and 19 SRAM macros.
+Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 60,000 synthesised cells and 19 SRAM macros.
 
-**Status: release 2.0 in progress, release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 2.0 is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot, 136.620 by 204.930 um (27,997.5 um2, 70.18% utilisation), derived in the specification (section Compact floorplan). Its first layout (run r12, commit d46da7b, record `runs/r12-compact-first.rst`) passed 28 checks of the sign-off command, every own check and 18 of 18 target measurements, but it is not signed off: the sign-off's record check failed for want of a recorded run, no release run from a clean checkout has been made, the hand-off views of the compact tile have not been built, and its idle power ratio (6.90% at SS) comes from a measurement repeated after commit 6e729c7 mended a fault in it. `make signoff` now builds and signs off release 2.0. The rest of this README describes release 1.2 unless it names release 2.0.
+![Routed compact tile of release 2.0, run r13: standard cells by unit, SRAM banks by group, root clock gates and pins](runs/img/r13-release-2v0.png)
 
-**Status: release 1.2 signed off (commit bb88f63, tag `v1.2`).** Release 1.2 is a second functional ECO, `eco/deadline`, on the routed database of release 1.1: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. One `make signoff` run from a clean checkout with an empty build folder (run r11, 55 min) rebuilt releases 1.0 and 1.1 with their recorded checksums and gave SIGNOFF PASS for release 1.2, recorded in `runs/signoff.csv`, and every own check passed. A sign-off of the same database with the release bars (`--release`) passed too, its record check included. The sign-offs of releases 1.0 and 1.1 were left out of that run (`make signoff-1v0`, `make signoff-1v1`, runs r06 and r09). `make handoff` built and read back every view of release 1.2's database. `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits.
+**Status: release 2.0 signed off (commit a254189, tag `v2.0`).** Release 2.0 is release 1.2's tile, the same RTL, ports, registers and targets, implemented again from its RTL in the compact outline of the chip's tile slot: 136.620 by 204.930 um, 27,997.5 um2, height over width 1.500, 70.18% utilisation, derived in the specification (section Compact floorplan) and reviewed before the first layout (design review rows C1 to C9). One `make signoff` run from a clean checkout with an empty build folder (run r13, 42 min, record `runs/r13-release-2v0.rst`) gave SIGNOFF PASS for `ufd_tile_compact`, recorded in `runs/signoff.csv`, and every own check passed. A sign-off of the same database with the release bars (`--release`) passed too, its record check included (37 of 37). In the same session `make releases` rebuilt the databases of releases 1.0, 1.1 and 1.2 with run r11's checksums, and `make handoff` built and read back every view of release 2.0. `make signoff` leaves out the sign-offs of releases 1.0 to 1.2 (`make signoff-1v2` and the others, runs r06, r09 and r11). `signoff/pending` holds two limits of the hand-off timing models, marked as tool limits. The rest of this README gives release 2.0's figures and names release 1.x where it describes it.
 
-Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database, so that the guard no longer cuts windows at the target error rates.
-
-![Routed tile of release 1.2, run r11: standard cells by unit, both ECOs' cells in magenta, SRAM banks by group, root clock gates and pins](runs/img/r11-release-1v2.png)
+Release 1.2 (commit bb88f63) is the second functional ECO, `eco/deadline`, on release 1.1's routed database: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database. Release 1.2's picture is `runs/img/r11-release-1v2.png`.
 
 ## Releases
 
@@ -17,53 +15,58 @@ Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget gua
 | 1.0 | 0d52241 (tag `v1.0`) | First release | `runs/r06-release.rst` |
 | 1.1 | 2ba60a9 (tag `v1.1`) | Functional ECO `eco/guard`: the guard's cost model retuned to cycles measured on the RTL (specification, section Budget guard) | `runs/r09-release-1v1.rst` |
 | 1.2 | bb88f63 (tag `v1.2`) | Functional ECO `eco/deadline` on 1.1: window deadline, BUDGET and DEADLINE registers, scan flops for both ECOs' registers | `runs/r11-release-1v2.rst` (trials in `runs/r10-deadline-trial.rst`) |
-| 2.0 | not released | Release 1.2's RTL in the compact outline of 136.620 by 204.930 um, built again from its RTL (specification, section Compact floorplan) | first layout `runs/r12-compact-first.rst`, no release run yet |
+| 2.0 | a254189 (tag `v2.0`) | Release 1.2's RTL built again from its RTL in the compact outline of 136.620 by 204.930 um (specification, section Compact floorplan) | `runs/r13-release-2v0.rst` (first layout in `runs/r12-compact-first.rst`) |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
 ## Targets and results
 
-Figures come from the release run r11 (commit bb88f63, record `runs/r11-release-1v2.rst`). Later commits add the run record, documents and the union-find depth testbench (`make uf-depth`), and simplify the ECO stage's isolation buffers and limit count without changing its result. Rebuilt at commit 1f029c6 (`make eco-deadline`), release 1.1's and 1.2's final DEFs keep the checksums of run r11, and release 1.0's was rebuilt with its checksum at 26f0f8f. Figures in brackets are release 1.1's (run r09).
+Figures of release 2.0 come from its release run r13 (commit a254189, record `runs/r13-release-2v0.rst`): sign-off, `make compact-checks` and the hand-off. Later commits add the recorded figures, the run record and documents, and change no input of the build. Figures in brackets are release 1.2's (run r11). Release 2.0's function is release 1.2's RTL unchanged, so the bench, guard and deadline rows are the same runs on the same sources.
 
-| Target | Limit | Release 1.2 | Status |
+| Target | Limit | Release 2.0 [1.2] | Status |
 |---|---|---|---|
-| Setup at SS, func and shift | met | +21.4 ps worst (sign-off) [+27.9] | met |
-| Hold at SS, TT and FF, func and shift | met | +6.6 ps worst, at FF (sign-off) [+6.3] | met |
-| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 by the deadline's structural bound; workload 4,357 cycles, run worst 7,819 | met |
-| Window deadline | at least one bench window ended by it, each checked | 8 windows in run deadline (longest 5,788 cycles) and 7 in run deadline_backpressure, masks checked against the model | met |
-| Find depth of union by size | reached by a directed case | 5 hops in the tile bench (run worst); 8 without B and 9 under B in the unit testbench (`make uf-depth`, 26 and 29 cycles), run after r11 | met at unit level |
-| Guard at 0.1%, 400 windows of the model's sampler on the RTL | none cut, skipped or reduced | none cut, skipped or reduced, none ended by the deadline | met |
-| Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced, none ended by the deadline [the same] | met |
-| Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped, none ended by the deadline | reported |
-| Guard outcomes of the bench's rate run (first 90 windows at 0.3%) | at most 0 cut or skipped, 0 all-zero, 4 reduced (sign-off goals) | 0, 0 and 1 | met |
-| Full scan | every register of both ECOs on the chains | 128 flops swapped and stitched, chains of 756 to 772 flops, scan shift 16 of 16 | met |
-| ECO size | within the plan: 2,046 added, 469 removed, 39 moved, 1,429 resized, 5,320 nets | 1,737 added, 469 removed, 24 moved, 476 resized, 3,899 nets (sign-off goals) | met |
+| Outline | at most 28,000 um2, height over width 1.49 to 1.51 | 136.620 x 204.930 um, 27,997.5 um2, 1.500 [36,624.8 um2, 1.4997] | met |
+| Floorplan utilisation | about 70% in the compact outline (53% in release 1.x) | 70.18% [53.4%] | met, see row C1 of the design review |
+| Setup at SS, TT and FF, func and shift | met | +45.3 ps worst, at SS (sign-off) [+21.4] | met |
+| Hold at SS, TT and FF, func and shift | met | +5.5 ps worst, at FF in func; +5.8 ps in shift (sign-off) [+6.6] | met |
+| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 by the deadline's structural bound; workload 4,357 cycles, run worst 7,819 [the same] | met |
+| Window deadline | at least one bench window ended by it, each checked | 8 windows in run deadline (longest 5,788 cycles) [the same] | met |
+| Guard at 0.1%, 400 windows of the model's sampler | none cut, skipped or reduced | none cut, skipped or reduced, none ended by the deadline [the same] | met |
+| Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced [the same] | met |
+| Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped [the same] | reported |
+| Guard outcomes of the bench's rate run (first 90 windows at 0.3%) | 0 cut or skipped, 0 all-zero, at most 4 reduced (sign-off goals) | 0, 0 and 1 [the same] | met |
+| Full scan | 16 chains, balanced within one flop | 8 chains of 765 and 8 of 764 flops, 12,232 in all; scan shift 16 of 16; shift mode signed off [756 to 772 flops] | met |
 | BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
-| Outline | 36,625 um2, height over width 1.49 to 1.51 | 156.276 x 234.360 um, 36,624.8 um2, 1.4997, kept from release 1.0 | met |
-| Floorplan utilisation | 53% | 53.4% | met |
-| SLVT share | at most 35% of cells, and no higher than release 1.1 | 1.59% [1.93%] | met |
-| SLVT leakage at SS | no higher than release 1.1 | 85.8 uW [97 uW] | met |
-| Clock skew within core_clk | 80 ps | 44.9 ps [36.4 ps] | met |
-| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 325.6 ps, 305.0 ps on axi_clk [317.0 ps, 295.0 ps] | met |
-| Hold-buffer area | under 10% of cell area | 0.82% [0.80%] | met |
-| Idle over full-load standard-cell power | at most 15% at SS | 7.48% at SS (0.43 / 5.71 mW), 4.00% at TT [7.58%] | met |
-| Static IR drop | 3% per rail | 2.06% VDD, 1.28% VSS (sign-off) | met |
+| SLVT share | at most 35% of cells | 1.13%, 754 of 66,800 cells [1.59%] | met |
+| Clock skew within core_clk | 80 ps | 33.9 ps [44.9 ps] | met |
+| Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 314.4 ps, 297.4 ps on axi_clk [325.6 ps, 305.0 ps] | met |
+| Hold-buffer area | under 10% of cell area | 0.91% [0.82%] | met |
+| Idle over full-load standard-cell power | at most 15% at SS | 6.90% at SS (0.39 / 5.63 mW), 3.89% at TT [7.48%] | met |
+| Static IR drop | 3% per rail | 1.30% VDD, 1.06% VSS (sign-off) [2.06%, 1.28%] | met |
+| Routing | M1 to M7 for signals, zero global-route overflow | no net above M7, no overflow (sign-off, flow log) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
-| Line and branch coverage | 90% | 99.3% and 98.2% [99.3% and 98.1%] | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [27 of 30, 18 of 20] | met |
-| Cells | 1.5 times the planned 50,000 | 60,004 synthesised [59,610] | met |
+| Line and branch coverage | 90% | 99.3% and 98.2% [the same] | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [the same] | met |
+| Cells | 1.5 times the planned 50,000 | 60,004 synthesised [the same] | met |
 
-The idle-power figure of release 1.0 is 7.06% since the measurement script traces every pin of the netlist (run r09). Run r06 gave 6.98% with two thirds of the pins on estimated activity (`runs/power-reconciliation-notes.rst`). Insertion delay per macro group and per gated branch is in the hand-off clock report (`build/handoff/ufd_tile_clock_report.txt`, release 1.2), summarised in `doc/integration.rst`.
+Insertion delay per macro group and per gated branch is in the hand-off clock report (`build/handoff/ufd_tile_clock_report.txt`), summarised in `doc/integration.rst` (section Compact tile) and in the run record. Release 1.2's idle ratio was measured again in run r13 with the dump fix of commit 6e729c7 and gave the same 7.48%.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the guard of release 1.1 and the window deadline of release 1.2, each specified, reviewed and patched in `eco/`, the testbench, constraints for both modes, the flow from synthesis to GDS, the chained functional ECO stage with its plan, scan swap and stitch and threshold recovery, hand-off views that are each read back, and one `make signoff` of release 1.2 from a clean checkout with sign-off and every own check passing. Full scan now covers every register, and the window bound rests on the deadline, not on sampled cycles. Mutant 28 of release 1.1 is caught by run worst (design review row V4).
+Closed, release 2.0: the compact floorplan, planned in the specification, reviewed and laid out; its flow settings as a file of their own, so that the released builds do not move (`make releases` matched run r11's checksums in the release session); one `make signoff` from a clean checkout with sign-off and every own check passing; the hand-off views of the compact tile, each read back, and the integration notes' section on it; CI through the compact tile's placement, equivalence and early sign-off; the activity dump's fault that made run r12's idle ratio invalid (commit 6e729c7), with release 1.2 measured again at its recorded 7.48%.
 
-Open:
-- Release 2.0 (compact tile) is not signed off. Run r12's layout passed every sign-off check but the record check and every own check, but no release run (`make signoff` from a clean checkout, with `--record`) and no `make handoff` of the compact tile have been made, and the integration notes do not describe it yet.
-- In run r12 the timer's activity reader lost nearly every rising edge of the back-end clock while the bench's real-valued changes were in the dump, which gave an idle ratio of 10.94% at SS. Commit 6e729c7 leaves those changes out, and the same layout then measured 6.90%. Release 1.x's idle figures were measured before that fix.
+Closed, releases 1.0 to 1.2: the specification, interface, review and integration documents, the reference model and cases, the full-size RTL of release 1.0, the guard of release 1.1 and the window deadline of release 1.2, each specified, reviewed and patched in `eco/`, the testbench, constraints for both modes, the flow from synthesis to GDS, the chained functional ECO stage with its plan, scan swap and stitch and threshold recovery, hand-off views that are each read back, and one `make signoff` of each release from a clean checkout with sign-off and every own check passing. Mutant 28 of release 1.1 is caught by run worst (design review row V4).
+
+Open, release 2.0:
 - The compact outline departs from the requirements' starting utilisation of 53%, which would need 37,072 um2 for release 1.2's netlist. The tile slot of the chip's array (at most 28,000 um2) sets release 2.0's outline at 70.18% (design review row C1).
-- The feed points of release 2.0's IR analysis assume that the chip's grid crosses every M9 strap of the tile, which now stand 10.8 um apart, every 43.2 um along each strap.
+- The feed points of release 2.0's IR analysis assume that the chip's grid crosses every M9 strap of the tile, which now stand 10.8 um apart, at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um (integration notes, section Compact tile).
+- One floorplan was laid out. It met every target, so no other was tried, and no smaller outline was judged.
+- The placer put ingest and parts of BP outside the regions of the specification's region table (run r12's record). Timing and routing met regardless.
+- The pins' positions along the edges differ from release 1.2's, so the two releases do not drop into the same slot without new routing to the pins.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows in both release runs, as its sampling does. The other windows were not checked by the deck.
+- Sign-off's rtl check rests 10 of 38,201 compare points (`ctrl.used_estimate[10]` and 9 more) on 20,000 random cycles, not a proof.
+
+Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and tools hold for release 2.0 too):
 - The hand-off timing models give each output only its longest clock-to-output and carry no OCV, both limits of the model writer (`signoff/pending`). The flat values in the register-port arc table stand in.
 - The tile bench's deepest find walks 5 hops, because the union order comes from growth and classify compresses paths. Only the unit testbench (`make uf-depth`) reaches depth 8 without B and 9 under B. One-bank growth reaches four of an entry's edge words in one bank, the most that the layout allows (design review row F2, specification, section Limits). The deadline bounds the window time whatever the depth.
 - The ECO stage's isolation judges a release net by its loads' worst paths through release cells. In run r11, 85 loads had no such path among their 20 worst and were not judged, and the threshold recovery's slew check was never seen to act. The slacks before the edit count every path through a load, while the slack after placement counts only those paths, so the estimated loss of a load whose worst path ends at a changed register is not like for like. Changing the measure would change release 1.2's database.
