@@ -308,7 +308,7 @@ After the recorded run, ``signoff run signoff/ufd_tile_compact.toml -j 8 --relea
    PASS  record       37 of 37 items passed, 0 s
    SIGNOFF PASS ufd_tile_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its DRC deck ran on the same 59 of 294 windows as the recorded run's (``the deck ran on 59 of the die's 294 windows; --seed draws others``). To widen the deck's sample, six more DRC-only runs on the same database drew other windows (``signoff run signoff/ufd_tile_compact.toml -j 3 --only drc --seed N``, N = 2 to 7, 811 to 889 s each, none a sign-off): each gave ``PASS  drc          3 of 3 items passed`` on 59 windows, with 39,555 to 41,362 markers in the 14 rules that stock blocks break too. Counted by the centre of each window's M1 shapes (a one-off count, not kept in the repository), the default draw and the six seeds ran the deck on 175 different windows of the 294. The other 119 have not been checked by the deck.
+Its DRC deck ran on the same 59 of 294 windows as the recorded run's (``the deck ran on 59 of the die's 294 windows; --seed draws others``). To widen the deck's sample, 30 more DRC-only runs on the same database drew other windows (``signoff run signoff/ufd_tile_compact.toml -j 3 --only drc --seed N``, N = 2 to 31, four at a time, 765 to 889 s each, none a sign-off): each gave ``PASS  drc          3 of 3 items passed`` on 59 windows, with 37,694 to 43,149 markers in the 14 rules that stock blocks break too. Counted by the centre of each window's M1 shapes (a one-off count, not kept in the repository), the default draw and the 30 seeds ran the deck on 245 different windows of the 294. The other 49 have not been checked by the deck.
 
 Hand-off
 ========
@@ -322,6 +322,6 @@ Open and weak points
 
 * The compact outline is at 70.18% utilisation, against the requirements' 53% (design review row C1): the tile slot of at most 28,000 um2 cannot hold release 1.2's netlist at 53%.
 * The IR figures assume that the chip's grid crosses every M9 strap at the five heights above (integration notes, section Compact tile).
-* Sign-off's DRC deck ran on 59 of the die's 294 windows in both sign-off runs, and on 175 different windows with six more seeds (section Release bars). The other 119 were not checked by the deck.
+* Sign-off's DRC deck ran on 59 of the die's 294 windows in both sign-off runs, and on 245 different windows with 30 more seeds (section Release bars). The other 49 were not checked by the deck.
 * Only one floorplan was laid out. Whether a smaller outline would also close was not tried.
 * The placer left some units outside the regions of the plan's table (ingest, BP). Timing and routing met, but the region table of the specification is a plan, not what the layout shows.

@@ -63,7 +63,7 @@ Open, release 2.0:
 - One floorplan was laid out. It met every target, so no other was tried, and no smaller outline was judged.
 - The placer put ingest and parts of BP outside the regions of the specification's region table (run r12's record). Timing and routing met regardless.
 - The pins' positions along the edges differ from release 1.2's, so the two releases do not drop into the same slot without new routing to the pins.
-- Sign-off's DRC deck ran on 59 of the die's 294 windows in both release runs, as its sampling does. Six DRC-only runs with other seeds, all passing, brought the windows checked to 175 of 294 (run r13's record). The other 119 were not checked by the deck.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows in both release runs, as its sampling does. Thirty DRC-only runs with other seeds, all passing, brought the windows checked to 245 of 294 (run r13's record). The other 49 were not checked by the deck.
 - Sign-off's rtl check rests 10 of 38,201 compare points (`ctrl.used_estimate[10]` and 9 more) on 20,000 random cycles, not a proof.
 
 Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and tools hold for release 2.0 too):
