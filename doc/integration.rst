@@ -47,7 +47,7 @@ The views' constraints and models leave out the driving cell that the block's ow
 Compact tile
 ============
 
-Release 2.0 is release 1.2's tile implemented again from its RTL in the outline of the chip's tile slot (specification, section Compact floorplan). Its function, ports, registers, port budgets, modes and clocks are those of release 1.2, so sections Clock, Resets, Power, Scan, Windows and registers and Limits hold for it, apart from the figures that this section gives in their place. ``make handoff`` builds release 2.0's views, with the file names of the table above, from ``build/compact/flow``, which ``make signoff`` or ``make compact-gds`` builds. ``make handoff-1v2`` builds release 1.2's views into ``build/handoff-1v2``. Figures in this section come from run r13, the release run of release 2.0 (commit a254189), and from its hand-off.
+Release 2.0 is release 1.2's tile implemented again from its RTL in the outline of the chip's tile slot (specification, section Compact floorplan). Its function, ports, registers, port budgets, modes and clocks are those of release 1.2, so sections Clock, Resets, Power, Scan, Windows and registers and Limits hold for it, apart from the figures that this section gives in their place. ``make handoff`` builds release 2.0's views, with the file names of the table above, from ``build/compact/flow``, which ``make signoff`` or ``make compact-gds`` builds. Figures in this section come from run r13, the release run of release 2.0 (commit a254189), and from its hand-off.
 
 .. list-table:: Release 2.0 against release 1.2
    :header-rows: 1
@@ -85,11 +85,11 @@ Release 2.0 is release 1.2's tile implemented again from its RTL in the outline 
      - 35 ``VDD``, 40 ``VSS``
    * - Scan chains
      - 16: eight of 765 flops, eight of 764, 12,232 in all
-     - 16, lengths in run r11's record
+     - 16 of 756 to 772 flops
 
 The LEF gives each pin's exact position. The pins keep their edges and layers (M5 on the north and south edges, M6 on the west and east edges), but their positions along the edges differ from release 1.2's, so the two releases are not interchangeable in the same slot without new routing to the pins. In a 4 by 4 array of unrotated tiles with a channel of width c between neighbours, the array takes 546.48 + 3c by 819.72 + 3c um.
 
-Power. The M9 straps run the full height of the tile, 1.6 um wide, as in release 1.x, but at half the pitch. The static IR drop of release 2.0 was taken with your horizontal grid landing on every strap at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um, which gives the feed points of the table. Your grid must cross every strap at those heights, or the tile's drop is larger than stated. Run r13's drop is 1.30% (9.1 mV) on ``VDD`` and 1.06% on ``VSS`` of the 3% per rail, so your grid may drop at most 1.70% from its supply to the feed points of each tile (estimate, with the macros at the specification's powers, as in section Power).
+Power. The M9 straps run the full height of the tile, 1.6 um wide, as in release 1.x, but at half the pitch. The static IR drop of release 2.0 was taken with your horizontal grid landing on every strap at y = 21.6, 64.8, 108.0, 151.2 and 194.4 um, which gives the feed points of the table. Your grid must cross every strap at those heights, or the tile's drop is larger than stated. Run r13's drop is 1.30% (9.1 mV) on ``VDD`` and 1.06% on ``VSS`` of the 3% per rail, so your grid may drop at most 1.70% on ``VDD`` and 1.94% on ``VSS`` from its supply to the feed points of each tile (estimate, with the macros at the specification's powers, as in section Power).
 
 .. list-table:: Insertion delay in ps of release 2.0, ``core_clk`` pin to the sinks, with 5% OCV (hand-off of run r13)
    :header-rows: 1
@@ -203,7 +203,7 @@ The rows are measured as in section Clock. The gated branches and macro groups a
      - not measured
      - Sign-off power of the workload, with the macros at what their views and the specification's powers state
 
-With the stream paused, the standard cells take 6.90% of their busy power at SS (3.89% at TT). Their leakage in the idle window is 0.19 mW at SS (LVT 48.5, RVT 90.1 and SLVT 49.6 uW). This ratio was measured with the activity reader's fix of commit 6e729c7 (the bench's real-valued changes left out of the dump), which release 1.x's figure in section Power predates.
+With the stream paused, the standard cells take 6.90% of their busy power at SS (3.89% at TT). Their leakage in the idle window is 0.19 mW at SS (LVT 48.5, RVT 90.1 and SLVT 49.6 uW). This ratio was measured with the fix of commit 6e729c7, which leaves the bench's real-valued changes out of the activity dump. Release 1.2's database, measured again in run r13 with the same fix, kept its 7.48%. Release 1.0's figure in section Power was not measured again.
 
 The register-port arcs of release 2.0's models match its flat timing without derates within 2 ps on all 459 arcs (``ufd_tile_register_port.txt``). The two limits of the models in section Register port hold for release 2.0 as well: the shortest clock-to-output lies up to 150 ps at SS and 74 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat setup and hold arcs by up to 49 ps at SS (``s_axi_araddr[3]`` setup).
 

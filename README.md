@@ -30,14 +30,16 @@ Figures of release 2.0 come from its release run r13 (commit a254189, record `ru
 | Setup at SS, TT and FF, func and shift | met | +45.3 ps worst, at SS (sign-off) [+21.4] | met |
 | Hold at SS, TT and FF, func and shift | met | +5.5 ps worst, at FF in func; +5.8 ps in shift (sign-off) [+6.6] | met |
 | Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | within 9,900 by the deadline's structural bound; workload 4,357 cycles, run worst 7,819 [the same] | met |
-| Window deadline | at least one bench window ended by it, each checked | 8 windows in run deadline (longest 5,788 cycles) [the same] | met |
+| Window deadline | at least one bench window ended by it, each checked | 8 windows in run deadline (longest 5,788 cycles) and 7 in run deadline_backpressure, masks checked against the model [the same] | met |
 | Guard at 0.1%, 400 windows of the model's sampler | none cut, skipped or reduced | none cut, skipped or reduced, none ended by the deadline [the same] | met |
 | Guard at 0.3%, 400 windows | at most 4 cut or skipped, none with all-zero masks, at most 20 reduced | 4 cut, none at step 0, none skipped, 5 reduced [the same] | met |
 | Guard at 0.5%, 400 windows | no target | 122 cut (76 at step 0), 187 reduced, none skipped [the same] | reported |
 | Guard outcomes of the bench's rate run (first 90 windows at 0.3%) | 0 cut or skipped, 0 all-zero, at most 4 reduced (sign-off goals) | 0, 0 and 1 [the same] | met |
 | Full scan | 16 chains, balanced within one flop | 8 chains of 765 and 8 of 764 flops, 12,232 in all; scan shift 16 of 16; shift mode signed off [756 to 772 flops] | met |
+| Find depth of union by size | reached by a directed case | 5 hops in the tile bench (run worst); 8 without B and 9 under B in the unit testbench (`make uf-depth`) on the same RTL [the same] | met at unit level |
 | BP pass, 16 lanes | 1,010 cycles | 1,010 (RTL assertion, every bench run) | met |
 | SLVT share | at most 35% of cells | 1.13%, 754 of 66,800 cells [1.59%] | met |
+| SLVT leakage at SS | reported beside release 1.2 | 49.6 uW in the idle state [85.8 uW] | reported |
 | Clock skew within core_clk | 80 ps | 33.9 ps [44.9 ps] | met |
 | Insertion delay, SRAM clock pins included | 350 ps, 420 ps on axi_clk | 314.4 ps, 297.4 ps on axi_clk [325.6 ps, 305.0 ps] | met |
 | Hold-buffer area | under 10% of cell area | 0.91% [0.82%] | met |
