@@ -1,7 +1,11 @@
 # Synthesis of ufd_tile
-# Run as: gatesyn tools/synth.tcl RTL_DIR NETLIST
+# Run as: gatesyn tools/synth.tcl RTL_DIR NETLIST [SDC [EFFORT]]
+# The functional constraints default to release 1.x's and 2.0's, and the
+# effort to gatesyn's medium.
 
-lassign $argv rtl_dir netlist
+lassign $argv rtl_dir netlist sdc_file effort
+if {$sdc_file eq ""} { set sdc_file [file dirname [info script]]/../constraints/func.sdc }
+if {$effort eq ""} { set effort medium }
 set out_dir [file dirname $netlist]
 file mkdir $out_dir
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -41,9 +45,9 @@ foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {[file tail $file] ne "ufd_pkg.sv"} { lappend sources $file }
 }
 read_rtl -top ufd_tile {*}$sources
-read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 # write netlist and reports
 write_netlist -flat -paths $netlist

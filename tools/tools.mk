@@ -25,16 +25,26 @@ empty :=
 space := $(empty) $(empty)
 LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
 
-# floorplan settings, release for releases 1.0 to 1.2 and compact for 2.0
+# floorplan settings, release for releases 1.0 to 1.2, compact for 2.0 and
+# 1ghz for 2.1
 FLOORPLAN     ?= release
 FLOW_SETTINGS := flow/settings/$(FLOORPLAN).tcl
 
+# synthesis effort, gatesyn's medium unless a build names another
+SYNTH_EFFORT ?= medium
+
+# whether the routed design passes an ECO stage before finishing (release
+# 2.1 has none, and finishes from the recovered database)
+FLOW_ECO       ?= yes
+FINISH_INPUT   := $(if $(filter yes,$(FLOW_ECO)),eco.odb,6_recover.odb)
+
 # environment of the layout steps
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
-  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
+  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_FINISH_INPUT=$(FINISH_INPUT)
 
 # tool versions and platform, signed with each stage's inputs
-SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)'
+SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)' \
+  $(if $(filter-out medium,$(SYNTH_EFFORT)),'effort=$(SYNTH_EFFORT)')
 LAYOUT_SETTINGS := 'FLOW_HOME=$(FLOW_HOME)' 'laypnr=$(shell $(LAYPNR) --version 2>/dev/null || echo not found)'
 GDS_SETTINGS    := 'FLOW_HOME=$(FLOW_HOME)' 'python=$(or $(PYTHON_EXE),python3)'
 
@@ -50,7 +60,7 @@ endef
 synth: $(SYNTH_NET)
 $(SYNTH_NET): $(call signature,synth,tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC),$(SYNTH_SETTINGS))
 	mkdir -p $(SYNTH_DIR)
-	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET),$(SYNTH_DIR)/synth.log)
+	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET) $(FUNC_SDC) $(SYNTH_EFFORT),$(SYNTH_DIR)/synth.log)
 
 # floorplan, power grid and pins
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -87,7 +97,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route
 
 # threshold recovery on the routed design
 recover: $(FLOW_DIR)/6_recover.odb
-$(FLOW_DIR)/6_recover.odb: $(FLOW_DIR)/6_route.odb $(call signature,recover,flow/recover.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/6_recover.odb: $(FLOW_DIR)/6_route.odb $(call signature,recover,flow/recover.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/recover.tcl,$(FLOW_DIR)/6_recover.log)
 
 # ECO on the routed design, for the last timing misses
@@ -99,7 +109,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_recover.odb $(call signature,eco,flow/eco.tcl
 
 # fill, final database and DEF
 finish: $(FLOW_DIR)/final.def
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb $(call signature,finish,flow/finish.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINISH_INPUT) $(call signature,finish,flow/finish.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS) $(if $(filter-out yes,$(FLOW_ECO)),'finish=$(FINISH_INPUT)'))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl,$(FLOW_DIR)/7_finish.log)
 
 # GDS merge and layout picture
