@@ -1,0 +1,28 @@
+# 1 GHz grade settings
+
+# outline and pins of release 2.0
+set width 136.620
+set height 204.930
+set pin_map compact_pins.txt
+
+# floorplan
+set island_rows 10.0
+set island_back_rows 10.0
+set utilisation 0.70
+
+# power grid
+set mesh_pitch 10.8
+
+# placement
+set place_density 0.64
+set place_routability 1
+
+# clock tree
+set root_gates {ingest pin bp branch backend branch}
+set tree_skew 40
+
+# threshold recovery
+# Leakage at SS that the idle budget leaves (specification, section 1 GHz
+# grade), and the setup margin that each swap must keep.
+set leakage_budget_uw 450
+set recover_margin 40
