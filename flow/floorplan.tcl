@@ -149,37 +149,65 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source [file dirname [info script]]/pdn.tcl
 
-# place the pins by interface
-# The grid is built first, so that the pin placer keeps every pin off the
-# supply straps, which run out to the die edge.
-# North and south pins are on M5, west and east pins on M6, the only
-# horizontal layer that crosses the macro columns.
-set north_ports {rst_n syn_*}
-set south_ports {corr_*}
-set east_ports {scan_* test_mode}
-set bp_bottom [row_y 2]
-set bp_top [expr {[row_y 1] + $macro_height}]
-place_pin -pin_name core_clk -layer M5 -location [list $centre $height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
-
-# Spread the register port evenly along the BP rows, channel by channel.
-# The west column stands on that edge, so the pin placer sees no room there,
-# but its M6 is free.
-set register_ports {}
-foreach pattern {s_axi_aresetn axi_clk_out s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {
-  foreach bit [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]] {
-    if {$bit ni $register_ports} { lappend register_ports $bit }
+# copy the pins of a pin map
+# A build that must fit another release's slot takes that release's pins
+# exactly, shape for shape, and holds them fixed.
+if {[info exists pin_map]} {
+  set map_file [open [file dirname [info script]]/settings/$pin_map]
+  set copied 0
+  foreach line [split [read $map_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: the pin map names $name, which the netlist lacks" }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "floorplan: no layer $layer_name for $name" }
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIXED
+    incr copied
   }
+  close $map_file
+  set signal_pins [llength [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]]
+  if {$copied != $signal_pins} { error "floorplan: the pin map places $copied of $signal_pins signal pins" }
+  puts "floorplan: $copied pins copied from $pin_map"
+} else {
+  # place the pins by interface
+  # The grid is built first, so that the pin placer keeps every pin off the
+  # supply straps, which run out to the die edge.
+  # North and south pins are on M5, west and east pins on M6, the only
+  # horizontal layer that crosses the macro columns.
+  set north_ports {rst_n syn_*}
+  set south_ports {corr_*}
+  set east_ports {scan_* test_mode}
+  set bp_bottom [row_y 2]
+  set bp_top [expr {[row_y 1] + $macro_height}]
+  place_pin -pin_name core_clk -layer M5 -location [list $centre $height] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
+  set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
+
+  # Spread the register port evenly along the BP rows, channel by channel.
+  # The west column stands on that edge, so the pin placer sees no room there,
+  # but its M6 is free.
+  set register_ports {}
+  foreach pattern {s_axi_aresetn axi_clk_out s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {
+    foreach bit [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]] {
+      if {$bit ni $register_ports} { lappend register_ports $bit }
+    }
+  }
+  set register_step [expr {($bp_top - $bp_bottom) / ([llength $register_ports] + 1)}]
+  set y $bp_bottom
+  foreach port $register_ports {
+    set y [expr {$y + $register_step}]
+    place_pin -pin_name $port -layer M6 -location [list 0 $y] -force_to_die_boundary
+  }
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
-set register_step [expr {($bp_top - $bp_bottom) / ([llength $register_ports] + 1)}]
-set y $bp_bottom
-foreach port $register_ports {
-  set y [expr {$y + $register_step}]
-  place_pin -pin_name $port -layer M6 -location [list 0 $y] -force_to_die_boundary
-}
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -104,6 +104,8 @@ foreach net [lsort -unique $tie_nets] {
 
 # move each chain's ports beside its first and last flop
 # The east edge carries the ports on M6, clear of scan_en and test_mode.
+# A build with a pin map keeps the ports where the map put them.
+source $::env(FLOW_SETTINGS)
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set taken {}
 foreach name {scan_en test_mode} {
@@ -123,8 +125,10 @@ foreach order $chains {
   lappend taken $in_y
   set out_y [free_track $last_y $taken]
   lappend taken $out_y
-  place_pin -pin_name scan_in\[$chain\] -layer M6 -location [list $die_right $in_y] -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer M6 -location [list $die_right $out_y] -force_to_die_boundary
+  if {![info exists pin_map]} {
+    place_pin -pin_name scan_in\[$chain\] -layer M6 -location [list $die_right $in_y] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M6 -location [list $die_right $out_y] -force_to_die_boundary
+  }
   incr chain
 }
 

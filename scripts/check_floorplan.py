@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import pin_map
+
 UTILISATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
@@ -135,6 +137,21 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
+def read_pin_map(path):
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise CheckError(f"{path} line {number} does not read as name, layer and four coordinates")
+            pins[fields[0]] = (fields[1], *map(int, fields[2:]))
+    if not pins:
+        raise CheckError(f"{path} holds no pins")
+    return pins
+
+
 def read_flow_settings(flow_dir, settings_path):
     settings = {}
     floorplan = os.path.join(flow_dir, "floorplan.tcl")
@@ -151,6 +168,9 @@ def read_flow_settings(flow_dir, settings_path):
             raise CheckError(f"{path} does not set {name}")
         settings[name] = float(match.group(1))
     settings["aspect"] = settings["height"] / settings["width"]
+    with open(settings_path) as handle:
+        match = re.search(r"^set pin_map (\S+)$", handle.read(), re.M)
+    settings["pin_map"] = os.path.join(os.path.dirname(settings_path), match.group(1)) if match else None
     with open(place) as handle:
         text = handle.read()
     match = re.search(r"set_routing_layers -signal (\S+)-(\S+)(?: -clock (\S+)-(\S+))?", text)
@@ -336,6 +356,21 @@ def check(args):
             expect(abs(pin["x"] - (x0 + x1) / 2) <= CLOCK_CENTRE_UM,
                    f"core_clk at x {pin['x']:.2f} is off the middle of the north edge")
     progress(f"{len(placed['pins'])} signal pins by edge: {sides_seen}")
+
+    # pins of the pin map, shape for shape
+    if settings["pin_map"]:
+        expected = read_pin_map(settings["pin_map"])
+        _, found = pin_map.read_pins(args.placed)
+        found = {pin[0]: pin[1:] for pin in found}
+        for name in sorted(set(expected) | set(found)):
+            if name not in found:
+                expect(False, f"pin {name} of the pin map is not in the layout")
+            elif name not in expected:
+                expect(False, f"pin {name} is not in the pin map")
+            else:
+                expect(found[name] == expected[name],
+                       f"pin {name} is {' '.join(map(str, found[name]))}, the pin map has {' '.join(map(str, expected[name]))}")
+        progress(f"{len(found)} pins against the {len(expected)} of {settings['pin_map']}")
 
     # no signal wire above the top routing layer
     high = {layer for layer in placed["wire_layers"]
