@@ -5,7 +5,9 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count 4
 
 source [file dirname [info script]]/corners.tcl
-read_db $flow_dir/eco.odb
+# The routed design after the ECO stage, or after threshold recovery in a
+# build without one (FLOW_FINISH_INPUT).
+read_db $flow_dir/[expr {[info exists ::env(FLOW_FINISH_INPUT)] ? $::env(FLOW_FINISH_INPUT) : "eco.odb"}]
 source [file dirname [info script]]/modes.tcl
 source $platform/setRC.tcl
 

@@ -36,9 +36,26 @@ proc cell_slack {cell} {
   return $worst
 }
 
+# standard-cell leakage at the slow corner, in uW
+proc leakage_uw {block} {
+  set scene [sta::find_scene slow]
+  if {$scene eq "NULL" || $scene eq ""} { error "recover: no slow scene" }
+  set sum 0.0
+  foreach cell [get_cells *] {
+    if {[[[$block findInst [get_property $cell full_name]] getMaster] isBlock]} continue
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    set sum [expr {$sum + $leakage}]
+  }
+  return [expr {$sum * 1e6}]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
+source $::env(FLOW_SETTINGS)
 puts "recover: cells by threshold before [threshold_counts $block]"
+if {[info exists leakage_budget_uw]} {
+  puts [format "recover: standard-cell leakage at SS %.1f uW before, budget %.1f uW" [leakage_uw $block] $leakage_budget_uw]
+}
 
 # list the LVT and SLVT cells that may go to RVT
 # The clock tree, the root gates, taps and ties keep their threshold. The
@@ -71,7 +88,7 @@ puts "recover: [llength $candidates] LVT and SLVT cells outside the clock tree"
 # extraction and the cell's input capacitance, which loads its drivers.
 # An SLVT cell that cannot take RVT tries LVT. Slacks from get_property
 # are in the constraints' unit, ps.
-set margin 40
+set margin [expr {[info exists recover_margin] ? $recover_margin : 40}]
 set swapped 0
 set kept 0
 foreach entry [lsort -real -decreasing -index 4 $candidates] {
@@ -116,6 +133,17 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "recover: $undone swaps undone on paths under the margin"
 puts "recover: cells by threshold after [threshold_counts $block]"
+
+# hold the leakage to the budget of the settings
+# A design over the budget stops here, because the idle power target would
+# fail at sign-off.
+if {[info exists leakage_budget_uw]} {
+  set leakage [leakage_uw $block]
+  puts [format "recover: standard-cell leakage at SS %.1f uW after, budget %.1f uW" $leakage $leakage_budget_uw]
+  if {$leakage > $leakage_budget_uw} {
+    error [format "recover: leakage %.1f uW is over the budget of %.1f uW" $leakage $leakage_budget_uw]
+  }
+}
 
 report_worst_slack -max
 report_worst_slack -min
