@@ -95,7 +95,9 @@ include tools/eco.mk
 
 .PHONY: all cases model-test bench formal function early image ci signoff signoff-1v0 signoff-1v1 signoff-1v2 \
   measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco uf-depth \
-  releases compact-src compact-ci compact-early compact-function compact-checks handoff-1v2
+  releases compact-src compact-ci compact-early compact-function compact-checks handoff-1v2 \
+  grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
+  lef-compare lef-reference-check lef-compare-test
 
 all: place
 
@@ -150,6 +152,85 @@ COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT = $(MAKE) FLOW_DIR=$(COMPACT_FLOW) SYNTH_NET=$(COMPACT_DIR)/synth/ufd_tile.synth.v \
   RTL_DIR=$(COMPACT_SRC)/rtl FLOORPLAN=compact
 
+# release 2.1, the 1 GHz grade of the compact tile
+# The grade synthesises release 1.2's patched sources, as release 2.0 does,
+# at a core clock of 1,000 ps, and runs the whole flow in a folder of its
+# own with release 2.0's outline and pins, constraints of its own and no ECO
+# stage. Its design description points at the same copy with the shorter
+# period.
+GRADE_DIR       := build/1ghz
+GRADE_FLOW      := $(GRADE_DIR)/flow
+GRADE_SRC       := $(COMPACT_SRC)
+GRADE_DESIGN    := $(GRADE_DIR)/design.json
+GRADE_CONFIG    := signoff/ufd_tile_1ghz.toml
+GRADE_PERIOD_NS := 1.0
+GRADE_SDC_DIR   := constraints/1ghz
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE = $(MAKE) FLOW_DIR=$(GRADE_FLOW) SYNTH_NET=$(GRADE_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(GRADE_SRC)/rtl FLOORPLAN=1ghz FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+  SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no
+
+# patched sources, cases and the grade's design description
+grade-src: compact-src
+	$(MAKE) $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(COMPACT_DESIGN) scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
+	mkdir -p $(GRADE_DIR)
+	python3 scripts/eco_design.py --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
+
+# any flow target of the grade, such as 1ghz-place or 1ghz-gds
+1ghz-%: grade-src
+	$(GRADE) $*
+
+# constraints and taps on the grade's placement
+1ghz-early:
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-1ghz-early
+
+# lock, design and bench of the grade through the sign-off command
+1ghz-function: grade-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1ghz-function
+
+# grade's flow through placement, its floorplan check against release 2.0's
+# pin map, equivalence, early sign-off and function checks
+1ghz-ci: grade-src
+	$(GRADE) place floorplan-check equiv-place
+	$(MAKE) 1ghz-early
+	$(MAKE) 1ghz-function
+
+# abstract of the grade against release 2.0's
+# The reference is release 2.0's abstract as make handoff-2v0 writes it,
+# and lef-reference-check compares it with a fresh one.
+SLOT_LEF := flow/settings/compact_abstract.lef
+lef-compare:
+	python3 scripts/compare_lef.py --reference $(SLOT_LEF) --candidate $(HANDOFF_DIR)/ufd_tile.lef
+
+lef-reference-check:
+	python3 scripts/compare_lef.py --reference $(SLOT_LEF) --candidate build/handoff-2v0/ufd_tile.lef
+
+# the comparison itself, on a reference and changed copies
+lef-compare-test:
+	bash tests/compare_lef.sh
+
+# own checks of release 2.1: four-state reset and bench at 1,000 ps, scan
+# shift through the grade's netlist, the guard outcomes at the three rates,
+# the target measurements at 1,000 ps, and the views with the abstract
+# against release 2.0's
+1ghz-checks: grade-src
+	status=0; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(GRADE_SRC)/rtl RESET_XCHECK_DIR=$(GRADE_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(GRADE_DESIGN) BENCH_INTERNAL=$(GRADE_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(GRADE_DIR)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(GRADE_FLOW)/final.v SCAN_CHAINS=$(GRADE_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(GRADE_DIR)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(GRADE_DESIGN) --internal $(GRADE_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(GRADE_DIR)/checks/guard_outcomes || status=1; \
+	python3 scripts/measure_targets.py --flow $(GRADE_FLOW) --limits flow/settings/1ghz_targets.toml \
+	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --out build/measure-1ghz || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) lef-compare || status=1; \
+	exit $$status
+
 # patched sources, cases and design description of release 1.2
 compact-src:
 	$(MAKE) $(COMPACT_SRC)/.cases $(COMPACT_DESIGN) ECO_NAME=deadline
@@ -175,13 +256,22 @@ compact-ci: compact-src
 
 # continuous integration: model, guard handshake proofs, the union-find depth
 # bench, release 1.0's function checks, flow through placement, floorplan
-# check, equivalence and early sign-off, then the same for the compact tile
-ci: model-test formal uf-depth function place floorplan-check equiv-place early compact-ci
+# check, equivalence and early sign-off, the abstract comparison's test, then
+# the same flow checks for the 1 GHz grade and for the compact tile
+ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test 1ghz-ci compact-ci
+
+# sign-off of release 2.1
+# The release run builds the 1 GHz grade alone. The sign-offs of releases
+# 1.0 to 2.0 are targets of their own.
+signoff: grade-src
+	$(GRADE) gds
+	status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_ARGS) --out build/signoff-1ghz || status=1; \
+	$(MAKE) 1ghz-checks || status=1; \
+	exit $$status
 
 # sign-off of release 2.0
-# The release run builds the compact tile alone. The sign-offs of releases
-# 1.0 to 1.2 are targets of their own.
-signoff: compact-src
+signoff-2v0: compact-src
 	$(COMPACT) gds
 	status=0; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(COMPACT_SIGNOFF_ARGS) --out build/signoff-compact || status=1; \
@@ -210,11 +300,12 @@ compact-checks: compact-src
 signoff-1v2: gds eco-deadline
 	$(MAKE) signoff-eco ECO_NAME=deadline
 
-# released databases of 1.0, 1.1 and 1.2, rebuilt and compared with the
-# final DEF checksums of their release runs
+# released databases of 1.0, 1.1, 1.2 and 2.0, rebuilt and compared with
+# the final DEF checksums of their release runs
 releases:
 	$(MAKE) gds
 	$(MAKE) eco-deadline
+	$(MAKE) compact-gds
 	md5sum -c runs/release-checksums.txt
 
 # sign-off of release 1.0: every stage to GDS, the own simulation checks,
@@ -265,14 +356,15 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# The views are those of release 2.0. HANDOFF_FLOW_DIR names another routed
-# design, such as release 1.2's build/eco/deadline/flow.
-HANDOFF_FLOW_DIR ?= $(COMPACT_FLOW)
+# The views are those of release 2.1, with the grade's constraints.
+# handoff-views takes HANDOFF_FLOW_DIR for another routed design, such as
+# release 1.2's build/eco/deadline/flow, with that release's constraints.
+HANDOFF_FLOW_DIR ?= $(GRADE_FLOW)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CLOCK_CORNERS := ss ff
-HANDOFF_MODEL_SDC := constraints/func_model.sdc
+HANDOFF_MODEL_SDC ?= constraints/func_model.sdc
 HANDOFF_VIEWS := ufd_tile.gds ufd_tile.lef ufd_tile.v ufd_tile_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),ufd_tile_$(corner).lib ufd_tile_$(corner).spef) \
   ufd_tile_func.sdc ufd_tile_shift.sdc ufd_tile_func_model.sdc ufd_tile_clock_report.txt \
@@ -280,6 +372,10 @@ HANDOFF_VIEWS := ufd_tile.gds ufd_tile.lef ufd_tile.v ufd_tile_pg.v \
 HANDOFF_SESSION = openroad -exit -no_init -threads 4
 
 handoff:
+	$(MAKE) handoff-views FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
+	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
+
+handoff-views:
 	@for input in final.def final.gds; do \
 	  test -s $(HANDOFF_FLOW_DIR)/$$input || { echo "handoff: $(HANDOFF_FLOW_DIR)/$$input is missing, build that layout first"; exit 1; }; \
 	done
@@ -320,13 +416,17 @@ handoff:
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
 
+# views of release 2.0's database, in a folder of their own
+handoff-2v0:
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=$(COMPACT_FLOW) HANDOFF_DIR=build/handoff-2v0
+
 # views of release 1.2's database, in a folder of their own
 handoff-1v2:
-	$(MAKE) handoff HANDOFF_FLOW_DIR=build/eco/deadline/flow HANDOFF_DIR=build/handoff-1v2
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=build/eco/deadline/flow HANDOFF_DIR=build/handoff-1v2
 
 # views of release 1.1's database, in a folder of their own
 handoff-eco:
-	$(MAKE) handoff HANDOFF_FLOW_DIR=build/eco/guard/flow HANDOFF_DIR=build/handoff-eco
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=build/eco/guard/flow HANDOFF_DIR=build/handoff-eco
 
 # patched copy of the sources
 # A patch that needs fuzz or an offset stops the copy, since every patch is
@@ -420,4 +520,5 @@ clean:
 	  build/eco build/signoff-eco build/signoff-eco-logic build/signoff-eco-timing build/handoff-eco build/measure-eco \
 	  build/signoff-deadline build/signoff-deadline-part build/measure-deadline \
 	  build/compact build/signoff-compact build/signoff-compact-early build/signoff-compact-function build/measure-compact \
-	  build/handoff-1v2
+	  build/handoff-1v2 build/handoff-2v0 build/1ghz build/signoff-1ghz build/signoff-1ghz-early \
+	  build/signoff-1ghz-function build/measure-1ghz

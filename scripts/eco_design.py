@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description="Point a design description at a patched copy of the sources")
     parser.add_argument("--source", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period-ns", type=float, help="core clock period of another grade")
+    parser.add_argument("--sdc", help="functional constraints of another grade")
     args = parser.parse_args()
 
     # the copy's own description, which a patch may change
@@ -29,6 +31,17 @@ def main():
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
     design["model"] = moved(design["model"])
+
+    # another grade of the same sources
+    if args.period_ns:
+        for clock in design["clocks"]:
+            if clock["port"] == "core_clk":
+                clock["period_ns"] = args.period_ns
+                clock["target_ns"] = args.period_ns
+    if args.sdc:
+        if not os.path.exists(args.sdc):
+            sys.exit("eco_design: no constraints %s" % args.sdc)
+        design["flow"]["sdc"] = [args.sdc]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -21,8 +21,11 @@ STAGES = ["final.def", "6_route.def", "5_cts.def", "4_scan_stitch.def", "3_place
 
 BENCH_FILES = ["tb/fakeram_256x64.sv", "tb/fakeram7_256x32.sv", "tb/ufd_tile_tb.sv"]
 KIT_CELLS = "tb/kit_cells.sv"
-WORKLOAD = ["+test=workload", "+period_ns=1.111", "+verilator+seed+1"]
+WORKLOAD = ["+test=workload", "+verilator+seed+1"]
 SCOPE = "activity_top/bench/dut"
+
+# core clock period of the bench runs, set from --period-ns
+PERIOD = ["+period_ns=1.111"]
 
 # limits as (kind, value): max is "at most", below is "under", near is "within 1 of"
 LIMITS = {
@@ -216,7 +219,7 @@ def bench_figures(log_path):
 def simulate(binary, sim_dir):
     # full run for the windows and the bench's own verdict
     full_log = os.path.join(sim_dir, "workload.log")
-    status = run_logged([binary, *WORKLOAD], full_log)
+    status = run_logged([binary, *WORKLOAD, PERIOD[0]], full_log)
     figures, verdict = bench_figures(full_log)
     progress(f"bench on the netlist: {verdict}")
     if status != 0 or verdict != "PASS":
@@ -236,7 +239,7 @@ def simulate(binary, sim_dir):
         if os.path.exists(vcd):
             os.remove(vcd)
         log = os.path.join(sim_dir, f"{window}.log")
-        run_logged([binary, *WORKLOAD, f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
+        run_logged([binary, *WORKLOAD, PERIOD[0], f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
                     f"+dump_file={vcd}"], log)
         with open(log, errors="replace") as handle:
             text = handle.read()
@@ -372,6 +375,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics of the layout")
     parser.add_argument("--limits", help="TOML file of tighter or test limits")
     parser.add_argument("--out", default="build/measure", help="work folder")
+    parser.add_argument("--period-ns", type=float, default=1.111, help="core clock period of the bench runs")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the timing sessions")
     parser.add_argument("--only", default="layout,clock,power",
                         help="comma list of layout (utilisation, SLVT, hold buffers), clock and power")
     args = parser.parse_args()
@@ -380,6 +385,9 @@ def main():
         raise MeasureError(f"--only takes layout, clock and power, not {args.only}")
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
+    PERIOD[0] = f"+period_ns={args.period_ns:g}"
+    os.environ["MEASURE_SDC"] = args.sdc
+    progress(f"bench period {args.period_ns:g} ns, constraints {args.sdc}")
 
     limits = load_limits(args.limits)
     floorplan = args.floorplan or os.path.join(args.flow, "1_floorplan.def")
