@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
@@ -345,3 +345,58 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - Corrected in the section.
      - The pin counts of run r12's layout picture (north 68, south 131, west 106, east 34)
+   * - K1
+     - Moving the ingest gate beside the clock pin shortens its own clock latency, against which its enable is checked, by about as much as the 118 um of the trunk (68 to 135 ps), while the enable's wire gains only 20 to 40 ps. The ``syn_valid`` path needed at least +38.4 ps.
+     - Serious
+     - The gate keeps its place at the centre of its branch. The section gives the path's parts (latency 85.4 ps, setup 41.1 ps, 165 ps in four cells) and the next steps if it stays short: a delay on the gate's clock pin within the enable's hold slack, then the input register and the ready logic on the free branch.
+     - PLANNED
+   * - K2
+     - Static IR drop had no plan: the macros draw 39.55 mW at 1 GHz against 35.6 mW, and the tile's current rises by about 11%.
+     - Serious
+     - The section gives r13's 1.30% and 1.06% and the expected 1.45% and 1.18%, with the grade's macro powers in the sign-off configuration.
+     - PLANNED
+   * - K3
+     - The TT corner and the hold-buffer share had no plan, while the SRAMs' typical-only view makes neither SS nor FF bound TT.
+     - Serious
+     - The section states that sign-off times SS, TT and FF in both modes, and gives r13's hold-buffer share (0.91%).
+     - PLANNED
+   * - K4
+     - The full-load figure scaled every busy term by 1.111, which holds only for rounds 900 cycles apart. With a qubit cycle of 1 us the gated branches' power stays, full load is 5.65 mW, and r13 with every RVT cell at LVT would leak 0.556 mW, over the allowance.
+     - Serious
+     - The budget is derived for 1 us rounds (leakage at most 0.543 mW with 15% of the idle budget held back, 410 uW on recovery's basis), LVT is no longer called unbounded, and the bench's 900-cycle rounds are listed as a limit of the locked testbench.
+     - PLANNED
+   * - K5
+     - The reserve of "15% of the idle budget" did not match the 0.60 mW figure, which was 85% of 0.712 mW.
+     - Minor
+     - The reserve is now the ratio of 12.75%, and the budgets follow from it.
+     - Section 1 GHz grade, Thresholds and the idle budget
+   * - K6
+     - A skew bound of 40 ps buys no setup, since r13's tree reached 33.9 ps under the bound of 50, and where it binds it adds delay buffers at early sinks, the free branch's among them.
+     - Minor
+     - The bound stays 50 ps.
+     - PLANNED
+   * - K7
+     - The fallback patches that add or move registers (precomputed sums, duplicated tags) had no equivalence plan.
+     - Minor
+     - Duplicates are named after their originals for the equivalence check, and where registers move, every bench run must give release 2.0's cycle trace, masks and register reads.
+     - Section 1 GHz grade, Paths short at 1,000 ps
+   * - K8
+     - The case against fences called the long-wire classes macro-to-register spans, while the BP lanes (388 um), growth lanes (309 um), peeling (251 um) and the sequencer's reach into growth (251 um) are register to register.
+     - Minor
+     - The section now names them, says why fences would not shorten them, and the run records give where their launching registers were placed.
+     - PLANNED
+   * - K9
+     - The find hop's budget at 1,000 ps (699 ps) was not given, and the SRAM-bound figures were not marked as estimates.
+     - Minor
+     - Both are in the table of figures that change with the period.
+     - Section 1 GHz grade, Clocks and port timing
+   * - K10
+     - Clock-dependent figures kept release 2.0's values: the time inside the tile at the ports (357, 522 and 967 ps), the shortest resets (8.0 ns), the open-window spacing (11,000 cycles at 1 us rounds).
+     - Minor
+     - A table of the figures that change with the period.
+     - Section 1 GHz grade, Clocks and port timing
+   * - K11
+     - The growth at synthesis was given on the synthesis tool's area with the macros in (0.3%), while the standard cells grow by 0.9%.
+     - Minor
+     - The section gives the standard cells' growth.
+     - Section 1 GHz grade, Clock tree and placement density

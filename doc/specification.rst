@@ -1452,6 +1452,234 @@ Clock tree
 Power grid
     The tile draws the same power as release 1.2 (62.5 mW at full activity in r11's IR analysis, of which the macros take 35.6 mW) on 76% of its area, and the standard cells fill 57% of the area outside the macros against 37% in r11, so the current of each rail and of each M5 and M6 strap in the logic rises by up to 1.55 times. r11's worst drop was 2.06% on VDD, at the 256x64 macros of the east column, and the same grid would reach about 2.7 to 3.2%, over the 3% limit at the upper end. The M8 and M9 mesh carries only supply, so its pitch is halved from 21.6 to 10.8 um: with the chip grid crossing every M9 strap of the tile every 43.2 um, as the feed points assume, each feed point serves half the area, and the M8 run from any point to the nearest M9 strap is halved. The integration notes state that assumption for the chip grid. The M5 and M6 straps stay at 5.4 um, three over each 256x64 macro, since they are signal layers in the channels. The M7 straps, which join M6 to the mesh, stay at 21.6 um, since M7 carries the clock tree and the long north to south signals. Sign-off's IR analysis of the first routed layout decides whether the M7 pitch must follow.
 
+1 GHz grade
+===========
+
+Release 2.1 is release 2.0 with ``core_clk`` at 1,000 ps. A decoded window reaches the Pauli-frame tracker at the end of its cycle budget, so a shorter period shortens the chip's feed-forward. The function, outline, pins, supply straps and feed points are release 2.0's, so that integration can swap the views without new routing, and every other target of the specification holds. This section gives what changes and why. Figures named "r13" come from release 2.0's release run (run r13), and the path analysis below was made on r13's routed database and SS parasitics (run record r14).
+
+Clocks and port timing
+----------------------
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 1,000 ps
+     - Uncertainty 33 ps setup and 8 ps hold
+   * - ``axi_clk``
+     - 2,000 ps
+     - Every second ``core_clk`` pulse from the divider's gate, high for the first quarter, forwarded on ``axi_clk_out``
+   * - ``core_clk`` in ``shift``
+     - 10 ns
+     - As in release 2.0
+
+The port delays stay at the specification's values (section Port timing), because they are the neighbours' wire and clock-to-output, which do not scale with the clock. The syndrome ports keep 610 ps and the correction ports 445 ps, so their paths inside the tile lose the full 111 ps of the shorter period. The register port keeps 1,000 ps of a 2,000 ps period, and loses 222 ps. The scan ports are budgeted at half the core period (500 ps) in ``func``, and the resets are bounded at one period of the clock that samples them (1,000 and 2,000 ps). The grade's constraints stand in ``constraints/1ghz`` beside release 2.0's, arranged the same way.
+
+.. list-table:: Figures that change with the period
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Time inside the tile on a syndrome path (period less 33 ps and the port delay)
+     - 468 ps
+     - 357 ps
+   * - The same on a correction path
+     - 633 ps
+     - 522 ps
+   * - The same on a register-port path
+     - 1,189 ps
+     - 967 ps
+   * - Find hop and edge-bank read-modify-write (period less 33 ps, the SRAM's 218 ps access and 50 ps setup)
+     - 810 ps
+     - 699 ps
+   * - Shortest reset, 8 core or 4 register-port cycles
+     - 8.9 ns
+     - 8.0 ns
+   * - Window time limit of 9,900 cycles
+     - 11.0 us
+     - 9.9 us
+   * - Open-window spacing, 11 rounds of one qubit cycle (1 us)
+     - 9,900 cycles
+     - 11,000 cycles
+
+Every cycle count of the specification stays. The SRAM figures rest on the macros' typical view under twice the cells' derate, so the find hop's and the edge bank's budgets are estimates. The testbench presents its rounds a fixed number of cycles apart (900, one qubit cycle at 900 MHz), so at 1,000 ps its stream runs 11% faster than the qubit cycle. That is a limit of the locked testbench, and it is listed with its reason in the testbench's pending list.
+
+Paths short at 1,000 ps
+-----------------------
+
+r13's sign-off met setup at SS with +45.3 ps at 1,111 ps. Timed at 1,000 ps with the grade's constraints on the same database, 1,887 endpoints miss, the same 1,887 endpoints that have less than 111 ps of slack at 1,111 ps. The table sorts them by class, with the worst slack at 1,000 ps, the deepest logic (cells between the launching and the capturing register) and the longest wire (the half-perimeters of the path's nets).
+
+.. list-table:: Endpoints of r13 that miss at 1,000 ps (SS, OCV and uncertainty in)
+   :header-rows: 1
+   :widths: 24 9 9 7 8 43
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Depth
+     - Wire
+     - Worst path
+   * - Sequencer cost and estimates
+     - 58
+     - -65.7 ps
+     - 25
+     - 125 um
+     - ``ctrl.cost_list[0]`` to ``ctrl.used[16]``
+   * - Edge bank read-modify-write
+     - 278
+     - -62.9 ps
+     - 19
+     - 285 um
+     - Edge bank 1 read data to ``grow.probe_short_count[12]``
+   * - Find hop
+     - 280
+     - -62.6 ps
+     - 21
+     - 303 um
+     - ``grow.uf.size_a[0]`` to vertex bank 3 write data
+   * - Peeling
+     - 244
+     - -62.3 ps
+     - 24
+     - 251 um
+     - ``peel.lattice_det[7]`` to ``peel.lookup_qubit[6]``
+   * - ``syn_valid`` to the ingest gate
+     - 1
+     - -61.9 ps
+     - 4
+     - 118 um
+     - ``syn_valid`` to the enable of ``clkrst.ingest_gate``
+   * - Ingest to the sequencer
+     - 6
+     - -60.0 ps
+     - 20
+     - 28 um
+     - ``ingest.snap_events[2]`` to ``ctrl.likely_cost[16]``
+   * - Growth lanes
+     - 352
+     - -57.5 ps
+     - 25
+     - 309 um
+     - Lane 4 ``vertex[4]`` to ``lookup_slot_det[10]``
+   * - BP lanes
+     - 356
+     - -57.4 ps
+     - 27
+     - 388 um
+     - ``bp.tags[2][20]`` to lane 14 ``found_neighbour[4]``
+   * - Sequencer to growth and peeling
+     - 53
+     - -57.0 ps
+     - 23
+     - 251 um
+     - ``ctrl.win_h[3]`` to lane 0 ``lookup_slot_det[1]``
+   * - ``corr_ready`` to peeling
+     - 3
+     - -55.5 ps
+     - 10
+     - 190 um
+     - ``corr_ready`` to ``peel.phase[1]``
+   * - Ingest
+     - 35
+     - -51.3 ps
+     - 21
+     - 200 um
+     - ``ingest.snap_offset[1]`` to ``ingest.snap_events[9]``
+   * - Crossbar
+     - 142
+     - -50.4 ps
+     - 21
+     - 201 um
+     - ``grow.uf.xbar.bank_pointer[3]`` to ``grow.uf.xbar.out_data[34]``
+   * - Boundary lists
+     - 9
+     - -46.4 ps
+     - 13
+     - 307 um
+     - ``peel.back_state[2]`` to boundary list 0's address
+   * - Syndrome inputs to ingest
+     - 61
+     - -41.2 ps
+     - 7
+     - 106 um
+     - ``syn_valid`` to ``ingest.in_data[37]``
+   * - Core reset
+     - 9
+     - -35.9 ps
+     - 18
+     - 547 um
+     - ``clkrst.core_reset_sync.stage_q[1]`` to ``corr_valid``
+
+Every class but the ingest gate's enable stops within 30 ps of the others, between -36 and -66 ps, with logic 10 to 27 cells deep. That is the mark of repair that was aimed at 1,111 ps and stopped once it met: r13's netlist was synthesised for 1,111 ps, and threshold recovery then moved every cell with 40 ps to spare to RVT, so 63,418 of its 66,800 cells are RVT. None of these classes is bound by a single structure that only RTL can shorten. The same analysis with every RVT cell of r13 swapped for its LVT twin, without any other change, leaves 34 endpoints below zero (worst -38.4 ps, total -344 ps): the ingest gate's enable (-38.4 ps), 21 BP lane ends (-24.9 ps), five sequencer estimates (-23.8 ps), six find-hop ends (-15.4 ps) and one peeling end (-9.1 ps).
+
+The fix is therefore common to all classes. Synthesis runs at 1,000 ps, so that the BP tag fan-out (162 loads at synthesis) and the deep sums are built for the shorter period. Repair after the tree and at global route aims at 1,000 ps, and threshold recovery works to a leakage budget (below) that leaves LVT on every path that needs it. Two classes are inputs that must act in the cycle in which they arrive:
+
+* ``syn_valid`` to the ingest gate. ``en_ingest`` is ``syn_valid`` or the ingest's own state, and it must open the gate in the cycle in which ``syn_valid`` arrives, because the input register and the stream's ready logic hang on the ingest branch. The gate checks its enable at its own clock pin, whose latency was 85.4 ps in r13, with a setup time of 41.1 ps, while the input's budget counts from the mean register clock (295.6 ps). The path is bound by its cells, not its wire: 165 ps in four cells (the port buffer, two inverters that it shares with the sequencer's stall logic, and a five-input OR), against 15 ps of wire delay. A gate placed nearer the clock pin would clock earlier and lose more than it gains in wire, so the gate keeps its place at the centre of its branch. Synthesis at 1,000 ps with the enable as a constraint, LVT and repair must bring the four cells to about 100 ps. If the first layout leaves this path short, the next step is a delay on the gate's clock pin only, which the enable's hold slack (+294.5 ps in r13 at SS) can pay for, within the skew limit, and then the move of the input register and the ready logic onto the free branch.
+* ``corr_ready`` to ``peel.phase``. The correction pins are on the south edge, and peeling's phase register is placed with the rest of peeling. LVT and repair are planned to cover its 55.5 ps, and no other change is made unless the first layout shows this path short.
+
+No RTL change is planned, so the function stays release 1.2's cycle for cycle and every register keeps its name. If a class still misses after the first layout, its fix is restructured logic inside the same stage, as a patch of its own applied after the window deadline's: the cost and estimate sums precomputed from the registers of the cycle before, a late-arriving select for ``corr_ready`` and for the find hop's forwarded pointer, and duplicated BP tag registers for each half of the lanes. A patch that keeps the register set is proved equal to release 1.2's patched RTL by equivalence. A patch that adds registers names each duplicate after its original, so that the equivalence check can pair them, and where registers move, every bench run must give the same cycle trace, masks and register reads as release 2.0's. Each such patch is reviewed before it is laid out.
+
+Thresholds and the idle budget
+------------------------------
+
+Idle power must stay within 15% of full-load power at SS, from the testbench's activity at 1,000 ps. In r13 the busy window drew 5.626 mW and the idle window 0.388 mW at SS, of which 0.188 mW is standard-cell leakage and 0.200 mW is the switching and internal power of the branches that stay clocked while the stream is paused (the free branch and the register-port branch). Leakage does not scale with the clock. The free branches scale with it, and the gated branches scale with the rate of the stream. In a system with a qubit cycle of 1 us, rounds arrive every 1,000 cycles at 1 GHz, and the gated branches do the same work a round as in r13, so their power stays. The testbench presents a round every 900 cycles, so its busy window is 11% busier than that and its ratio reads lower. The budget is derived for 1 us rounds, the stricter case.
+
+.. list-table:: Idle budget at 1,000 ps, from r13 at SS
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Term
+     - Value
+     - Source
+   * - Idle switching and internal power, free branches
+     - 0.222 mW
+     - ``0.200 x 1.111``
+   * - Busy switching and internal power, gated branches at 1 us rounds
+     - 5.238 mW
+     - ``5.626 - 0.188 - 0.200``
+   * - Full-load power without leakage
+     - 5.460 mW
+     -
+   * - Leakage ``L`` that meets 15%: ``0.222 + L <= 0.15 x (5.460 + L)``
+     - 0.702 mW
+     -
+   * - Leakage that meets 12.75%, which holds back 15% of the idle budget for a larger tree and netlist
+     - 0.543 mW
+     -
+   * - Leakage of r13
+     - 0.188 mW
+     -
+
+In r13's idle window (with the workload's activity) an RVT logic cell leaks 0.9 nW at SS on average, an LVT one 6.7 nW and an SLVT one 50.2 nW, and an SLVT register 176 nW. The 0.355 mW between r13's leakage and the allowance therefore pays for about 7,200 SLVT logic cells (11% of the cells, inside the 35% limit) or about 61,000 LVT ones, where r13 holds 51,623 RVT logic cells. r13 with every RVT cell at LVT would leak about 0.56 mW, over the allowance. So the idle budget, not the SLVT rule, bounds the low thresholds, and LVT is affordable on most paths but not on all. Synthesis and repair may use all three thresholds. Threshold recovery then moves every cell that keeps 40 ps of setup margin to RVT (or an SLVT cell to LVT), as in release 2.0, and the stage fails if the standard-cell leakage that it computes is above its budget. Recovery computes leakage without the workload's activity, which read 143.4 uW on r13's final database against the 188 uW of the idle window, so the stage's budget is the allowance on that basis: ``543 x 143.4 / 188 = 414``, or 410 uW. The idle ratio itself is measured on the routed layout with the bench's activity (section Idle power).
+
+Regions
+-------
+
+The grade is not fenced either. In run r12 the placer put the ingest and parts of BP outside the compact region table (in r13, 922 of BP's 3,500 um2 lie in the north band), and r13's worst path at 1,111 ps, 45.3 ps, is a sequencer sum over 21 um. Several long-wire classes above are register to register, though: the BP lanes (388 um from ``bp.tags``), the growth lanes (309 um), peeling (251 um) and the sequencer's reach into growth (251 um). Fences would not shorten those, because each of them starts at registers that feed both channels, and they would move the repair and clock buffers, which join no group, by up to the width of a channel in legalisation. The grade's region table is therefore written from its layout, by ``scripts/unit_regions.py`` from the final DEF, and states where each unit's cells lie. The run records give where the launching registers of the long classes were placed, and a duplicated BP tag register, if one is needed, gets a placement guide to its channel.
+
+Clock tree and placement density
+--------------------------------
+
+The tree is release 2.0's: the same LVT buffers, M5 wire estimate, skew bound of 50 ps and sink slew of 75 ps, with each root gate at the centre of its branch. The period does not change the tree's length, so insertion is expected near r13's 314.4 ps on ``core_clk`` and 297.4 ps on ``axi_clk``, within 350 and 420 ps. r13's skew was 33.9 ps, under the builder's bound, so a tighter bound would buy no setup and would add delay buffers at early sinks, those of the free branch among them. The limit stays 80 ps.
+
+The placement density stays 0.64. r13 grew from its placement to 76.1% at the end with no global-route overflow. The grade's standard cells are 0.9% larger at synthesis (7,173 against 7,109 um2 in the synthesis tool's area less the macros), and sizing for 1,000 ps is expected to add a few percent of cell area, which the rows beside the south band and the lower channels can take.
+
+Other targets
+-------------
+
+Sign-off times setup and hold at SS, TT and FF in both modes, and measures static IR drop with the macros at the grade's full activity (2.222 mW per 256x64 and 1.334 mW per 256x32, 39.55 mW in all against 35.6 mW) and the standard cells' power at 1,000 ps. r13's worst drop was 1.30% on VDD and 1.06% on VSS. With the tile's current up by about 11%, the grade's drop is expected near 1.45% and 1.18%, well within 3%, so the grid stays. r13's hold buffers took 0.91% of the cell area. The grade's LVT cells shorten the fast corner's minimum paths, and hold repair at both corners is expected to stay within a few percent, under the 10% limit.
+
+Attempts
+--------
+
+The first layout takes the settings above. Each try is judged at placement and global route, with the scan flops, clock gates, OCV and uncertainty in, and the next try takes every fix that the worst paths, the congestion map and the layout picture justify. If 1,000 ps is missed after three well-founded attempts, the miss is listed as pending with the best period that closes and the path that limits it, and the release goes on from the best routed database without being signed off.
+
 Targets
 =======
 

@@ -31,12 +31,10 @@ set root_box [[$block findBTerm core_clk] getBBox]
 set root_x [$root_box xCenter]
 set root_y [$root_box yMin]
 set gate_offset -4.0
-# A settings list of gate and place sets each gate apart.
 foreach name {ingest bp backend} {
   set gate [$block findInst clkrst.${name}_gate.gate_cell]
   if {$gate eq "NULL"} { error "cts: no $name clock gate" }
-  set gate_place [expr {[llength $root_gates] > 1 ? [dict get $root_gates $name] : $root_gates}]
-  if {$gate_place eq "branch"} {
+  if {$root_gates eq "branch"} {
     set sum_x 0.0
     set sum_y 0.0
     set sinks 0
@@ -75,10 +73,9 @@ puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
 
 # build the tree with LVT buffers
 # Skew is bounded, because the tree builder otherwise spends it on timing.
-if {![info exists tree_skew]} { set tree_skew 50 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew $tree_skew -max_sink_slew 75
+  -max_skew 50 -max_sink_slew 75
 
 # give each SRAM a buffer beside its clock pin
 # The buffer takes the net that feeds the nearest leaf buffer of the

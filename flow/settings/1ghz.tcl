@@ -18,11 +18,10 @@ set place_density 0.64
 set place_routability 1
 
 # clock tree
-set root_gates {ingest pin bp branch backend branch}
-set tree_skew 40
+set root_gates branch
 
 # threshold recovery
 # Leakage at SS that the idle budget leaves (specification, section 1 GHz
 # grade), and the setup margin that each swap must keep.
-set leakage_budget_uw 450
+set leakage_budget_uw 410
 set recover_margin 40
