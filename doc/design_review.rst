@@ -398,5 +398,5 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
    * - K11
      - The growth at synthesis was given on the synthesis tool's area with the macros in (0.3%), while the standard cells grow by 0.9%.
      - Minor
-     - The section gives the standard cells' growth.
-     - Section 1 GHz grade, Clock tree and placement density
+     - The section gives the standard cells' growth at the floorplan stage.
+     - The floorplan log of the grade's first layout (7,422.6 um2 of cells, 70.41%)

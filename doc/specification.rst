@@ -1668,7 +1668,7 @@ Clock tree and placement density
 
 The tree is release 2.0's: the same LVT buffers, M5 wire estimate, skew bound of 50 ps and sink slew of 75 ps, with each root gate at the centre of its branch. The period does not change the tree's length, so insertion is expected near r13's 314.4 ps on ``core_clk`` and 297.4 ps on ``axi_clk``, within 350 and 420 ps. r13's skew was 33.9 ps, under the builder's bound, so a tighter bound would buy no setup and would add delay buffers at early sinks, those of the free branch among them. The limit stays 80 ps.
 
-The placement density stays 0.64. r13 grew from its placement to 76.1% at the end with no global-route overflow. The grade's standard cells are 0.9% larger at synthesis (7,173 against 7,109 um2 in the synthesis tool's area less the macros), and sizing for 1,000 ps is expected to add a few percent of cell area, which the rows beside the south band and the lower channels can take.
+The placement density stays 0.64. r13 grew from its placement to 76.1% at the end with no global-route overflow. The grade's standard cells are 0.9% larger at the floorplan stage (7,422.6 against 7,358.7 um2, 70.41% utilisation against 70.18%), and sizing for 1,000 ps is expected to add a few percent of cell area, which the rows beside the south band and the lower channels can take.
 
 Other targets
 -------------

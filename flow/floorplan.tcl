@@ -165,7 +165,7 @@ if {[info exists pin_map]} {
     foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-    $bpin setPlacementStatus FIXED
+    $bpin setPlacementStatus FIRM
     incr copied
   }
   close $map_file

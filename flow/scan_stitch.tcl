@@ -188,6 +188,9 @@ global_connect
 # reset input met logic directly, and timing repair removes buffers
 # that it finds of no use, the scan input buffers among them, while
 # sign-off wants a buffer at each port that switches.
+# The settings may name a faster buffer, since a kept buffer is never
+# sized again.
+if {![info exists port_buffer]} { set port_buffer BUFx2_ASAP7_75t_R }
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -199,7 +202,7 @@ foreach bterm [$block getBTerms] {
     [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
   if {[$bterm getIoType] eq "INPUT" && !$buffered} {
     set port_name [regsub -all {[^A-Za-z0-9_]} $name _]
-    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port_name}_port \
+    insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${port_name}_port \
       -net_name ${port_name}_buffered
     puts "scan_stitch: buffer added at input $name"
   }

@@ -17,6 +17,11 @@ set mesh_pitch 10.8
 set place_density 0.64
 set place_routability 1
 
+# scan stitching
+# The input buffers that stitching adds are kept from repair, and the
+# syndrome inputs' budget of 357 ps takes the faster buffer.
+set port_buffer BUFx2_ASAP7_75t_SL
+
 # clock tree
 set root_gates branch
 
