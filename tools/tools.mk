@@ -87,7 +87,7 @@ $(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb $(call signature,scan-sti
 
 # clock tree and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl flow/case_trees.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
 
 # global and detailed routing
