@@ -152,6 +152,10 @@ report_worst_slack -min
 # The hold margin is small because repair sees both corners at once and
 # pads ends that sign-off, one corner at a time, passes.
 repair_design
+if {[info exists hold_case_trees] && $hold_case_trees} {
+  source [file dirname [info script]]/case_trees.tcl
+  hold_case_trees $block
+}
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement

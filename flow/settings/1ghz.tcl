@@ -22,8 +22,11 @@ set place_routability 1
 # syndrome inputs' budget of 357 ps takes the faster buffer.
 set port_buffer BUFx2_ASAP7_75t_SL
 
-# clock tree
+# clock tree and repair
+# Setup repair after the tree leaves the trees of scan_en and test_mode
+# as placement sized them (flow/case_trees.tcl).
 set root_gates branch
+set hold_case_trees 1
 
 # threshold recovery
 # Leakage at SS that the idle budget leaves (specification, section 1 GHz
