@@ -349,22 +349,22 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Moving the ingest gate beside the clock pin shortens its own clock latency, against which its enable is checked, by about as much as the 118 um of the trunk (68 to 135 ps), while the enable's wire gains only 20 to 40 ps. The ``syn_valid`` path needed at least +38.4 ps.
      - Serious
      - The gate keeps its place at the centre of its branch. The section gives the path's parts (latency 85.4 ps, setup 41.1 ps, 165 ps in four cells) and the next steps if it stays short: a delay on the gate's clock pin within the enable's hold slack, then the input register and the ready logic on the free branch.
-     - PLANNED
+     - Run r16: the ingest gate at the centre of its branch, the enable's path met by +29.4 ps at SS (sign-off's worst setup path), with synthesis at 1,000 ps, LVT and SLVT input buffers. The fallbacks were not needed
    * - K2
      - Static IR drop had no plan: the macros draw 39.55 mW at 1 GHz against 35.6 mW, and the tile's current rises by about 11%.
      - Serious
      - The section gives r13's 1.30% and 1.06% and the expected 1.45% and 1.18%, with the grade's macro powers in the sign-off configuration.
-     - PLANNED
+     - Run r16: 1.43% on VDD and 1.17% on VSS (sign-off IR check, grade's macro powers)
    * - K3
      - The TT corner and the hold-buffer share had no plan, while the SRAMs' typical-only view makes neither SS nor FF bound TT.
      - Serious
      - The section states that sign-off times SS, TT and FF in both modes, and gives r13's hold-buffer share (0.91%).
-     - PLANNED
+     - Run r16: sign-off's slack check at SS, TT and FF in both modes (setup +115.7 ps and hold +11.7 ps at TT), hold buffers 0.45% of cell area (target measurement)
    * - K4
      - The full-load figure scaled every busy term by 1.111, which holds only for rounds 900 cycles apart. With a qubit cycle of 1 us the gated branches' power stays, full load is 5.65 mW, and r13 with every RVT cell at LVT would leak 0.556 mW, over the allowance.
      - Serious
      - The budget is derived for 1 us rounds (leakage at most 0.543 mW with 15% of the idle budget held back, 410 uW on recovery's basis), LVT is no longer called unbounded, and the bench's 900-cycle rounds are listed as a limit of the locked testbench.
-     - PLANNED
+     - Run r16: threshold recovery's leakage 178.5 uW against 410 uW, idle window 236.4 uW at SS, idle ratio 7.31% at SS
    * - K5
      - The reserve of "15% of the idle budget" did not match the 0.60 mW figure, which was 85% of 0.712 mW.
      - Minor
@@ -374,7 +374,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - A skew bound of 40 ps buys no setup, since r13's tree reached 33.9 ps under the bound of 50, and where it binds it adds delay buffers at early sinks, the free branch's among them.
      - Minor
      - The bound stays 50 ps.
-     - PLANNED
+     - Run r16: skew 26.7 ps with the bound of 50 ps
    * - K7
      - The fallback patches that add or move registers (precomputed sums, duplicated tags) had no equivalence plan.
      - Minor
@@ -384,7 +384,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - The case against fences called the long-wire classes macro-to-register spans, while the BP lanes (388 um), growth lanes (309 um), peeling (251 um) and the sequencer's reach into growth (251 um) are register to register.
      - Minor
      - The section now names them, says why fences would not shorten them, and the run records give where their launching registers were placed.
-     - PLANNED
+     - Run r16's region table (section 1 GHz grade, Regions); every class of run r14 met without a placement guide
    * - K9
      - The find hop's budget at 1,000 ps (699 ps) was not given, and the SRAM-bound figures were not marked as estimates.
      - Minor

@@ -4,7 +4,7 @@ Lagginhorn-UFD integration notes
 
 ``ufd_tile`` is one decoder tile of the quantum control chip, which places 16 tiles in a 4 by 4 array, one for each logical qubit. The tile is a flat hard block in ASAP7 with 19 SRAM macros and about 57,500 logic cells. It runs on ``core_clk`` at 900 MHz, and its register port runs at 450 MHz on a clock that the tile divides from ``core_clk`` and forwards on ``axi_clk_out``. The ports and registers are specified in the interface specification (Lagginhorn-UFD interface), and the design in the specification (Lagginhorn-UFD specification).
 
-Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run (r06, tag v1.0) repeated them from a clean checkout with the same figures, and its hand-off gives the insertion-delay table. Section Compact tile gives release 2.0's figures, from its release run r13. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
+Figures in this guide come from run r05 (commit b8cbbd8), from its sign-off run and its target measurement, unless a figure names run r03, whose hand-off views were the first to be read back (``make handoff`` at commit 8a91af0). The release run (r06, tag v1.0) repeated them from a clean checkout with the same figures, and its hand-off gives the insertion-delay table. Section Compact tile gives release 2.0's figures, from its release run r13, and section 1 GHz grade release 2.1's, from its release run r16. SRAM timing and power rest on the kit's typical-only abstract views, so every figure that involves the macros is an estimate and is marked so.
 
 Views
 =====
@@ -13,7 +13,7 @@ Release 1.1 is the functional ECO of the budget guard on release 1.0's routed da
 
 Release 1.2 is the functional ECO of the window deadline on release 1.1's routed database. It keeps the same ports, pins, outline, clock tree and placement of every unchanged cell, so the placement, clock and power rules below hold for it as well. It adds two registers to the register port (section Windows and registers), and its added registers and those of release 1.1 are scan flops on the chains (section Scan).
 
-``make handoff-1v2`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``) into ``build/handoff-1v2``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``. ``make handoff`` builds the same views of release 2.0 into ``build/handoff`` (section Compact tile), and ``HANDOFF_FLOW_DIR`` names another routed database.
+``make handoff-1v2`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``) into ``build/handoff-1v2``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``. ``make handoff`` builds the same views of release 2.1 into ``build/handoff`` (section 1 GHz grade), ``make handoff-2v0`` those of release 2.0 into ``build/handoff-2v0`` (section Compact tile), and ``make handoff-views`` with ``HANDOFF_FLOW_DIR`` those of another routed database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -47,7 +47,7 @@ The views' constraints and models leave out the driving cell that the block's ow
 Compact tile
 ============
 
-Release 2.0 is release 1.2's tile implemented again from its RTL in the outline of the chip's tile slot (specification, section Compact floorplan). Its function, ports, registers, port budgets, modes and clocks are those of release 1.2, so sections Clock, Resets, Power, Scan, Windows and registers and Limits hold for it, apart from the figures that this section gives in their place. ``make handoff`` builds release 2.0's views, with the file names of the table above, from ``build/compact/flow``, which ``make signoff`` or ``make compact-gds`` builds. Figures in this section come from run r13, the release run of release 2.0 (commit a254189), and from its hand-off.
+Release 2.0 is release 1.2's tile implemented again from its RTL in the outline of the chip's tile slot (specification, section Compact floorplan). Its function, ports, registers, port budgets, modes and clocks are those of release 1.2, so sections Clock, Resets, Power, Scan, Windows and registers and Limits hold for it, apart from the figures that this section gives in their place. ``make handoff-2v0`` builds release 2.0's views, with the file names of the table above, into ``build/handoff-2v0`` from ``build/compact/flow``, which ``make signoff-2v0`` or ``make compact-gds`` builds. Figures in this section come from run r13, the release run of release 2.0 (commit a254189), and from its hand-off.
 
 .. list-table:: Release 2.0 against release 1.2
    :header-rows: 1
@@ -206,6 +206,166 @@ The rows are measured as in section Clock. The gated branches and macro groups a
 With the stream paused, the standard cells take 6.90% of their busy power at SS (3.89% at TT). Their leakage in the idle window is 0.19 mW at SS (LVT 48.5, RVT 90.1 and SLVT 49.6 uW). This ratio was measured with the fix of commit 6e729c7, which leaves the bench's real-valued changes out of the activity dump. Release 1.2's database, measured again in run r13 with the same fix, kept its 7.48%. Release 1.0's figure in section Power was not measured again.
 
 The register-port arcs of release 2.0's models match its flat timing without derates within 2 ps on all 459 arcs (``ufd_tile_register_port.txt``). The two limits of the models in section Register port hold for release 2.0 as well: the shortest clock-to-output lies up to 150 ps at SS and 74 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat setup and hold arcs by up to 49 ps at SS (``s_axi_araddr[3]`` setup).
+
+1 GHz grade
+===========
+
+Release 2.1 is release 2.0 with ``core_clk`` at 1,000 ps (specification, section 1 GHz grade). Its function, ports, registers, outline, pins, supply straps and feed points are release 2.0's: the pins were copied from release 2.0's layout shape for shape, and ``make lef-compare`` finds its abstract equal to release 2.0's in outline, pin names, layers, positions and supply straps. You can therefore swap release 2.0's views for release 2.1's without new routing. Section Compact tile holds for it apart from the figures below. ``make handoff`` builds release 2.1's views into ``build/handoff`` from ``build/1ghz/flow``, with the grade's constraints, and ``make handoff-2v0`` builds release 2.0's into ``build/handoff-2v0``. Figures in this section come from run r16, the release run of release 2.1, and from its hand-off.
+
+.. list-table:: Clocks and port timing, release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1
+     - Release 2.0
+   * - ``core_clk``
+     - 1,000 ps (1 GHz)
+     - 1,111 ps (900 MHz)
+   * - Register-port clock on ``axi_clk_out``
+     - 2,000 ps (500 MHz)
+     - 2,222 ps (450 MHz)
+   * - ``syn_*`` budgets, from the mean register clock arrival
+     - 610 ps before and after ``core_clk``
+     - the same
+   * - ``corr_*`` budgets
+     - 445 ps
+     - the same
+   * - ``s_axi_*`` budgets, from ``axi_clk_out``
+     - 1,000 ps of 2,000 ps
+     - 1,000 ps of 2,222 ps
+   * - ``rst_n`` and ``s_axi_aresetn`` to their synchronisers
+     - at most 1,000 and 2,000 ps
+     - 1,111 and 2,222 ps
+   * - Shortest reset pulse, 8 core or 4 register-port cycles
+     - 8.0 ns
+     - 8.9 ns
+   * - Window time limit, 9,900 cycles
+     - 9.9 us
+     - 11.0 us
+   * - Scan shift clock
+     - 10 ns
+     - 10 ns
+
+The port budgets are those of the specification, since they stand for your wire and your registers' clock-to-output, which do not scale with the tile's clock. Your side must therefore meet the same delays at the higher rate. At 1 GHz with a qubit cycle of 1 us, a round arrives every 1,000 cycles, and a window of 11 rounds every 11,000 cycles, which the window time limit leaves room for.
+
+.. list-table:: Insertion delay in ps of release 2.1, ``core_clk`` pin to the sinks, with 5% OCV (hand-off of run r16)
+   :header-rows: 1
+   :widths: 28 10 16 16 16 16
+
+   * - Group
+     - Sinks
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - All ``core_clk`` sinks
+     - 11,912
+     - 292.0
+     - 265.3
+     - 171.5
+     - 154.4
+   * - All ``axi_clk`` sinks
+     - 339
+     - 282.8
+     - 271.5
+     - 167.6
+     - 162.0
+   * - Message banks
+     - 8
+     - 281.5
+     - 273.5
+     - 163.8
+     - 158.8
+   * - Edge banks
+     - 4
+     - 292.0
+     - 284.7
+     - 169.6
+     - 163.4
+   * - Vertex banks
+     - 4
+     - 291.9
+     - 277.8
+     - 169.3
+     - 160.1
+   * - Boundary lists
+     - 2
+     - 292.0
+     - 284.2
+     - 169.5
+     - 162.7
+   * - Peel bitmap
+     - 1
+     - 278.4
+     - 278.4
+     - 160.8
+     - 160.8
+   * - Ingest branch
+     - 2,130
+     - 283.5
+     - 265.3
+     - 169.4
+     - 154.4
+   * - BP branch
+     - 5,560
+     - 281.7
+     - 268.4
+     - 165.7
+     - 154.4
+   * - Back-end branch
+     - 4,157
+     - 292.0
+     - 270.6
+     - 171.5
+     - 158.3
+   * - Free branch
+     - 65
+     - 276.4
+     - 267.5
+     - 165.3
+     - 160.1
+   * - Divider branch (``axi_clk``)
+     - 66
+     - 282.8
+     - 271.5
+     - 167.6
+     - 162.0
+   * - Register storage branch (``axi_clk``)
+     - 273
+     - 275.9
+     - 274.2
+     - 163.8
+     - 162.1
+
+Balance your tree to these delays, not to release 2.0's, when you swap the views: the latest SS arrival is 13 ps earlier than release 2.0's 305.1 ps.
+
+.. list-table:: Power of release 2.1 in mW (run r16)
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Part
+     - Busy
+     - Idle
+     - Source
+   * - Standard cells, SS
+     - 6.34
+     - 0.46
+     - Target measurement on the workload run at 1.0 ns, extracted parasitics
+   * - Standard cells, TT
+     - 7.76
+     - 0.31
+     - Target measurement on the workload run at 1.0 ns, extracted parasitics
+   * - Whole tile, TT (estimate)
+     - 69.17
+     - not measured
+     - Sign-off power of the workload, with the macros at their views and the grade's powers (2.222 mW per 256x64 and 1.334 mW per 256x32)
+
+The testbench presents a round every 900 cycles, so at 1.0 ns its busy window is about 11% busier than a stream of one round a microsecond. With the stream paused, the standard cells take 7.31% of their busy power at SS (3.99% at TT). Their leakage in the idle window is 0.24 mW at SS (LVT 57.4, RVT 88.0 and SLVT 90.9 uW), more than release 2.0's 0.19 mW, because the grade keeps more LVT and SLVT cells.
+
+Power. The static IR drop of release 2.1, with the macros at their full activity at 1 GHz and the feed points of section Compact tile, is 1.43% (10.0 mV) on ``VDD`` and 1.17% on ``VSS`` of the 3% per rail. Your grid may therefore drop at most 1.57% on ``VDD`` and 1.83% on ``VSS`` from its supply to the feed points of each tile, less than the 1.70% and 1.94% that release 2.0 leaves (estimate, as in section Power).
+
+The register-port arcs of release 2.1's models match its flat timing without derates within 2 ps on all 459 arcs. The two limits of the models hold here as well: the shortest clock-to-output lies up to 192 ps at SS and 94 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat setup and hold arcs by up to 40 ps at SS (``s_axi_wdata[0]`` setup).
 
 Placement in the array
 ======================

@@ -1663,6 +1663,164 @@ Regions
 
 The grade is not fenced either. In run r12 the placer put the ingest and parts of BP outside the compact region table (in r13, 922 of BP's 3,500 um2 lie in the north band), and r13's worst path at 1,111 ps, 45.3 ps, is a sequencer sum over 21 um. Several long-wire classes above are register to register, though: the BP lanes (388 um from ``bp.tags``), the growth lanes (309 um), peeling (251 um) and the sequencer's reach into growth (251 um). Fences would not shorten those, because each of them starts at registers that feed both channels, and they would move the repair and clock buffers, which join no group, by up to the width of a channel in legalisation. The grade's region table is therefore written from its layout, by ``scripts/unit_regions.py`` from the final DEF, and states where each unit's cells lie. The run records give where the launching registers of the long classes were placed, and a duplicated BP tag register, if one is needed, gets a placement guide to its channel.
 
+The table below is that of release 2.1's release layout, written by the script (region bounds as in section Compact floorplan: bands north of 187.2 um and south of 17.568 um, channel halves split at 102.672 um). BP fills the north band and both upper channels, the ingest sits in the lower west channel beside vertex bank 0, which its snapshot writes, growth with union-find along the east channel and in the south band, and peeling in the lower east channel and the south band. Every class of run r14 met at 1,000 ps with this placement, so no placement guide was needed.
+
+.. list-table:: Standard-cell area by unit and region, run r16 (release 2.1) (um2)
+   :header-rows: 1
+
+   * - Unit
+     - North band
+     - West channel, rows 1 and 2
+     - East channel, rows 1 and 2
+     - West channel, rows 3 and 4
+     - East channel, rows 3 and 4
+     - South band
+     - All
+   * - bp
+     - 1,358
+     - 1,237
+     - 750
+     - 148
+     - 47
+     - 1
+     - 3,541
+   * - grow
+     -
+     -
+     - 715
+     - 8
+     - 310
+     - 419
+     - 1,452
+   * - ingest
+     -
+     - 3
+     -
+     - 884
+     - 38
+     - 98
+     - 1,023
+   * - peel
+     -
+     -
+     -
+     - 69
+     - 502
+     - 428
+     - 1,000
+   * - ctrl
+     -
+     - 126
+     - 1
+     - 153
+     - 1
+     - 255
+     - 536
+   * - repair buffers
+     - 35
+     - 81
+     - 67
+     - 62
+     - 70
+     - 51
+     - 366
+   * - top logic
+     -
+     - 8
+     - 52
+     - 23
+     - 47
+     - 89
+     - 219
+   * - axi_regs
+     -
+     - 200
+     -
+     - 5
+     -
+     -
+     - 205
+   * - g_edge_bank
+     -
+     -
+     - 75
+     - 24
+     - 45
+     -
+     - 144
+   * - g_vertex_bank
+     -
+     -
+     -
+     - 10
+     - 57
+     - 35
+     - 101
+   * - clock tree
+     - 17
+     - 15
+     - 17
+     - 19
+     - 12
+     - 13
+     - 92
+   * - hold buffers
+     - 1
+     - 5
+     - 4
+     - 16
+     - 12
+     - 4
+     - 40
+   * - g_message_bank
+     - 2
+     - 17
+     - 21
+     -
+     -
+     -
+     - 40
+   * - port buffers
+     - 4
+     - 5
+     - 1
+     -
+     - 1
+     - 8
+     - 19
+   * - g_list_bank
+     -
+     -
+     -
+     -
+     - 12
+     -
+     - 12
+   * - bitmap_bank
+     -
+     -
+     -
+     -
+     - 7
+     -
+     - 7
+   * - clkrst
+     -
+     - 2
+     -
+     - 2
+     -
+     -
+     - 5
+   * - All
+     - 1,416
+     - 1,698
+     - 1,703
+     - 1,423
+     - 1,161
+     - 1,401
+     - 8,802
+
 Clock tree and placement density
 --------------------------------
 

@@ -197,3 +197,43 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,793
      - ``r13-release-2v0.rst``
+   * - r14
+     - 278c159
+     - release 2.0's database timed at 1,000 ps, no layout (1,887 endpoints short)
+     - -65.7 (at 1,000 ps)
+     - -
+     - -
+     - -
+     - -
+     - 8,793
+     - ``r14-1ghz-plan.rst``
+   * - r15 try 1
+     - bba63d5 (work tree)
+     - 1 GHz grade, GDS and sign-off (electrical failed on the ``scan_en`` tree)
+     - +37.4 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 8,799
+     - ``r15-1ghz-first.rst``
+   * - r15 try 3
+     - 0434b47
+     - 1 GHz grade with the case trees held, GDS, slack and electrical checks
+     - +29.4 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,802
+     - ``r15-1ghz-first.rst``
+   * - r16
+     - 0434b47 (v2.1)
+     - release, clean checkout, SIGNOFF PASS for release 2.1 (1 GHz grade), recorded; then ``make releases``
+     - +29.4 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 8,802
+     - ``r16-release-2v1.rst``

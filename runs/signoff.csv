@@ -18,6 +18,41 @@ ufd_tile,setup_slack_ns,0.028415
 ufd_tile,synth_cells,59219
 ufd_tile,timed_endpoints,50949
 ufd_tile,wire_length_um,459326
+ufd_tile_1ghz,bench_busy_end_ns,49729
+ufd_tile_1ghz,bench_busy_start_ns,19997
+ufd_tile_1ghz,bench_deadline_most_cycles,5788
+ufd_tile_1ghz,bench_deadline_next_without_flips,1
+ufd_tile_1ghz,bench_deadline_windows,8
+ufd_tile_1ghz,bench_guard_cut,0
+ufd_tile_1ghz,bench_guard_cut_step0,0
+ufd_tile_1ghz,bench_guard_deadline,0
+ufd_tile_1ghz,bench_guard_reduced,1
+ufd_tile_1ghz,bench_guard_skipped,0
+ufd_tile_1ghz,bench_guard_windows,90
+ufd_tile_1ghz,bench_idle_end_ns,66345
+ufd_tile_1ghz,bench_idle_start_ns,64345
+ufd_tile_1ghz,bench_window_cycles,4357
+ufd_tile_1ghz,bench_worst_least_under_model,1338
+ufd_tile_1ghz,bench_worst_most_over_model,0
+ufd_tile_1ghz,bench_worst_window_cycles,7819
+ufd_tile_1ghz,bench_worst_windows,11
+ufd_tile_1ghz,bench_worst_windows_over_model,0
+ufd_tile_1ghz,cell_area_um2,8802.4
+ufd_tile_1ghz,core_area_um2,27997.5
+ufd_tile_1ghz,die_area_um2,27997.5
+ufd_tile_1ghz,die_aspect,1.5
+ufd_tile_1ghz,excepted_endpoints,8
+ufd_tile_1ghz,exceptions,8
+ufd_tile_1ghz,guard_all_zero_masks,0
+ufd_tile_1ghz,guard_cut_or_skipped,0
+ufd_tile_1ghz,hold_slack_ns,0.00511
+ufd_tile_1ghz,max_delays_ns,3
+ufd_tile_1ghz,period_ns,1
+ufd_tile_1ghz,power_mw,69.1721
+ufd_tile_1ghz,setup_slack_ns,0.029355
+ufd_tile_1ghz,synth_cells,60546
+ufd_tile_1ghz,timed_endpoints,51465
+ufd_tile_1ghz,wire_length_um,494359
 ufd_tile_compact,bench_busy_end_ns,55249
 ufd_tile_compact,bench_busy_start_ns,22217
 ufd_tile_compact,bench_deadline_most_cycles,5788
