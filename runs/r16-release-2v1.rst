@@ -20,6 +20,8 @@ Sign-off
 
 The run recorded its figures in ``runs/signoff.csv`` (35 rows for ``ufd_tile_1ghz``). The record check is not applicable in the run that records.
 
+The same database was then signed off with the release bars (``--release``, ``--out build/signoff-1ghz-release``), after the recorded figures were in place: ``SIGNOFF PASS ufd_tile_1ghz: 29 passed``, with ``record 37 of 37 items passed``. Its DRC deck ran on 59 of the die's 294 windows, as sign-off samples them.
+
 Own checks
 ==========
 
@@ -125,11 +127,13 @@ The same session
 
 The checksum file of that commit held run r11's three lines only. Release 2.0's rebuilt final DEF (md5 9155ab7f...) was then checked in the same clone against the file with run r13's line added (``build/compact/flow/final.def: OK``), and that line is now in ``runs/release-checksums.txt``.
 
+``make handoff-2v0`` then wrote release 2.0's views from the rebuilt database in that clone, and ``make lef-reference-check`` found their abstract equal to ``flow/settings/compact_abstract.lef``, the reference of ``make lef-compare`` (``compare_lef: PASS``).
+
 ``.ci/run`` on a third clean clone of the same commit, with an empty home, passed in 19.5 minutes while the release run was going: the grade's pin map check (339 pins), equivalence of its placed netlist, its early sign-off and its lock, design and bench checks, and the abstract comparison's test.
 
 Not checked
 ===========
 
-* The DRC-only draws with other seeds that widened release 2.0's DRC coverage were not repeated on release 2.1.
+* The DRC deck ran on 59 of the die's 294 windows in each sign-off. Three DRC-only runs on the release database with seeds 2, 3 and 4 (``--only drc``, ``-j 3``, 12 minutes each) passed, each ``PASS drc 3 of 3 items``, but the windows that they add were not counted, and release 2.0's 30 draws were not repeated. Part of the die was not checked by the deck.
 * The guard outcomes of ``scripts/guard_outcomes.py`` ran through the bench runner at 1.111 ns (``tb/pending``).
 * Both ``tool:`` rows of ``tb/pending`` stand on release 2.1's views: the model's single clock-to-output of ``s_axi_wready`` lies 192 ps over the flat minimum at SS and 94 ps at FF, and the derates move the flat arcs by up to 40 ps at SS (``s_axi_wdata[0]`` setup).

@@ -4,7 +4,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ![Routed 1 GHz grade of release 2.1, run r16: standard cells by unit, SRAM banks by group, root clock gates and pins](runs/img/r16-release-2v1.png)
 
-**Status: release 2.1 signed off (commit 0434b47, tag `v2.1`).** Release 2.1 is the 1 GHz grade of the compact tile: release 2.0 with `core_clk` at 1,000 ps and the register port at 2,000 ps, the same function, outline, pins, supply straps and feed points, and every other target of the specification. Its plan is a section of the specification (section 1 GHz grade), reviewed before the first layout (design review rows K1 to K11), and it needed no RTL change: the sources are release 1.2's patched RTL, synthesised at 1,000 ps, with constraints of the grade's own in `constraints/1ghz`. One `make signoff` run from a clean checkout with an empty build folder (run r16, record `runs/r16-release-2v1.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz`, recorded in `runs/signoff.csv`, and every own check passed, the comparison of its abstract with release 2.0's among them. In the same session `make releases` rebuilt releases 1.0 to 2.0 with the checksums of runs r11 and r13. `make signoff` leaves out the sign-offs of releases 1.0 to 2.0 (`make signoff-2v0` and the others, runs r06, r09, r11 and r13). `tb/pending` holds two limits of the testbench at 1 GHz and two of the hand-off timing models. The rest of this README gives release 2.1's figures and names the earlier releases where it describes them.
+**Status: release 2.1 signed off (commit 0434b47, tag `v2.1`).** Release 2.1 is the 1 GHz grade of the compact tile: release 2.0 with `core_clk` at 1,000 ps and the register port at 2,000 ps, the same function, outline, pins, supply straps and feed points, and every other target of the specification. Its plan is a section of the specification (section 1 GHz grade), reviewed before the first layout (design review rows K1 to K11), and it needed no RTL change: the sources are release 1.2's patched RTL, synthesised at 1,000 ps, with constraints of the grade's own in `constraints/1ghz`. One `make signoff` run from a clean checkout with an empty build folder (run r16, record `runs/r16-release-2v1.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz`, recorded in `runs/signoff.csv`, and every own check passed, the comparison of its abstract with release 2.0's among them. A sign-off of the same database with the release bars (`--release`) passed too, its record check included (37 of 37). In the same session `make releases` rebuilt releases 1.0 to 2.0 with the checksums of runs r11 and r13. `make signoff` leaves out the sign-offs of releases 1.0 to 2.0 (`make signoff-2v0` and the others, runs r06, r09, r11 and r13). `tb/pending` holds two limits of the testbench at 1 GHz and two of the hand-off timing models. The rest of this README gives release 2.1's figures and names the earlier releases where it describes them.
 
 Release 2.0 (commit a254189) is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot: 136.620 by 204.930 um, 27,997.5 um2 (specification, section Compact floorplan). Release 1.2 (commit bb88f63) is the second functional ECO, `eco/deadline`, on release 1.1's routed database: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database. The pictures of releases 2.0 and 1.2 are `runs/img/r13-release-2v0.png` and `runs/img/r11-release-1v2.png`.
 
@@ -65,7 +65,7 @@ Open, release 2.1:
 - The testbench presents a round every 900 cycles, so at 1.0 ns its stream is 11% faster than a 1 us qubit cycle, and the idle ratio of 7.31% is taken against that busier stream. The leakage budget was derived for 1 us rounds instead (`tb/pending`, bench_round_spacing).
 - The bench runner runs at 1.111 ns, so `make bench` and the guard outcomes at three rates ran at that period. The grade's four-state bench runs and sign-off's bench ran at 1.0 ns, and their logs match release 2.0's at 1.111 ns line for line once times in ns are taken out, a comparison made once by hand in run r14 (`tb/pending`, bench_runner_period).
 - Only one floorplan and one set of placement settings were laid out. They met every target, so no other was tried, and no attempt was needed beyond the first plan.
-- Sign-off's DRC deck samples windows of the die. The extra DRC-only draws of release 2.0 were not repeated on release 2.1.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows in both sign-offs of release 2.1. Three DRC-only draws with other seeds (`--only drc --seed 2`, 3 and 4) passed too, but how many windows they add was not counted, and release 2.0's 30 draws were not repeated. Part of the die was therefore not checked by the deck.
 - The open items of release 2.0 below hold for release 2.1 too, apart from the pin positions, which are now release 2.0's.
 
 Closed, release 2.0: the compact floorplan, planned in the specification, reviewed and laid out; its flow settings as a file of their own, so that the released builds do not move (`make releases` matched run r11's checksums in the release session); one `make signoff` from a clean checkout with sign-off and every own check passing; the hand-off views of the compact tile, each read back, and the integration notes' section on it; CI through the compact tile's placement, equivalence and early sign-off; the activity dump's fault that made run r12's idle ratio invalid (commit 6e729c7), with release 1.2 measured again at its recorded 7.48%.
@@ -101,7 +101,7 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks for the 1 GHz grade of release 2.1 (`make 1ghz-ci`, with the pin map check and the lock, design and bench checks of `signoff/ufd_tile_1ghz.toml`) and for the compact tile of release 2.0 (`make compact-ci`). CI places release 1.0, release 2.1 and release 2.0; it took 19.5 minutes on a clean clone beside a release run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks for the 1 GHz grade of release 2.1 (`make 1ghz-ci`, with the pin map check and the lock, design and bench checks of `signoff/ufd_tile_1ghz.toml`) and for the compact tile of release 2.0 (`make compact-ci`). CI places release 1.0, release 2.1 and release 2.0; it took 19.5 minutes on a clean clone of commit 0434b47 beside the release run, and 16.9 minutes on one of commit 1ea7809 beside a sign-off. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
