@@ -1,6 +1,6 @@
-===============================================================
+==================================================================
 Run r14: release 2.0 timed at 1,000 ps, for the 1 GHz grade's plan
-===============================================================
+==================================================================
 
 Run r14 timed release 2.0's routed database at the 1 GHz grade's clock, to find the paths that fall short and to plan the grade (specification, section 1 GHz grade). It made no layout. The database is run r13's final DEF (md5 9155ab7f...) with the SS parasitics that r13's sign-off extracted, read by ``scripts/path_groups.tcl`` in OpenROAD at 4 threads, and the endpoints were summed by ``scripts/path_groups.py``. It ran in the working checkout at commit 278c159.
 

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run r15: first layouts of the 1 GHz grade (release 2.1)
-=====================================================
+=======================================================
 
 Run r15 is the first layout of release 2.1, release 2.0 at a core clock of 1,000 ps, with the plan of the specification (section 1 GHz grade) after its review (design review rows K1 to K11). It ran ``make 1ghz-gds`` three times in the working checkout, each followed by a sign-off of the result, between commits 5684e67 and 0434b47. Each flow took 8 to 10 minutes from the floorplan to GDS at 4 threads (8 in detailed routing). None was a release run: the build folder was kept and nothing was recorded in ``runs/signoff.csv``. The grade has no RTL change, so the sources are release 1.2's patched copy, synthesised at 1,000 ps (run r14).
 
