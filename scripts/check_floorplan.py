@@ -137,21 +137,6 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
-def read_pin_map(path):
-    pins = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 6:
-                raise CheckError(f"{path} line {number} does not read as name, layer and four coordinates")
-            pins[fields[0]] = (fields[1], *map(int, fields[2:]))
-    if not pins:
-        raise CheckError(f"{path} holds no pins")
-    return pins
-
-
 def read_flow_settings(flow_dir, settings_path):
     settings = {}
     floorplan = os.path.join(flow_dir, "floorplan.tcl")
@@ -359,7 +344,10 @@ def check(args):
 
     # pins of the pin map, shape for shape
     if settings["pin_map"]:
-        expected = read_pin_map(settings["pin_map"])
+        try:
+            expected = pin_map.read_map(settings["pin_map"])
+        except ValueError as error:
+            raise CheckError(str(error))
         _, found = pin_map.read_pins(args.placed)
         found = {pin[0]: pin[1:] for pin in found}
         for name in sorted(set(expected) | set(found)):

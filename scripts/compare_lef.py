@@ -141,6 +141,12 @@ def read_geometry(reader, what):
             reader.fail(f"unknown statement {word} in {what}", line)
 
 
+def read_end(reader, kind, name, line):
+    closing, at = reader.next(f"{kind} {name}")
+    if closing != name:
+        reader.fail(f"END {closing} closes {kind} {name} (opened at line {line})", at)
+
+
 def read_pin(reader, name, line):
     pin = {"direction": None, "use": None, "ports": [], "line": line}
     what = f"PIN {name}"
@@ -148,9 +154,7 @@ def read_pin(reader, name, line):
         word, at = reader.next(what)
         key = word.upper()
         if key == "END":
-            closing, at = reader.next(what)
-            if closing != name:
-                reader.fail(f"END {closing} closes PIN {name} (opened at line {line})", at)
+            read_end(reader, "PIN", name, line)
             break
         if key == "PORT":
             shapes = read_geometry(reader, f"PORT of PIN {name}")
@@ -182,9 +186,7 @@ def read_macro(reader, name, line):
         word, at = reader.next(what)
         key = word.upper()
         if key == "END":
-            closing, at = reader.next(what)
-            if closing != name:
-                reader.fail(f"END {closing} closes MACRO {name} (opened at line {line})", at)
+            read_end(reader, "MACRO", name, line)
             break
         if key == "PIN":
             pin_name, _ = reader.next(what)

@@ -24,9 +24,6 @@ KIT_CELLS = "tb/kit_cells.sv"
 WORKLOAD = ["+test=workload", "+verilator+seed+1"]
 SCOPE = "activity_top/bench/dut"
 
-# core clock period of the bench runs, set from --period-ns
-PERIOD = ["+period_ns=1.111"]
-
 # limits as (kind, value): max is "at most", below is "under", near is "within 1 of"
 LIMITS = {
     "utilisation_floorplan_pct": ("near", 53.0),
@@ -216,10 +213,11 @@ def bench_figures(log_path):
     return figures, verdict.group(1) if verdict else "no verdict"
 
 
-def simulate(binary, sim_dir):
+def simulate(binary, sim_dir, period_ns):
+    workload = [*WORKLOAD, f"+period_ns={period_ns:g}"]
     # full run for the windows and the bench's own verdict
     full_log = os.path.join(sim_dir, "workload.log")
-    status = run_logged([binary, *WORKLOAD, PERIOD[0]], full_log)
+    status = run_logged([binary, *workload], full_log)
     figures, verdict = bench_figures(full_log)
     progress(f"bench on the netlist: {verdict}")
     if status != 0 or verdict != "PASS":
@@ -239,7 +237,7 @@ def simulate(binary, sim_dir):
         if os.path.exists(vcd):
             os.remove(vcd)
         log = os.path.join(sim_dir, f"{window}.log")
-        run_logged([binary, *WORKLOAD, PERIOD[0], f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
+        run_logged([binary, *workload, f"+dump_start_ns={start:.0f}", f"+dump_end_ns={end:.0f}",
                     f"+dump_file={vcd}"], log)
         with open(log, errors="replace") as handle:
             text = handle.read()
@@ -385,7 +383,6 @@ def main():
         raise MeasureError(f"--only takes layout, clock and power, not {args.only}")
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
-    PERIOD[0] = f"+period_ns={args.period_ns:g}"
     os.environ["MEASURE_SDC"] = args.sdc
     progress(f"bench period {args.period_ns:g} ns, constraints {args.sdc}")
 
@@ -512,7 +509,7 @@ def main():
         sim_dir = os.path.join(args.out, "sim")
         os.makedirs(sim_dir, exist_ok=True)
         binary = build_simulation(netlist, sim_dir)
-        vcds, windows, _ = simulate(binary, sim_dir)
+        vcds, windows, _ = simulate(binary, sim_dir, args.period_ns)
 
         def session(corner):
             log = os.path.join(args.out, f"power_{corner.lower()}.log")

@@ -35,6 +35,22 @@ def read_pins(path):
     return int(units.group(1)), pins
 
 
+def read_map(path):
+    """Pins of a pin map by name, as (layer, x1, y1, x2, y2)."""
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"{path} line {number} does not read as name, layer and four coordinates")
+            pins[fields[0]] = (fields[1], *map(int, fields[2:]))
+    if not pins:
+        raise ValueError(f"{path} holds no pins")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the signal pin map of a DEF")
     parser.add_argument("def_file")
