@@ -1,9 +1,10 @@
 # Synthesis of ufd_tile
-# Run as: gatesyn tools/synth.tcl RTL_DIR NETLIST [SDC [EFFORT]]
+# Run as: gatesyn tools/synth.tcl RTL_DIR NETLIST [SDC [EFFORT [GATING]]]
 # The functional constraints default to release 1.x's and 2.0's, and the
-# effort to gatesyn's medium.
+# effort to gatesyn's medium. GATING, as least:most register bits behind
+# one gate, turns on inferred clock gates (release 2.2).
 
-lassign $argv rtl_dir netlist sdc_file effort
+lassign $argv rtl_dir netlist sdc_file effort gating
 if {$sdc_file eq ""} { set sdc_file [file dirname [info script]]/../constraints/func.sdc }
 if {$effort eq ""} { set effort medium }
 set out_dir [file dirname $netlist]
@@ -25,9 +26,15 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 
 # Bar the flops that have no scan twin, so that every register can be
-# swapped to SDFH after the floorplan. Scan flops come only from that swap
-# and clock gates only from the RTL.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+# swapped to SDFH after the floorplan. Scan flops come only from that swap,
+# and clock gates come from the RTL and, with GATING, from inference.
+set gate_cell ICGx2_ASAP7_75t_L
+if {$gating eq ""} {
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+} else {
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
+}
 
 # keep every register as written
 # The sign-off RTL check pairs registers by name, so none may be merged,
@@ -46,6 +53,14 @@ foreach file [lsort [glob $rtl_dir/*.sv]] {
 }
 read_rtl -top ufd_tile {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# infer clock gates on shared enables
+# The gate's test enable is tied low here, and the scan stage of the
+# layout ties it to scan_en or test_mode.
+if {$gating ne ""} {
+  lassign [split $gating :] least most
+  set_clock_gating -cells $gate_cell -min_bits $least -max_bits $most
+}
 
 synthesize -effort $effort -stages $out_dir/stages
 

@@ -33,6 +33,10 @@ FLOW_SETTINGS := flow/settings/$(FLOORPLAN).tcl
 # synthesis effort, gatesyn's medium unless a build names another
 SYNTH_EFFORT ?= medium
 
+# inferred clock gates, as least:most register bits behind one gate, or
+# none (release 2.2 infers them)
+SYNTH_GATING ?=
+
 # whether the routed design passes an ECO stage before finishing (release
 # 2.1 has none, and finishes from the recovered database)
 FLOW_ECO       ?= yes
@@ -44,7 +48,8 @@ LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC)
 
 # tool versions and platform, signed with each stage's inputs
 SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)' \
-  $(if $(filter-out medium,$(SYNTH_EFFORT)),'effort=$(SYNTH_EFFORT)')
+  $(if $(filter-out medium,$(SYNTH_EFFORT)),'effort=$(SYNTH_EFFORT)') \
+  $(if $(SYNTH_GATING),'gating=$(SYNTH_GATING)')
 LAYOUT_SETTINGS := 'FLOW_HOME=$(FLOW_HOME)' 'laypnr=$(shell $(LAYPNR) --version 2>/dev/null || echo not found)'
 GDS_SETTINGS    := 'FLOW_HOME=$(FLOW_HOME)' 'python=$(or $(PYTHON_EXE),python3)'
 
@@ -60,7 +65,7 @@ endef
 synth: $(SYNTH_NET)
 $(SYNTH_NET): $(call signature,synth,tools/synth.tcl $(RTL_SOURCES) $(FUNC_SDC),$(SYNTH_SETTINGS))
 	mkdir -p $(SYNTH_DIR)
-	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET) $(FUNC_SDC) $(SYNTH_EFFORT),$(SYNTH_DIR)/synth.log)
+	$(call logged,$(GATESYN) tools/synth.tcl $(RTL_DIR) $(SYNTH_NET) $(FUNC_SDC) $(SYNTH_EFFORT) $(SYNTH_GATING),$(SYNTH_DIR)/synth.log)
 
 # floorplan, power grid and pins
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -161,14 +166,16 @@ equiv-synth: $(SYNTH_NET)
 	$(call run_equiv,$(SYNTH_NET),$(EQUIV_DIR)/synth,,cat)
 
 # The placed netlist has scan flops, which keep their function with scan_en
-# low. The checker refuses an open pin, so the copy ties low the scan inputs
-# that are not stitched yet.
+# low. A build whose inferred clock gates open in test holds test_mode low
+# too (EQUIV_CONSTANTS). The checker refuses an open pin, so the copy ties
+# low the scan inputs that are not stitched yet.
 TIE_OPEN_SCAN = /^ *SDFH/ { block = ""; open = 1 } \
   open { block = block $$0 "\n"; if ($$0 ~ /;$$/) { \
     if (block !~ /\.SI\(/) sub(/\.SE\(/, ".SI(1\047b0), .SE(", block); printf "%s", block; open = 0 }; next } \
   { print }
+EQUIV_CONSTANTS ?= {scan_en: 0}
 equiv-place: $(FLOW_DIR)/3_place.odb
-	$(call run_equiv,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place,echo "constants: {scan_en: 0}";,awk '$(TIE_OPEN_SCAN)')
+	$(call run_equiv,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place,echo "constants: $(EQUIV_CONSTANTS)";,awk '$(TIE_OPEN_SCAN)')
 
 # four-state simulation of a bench, named by the caller
 # Give SIM_FILES (a file list) and SIM_TOP, SIM_SEED for another draw,
