@@ -59,7 +59,7 @@ define logged
 endef
 
 .PHONY: synth floorplan scan place scan-stitch cts route recover finish gds eco floorplan-check \
-  equiv-synth equiv-place sim bench-4state
+  equiv-synth equiv-place equiv-final sim bench-4state
 
 # synthesis
 synth: $(SYNTH_NET)
@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/c
 
 # global and detailed routing
 route: $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route.tcl flow/case_trees.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
 # threshold recovery on the routed design
@@ -133,12 +133,12 @@ floorplan-check: $(FLOW_DIR)/3_place.odb
 # folder, so it runs in the real folder with its inputs one level down.
 # Both resets are held for 16 core cycles, which covers eight cycles of the
 # register-port clock and both synchronisers. Arguments: the netlist, the
-# working folder, further lines of the job and the command that copies the
-# netlist.
+# working folder, further lines of the job, the command that copies the
+# netlist and further options of the reference.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 define run_equiv
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(GATESYN) ref --top ufd_tile $(addprefix --lib ,$(SLOW_LIBS)) -o $(2)/in/ref.v \
+	$(GATESYN) ref --top ufd_tile $(addprefix --lib ,$(SLOW_LIBS)) $(5) -o $(2)/in/ref.v \
 	  --findings $(2)/in/ref.findings $(RTL_DIR)/ufd_pkg.sv \
 	  $(filter-out $(RTL_DIR)/ufd_pkg.sv,$(RTL_SOURCES)) > $(2)/ref.log 2>&1
 	$(4) $(1) > $(2)/in/net.v
@@ -176,6 +176,16 @@ TIE_OPEN_SCAN = /^ *SDFH/ { block = ""; open = 1 } \
 EQUIV_CONSTANTS ?= {scan_en: 0}
 equiv-place: $(FLOW_DIR)/3_place.odb
 	$(call run_equiv,$(FLOW_DIR)/3_place.v,$(EQUIV_DIR)/place,echo "constants: $(EQUIV_CONSTANTS)";,awk '$(TIE_OPEN_SCAN)')
+
+# The final netlist drives scan_out from the chains, which the RTL ties
+# low, so both sides leave the scan outputs out.
+DROP_SCAN_OUT = /^module ufd_tile/ { header = 1 } \
+  header && /^ *scan_out,$$/ { next } \
+  header && /\);/ { header = 0 } \
+  /^ *output \[[0-9]+:0\] scan_out;/ { sub(/output/, "wire") } \
+  { print }
+equiv-final: $(FLOW_DIR)/final.def
+	$(call run_equiv,$(FLOW_DIR)/final.v,$(EQUIV_DIR)/final,echo "constants: $(EQUIV_CONSTANTS)";,awk '$(DROP_SCAN_OUT)',--remove-port scan_out)
 
 # four-state simulation of a bench, named by the caller
 # Give SIM_FILES (a file list) and SIM_TOP, SIM_SEED for another draw,
