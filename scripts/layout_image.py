@@ -47,6 +47,7 @@ UNIT_PREFIXES = [
     (r"clkrst\.", "clock_reset"),
     (r"g_(message|edge|vertex|list)_bank\[\d+\]\.bank\.", "top"),
     (r"bitmap_bank\.", "top"),
+    (r"gate_test_enable_or$", "top"),
     (r"_\d+_(_\d+)?$", "top"),
     (r"clkbuf_", "clock_tree"),
     (r"clkload\d+$", "clock_tree"),
@@ -348,7 +349,7 @@ def main():
     unplaced = 0
     macros = []
     gates = {}
-    other_gates = 0
+    inner_gates = []
     for name, master, location in design["components"]:
         if location is None:
             unplaced += 1
@@ -361,7 +362,7 @@ def main():
             if name in ROOT_GATES:
                 gates[name] = box
             else:
-                other_gates += 1
+                inner_gates.append(box)
         match = PREFIX_MATCH.match(name)
         key = PREFIX_CLASS[match.lastgroup] if match else "unmatched"
         if not match:
@@ -492,8 +493,15 @@ def main():
             leader_x = bounds.left if anchor == "left" else bounds.right
             picture.insert(label_front, db.Path([centre, db.Point(leader_x, y)], round(0.3 * um)))
         progress(f"root {ROOT_GATES[name]} at ({centre.x / um:.1f}, {centre.y / um:.1f}) um")
-    if other_gates:
-        progress(f"{other_gates} other {GATE_MASTER} cells, not marked")
+
+    # inferred clock gates below the root gates, as small squares
+    inner_layer = picture.layer("#000000")
+    mark = round(0.9 * um)
+    for box in inner_gates:
+        centre = box.center()
+        picture.insert(inner_layer, db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
+    if inner_gates:
+        progress(f"{len(inner_gates)} clock gates below the root gates marked")
 
     # legend right of the die
     legend_x = die.right + round(12 * um)
@@ -532,6 +540,11 @@ def main():
     legend_entry(gate_layer, db.Polygon([db.Point(box.left, box.center().y), db.Point(box.center().x, box.top),
                                          db.Point(box.right, box.center().y), db.Point(box.center().x, box.bottom)]),
                  "root clock gate")
+    if inner_gates:
+        box = swatch_box()
+        centre = box.center()
+        legend_entry(inner_layer, db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark),
+                     f"clock gate below a root gate  {len(inner_gates):,}")
     box = swatch_box()
     legend_entry(clock_layer, db.Polygon([db.Point(box.center().x, box.bottom), box.p1 + db.Vector(0, box.height()), box.p2]),
                  "clock pin")

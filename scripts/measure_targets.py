@@ -36,6 +36,13 @@ LIMITS = {
 }
 NEAR_TOLERANCE = 1.0
 
+# limits that are judged only where a limits file gives them
+OPTIONAL_LIMITS = {
+    "power_busy_ss_mw": "max",
+    "power_idle_ss_mw": "max",
+}
+MACRO_COUNTS = {"message_banks": 8, "edge_banks": 4, "vertex_banks": 4, "boundary_lists": 2, "peel_bitmap": 1}
+
 # Pins without simulated activity get the timer's propagated estimate, which
 # misses the real correlation of the data, so a power figure needs nearly all
 # of them from the dump.
@@ -298,7 +305,13 @@ def power_figures(text, corner):
         if cells <= 0 or abs(summed - cells) > 0.005 * cells:
             raise MeasureError(f"{corner} {window}: the cell groups add up to {summed:.6g} W, "
                                f"the report to {cells:.6g} W")
+        macros = {}
+        for group, count, total in re.findall(rf"^MACRO {window} (\S+) (\d+) (\S+)$", text, re.M):
+            macros[group] = (int(count), float(total))
+        if {group: entry[0] for group, entry in macros.items()} != MACRO_COUNTS:
+            raise MeasureError(f"{corner} {window}: SRAM macro groups {macros} are not the tile's 19 macros")
         figures[window] = {"cells": cells, "rows": rows, "groups": groups, "annotated": int(annotated.group(1)),
+                           "macros": macros,
                            "annotated_pct": share}
     return figures
 
@@ -333,6 +346,82 @@ def write_breakdown(path, figures, windows, stage):
         handle.write("\n".join(lines) + "\n")
 
 
+SPLIT_KINDS = [("registers", "registers"), ("clock tree", "clock tree and gates"), ("logic", "combinational")]
+
+
+def power_split(figures):
+    # Split each root branch and each unit into the internal plus switching
+    # power of its registers, its clock tree with the gates, and its other
+    # cells, with the leakage of all of them beside. The branches must add
+    # up to the cell total of the window.
+    split = {}
+    for corner in ("SS", "TT"):
+        for window in ("busy", "idle"):
+            groups = figures[corner][window]["groups"]
+            for table in ("branch", "unit"):
+                rows = {}
+                for (kind, group), (count, internal, switching, leakage) in groups.items():
+                    if kind != f"split_{table}":
+                        continue
+                    name, _, cell_kind = group.rpartition("|")
+                    if not name or cell_kind not in dict(SPLIT_KINDS):
+                        raise MeasureError(f"unreadable split group {group}")
+                    row = rows.setdefault(name, {"cells": 0, "leakage": 0.0, **{key: 0.0 for key, _ in SPLIT_KINDS}})
+                    row["cells"] += count
+                    row[cell_kind] += internal + switching
+                    row["leakage"] += leakage
+                if not rows:
+                    raise MeasureError(f"no {corner} {window} power split by {table}")
+                summed = sum(row["leakage"] + sum(row[key] for key, _ in SPLIT_KINDS) for row in rows.values())
+                cells = figures[corner][window]["cells"]
+                if abs(summed - cells) > 0.005 * cells:
+                    raise MeasureError(f"{corner} {window}: the split by {table} adds up to {summed:.6g} W, "
+                                       f"the report to {cells:.6g} W")
+                split[(corner, window, table)] = rows
+    return split
+
+
+def split_lines(split):
+    lines = []
+    for (corner, window, table), rows in split.items():
+        for name, row in sorted(rows.items()):
+            values = [1e6 * row[key] for key, _ in SPLIT_KINDS] + [1e6 * row["leakage"]]
+            lines.append(f"SPLIT {corner} {window} {table} {row['cells']} "
+                         + " ".join(f"{value:.3f}" for value in values) + f" {sum(values):.3f} {name}")
+    return lines
+
+
+def write_split(path, split, windows, stage):
+    lines = [f"Standard-cell power by root branch and by unit on {stage}, workload run, in uW",
+             f"idle window {windows['idle'][0]:.0f} to {windows['idle'][1]:.0f} ns, "
+             f"busy window {windows['busy'][0]:.0f} to {windows['busy'][1]:.0f} ns",
+             "The first three power columns are internal plus switching power, and the leakage of all",
+             "the group's cells stands in its own column. Clock gates below a root gate count in the",
+             "clock tree of that root gate's branch. Cells outside the clock tree are data logic."]
+    header = (f"{'group':28} {'cells':>6} " + " ".join(f"{label:>20}" for _, label in SPLIT_KINDS)
+              + f" {'leakage':>10} {'total':>10}")
+    for table, title in (("branch", "root branch"), ("unit", "unit (instance-name prefix)")):
+        for corner in ("SS", "TT"):
+            for window in ("busy", "idle"):
+                rows = split[(corner, window, table)]
+                lines += ["", f"{corner} {window} window by {title}", header]
+                totals = {"cells": 0, "leakage": 0.0, **{key: 0.0 for key, _ in SPLIT_KINDS}}
+                for name, row in sorted(rows.items(), key=lambda item: -(item[1]["leakage"] + sum(
+                        item[1][key] for key, _ in SPLIT_KINDS))):
+                    values = [row[key] for key, _ in SPLIT_KINDS] + [row["leakage"]]
+                    lines.append(f"{name:28} {row['cells']:>6} " + " ".join(f"{1e6 * v:>20.2f}" for v in values[:3])
+                                 + f" {1e6 * values[3]:>10.2f} {1e6 * sum(values):>10.2f}")
+                    for key in totals:
+                        totals[key] += row[key]
+                values = [totals[key] for key, _ in SPLIT_KINDS] + [totals["leakage"]]
+                lines.append(f"{'all cells':28} {totals['cells']:>6} " + " ".join(f"{1e6 * v:>20.2f}" for v in values[:3])
+                             + f" {1e6 * values[3]:>10.2f} {1e6 * sum(values):>10.2f}")
+    lines += ["", "Machine-readable lines: corner, window, table, cells, registers, clock tree and gates,",
+              "combinational, leakage and total in uW, then the group", *split_lines(split)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # limits and the verdict
 
 def load_limits(path):
@@ -341,9 +430,12 @@ def load_limits(path):
         with open(path, "rb") as handle:
             overrides = tomllib.load(handle)
         for name, value in overrides.items():
-            if name not in limits:
+            if name in OPTIONAL_LIMITS:
+                limits[name] = (OPTIONAL_LIMITS[name], float(value))
+            elif name in limits:
+                limits[name] = (limits[name][0], float(value))
+            else:
                 raise MeasureError(f"unknown limit {name} in {path}")
-            limits[name] = (limits[name][0], float(value))
     return limits
 
 
@@ -498,6 +590,8 @@ def main():
                       f"{layout_results.get(key + '_sinks', '?')} sinks")
 
     # idle over full-load power, standard cells only, at SS with TT beside
+    split_output = []
+
     def idle_ratio():
         if not os.path.isfile(layout):
             raise MeasureError("no layout DEF")
@@ -532,6 +626,11 @@ def main():
                              f"standard cells, {start_ns:.0f} to {end_ns:.0f} ns, "
                              f"{figures[corner][window]['annotated']} pins annotated "
                              f"({figures[corner][window]['annotated_pct']:.1f}%)"))
+        for corner in ("SS", "TT"):
+            for window in ("busy", "idle"):
+                for group, (count, total) in sorted(figures[corner][window]["macros"].items()):
+                    info.append((f"sram_{group}_{window}_{corner.lower()}_mw", 1e3 * total,
+                                 f"{count} macros, Liberty power with the window's activity"))
         info.append(("idle_power_ratio_tt_pct",
                      100.0 * figures["TT"]["idle"]["cells"] / figures["TT"]["busy"]["cells"], "at TT, no limit"))
         for corner in ("SS", "TT"):
@@ -543,6 +642,11 @@ def main():
         breakdown = os.path.join(args.out, "idle_power.txt")
         write_breakdown(breakdown, figures, windows, stage)
         progress(f"idle power by unit, clock branch and threshold class in {breakdown}")
+        split = power_split(figures)
+        split_file = os.path.join(args.out, "power_split.txt")
+        write_split(split_file, split, windows, stage)
+        split_output.extend(split_lines(split))
+        progress(f"busy and idle power by root branch, unit and kind of cell in {split_file}")
         return 100.0 * figures["SS"]["idle"]["cells"] / figures["SS"]["busy"]["cells"]
 
     if "power" in only:
@@ -551,6 +655,14 @@ def main():
         except MeasureError as error:
             progress(f"idle_power_ratio_pct cannot be measured: {error}")
             measure("idle_power_ratio_pct", None, str(error))
+
+        # power limits of the limits file, from the figures above
+        for name in OPTIONAL_LIMITS:
+            if name not in limits:
+                continue
+            value = next((entry[1] for entry in info if entry[0] == name), None)
+            measure(name, value, f"standard cells, workload on {stage}" if value is not None
+                    else "no power figure was measured")
 
     # table, then the machine-readable lines
     print()
@@ -563,6 +675,8 @@ def main():
     print()
     for name, value, limit, verdict, _ in rows:
         print(f"MEASURE {name} {'-' if value is None else f'{value:.3f}'} {limit} {verdict}")
+    for line in split_output:
+        print(line)
     failed = [row[0] for row in rows if row[3] != "PASS"]
     if only != {"layout", "clock", "power"}:
         progress(f"partial run, only {', '.join(sorted(only))}")

@@ -178,8 +178,14 @@ if {"clock" in $parts} {
   # clock sinks
   # Every edge-triggered register clock pin and every SRAM clock pin is a
   # sink. The clock gates are part of the tree, not sinks.
+  set registers {}
+  foreach cell [all_registers -edge_triggered] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      lappend registers $cell
+    }
+  }
   set sinks {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
     lappend sinks $pin
   }
   set macros [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeram7_256x32"]
@@ -192,8 +198,9 @@ if {"clock" in $parts} {
   }
 
   # branch of each sink
-  # Walk down from each gate output through the tree's buffers and
-  # inverters. A sink that no gate reaches is on the free branch.
+  # Walk down from each gate output through the tree's buffers, inverters
+  # and the clock gates below the root gates. A sink that no root gate
+  # reaches is on the free branch.
   set gates {}
   foreach name {ingest bp backend axi config} {
     set gate [get_cells -quiet "clkrst.${name}_gate.gate_cell"]
@@ -203,6 +210,7 @@ if {"clock" in $parts} {
     dict set gates $name [$block findInst [get_full_name $gate]]
   }
   set branch_of {}
+  set inner_gates {}
   dict for {name gate} $gates {
     set nets [list [[$gate findITerm GCLK] getNet]]
     while {[llength $nets]} {
@@ -213,7 +221,12 @@ if {"clock" in $parts} {
         set inst [$iterm getInst]
         if {$inst eq $gate} continue
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set inst_name [plain_name [$inst getName]]
+        if {[regexp {^ICG} $master] && ![regexp {^clkrst\.[a-z]+_gate\.gate_cell$} $inst_name]} {
+          if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $inner_gates $inst_name]} continue
+          dict set inner_gates $inst_name $name
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
@@ -225,6 +238,8 @@ if {"clock" in $parts} {
       }
     }
   }
+  progress "[dict size $inner_gates] clock gates below the root gates"
+  result inner_clock_gates [dict size $inner_gates]
 
   # macro group of each SRAM
   set group_patterns {
@@ -304,9 +319,10 @@ if {"power" in $parts} {
   set scene [sta::cmd_scene]
 
   # clock branch of each tree cell and register
-  # Walk from the core clock port through buffers and inverters. A root
-  # gate of clkrst starts its own branch, so the walk goes on from its
-  # output under the gate's name.
+  # Walk from the core clock port through buffers, inverters and clock
+  # gates. A root gate of clkrst starts its own branch, so the walk goes on
+  # from its output under the gate's name. Any other gate belongs to the
+  # branch above it and passes that branch on.
   set tree_branch {}
   set register_branch {}
   set pending [list [list [[$block findBTerm core_clk] getNet] free]]
@@ -320,12 +336,14 @@ if {"power" in $parts} {
       set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock]} continue
       if {[regexp {^ICG} $master]} {
-        if {![regexp {^clkrst\.([a-z]+)_gate\.} $name -> gate]} {
-          error "clock gate $name is not a root gate of clkrst"
+        if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $tree_branch $name]} continue
+        if {[regexp {^clkrst\.([a-z]+)_gate\.gate_cell$} $name -> gate]} {
+          set gate_branch $gate
+        } else {
+          set gate_branch $branch
         }
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        dict set tree_branch $name $gate
-        lappend pending [list [[$inst findITerm GCLK] getNet] $gate]
+        dict set tree_branch $name $gate_branch
+        lappend pending [list [[$inst findITerm GCLK] getNet] $gate_branch]
       } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         if {[dict exists $tree_branch $name]} continue
         dict set tree_branch $name $branch
@@ -377,15 +395,21 @@ if {"power" in $parts} {
       set kind "logic"
     }
     if {[dict exists $tree_branch $name]} {
-      set clock "[dict get $tree_branch $name] branch, tree"
+      set root [dict get $tree_branch $name]
+      set clock "$root branch, tree"
+      set split "clock tree"
     } elseif {[dict exists $register_branch $name]} {
-      set clock "[dict get $register_branch $name] branch, registers"
+      set root [dict get $register_branch $name]
+      set clock "$root branch, registers"
+      set split "registers"
     } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
       error "register $name has no clock from core_clk"
     } else {
+      set root "data logic"
       set clock "data logic"
+      set split "logic"
     }
-    lappend cells [list $cell [unit_of $name] $clock $threshold $kind]
+    lappend cells [list $cell [unit_of $name] $clock $threshold $kind $root $split]
   }
   progress "[llength $cells] standard cells grouped"
 
@@ -403,10 +427,14 @@ if {"power" in $parts} {
 
     # sum the cells of each group
     set sums {}
+    # The split tables key each group as root branch or unit, a bar, then
+    # the kind of cell, because a group name may hold spaces.
     foreach entry $cells {
-      lassign $entry cell unit clock threshold kind
+      lassign $entry cell unit clock threshold kind root split
       lassign [sta::instance_power $cell $scene] internal switching leakage
-      foreach key [list [list unit $unit] [list clock $clock] [list threshold "$threshold $kind"] [list total all]] {
+      set keys [list [list unit $unit] [list clock $clock] [list threshold "$threshold $kind"] [list total all] \
+        [list split_branch "$root|$split"] [list split_unit "$unit|$split"]]
+      foreach key $keys {
         if {![dict exists $sums $key]} {
           dict set sums $key {0 0.0 0.0 0.0}
         }
@@ -418,6 +446,26 @@ if {"power" in $parts} {
     dict for {key values} $sums {
       lassign $key table group
       puts "GROUP $window $table [join [concat $values] { }] $group"
+    }
+
+    # sum the SRAM macros of each group, from their Liberty power
+    set macro_sums {}
+    foreach macro [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeram7_256x32"] {
+      set name [plain_name [get_full_name $macro]]
+      set group ""
+      foreach {label pattern} {message_banks {^g_message_bank\[} edge_banks {^g_edge_bank\[}
+                               vertex_banks {^g_vertex_bank\[} boundary_lists {^g_list_bank\[}
+                               peel_bitmap {^bitmap_bank\.}} {
+        if {[regexp $pattern $name]} { set group $label }
+      }
+      if {$group eq ""} { error "SRAM $name is in no macro group" }
+      lassign [sta::instance_power $macro $scene] internal switching leakage
+      if {![dict exists $macro_sums $group]} { dict set macro_sums $group {0 0.0} }
+      lassign [dict get $macro_sums $group] count total
+      dict set macro_sums $group [list [incr count] [expr {$total + $internal + $switching + $leakage}]]
+    }
+    dict for {group values} $macro_sums {
+      puts "MACRO $window $group [join $values { }]"
     }
   }
 }
