@@ -97,7 +97,8 @@ include tools/eco.mk
   measure handoff clean eco eco-deadline eco-config eco-config-check signoff-eco eco-checks handoff-eco uf-depth \
   releases compact-src compact-ci compact-early compact-function compact-checks handoff-1v2 \
   grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
-  lef-compare lef-reference-check lef-compare-test
+  lef-compare lef-reference-check lef-compare-test lp-src lp-early lp-function lp-ci lp-checks \
+  signoff-2v1 handoff-2v1
 
 all: place
 
@@ -192,11 +193,95 @@ $(GRADE_DESIGN): $(COMPACT_DESIGN) scripts/eco_design.py $(GRADE_SDC_DIR)/func.s
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1ghz-function
 
 # grade's flow through placement, its floorplan check against release 2.0's
-# pin map, equivalence, early sign-off and function checks
+# pin map, equivalence and early sign-off
 1ghz-ci: grade-src
 	$(GRADE) place floorplan-check equiv-place
 	$(MAKE) 1ghz-early
-	$(MAKE) 1ghz-function
+
+# release 2.2, the 1 GHz grade with clock gates below the root gates
+# Synthesis infers the gates on registers that share an enable, from
+# release 1.2's patched sources with the partner-read patch, at 1,000 ps,
+# and the flow runs in a folder of its own with the grade's constraints,
+# release 2.0's outline and pins and no ECO stage. The gates' test enable
+# is scan_en or test_mode, so the equivalence proofs hold both low.
+LP_DIR       := build/1ghz_lp
+LP_FLOW      := $(LP_DIR)/flow
+LP_SRC       := $(LP_DIR)/src
+LP_PATCHES   := $(sort $(wildcard eco/partner_reads/*.patch))
+LP_DESIGN    := $(LP_DIR)/design.json
+LP_CONFIG    := signoff/ufd_tile_1ghz_lp.toml
+LP_GATING    := 4:16
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP = $(MAKE) FLOW_DIR=$(LP_FLOW) SYNTH_NET=$(LP_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(LP_SRC)/rtl FLOORPLAN=1ghz_lp FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+  SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}"
+
+# patched sources, cases and the release's design description
+# The copy of release 1.2's patched sources takes the release's own
+# patches, each of which must apply without fuzz or an offset, and the
+# bench is pointed at the copy's cases.
+lp-src: grade-src
+	$(MAKE) $(LP_DESIGN)
+
+$(LP_SRC)/.patched: $(COMPACT_SRC)/.cases $(LP_PATCHES)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/model $(COMPACT_SRC)/tb $(COMPACT_SRC)/tests $(COMPACT_SRC)/design.json $(LP_SRC)/
+	@for patch in $(LP_PATCHES); do \
+	  log=$(LP_DIR)/$$(basename $$(dirname $$patch)).log; \
+	  echo "lp: applying $$patch"; \
+	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(LP_SRC) < $$patch > $$log 2>&1 \
+	    || { cat $$log; exit 1; }; \
+	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "lp: $$patch applies only with fuzz or an offset"; exit 1; fi; \
+	done
+	@test "$$(grep -c '"$(COMPACT_SRC)/tests/cases/"' $(LP_SRC)/tb/ufd_tile_tb.sv)" = 1 \
+	  || { echo "lp: the bench does not open its cases where the copy expects"; exit 1; }
+	sed -i 's|"$(COMPACT_SRC)/tests/cases/"|"$(LP_SRC)/tests/cases/"|' $(LP_SRC)/tb/ufd_tile_tb.sv
+	touch $@
+
+$(LP_DESIGN): $(LP_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
+	mkdir -p $(LP_DIR)
+	python3 scripts/eco_design.py --source $(LP_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
+
+# any flow target of release 2.2, such as lp-place or lp-gds
+lp-%: lp-src
+	$(LP) $*
+
+# constraints and taps on release 2.2's placement
+lp-early:
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-1ghz-lp-early
+
+# lock, design and bench of release 2.2 through the sign-off command
+lp-function: lp-src
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1ghz-lp-function
+
+# release 2.2's flow through placement, its floorplan check against release
+# 2.0's pin map, equivalence, early sign-off and function checks
+lp-ci: lp-src
+	$(LP) place floorplan-check equiv-place
+	$(MAKE) lp-early
+	$(MAKE) lp-function
+
+# own checks of release 2.2: equivalence of the final netlist, four-state
+# reset and bench at 1,000 ps, scan shift through its netlist, the guard
+# outcomes at the three rates, the target measurements with the power
+# targets, and the views with the abstract against release 2.0's
+lp-checks: lp-src
+	status=0; \
+	$(LP) equiv-final || status=1; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(LP_SRC)/rtl RESET_XCHECK_DIR=$(LP_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(LP_DESIGN) BENCH_INTERNAL=$(LP_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(LP_DIR)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(LP_FLOW)/final.v SCAN_CHAINS=$(LP_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(LP_DIR)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(LP_DESIGN) --internal $(LP_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(LP_DIR)/checks/guard_outcomes || status=1; \
+	python3 scripts/measure_targets.py --flow $(LP_FLOW) --limits flow/settings/1ghz_lp_targets.toml \
+	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --out build/measure-1ghz-lp || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) lef-compare || status=1; \
+	exit $$status
 
 # abstract of the grade against release 2.0's
 # The reference is release 2.0's abstract as make handoff-2v0 writes it,
@@ -227,8 +312,8 @@ lef-compare-test:
 	  --out $(GRADE_DIR)/checks/guard_outcomes || status=1; \
 	python3 scripts/measure_targets.py --flow $(GRADE_FLOW) --limits flow/settings/1ghz_targets.toml \
 	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --out build/measure-1ghz || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) lef-compare || status=1; \
+	$(MAKE) handoff-2v1 || status=1; \
+	$(MAKE) lef-compare HANDOFF_DIR=build/handoff-2v1 || status=1; \
 	exit $$status
 
 # patched sources, cases and design description of release 1.2
@@ -257,13 +342,25 @@ compact-ci: compact-src
 # continuous integration: model, guard handshake proofs, the union-find depth
 # bench, release 1.0's function checks, flow through placement, floorplan
 # check, equivalence and early sign-off, the abstract comparison's test, then
-# the same flow checks for the 1 GHz grade and for the compact tile
-ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test 1ghz-ci compact-ci
+# the same flow checks for release 2.1 and, with the function checks of its
+# sources, for release 2.2
+# Release 2.0's placement is left out, because releases 2.1 and 2.2 place
+# the same outline, and release 2.1's function checks run on the same
+# sources and bench as release 2.2's.
+ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test 1ghz-ci lp-ci
+
+# sign-off of release 2.2
+# The release run builds release 2.2 alone. The sign-offs of releases 1.0
+# to 2.1 are targets of their own.
+signoff: lp-src
+	$(LP) gds
+	status=0; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(LP_SIGNOFF_ARGS) --out build/signoff-1ghz-lp || status=1; \
+	$(MAKE) lp-checks || status=1; \
+	exit $$status
 
 # sign-off of release 2.1
-# The release run builds the 1 GHz grade alone. The sign-offs of releases
-# 1.0 to 2.0 are targets of their own.
-signoff: grade-src
+signoff-2v1: grade-src
 	$(GRADE) gds
 	status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(GRADE_SIGNOFF_ARGS) --out build/signoff-1ghz || status=1; \
@@ -300,12 +397,13 @@ compact-checks: compact-src
 signoff-1v2: gds eco-deadline
 	$(MAKE) signoff-eco ECO_NAME=deadline
 
-# released databases of 1.0, 1.1, 1.2 and 2.0, rebuilt and compared with
-# the final DEF checksums of their release runs
+# released databases of 1.0 to 2.1, rebuilt and compared with the final DEF
+# checksums of their release runs
 releases:
 	$(MAKE) gds
 	$(MAKE) eco-deadline
 	$(MAKE) compact-gds
+	$(MAKE) 1ghz-gds
 	md5sum -c runs/release-checksums.txt
 
 # sign-off of release 1.0: every stage to GDS, the own simulation checks,
@@ -356,10 +454,10 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# The views are those of release 2.1, with the grade's constraints.
+# The views are those of release 2.2, with the grade's constraints.
 # handoff-views takes HANDOFF_FLOW_DIR for another routed design, such as
 # release 1.2's build/eco/deadline/flow, with that release's constraints.
-HANDOFF_FLOW_DIR ?= $(GRADE_FLOW)
+HANDOFF_FLOW_DIR ?= $(LP_FLOW)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -415,6 +513,12 @@ handoff-views:
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_WORK)/$(corner)-func.log=$(HANDOFF_DIR)/ufd_tile_$(corner).lib) \
 	  > $(HANDOFF_DIR)/ufd_tile_register_port.txt || { tail -n 20 $(HANDOFF_DIR)/ufd_tile_register_port.txt; exit 1; }
 	$(PYTHON_IMAGE) scripts/check_views.py --dir $(HANDOFF_DIR) --views "$(HANDOFF_VIEWS)"
+
+# views of release 2.1's database, in a folder of their own
+handoff-2v1:
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=$(GRADE_FLOW) HANDOFF_DIR=build/handoff-2v1 \
+	  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
+	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
 
 # views of release 2.0's database, in a folder of their own
 handoff-2v0:
@@ -521,4 +625,5 @@ clean:
 	  build/signoff-deadline build/signoff-deadline-part build/measure-deadline \
 	  build/compact build/signoff-compact build/signoff-compact-early build/signoff-compact-function build/measure-compact \
 	  build/handoff-1v2 build/handoff-2v0 build/1ghz build/signoff-1ghz build/signoff-1ghz-early \
-	  build/signoff-1ghz-function build/measure-1ghz
+	  build/signoff-1ghz-function build/measure-1ghz build/handoff-2v1 build/1ghz_lp build/signoff-1ghz-lp \
+	  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp

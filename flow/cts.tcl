@@ -77,10 +77,31 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 50 -max_sink_slew 75
 
+# take the buffers behind the inferred gates to RVT
+# The builder puts a root buffer behind nearly every inferred gate, and at
+# LVT those buffers leaked 18 uW of the idle budget (run r18). The RVT twin
+# is a few picoseconds slower, which the repair below sees.
+if {[info exists gate_buffers_rvt] && $gate_buffers_rvt} {
+  set swapped 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]] || [string match clkrst.* [$gate getName]]} continue
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set buffer [$load getInst]
+      if {![regexp {^(BUF.*)_ASAP7_75t_L$} [[$buffer getMaster] getName] -> base]} continue
+      $buffer swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+      incr swapped
+    }
+  }
+  puts "cts: $swapped buffers behind inferred gates moved to RVT"
+}
+
 # give each SRAM a buffer beside its clock pin
 # The buffer takes the net that feeds the nearest leaf buffer of the
 # macro's own gate, so the macro stays on that branch and its pin is
-# clocked level with the registers of the leaf.
+# clocked level with the registers of the leaf. A buffer that drives only
+# inferred clock gates is no leaf, since its loads are a gate's delay
+# early.
 proc leaf_buffers {root_net} {
   set leaves {}
   set nets [list $root_net]
@@ -96,7 +117,8 @@ proc leaf_buffers {root_net} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         lappend nets [$output getNet]
         foreach load [[$output getNet] getITerms] {
-          if {[[$load getMTerm] getName] eq "CLK"} { set drives_registers 1 }
+          set load_master [[[$load getInst] getMaster] getName]
+          if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $load_master]} { set drives_registers 1 }
         }
       }
       if {$drives_registers} { lappend leaves $inst }

@@ -57,6 +57,17 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# check the tree of the inferred gates' test enable
+# Case analysis holds the net in every mode, and its hundreds of loads must
+# not stay on the one OR that drives it.
+set block [ord::get_db_block]
+set gate_enable [$block findNet gate_test_enable]
+if {$gate_enable ne "NULL"} {
+  set loads [expr {[llength [$gate_enable getITerms]] - 1}]
+  puts "place: gate_test_enable drives $loads loads after repair"
+  if {$loads > 32} { error "place: the inferred gates' test enable has no buffer tree" }
+}
+
 # report at the slow corner with ideal clocks
 report_design_area
 report_cell_usage

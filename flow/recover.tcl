@@ -60,7 +60,9 @@ if {[info exists leakage_budget_uw]} {
 # list the LVT and SLVT cells that may go to RVT
 # The clock tree, the root gates, taps and ties keep their threshold. The
 # tree was built and balanced with LVT buffers, and a slower buffer there
-# would move insertion delay and skew.
+# would move insertion delay and skew. With recover_registers set, flops
+# are candidates too, since only their clock pin is on a clock net.
+set register_swaps [expr {[info exists recover_registers] && $recover_registers}]
 set candidates {}
 set original [dict create]
 foreach cell [get_cells *] {
@@ -70,8 +72,10 @@ foreach cell [get_cells *] {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt]} continue
   if {[regexp {^(TAPCELL|TIE|ICG|FILLER|DECAP)} $base] || [$inst isDoNotTouch]} continue
   set clock_cell 0
+  set register [regexp {^(SDF|DFF)} $base]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$register_swaps && $register && [[$iterm getMTerm] getName] eq "CLK"} continue
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
   }
   if {$clock_cell} continue

@@ -31,9 +31,22 @@ report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap
 # repair the last misses on the global routes
 # Repair changes only the cells of failing paths here. Sizing the whole
 # design again sped up thousands of short paths, which then took over a
-# thousand hold buffers.
+# thousand hold buffers. Where the settings ask for it, the trees of the
+# case-analysis inputs are repaired on the global routes too, their
+# weakest cells sized up, and held again before timing repair.
+source $::env(FLOW_SETTINGS)
+set block [ord::get_db_block]
+set case_trees_on_routes [expr {[info exists repair_case_trees] && $repair_case_trees}]
 global_route -start_incremental
-repair_design
+if {$case_trees_on_routes} {
+  source [file dirname [info script]]/case_trees.tcl
+  release_case_trees $block
+  repair_design -case_ports
+  strengthen_case_trees $block
+  hold_case_trees $block
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin 5 -few_cells
 repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 10
 detailed_placement

@@ -135,7 +135,8 @@ foreach order $chains {
 # stitch the chains
 # The SDFH has QN alone, so every stage inverts. A chain of odd length gets
 # an inverter ahead of its output buffer, so that every chain passes data
-# without inversion from scan_in to scan_out.
+# without inversion from scan_in to scan_out. The settings may name a
+# slower cell for the scan inputs, whose paths to the first flop are short.
 proc port_cell {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
@@ -144,13 +145,15 @@ proc port_cell {block master name x y} {
 }
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set inverter [$db findMaster INVx2_ASAP7_75t_R]
+set input_cell $buffer
+if {[info exists scan_in_cell]} { set input_cell [$db findMaster $scan_in_cell] }
 set chain_file [open $flow_dir/scan_chains.txt w]
 set chain 0
 foreach order $chains {
   set in_net [$block findNet scan_in\[$chain\]]
   set out_net [$block findNet scan_out\[$chain\]]
   lassign [[lindex $order 0] getLocation] x y
-  set in_cell [port_cell $block $buffer scan_in_port$chain $x $y]
+  set in_cell [port_cell $block $input_cell scan_in_port$chain $x $y]
   [$in_cell findITerm A] connect $in_net
   set shift_net [odb::dbNet_create $block scan_in_buffered$chain]
   [$in_cell findITerm Y] connect $shift_net

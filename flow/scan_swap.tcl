@@ -55,9 +55,35 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
-global_connect
 puts "scan_swap: $swapped flops swapped to scan flops, $kept other sequential cells left"
 if {$kept > 0} { error "scan_swap: $kept sequential cells have no scan twin" }
+
+# open the inferred clock gates in test
+# Synthesis ties their test enable low. One OR of scan_en and test_mode
+# drives them all on a net of its own, so that the trees of the two ports
+# gain a single load each. The root gates of clkrst keep scan_en.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && ![string match clkrst.* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates]} {
+  set test_mode [$block findNet test_mode]
+  if {$test_mode eq "NULL"} { error "scan_swap: no test_mode net" }
+  set gate_enable [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] gate_test_enable_or]
+  [$gate_enable findITerm A] connect $scan_enable
+  [$gate_enable findITerm B] connect $test_mode
+  set gate_enable_net [odb::dbNet_create $block gate_test_enable]
+  [$gate_enable findITerm Y] connect $gate_enable_net
+  foreach gate $gates {
+    set pin [$gate findITerm SE]
+    $pin disconnect
+    $pin connect $gate_enable_net
+  }
+}
+puts "scan_swap: [llength $gates] inferred clock gates opened by scan_en or test_mode"
+global_connect
 
 write_db $flow_dir/2_scan.odb
 write_def $flow_dir/2_scan.def
