@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. L1 to L8 come from a review of release 2.2's clock gating (section Clock gating below the root gates) against the requirements and the specification, made before its first layout, when the release had no RTL patch. L9 to L12 come from a review of its partner-read patch (section SRAM accesses) against the requirements, the specification and the patched RTL, made before the patch's first layout. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
@@ -400,3 +400,64 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - The section gives the standard cells' growth at the floorplan stage.
      - The floorplan log of the grade's first layout (7,422.6 um2 of cells, 70.41%)
+   * - L1
+     - The tree was said both to see the gates' pins as sinks and to balance gated against ungated flops. Balanced at the gates' pins, the gated flops arrive a gate's delay (38 to 43 ps) after the others, which takes the skew to about 77 ps and costs hold on every path into a gated flop. Balanced at the flops with a stage added, insertion reaches about 344 ps of the 350 ps limit and the SRAM pins clock 43 ps early.
+     - Serious
+     - The section states that the tree builder balances branches behind gates at the flops, that a gate can stand in for a leaf buffer, and that the SRAM pins join only leaves that drive flops. The tree stage is judged on insertion and skew per branch with the SRAM pins in, and on the mean arrival of gated and ungated flops.
+     - Tree report of each try's clock-tree stage (``scripts/tree_report.tcl``), and the target measurement's insertion and skew of the routed try
+   * - L2
+     - ``syn_valid`` to the ingest root gate's enable was said to be unchanged, but the port's input delay counts from the mean register clock, so each picosecond that the tree adds to the registers comes off its +29.4 ps (about -14 ps with a stage added), and the output ports lose the same.
+     - Serious
+     - The section gives the dependence, and the tree stage reports the mean register arrival and the slacks from ``syn_valid``, to ``syn_ready`` and to the correction outputs.
+     - Tree report of each try's clock-tree stage, sign-off setup at SS
+   * - L3
+     - The new test-enable net of about 460 loads is constant in every mode, and the plan relied on repair to buffer it, while repair leaves nets under case analysis alone. Unbuffered it would break the 0.32 ns slew limit by far.
+     - Serious
+     - The placement's repair buffers the net with the case-analysis ports' nets, each try's placement is checked for its tree and slew, and the tree stage holds its buffers with the other case-analysis trees.
+     - Placement log of each try, sign-off electrical check
+   * - L4
+     - Four macro groups waste over 5% of their accesses (message banks 22.3%, edge banks 30.2%, vertex banks 10.9%, peel bitmap 43.0%), the requirement asks for a patch that removes them, and the plan adopted none, dismissing a registered partner filter without a cost figure. The SRAM power by group was not planned.
+     - Serious
+     - A registered partner filter is costed and adopted if it meets 1,000 ps. The bitmap, edge and vertex groups stay listed as open with their figures and reasons, and the target measurement reports the macros' Liberty power and accesses by group.
+     - SRAM access counts of the release's RTL, target measurement of the release run
+   * - L5
+     - The plan proved only the synthesised and placed netlists, while the requirement names the final one, which carries the test-enable OR, its buffers, the tree and the hold buffers. It gave no fallback if the sign-off's check cannot follow inferred gates.
+     - Minor
+     - The final netlist is proved with both test inputs low and its scan outputs left out, and a ``tool:`` pending row stands if the sign-off's check fails on the gates.
+     - Equivalence proof of the release run's final netlist (``equiv-final``)
+   * - L6
+     - The estimate came from a trial with 471 gates and no cap on a gate's width, while the release's synthesis with 16 bits at most gives 460 over the same bits, so the figures are not the release netlist's.
+     - Minor
+     - The routed tries' measured power decides, on the release's own synthesis. The estimate was not made again.
+     - Target measurement of each routed try (runs r18 to r21)
+   * - L7
+     - 1,410 bits on the gated branches read their own output without a gate, while the plan named only 422 (47 in small groups, 375 with late enables).
+     - Minor
+     - The section names the other 988 as holds that are no shared enable, and the run record lists them by group.
+     - Gating reach of run r17, by register group
+   * - L8
+     - The gates add about 14 uW of leakage and the removed multiplexers save about 12 uW, so the idle figure would sit at r16's 0.463 mW with no margin before the test-enable tree's buffers.
+     - Minor
+     - Threshold recovery takes a leakage budget 10 uW under release 2.1's, and the idle figure is read at every routed try.
+     - Target measurement of each routed try
+   * - L9
+     - The power plan left out the patch's own cost. Its 3,627 extra cells leak about 7 to 9 uW in the idle window, most of the 10 uW margin below release 2.1's idle figure, and its 56 flops and 16 lookups switch in every open BP cycle. The 0.6 mW that it saves is macro power, which the standard-cell target does not count.
+     - Serious
+     - Recovery now also swaps flops, whose clock pin had kept them out, and the buffers behind the inferred gates go to RVT. The idle and busy figures of each routed try include the patch.
+     - Target measurement of runs r20 and r21 (idle and busy at SS against release 2.1's)
+   * - L10
+     - Sixteen ``always_ff`` blocks of the generate loop each wrote one bit of the packed ``lookahead_wanted`` and ``lookahead_neighbour``, which the language forbids for a variable of ``always_ff`` and strict tools reject.
+     - Minor
+     - The lanes drive wires, and one ``always_ff`` registers both vectors.
+     - Sign-off design and bench checks of the patched RTL (``make lp-function``), 12 of 12 runs with the outputs equal in every cycle
+   * - L11
+     - The OR that forms each lane's detector equals the add only for a power-of-two lane count. With 24 lanes and a base of 24, lane 8 would look up detector 24 instead of 32.
+     - Minor
+     - The bench's assertion fails on a lane count that is no power of two, as well as on a base that is not a multiple of it.
+     - Assertion in ``ufd_bp.sv``, active in every bench run
+   * - L12
+     - ``mb_ce`` is not held low while the core reset is applied (section Resets), so in a four-state netlist view it is unknown at the first reset edge until ``bank_ce`` is cleared. This holds for release 2.1 too.
+     - Minor
+     - No change. The patch ANDs a reset register into the enable and makes it no worse, and the first reset edge clears both registers. Listed as open with release 2.1's items.
+     - Sign-off gate-level simulations from random starts and from all ones
+

@@ -1838,6 +1838,323 @@ Attempts
 
 The first layout takes the settings above. Each try is judged at placement and global route, with the scan flops, clock gates, OCV and uncertainty in, and the next try takes every fix that the worst paths, the congestion map and the layout picture justify. If 1,000 ps is missed after three well-founded attempts, the miss is listed as pending with the best period that closes and the path that limits it, and the release goes on from the best routed database without being signed off.
 
+Clock gating below the root gates
+=================================
+
+Release 2.2 is release 2.1 with clock gates that synthesis infers below the four root gates. Sixteen tiles share the control chip's cooling budget, and at 1,000 ps most of a tile's busy standard-cell power is clock: 12,232 flops hang on four root gates, so inside an open branch every register is clocked in every cycle and every register with an enable recirculates its value through a multiplexer. Release 2.2 takes release 2.1's RTL with one patch that removes unused SRAM reads (section SRAM accesses below), and keeps release 2.1's constraints, outline, pins, supply straps and feed points, and its function cycle for cycle. Figures named "r16" come from release 2.1's release run, and the measurements below were made on r16's routed database with the workload's busy window at 1.0 ns (the target measurement's method, specification section Idle power).
+
+Busy power of release 2.1
+-------------------------
+
+r16 spends 6.345 mW of standard-cell power at SS in the busy window. The registers take 3.79 mW and the clock tree 1.59 mW, so 85% of the figure is clock. The registers' share is nearly all clock-pin power, because the data of most registers changes in few cycles.
+
+.. list-table:: r16 busy standard-cell power at SS by root branch, uW
+   :header-rows: 1
+   :widths: 20 12 14 16 14 12 12
+
+   * - Branch
+     - Cells
+     - Registers
+     - Clock tree and gates
+     - Logic
+     - Leakage
+     - Total
+   * - BP
+     - 5,723
+     - 2,069.6
+     - 699.7
+     - 0
+     - 35.9
+     - 2,805.2
+   * - Back end
+     - 4,309
+     - 1,582.7
+     - 741.9
+     - 0
+     - 33.6
+     - 2,358.3
+   * - Ingest
+     - 2,233
+     - 40.2
+     - 16.5
+     - 0
+     - 13.0
+     - 69.8
+   * - Free and divider (``axi``, ``config``)
+     - 454
+     - 96.3
+     - 127.7
+     - 0
+     - 3.0
+     - 227.1
+   * - Data logic
+     - 53,534
+     - 0
+     - 0
+     - 762.6
+     - 122.2
+     - 884.8
+   * - All
+     - 66,253
+     - 3,788.9
+     - 1,585.9
+     - 762.6
+     - 207.8
+     - 6,345.2
+
+The branch's registers and tree count in its row, and every other cell in the data logic's. The root branches are open in 30.7% (BP), 40.9% (back end) and 1.9% (ingest) of the window's 29,732 core cycles, so what a register costs scales with its branch's open share.
+
+Enables and reach
+-----------------
+
+A trial synthesis of release 2.1's sources at 1,000 ps with clock gating inferred (at least 4 register bits behind one gate) put 5,331 of the 12,232 flops behind 471 new gates. The trial's netlist was simulated with the workload at 1.0 ns, and each new gate's enable was sampled at every core edge of the busy window. A gate saves in a cycle in which its root branch is open and its enable is low (closed). The saving of a register is its clock-pin internal power and its share of the leaf buffer that drives it, in the cycles in which its gate is closed. A gate costs what a root gate costs for its clock pin in the open cycles of its branch, 0.66 uW when always open. The estimate leaves out the tree's change above the new gates and the removed multiplexers (6.7 uW in all).
+
+.. list-table:: Flops by root branch and the new gates' closed share (busy window)
+   :header-rows: 1
+   :widths: 16 10 10 14 10 10 14 16
+
+   * - Branch
+     - Flops
+     - Gated
+     - Enable, not gated
+     - No enable
+     - Gates
+     - Branch open
+     - Gates closed
+   * - BP
+     - 5,552
+     - 1,104
+     - 90
+     - 4,358
+     - 139
+     - 30.7%
+     - 23.9%
+   * - Back end
+     - 4,146
+     - 2,787
+     - 1,032
+     - 327
+     - 236
+     - 40.9%
+     - 40.3%
+   * - Ingest
+     - 2,130
+     - 1,440
+     - 288
+     - 402
+     - 96
+     - 1.9%
+     - 1.9%
+   * - Free, divider
+     - 404
+     - 0
+     - 390
+     - 14
+     - 0
+     - 100%, 50%
+     - None
+
+.. list-table:: Estimated saving by unit (busy window, SS)
+   :header-rows: 1
+   :widths: 14 10 10 12 18 16 20
+
+   * - Unit
+     - Flops
+     - Gated
+     - Closed
+     - Register and leaf power
+     - Saving
+     - Every holding cycle
+   * - Growth and union-find
+     - 2,018
+     - 1,752
+     - 40.4%
+     - 1,073.7 uW
+     - 814.7 uW
+     - 1,009.0 uW
+   * - Peeling
+     - 1,533
+     - 796
+     - 40.1%
+     - 820.3 uW
+     - 370.6 uW
+     - 768.1 uW
+   * - BP
+     - 5,552
+     - 1,104
+     - 23.9%
+     - 2,697.4 uW
+     - 288.3 uW
+     - 1,754.7 uW
+   * - Sequencer
+     - 812
+     - 239
+     - 40.9%
+     - 414.6 uW
+     - 113.3 uW
+     - 383.7 uW
+   * - Ingest
+     - 1,974
+     - 1,440
+     - 1.9%
+     - 57.4 uW
+     - 28.7 uW
+     - 45.3 uW
+   * - Register port, clocks
+     - 343
+     - 0
+     - 0
+     - 57.8 uW
+     - 0
+     - 49.6 uW
+   * - All
+     - 12,232
+     - 5,331
+     - 26.5%
+     - 5,121.4 uW
+     - 1,615.6 uW
+     - 4,010.4 uW
+
+The target needs 0.95 mW, 15% of r16's 6.344 mW. Growth, union-find and peeling alone give 1.19 mW, because their registers hold through most of the back end's open cycles (the union-find paths and probe queue, 352 flops, are closed in every open cycle of the window). The BP adds 0.29 mW and the sequencer 0.11 mW. The inferred gates reach 1.62 mW by the estimate, 1.7 times the target, so the rest covers what the estimate leaves out. The upper bound, every register gated alone in every open cycle in which its output does not change and at no cost, is 4.01 mW. The BP's delay lines (1,920 flops of ``line_v2c``, ``line_exists`` and ``line_boundary``) make most of the gap, since they shift in every open cycle and hold only where the words that they carry are equal, which no enable of the RTL shows.
+
+SRAM accesses
+-------------
+
+The workload's busy window was simulated on the RTL with a monitor on every macro's pins, which compares each read word with a shadow copy of the macro. A read is unused when no register of the reading unit takes its data in the cycle in which it is valid, and a write is unchanged when the word equals what the macro holds.
+
+.. list-table:: SRAM accesses in the busy window (release 2.1's RTL)
+   :header-rows: 1
+   :widths: 18 12 12 12 14 32
+
+   * - Group
+     - Reads
+     - Unused
+     - Writes
+     - Unchanged
+     - Wasted share, main source
+   * - Message banks
+     - 23,904
+     - 8,154
+     - 17,820
+     - 1,158
+     - 22.3%, BP partner words that no lane selects
+   * - Edge banks
+     - 921
+     - 0
+     - 3,277
+     - 1,268
+     - 30.2%, BP weight writes (1,255)
+   * - Vertex banks
+     - 10,267
+     - 64
+     - 2,073
+     - 1,284
+     - 10.9%, ingest snapshot writes (1,284)
+   * - Boundary lists
+     - 71
+     - 0
+     - 74
+     - 6
+     - 4.1%
+   * - Peel bitmap
+     - 400
+     - 0
+     - 796
+     - 514
+     - 43.0%, clear writes of words that hold zero
+
+Four groups exceed 5%. A first trial patch removed the BP's unused partner reads by gating each message-bank enable with the lanes' lattice lookups in the cycle of the read, and passed every testbench run with the tile's outputs equal to release 2.1's in every cycle. Its enable path missed 1,000 ps by 64 ps in synthesis's estimate, the worst of the design, so release 2.2 takes a registered version instead (``eco/partner_reads``), applied after release 1.2's patches to the same copy.
+
+* Each BP lane looks up its edge a second time for the slot at stage 0, two stages before the read, keeping only the outputs that the partner select needs (whether the edge exists away from the boundary, and the two neighbour bits that pick the word). The results are registered, and at stage 1 they give the four window words that some lane of the slot selects.
+* The read request is registered beside ``bank_ce`` with the unselected words marked, so each message-bank enable is the AND of two flops, and no lookup reaches a macro pin.
+* The slot's direction and detector base shift unchanged from stage 0 to the read, and the window's ``rounds_held`` and ``open_end`` change only when no valid slot is in the pipeline, so the early lookup equals the lanes' own. A word that is not read is captured into the window but never selected by its slot, and every later read captures all four words again.
+
+The second lookup adds 3,627 cells, 56 flops and 186 cells of decoding (7% of the cells, 1.6% of synthesis's area), and synthesis's estimate meets 1,000 ps with no enable path among the worst. It removes all 8,154 unused partner reads, so the message banks' waste falls from 22.3% to 3.45%, and at the macros' Liberty energy (2.22 pJ a 256x64 access at SS) the saving is about 0.6 mW of macro power in the busy window. Every testbench run passes on the patched copy with the tile's outputs equal to the unpatched design's in every core cycle.
+
+The other three groups stay above 5%, and each is listed as open with its figures:
+
+* Peel bitmap (43.0%): the clear sweep writes zero into words that hold zero. Flags of clean words would be 256 flops on the back-end branch, which synthesis does not gate, about 0.1 mW of busy standard-cell power against about 23 uW of macro power.
+* Edge banks (30.2%): the BP writes weights without reading the edge banks, so an unchanged weight cannot be told without a copy of the words. The growth unit's 13 unchanged write-backs could be dropped, but only by a path from the read data to the enables that the RTL keeps out on purpose.
+* Vertex banks (10.9%): the ingest snapshot writes could be told only by per-word flags that growth and peeling clear on the back-end clock while the ingest clock is gated.
+
+The target measurement reports the macros' Liberty power and accesses by group beside the standard cells.
+
+Gates
+-----
+
+Synthesis infers the gates on register groups that share an enable. Each gate is an ``ICGx2_ASAP7_75t_L``, the root gates' cell, LVT like the tree. At least 4 register bits share a gate. A gate's clock pin loads the tree like 4.6 flop clock pins (2.13 against 0.46 fF), and its area (0.277 um2) equals about three hold multiplexers, so smaller groups keep their multiplexers. At the measured closed shares a gate pays for its own clock power from one or two flops. At most 16 bits hang on one gate, which drives its flops without a buffer below it (16 clock pins and their wire, about 10 fF, in 38 to 43 ps at SS) within the tree's sink slew of 75 ps. A larger group gets further gates on the same enable, each placed with its flops. Synthesis leaves a multiplexer on 47 bits in small groups and on 375 bits whose enable is late or untimed. A further 988 bits on the gated branches read their own output through logic that is no shared enable (per-bit holds, counters and masks that clear or set single bits), so synthesis sees no enable for them. The run record lists them by register group.
+
+No gate is instanced in the RTL. The inferred gates reach 1.7 times the target, and a gate through ``ufd_clock_gate`` on whole units (growth and union-find apart from peeling) would stop registers that load in the cycles where they are now clocked, so it would need an RTL patch whose next-state functions differ from release 1.2's. The partner-read patch's 56 flops load in every cycle of the BP branch and get no gate.
+
+The release's synthesis, with at most 16 bits behind a gate, gives 460 gates over the same 5,331 bits: 152 in growth and union-find, 136 in the BP, 96 in the ingest, 58 in peeling and 18 in the sequencer. The register port and the divider get none.
+
+Enable timing
+-------------
+
+A gate's enable is timed to the rising edge at the gate's clock pin, with the gate's setup of 46 to 53 ps at SS. That pin is clocked earlier than the gate's flops by the gate's own delay (38 to 43 ps), so an enable has about 60 ps less than a data path that ends at the same flops, whose setup is 25 to 35 ps. At 1,000 ps, with 33 ps of uncertainty and the early derate of 5% on the gate's clock path (about 14 ps of r16's 290 ps), an enable launched at the mean clock arrival has about 855 ps less the launching flop's clock-to-output. Synthesis leaves the late enables with their multiplexers, and layout repairs the rest like any setup path. A gating check that still misses after repair at global route is mended in the next try by keeping that register group's multiplexer in synthesis, never by relaxing the check.
+
+Placement and clock tree
+------------------------
+
+The placer puts each gate among its flops, since they share its output net. The tree builder balances the branches behind gates against the rest of the tree, counting the time behind each gate, so the flops behind a gate and the ungated flops of the same root branch are balanced at their clock pins, not at the gate's pin. Because a gate of 16 flops has about a leaf buffer's delay, the builder can drive it from one level higher than a leaf and add no stage. If it adds a stage instead, every flop of the branch comes about 40 ps later, insertion reaches about 344 ps against the limit of 350 ps, and the ports lose the same time (section Setup and hold). The SRAM clock pins keep their own buffer beside a leaf buffer that drives flops, never one that drives only gates, so they stay level with the flops.
+
+The tree stage is judged before routing on these figures, each against its limit: insertion and skew per root branch with the SRAM pins in, the mean arrival of the gated and of the ungated flops of each branch, the mean register arrival against r16's (the port budgets count from it), and the port slacks of ``syn_valid``, ``syn_ready`` and the correction outputs. A try whose insertion exceeds 350 ps or whose skew exceeds 80 ps does not go on to routing.
+
+Scan and test
+-------------
+
+Every new gate opens while ``scan_en`` or ``test_mode`` is high. Synthesis ties the gates' test enable low, and the scan stage of the layout drives them all from one OR of the two ports (``gate_test_enable_or``) on a net of its own. The OR reads the two ports' input buffers, so the trees of ``scan_en`` and ``test_mode`` gain one load each, and their worst slew (r16: 0.310 ns against 0.32 ns at SS) stays as it was. Case analysis makes the new net a constant in every mode, and repair leaves constant nets unbuffered unless it is told to buffer the nets of case-analysis ports. The placement's repair is told so, and it must build a tree on the new net too. Each try's placement is checked for that tree and for the net's worst slew, which must stay under 0.32 ns at SS, and the clock-tree stage holds its buffers from setup repair with the other case-analysis trees. Shift clocks every chain, since every gate is open, and chains still run through gated and ungated flops in placement order. Hold between them is repaired in ``shift`` as before. The root gates keep ``scan_en`` alone, as in release 2.1.
+
+Resets
+------
+
+Every reset of the core is synchronous. Synthesis folds the reset into the enable of each gated register, so a gate is open in every cycle in which the reset is applied, and the root gates are open during a core reset as before. Each register that a reset clears therefore sees an edge within the shortest reset (section Resets), and the gates add no cycle of latency, since each gate's latch passes its enable in the cycle in which it is computed. The register port's registers get no new gate. The equivalence proofs start from 16 core cycles of both resets and compare every register afterwards, so a register that a gate kept from its reset fails them, and the sign-off's netlist simulations from random starts fail on it too.
+
+Setup and hold
+--------------
+
+r16's worst setup path is ``syn_valid`` to the ingest root gate's enable (+29.4 ps at SS). The root gate stays, but the port's input delay counts from the mean register clock arrival, while the check is at the root gate's clock pin, so every picosecond by which the tree delays the registers comes off this path. A tree that adds a stage (about 40 ps) would leave it at about -14 ps, and the output ports (``syn_ready`` with 357 ps inside the tile, the corrections with 522 ps) would lose the same. The tree stage therefore reports the mean register arrival and these port slacks, and a try that moves the mean arrival by more than the path's margin does not go on. New gates in the ingest branch are clocked behind the root gate, later than its enable check, so enables from ``syn_valid`` have more time there.
+
+Hold at FF was +5.1 ps in r16. With gated and ungated flops balanced at their pins within the builder's bound of 50 ps, the spread that hold repair meets stays at r16's, and hold buffers are expected near r16's 0.45% of cell area, under 10%. Where the builder leaves the flops behind a gate late against their launching flops or the SRAMs, hold repair pays for it in buffers, which the tree stage's report shows.
+
+Constraints and proofs
+----------------------
+
+Release 2.2 takes the grade's constraints (``constraints/1ghz``) unchanged. Case analysis holds ``scan_en`` and ``test_mode`` low in ``func`` and high in ``shift``, so the new gates' test enable is low in ``func`` and high in ``shift`` with no new line. The timer takes each gate's enable check from the cell's Liberty. Equivalence proves the synthesised, placed and final netlists equal to the patched RTL (release 1.2's with the partner-read patch) with both test inputs held low, because an open test enable clocks every register. The final netlist carries the test-enable OR and its buffers, the tree and the hold buffers, and its scan outputs are left out of the comparison. The sign-off's own equivalence checks prove clock gates as enables. If they cannot follow the inferred gates, the item stays open in a pending row whose reason starts with ``tool:``, and the project's equivalence proof of the final netlist stands in. The partner-read patch changes the message banks' enables on purpose, so it is proved equal to release 1.2's RTL at the tile's outputs and every other macro pin, with the macros as boxes. The window words of an unread bank differ between the two designs, so a proof that pairs registers cannot close it, and one with free registers may not finish. Where it does not, the patch rests on the testbench's cycle-by-cycle comparison of the outputs, and the proof stays listed as open.
+
+Targets and attempts
+--------------------
+
+Release 2.2 has its own sign-off configuration (``signoff/ufd_tile_1ghz_lp.toml``, with the grade's limits), settings (``flow/settings/1ghz_lp.tcl``) and build folder (``build/1ghz_lp``). It runs the whole flow from synthesis at 1,000 ps to GDS with release 2.0's outline and pin map and no ECO stage.
+
+.. list-table:: Targets of release 2.2 beside the grade's limits
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Busy standard-cell power at SS
+     - 5.39 mW, 15% below r16
+     - Project script, workload at 1.0 ns
+   * - Idle standard-cell power at SS
+     - r16's 0.463 mW
+     - Project script
+   * - Idle over busy at SS
+     - 15%
+     - Project script
+   * - Grade's limits, skew, insertion, SLVT, hold buffers, leakage
+     - As release 2.1
+     - Sign-off command and project script
+   * - Outline, pins, straps and feed points
+     - Release 2.0's abstract
+     - Abstract comparison
+
+The gates add leakage (0.03 uW each, about 14 uW), the removed multiplexers save about 12 uW at the data logic's mean leakage, and the test-enable tree adds its buffers, so the idle figure would sit at r16's without a margin. Threshold recovery therefore gets a leakage budget 10 uW below release 2.1's (400 uW on its basis), and the idle figure is read at the first placement and at every routed try. A lower busy figure raises the idle ratio, which r16 had at 7.3%. At 5.39 mW busy and 0.463 mW idle it would be 8.6%, within 15%. The baseline is r16's 6.344 mW as the target measurement prints it (6.343 mW truncated), and 5.39 mW is 85% of it.
+
+Each try is judged at placement and at global route on the worst paths at SS with the gates, scan flops, OCV and uncertainty in, the power figure of the placed or routed design, the congestion map and the layout picture, and the next try takes every fix that these justify. If 5.39 mW is missed after three different, well-founded attempts (another gating structure or patch, not a swept setting), the miss stays listed with the best figure and what limits it, and the release goes on from the best database that meets every other target.
+
+
 Targets
 =======
 
