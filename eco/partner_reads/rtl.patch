@@ -8,7 +8,7 @@
    logic [7:0][7:0]  read_addr;
    logic [7:0][7:0]  write_addr;
    logic [7:0][7:0]  own_addr;
-@@ -138,6 +139,12 @@
+@@ -138,6 +139,20 @@
  
    logic [BP_LANES-1:0][7:0] lane_message;
    logic [BP_LANES-1:0][3:0] lane_weight;
@@ -17,11 +17,19 @@
 +  logic [BP_LANES-1:0]      lookahead_wanted;
 +  logic [BP_LANES-1:0][1:0] lookahead_neighbour;
 +  logic [1:0]               read_rotation;
++  logic [BP_LANES-1:0]      lane_partner_taken;
++  logic [BP_LANES-1:0][1:0] lane_partner_word;
++  logic [7:0]               unread_seen;
++  logic [7:0]               unread_selected;
++  logic [BP_LANES-1:0]      lane_found_wanted;
++  logic [BP_LANES-1:0][1:0] lane_found_word;
++  logic [1:0][BP_LANES-1:0]      lookahead_wanted_seen;
++  logic [1:0][BP_LANES-1:0][1:0] lookahead_neighbour_seen;
 +  logic [3:0]               partner_words;
    logic [WORDS-1:0][63:0]   message_word;
    logic [WORDS-1:0][63:0]   weight_word;
  
-@@ -277,6 +284,54 @@
+@@ -277,6 +292,54 @@
      end
    end
  
@@ -76,7 +84,20 @@
    // Read own messages for the posterior sweep
    always_ff @(posedge clk) begin
      own_start <= array_base(tags[S_OWN_ADDRESS].dir) + {2'd0, tags[S_OWN_ADDRESS].det_base[10:3]};
-@@ -377,9 +432,11 @@
+@@ -328,7 +391,11 @@
+       .write_valid  (tags[S_WRITE].valid),
+       .write_dir    (tags[S_WRITE].dir),
+       .message      (lane_message[l]),
+-      .weight       (lane_weight[l])
++      .weight       (lane_weight[l]),
++      .partner_taken (lane_partner_taken[l]),
++      .partner_word  (lane_partner_word[l]),
++      .found_wanted  (lane_found_wanted[l]),
++      .found_word    (lane_found_word[l])
+     );
+   end
+ 
+@@ -377,9 +444,11 @@
      if (rst) begin
        bank_ce <= '0;
        bank_we <= '0;
@@ -88,7 +109,7 @@
      end
    end
  
-@@ -390,9 +447,10 @@
+@@ -390,9 +459,10 @@
      message_data_q <= message_data;
    end
  
@@ -100,7 +121,31 @@
        mb_we[b] = bank_we[b];
        mb_addr[b] = bank_ce[b] ? bank_addr[b] : 8'd0;
        mb_wdata[b] = bank_we[b] ? message_data_q[b % 4] : 64'd0;
-@@ -482,6 +540,9 @@
+@@ -476,12 +546,33 @@
+     end
+   end
+ 
++  // Follow the unread banks of a slot to its partner select, and the early lookup to the lanes' own, two cycles on
++  always_ff @(posedge clk) begin
++    unread_seen <= bank_unread;
++    unread_selected <= unread_seen;
++    lookahead_wanted_seen <= {lookahead_wanted_seen[0], lookahead_wanted};
++    lookahead_neighbour_seen <= {lookahead_neighbour_seen[0], lookahead_neighbour};
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset_seen && !rst) begin
++      for (int l = 0; l < BP_LANES; l++) begin
++        assert (!(lane_partner_taken[l] && (unread_selected[lane_partner_word[l]] || unread_selected[4 + lane_partner_word[l]])))
++          else $error("lane %0d selects partner word %0d, which was not read", l, lane_partner_word[l]);
++        if (tags[S_LATTICE + 1].valid) begin
++          assert ((lookahead_wanted_seen[1][l] == lane_found_wanted[l])
++                  && (!lane_found_wanted[l] || (lookahead_neighbour_seen[1][l] == lane_found_word[l])))
++            else $error("lane %0d: early lookup %b/%0d, the lane's own %b/%0d", l, lookahead_wanted_seen[1][l],
++                        lookahead_neighbour_seen[1][l], lane_found_wanted[l], lane_found_word[l]);
++        end
++      end
+       assert ((read_request & write_request) == 8'd0)
          else $error("message bank read and write in one cycle: read %b write %b", read_request, write_request);
        assert (((read_request | write_request) & own_request) == 8'd0)
          else $error("own message read meets another access: %b", own_request);
@@ -110,3 +155,31 @@
        if (tags[S_WRITE + 1].valid && tags[S_WRITE + 1].last) begin
          assert ((int'(pass_cycles) + 1 == 12 * int'(groups) + 14) && (pass_cycles < 10'd1010))
            else $error("pass took %0d cycles for %0d groups", pass_cycles + 1, groups);
+--- a/rtl/ufd_bp_lane.sv
++++ b/rtl/ufd_bp_lane.sv
+@@ -21,7 +21,11 @@
+   input  logic             write_valid,
+   input  logic [3:0]       write_dir,
+   output logic [7:0]       message,
+-  output logic [3:0]       weight
++  output logic [3:0]       weight,
++  output logic             partner_taken,
++  output logic [1:0]       partner_word,
++  output logic             found_wanted,
++  output logic [1:0]       found_word
+ );
+ 
+   localparam int DEPTH = 12;
+@@ -134,6 +138,12 @@
+     chosen_prior <= priors[found_class];
+   end
+ 
++  // Show the edge lookup and the partner word that the select takes, for the unit's checks
++  assign found_wanted = found_exists && !found_boundary;
++  assign found_word = found_neighbour[4:3];
++  assign partner_taken = partner_needed;
++  assign partner_word = partner_select[4:3];
++
+   // Select the partner message from the read window
+   always_ff @(posedge clk) begin
+     partner_exists <= chosen_exists;
