@@ -200,14 +200,17 @@ $(GRADE_DESIGN): $(COMPACT_DESIGN) scripts/eco_design.py $(GRADE_SDC_DIR)/func.s
 
 # release 2.2, the 1 GHz grade with clock gates below the root gates
 # Synthesis infers the gates on registers that share an enable, from
-# release 1.2's patched sources with the partner-read patch, at 1,000 ps,
-# and the flow runs in a folder of its own with the grade's constraints,
-# release 2.0's outline and pins and no ECO stage. The gates' test enable
-# is scan_en or test_mode, so the equivalence proofs hold both low.
+# release 1.2's patched sources at 1,000 ps, and the flow runs in a folder
+# of its own with the grade's constraints, release 2.0's outline and pins
+# and no ECO stage. The gates' test enable is scan_en or test_mode, so the
+# equivalence proofs hold both low. The release takes no RTL patch of its
+# own: the partner-read patch of eco/partner_reads left two mutants that no
+# output of the bench shows (run r22), and LP_PATCHES can name it for a
+# trial build.
 LP_DIR       := build/1ghz_lp
 LP_FLOW      := $(LP_DIR)/flow
 LP_SRC       := $(LP_DIR)/src
-LP_PATCHES   := $(sort $(wildcard eco/partner_reads/*.patch))
+LP_PATCHES   ?=
 LP_DESIGN    := $(LP_DIR)/design.json
 LP_CONFIG    := signoff/ufd_tile_1ghz_lp.toml
 LP_GATING    := 4:16
