@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. L1 to L8 come from a review of release 2.2's clock gating (section Clock gating below the root gates) against the requirements and the specification, made before its first layout, when the release had no RTL patch. L9 to L12 come from a review of its partner-read patch (section SRAM accesses) against the requirements, the specification and the patched RTL, made before the patch's first layout. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. L1 to L8 come from a review of release 2.2's clock gating (section Clock gating below the root gates) against the requirements and the specification, made before its first layout, when the release had no RTL patch. L9 to L12 come from a review of its partner-read patch (section SRAM accesses) against the requirements, the specification and the patched RTL, made before the patch's first layout. L13 answers two mutants of that patch that survived release 2.2's release runs with the patch. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
@@ -418,8 +418,8 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
    * - L4
      - Four macro groups waste over 5% of their accesses (message banks 22.3%, edge banks 30.2%, vertex banks 10.9%, peel bitmap 43.0%), the requirement asks for a patch that removes them, and the plan adopted none, dismissing a registered partner filter without a cost figure. The SRAM power by group was not planned.
      - Serious
-     - A registered partner filter is costed and adopted if it meets 1,000 ps. The bitmap, edge and vertex groups stay listed as open with their figures and reasons, and the target measurement reports the macros' Liberty power and accesses by group.
-     - SRAM access counts of the release's RTL, target measurement of the release run
+     - A registered partner filter was costed (3,920 cells), built and laid out, and it met 1,000 ps, but it is not taken because two of its mutants survive (L13). All four groups stay listed as open with their figures and reasons, and the target measurement reports the macros' Liberty power by group.
+     - SRAM access counts of the RTL (run r17), ``tb/pending``, target measurement of the release run
    * - L5
      - The plan proved only the synthesised and placed netlists, while the requirement names the final one, which carries the test-enable OR, its buffers, the tree and the hold buffers. It gave no fallback if the sign-off's check cannot follow inferred gates.
      - Minor
@@ -460,4 +460,9 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Minor
      - No change. The patch ANDs a reset register into the enable and makes it no worse, and the first reset edge clears both registers. Listed as open with release 2.1's items.
      - Sign-off gate-level simulations from random starts and from all ones
+   * - L13
+     - Mutant 20 inverts bit 9 of lane 12's early-lookup detector, and mutant 27 inverts bit 0 of lane 5's early neighbour. Either makes that lane ask for the wrong word or none, but the other lanes of a slot mostly ask for the same words, so no selected word was left unread and every bench output stayed the same. Sign-off caught 25 of 30 mutants, under the bar of 26.
+     - Serious
+     - Two assertions of the BP unit now check that each lane's early lookup equals its own two cycles later, and that no lane selects a word that was not read, but sign-off's mutant runs build the RTL without assertions, and the second release run on the patch caught 25 of 30 again. The locked testbench cannot be given a run that shows the faults, so release 2.2 takes no RTL patch.
+     - Run workload fails on copies of the patched RTL with mutant 20 (lane 12: early lookup 0/1, the lane's own 1/2) and with mutant 27 (lane 5: early lookup 1/0, the lane's own 1/1). Release runs on commits 1fe0e59 and 2047ea9 (run r22), and the release run without the patch
 

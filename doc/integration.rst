@@ -367,6 +367,132 @@ Power. The static IR drop of release 2.1, with the macros at their full activity
 
 The register-port arcs of release 2.1's models match its flat timing without derates within 2 ps on all 459 arcs. The two limits of the models hold here as well: the shortest clock-to-output lies up to 192 ps at SS and 94 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat setup and hold arcs by up to 40 ps at SS (``s_axi_wdata[0]`` setup).
 
+
+Clock gating
+============
+
+Release 2.2 is release 2.1 with clock gates that synthesis infers below the root gates (specification, section Clock gating below the root gates). Its RTL, ports, registers, function cycle for cycle, outline, pins, supply straps and feed points are release 2.1's, and ``make lef-compare`` finds its abstract equal to release 2.0's, so you can swap release 2.1's views for release 2.2's without new routing. Sections Compact tile and 1 GHz grade hold for it apart from the figures below. ``make handoff`` builds release 2.2's views into ``build/handoff`` from ``build/1ghz_lp/flow``, and ``make handoff-2v1`` builds release 2.1's into ``build/handoff-2v1``. Figures in this section come from run r22, the release run of release 2.2, and from its hand-off.
+
+.. list-table:: Power of release 2.2 against release 2.1, workload at 1.0 ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+     - Measured by
+   * - Standard cells, busy window, SS
+     - 4.806 mW
+     - 6.343 mW
+     - Target measurement, extracted parasitics
+   * - Standard cells, idle window, SS
+     - 0.430 mW
+     - 0.463 mW
+     - Target measurement
+   * - Standard cells, busy and idle, TT
+     - 5.83 and 0.29 mW
+     - 7.762 and 0.309 mW
+     - Target measurement
+   * - Whole tile, TT (estimate)
+     - 67.26 mW
+     - 69.17 mW
+     - Sign-off power of the workload, macros at their views and the grade's powers
+
+Each of the 460 gates drives 4 to 16 flops of one enable, 5,331 of the 12,232 flops in all, through a buffer behind most gates. The gates open while ``scan_en`` or ``test_mode`` is high, so scan shift and any test mode clock every flop as in release 2.1. The root gates and the register port are as in release 2.1, and the idle power is therefore the same in kind: the free branch, the divider and leakage. In the busy window the gates are closed in 26.5% of the core cycles on the flops' mean, mostly in growth, union-find and peeling, whose registers hold through the back end's open cycles.
+
+.. list-table:: Insertion delay in ps of release 2.2, ``core_clk`` pin to the sinks, with 5% OCV (hand-off of run r22)
+   :header-rows: 1
+   :widths: 28 10 16 16 16 16
+
+   * - Group
+     - Sinks
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - All ``core_clk`` sinks
+     - 11,912
+     - 331.6
+     - 271.4
+     - 191.8
+     - 158.9
+   * - All ``axi_clk`` sinks
+     - 339
+     - 294.0
+     - 277.4
+     - 170.3
+     - 160.4
+   * - Message banks
+     - 8
+     - 308.8
+     - 291.7
+     - 184.5
+     - 168.6
+   * - Edge banks
+     - 4
+     - 325.7
+     - 294.7
+     - 191.1
+     - 173.8
+   * - Vertex banks
+     - 4
+     - 321.9
+     - 292.6
+     - 187.3
+     - 171.9
+   * - Boundary lists
+     - 2
+     - 325.6
+     - 304.8
+     - 190.9
+     - 178.7
+   * - Peel bitmap
+     - 1
+     - 321.2
+     - 321.2
+     - 186.6
+     - 186.6
+   * - Ingest branch
+     - 2,130
+     - 299.7
+     - 281.1
+     - 178.2
+     - 163.4
+   * - BP branch
+     - 5,560
+     - 321.3
+     - 279.8
+     - 191.8
+     - 162.1
+   * - Back-end branch
+     - 4,157
+     - 331.6
+     - 271.4
+     - 191.8
+     - 158.9
+   * - Free branch
+     - 65
+     - 297.4
+     - 282.0
+     - 175.4
+     - 164.9
+   * - Divider branch (``axi_clk``)
+     - 66
+     - 294.0
+     - 277.4
+     - 170.3
+     - 160.4
+   * - Register storage
+     - 273
+     - 285.6
+     - 284.2
+     - 165.9
+     - 164.6
+
+Insertion rose by about 40 ps over release 2.1's at SS (331.6 against 292.0 ps on the latest ``core_clk`` sink), because the gated flops are clocked through their gates and the tree delays the others to match, and the spread within the BP and back-end branches rose with it. A chip tree that balances to the tile's clock pin should allow for the later latest arrival. The register-port clock and the register-port arcs change little, so the integration of section 1 GHz grade holds for them. The register-port arcs of release 2.2's models match its flat timing without derates within 2 ps on all 459 arcs, and the models' two limits stand here too: the shortest clock-to-output lies up to 188 ps at SS and 92 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat arcs by up to 44 ps at SS (``s_axi_araddr[7]`` setup).
+
+The SRAM macros are clocked and enabled as in release 2.1, so the SRAM figures of section 1 GHz grade hold.
+
 Placement in the array
 ======================
 

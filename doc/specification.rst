@@ -1841,7 +1841,7 @@ The first layout takes the settings above. Each try is judged at placement and g
 Clock gating below the root gates
 =================================
 
-Release 2.2 is release 2.1 with clock gates that synthesis infers below the four root gates. Sixteen tiles share the control chip's cooling budget, and at 1,000 ps most of a tile's busy standard-cell power is clock: 12,232 flops hang on four root gates, so inside an open branch every register is clocked in every cycle and every register with an enable recirculates its value through a multiplexer. Release 2.2 takes release 2.1's RTL with one patch that removes unused SRAM reads (section SRAM accesses below), and keeps release 2.1's constraints, outline, pins, supply straps and feed points, and its function cycle for cycle. Figures named "r16" come from release 2.1's release run, and the measurements below were made on r16's routed database with the workload's busy window at 1.0 ns (the target measurement's method, specification section Idle power).
+Release 2.2 is release 2.1 with clock gates that synthesis infers below the four root gates. Sixteen tiles share the control chip's cooling budget, and at 1,000 ps most of a tile's busy standard-cell power is clock: 12,232 flops hang on four root gates, so inside an open branch every register is clocked in every cycle and every register with an enable recirculates its value through a multiplexer. Release 2.2 takes release 2.1's RTL, constraints, outline, pins, supply straps and feed points, and its function cycle for cycle. A patch that removed the BP's unused SRAM reads was laid out and signed off, and is not applied (section SRAM accesses below). Figures named "r16" come from release 2.1's release run. The plan's measurements below were made with the workload's busy window at 1.0 ns (the target measurement's method, section Idle power) on a routed database of release 2.1's flow that an earlier build had left in the working build folder (md5 3d9edd81), whose busy and idle figures round to the same 6.34 and 0.463 mW as those of r16's database (md5 a3583ccb). The release's targets compare with r16's database.
 
 Busy power of release 2.1
 -------------------------
@@ -2063,28 +2063,31 @@ The workload's busy window was simulated on the RTL with a monitor on every macr
      - 514
      - 43.0%, clear writes of words that hold zero
 
-Four groups exceed 5%. A first trial patch removed the BP's unused partner reads by gating each message-bank enable with the lanes' lattice lookups in the cycle of the read, and passed every testbench run with the tile's outputs equal to release 2.1's in every cycle. Its enable path missed 1,000 ps by 64 ps in synthesis's estimate, the worst of the design, so release 2.2 takes a registered version instead (``eco/partner_reads``), applied after release 1.2's patches to the same copy.
+Four groups exceed 5%. A first trial patch removed the BP's unused partner reads by gating each message-bank enable with the lanes' lattice lookups in the cycle of the read, and passed every testbench run with the tile's outputs equal to release 2.1's in every cycle. Its enable path missed 1,000 ps by 64 ps in synthesis's estimate, the worst of the design, so a registered version (``eco/partner_reads``) was built instead, applied after release 1.2's patches to the same copy.
 
 * Each BP lane looks up its edge a second time for the slot at stage 0, two stages before the read, keeping only the outputs that the partner select needs (whether the edge exists away from the boundary, and the two neighbour bits that pick the word). The results are registered, and at stage 1 they give the four window words that some lane of the slot selects.
 * The read request is registered beside ``bank_ce`` with the unselected words marked, so each message-bank enable is the AND of two flops, and no lookup reaches a macro pin.
 * The slot's direction and detector base shift unchanged from stage 0 to the read, and the window's ``rounds_held`` and ``open_end`` change only when no valid slot is in the pipeline, so the early lookup equals the lanes' own. A word that is not read is captured into the window but never selected by its slot, and every later read captures all four words again.
+* Two assertions of the BP unit check this in every testbench run: each lane's early lookup equals the lane's own lookup two cycles later for every valid slot, and no lane selects a partner word whose bank was not read. Because several lanes of a slot mostly want the same word, a fault in one lane's early lookup seldom leaves a word unread that some lane selects, so the first assertion is the one that finds such faults.
 
-The second lookup adds 3,627 cells, 56 flops and 186 cells of decoding (7% of the cells, 1.6% of synthesis's area), and synthesis's estimate meets 1,000 ps with no enable path among the worst. It removes all 8,154 unused partner reads, so the message banks' waste falls from 22.3% to 3.45%, and at the macros' Liberty energy (2.22 pJ a 256x64 access at SS) the saving is about 0.6 mW of macro power in the busy window. Every testbench run passes on the patched copy with the tile's outputs equal to the unpatched design's in every core cycle.
+The second lookup adds 3,627 cells, 56 flops and 186 cells of decoding (7% of the cells, 1.6% of synthesis's area), and synthesis's estimate misses 1,000 ps by 9 ps, against 44 ps without the patch, with no enable path among the worst. The estimate's misses close in layout. It removes all 8,154 unused partner reads, so the message banks' waste falls from 22.3% to 3.45%. The macros' Liberty views charge 1.345 pJ to every clock edge, enabled or not, and 0.013 pJ to a change on another pin, so the target measurement reads the message banks at 7.66 mW in the busy window before and after the patch. A real macro spends most of its energy on the access itself. At the full-rate figure of the IR analysis (2.222 mW a 256x64 macro at 1 GHz, 2.22 pJ an access) the saving would be about 0.6 mW, which is an estimate that no view of the kit can confirm. Every testbench run passes on the patched copy with the tile's outputs equal to the unpatched design's in every core cycle.
 
-The other three groups stay above 5%, and each is listed as open with its figures:
+The registered version met every target in layout and passed every check of sign-off but one. Two of the drawn mutants fall in its early lookup (one lane's detector bit, one lane's neighbour bit). Each makes that lane ask for the wrong word or none, and since the lanes of a slot mostly ask for the same words, no word that a lane selects is left unread and no output of the locked testbench changes. Sign-off's mutant runs build the RTL without its assertions, so the assertions above, which fail on both mutants, do not count there, and the catch rate fell to 25 of 30 against the bar of 26 in both release runs with the patch. Release 2.2 therefore takes no RTL patch, and the message banks' unused reads stay with the other groups' waste. Each group is listed as open with its figures:
 
-* Peel bitmap (43.0%): the clear sweep writes zero into words that hold zero. Flags of clean words would be 256 flops on the back-end branch, which synthesis does not gate, about 0.1 mW of busy standard-cell power against about 23 uW of macro power.
+* Message banks (22.3%): the BP reads four window words for every partner read, and a word that no lane selects cannot be told from the lanes' lookups before the read without a second lookup, whose faults no output of the testbench shows.
+
+* Peel bitmap (43.0%): the clear sweep writes zero into words that hold zero. Flags of clean words would be 256 flops on the back-end branch, which synthesis does not gate, about 0.1 mW of busy standard-cell power against about 23 uW of macro power at the same full-rate figure (1.334 pJ an access).
 * Edge banks (30.2%): the BP writes weights without reading the edge banks, so an unchanged weight cannot be told without a copy of the words. The growth unit's 13 unchanged write-backs could be dropped, but only by a path from the read data to the enables that the RTL keeps out on purpose.
 * Vertex banks (10.9%): the ingest snapshot writes could be told only by per-word flags that growth and peeling clear on the back-end clock while the ingest clock is gated.
 
-The target measurement reports the macros' Liberty power and accesses by group beside the standard cells.
+The target measurement reports the macros' Liberty power by group beside the standard cells, and the SRAM access count (``scripts/sram_accesses.py``) their accesses.
 
 Gates
 -----
 
 Synthesis infers the gates on register groups that share an enable. Each gate is an ``ICGx2_ASAP7_75t_L``, the root gates' cell, LVT like the tree. At least 4 register bits share a gate. A gate's clock pin loads the tree like 4.6 flop clock pins (2.13 against 0.46 fF), and its area (0.277 um2) equals about three hold multiplexers, so smaller groups keep their multiplexers. At the measured closed shares a gate pays for its own clock power from one or two flops. At most 16 bits hang on one gate, which drives its flops without a buffer below it (16 clock pins and their wire, about 10 fF, in 38 to 43 ps at SS) within the tree's sink slew of 75 ps. A larger group gets further gates on the same enable, each placed with its flops. Synthesis leaves a multiplexer on 47 bits in small groups and on 375 bits whose enable is late or untimed. A further 988 bits on the gated branches read their own output through logic that is no shared enable (per-bit holds, counters and masks that clear or set single bits), so synthesis sees no enable for them. The run record lists them by register group.
 
-No gate is instanced in the RTL. The inferred gates reach 1.7 times the target, and a gate through ``ufd_clock_gate`` on whole units (growth and union-find apart from peeling) would stop registers that load in the cycles where they are now clocked, so it would need an RTL patch whose next-state functions differ from release 1.2's. The partner-read patch's 56 flops load in every cycle of the BP branch and get no gate.
+No gate is instanced in the RTL. The inferred gates reach 1.7 times the target, and a gate through ``ufd_clock_gate`` on whole units (growth and union-find apart from peeling) would stop registers that load in the cycles where they are now clocked, so it would need an RTL patch whose next-state functions differ from release 1.2's. 
 
 The release's synthesis, with at most 16 bits behind a gate, gives 460 gates over the same 5,331 bits: 152 in growth and union-find, 136 in the BP, 96 in the ingest, 58 in peeling and 18 in the sequencer. The register port and the divider get none.
 
@@ -2120,7 +2123,7 @@ Hold at FF was +5.1 ps in r16. With gated and ungated flops balanced at their pi
 Constraints and proofs
 ----------------------
 
-Release 2.2 takes the grade's constraints (``constraints/1ghz``) unchanged. Case analysis holds ``scan_en`` and ``test_mode`` low in ``func`` and high in ``shift``, so the new gates' test enable is low in ``func`` and high in ``shift`` with no new line. The timer takes each gate's enable check from the cell's Liberty. Equivalence proves the synthesised, placed and final netlists equal to the patched RTL (release 1.2's with the partner-read patch) with both test inputs held low, because an open test enable clocks every register. The final netlist carries the test-enable OR and its buffers, the tree and the hold buffers, and its scan outputs are left out of the comparison. The sign-off's own equivalence checks prove clock gates as enables. If they cannot follow the inferred gates, the item stays open in a pending row whose reason starts with ``tool:``, and the project's equivalence proof of the final netlist stands in. The partner-read patch changes the message banks' enables on purpose, so it is proved equal to release 1.2's RTL at the tile's outputs and every other macro pin, with the macros as boxes. The window words of an unread bank differ between the two designs, so a proof that pairs registers cannot close it, and one with free registers may not finish. Where it does not, the patch rests on the testbench's cycle-by-cycle comparison of the outputs, and the proof stays listed as open.
+Release 2.2 takes the grade's constraints (``constraints/1ghz``) unchanged. Case analysis holds ``scan_en`` and ``test_mode`` low in ``func`` and high in ``shift``, so the new gates' test enable is low in ``func`` and high in ``shift`` with no new line. The timer takes each gate's enable check from the cell's Liberty. Equivalence proves the synthesised, placed and final netlists equal to release 1.2's patched RTL with both test inputs held low, because an open test enable clocks every register. The final netlist carries the test-enable OR and its buffers, the tree and the hold buffers, and its scan outputs are left out of the comparison. The sign-off's own equivalence checks prove clock gates as enables. If they cannot follow the inferred gates, the item stays open in a pending row whose reason starts with ``tool:``, and the project's equivalence proof of the final netlist stands in. The partner-read patch changed the message banks' enables on purpose, and the equivalence check of its netlist against release 1.2's RTL found exactly the eight message-bank enables different, so it was never proved.
 
 Targets and attempts
 --------------------
@@ -2154,6 +2157,56 @@ The gates add leakage (0.03 uW each, about 14 uW), the removed multiplexers save
 
 Each try is judged at placement and at global route on the worst paths at SS with the gates, scan flops, OCV and uncertainty in, the power figure of the placed or routed design, the congestion map and the layout picture, and the next try takes every fix that these justify. If 5.39 mW is missed after three different, well-founded attempts (another gating structure or patch, not a swept setting), the miss stays listed with the best figure and what limits it, and the release goes on from the best database that meets every other target.
 
+
+
+Results
+-------
+
+Six tries led to the release database (run records r18 to r22). The fifth carried the partner-read patch and passed every target, but its release runs failed the mutant bar (section SRAM accesses), and the sixth, the same settings without the patch, is release 2.2. The release run r22 built it again from a clean checkout. What the tries added to the plan:
+
+* The tree builder puts a root buffer behind nearly every inferred gate. The buffers stay, moved to RVT after the tree is built, because trees built on the root nets alone were not balanced against each other (insertion 437 ps).
+* Threshold recovery swaps flops too, and keeps a setup margin of 25 ps instead of 40 ps, because the idle figure stayed over release 2.1's with SLVT flops and logic leaking.
+* The case-analysis trees are repaired on the global routes and their weak cells sized up, because repair leaves constant nets as placement built them and two of them broke the slew limit after routing.
+* Each scan input drives its first flop through ``HB4xp67``, because the flow and sign-off count the input budget from different registers near the mean clock arrival and the scan inputs' paths missed hold at FF by up to 7 ps.
+
+.. list-table:: Release 2.2 against release 2.1 (run r22, run r16 measured again with the same scripts)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 2.2
+     - Release 2.1
+   * - Busy standard-cell power, SS
+     - 5.39 mW
+     - 4.806 mW
+     - 6.343 mW
+   * - Idle standard-cell power, SS
+     - 0.4634 mW
+     - 0.430 mW
+     - 0.4634 mW
+   * - Idle over busy, SS
+     - 15%
+     - 8.94%
+     - 7.31%
+   * - Registers, clock tree and gates, logic, leakage (busy, SS)
+     - reported
+     - 2.499, 1.366, 0.747, 0.196 mW
+     - 3.788, 1.587, 0.760, 0.209 mW
+   * - Setup at SS, hold at FF (sign-off, ``func``)
+     - met
+     - +24.8, +3.8 ps
+     - +29.4, +5.1 ps
+   * - Skew, insertion on ``core_clk``
+     - 80, 350 ps
+     - 60.3, 340.8 ps
+     - 26.7, 301.3 ps
+   * - Hold buffers, SLVT cells
+     - 10% of area, 35% of cells
+     - 1.00%, 1.83%
+     - 0.45%, 2.50%
+
+The measured saving of 1.54 mW (24.2%) is less than the plan's estimate of 1.70 mW, because the buffers behind the gates still switch in every open cycle. The busy figure meets its target by 0.58 mW, the idle figure by 33 uW and insertion by 9.2 ps.
 
 Targets
 =======

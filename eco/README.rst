@@ -336,3 +336,9 @@ added registers. The stage also keeps each added register
 on its sibling's clock leaf as it stands, so the leaf driver sees one more
 load and its other sinks shift by a few ps. The stage log reports each
 added register's clock arrival against its sibling's.
+
+Release 2.2's trial patch
+-------------------------
+
+``eco/partner_reads`` holds an RTL patch that drops the BP's message-bank reads of words that no lane selects, by a second lookup of each lane's edge two stages before the read. It applies after ``eco/deadline``'s patches to the copy under ``build/1ghz_lp/src`` when a build names it (``make lp-gds LP_PATCHES=eco/partner_reads/rtl.patch``). Release 2.2 does not take it, because two of its mutants change no output of the locked testbench and sign-off's mutant bar failed with it (specification, section SRAM accesses).
+

@@ -237,3 +237,74 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,802
      - ``r16-release-2v1.rst``
+   * - r17
+     - 680ebf6 (work tree)
+     - release 2.1's database measured for the gating plan, SRAM accesses counted, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,802
+     - ``r17-lp-plan.rst``
+   * - r18
+     - 251d567 (work tree)
+     - release 2.2 try 1, inferred gates alone, GDS, slack and electrical checks (electrical failed, idle power over)
+     - +22.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 8,532
+     - ``r18-lp-first.rst``
+   * - r19
+     - 251d567 (work tree)
+     - release 2.2 try 2, trees on the root nets alone, stopped after routing (insertion 437 ps, hold -70 ps)
+     - +10.8 (flow)
+     - 0
+     - -70.0 (flow)
+     - 0
+     - -
+     - -
+     - ``r19-lp-tree-nets.rst``
+   * - r20
+     - 7ba33cd (work tree)
+     - release 2.2 try 3 with the partner-read patch, GDS, slack and electrical checks (both failed, idle power over)
+     - +40.0 (sign-off)
+     - 0
+     - -7.0 (sign-off)
+     - 0
+     - 0
+     - 8,851
+     - ``r20-lp-leakage.rst``
+   * - r21
+     - 91678cf
+     - release 2.2 tries 4 and 5, GDS, slack, electrical and clock checks, target measurement (try 5 passed all)
+     - +25.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 8,857
+     - ``r21-lp-close.rst``
+   * - r22 patch
+     - 1fe0e59, 2047ea9
+     - release runs with the partner-read patch, clean checkouts, SIGNOFF FAIL on the mutant bar (25 of 30), every own check passing
+     - +25.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 8,857
+     - ``r22-release-2v2.rst``
+   * - r22
+     - 9bb6aaa (v2.2)
+     - release, clean checkout, SIGNOFF PASS for release 2.2, recorded; ``make releases`` in the same session (commit 1fe0e59)
+     - +24.8 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 8,564
+     - ``r22-release-2v2.rst``
+

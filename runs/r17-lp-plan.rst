@@ -1,13 +1,13 @@
-=========================================================
+========================================================
 Run r17: power and SRAM measurements for the gating plan
-=========================================================
+========================================================
 
-Run r17 measured release 2.1's routed database (run r16's final DEF, md5 a3583ccb) with the workload's busy window at 1.0 ns, to plan release 2.2 (specification, section Clock gating below the root gates). It made no layout. Everything ran in the working checkout after commit 680ebf6, with four threads a job.
+Run r17 measured release 2.1's routed database with the workload's busy window at 1.0 ns, to plan release 2.2 (specification, section Clock gating below the root gates). The reach and the SRAM counts were taken on the database that an earlier build of release 2.1's flow had left in the working build folder (md5 3d9edd81, busy 6.344 mW and idle 0.463 mW at SS). Run r16's release database (md5 a3583ccb) was then measured again with the changed script: busy 6.343 mW, idle 0.4634 mW, idle ratio 7.31%, skew 26.7 ps and insertion 301.3 ps, its recorded figures. The release targets compare with that. It made no layout. Everything ran in the working checkout after commit 680ebf6, with four threads a job.
 
 What was run
 ============
 
-* The target measurement (``scripts/measure_targets.py``) again on release 2.1, with its new split of power by root branch and unit into registers, clock tree and gates, combinational cells and leakage. Every figure that the old script gave came out the same (busy 6.344 mW and idle 0.463 mW at SS, 7.762 and 0.309 mW at TT, skew 24.72 ps and insertion 299.21 ps on the database that run r16's measurement copied).
+* The target measurement (``scripts/measure_targets.py``) again on the earlier database, with its new split of power by root branch and unit into registers, clock tree and gates, combinational cells and leakage. Every figure that the old script gave on it came out the same (busy 6.344 mW and idle 0.463 mW at SS, 7.762 and 0.309 mW at TT, skew 24.72 ps and insertion 299.21 ps).
 * A trial synthesis of release 1.2's patched RTL at 1,000 ps with clock gates inferred on shared enables (at least 4 bits a gate), 471 gates over 5,331 flops, and a second one with at most 16 bits a gate, 460 gates over the same flops. Both were proved equal to the RTL (the second is release 2.2's synthesis before the RTL patch).
 * ``scripts/gating_reach.py``: per-instance busy power of release 2.1's registers and clock cells at SS, the trial netlist simulated with the workload at 1.0 ns, and the closed share of every new gate.
 * ``scripts/sram_accesses.py``: the workload's busy window on the RTL with a monitor on every macro, which counts unused reads and unchanged writes and checks each read word against a shadow copy of the macro (59,482 reads checked, no mismatch).

@@ -1,6 +1,6 @@
-===================================================================
+==========================================================
 Run r18: first layout of release 2.2, inferred gates alone
-===================================================================
+==========================================================
 
 Run r18 is the first layout of release 2.2 after the review of its plan (design review rows L1 to L8). It synthesised release 1.2's patched RTL at 1,000 ps with clock gates inferred (4 to 16 bits a gate, 460 gates over 5,331 flops, no RTL patch yet) and ran ``make lp-gds`` in the working checkout, 4 threads a stage and 8 in detailed routing. The flow took about 10 minutes from the floorplan to GDS. It was followed by ``signoff run signoff/ufd_tile_1ghz_lp.toml --only slack,electrical,clocks`` and the target measurement. Nothing was recorded.
 

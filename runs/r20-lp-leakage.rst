@@ -1,6 +1,6 @@
-==================================================================
+=================================================================
 Run r20: partner-read patch, RVT buffers behind the gates (try 3)
-==================================================================
+=================================================================
 
 Run r20 is the third design attempt of release 2.2 and two route fixes on it. It took run r18's gating with the partner-read patch (``eco/partner_reads``), kept the whole-clock tree of run r18 and moved the root buffers behind the inferred gates to RVT after the tree was built (``gate_buffers_rvt``), let threshold recovery swap flops (``recover_registers``), and sized the case-analysis trees again on the global routes (``repair_case_trees``). It ran ``make lp-gds`` in the working checkout, followed by ``signoff run ... --only slack,electrical,clocks`` and the target measurement. Nothing was recorded.
 

@@ -53,6 +53,41 @@ ufd_tile_1ghz,setup_slack_ns,0.029355
 ufd_tile_1ghz,synth_cells,60546
 ufd_tile_1ghz,timed_endpoints,51465
 ufd_tile_1ghz,wire_length_um,494359
+ufd_tile_1ghz_lp,bench_busy_end_ns,49729
+ufd_tile_1ghz_lp,bench_busy_start_ns,19997
+ufd_tile_1ghz_lp,bench_deadline_most_cycles,5788
+ufd_tile_1ghz_lp,bench_deadline_next_without_flips,1
+ufd_tile_1ghz_lp,bench_deadline_windows,8
+ufd_tile_1ghz_lp,bench_guard_cut,0
+ufd_tile_1ghz_lp,bench_guard_cut_step0,0
+ufd_tile_1ghz_lp,bench_guard_deadline,0
+ufd_tile_1ghz_lp,bench_guard_reduced,1
+ufd_tile_1ghz_lp,bench_guard_skipped,0
+ufd_tile_1ghz_lp,bench_guard_windows,90
+ufd_tile_1ghz_lp,bench_idle_end_ns,66345
+ufd_tile_1ghz_lp,bench_idle_start_ns,64345
+ufd_tile_1ghz_lp,bench_window_cycles,4357
+ufd_tile_1ghz_lp,bench_worst_least_under_model,1338
+ufd_tile_1ghz_lp,bench_worst_most_over_model,0
+ufd_tile_1ghz_lp,bench_worst_window_cycles,7819
+ufd_tile_1ghz_lp,bench_worst_windows,11
+ufd_tile_1ghz_lp,bench_worst_windows_over_model,0
+ufd_tile_1ghz_lp,cell_area_um2,8564.48
+ufd_tile_1ghz_lp,core_area_um2,27997.5
+ufd_tile_1ghz_lp,die_area_um2,27997.5
+ufd_tile_1ghz_lp,die_aspect,1.5
+ufd_tile_1ghz_lp,excepted_endpoints,8
+ufd_tile_1ghz_lp,exceptions,8
+ufd_tile_1ghz_lp,guard_all_zero_masks,0
+ufd_tile_1ghz_lp,guard_cut_or_skipped,0
+ufd_tile_1ghz_lp,hold_slack_ns,0.003757
+ufd_tile_1ghz_lp,max_delays_ns,3
+ufd_tile_1ghz_lp,period_ns,1
+ufd_tile_1ghz_lp,power_mw,67.2603
+ufd_tile_1ghz_lp,setup_slack_ns,0.024836
+ufd_tile_1ghz_lp,synth_cells,56154
+ufd_tile_1ghz_lp,timed_endpoints,52349
+ufd_tile_1ghz_lp,wire_length_um,463569
 ufd_tile_compact,bench_busy_end_ns,55249
 ufd_tile_compact,bench_busy_start_ns,22217
 ufd_tile_compact,bench_deadline_most_cycles,5788
