@@ -2068,7 +2068,7 @@ Four groups exceed 5%. A first trial patch removed the BP's unused partner reads
 * Each BP lane looks up its edge a second time for the slot at stage 0, two stages before the read, keeping only the outputs that the partner select needs (whether the edge exists away from the boundary, and the two neighbour bits that pick the word). The results are registered, and at stage 1 they give the four window words that some lane of the slot selects.
 * The read request is registered beside ``bank_ce`` with the unselected words marked, so each message-bank enable is the AND of two flops, and no lookup reaches a macro pin.
 * The slot's direction and detector base shift unchanged from stage 0 to the read, and the window's ``rounds_held`` and ``open_end`` change only when no valid slot is in the pipeline, so the early lookup equals the lanes' own. A word that is not read is captured into the window but never selected by its slot, and every later read captures all four words again.
-* Two assertions of the BP unit check this in every testbench run: each lane's early lookup equals the lane's own lookup two cycles later for every valid slot, and no lane selects a partner word whose bank was not read. Because several lanes of a slot mostly want the same word, a fault in one lane's early lookup seldom leaves a word unread that some lane selects, so the first assertion is the one that finds such faults.
+* The patch adds two assertions to the BP unit, which check this in every testbench run: each lane's early lookup equals the lane's own lookup two cycles later for every valid slot, and no lane selects a partner word whose bank was not read. Because several lanes of a slot mostly want the same word, a fault in one lane's early lookup seldom leaves a word unread that some lane selects, so the first assertion is the one that finds such faults.
 
 The second lookup adds 3,627 cells, 56 flops and 186 cells of decoding (7% of the cells, 1.6% of synthesis's area), and synthesis's estimate misses 1,000 ps by 9 ps, against 44 ps without the patch, with no enable path among the worst. The estimate's misses close in layout. It removes all 8,154 unused partner reads, so the message banks' waste falls from 22.3% to 3.45%. The macros' Liberty views charge 1.345 pJ to every clock edge, enabled or not, and 0.013 pJ to a change on another pin, so the target measurement reads the message banks at 7.66 mW in the busy window before and after the patch. A real macro spends most of its energy on the access itself. At the full-rate figure of the IR analysis (2.222 mW a 256x64 macro at 1 GHz, 2.22 pJ an access) the saving would be about 0.6 mW, which is an estimate that no view of the kit can confirm. Every testbench run passes on the patched copy with the tile's outputs equal to the unpatched design's in every core cycle.
 
