@@ -174,6 +174,15 @@ if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
 }
 report_parasitic_annotation
 
+# macro group of each SRAM, with the group's count
+set group_patterns {
+  message_banks  {^g_message_bank\[[0-9]+\]\.} 8
+  edge_banks     {^g_edge_bank\[[0-9]+\]\.}    4
+  vertex_banks   {^g_vertex_bank\[[0-9]+\]\.}  4
+  boundary_lists {^g_list_bank\[[0-9]+\]\.}    2
+  peel_bitmap    {^bitmap_bank\.}              1
+}
+
 if {"clock" in $parts} {
   # clock sinks
   # Every edge-triggered register clock pin and every SRAM clock pin is a
@@ -240,15 +249,6 @@ if {"clock" in $parts} {
   }
   progress "[dict size $inner_gates] clock gates below the root gates"
   result inner_clock_gates [dict size $inner_gates]
-
-  # macro group of each SRAM
-  set group_patterns {
-    message_banks  {^g_message_bank\[[0-9]+\]\.} 8
-    edge_banks     {^g_edge_bank\[[0-9]+\]\.}    4
-    vertex_banks   {^g_vertex_bank\[[0-9]+\]\.}  4
-    boundary_lists {^g_list_bank\[[0-9]+\]\.}    2
-    peel_bitmap    {^bitmap_bank\.}              1
-  }
 
   # insertion delay of each sink
   # This is the late rising arrival at the pin, from the clock edge at
@@ -453,9 +453,7 @@ if {"power" in $parts} {
     foreach macro [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeram7_256x32"] {
       set name [plain_name [get_full_name $macro]]
       set group ""
-      foreach {label pattern} {message_banks {^g_message_bank\[} edge_banks {^g_edge_bank\[}
-                               vertex_banks {^g_vertex_bank\[} boundary_lists {^g_list_bank\[}
-                               peel_bitmap {^bitmap_bank\.}} {
+      foreach {label pattern count} $group_patterns {
         if {[regexp $pattern $name]} { set group $label }
       }
       if {$group eq ""} { error "SRAM $name is in no macro group" }
