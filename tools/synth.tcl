@@ -62,6 +62,13 @@ if {$gating ne ""} {
   set_clock_gating -cells $gate_cell -min_bits $least -max_bits $most
 }
 
+# keep the metal revision's tie cells (release 2.3)
+# The high cells drive nothing until a metal-only ECO moves a bit to one.
+set revision_cells [get_cells -quiet {axi_regs/metal_rev/low* axi_regs/metal_rev/high*}]
+if {[llength $revision_cells]} {
+  set_dont_touch $revision_cells
+}
+
 synthesize -effort $effort -stages $out_dir/stages
 
 # write netlist and reports

@@ -79,7 +79,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(call signature,scan,flow/s
 
 # global and detailed placement
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl flow/spares.tcl $(wildcard flow/settings/*_mix.tsv) $(FLOW_SETTINGS) $(FUNC_SDC),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 # both corners and both modes, for the stages behind the clock tree
