@@ -266,7 +266,7 @@ Register port
 
 The port is an AXI4-Lite slave on ``axi_clk_out`` with 32-bit data and one transfer at a time on each side. ``awready``, ``wready`` and ``arready`` are formed from register outputs alone and never depend on the valid inputs. ``awready`` and ``wready`` are high whenever the port can take that half of a write, so you can offer AW and W in the same cycle or in different cycles in either order. The half taken first is held, with its ready low, until the other half is taken. ``bvalid`` rises in the cycle after the later half is taken and stays until ``bready``, and ``awready`` and ``wready`` stay low while it is high. ``arready`` is high whenever no read response is pending, and ``rvalid`` rises in the cycle after AR is taken and stays until ``rready``. A write and a read can be in progress at the same time.
 
-Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field but BUDGET lies in byte 0 of its register, so a write changes such a register only when ``wstrb[0]`` is set. BUDGET spans bytes 0 and 1, and a write changes it only when ``wstrb[0]`` and ``wstrb[1]`` are both set. A write without the strobes of its register's field changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
+Addresses are byte addresses, of which bits 7 to 2 are decoded. Every writable field but BUDGET lies in byte 0 of its register, so a write changes such a register only when ``wstrb[0]`` is set. BUDGET spans bytes 0 and 1, and a write changes it only when ``wstrb[0]`` and ``wstrb[1]`` are both set. A write without the strobes of its register's field changes nothing and gets OKAY at a writable address. Reads return 0 in every bit that the table does not list.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -362,8 +362,14 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every field but 
      - 31:0
      - 0
      - Windows ended by the deadline
+   * - 0x80
+     - ID
+     - RO
+     - 31:8, 3:0
+     - 0x55462300
+     - Bits 31 to 16 DESIGN, 0x5546 (the ASCII of "UF"). Bits 15 to 8 REVISION, 0x23 for release 2.3, with the major number in bits 15 to 12 and the minor number in bits 11 to 8. Bits 3 to 0 METAL, the metal revision, 0 in release 2.3
 
-A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 9,900 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244, 9,901 or 16,383, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. The upper end is the 9,900 cycles that the budget guard plans every window to, at which a stream of open windows never falls behind. A write to a read-only register, and any access to an address that the table does not list, gets SLVERR, and such a read returns 0. Every other access gets OKAY.
+A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 9,900 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244, 9,901 or 16,383, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. The upper end is the 9,900 cycles that the budget guard plans every window to, at which a stream of open windows never falls behind. A write to a read-only register, ID included, gets SLVERR and changes nothing, whatever its strobes and data. Any access to an address that the table does not list, such as 0x84 to 0xFC, also gets SLVERR, and such a read returns 0. Every other access gets OKAY. DESIGN and REVISION are fixed in the RTL. METAL is driven by tie cells, so a metal-only revision can change it without new base layers.
 
 STATUS bits 3 to 5, SKIPPED, REDUCED, DEADLINE, WINDOWS, LAST_TIME and MAX_TIME all take their new values at the end of the window, in the cycle two after its last mask is taken, so a read never sees one of them updated without the others. Bits 3 to 5 describe that window and hold until the next window ends. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bits 4 and 5 and counts in SKIPPED alone, never in REDUCED, CUT or DEADLINE. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window ended by the deadline sets bit 5, clears bit 3 and counts in DEADLINE, never in SKIPPED. It sets bit 4 and counts in REDUCED when it is reduced, and it can also count in CUT. A window that runs its whole ITER copy clears bits 3 and 4, and a window that the deadline does not end clears bit 5.
 
