@@ -98,7 +98,8 @@ include tools/eco.mk
   releases compact-src compact-ci compact-early compact-function compact-checks handoff-1v2 \
   grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
   lef-compare lef-reference-check lef-compare-test lp-src lp-early lp-function lp-ci lp-checks \
-  signoff-2v1 handoff-2v1
+  signoff-2v1 handoff-2v1 spare-src spare-early spare-function spare-ci spare-measure spare-checks \
+  signoff-2v2 handoff-2v2
 
 all: place
 
@@ -228,19 +229,7 @@ lp-src: grade-src
 	$(MAKE) $(LP_DESIGN)
 
 $(LP_SRC)/.patched: $(COMPACT_SRC)/.cases $(LP_PATCHES)
-	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/model $(COMPACT_SRC)/tb $(COMPACT_SRC)/tests $(COMPACT_SRC)/design.json $(LP_SRC)/
-	@for patch in $(LP_PATCHES); do \
-	  log=$(LP_DIR)/$$(basename $$(dirname $$patch)).log; \
-	  echo "lp: applying $$patch"; \
-	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(LP_SRC) < $$patch > $$log 2>&1 \
-	    || { cat $$log; exit 1; }; \
-	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "lp: $$patch applies only with fuzz or an offset"; exit 1; fi; \
-	done
-	@test "$$(grep -c '"$(COMPACT_SRC)/tests/cases/"' $(LP_SRC)/tb/ufd_tile_tb.sv)" = 1 \
-	  || { echo "lp: the bench does not open its cases where the copy expects"; exit 1; }
-	sed -i 's|"$(COMPACT_SRC)/tests/cases/"|"$(LP_SRC)/tests/cases/"|' $(LP_SRC)/tb/ufd_tile_tb.sv
-	touch $@
+	$(call patched_copy,$(COMPACT_SRC),$(LP_SRC),$(LP_PATCHES),$(LP_DIR),lp)
 
 $(LP_DESIGN): $(LP_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
 	mkdir -p $(LP_DIR)
@@ -266,6 +255,84 @@ lp-ci: lp-src
 	$(MAKE) lp-early
 	$(MAKE) lp-function
 
+# release 2.3, release 2.2 with spare cells and an ID register
+# The copy of release 1.2's patched sources takes the ID register's patch
+# and its bench checks, and the flow runs in a folder of its own with
+# release 2.2's settings, gating and constraints, and spare groups added
+# after global placement.
+SPARE_DIR       := build/1ghz_spare
+SPARE_FLOW      := $(SPARE_DIR)/flow
+SPARE_SRC       := $(SPARE_DIR)/src
+SPARE_PATCHES   := $(sort $(wildcard eco/id_register/*.patch))
+SPARE_DESIGN    := $(SPARE_DIR)/design.json
+SPARE_CONFIG    := signoff/ufd_tile_1ghz_spare.toml
+SPARE_MIX       := flow/settings/1ghz_spare_mix.tsv
+SPARE_MEASURE   := build/measure-1ghz-spare
+SPARE_HANDOFF   := build/handoff
+SPARE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SPARE = $(MAKE) FLOW_DIR=$(SPARE_FLOW) SYNTH_NET=$(SPARE_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(SPARE_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+  SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}"
+
+# patched sources, cases and the release's design description
+spare-src: grade-src
+	$(MAKE) $(SPARE_DESIGN)
+
+$(SPARE_SRC)/.patched: $(COMPACT_SRC)/.cases $(SPARE_PATCHES)
+	@test -n "$(SPARE_PATCHES)" || { echo "spare: eco/id_register holds no patch"; exit 1; }
+	$(call patched_copy,$(COMPACT_SRC),$(SPARE_SRC),$(SPARE_PATCHES),$(SPARE_DIR),spare)
+
+$(SPARE_DESIGN): $(SPARE_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
+	mkdir -p $(SPARE_DIR)
+	python3 scripts/eco_design.py --source $(SPARE_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
+
+# any flow target of release 2.3, such as spare-place or spare-gds
+spare-%: spare-src
+	$(SPARE) $*
+
+# constraints and taps on release 2.3's placement
+spare-early:
+	$(SIGNOFF) run $(SPARE_CONFIG) --early $(SPARE_FLOW)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-1ghz-spare-early
+
+# lock, design and bench of release 2.3 through the sign-off command
+spare-function: spare-src
+	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1ghz-spare-function
+
+# release 2.3's flow through placement, its floorplan check against release
+# 2.0's pin map, equivalence, early sign-off and function checks
+spare-ci: spare-src
+	$(SPARE) place floorplan-check equiv-place
+	$(MAKE) spare-early
+	$(MAKE) spare-function
+
+# target measurement of release 2.3, spares included
+spare-measure: spare-src
+	python3 scripts/measure_targets.py --flow $(SPARE_FLOW) --limits flow/settings/1ghz_spare_targets.toml \
+	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --spare-mix $(SPARE_MIX) \
+	  --handoff-netlist $(SPARE_HANDOFF)/ufd_tile.v --out $(SPARE_MEASURE)
+
+# own checks of release 2.3: equivalence of the final netlist, four-state
+# reset and bench at 1,000 ps, scan shift through its netlist, the guard
+# outcomes at the three rates, the views with the abstract against release
+# 2.0's, and the target measurement with the spares, which reads the
+# hand-off netlist
+spare-checks: spare-src
+	status=0; \
+	$(SPARE) equiv-final || status=1; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(SPARE_SRC)/rtl RESET_XCHECK_DIR=$(SPARE_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(SPARE_DESIGN) BENCH_INTERNAL=$(SPARE_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(SPARE_DIR)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(SPARE_FLOW)/final.v SCAN_CHAINS=$(SPARE_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(SPARE_DIR)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(SPARE_DESIGN) --internal $(SPARE_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(SPARE_DIR)/checks/guard_outcomes || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) lef-compare || status=1; \
+	$(MAKE) spare-measure || status=1; \
+	exit $$status
+
 # own checks of release 2.2: equivalence of the final netlist, four-state
 # reset and bench at 1,000 ps, scan shift through its netlist, the guard
 # outcomes at the three rates, the target measurements with the power
@@ -282,8 +349,8 @@ lp-checks: lp-src
 	  --out $(LP_DIR)/checks/guard_outcomes || status=1; \
 	python3 scripts/measure_targets.py --flow $(LP_FLOW) --limits flow/settings/1ghz_lp_targets.toml \
 	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --out build/measure-1ghz-lp || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) lef-compare || status=1; \
+	$(MAKE) handoff-2v2 || status=1; \
+	$(MAKE) lef-compare HANDOFF_DIR=build/handoff-2v2 || status=1; \
 	exit $$status
 
 # abstract of the grade against release 2.0's
@@ -350,12 +417,20 @@ compact-ci: compact-src
 # Release 2.0's placement is left out, because releases 2.1 and 2.2 place
 # the same outline, and release 2.1's function checks run on the same
 # sources and bench as release 2.2's.
-ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test 1ghz-ci lp-ci
+ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test lp-ci spare-ci
+
+# sign-off of release 2.3
+# The release run builds release 2.3 alone. The sign-offs of releases 1.0
+# to 2.2 are targets of their own.
+signoff: spare-src
+	$(SPARE) gds
+	status=0; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SPARE_SIGNOFF_ARGS) --out build/signoff-1ghz-spare || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	exit $$status
 
 # sign-off of release 2.2
-# The release run builds release 2.2 alone. The sign-offs of releases 1.0
-# to 2.1 are targets of their own.
-signoff: lp-src
+signoff-2v2: lp-src
 	$(LP) gds
 	status=0; \
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(LP_SIGNOFF_ARGS) --out build/signoff-1ghz-lp || status=1; \
@@ -400,13 +475,14 @@ compact-checks: compact-src
 signoff-1v2: gds eco-deadline
 	$(MAKE) signoff-eco ECO_NAME=deadline
 
-# released databases of 1.0 to 2.1, rebuilt and compared with the final DEF
+# released databases of 1.0 to 2.2, rebuilt and compared with the final DEF
 # checksums of their release runs
 releases:
 	$(MAKE) gds
 	$(MAKE) eco-deadline
 	$(MAKE) compact-gds
 	$(MAKE) 1ghz-gds
+	$(MAKE) lp-gds
 	md5sum -c runs/release-checksums.txt
 
 # sign-off of release 1.0: every stage to GDS, the own simulation checks,
@@ -457,10 +533,11 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# The views are those of release 2.2, with the grade's constraints.
-# handoff-views takes HANDOFF_FLOW_DIR for another routed design, such as
-# release 1.2's build/eco/deadline/flow, with that release's constraints.
-HANDOFF_FLOW_DIR ?= $(LP_FLOW)
+# The views are those of release 2.3, with the grade's constraints, and its
+# spare list. handoff-views takes HANDOFF_FLOW_DIR for another routed
+# design, such as release 1.2's build/eco/deadline/flow, with that
+# release's constraints.
+HANDOFF_FLOW_DIR ?= $(SPARE_FLOW)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -474,6 +551,13 @@ HANDOFF_SESSION = openroad -exit -no_init -threads 4
 
 handoff:
 	$(MAKE) handoff-views FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
+	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
+	python3 scripts/spare_list.py --layout $(SPARE_FLOW)/final.def --mix $(SPARE_MIX) --out $(HANDOFF_DIR)/ufd_tile_spares.txt
+
+# views of release 2.2's database, in a folder of their own
+handoff-2v2:
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=$(LP_FLOW) HANDOFF_DIR=build/handoff-2v2 \
+	  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
 	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
 
 handoff-views:
@@ -539,24 +623,30 @@ handoff-eco:
 # A patch that needs fuzz or an offset stops the copy, since every patch is
 # made against the files that the patches before it leave. The bench opens
 # its cases by a path from the project's root, where sign-off runs it, so
-# the copy's bench is pointed at the copy's cases.
+# the copy's bench is pointed at the copy's cases. Arguments: the folder
+# copied, the copy, the patches, the folder of the patch logs and the
+# name that the messages begin with.
+define patched_copy
+	rm -rf $(2) && mkdir -p $(2)
+	cp -r $(addprefix $(1)/,rtl model tb tests design.json) $(2)/
+	@for patch in $(abspath $(3)); do \
+	  echo "$(5): applying $$patch"; \
+	  log=$(4)/$$(basename $$(dirname $$patch))-$$(basename $$patch .patch).log; \
+	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(2) \
+	    -i $$patch > $$log 2>&1 || { cat $$log; echo "$(5): $$patch does not apply"; exit 1; }; \
+	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "$(5): $$patch applies only with fuzz or an offset"; exit 1; fi; \
+	done
+	@test "$$(grep -c '"$(patsubst ./%,%,$(1)/)tests/cases/"' $(2)/tb/ufd_tile_tb.sv)" = 1 \
+	  || { echo "$(5): the bench does not open its cases at exactly one place"; exit 1; }
+	sed -i 's|"$(patsubst ./%,%,$(1)/)tests/cases/"|"$(2)/tests/cases/"|' $(2)/tb/ufd_tile_tb.sv
+	touch $(2)/.patched
+endef
+
 $(ECO_SRC)/.patched: $(call eco_signature,src,$(ECO_SOURCES) $(ECO_PATCHES))
 	@for dir in $(ECO_PATCH_DIRS); do \
 	  ls $$dir/*.patch > /dev/null 2>&1 || { echo "eco: $$dir holds no patch"; exit 1; }; \
 	done
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	@for patch in $(abspath $(ECO_PATCHES)); do \
-	  echo "eco: applying $$patch"; \
-	  log=$(ECO_BUILD)/$$(basename $$(dirname $$patch))-$$(basename $$patch .patch).log; \
-	  patch -p1 -N --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch -d $(ECO_SRC) \
-	    -i $$patch > $$log 2>&1 || { cat $$log; echo "eco: $$patch does not apply"; exit 1; }; \
-	  if grep -q -i -e fuzz -e offset $$log; then cat $$log; echo "eco: $$patch applies only with fuzz or an offset"; exit 1; fi; \
-	done
-	@test "$$(grep -c '"tests/cases/"' $(ECO_SRC)/tb/ufd_tile_tb.sv)" = 1 \
-	  || { echo "eco: the bench does not open its cases at exactly one place"; exit 1; }
-	sed -i 's|"tests/cases/"|"$(ECO_SRC)/tests/cases/"|' $(ECO_SRC)/tb/ufd_tile_tb.sv
-	touch $@
+	$(call patched_copy,.,$(ECO_SRC),$(ECO_PATCHES),$(ECO_BUILD),eco)
 
 # bench cases of the patched model
 $(ECO_SRC)/.cases: $(ECO_SRC)/.patched
@@ -629,4 +719,6 @@ clean:
 	  build/compact build/signoff-compact build/signoff-compact-early build/signoff-compact-function build/measure-compact \
 	  build/handoff-1v2 build/handoff-2v0 build/1ghz build/signoff-1ghz build/signoff-1ghz-early \
 	  build/signoff-1ghz-function build/measure-1ghz build/handoff-2v1 build/1ghz_lp build/signoff-1ghz-lp \
-	  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp
+	  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp build/handoff-2v2 \
+  build/1ghz_spare build/signoff-1ghz-spare build/signoff-1ghz-spare-early build/signoff-1ghz-spare-function \
+  build/measure-1ghz-spare

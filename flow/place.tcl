@@ -45,12 +45,28 @@ if {$place_routability} {
   lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+
+# add the spare groups where the placed logic lies
+# They are created here so that the grid can follow the placed units and
+# clock gates, and legalisation below settles them with the logic.
+if {[info exists spare_mix]} {
+  source [file dirname [info script]]/spares.tcl
+  set block [ord::get_db_block]
+  set spots [spare_spots $block $spare_spot_step 4 $spare_row_end $spare_die_edge $spare_gate_clearance]
+  puts "spares: [llength $spots] free spots"
+  set centres [spare_centres $block $spots $spare_pitch $spare_reach $spare_reach_groups $spare_cover \
+    $spare_reach_units]
+  spare_create $block $centres [spare_mix [file dirname [info script]]/settings/$spare_mix] $spare_tie_fanout
+  spare_revision_pairs $block
+  global_connect
+}
 estimate_parasitics -placement
 
 # repair slew, load and fan-out, the scan enable tree included
 # A second round catches the nets that legalisation stretched.
 repair_design -case_ports
 detailed_placement
+if {[info exists spare_mix]} { spare_fix $block }
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

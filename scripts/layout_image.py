@@ -25,6 +25,7 @@ CLASSES = [
     ("tap", "Taps, end caps", "#d2d2d2"),
     ("fill", "Fill", "#ededed"),
     ("eco", "ECO cells", "#ff00ff"),
+    ("spare", "Spare cells", "#00c8c8"),
     ("unmatched", "Unmatched", "#00ff00"),
 ]
 
@@ -37,6 +38,7 @@ CLASSES = [
 # request merge, so they form the top-level class.
 UNIT_PREFIXES = [
     (r"(\w+\.)*eco_[a-z]+_[a-z]*\d+$", "eco"),
+    (r"spare_\d+_", "spare"),
     (r"ingest\.", "ingest"),
     (r"bp\.", "bp"),
     (r"grow\.uf\.", "union_find"),
@@ -51,7 +53,7 @@ UNIT_PREFIXES = [
     (r"_\d+_(_\d+)?$", "top"),
     (r"clkbuf_", "clock_tree"),
     (r"clkload\d+$", "clock_tree"),
-    (r"(rebuffer|hold|input|output|load_slew|split|wire|remap)\d+$", "buffer"),
+    (r"(rebuffer|hold|input|output|load_slew|split|wire|remap|max_cap)\d+$", "buffer"),
     (r"\w+_port\d+$", "buffer"),
     (r"scan_out_turn\d+$", "buffer"),
     (r"TAP_", "tap"),
@@ -350,6 +352,8 @@ def main():
     macros = []
     gates = {}
     inner_gates = []
+    spare_groups = {}
+    revision_ties = []
     for name, master, location in design["components"]:
         if location is None:
             unplaced += 1
@@ -363,6 +367,11 @@ def main():
                 gates[name] = box
             else:
                 inner_gates.append(box)
+        group = re.match(r"spare_(\d+)_([a-z0-9]+)_\d+$", name)
+        if group:
+            spare_groups.setdefault(group.group(1), []).append((group.group(2), box))
+        if re.search(r"metal_rev\.(low|high)\d+$", name.replace("\\", "")):
+            revision_ties.append(box)
         match = PREFIX_MATCH.match(name)
         key = PREFIX_CLASS[match.lastgroup] if match else "unmatched"
         if not match:
@@ -503,6 +512,37 @@ def main():
     if inner_gates:
         progress(f"{len(inner_gates)} clock gates below the root gates marked")
 
+    # spare groups as rings round their centres, control groups (two
+    # flops) with a thicker ring, and the metal revision's tie cells as
+    # filled triangles
+    spare_layer = picture.layer("#007070")
+    ring_outer = round(2.2 * um)
+
+    def spare_ring(centre, width_um):
+        outer = db.Box(centre.x - ring_outer, centre.y - ring_outer, centre.x + ring_outer, centre.y + ring_outer)
+        return db.Region(outer) - db.Region(outer.enlarged(-round(width_um * um), -round(width_um * um)))
+
+    control_groups = 0
+    for number, cells in sorted(spare_groups.items()):
+        boxes = [box for _, box in cells]
+        centre = db.Point(sum(box.center().x for box in boxes) // len(boxes), sum(box.center().y for box in boxes) // len(boxes))
+        flops = sum(1 for kind, _ in cells if kind == "flop")
+        control_groups += flops > 1
+        picture.insert(spare_layer, spare_ring(centre, 0.9 if flops > 1 else 0.45))
+    if spare_groups:
+        progress(f"{len(spare_groups)} spare groups marked, {control_groups} of them control groups")
+    revision_layer = picture.layer("#d40000", "#ffffff", 1)
+    tip = round(2.0 * um)
+
+    def triangle(centre):
+        return db.Polygon([db.Point(centre.x - tip, centre.y - tip), db.Point(centre.x + tip, centre.y - tip),
+                           db.Point(centre.x, centre.y + tip)])
+
+    for box in revision_ties:
+        picture.insert(revision_layer, triangle(box.center()))
+    if revision_ties:
+        progress(f"{len(revision_ties)} metal revision tie cells marked")
+
     # legend right of the die
     legend_x = die.right + round(12 * um)
     row = round(5.2 * um)
@@ -548,6 +588,14 @@ def main():
     box = swatch_box()
     legend_entry(clock_layer, db.Polygon([db.Point(box.center().x, box.bottom), box.p1 + db.Vector(0, box.height()), box.p2]),
                  "clock pin")
+    if spare_groups:
+        legend["y"] -= row // 2
+        legend_text("Spares", 3.8, legend_x)
+        legend_entry(spare_layer, spare_ring(swatch_box().center(), 0.45),
+                     f"base group  {len(spare_groups) - control_groups}")
+        legend_entry(spare_layer, spare_ring(swatch_box().center(), 0.9), f"control group  {control_groups}")
+    if revision_ties:
+        legend_entry(revision_layer, triangle(swatch_box().center()), f"metal revision tie  {len(revision_ties)}")
     legend["y"] -= row // 2
     legend_text("Signal pins", 3.8, legend_x)
     for direction, label in (("INPUT", "input"), ("OUTPUT", "output")):

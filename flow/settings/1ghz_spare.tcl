@@ -1,0 +1,77 @@
+# Release 2.3 settings, release 2.2 with spare cells
+
+# outline and pins of release 2.0
+set width 136.620
+set height 204.930
+set pin_map compact_pins.txt
+
+# floorplan
+set island_rows 10.0
+set island_back_rows 10.0
+set utilisation 0.70
+
+# power grid
+set mesh_pitch 10.8
+
+# placement
+set place_density 0.64
+set place_routability 1
+
+# scan stitching
+# The input buffers that stitching adds are kept from repair, and the
+# syndrome inputs' budget of 357 ps takes the faster buffer.
+set port_buffer BUFx2_ASAP7_75t_SL
+
+# Each scan input drives its first flop through the longest hold buffer,
+# since those paths ended 1.1 to 6.9 ps short of hold at FF with a plain
+# buffer (run r20) and 6.3 ps short with HB2xp67 (run r21), where the
+# flow's repair saw no miss.
+set scan_in_cell HB4xp67_ASAP7_75t_R
+
+# clock tree and repair
+# Setup repair after the tree leaves the trees of scan_en, test_mode and
+# the inferred gates' test enable as placement sized them
+# (flow/case_trees.tcl).
+# The buffers that the tree builder puts behind the inferred gates are
+# RVT (flow/cts.tcl).
+set root_gates branch
+set hold_case_trees 1
+set gate_buffers_rvt 1
+
+# routing
+# The trees of scan_en, test_mode and the gates' test enable are sized
+# again on the global routes, because placement's estimate left 32 scan
+# enable pins at 0.375 ns on the routed try (run r18).
+set repair_case_trees 1
+
+# threshold recovery
+# Leakage at SS that the idle budget leaves, 10 uW under release 2.1's for
+# the gates and the test-enable tree (specification, section Clock gating
+# below the root gates), and the setup margin that each swap must keep.
+# Flops are swapped too, since the routed try kept 139 SLVT flops, 31 uW
+# of idle leakage (run r18). The margin is 25 ps, against release 2.1's
+# 40 ps, because idle power stayed 21 uW over release 2.1's with 73 uW of
+# it in SLVT logic, and sign-off read 8.5 ps more setup slack at SS than
+# the flow (run r18).
+set leakage_budget_uw 400
+set recover_margin 25
+set recover_registers 1
+
+# spare cells, placed after global placement (specification, section Spare
+# cells and the metal revision)
+# Base groups on a grid, control groups until every register group of the
+# register port and the sequencer has two within reach, and base groups
+# wherever a cell of the logic is still out of cover. The radii stay under
+# the 20 um of the targets, because legalisation and later repair move the
+# logic round the groups.
+set spare_mix 1ghz_spare_mix.tsv
+set spare_pitch 24.0
+set spare_reach 12.0
+set spare_reach_groups 2
+set spare_reach_units {axi_regs. ctrl.}
+set spare_cover 16.0
+set spare_spot_step 1.0
+set spare_row_end 2.0
+set spare_die_edge 4.0
+set spare_gate_clearance 1.5
+set spare_tie_fanout 16
