@@ -4,7 +4,7 @@ POPPY     ?= poppy
 FLOW_DIR  ?= build/flow
 CHECK_DIR ?= build/simchecks
 
-.PHONY: reset-xcheck scan-shift uf-depth-sim
+.PHONY: reset-xcheck scan-shift uf-depth-sim metal-rev-check
 
 # four-state reset from an unknown start
 # RESET_XCHECK_RTL points the bench at another copy of the RTL, for example
@@ -57,3 +57,12 @@ uf-depth-sim:
 	set -o pipefail; timeout 60 $(POPPY) sim -f $(UF_DEPTH_DIR)/files.f --top uf_depth_tb --seed 1 --threads 1 \
 	  --build-threads 2 $(UF_DEPTH_PLUSARGS) 2>&1 | tee $(UF_DEPTH_DIR)/sim.log
 	grep -q '^uf_depth: PASS' $(UF_DEPTH_DIR)/sim.log
+
+# ID register's metal revision on a layout's netlist: the ID as built, then
+# every bit and bit 0 alone moved to its high tie cell in a copy
+METAL_REV_NETLIST ?= $(FLOW_DIR)/final.v
+METAL_REV_DIR     ?= $(CHECK_DIR)/metal_rev
+
+metal-rev-check:
+	python3 scripts/metal_rev_check.py --netlist $(METAL_REV_NETLIST) --out $(METAL_REV_DIR) \
+	  --simulate '$(POPPY) sim -f {files} --top {top} -nospecify --seed 1 --threads 4 --build-threads 4 {plusargs}'
