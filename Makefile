@@ -315,9 +315,9 @@ spare-measure: spare-src
 
 # own checks of release 2.3: equivalence of the final netlist, four-state
 # reset and bench at 1,000 ps, scan shift through its netlist, the guard
-# outcomes at the three rates, the views with the abstract against release
-# 2.0's, and the target measurement with the spares, which reads the
-# hand-off netlist
+# outcomes at the three rates, the metal revision on the final netlist, the
+# views with the abstract against release 2.0's, and the target
+# measurement with the spares, which reads the hand-off netlist
 spare-checks: spare-src
 	status=0; \
 	$(SPARE) equiv-final || status=1; \
@@ -328,6 +328,7 @@ spare-checks: spare-src
 	  SCAN_DIR=$(SPARE_DIR)/checks/scan_shift || status=1; \
 	python3 scripts/guard_outcomes.py --design $(SPARE_DESIGN) --internal $(SPARE_SRC)/tb/ufd_tile_tb_internal.sv \
 	  --out $(SPARE_DIR)/checks/guard_outcomes || status=1; \
+	$(MAKE) metal-rev-check METAL_REV_NETLIST=$(SPARE_FLOW)/final.v METAL_REV_DIR=$(SPARE_DIR)/checks/metal_rev || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) lef-compare || status=1; \
 	$(MAKE) spare-measure || status=1; \
