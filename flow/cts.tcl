@@ -174,6 +174,10 @@ report_worst_slack -min
 # The hold margin is small because repair sees both corners at once and
 # pads ends that sign-off, one corner at a time, passes.
 repair_design
+if {[info exists port_hold_ports]} {
+  source [file dirname [info script]]/port_hold.tcl
+  port_hold_reference $port_hold_ports core_clk
+}
 if {[info exists hold_case_trees] && $hold_case_trees} {
   source [file dirname [info script]]/case_trees.tcl
   hold_case_trees $block

@@ -52,8 +52,9 @@ global_placement {*}$placement_options
 if {[info exists spare_mix]} {
   source [file dirname [info script]]/spares.tcl
   set block [ord::get_db_block]
-  set spots [spare_spots $block $spare_spot_step 4 $spare_row_end $spare_die_edge $spare_gate_clearance]
-  puts "spares: [llength $spots] free spots"
+  set spots [spare_spots $block $spare_spot_step 4 $spare_row_end $spare_die_edge $spare_gate_clearance \
+    $spare_cluster_clearance]
+  puts "spares: [llength [lindex $spots 1]] free spots, [llength [lindex $spots 0]] clear of the gates' clusters"
   set centres [spare_centres $block $spots $spare_pitch $spare_reach $spare_reach_groups $spare_cover \
     $spare_reach_units]
   spare_create $block $centres [spare_mix [file dirname [info script]]/settings/$spare_mix] $spare_tie_fanout

@@ -47,6 +47,10 @@ if {$case_trees_on_routes} {
 } else {
   repair_design
 }
+if {[info exists port_hold_ports]} {
+  source [file dirname [info script]]/port_hold.tcl
+  port_hold_reference $port_hold_ports core_clk
+}
 repair_timing -setup -setup_margin 5 -few_cells
 repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 10
 detailed_placement

@@ -23,19 +23,46 @@ proc spare_distance {x1 y1 x2 y2} {
 # list the free spots for a group centre
 # A spot is the middle of a row segment's site, every step_um along the
 # row and every row_step rows, clear of the row's ends (the macros' halos),
-# the die edge with its port buffers, and the clock gates.
-proc spare_spots {block step_um row_step end_um edge_um gate_um} {
+# and of the die edge with its port buffers. Returns the spots that are
+# also clear of the clock gates' clusters, then all of them. A cluster is
+# the box of an inferred gate's flops grown by cluster_um. A root gate,
+# whose flops fill a branch, and a gate whose flops spread wider than
+# cluster_span_um keep gate_um round themselves.
+proc spare_spots {block step_um row_step end_um edge_um gate_um cluster_um {cluster_span_um 10.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set gates {}
+  set bucket_um 5.0
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      set gate_x [expr {[$box xCenter] / double($dbu)}]
-      set gate_y [expr {[$box yCenter] / double($dbu)}]
-      dict lappend gates [expr {int($gate_x / $gate_um)}],[expr {int($gate_y / $gate_um)}] $gate_x $gate_y
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] / double($dbu)}]
+    set x_high [expr {[$box xMax] / double($dbu)}]
+    set y_low [expr {[$box yMin] / double($dbu)}]
+    set y_high [expr {[$box yMax] / double($dbu)}]
+    set cluster [list [expr {$x_low - $gate_um}] [expr {$y_low - $gate_um}] [expr {$x_high + $gate_um}] [expr {$y_high + $gate_um}]]
+    set net [[$inst findITerm GCLK] getNet]
+    if {![string match clkrst.* [$inst getName]] && $net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set sink [[$iterm getInst] getBBox]
+        set x_low [expr {min($x_low, [$sink xMin] / double($dbu))}]
+        set x_high [expr {max($x_high, [$sink xMax] / double($dbu))}]
+        set y_low [expr {min($y_low, [$sink yMin] / double($dbu))}]
+        set y_high [expr {max($y_high, [$sink yMax] / double($dbu))}]
+      }
+      if {$x_high - $x_low <= $cluster_span_um && $y_high - $y_low <= $cluster_span_um} {
+        set cluster [list [expr {$x_low - $cluster_um}] [expr {$y_low - $cluster_um}] \
+          [expr {$x_high + $cluster_um}] [expr {$y_high + $cluster_um}]]
+      }
+    }
+    lassign $cluster left bottom right top
+    for {set column [expr {int($left / $bucket_um)}]} {$column <= int($right / $bucket_um)} {incr column} {
+      for {set line [expr {int($bottom / $bucket_um)}]} {$line <= int($top / $bucket_um)} {incr line} {
+        dict lappend boxes $column,$line $cluster
+      }
     }
   }
+  set clear {}
   set spots {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -47,21 +74,27 @@ proc spare_spots {block step_um row_step end_um edge_um gate_um} {
     set x_low [expr {max($x_low, [$die xMin] / double($dbu) + $edge_um)}]
     set x_high [expr {min($x_high, [$die xMax] / double($dbu) - $edge_um)}]
     for {set x $x_low} {$x <= $x_high} {set x [expr {$x + $step_um}]} {
-      set clear 1
-      set column [expr {int($x / $gate_um)}]
-      set line [expr {int($y / $gate_um)}]
-      foreach key [list [expr {$column - 1}],[expr {$line - 1}] $column,[expr {$line - 1}] [expr {$column + 1}],[expr {$line - 1}] \
-          [expr {$column - 1}],$line $column,$line [expr {$column + 1}],$line \
-          [expr {$column - 1}],[expr {$line + 1}] $column,[expr {$line + 1}] [expr {$column + 1}],[expr {$line + 1}]] {
-        if {![dict exists $gates $key]} continue
-        foreach {gate_x gate_y} [dict get $gates $key] {
-          if {abs($gate_x - $x) < $gate_um && abs($gate_y - $y) < $gate_um} { set clear 0 }
+      lappend spots [list $x $y]
+      set free 1
+      set key [expr {int($x / $bucket_um)}],[expr {int($y / $bucket_um)}]
+      if {[dict exists $boxes $key]} {
+        foreach cluster [dict get $boxes $key] {
+          lassign $cluster left bottom right top
+          if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { set free 0; break }
         }
       }
-      if {$clear} { lappend spots [list $x $y] }
+      if {$free} { lappend clear [list $x $y] }
     }
   }
-  return $spots
+  return [list $clear $spots]
+}
+
+# nearest spot, clear of the clusters if one lies within the radius
+proc spare_pick {spot_lists x y radius} {
+  lassign $spot_lists clear spots
+  set spot [spare_nearest $clear $x $y $radius]
+  if {$spot eq ""} { set spot [spare_nearest $spots $x $y $radius] }
+  return $spot
 }
 
 # nearest free spot to a point, or an empty list beyond the radius
@@ -146,9 +179,10 @@ proc spare_register_groups {block prefixes} {
 # choose the group centres
 # A grid of base groups first, then control groups until every register
 # group of the named units has enough of them within reach, then base
-# groups where a cell of the logic is still out of cover. Returns a list of
-# {kind x y}.
-proc spare_centres {block spots pitch reach reach_groups cover prefixes} {
+# groups where a cell of the logic is still out of cover. Each takes a spot
+# clear of the clock gates' clusters, and a cover group takes any spot
+# where none is clear. Returns a list of {kind x y}.
+proc spare_centres {block spot_lists pitch reach reach_groups cover prefixes} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set centres {}
@@ -156,7 +190,7 @@ proc spare_centres {block spots pitch reach reach_groups cover prefixes} {
   set height [expr {[$die dy] / double($dbu)}]
   for {set y [expr {$pitch / 2}]} {$y < $height} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$pitch / 2}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-      set spot [spare_nearest $spots $x $y [expr {$pitch / 2}]]
+      set spot [spare_pick $spot_lists $x $y [expr {$pitch / 2}]]
       if {$spot ne ""} { lappend centres [list base {*}$spot] }
     }
   }
@@ -188,8 +222,8 @@ proc spare_centres {block spots pitch reach reach_groups cover prefixes} {
     while {$controls < $reach_groups} {
       # A register group split round a macro can have its centre far from
       # any row, so the search widens to half again the reach.
-      set spot [spare_nearest $spots $x $y $reach]
-      if {$spot eq ""} { set spot [spare_nearest $spots $x $y [expr {1.5 * $reach}]] }
+      set spot [spare_pick $spot_lists $x $y $reach]
+      if {$spot eq ""} { set spot [spare_pick $spot_lists $x $y [expr {1.5 * $reach}]] }
       if {$spot eq ""} { error "spares: no free spot within [expr {1.5 * $reach}] um of $register" }
       lappend centres [list control {*}$spot]
       incr controls
@@ -219,10 +253,9 @@ proc spare_centres {block spots pitch reach reach_groups cover prefixes} {
     if {$worst <= $cover} {
       set covered 1
     } else {
-      set spot [spare_nearest $spots $worst_x $worst_y $cover]
+      set spot [spare_pick $spot_lists $worst_x $worst_y $cover]
       if {$spot eq ""} {
-        set near [llength [lmap spot $spots { if {abs([lindex $spot 0] - $worst_x) < 20 && abs([lindex $spot 1] - $worst_y) < 20} { set spot } else continue }]]
-        error [format "spares: no free spot within %.1f um of the cell at %.1f %.1f (%d spots within 20 um)" $cover $worst_x $worst_y $near]
+        error [format "spares: no free spot within %.1f um of the cell at %.1f %.1f" $cover $worst_x $worst_y]
       }
       lappend centres [list base {*}$spot]
       puts [format "spares: base group added at %.1f %.1f for a cell %.1f um from cover" {*}$spot $worst]

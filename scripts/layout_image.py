@@ -513,13 +513,15 @@ def main():
         progress(f"{len(inner_gates)} clock gates below the root gates marked")
 
     # spare groups as rings round their centres, control groups (two
-    # flops) with a thicker ring, and the metal revision's tie cells as
+    # flops) as filled squares, and the metal revision's tie cells as
     # filled triangles
     spare_layer = picture.layer("#007070")
     ring_outer = round(2.2 * um)
 
     def spare_ring(centre, width_um):
         outer = db.Box(centre.x - ring_outer, centre.y - ring_outer, centre.x + ring_outer, centre.y + ring_outer)
+        if width_um is None:
+            return db.Region(outer)
         return db.Region(outer) - db.Region(outer.enlarged(-round(width_um * um), -round(width_um * um)))
 
     control_groups = 0
@@ -528,7 +530,7 @@ def main():
         centre = db.Point(sum(box.center().x for box in boxes) // len(boxes), sum(box.center().y for box in boxes) // len(boxes))
         flops = sum(1 for kind, _ in cells if kind == "flop")
         control_groups += flops > 1
-        picture.insert(spare_layer, spare_ring(centre, 0.9 if flops > 1 else 0.45))
+        picture.insert(spare_layer, spare_ring(centre, None if flops > 1 else 0.45))
     if spare_groups:
         progress(f"{len(spare_groups)} spare groups marked, {control_groups} of them control groups")
     revision_layer = picture.layer("#d40000", "#ffffff", 1)
@@ -593,7 +595,7 @@ def main():
         legend_text("Spares", 3.8, legend_x)
         legend_entry(spare_layer, spare_ring(swatch_box().center(), 0.45),
                      f"base group  {len(spare_groups) - control_groups}")
-        legend_entry(spare_layer, spare_ring(swatch_box().center(), 0.9), f"control group  {control_groups}")
+        legend_entry(spare_layer, spare_ring(swatch_box().center(), None), f"control group  {control_groups}")
     if revision_ties:
         legend_entry(revision_layer, triangle(swatch_box().center()), f"metal revision tie  {len(revision_ties)}")
     legend["y"] -= row // 2

@@ -22,11 +22,11 @@ set place_routability 1
 # syndrome inputs' budget of 357 ps takes the faster buffer.
 set port_buffer BUFx2_ASAP7_75t_SL
 
-# Each scan input drives its first flop through the longest hold buffer,
-# since those paths ended 1.1 to 6.9 ps short of hold at FF with a plain
-# buffer (run r20) and 6.3 ps short with HB2xp67 (run r21), where the
-# flow's repair saw no miss.
-set scan_in_cell HB4xp67_ASAP7_75t_R
+# The scan inputs' hold is repaired from sign-off's reference register at
+# FF, since the flow's own reference arrived 16 ps later there and left
+# scan_in[10] 0.5 ps short of hold with a plain buffer (run r24). Release
+# 2.2 gave each scan input a fixed HB4xp67 for this.
+set port_hold_ports {scan_in[*]}
 
 # clock tree and repair
 # Setup repair after the tree leaves the trees of scan_en, test_mode and
@@ -74,4 +74,5 @@ set spare_spot_step 1.0
 set spare_row_end 2.0
 set spare_die_edge 4.0
 set spare_gate_clearance 1.5
+set spare_cluster_clearance 0.5
 set spare_tie_fanout 16
