@@ -92,12 +92,12 @@ $(FLOW_DIR)/4_scan_stitch.odb: $(FLOW_DIR)/3_place.odb $(call signature,scan-sti
 
 # clock tree and repair at both corners
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl flow/case_trees.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_scan_stitch.odb $(call signature,cts,flow/cts.tcl flow/case_trees.tcl flow/port_hold.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
 
 # global and detailed routing
 route: $(FLOW_DIR)/6_route.odb
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route.tcl flow/case_trees.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route.tcl flow/case_trees.tcl flow/port_hold.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/route.tcl,$(FLOW_DIR)/6_route.log)
 
 # threshold recovery on the routed design
