@@ -13,6 +13,8 @@ import sys
 import time
 import tomllib
 
+import spare_report
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TCL_SCRIPT = os.path.join("scripts", "measure_targets.tcl")
 
@@ -177,6 +179,22 @@ endmodule
 # the power session would estimate most combinational pins instead of reading
 # them.
 TRACE_OPTIONS = ["--trace-vcd", "--trace-underscore"]
+
+
+# The simulator's build stops with an internal error on a flop whose clock
+# is tied, so the spare flops are left out of the simulated netlist. Their
+# outputs are open, so the workload does not notice.
+SPARE_FLOP = re.compile(r"^ (?:SDF|DFF|DHL|DLL|ASYNC_DFF)\w* \\?spare_\d+_[a-z0-9]+_\d+ \(.*?\);\n", re.M | re.S)
+
+
+def drop_spare_flops(netlist):
+    with open(netlist) as handle:
+        text = handle.read()
+    kept, dropped = SPARE_FLOP.subn("", text)
+    if dropped:
+        with open(netlist, "w") as handle:
+            handle.write(kept)
+        progress(f"{dropped} spare flops left out of the simulated netlist")
 
 
 def build_simulation(netlist, sim_dir):
@@ -467,12 +485,22 @@ def main():
     parser.add_argument("--out", default="build/measure", help="work folder")
     parser.add_argument("--period-ns", type=float, default=1.111, help="core clock period of the bench runs")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the timing sessions")
-    parser.add_argument("--only", default="layout,clock,power",
-                        help="comma list of layout (utilisation, SLVT, hold buffers), clock and power")
+    parser.add_argument("--only",
+                        help="comma list of layout (utilisation, SLVT, hold buffers), clock, power, spares and "
+                             "tree (clock arrivals of gated and ungated registers and port slacks, also on an "
+                             "unrouted stage); default layout, clock and power, and spares with --spare-mix")
+    parser.add_argument("--spare-mix", help="plan of a spare group's mix (TSV), which turns the spare part on")
+    parser.add_argument("--gds", help="GDS of the layout for the spare part (default: the flow's final.gds)")
+    parser.add_argument("--handoff-netlist", default="build/handoff/ufd_tile.v",
+                        help="hand-off netlist for the spare part")
+    parser.add_argument("--scan-chains", help="scan chain list (default: the flow's scan_chains.txt)")
     args = parser.parse_args()
-    only = set(args.only.split(","))
-    if not only or only - {"layout", "clock", "power"}:
-        raise MeasureError(f"--only takes layout, clock and power, not {args.only}")
+    full = {"layout", "clock", "power"} | ({"spares"} if args.spare_mix else set())
+    only = set(args.only.split(",")) if args.only else full
+    if not only or only - {"layout", "clock", "power", "spares", "tree"}:
+        raise MeasureError(f"--only takes layout, clock, power, spares and tree, not {args.only}")
+    if "spares" in only and not args.spare_mix:
+        raise MeasureError("the spare part needs --spare-mix")
     os.chdir(ROOT)
     os.makedirs(args.out, exist_ok=True)
     os.environ["MEASURE_SDC"] = args.sdc
@@ -528,14 +556,19 @@ def main():
 
     # layout figures, clock tree and the netlist for the simulation
     netlist = os.path.join(args.out, "layout.v")
+    spare_data = os.path.join(args.out, "spare_data.txt")
     layout_results = {}
-    if os.path.isfile(layout):
-        if os.path.exists(netlist):
-            os.remove(netlist)
+    if not only & {"layout", "clock", "power", "spares"}:
+        pass
+    elif os.path.isfile(layout):
+        for path in (netlist, spare_data):
+            if os.path.exists(path):
+                os.remove(path)
         parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist", "parasitics"] if "power" in only else [])
+        parts += ["spares"] if "spares" in only else []
         layout_results, _ = openroad(
             parts, layout, os.path.join(args.out, "layout.log"),
-            {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist})
+            {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist, "MEASURE_SPARE_DATA": spare_data})
     else:
         progress("no layout DEF")
 
@@ -589,6 +622,52 @@ def main():
             clock_row(f"insertion_branch_{label}_ps", key, f"insertion_{clock}_ps",
                       f"{layout_results.get(key + '_sinks', '?')} sinks")
 
+    # spare cells against the plan of the mix
+    if "spares" in only:
+        try:
+            if not os.path.isfile(spare_data):
+                raise spare_report.SpareError("the layout session listed no cells")
+            spare_rows, spare_info = spare_report.spare_report(
+                spare_data, args.spare_mix, args.gds or os.path.join(args.flow, "final.gds"), args.handoff_netlist,
+                args.scan_chains or os.path.join(args.flow, "scan_chains.txt"), args.out, stage, progress)
+            rows.extend(spare_rows)
+            info.extend(spare_info)
+        except (spare_report.SpareError, OSError) as error:
+            progress(f"the spare part cannot be measured: {error}")
+            rows.append(("spare_part", None, "-", "FAIL", str(error)))
+
+    # clock arrivals by branch, gated and ungated, and the port slacks
+    if "tree" in only:
+        tree_log = os.path.join(args.out, "tree.log")
+        tree_results, tree_text = openroad(["tree"], layout, tree_log,
+                                           {"MEASURE_SPEF": args.spef or layout_results.get("spef_file", "")})
+        block = re.search(r"^TREE BEGIN$(.*?)^TREE END$", tree_text, re.M | re.S)
+        if tree_results.get("session_failed") or not block or "tree_core_register_mean_ps" not in tree_results:
+            rows.append(("tree_part", None, "-", "FAIL", f"the tree session failed, see {tree_log}"))
+        else:
+            tree_file = os.path.join(args.out, "tree.txt")
+            with open(tree_file, "w") as handle:
+                handle.write(f"Clock tree and port slacks of {stage} at SS, "
+                             f"{tree_results.get('parasitics', '?')} parasitics\n")
+                handle.writelines(line + "\n" for line in block.group(1).strip("\n").splitlines()
+                                  if not line.startswith("RESULT "))
+            progress(f"arrivals by branch and the worst paths in {tree_file}")
+            info.append(("tree_core_register_mean_ps", float(tree_results["tree_core_register_mean_ps"]),
+                         f"{tree_results['tree_core_registers']} registers off the register-port branches, "
+                         f"{tree_results.get('parasitics', '?')} parasitics"))
+            for key in sorted(tree_results):
+                match = re.fullmatch(r"tree_(\w+)_(gated|ungated|sram)_mean_ps", key)
+                if match:
+                    label = f"tree_{match.group(1)}_{match.group(2)}"
+                    info.append((f"{label}_mean_ps", float(tree_results[key]),
+                                 f"{tree_results[label + '_sinks']} sinks, earliest {tree_results[label + '_earliest_ps']}"
+                                 f", latest {tree_results[label + '_latest_ps']} ps"))
+            for key in sorted(tree_results):
+                if key.startswith("slack_"):
+                    value = tree_results[key]
+                    info.append((key, None if value == "none" else float(value),
+                                 "no path" if value == "none" else "worst setup slack"))
+
     # idle over full-load power, standard cells only, at SS with TT beside
     split_output = []
 
@@ -602,6 +681,7 @@ def main():
             raise MeasureError("no parasitics for the power sessions")
         sim_dir = os.path.join(args.out, "sim")
         os.makedirs(sim_dir, exist_ok=True)
+        drop_spare_flops(netlist)
         binary = build_simulation(netlist, sim_dir)
         vcds, windows, _ = simulate(binary, sim_dir, args.period_ns)
 
@@ -671,14 +751,15 @@ def main():
         shown = "-" if value is None else f"{value:.2f}"
         print(f"{name:34} {shown:>10} {limit:>10} {verdict:8} {note}")
     for name, value, note in info:
-        print(f"{name:34} {value:>10.2f} {'':>10} {'info':8} {note}")
+        shown = "-" if value is None else f"{value:.2f}"
+        print(f"{name:34} {shown:>10} {'':>10} {'info':8} {note}")
     print()
     for name, value, limit, verdict, _ in rows:
         print(f"MEASURE {name} {'-' if value is None else f'{value:.3f}'} {limit} {verdict}")
     for line in split_output:
         print(line)
     failed = [row[0] for row in rows if row[3] != "PASS"]
-    if only != {"layout", "clock", "power"}:
+    if only != full:
         progress(f"partial run, only {', '.join(sorted(only))}")
     print(f"measure_targets: {len(rows) - len(failed)} passed, {len(failed)} failed", flush=True)
     return 1 if failed else 0

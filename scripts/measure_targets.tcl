@@ -22,6 +22,66 @@ proc result {name value} {
   flush stdout
 }
 
+# Spare cells and their tie drivers are named spare_<group>_<type>_<index>.
+# The spare flops have a tied clock, so the clock and tree parts leave
+# them out and the power part counts them as logic.
+set spare_pattern {^spare_[0-9]+_[a-z0-9]+_[0-9]+$}
+set metal_rev_pattern {^axi_regs[./]metal_rev[./](low|high)_?\[?[0-9]+\]?$}
+
+# clock branch of each tree cell, register and SRAM
+# Walk from the core clock port through buffers, inverters and clock
+# gates. A root gate of clkrst starts its own branch, so the walk goes on
+# from its output under the gate's name. Any other gate belongs to the
+# branch above it and passes that branch on, and the registers below it
+# are gated.
+proc walk_core_clock {block} {
+  global tree_branch register_branch register_gated macro_branch clock_nets
+  set tree_branch {}
+  set register_branch {}
+  set register_gated {}
+  set macro_branch {}
+  set clock_nets {}
+  set pending [list [list [[$block findBTerm core_clk] getNet] free 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net branch gated
+    set pending [lrange $pending 1 end]
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set name [plain_name [$inst getName]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        dict set macro_branch $name $branch
+        continue
+      }
+      if {[regexp {^ICG} $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $tree_branch $name]} continue
+        if {[regexp {^clkrst\.([a-z]+)_gate\.gate_cell$} $name -> gate]} {
+          set gate_branch $gate
+          set below 0
+        } else {
+          set gate_branch $branch
+          set below 1
+        }
+        dict set tree_branch $name $gate_branch
+        lappend pending [list [[$inst findITerm GCLK] getNet] $gate_branch $below]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        if {[dict exists $tree_branch $name]} continue
+        dict set tree_branch $name $branch
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $branch $gated]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set register_branch $name $branch
+        dict set register_gated $name $gated
+      }
+    }
+  }
+}
+
 # read the kit
 # The kit's Liberty files give one warning for each output-pin timing
 # group, which hides the progress lines.
@@ -34,7 +94,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 # The corner is SS unless MEASURE_CORNER names another. Of the kit's two
 # fast views of the RVT simple cells the older one is taken, as in the flow.
-set timed [expr {"clock" in $parts || "power" in $parts || "parasitics" in $parts}]
+set timed [expr {"clock" in $parts || "power" in $parts || "parasitics" in $parts || "tree" in $parts}]
 set corner [expr {[info exists ::env(MEASURE_CORNER)] ? [string toupper $::env(MEASURE_CORNER)] : "SS"}]
 if {$corner ni {SS TT FF}} {
   error "unknown corner $corner"
@@ -134,43 +194,110 @@ if {"netlist" in $parts} {
   progress "netlist written to $::env(MEASURE_NETLIST)"
 }
 
+# spare cells, their tie drivers and the metal-revision ties
+# Every standard cell of the area basis above is listed with its box, and
+# the spare and metal-revision cells with their pins and the nets on them.
+if {"spares" in $parts} {
+  walk_core_clock $block
+  set handle [open $::env(MEASURE_SPARE_DATA) w]
+  puts $handle "DBU $dbu"
+  puts $handle [format "CELLAREA %.6f" $cell_area]
+  set nets {}
+  set listed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in $physical_types || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set name [plain_name [$inst getName]]
+    set box [$inst getBBox]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    puts $handle [format "CELL %s %s %s %d %d %d %d %s %.6f" $name [$master getName] [$inst getPlacementStatus] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient] $area]
+    if {![regexp $spare_pattern $name] && ![regexp $metal_rev_pattern $name]} continue
+    incr listed
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        puts $handle "PIN $name [$mterm getName] [$mterm getIoType] [$mterm getSigType] -"
+        continue
+      }
+      puts $handle "PIN $name [$mterm getName] [$mterm getIoType] [$mterm getSigType] [plain_name [$net getName]]"
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {net_name net} $nets {
+    set clock [expr {[dict exists $clock_nets $net_name] || [$net getSigType] eq "CLOCK"}]
+    puts $handle "NET [plain_name $net_name] $clock [$net getSigType]"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      puts $handle "TERM [plain_name $net_name] [plain_name [$inst getName]] [[$inst getMaster] getName] $pin [$iterm getIoType]"
+    }
+    foreach bterm [$net getBTerms] {
+      puts $handle "PORT [plain_name $net_name] [$bterm getName] [$bterm getIoType]"
+    }
+  }
+  close $handle
+  progress "$listed spare and metal-revision cells on [dict size $nets] nets written to $::env(MEASURE_SPARE_DATA)"
+}
+
 if {!$timed} {
   progress "done"
   exit 0
 }
 
 # constraints and parasitics at the chosen corner
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
+proc read_parasitics {tree} {
+  global block def_file platform
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+    progress "reading parasitics $::env(MEASURE_SPEF)"
+    read_spef $::env(MEASURE_SPEF)
+    result parasitics spef
+  } elseif {$routed} {
+    # Extract a routed layout without a SPEF with the kit's rules. The
+    # timer sees the extracted values only once they are read back.
+    set spef_file [file rootname $def_file].spef
+    progress "extracting parasitics from the routed wires into $spef_file"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+    result parasitics extracted
+    result spef_file $spef_file
+  } else {
+    progress "estimating parasitics from placement"
+    source $platform/setRC.tcl
+    if {$tree} {
+      set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+    result parasitics placement
   }
 }
+
 set sdc_file [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/func.sdc"}]
-progress "reading $sdc_file"
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
-  progress "reading parasitics $::env(MEASURE_SPEF)"
-  read_spef $::env(MEASURE_SPEF)
-  result parasitics spef
-} elseif {$routed} {
-  # Extract a routed layout without a SPEF with the kit's rules. The
-  # timer sees the extracted values only once they are read back.
-  set spef_file [file rootname $def_file].spef
-  progress "extracting parasitics from the routed wires into $spef_file"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_file
-  read_spef $spef_file
-  result parasitics extracted
-  result spef_file $spef_file
+if {"tree" in $parts} {
+  # The tree part reads the parasitics before the constraints, because
+  # the port budgets count from the register clock pin nearest the mean
+  # arrival, which is chosen when the constraints are read.
+  read_parasitics 1
+  set ::clock_tree_built 1
+  progress "reading $sdc_file"
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 } else {
-  progress "estimating parasitics from placement"
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  result parasitics placement
+  progress "reading $sdc_file"
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_parasitics 0
 }
 report_parasitic_annotation
 
@@ -189,7 +316,7 @@ if {"clock" in $parts} {
   # sink. The clock gates are part of the tree, not sinks.
   set registers {}
   foreach cell [all_registers -edge_triggered] {
-    if {![string match ICG* [get_property $cell ref_name]]} {
+    if {![string match ICG* [get_property $cell ref_name]] && ![regexp $spare_pattern [get_full_name $cell]]} {
       lappend registers $cell
     }
   }
@@ -318,45 +445,7 @@ if {"power" in $parts} {
   set scope $::env(MEASURE_SCOPE)
   set scene [sta::cmd_scene]
 
-  # clock branch of each tree cell and register
-  # Walk from the core clock port through buffers, inverters and clock
-  # gates. A root gate of clkrst starts its own branch, so the walk goes on
-  # from its output under the gate's name. Any other gate belongs to the
-  # branch above it and passes that branch on.
-  set tree_branch {}
-  set register_branch {}
-  set pending [list [list [[$block findBTerm core_clk] getNet] free]]
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net branch
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set name [plain_name [$inst getName]]
-      set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock]} continue
-      if {[regexp {^ICG} $master]} {
-        if {[[$iterm getMTerm] getName] ne "CLK" || [dict exists $tree_branch $name]} continue
-        if {[regexp {^clkrst\.([a-z]+)_gate\.gate_cell$} $name -> gate]} {
-          set gate_branch $gate
-        } else {
-          set gate_branch $branch
-        }
-        dict set tree_branch $name $gate_branch
-        lappend pending [list [[$inst findITerm GCLK] getNet] $gate_branch]
-      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-        if {[dict exists $tree_branch $name]} continue
-        dict set tree_branch $name $branch
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] $branch]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        dict set register_branch $name $branch
-      }
-    }
-  }
+  walk_core_clock $block
   progress "[dict size $tree_branch] clock tree cells and [dict size $register_branch] registers on the core clock"
 
   # unit and threshold class of each cell
@@ -366,6 +455,7 @@ if {"power" in $parts} {
     }
     foreach {pattern label} {
       ^clkbuf        "clock tree (top)"
+      ^spare_        "spares (top)"
       ^hold          "hold buffers (top)"
       ^(rebuffer|load_slew|split|wire) "repair buffers (top)"
       ^(input|output|.*_port$|scan_) "port buffers (top)"
@@ -402,7 +492,7 @@ if {"power" in $parts} {
       set root [dict get $register_branch $name]
       set clock "$root branch, registers"
       set split "registers"
-    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master] && ![regexp $spare_pattern $name]} {
       error "register $name has no clock from core_clk"
     } else {
       set root "data logic"
@@ -466,6 +556,92 @@ if {"power" in $parts} {
       puts "MACRO $window $group [join $values { }]"
     }
   }
+}
+
+if {"tree" in $parts} {
+  # clock arrivals of gated and ungated registers and of the SRAMs
+  walk_core_clock $block
+  set macros [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeram7_256x32"]
+  set registers {}
+  foreach cell [all_registers -edge_triggered] {
+    set ref [get_property $cell ref_name]
+    if {[regexp {^(ICG|fakeram)} $ref] || [regexp $spare_pattern [get_full_name $cell]]} continue
+    lappend registers $cell
+  }
+  set pins [concat [get_pins -of_objects $registers -filter "is_clock == 1"] [get_pins -of_objects $macros -filter "name == clk"]]
+  set arrivals {}
+  set core_arrivals {}
+  foreach pin $pins {
+    set name [plain_name [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $register_branch $name]} {
+      set branch [dict get $register_branch $name]
+      set kind [expr {[dict get $register_gated $name] ? "gated" : "ungated"}]
+    } elseif {[dict exists $macro_branch $name]} {
+      set branch [dict get $macro_branch $name]
+      set kind sram
+    } else {
+      error "clock pin of $name is on no branch"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      error "no clock arrival at $name"
+    }
+    dict lappend arrivals "$branch $kind" $arrival
+    if {$kind ne "sram" && $branch ni {axi config}} {
+      lappend core_arrivals $arrival
+    }
+  }
+  if {![llength $core_arrivals]} {
+    error "no core registers on the clock tree"
+  }
+
+  puts "TREE BEGIN"
+  puts [format "%-10s %-8s %6s %9s %9s %9s" branch kind sinks mean earliest latest]
+  foreach key [lsort [dict keys $arrivals]] {
+    set values [dict get $arrivals $key]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "%-10s %-8s %6d %9.1f %9.1f %9.1f" {*}$key [llength $values] $mean $low $high]
+    set label tree_[join $key _]
+    result ${label}_sinks [llength $values]
+    result ${label}_mean_ps [format %.2f $mean]
+    result ${label}_earliest_ps [format %.2f $low]
+    result ${label}_latest_ps [format %.2f $high]
+  }
+  set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+  puts [format "mean core register arrival %.1f ps over %d registers" $core_mean [llength $core_arrivals]]
+  result tree_core_registers [llength $core_arrivals]
+  result tree_core_register_mean_ps [format %.2f $core_mean]
+
+  # slacks at the ports and at the gates' enables
+  proc worst_slack {label args} {
+    set paths [find_timing_paths -path_delay max {*}$args -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts [format "%-28s no path" $label]
+      result slack_[string map {" " _} $label]_ps none
+      return
+    }
+    set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    puts [format "%-28s %8.1f ps" $label $slack]
+    result slack_[string map {" " _} $label]_ps [format %.2f $slack]
+  }
+  worst_slack "all setup"
+  worst_slack "from syn_valid" -from [get_ports syn_valid]
+  worst_slack "to syn_ready" -to [get_ports syn_ready]
+  worst_slack "to corrections" -to [get_ports corr_*]
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && ![string match clkrst.* [$inst getName]]} {
+      lappend enables "[string map {\[ \\\[ \] \\\]} [$inst getName]]/ENA"
+    }
+  }
+  if {[llength $enables]} {
+    worst_slack "inferred gate enables" -to [get_pins $enables]
+  }
+  worst_slack "root gate enables" -to [get_pins clkrst.*_gate.gate_cell/ENA]
+  report_checks -path_delay max -group_path_count 3 -digits 1
+  puts "TREE END"
 }
 
 progress "done"
