@@ -73,9 +73,12 @@ puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
 
 # build the tree with LVT buffers
 # Skew is bounded, because the tree builder otherwise spends it on timing.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 50 -max_sink_slew 75
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+if {[info exists clock_tree_buffers]} { set tree_buffers $clock_tree_buffers }
+set tree_options {}
+if {[info exists clock_tree_cluster_size]} { lappend tree_options -sink_clustering_size $clock_tree_cluster_size }
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+  -max_skew 50 -max_sink_slew 75 {*}$tree_options
 
 # take the buffers behind the inferred gates to RVT
 # The builder puts a root buffer behind nearly every inferred gate, and at
@@ -145,6 +148,15 @@ dict for {name net_name} $macro_clocks {
   set feed [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$macro_index]
   $buffer setLocation $pin_x $pin_y
+
+  # put the buffer by a far leaf instead
+  # Beside the pin, the buffer hangs the whole wire to a far leaf on the
+  # leaf's own feed, which is slower than the buffer driving it, and which
+  # delays every flop of the leaf's siblings too.
+  if {[info exists macro_buffer_far_um] && $best_distance > $macro_buffer_far_um * $dbu} {
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+  }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_index]

@@ -365,6 +365,18 @@ proc spare_revision_pairs {block} {
     lassign [$low getLocation] x y
     $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
     $high setPlacementStatus PLACED
+
+    # leave the high cell's output open
+    # Synthesis gives it a net of its own with no load.
+    set output [$high findITerm H]
+    set net [$output getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        error "spares: [$high getName] drives [$net getName], which has loads"
+      }
+      $output disconnect
+      odb::dbNet_destroy $net
+    }
     foreach inst [list $low $high] {
       $inst setDoNotTouch 1
       foreach iterm [$inst getITerms] {

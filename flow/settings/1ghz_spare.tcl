@@ -38,6 +38,16 @@ set root_gates branch
 set hold_case_trees 1
 set gate_buffers_rvt 1
 
+# The tree may take BUFx16f and BUFx24 as well, and an SRAM's buffer stands
+# by its leaf when that leaf is more than 20 um from the pin. With release
+# 2.2's tree the spares' layout had one level more (10) and insertion at
+# 355.5 ps; the larger buffers took two levels off but left the back-end
+# SRAMs, fed from leaves 40 to 74 um away over their leaves' own feeds, at
+# 356 ps; both together gave 339.6 ps (run r26).
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_buffer_far_um 20.0
+
 # routing
 # The trees of scan_en, test_mode and the gates' test enable are sized
 # again on the global routes, because placement's estimate left 32 scan
