@@ -2,7 +2,7 @@
 Lagginhorn-UFD design review
 ==============================
 
-The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. L1 to L8 come from a review of release 2.2's clock gating (section Clock gating below the root gates) against the requirements and the specification, made before its first layout, when the release had no RTL patch. L9 to L12 come from a review of its partner-read patch (section SRAM accesses) against the requirements, the specification and the patched RTL, made before the patch's first layout. L13 answers two mutants of that patch that survived release 2.2's release runs with the patch. Sections named here are those of the specification unless the interface specification is named.
+The plan was reviewed before design work by working concrete cases through it, and each finding below comes with its failing case. Findings R1 to R9 and M1 to M8 come from the first review and S1 to S5 from a second review of the plan. D1 and D2 were found during design work. G1 to G6 come from a review of the reworked budget guard against the requirements and the specification. P1 to P9 come from reading the design, layout and records of run r03. V1 to V3 answer mutants that survived the sign-off mutant runs of release 1.0. E1 to E6 come from a review of the release 1.1 guard (section Budget guard) against the requirements, the specification and the interface specification, made before its RTL. F1 to F8 come from a review of the release 1.2 window deadline (section Window deadline) against the requirements, the specification and the interface specification, made before its RTL. C1 to C9 come from a review of the compact floorplan of release 2.0 (section Compact floorplan) against the requirements and the specification, made before its first layout. K1 to K11 come from a review of the 1 GHz grade of release 2.1 (section 1 GHz grade) against the requirements and the specification, made before its first layout, when the grade had no RTL change. L1 to L8 come from a review of release 2.2's clock gating (section Clock gating below the root gates) against the requirements and the specification, made before its first layout, when the release had no RTL patch. L9 to L12 come from a review of its partner-read patch (section SRAM accesses) against the requirements, the specification and the patched RTL, made before the patch's first layout. L13 answers two mutants of that patch that survived release 2.2's release runs with the patch. N1 to N11 come from a review of release 2.3's spare cells and ID register (section Spare cells and the metal revision) and of the register's RTL patch against the requirements, the specification and the interface specification. It was made after a trial layout and a first layout that sized the plan, and before the tries that the release run rests on. Sections named here are those of the specification unless the interface specification is named.
 
 Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked passes passed at commit 4da6398, where all ten bench runs pass (the workload run reports ``FIGURE window_cycles 4357`` and the burst run reads CUT 4) and the reference model's self-checks pass 16 of 16. The bench runs compare the masks and CUT with the reference model, and the RTL's bank-access and pending-write assertions are active in every run. Later rows name the commit or run at which their checks passed. In rows F1 to F8 and V4 a bench check that passes does so in the bench on the release 1.2 RTL, which is the deadline patch's bench on the guard- and deadline-patched copy at the commit of release 1.2's trial runs, where 12 of 12 runs pass. A check said to fail with a named fault was seen to fail on a scratch copy of the RTL or bench that holds the fault. A check marked planned has not been made yet.
 
@@ -404,7 +404,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - The tree was said both to see the gates' pins as sinks and to balance gated against ungated flops. Balanced at the gates' pins, the gated flops arrive a gate's delay (38 to 43 ps) after the others, which takes the skew to about 77 ps and costs hold on every path into a gated flop. Balanced at the flops with a stage added, insertion reaches about 344 ps of the 350 ps limit and the SRAM pins clock 43 ps early.
      - Serious
      - The section states that the tree builder balances branches behind gates at the flops, that a gate can stand in for a leaf buffer, and that the SRAM pins join only leaves that drive flops. The tree stage is judged on insertion and skew per branch with the SRAM pins in, and on the mean arrival of gated and ungated flops.
-     - Tree report of each try's clock-tree stage (``scripts/tree_report.tcl``), and the target measurement's insertion and skew of the routed try
+     - The target measurement's tree part on each try's clock-tree stage (``scripts/measure_targets.py --only tree``), and its insertion and skew of the routed try
    * - L2
      - ``syn_valid`` to the ingest root gate's enable was said to be unchanged, but the port's input delay counts from the mean register clock, so each picosecond that the tree adds to the registers comes off its +29.4 ps (about -14 ps with a stage added), and the output ports lose the same.
      - Serious
@@ -465,4 +465,58 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - Serious
      - Two assertions of the BP unit now check that each lane's early lookup equals its own two cycles later, and that no lane selects a word that was not read, but sign-off's mutant runs build the RTL without assertions, and the second release run on the patch caught 25 of 30 again. The locked testbench cannot be given a run that shows the faults, so release 2.2 takes no RTL patch.
      - Run workload fails on copies of the patched RTL with mutant 20 (lane 12: early lookup 0/1, the lane's own 1/2) and with mutant 27 (lane 5: early lookup 1/0, the lane's own 1/1). Release runs on commits 1fe0e59 and 2047ea9 (run r22), and the release run without the patch
-
+   * - N1
+     - The metal revision's low cells were held only in synthesis, so a constant folded into the ``s_axi_rdata[3:0]`` multiplexers, or a low cell replaced by repair, would leave the ID at 0x55462300. The bench and the equivalence proofs would still pass, and the next release's metal change would move a net that reaches no multiplexer.
+     - Serious
+     - The spare stage marks the eight cells and the bits' nets not to be touched before the first repair. A check of the final netlist reads the ID, then moves every bit, and bit 0 alone, to its high cell in a copy of the netlist and reads 0x5546230F and 0x55462301.
+     - ``scripts/metal_rev_check.py`` in ``make spare-checks``, which fails on a copy whose bit 0 is folded to a constant
+   * - N2
+     - Nothing said how the RTL, the bench and the proofs follow a revision of 1. ``ufd_metal_rev`` wires each bit to its low cell and the bench expects METAL 0, so the next ECO's netlist would fail equivalence and every ID check.
+     - Serious
+     - The section states that the revision ECO patches ``ufd_metal_rev`` to read the high cell and the bench's expected ID, so that its proofs and bench compare with the new value.
+     - Section Spare cells and the metal revision, ID register
+   * - N3
+     - The revision change was said to stay in M1, V1 and M2 without naming what the frozen check holds or keeping the M2 track above the pair free.
+     - Moderate
+     - The section names what ``base_layers`` holds (cells and places, fill too) and that another net on the pair's M2 track must move in the ECO. The run records give the layers of each revision net. No trial ECO was run in this release.
+     - Release run's record, layers of the revision nets
+   * - N4
+     - A spare flop stitched into a chain by moving only its SI keeps SE tied low, so in ``shift`` it loads D and every later bit of the chain reads 0.
+     - Moderate
+     - The section has the ECO join SE to the nearest ``scan_en`` buffer and check that tree's slew and the new SI path's hold.
+     - Section Spare cells and the metal revision, Ties, flops and scan
+   * - N5
+     - The nearest leaf buffer can lie behind another register group's inferred gate, which would clock a new bit only when that group loads, and the stub's wire was left out of the leaf's load.
+     - Moderate
+     - The ECO takes a leaf of the same root branch that drives ungated flops, or the gate of the group that the new bit joins, counts the stub, holds the bit's value with a spare gate, and times the leaf again at SS and FF.
+     - Section Spare cells and the metal revision, Ties, flops and scan
+   * - N6
+     - A keep-out of 1.5 um round each gate does not keep the groups out of the gates' clusters, whose 16 flops reach about 1.5 um from their gate.
+     - Moderate
+     - The keep-out is the box of each inferred gate's flops after global placement grown by 0.5 um, for gates whose flops lie within 10 um, and 1.5 um round the others. A group falls back to a spot in a cluster only where no clear spot lies within its radius.
+     - Placement log of each try from try 2 (38% of the free spots lie in clusters)
+   * - N7
+     - The distance and reach were not defined: a 24 um grid leaves a cell corner 24 um from every grid point in Manhattan distance, and "within 12 um of a register group" had no reference point.
+     - Moderate
+     - The section defines both as straight-line distances between cell centres, as the targets read, with the register group at its flops' centroid, and notes that the Manhattan wire can be 1.4 times as long.
+     - Target measurement of each try (worst and 95th-percentile distance, reach by register group)
+   * - N8
+     - The reason given for keeping the scan inputs' fixed ``HB4xp67`` cells did not hold. The flow and sign-off read the same constraints and differ only in the corners that the flow loads, and release 2.3's gap was unknown.
+     - Moderate
+     - The flow reads the constraints before a stage's parasitics, so its reference register is chosen on other arrivals (181.7 against sign-off's 168.3 ps at FF on a routed try). Before hold repair the flow now adds a minimum delay from the register nearest the mean at FF, found once the parasitics are in, and the scan inputs take plain buffers.
+     - Sign-off hold at FF: -0.5 ps on ``scan_in[10]`` with plain buffers and the flow's own reference (run r24), met with the added reference (run r25) and in the release run
+   * - N9
+     - Two control groups gave exactly 24 two-input gates, 8 inverters or buffers and 4 flops, while a new term at a new address takes 30, 11 and 4.
+     - Minor
+     - The control group holds 8 NAND2, 8 NOR2, 2 AOI22 and 3 inverters, so two give 32, 10 and 4.
+     - Target measurement's reach at every register group of the register port and the sequencer
+   * - N10
+     - The spares' cost was given as 0.6 points of utilisation where it is 0.46 on the 27,998 um2 core, and the plan named neither the release's leakage limit of 410 uW nor r22's recovery figure.
+     - Minor
+     - The section gives the utilisation on the core, the limit, recovery's own budget of 400 uW and r22's 171.5 uW.
+     - Section Spare cells and the metal revision, Cost
+   * - N11
+     - The bench patch moves the unlisted range from 0x80 to 0x84, which drops the locked check that 0x80 reads SLVERR, and the plan did not list the exception.
+     - Minor
+     - The section states the exception and its reason. Every other check of the locked bench stays.
+     - Bench runs with both patches, 12 of 12, and the ID checks failing on a flipped ID bit, an OKAY write and an OKAY read of 0x84

@@ -2208,6 +2208,166 @@ Six tries led to the release database (run records r18 to r22). The fifth carrie
 
 The measured saving of 1.54 mW (24.2%) is less than the plan's estimate of 1.70 mW, because the buffers behind the gates still switch in every open cycle. The busy figure meets its target by 0.58 mW, the idle figure by 33 uW and insertion by 9.2 ps.
 
+Spare cells and the metal revision
+==================================
+
+Release 2.3 is release 2.2 with spare cells and an ID register, so that a later fix to the tile can be a metal-only ECO on release 2.3's routed database. A fix that changes only the metal layers costs a few masks, and one that changes the base layers costs the whole set. The spares are placed and routed as part of the base, and the ID register's metal revision field is driven by tie cells that such an ECO can swap. Everything else is release 2.2's: outline, pins, straps, feed points, clock gating, constraints, and the function cycle for cycle apart from the new register. The next release is planned as the first metal-only ECO on this database, held by sign-off's frozen check with ``base_layers`` kept, so every cell that such a fix may need must already stand in the base. Figures named "r22" come from release 2.2's release run. The figures of this plan come from run r23, a trial layout of release 2.2's netlist and a first layout of release 2.3's with the spare stage below, made to size the plan before its review. The review's findings (design review, rows N1 to N11) changed the mix, the keep-out round the clock gates and the checks of the revision's ties, and every later try takes them.
+
+ID register
+-----------
+
+The register port answers a read of 0x80 with the ID register (interface specification, section Register port). Bits 31 to 16 hold the design code 0x5546 and bits 15 to 8 the revision 0x23, both fixed in the RTL, bits 7 to 4 read 0, and bits 3 to 0 hold the metal revision, 0 in release 2.3. A write to 0x80 gets SLVERR, and every other address above 0x7C stays unlisted. The register is a patch of its own (``eco/id_register``), applied after release 1.2's patches to the same copy, and it adds one word to the read decode and nothing to the write decode, whose default already refuses a word that no register takes. No register, enable or response of release 2.2 changes. The bench's patch only adds checks, with one exception: the locked bench read 0x80 as an unlisted address, and that check now starts at 0x84, because 0x80 holds the ID.
+
+Each metal revision bit comes from a pair of tie cells in the wrapper ``ufd_metal_rev``: a ``TIELOx1`` whose output the bit reads, and a ``TIEHIx1`` beside it whose output is left open. Synthesis keeps all eight cells as written, as it keeps the clock gates and SRAMs, because the synthesis script marks them not to be touched and the high cells would otherwise go as unread. Placement puts each low cell by the read multiplexer of its ``s_axi_rdata`` bit, and the spare stage puts its high cell against it in the same row. The stage marks both cells and the bit's net not to be touched before the first repair, because repair's tie handling could otherwise replace a low cell, and holds both in place after legalisation. A one-bit revision then cuts the bit's net from the low cell's output and joins it to the high cell's, 0.22 um away. Sign-off's frozen check with ``base_layers`` kept holds the cells and their places, fill included, and lets the wires change. Both outputs are M1 pins, so the change stays in M1, V1 and the M2 wire above the pair, unless the router has another net on that M2 track, which it must then move. The run records give the layers that each revision net uses in the routed database.
+
+A check of the final netlist (``scripts/metal_rev_check.py``) reads the ID through the register port in simulation, then moves each bit's net to its high cell in a copy of the netlist, as the ECO would, and reads 0x5546230F, and moves bit 0 alone and reads 0x55462301. A constant folded into the read multiplexer by synthesis or repair, which every other check would pass because the ID still reads 0, fails it. The ECO that changes the revision also patches ``ufd_metal_rev`` to read the high cell and the bench's expected ID, so that its equivalence proof and bench compare with the new value.
+
+Spare mix
+---------
+
+A group's mix comes from the fixes that a register-port or control ECO brings, each as a count of two-input gates, complex gates, inverters or buffers and flops.
+
+.. list-table:: Cells that a fix needs
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Fix
+     - Two-input gates
+     - AOI or OAI
+     - Inverters or buffers
+     - Flops
+   * - A change to a 16-bit register (new load term, moved field)
+     - 24
+     - 0
+     - 8
+     - 4
+   * - A changed word decode
+     - 5
+     - 0
+     - 1
+     - 0
+   * - A changed response (SLVERR term, ready or valid)
+     - 1
+     - 2
+     - 1
+     - 0
+   * - A buffer on a net that the ECO lengthens
+     - 0
+     - 0
+     - 1
+     - 0
+
+A change to a 16-bit register takes a two-input gate a bit for the new select, eight more for the new condition and its spread to 16 bits, eight inverters or buffers to drive the select's fan-out and invert the terms, and up to four flops for a new control bit or a pipeline stage on the condition. A word decode of six address bits takes three NAND2 and two NOR2 gates and an inverter. A response takes an AOI21 or OAI21 to merge the new term and one more gate. A net that an ECO lengthens by 20 um of M2 and M3 needs one buffer (``BUFx4`` for a heavy load, ``BUFx2`` otherwise). Every group also holds a ``TIEHIx1`` and a ``TIELOx1`` for a changed constant.
+
+.. list-table:: Mix of a group (``flow/settings/1ghz_spare_mix.tsv``), all RVT
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Cell
+     - Base group
+     - Control group
+     - Serves
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 4, 4
+     - 8, 8
+     - Decodes, selects, conditions
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - 1, 1, 2, 1
+     - Responses, two-way selects
+   * - ``INVx1``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1
+     - 3, 1, 1
+     - Inversions, fan-out, long nets
+   * - ``SDFHx1`` (scan flop)
+     - 1
+     - 2
+     - New state bits
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - 1, 1
+     - Changed constants
+   * - Cell area with the group's own tie cells
+     - 1.68 um2
+     - 2.68 um2
+     -
+
+A base group covers a changed decode, a changed response and a buffer within reach of every cell. Two control groups hold 32 two-input gates, 10 inverters or buffers and 4 flops, a 16-bit register change with its decode and a spare margin, so every register group of the register port and the sequencer gets two control groups within reach. A register group is the flops of one RTL register, named alike up to their last bit index (such as ``axi_regs.priors_staging[3]`` or ``ctrl.st_cut``), and its place is the centroid of its flops. Distances are straight-line distances between cell centres, as the targets' "within 20 um" reads, so the Manhattan wire of an ECO can be up to 1.4 times as long. The spares are RVT, the lowest-leakage threshold, because they leak in every state, and a fix that needs more speed takes the ``x2`` or ``x4`` cells.
+
+Placement
+---------
+
+The groups are created after global placement, in the placement stage (``flow/spares.tcl``), so that the grid can follow the placed units and clock gates. The stage first lists the free spots: a point every 1 um along every fourth row, at least 2 um from a row's end (so 3 um clear of a macro, its halo and the channel in front of its pins), and 4 um from the die edge, where the port buffers and the pin channels lie. A spot is clear of the clock gates' clusters if it lies outside the box of every inferred gate's flops grown by 0.5 um, and 1.5 um from a root gate or a gate whose flops spread wider than 10 um. Each group takes the nearest clear spot and falls back to any free spot only where no clear one lies within its radius. The stage puts base groups on a grid of 24 um (worst distance in an open square 17 um) at the spot nearest each grid point within 12 um. For each register group of ``axi_regs`` and ``ctrl``, in name order, it makes the nearest base groups within 12 um control groups, and adds control groups at the nearest free spot, until two lie within 12 um. Last, it adds base groups at the free spot nearest the farthest cell of the logic until every cell that global placement put on a row lies within 16 um of a centre. The radii stay 8 and 4 um under the targets' 20 um, because legalisation and repair move the logic round the groups.
+
+In the trial of release 2.2's netlist (run r23) the first version of the stage made 67 groups: 44 on the grid, of which 11 became control groups, 16 added control groups, and 7 added base groups at the ends of the channels. With the review's keep-out and control mix, release 2.3's placement gets 69 groups (44 on the grid, 16 of them made control groups, 17 control groups added and 8 base groups added) with 1,674 spares and 317 tie cells of their own, and 38% of the free spots lie in the gates' clusters. The cells of a group are set out in three rows round its centre, and the first detailed placement legalises them with the logic. The stage then holds every spare, its tie cells and the revision pairs in place (``FIRM``, written as ``FIXED``), so that the later legalisations of the tree, repair and ECO stages move other cells round them.
+
+Ties, flops and scan
+--------------------
+
+Every spare input is tied low through the group's own ``TIELOx1`` cells, at most 16 pins each, and every spare output is left open. A NAND2, NOR2, AOI, OAI or inverter with its inputs low holds its output high and a buffer holds it low, so no spare toggles. The spares other than the flops, the tie cells and their nets are marked not to be touched, so repair neither buffers nor removes them. The flops themselves are left free, because the tree builder stops at a flop that may not be touched, and the flops' ties have tie cells of their own, marked like the rest, so that repair cannot split them into a tie cell for every pin.
+
+Each spare flop is an ``SDFHx1``, the scan flop of the chains, with D, SI, SE and CLK tied low, so it is not clocked and sits in no chain. The scan stage leaves the spares out when it stitches the chains. An ECO that uses a spare flop cuts its CLK from the tie net and joins it to the net of the nearest leaf buffer of the same root branch that drives ungated flops, or to the net behind the inferred gate of the register group that the new bit joins when it shares that group's enable. A leaf behind another group's gate would clock the new bit only when that group loads, which is a functional fault. The flop adds its clock pin of 0.46 fF and a stub of a few um (about 0.2 fF/um on M2 and M3) to a leaf that drives about 20 flops, which moves that leaf's arrival by about 1 ps at SS. The ECO times the leaf's flops again at SS and FF with the stub's parasitics, because release 2.2 left hold at FF 3.8 ps and insertion 9.2 ps from their limits. The used flop is clocked like its neighbours on that leaf, so its own paths are timed like theirs, and a hold miss on them is mended with a spare buffer. A new state bit with a load condition holds its value through a spare AOI22 or NAND pair, since an ungated leaf clocks it in every cycle.
+
+Because the flop is a scan flop, the same ECO can stitch it into a chain in metal. It moves the next flop's SI to the new flop's QN and the new flop's SI to the previous flop's QN, and joins the new flop's SE to the nearest ``scan_en`` buffer, or the flop would load D while the chain shifts. The ``scan_en`` tree's worst slew was 0.310 ns against 0.32 ns at SS in release 2.1, so the ECO checks that net's slew and the new SI path's hold in ``shift``, and uses one of the eight chains of 764 flops, so that the chains stay balanced within one. A used spare flop that is not stitched has no scan access, and the faults of its own fan-in and fan-out cones can then be tested only through the chains' flops round it, so the ECO's record must give the cones and the coverage it loses.
+
+Cost
+----
+
+The trial's 1,676 spare and tie cells took 128.5 um2, 1.50% of release 2.2's standard-cell area (8,564.5 um2 in r22), and the review's larger control groups bring release 2.3's 1,991 to about 149 um2, 1.74%, within the targets' 1% to 3%. On the core of 27,998 um2 that is 0.53 points of utilisation. The spares leak 1.07 uW at SS in the trial's routed database, because every input is low, and they do not toggle, so they add no dynamic power. Busy power can rise only by their leakage and by what the moved logic costs. The idle figure has 33 uW of margin in r22 (0.430 against 0.4634 mW), so the spares do not endanger it. The release's leakage limit is 410 uW on recovery's basis, recovery's own budget stays at release 2.2's 400 uW, and r22's recovery ended at 171.5 uW. Each group adds about 37 short tie wires and no signal into the channels, so routing changes little, and the global route's congestion map and overflow of each try are read against r22's.
+
+Clock tree and scan inputs
+--------------------------
+
+The spares are not sinks of the tree, so they cannot cost insertion or skew, except by moving the logic round them. r22 left insertion 9.2 ps under its limit of 350 ps and skew at 60.3 ps against release 2.1's 26.7 ps, so each try's tree stage is read per branch, for the gated and ungated flops apart, and a try whose insertion or skew is worse than r22's is not routed until the cause is known. The tree builder balances gated and free branches coarsely, and its bound of 50 ps is a limit that it meets loosely, so the plan keeps r22's tree settings and judges the spread of the gated flops' arrivals against the ungated ones in the tree report.
+
+r22's scan inputs meet hold at FF through fixed ``HB4xp67`` cells. Run r21 put the misses down to the port reference, and a query of the flow's sessions confirms it with a different cause. Sign-off chooses the register nearest the mean clock arrival on the final parasitics, with one corner loaded, and counts an input's minimum delay from that register's early arrival. Each stage of the flow reads the constraints before its parasitics, so its reference register is chosen on other arrivals. On the routed database of a try with plain buffers at the scan inputs (run r24) the flow's reference arrived 181.7 ps at FF and sign-off's 168.3 ps, so the flow saw 16 ps of hold slack on ``scan_in[10]`` where sign-off found -0.5 ps. The flow therefore gives the scan inputs sign-off's reference by query (``flow/port_hold.tcl``): once the stage's parasitics are in, before hold repair at the tree and routing stages, it finds the register nearest the mean at the fast scene of each mode and adds a second minimum delay from its early arrival. Repair meets the tighter of the two budgets, and the constraints stay as they are. With that, a try with plain buffers met hold at sign-off (run r25), the flow's extracted view gives the scan inputs at least 8.2 ps at FF, and release 2.3 drops the fixed cells.
+
+Measurement
+-----------
+
+The target measurement counts the spares by type in the final DEF against the mix, finds each of them at its place in the GDS and by name in the hand-off netlist, and reports the spares' area share, the worst and 95th-percentile distance from a cell of the logic to the nearest group centre, and the reach at each register group of the register port and the sequencer. It checks that every spare input is tied, every spare output is open, and no spare flop is clocked or in a chain, and it fails on release 2.2's database, which has no spares. The tree report that earlier tries ran on their own is part of the measurement.
+
+Targets and attempts
+--------------------
+
+Release 2.3 has its own sign-off configuration (``signoff/ufd_tile_1ghz_spare.toml``, which includes the grade's limits), settings (``flow/settings/1ghz_spare.tcl``, release 2.2's with the spare stage), power targets (``flow/settings/1ghz_spare_targets.toml``) and build folder (``build/1ghz_spare``). It runs the whole flow from synthesis at 1,000 ps to GDS with release 2.0's outline and pin map and release 2.2's clock gating, and takes the grade's constraints by mode unchanged. Release 2.2's build, settings and database stay as they are.
+
+.. list-table:: Targets of release 2.3 beside release 2.2's
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Spare area
+     - 1% to 3% of the standard-cell area
+     - Project script
+   * - Distance from a cell of the logic to a group centre
+     - 20 um
+     - Project script, worst and 95th percentile
+   * - Reach at every register group of the register port and the sequencer, within 20 um
+     - 24 two-input gates, 8 inverters or buffers, 4 flops
+     - Project script
+   * - Spares tied, open, unclocked, out of the chains, and in the DEF, GDS and hand-off netlist
+     - Every spare
+     - Project script
+   * - Busy standard-cell power at SS
+     - 4.95 mW, 3% above r22's 4.806 mW
+     - Project script, workload at 1.0 ns
+   * - Idle standard-cell power at SS, and idle over busy
+     - 0.4634 mW, 15%
+     - Project script
+   * - Grade's limits, skew, insertion, SLVT, hold buffers, leakage, coverage, mutants, scan
+     - As release 2.2
+     - Sign-off command and project scripts
+   * - Outline, pins, straps and feed points
+     - Release 2.0's abstract
+     - Abstract comparison
+
+The equivalence proofs of the placed and final netlists compare them with the patched RTL with the spares in. The spares have no outputs in use and are no registers of the RTL, so the proofs see them as dead cells. If sign-off's own equivalence checks cannot take the open spares, the item stays open in a pending row whose reason starts with ``tool:``, and the project's proof stands in.
+
+Each try is judged at placement and at global route on the worst paths at SS, the power figure, the spares' distances and reach, the congestion map and the layout picture, and the next try takes every fix that these justify. If a target is missed after three different, well-founded attempts, the miss stays listed with the best figure and what limits it, and the release goes on from the best database that meets every other target.
+
 Targets
 =======
 
