@@ -8,16 +8,19 @@ CHECK_DIR ?= build/simchecks
 
 # four-state reset from an unknown start
 # RESET_XCHECK_RTL points the bench at another copy of the RTL, for example
-# one with a reset taken out, to see the check fail.
-RESET_XCHECK_RTL  ?= rtl
-RESET_XCHECK_SEED ?= 1
-RESET_XCHECK_DIR  ?= $(CHECK_DIR)/reset_xcheck
-RESET_XCHECK_BENCH := tb/kit_cells.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv tests/reset_xcheck_tb.sv
+# one with a reset taken out, to see the check fail. A patched copy that
+# adds files or kit cells gives its own design description and cell models.
+RESET_XCHECK_RTL    ?= rtl
+RESET_XCHECK_DESIGN ?= design.json
+RESET_XCHECK_KIT    ?= tb/kit_cells.sv
+RESET_XCHECK_SEED   ?= 1
+RESET_XCHECK_DIR    ?= $(CHECK_DIR)/reset_xcheck
+RESET_XCHECK_BENCH = $(RESET_XCHECK_KIT) tb/fakeram_256x64.sv tb/fakeram7_256x32.sv tests/reset_xcheck_tb.sv
 
 reset-xcheck:
 	mkdir -p $(RESET_XCHECK_DIR)
-	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open("design.json"))["files"]))' \
-	  $(RESET_XCHECK_RTL) > $(RESET_XCHECK_DIR)/files.f
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name.split("/")[-1] for name in json.load(open(sys.argv[2]))["files"]))' \
+	  $(RESET_XCHECK_RTL) $(RESET_XCHECK_DESIGN) > $(RESET_XCHECK_DIR)/files.f
 	printf '%s\n' $(RESET_XCHECK_BENCH) >> $(RESET_XCHECK_DIR)/files.f
 	@echo "reset-xcheck: RTL from $(RESET_XCHECK_RTL), log in $(RESET_XCHECK_DIR)/sim.log"
 	set -o pipefail; $(POPPY) sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) 2>&1 \
