@@ -321,7 +321,8 @@ spare-measure: spare-src
 spare-checks: spare-src
 	status=0; \
 	$(SPARE) equiv-final || status=1; \
-	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(SPARE_SRC)/rtl RESET_XCHECK_DIR=$(SPARE_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(SPARE_SRC)/rtl RESET_XCHECK_DESIGN=$(SPARE_SRC)/design.json \
+	  RESET_XCHECK_KIT=$(SPARE_SRC)/tb/kit_cells.sv RESET_XCHECK_DIR=$(SPARE_DIR)/checks/reset_xcheck || status=1; \
 	$(MAKE) bench-4state BENCH_DESIGN=$(SPARE_DESIGN) BENCH_INTERNAL=$(SPARE_SRC)/tb/ufd_tile_tb_internal.sv \
 	  BENCH_4STATE_DIR=$(SPARE_DIR)/checks/bench-4state || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(SPARE_FLOW)/final.v SCAN_CHAINS=$(SPARE_FLOW)/scan_chains.txt \
