@@ -88,6 +88,41 @@ ufd_tile_1ghz_lp,setup_slack_ns,0.024836
 ufd_tile_1ghz_lp,synth_cells,56154
 ufd_tile_1ghz_lp,timed_endpoints,52349
 ufd_tile_1ghz_lp,wire_length_um,463569
+ufd_tile_1ghz_spare,bench_busy_end_ns,49729
+ufd_tile_1ghz_spare,bench_busy_start_ns,19997
+ufd_tile_1ghz_spare,bench_deadline_most_cycles,5788
+ufd_tile_1ghz_spare,bench_deadline_next_without_flips,1
+ufd_tile_1ghz_spare,bench_deadline_windows,8
+ufd_tile_1ghz_spare,bench_guard_cut,0
+ufd_tile_1ghz_spare,bench_guard_cut_step0,0
+ufd_tile_1ghz_spare,bench_guard_deadline,0
+ufd_tile_1ghz_spare,bench_guard_reduced,1
+ufd_tile_1ghz_spare,bench_guard_skipped,0
+ufd_tile_1ghz_spare,bench_guard_windows,90
+ufd_tile_1ghz_spare,bench_idle_end_ns,66345
+ufd_tile_1ghz_spare,bench_idle_start_ns,64345
+ufd_tile_1ghz_spare,bench_window_cycles,4357
+ufd_tile_1ghz_spare,bench_worst_least_under_model,1338
+ufd_tile_1ghz_spare,bench_worst_most_over_model,0
+ufd_tile_1ghz_spare,bench_worst_window_cycles,7819
+ufd_tile_1ghz_spare,bench_worst_windows,11
+ufd_tile_1ghz_spare,bench_worst_windows_over_model,0
+ufd_tile_1ghz_spare,cell_area_um2,8713.14
+ufd_tile_1ghz_spare,core_area_um2,27997.5
+ufd_tile_1ghz_spare,die_area_um2,27997.5
+ufd_tile_1ghz_spare,die_aspect,1.5
+ufd_tile_1ghz_spare,excepted_endpoints,8
+ufd_tile_1ghz_spare,exceptions,8
+ufd_tile_1ghz_spare,guard_all_zero_masks,0
+ufd_tile_1ghz_spare,guard_cut_or_skipped,0
+ufd_tile_1ghz_spare,hold_slack_ns,0.000914
+ufd_tile_1ghz_spare,max_delays_ns,3
+ufd_tile_1ghz_spare,period_ns,1
+ufd_tile_1ghz_spare,power_mw,67.2559
+ufd_tile_1ghz_spare,setup_slack_ns,0.022237
+ufd_tile_1ghz_spare,synth_cells,56164
+ufd_tile_1ghz_spare,timed_endpoints,52349
+ufd_tile_1ghz_spare,wire_length_um,459475
 ufd_tile_compact,bench_busy_end_ns,55249
 ufd_tile_compact,bench_busy_start_ns,22217
 ufd_tile_compact,bench_deadline_most_cycles,5788
