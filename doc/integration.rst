@@ -13,7 +13,7 @@ Release 1.1 is the functional ECO of the budget guard on release 1.0's routed da
 
 Release 1.2 is the functional ECO of the window deadline on release 1.1's routed database. It keeps the same ports, pins, outline, clock tree and placement of every unchanged cell, so the placement, clock and power rules below hold for it as well. It adds two registers to the register port (section Windows and registers), and its added registers and those of release 1.1 are scan flops on the chains (section Scan).
 
-``make handoff-1v2`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``) into ``build/handoff-1v2``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``. ``make handoff`` builds the same views of release 2.1 into ``build/handoff`` (section 1 GHz grade), ``make handoff-2v0`` those of release 2.0 into ``build/handoff-2v0`` (section Compact tile), and ``make handoff-views`` with ``HANDOFF_FLOW_DIR`` those of another routed database.
+``make handoff-1v2`` builds every view of release 1.2 from its routed database (``final.def`` and ``final.gds`` in ``build/eco/deadline/flow``) into ``build/handoff-1v2``, and reads each one back. It does not rebuild the layout, so build that database first with ``make gds`` and ``make eco-deadline``. ``make handoff`` builds the same views of release 2.3 into ``build/handoff`` (section Spare cells and the ID register), ``make handoff-2v2`` and ``make handoff-2v1`` those of releases 2.2 and 2.1 into folders of their own, ``make handoff-2v0`` those of release 2.0 into ``build/handoff-2v0`` (section Compact tile), and ``make handoff-views`` with ``HANDOFF_FLOW_DIR`` those of another routed database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -210,7 +210,7 @@ The register-port arcs of release 2.0's models match its flat timing without der
 1 GHz grade
 ===========
 
-Release 2.1 is release 2.0 with ``core_clk`` at 1,000 ps (specification, section 1 GHz grade). Its function, ports, registers, outline, pins, supply straps and feed points are release 2.0's: the pins were copied from release 2.0's layout shape for shape, and ``make lef-compare`` finds its abstract equal to release 2.0's in outline, pin names, layers, positions and supply straps. You can therefore swap release 2.0's views for release 2.1's without new routing. Section Compact tile holds for it apart from the figures below. ``make handoff`` builds release 2.1's views into ``build/handoff`` from ``build/1ghz/flow``, with the grade's constraints, and ``make handoff-2v0`` builds release 2.0's into ``build/handoff-2v0``. Figures in this section come from run r16, the release run of release 2.1, and from its hand-off.
+Release 2.1 is release 2.0 with ``core_clk`` at 1,000 ps (specification, section 1 GHz grade). Its function, ports, registers, outline, pins, supply straps and feed points are release 2.0's: the pins were copied from release 2.0's layout shape for shape, and ``make lef-compare`` finds its abstract equal to release 2.0's in outline, pin names, layers, positions and supply straps. You can therefore swap release 2.0's views for release 2.1's without new routing. Section Compact tile holds for it apart from the figures below. ``make handoff-2v1`` builds release 2.1's views into ``build/handoff-2v1`` from ``build/1ghz/flow``, with the grade's constraints, and ``make handoff-2v0`` builds release 2.0's into ``build/handoff-2v0``. Figures in this section come from run r16, the release run of release 2.1, and from its hand-off.
 
 .. list-table:: Clocks and port timing, release 2.1 against release 2.0
    :header-rows: 1
@@ -371,7 +371,7 @@ The register-port arcs of release 2.1's models match its flat timing without der
 Clock gating
 ============
 
-Release 2.2 is release 2.1 with clock gates that synthesis infers below the root gates (specification, section Clock gating below the root gates). Its RTL, ports, registers, function cycle for cycle, outline, pins, supply straps and feed points are release 2.1's, and ``make lef-compare`` finds its abstract equal to release 2.0's, so you can swap release 2.1's views for release 2.2's without new routing. Sections Compact tile and 1 GHz grade hold for it apart from the figures below. ``make handoff`` builds release 2.2's views into ``build/handoff`` from ``build/1ghz_lp/flow``, and ``make handoff-2v1`` builds release 2.1's into ``build/handoff-2v1``. Figures in this section come from run r22, the release run of release 2.2, and from its hand-off.
+Release 2.2 is release 2.1 with clock gates that synthesis infers below the root gates (specification, section Clock gating below the root gates). Its RTL, ports, registers, function cycle for cycle, outline, pins, supply straps and feed points are release 2.1's, and ``make lef-compare`` finds its abstract equal to release 2.0's, so you can swap release 2.1's views for release 2.2's without new routing. Sections Compact tile and 1 GHz grade hold for it apart from the figures below. ``make handoff-2v2`` builds release 2.2's views into ``build/handoff-2v2`` from ``build/1ghz_lp/flow``, and ``make handoff-2v1`` builds release 2.1's into ``build/handoff-2v1``. Figures in this section come from run r22, the release run of release 2.2, and from its hand-off.
 
 .. list-table:: Power of release 2.2 against release 2.1, workload at 1.0 ns
    :header-rows: 1
@@ -492,6 +492,80 @@ Each of the 460 gates drives 4 to 16 flops of one enable, 5,331 of the 12,232 fl
 Insertion rose by about 40 ps over release 2.1's at SS (331.6 against 292.0 ps on the latest ``core_clk`` sink), because the gated flops are clocked through their gates and the tree delays the others to match, and the spread within the BP and back-end branches rose with it. A chip tree that balances to the tile's clock pin should allow for the later latest arrival. The register-port clock and the register-port arcs change little, so the integration of section 1 GHz grade holds for them. The register-port arcs of release 2.2's models match its flat timing without derates within 2 ps on all 459 arcs, and the models' two limits stand here too: the shortest clock-to-output lies up to 188 ps at SS and 92 ps at FF under the model's single value (``s_axi_wready``), and the derates move the flat arcs by up to 44 ps at SS (``s_axi_araddr[7]`` setup).
 
 The SRAM macros are clocked and enabled as in release 2.1, so the SRAM figures of section 1 GHz grade hold.
+
+Spare cells and the ID register
+===============================
+
+Release 2.3 is release 2.2 with spare cells and a read-only ID register (specification, section Spare cells and the metal revision), so that a later fix to the tile can be a metal-only ECO on its routed database. Its outline, pins, supply straps and feed points are release 2.2's, and ``make lef-compare`` finds its abstract equal to release 2.0's, so you can swap release 2.2's views for release 2.3's without new routing. Its function is release 2.2's cycle for cycle apart from the new register. Sections Compact tile, 1 GHz grade and Clock gating hold for it apart from the figures below. ``make handoff`` builds release 2.3's views into ``build/handoff`` from ``build/1ghz_spare/flow``, with the spare list ``ufd_tile_spares.txt``, and ``make handoff-2v2`` builds release 2.2's into ``build/handoff-2v2``. Figures in this section come from run r27, the release run of release 2.3, and from its hand-off.
+
+.. list-table:: Power and insertion delay of release 2.3 against release 2.2, workload at 1.0 ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2
+     - Measured by
+   * - Standard cells, busy and idle, SS
+     - 4.806 and 0.439 mW
+     - 4.806 and 0.430 mW
+     - Target measurement, extracted parasitics
+   * - Standard cells, busy and idle, TT
+     - 5.83 and 0.30 mW
+     - 5.83 and 0.29 mW
+     - Target measurement
+   * - Whole tile, TT (estimate)
+     - 67.26 mW
+     - 67.26 mW
+     - Sign-off power of the workload, macros at their views
+   * - Insertion, all ``core_clk`` sinks, SS latest and earliest
+     - 330.5, 263.2 ps
+     - 331.6, 271.4 ps
+     - Hand-off clock report, 5% OCV
+   * - Insertion, all ``core_clk`` sinks, FF latest and earliest
+     - 199.6, 158.6 ps
+     - 191.8, 158.9 ps
+     - Hand-off clock report
+   * - Insertion, all ``axi_clk`` sinks, SS latest
+     - 284.6 ps
+     - 294.0 ps
+     - Hand-off clock report
+
+The spares do not toggle and leak 1.1 uW at SS, and the ID register adds one word to the read decode. The back-end branch's SRAMs, fed over the longest wires, set the latest insertion. ``ufd_tile_clock_report.txt`` gives each macro group and branch.
+
+ID register
+-----------
+
+Read 0x80 to tell which revision of the tile your firmware talks to. It reads 0x55462300 in release 2.3.
+
+.. list-table:: ID register (0x80, read-only)
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Value
+   * - 31 to 16
+     - DESIGN
+     - 0x5546, fixed in the RTL
+   * - 15 to 8
+     - REVISION
+     - 0x23 for release 2.3, major number in bits 15 to 12, fixed in the RTL
+   * - 7 to 4
+     -
+     - 0
+   * - 3 to 0
+     - METAL
+     - Metal revision, 0 in release 2.3, driven by tie cells
+
+A write to 0x80 gets SLVERR and changes nothing. Every other address above 0x7C is unlisted, so a read there gets SLVERR and returns 0, as before. Each METAL bit reads a ``TIELOx1`` (``axi_regs.metal_rev.low0`` to ``low3``), and a ``TIEHIx1`` (``high0`` to ``high3``) with an open output abuts it in the same row. A metal-only ECO that sets a bit moves the bit's net from the low cell's output to the high cell's, in M1, V1 and M2 over the pair.
+
+Spare cells
+-----------
+
+The spares stand in groups through the standard-cell rows. A base group holds four NAND2, four NOR2, one each of AOI21, OAI21, AOI22 and OAI22, two inverters, a ``BUFx2``, a ``BUFx4``, one ``SDFHx1`` scan flop, a ``TIEHIx1`` and a ``TIELOx1``, all RVT. A control group, near the register groups of the register port and the sequencer, has eight NAND2, eight NOR2, two AOI22, three inverters and two flops instead. Every spare input is tied low by the group's own tie cells, every spare output is open, and no spare flop is clocked or in a scan chain. ``ufd_tile_spares.txt`` lists each spare with its cell and the lower left corner of its place, and the metal revision's tie cells after them. Spare instances are named ``spare_GG_TYPE_K`` (group, type, index), and the group's tie cells ``spare_GG_tie_K``.
+
+A metal-only ECO uses a spare by cutting its inputs from the group's tie net and joining them and its output to the changed logic, so the cells and their places stay as they are. To use a spare flop, join its CLK to a leaf net of the same root branch that drives ungated flops, or to the net behind the clock gate of the register group that the new bit joins, never behind another group's gate. Hold the bit's value with a spare AOI22 or NAND pair where it loads only on a condition. The flop's pin and stub add about 1 ps to the leaf's arrival, so time that leaf again at SS and FF. To keep the flop testable, stitch it into one of the eight chains of 764 flops: its SI to the previous flop's QN, the next flop's SI to its QN, and its SE to the nearest ``scan_en`` buffer. A used flop left out of the chains has no scan access.
 
 Placement in the array
 ======================

@@ -2292,7 +2292,7 @@ A change to a 16-bit register takes a two-input gate a bit for the new select, e
      - 2.68 um2
      -
 
-A base group covers a changed decode, a changed response and a buffer within reach of every cell. Two control groups hold 32 two-input gates, 10 inverters or buffers and 4 flops, a 16-bit register change with its decode and a spare margin, so every register group of the register port and the sequencer gets two control groups within reach. A register group is the flops of one RTL register, named alike up to their last bit index (such as ``axi_regs.priors_staging[3]`` or ``ctrl.st_cut``), and its place is the centroid of its flops. Distances are straight-line distances between cell centres, as the targets' "within 20 um" reads, so the Manhattan wire of an ECO can be up to 1.4 times as long. The spares are RVT, the lowest-leakage threshold, because they leak in every state, and a fix that needs more speed takes the ``x2`` or ``x4`` cells.
+A base group covers a changed decode, a changed response and a buffer within reach of every cell. Two control groups hold 32 two-input gates, 10 inverters or buffers and 4 flops, a 16-bit register change with its decode and a spare margin, so every register group of the register port and the sequencer gets two control groups within reach. A register group is the flops of one RTL register, named alike up to their last bit index (such as the 128 flops of ``axi_regs.priors_staging`` or the 32 of ``ctrl.st_cut``), and its place is the centroid of its flops. Distances are straight-line distances between cell centres, as the targets' "within 20 um" reads, so the Manhattan wire of an ECO can be up to 1.4 times as long. The spares are RVT, the lowest-leakage threshold, because they leak in every state, and a fix that needs more speed takes the ``x2`` or ``x4`` cells.
 
 Placement
 ---------
@@ -2367,6 +2367,55 @@ Release 2.3 has its own sign-off configuration (``signoff/ufd_tile_1ghz_spare.to
 The equivalence proofs of the placed and final netlists compare them with the patched RTL with the spares in. The spares have no outputs in use and are no registers of the RTL, so the proofs see them as dead cells. If sign-off's own equivalence checks cannot take the open spares, the item stays open in a pending row whose reason starts with ``tool:``, and the project's proof stands in.
 
 Each try is judged at placement and at global route on the worst paths at SS, the power figure, the spares' distances and reach, the congestion map and the layout picture, and the next try takes every fix that these justify. If a target is missed after three different, well-founded attempts, the miss stays listed with the best figure and what limits it, and the release goes on from the best database that meets every other target.
+
+Results
+-------
+
+Five tries led to the release database (run records r23 to r26). The release runs r27 built it again from clean checkouts, and sign-off passed with the release bars. What the tries added to the plan:
+
+* The control groups hold 8 NAND2, 8 NOR2, 2 AOI22 and 3 inverters, and the groups keep out of the inferred gates' clusters (review rows N6 and N9).
+* The scan inputs take plain buffers, and the flow repairs their hold from sign-off's reference register, found once the parasitics are in (section Clock tree and scan inputs).
+* The tree may take ``BUFx16f`` and ``BUFx24``, and an SRAM's clock buffer stands by its leaf when that leaf is more than 20 um from the pin. With release 2.2's tree the spares' layout built one level more, and insertion reached 355.5 ps (run r26).
+* The metal revision's high tie cells lose the load-free nets that synthesis gives them, so their outputs are open.
+
+.. list-table:: Release 2.3 against release 2.2 (run r27, run r22 measured again with the same scripts)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 2.3
+     - Release 2.2
+   * - Spares, area share
+     - 1% to 3%
+     - 1,674 in 69 groups, 1.71%
+     - none
+   * - Distance to a group centre, worst and 95th percentile
+     - 20 um
+     - 16.5, 12.6 um
+     - none
+   * - Least reach at a register group (two-input, inverters or buffers, flops)
+     - 24, 8, 4
+     - register port 57, 20, 6; sequencer 32, 10, 4
+     - none
+   * - Busy standard-cell power, SS
+     - 4.95 mW
+     - 4.806 mW
+     - 4.806 mW
+   * - Idle standard-cell power, SS
+     - 0.4634 mW
+     - 0.439 mW
+     - 0.430 mW
+   * - Setup at SS, hold at FF (sign-off, ``func``)
+     - met
+     - +22.2, +0.9 ps
+     - +24.8, +3.8 ps
+   * - Skew, insertion on ``core_clk``
+     - 80, 350 ps
+     - 67.3, 339.6 ps
+     - 60.3, 340.8 ps
+
+Busy power is release 2.2's to within 1 uW by kind of cell: the larger tree buffers add 52 uW in the tree and gates, and the logic takes 49 uW less on a placement in which the register port and the sequencer moved. The logic's share was not traced further. The spares leak 1.1 uW and do not toggle. Idle power rose by 9 uW, 8 uW of it in the tree's larger buffers on the free branch. Hold at FF is the thinnest margin, +0.9 ps on a scan path from growth into the sequencer, and the ingest and BP branches now reach their flops 40 and 28 ps before the back end, which takes skew 7 ps over release 2.2's. The register port and the sequencer were placed in the north-west corner by the register storage gate, where release 2.2 had them in the west channel, so the register port's outputs reach the west pins over a longer way. The slowest, ``s_axi_arready``, reaches its pin 794 ps after the register port's clock edge at SS, within its budget at sign-off, and the hand-off models' single clock-to-output now lies up to 340 ps over its shortest path at SS (``tb/pending``, handoff_output_hold).
 
 Targets
 =======
