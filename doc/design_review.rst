@@ -478,8 +478,8 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
    * - N3
      - The revision change was said to stay in M1, V1 and M2 without naming what the frozen check holds or keeping the M2 track above the pair free.
      - Moderate
-     - The section names what ``base_layers`` holds (cells and places, fill too) and that another net on the pair's M2 track must move in the ECO. The run records give the layers of each revision net. No trial ECO was run in this release.
-     - Release run's record, layers of the revision nets
+     - The section names what ``base_layers`` holds (cells and places, fill too). A trial on a copy of the routed database moved bit 0 to its high cell: the router used M1 to M3 near the pair, and the frozen check passed. No spare flop was hooked up in a trial.
+     - Run r27's trial ECO: ``PASS  frozen  4 of 4 items passed``, one net rerouted, no routing violation
    * - N4
      - A spare flop stitched into a chain by moving only its SI keeps SE tied low, so in ``shift`` it loads D and every later bit of the chain reads 0.
      - Moderate

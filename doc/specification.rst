@@ -2218,7 +2218,7 @@ ID register
 
 The register port answers a read of 0x80 with the ID register (interface specification, section Register port). Bits 31 to 16 hold the design code 0x5546 and bits 15 to 8 the revision 0x23, both fixed in the RTL, bits 7 to 4 read 0, and bits 3 to 0 hold the metal revision, 0 in release 2.3. A write to 0x80 gets SLVERR, and every other address above 0x7C stays unlisted. The register is a patch of its own (``eco/id_register``), applied after release 1.2's patches to the same copy, and it adds one word to the read decode and nothing to the write decode, whose default already refuses a word that no register takes. No register, enable or response of release 2.2 changes. The bench's patch only adds checks, with one exception: the locked bench read 0x80 as an unlisted address, and that check now starts at 0x84, because 0x80 holds the ID.
 
-Each metal revision bit comes from a pair of tie cells in the wrapper ``ufd_metal_rev``: a ``TIELOx1`` whose output the bit reads, and a ``TIEHIx1`` beside it whose output is left open. Synthesis keeps all eight cells as written, as it keeps the clock gates and SRAMs, because the synthesis script marks them not to be touched and the high cells would otherwise go as unread. Placement puts each low cell by the read multiplexer of its ``s_axi_rdata`` bit, and the spare stage puts its high cell against it in the same row. The stage marks both cells and the bit's net not to be touched before the first repair, because repair's tie handling could otherwise replace a low cell, and holds both in place after legalisation. A one-bit revision then cuts the bit's net from the low cell's output and joins it to the high cell's, 0.22 um away. Sign-off's frozen check with ``base_layers`` kept holds the cells and their places, fill included, and lets the wires change. Both outputs are M1 pins, so the change stays in M1, V1 and the M2 wire above the pair, unless the router has another net on that M2 track, which it must then move. The run records give the layers that each revision net uses in the routed database.
+Each metal revision bit comes from a pair of tie cells in the wrapper ``ufd_metal_rev``: a ``TIELOx1`` whose output the bit reads, and a ``TIEHIx1`` beside it whose output is left open. Synthesis keeps all eight cells as written, as it keeps the clock gates and SRAMs, because the synthesis script marks them not to be touched and the high cells would otherwise go as unread. Placement puts each low cell by the read multiplexer of its ``s_axi_rdata`` bit, and the spare stage puts its high cell against it in the same row. The stage marks both cells and the bit's net not to be touched before the first repair, because repair's tie handling could otherwise replace a low cell, and holds both in place after legalisation. A one-bit revision then cuts the bit's net from the low cell's output and joins it to the high cell's, 0.22 um away. Sign-off's frozen check with ``base_layers`` kept holds the cells and their places, fill included, and lets the wires change. Both outputs are M1 pins, and in release 2.3's database bit 0's net runs on M1 and M2 over 0.43 um. A trial on a copy of the routed database (run r27) moved bit 0 to its high cell with an incremental route: the router took M1, M2 and a 0.23 um jog on M3 with their vias, left no violation, and sign-off's frozen check with ``base_layers``, placement, pins and outline kept found no change but the one rerouted net.
 
 A check of the final netlist (``scripts/metal_rev_check.py``) reads the ID through the register port in simulation, then moves each bit's net to its high cell in a copy of the netlist, as the ECO would, and reads 0x5546230F, and moves bit 0 alone and reads 0x55462301. A constant folded into the read multiplexer by synthesis or repair, which every other check would pass because the ID still reads 0, fails it. The ECO that changes the revision also patches ``ufd_metal_rev`` to read the high cell and the bench's expected ID, so that its equivalence proof and bench compare with the new value.
 
@@ -2299,7 +2299,7 @@ Placement
 
 The groups are created after global placement, in the placement stage (``flow/spares.tcl``), so that the grid can follow the placed units and clock gates. The stage first lists the free spots: a point every 1 um along every fourth row, at least 2 um from a row's end (so 3 um clear of a macro, its halo and the channel in front of its pins), and 4 um from the die edge, where the port buffers and the pin channels lie. A spot is clear of the clock gates' clusters if it lies outside the box of every inferred gate's flops grown by 0.5 um, and 1.5 um from a root gate or a gate whose flops spread wider than 10 um. Each group takes the nearest clear spot and falls back to any free spot only where no clear one lies within its radius. The stage puts base groups on a grid of 24 um (worst distance in an open square 17 um) at the spot nearest each grid point within 12 um. For each register group of ``axi_regs`` and ``ctrl``, in name order, it makes the nearest base groups within 12 um control groups, and adds control groups at the nearest free spot, until two lie within 12 um. Last, it adds base groups at the free spot nearest the farthest cell of the logic until every cell that global placement put on a row lies within 16 um of a centre. The radii stay 8 and 4 um under the targets' 20 um, because legalisation and repair move the logic round the groups.
 
-In the trial of release 2.2's netlist (run r23) the first version of the stage made 67 groups: 44 on the grid, of which 11 became control groups, 16 added control groups, and 7 added base groups at the ends of the channels. With the review's keep-out and control mix, release 2.3's placement gets 69 groups (44 on the grid, 16 of them made control groups, 17 control groups added and 8 base groups added) with 1,674 spares and 317 tie cells of their own, and 38% of the free spots lie in the gates' clusters. The cells of a group are set out in three rows round its centre, and the first detailed placement legalises them with the logic. The stage then holds every spare, its tie cells and the revision pairs in place (``FIRM``, written as ``FIXED``), so that the later legalisations of the tree, repair and ECO stages move other cells round them.
+In the trial of release 2.2's netlist (run r23) the first version of the stage made 67 groups: 44 on the grid, of which 11 became control groups, 16 added control groups, and 7 added base groups at the ends of the channels. With the review's keep-out and control mix, release 2.3's placement gets 69 groups (44 on the grid, 16 of them made control groups, 17 control groups added and 8 base groups added) with 1,674 spares and 309 tie cells of their own, and 38% of the free spots lie in the gates' clusters. The cells of a group are set out in three rows round its centre, and the first detailed placement legalises them with the logic. The stage then holds every spare, its tie cells and the revision pairs in place (``FIRM``, written as ``FIXED``), so that the later legalisations of the tree, repair and ECO stages move other cells round them.
 
 Ties, flops and scan
 --------------------
@@ -2313,7 +2313,7 @@ Because the flop is a scan flop, the same ECO can stitch it into a chain in meta
 Cost
 ----
 
-The trial's 1,676 spare and tie cells took 128.5 um2, 1.50% of release 2.2's standard-cell area (8,564.5 um2 in r22), and the review's larger control groups bring release 2.3's 1,991 to about 149 um2, 1.74%, within the targets' 1% to 3%. On the core of 27,998 um2 that is 0.53 points of utilisation. The spares leak 1.07 uW at SS in the trial's routed database, because every input is low, and they do not toggle, so they add no dynamic power. Busy power can rise only by their leakage and by what the moved logic costs. The idle figure has 33 uW of margin in r22 (0.430 against 0.4634 mW), so the spares do not endanger it. The release's leakage limit is 410 uW on recovery's basis, recovery's own budget stays at release 2.2's 400 uW, and r22's recovery ended at 171.5 uW. Each group adds about 37 short tie wires and no signal into the channels, so routing changes little, and the global route's congestion map and overflow of each try are read against r22's.
+The trial's 1,676 spare and tie cells took 128.5 um2, 1.50% of release 2.2's standard-cell area (8,564.5 um2 in r22), and with the review's larger control groups release 2.3's 1,983 take 148.9 um2, 1.71% of its own standard-cell area of 8,713.1 um2, within the targets' 1% to 3%. On the core of 27,998 um2 that is 0.53 points of utilisation. The spares leak 1.07 uW at SS in the trial's routed database, because every input is low, and they do not toggle, so they add no dynamic power. Busy power can rise only by their leakage and by what the moved logic costs. The idle figure has 33 uW of margin in r22 (0.430 against 0.4634 mW), so the spares do not endanger it. The release's leakage limit is 410 uW on recovery's basis, recovery's own budget stays at release 2.2's 400 uW, and r22's recovery ended at 171.5 uW. Each group adds about 37 short tie wires and no signal into the channels, so routing changes little, and the global route's congestion map and overflow of each try are read against r22's.
 
 Clock tree and scan inputs
 --------------------------

@@ -307,4 +307,53 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,564
      - ``r22-release-2v2.rst``
-
+   * - r23
+     - 54a7673 (work tree)
+     - GDS, trial of release 2.2's netlist with spares and release 2.3's first layout; sign-off slack, clocks and function checks
+     - +29.7 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - -
+     - 8,697
+     - ``r23-spare-plan.rst``
+   * - r24
+     - fe1a278 (work tree)
+     - GDS with the review's fixes, with and without the scan inputs' fixed cells
+     - +27.7 (sign-off)
+     - 0
+     - +4.4; -0.5 without the cells (sign-off)
+     - 0
+     - -
+     - -
+     - ``r24-spare-review-fixes.rst``
+   * - r25
+     - fe1a278
+     - GDS, scan inputs' hold from sign-off's reference; sign-off slack
+     - +26.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - -
+     - -
+     - ``r25-spare-port-hold.rst``
+   * - r26
+     - ef74dd0 (work tree)
+     - GDS, five clock tree tries; target measurement's clock part
+     - +22.2 (sign-off, try E)
+     - 0
+     - +0.9 (sign-off, try E)
+     - 0
+     - -
+     - 8,713
+     - ``r26-spare-insertion.rst``
+   * - r27
+     - b64dbe4, 5cfd1eb
+     - release, clean checkouts, SIGNOFF PASS for release 2.3, recorded, and with the release bars; ``make releases`` in the same session
+     - +22.2 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     - 8,713
+     - ``r27-release-2v3.rst``
