@@ -2,11 +2,11 @@
 
 Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surface-code patch. It takes one round of 60 detector bits a microsecond, decodes a 22-round window with belief propagation followed by weighted union-find, and commits a 128-bit correction mask for each of the 11 oldest rounds. The tile is one flat level, `ufd_tile`, in ASAP7 at 900 MHz, with about 60,000 synthesised cells and 19 SRAM macros.
 
-![Routed release 2.2, run r22: standard cells by unit, SRAM banks by group, root clock gates (diamonds), the 460 inferred clock gates (squares) and pins](runs/img/r22-release-2v2.png)
+![Routed release 2.3, run r27: standard cells by unit, SRAM banks by group, root clock gates (diamonds), inferred clock gates (small squares), spare groups (rings for base groups, filled squares for control groups), the metal revision's tie cells (triangles) and pins](runs/img/r27-release-2v3.png)
 
-**Status: release 2.2 signed off (commit 9bb6aaa).** Release 2.2 is the 1 GHz grade of release 2.1 with clock gates that synthesis infers below the four root gates, on register groups that share an enable: 460 gates over 5,331 of the 12,232 flops. Its RTL, outline, pins, supply straps, feed points and function cycle for cycle are release 2.1's. Its plan is a section of the specification (section Clock gating below the root gates), reviewed before the first layout (design review rows L1 to L8). Busy standard-cell power at SS fell from 6.343 to 4.806 mW (-24.2%, the target was 5.39 mW), and idle power from 0.4634 to 0.430 mW. One `make signoff` run from a clean checkout with an empty build folder (run r22, record `runs/r22-release-2v2.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_lp`, recorded in `runs/signoff.csv`, and every own check passed. An RTL patch that removed the BP's unused message-bank reads (`eco/partner_reads`, reviewed as rows L9 to L12) met every target in layout, but two of its mutants change no output of the locked testbench, so two release runs with it failed sign-off's mutant bar (25 of 30, row L13), and release 2.2 takes no RTL patch. Four SRAM groups therefore still waste more than 5% of their accesses. In the same session `make releases` rebuilt releases 1.0 to 2.1 with the checksums of runs r11, r13 and r16. `make signoff` leaves out the sign-offs of releases 1.0 to 2.1 (`make signoff-2v1` and the others). `tb/pending` holds the four SRAM groups, two limits of the testbench at 1 GHz and two of the hand-off timing models. The rest of this README gives release 2.2's figures and names the earlier releases where it describes them.
+**Status: release 2.3 signed off (commit 5cfd1eb).** Release 2.3 is release 2.2 with spare cells for metal-only ECOs and a read-only ID register whose metal revision field tie cells drive. It has 69 spare groups with 1,674 spares (1.71% of the standard-cell area) spread through the standard-cell rows, every cell of the logic within 16.5 um of a group centre, and at every register group of the register port and the sequencer at least 32 two-input gates, 10 inverters or buffers and 4 flops within 20 um. The ID register at 0x80 reads 0x55462300, and each of its four metal revision bits can be moved from a low to a high tie cell that the base already holds. Its outline, pins, supply straps, feed points, clock gating, constraints and function, apart from the new register, are release 2.2's. Its plan is a section of the specification (section Spare cells and the metal revision), reviewed with the register's RTL patch (design review rows N1 to N11). One `make signoff` run from a clean checkout with an empty build folder (run r27, record `runs/r27-release-2v3.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_spare`, recorded in `runs/signoff.csv`, and every own check passed. In the same session `make releases` rebuilt releases 1.0 to 2.2 with the checksums of runs r11, r13, r16 and r22. `make signoff` leaves out the sign-offs of releases 1.0 to 2.2 (`make signoff-2v2` and the others). The rest of this README gives release 2.3's figures and names the earlier releases where it describes them.
 
-Release 2.1 (commit 0434b47) is release 2.0 with `core_clk` at 1,000 ps and the register port at 2,000 ps, the same function, outline, pins, supply straps and feed points, built again from release 1.2's RTL. Its picture is `runs/img/r16-release-2v1.png`.
+Release 2.2 (commit 9bb6aaa) is the 1 GHz grade of release 2.1 with clock gates that synthesis infers below the four root gates, 460 gates over 5,331 of the 12,232 flops, which took busy standard-cell power at SS from 6.343 to 4.806 mW. It takes no RTL patch, and four SRAM groups still waste more than 5% of their accesses (`tb/pending`). Its picture is `runs/img/r22-release-2v2.png`. Release 2.1 (commit 0434b47) is release 2.0 with `core_clk` at 1,000 ps and the register port at 2,000 ps, the same function, outline, pins, supply straps and feed points, built again from release 1.2's RTL. Its picture is `runs/img/r16-release-2v1.png`.
 
 Release 2.0 (commit a254189) is release 1.2's tile implemented again from its RTL in the compact outline of the chip's tile slot: 136.620 by 204.930 um, 27,997.5 um2 (specification, section Compact floorplan). Release 1.2 (commit bb88f63) is the second functional ECO, `eco/deadline`, on release 1.1's routed database: a window deadline on real cycles (specification, section Window deadline), so that every window ends within 9,900 cycles by construction, and full scan for the registers of both ECOs. Release 1.1 (commit 2ba60a9) is the functional ECO `eco/guard` of the budget guard on release 1.0's database. The pictures of releases 2.0 and 1.2 are `runs/img/r13-release-2v0.png` and `runs/img/r11-release-1v2.png`.
 
@@ -20,45 +20,62 @@ Release 2.0 (commit a254189) is release 1.2's tile implemented again from its RT
 | 2.0 | a254189 (tag `v2.0`) | Release 1.2's RTL built again from its RTL in the compact outline of 136.620 by 204.930 um (specification, section Compact floorplan) | `runs/r13-release-2v0.rst` (first layout in `runs/r12-compact-first.rst`) |
 | 2.1 | 0434b47 (tag `v2.1`) | Release 2.0 at `core_clk` 1,000 ps (1 GHz) in release 2.0's outline and pins, built again from the same RTL (specification, section 1 GHz grade) | `runs/r16-release-2v1.rst` (plan in `runs/r14-1ghz-plan.rst`, first layouts in `runs/r15-1ghz-first.rst`) |
 | 2.2 | 9bb6aaa (tag `v2.2`) | Release 2.1 with clock gates inferred below the root gates, in release 2.1's outline, pins and function (specification, section Clock gating below the root gates) | `runs/r22-release-2v2.rst` (plan in `runs/r17-lp-plan.rst`, tries in `runs/r18-lp-first.rst` to `runs/r21-lp-close.rst`) |
+| 2.3 | 5cfd1eb | Release 2.2 with 69 spare groups for metal-only ECOs and a read-only ID register at 0x80 whose metal revision tie cells drive (specification, section Spare cells and the metal revision) | `runs/r27-release-2v3.rst` (plan and first layout in `runs/r23-spare-plan.rst`, tries in `runs/r24-spare-review-fixes.rst` to `runs/r26-spare-insertion.rst`) |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
 ## Targets and results
 
-Figures of release 2.2 come from its release run r22 (commit 9bb6aaa, record `runs/r22-release-2v2.rst`): sign-off, `make lp-checks` and the hand-off. Later commits add the recorded figures, the run records and documents, and change no input of the release's build apart from the text of `tb/pending`, which is copied with the testbench. Figures in brackets are release 2.1's (run r16, measured again with the same scripts where the measurement changed, run r17). Release 2.2's function is release 1.2's RTL unchanged, so the bench, guard and deadline rows are the same runs on the same sources, at 1.0 ns.
+Figures of release 2.3 come from its release runs (record `runs/r27-release-2v3.rst`): the recorded sign-off on commit b64dbe4 and the sign-off with the release bars on commit 5cfd1eb, which built the same final DEF (md5 942d2069...), `make spare-checks` and the hand-off. Figures in brackets are release 2.2's (run r22, measured with the same scripts). Release 2.3's function is release 2.2's apart from the ID register, so the guard and deadline rows are the same runs on the same sources, at 1.0 ns.
 
-| Target | Limit | Release 2.2 [2.1] | Status |
+| Target | Limit | Release 2.3 [2.2] | Status |
 |---|---|---|---|
 | Clock | `core_clk` 1,000 ps, register port 2,000 ps | 1,000 ps and 2,000 ps [the same] | met |
 | Outline and pins | release 2.0's outline, pin names, layers and positions, M9 straps and feed points | abstract equal to release 2.0's (`make lef-compare`), the same 60 and 65 feed points [the same] | met |
-| Busy standard-cell power at SS | at most 5.39 mW, 15% under release 2.1's | 4.806 mW, -24.2% [6.343 mW] | met |
-| Idle standard-cell power at SS | no higher than release 2.1's | 0.430 mW [0.4634 mW] | met |
-| Idle over busy standard-cell power | at most 15% at SS | 8.94% at SS, 4.95% at TT [7.31%, 3.99%] | met |
-| Tile power at TT (sign-off, workload) | reported | 67.26 mW [69.17 mW] | reported |
-| SRAM macros' Liberty power, busy window at SS | reported | message banks 7.66, edge banks 4.93, vertex banks 4.92, boundary lists 2.46, peel bitmap 1.23 mW [the same: the views charge every clock edge, not accesses] | reported |
-| SRAM accesses, busy window | wasted under 5% of a group's accesses | message banks 22.32%, edge banks 30.20%, vertex banks 10.92%, peel bitmap 42.98%, boundary lists 4.14% [the same] | missed for four groups, see `tb/pending` |
-| Clock gates below the root gates | reported | 460 inferred, 5,331 of 12,232 flops (43.6%) behind them, closed in 26.5% of the busy window's core cycles on the flops' mean [none] | reported |
-| Setup at SS, TT and FF, func and shift | met | +24.8, +114.6 and +165.5 ps in func (sign-off) [+29.4, +115.7, +163.7] | met |
-| Hold at SS, TT and FF, func and shift | met | +18.3, +9.1 and +3.8 ps, the same in shift (sign-off) [+21.4, +11.7, +5.1] | met |
-| Clock skew within core_clk | 80 ps | 60.3 ps [26.7 ps] | met |
-| Insertion delay, SRAM clock pins and gates included | 350 ps, 420 ps on axi_clk | 340.8 ps (back-end branch), 303.2 ps on axi_clk [301.3 ps, 292.1 ps] | met |
-| Hold-buffer area | under 10% of cell area | 1.00% [0.45%] | met |
-| SLVT share | at most 35% of cells | 1.83%, 1,139 of 62,294 cells [2.50%] | met |
-| Leakage within the recovery budget | 410 uW on recovery's basis | 171.5 uW (budget 400 uW) [178.5 uW] | met |
-| Static IR drop | 3% per rail, macros at 2.222 and 1.334 mW | 1.42% VDD, 1.17% VSS (sign-off) [1.43%, 1.17%] | met |
+| Spare area | 1% to 3% of the standard-cell area | 1.71%, 1,674 spares and 309 tie cells of their own in 69 groups [none] | met |
+| Spares by type | the plan's mix, 36 base and 33 control groups | 408 NAND2, 408 NOR2, 69 AOI21, 69 OAI21, 102 AOI22, 69 OAI22, 171 INVx1, 69 BUFx2, 69 BUFx4, 102 SDFHx1, 69 TIEHI, 69 TIELO, each in the final DEF, at its place in the GDS and in the hand-off netlist [none] | met |
+| Distance from a cell of the logic to a group centre | 20 um | worst 16.5 um, 95th percentile 12.6 um [no spares] | met |
+| Reach within 20 um of every register group | 24 two-input gates, 8 inverters or buffers, 4 flops | register port at least 57, 20 and 6; sequencer at least 32, 10 and 4 [none] | met |
+| Spares tied, outputs open, flops unclocked and out of the chains | every spare | every spare; the metal revision's four pairs within 0.32 um, high cells open [no spares] | met |
+| ID register | 0x80 read-only, metal revision from tie cells | reads 0x55462300; a netlist copy with every bit moved to its high cell reads 0x5546230F and with bit 0 moved 0x55462301 (`make metal-rev-check`) [no register] | met |
+| Busy standard-cell power at SS | at most 4.95 mW, 3% above release 2.2's | 4.806 mW [4.806 mW] | met |
+| Idle standard-cell power at SS | at most 0.4634 mW | 0.439 mW [0.430 mW] | met |
+| Idle over busy standard-cell power | at most 15% at SS | 9.13% at SS, 5.12% at TT [8.94%, 4.95%] | met |
+| Tile power at TT (sign-off, workload) | reported | 67.26 mW [67.26 mW] | reported |
+| Setup at SS, TT and FF, func and shift | met | +22.2, +119.1 and +172.0 ps in func (sign-off) [+24.8, +114.6, +165.5] | met |
+| Hold at SS, TT and FF, func and shift | met | +19.1, +6.8 and +0.9 ps in func; +17.0, +6.8 and +0.9 ps in shift (sign-off) [+18.3, +9.1, +3.8] | met |
+| Clock skew within core_clk | 80 ps | 67.3 ps [60.3 ps] | met |
+| Insertion delay, SRAM clock pins and gates included | 350 ps, 420 ps on axi_clk | 339.6 ps (back-end branch), 293.7 ps on axi_clk [340.8 ps, 303.2 ps] | met |
+| Hold-buffer area | under 10% of cell area | 1.14% [1.00%] | met |
+| SLVT share | at most 35% of cells | 1.85%, 1,190 of 64,341 cells [1.83%] | met |
+| Leakage within the recovery budget | 410 uW on recovery's basis | 171.6 uW (budget 400 uW) [171.5 uW] | met |
+| Static IR drop | 3% per rail, macros at 2.222 and 1.334 mW | 1.42% VDD, 1.17% VSS (sign-off) [1.42%, 1.17%] | met |
 | Routing | M1 to M7 for signals, zero global-route overflow | no net above M7, no overflow (sign-off) | met |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS clean (sign-off) | met |
-| Full scan | 16 chains, balanced within one flop | 16 chains, 12,232 flops; scan shift 16 of 16 [765 and 764] | met |
-| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | workload 4,357 cycles, run worst 7,819 cycles, 7.82 us [the same] | met |
-| Guard at 0.1%, 0.3% and 0.5%, 400 windows each | as release 2.1 | 0 cut or reduced; 4 cut, none at step 0, 5 reduced; 122 cut (76 at step 0), 187 reduced; none skipped [the same] | met |
+| Full scan | 16 chains, balanced within one flop | 16 chains, 12,232 flops of 765 and 764; scan shift 16 of 16 [the same] | met |
+| Window time, every window of every bench run | 9,900 cycles, `corr_ready` high | workload 4,357 cycles, run worst 7,819 cycles [the same] | met |
+| Guard at 0.1%, 0.3% and 0.5%, 400 windows each | as release 2.2 | 0 cut or reduced; 4 cut, none at step 0, 5 reduced; 122 cut (76 at step 0), 187 reduced; none skipped [the same] | met |
 | Line and branch coverage | 90% | 99.3% and 98.2% [99.3%, 98.2%] | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 [27 of 30, 18 of 20] | met |
-| Cells | 1.5 times the planned 50,000 | 56,154 synthesised [60,546] | met |
-| Wire length and cell area | reported | 463,569 um, 8,564.5 um2 [494,359 um, 8,802.4 um2] | reported |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 [27 of 30, 18 of 20] | met |
+| Cells | 1.5 times the planned 50,000 | 56,164 synthesised [56,154] | met |
+| Wire length, cell area and utilisation | reported | 459,475 um, 8,713.1 um2, 69.2% at the floorplan stage and 75.0% at the end [463,569 um, 8,564.5 um2, 69.2% and 74.5%] | reported |
+| SRAM accesses, busy window | wasted under 5% of a group's accesses | as release 2.2: message banks 22.3%, edge banks 30.2%, vertex banks 10.9%, peel bitmap 43.0% | missed for four groups, see `tb/pending` |
 
-Power by root branch and by kind of cell, the gates' closed shares and the insertion delay per branch and macro group are in the run record and in `doc/integration.rst` (section Clock gating).
+Power by root branch and kind of cell, insertion per branch and the spares' reach by register group are in the run record, and the integration notes give the ID register, the spares and how a metal-only ECO uses them (section Spare cells and the ID register).
 
 ## What is closed and what is open
+
+Closed, release 2.3: the plan in the specification (section Spare cells and the metal revision), sized on a trial layout of release 2.2's netlist and a first layout (run r23) and reviewed with the ID register's RTL patch (rows N1 to N11); the ID register at 0x80 as a patch of its own (`eco/id_register`) with its bench checks, seen to fail on a flipped ID bit, an OKAY write and an OKAY read of 0x84; the metal revision's tie pairs, kept through synthesis and layout, and a check that moves each bit to its high cell in a copy of the final netlist (`make metal-rev-check`); spare groups created after global placement on a grid, with control groups at the register port and the sequencer, tied, held in place and kept out of the chains; the target measurement of the spares in the final DEF, the GDS and the hand-off netlist, their area, distances, reach and ties, which fails on release 2.2's database; the scan inputs' hold repaired in the flow from sign-off's reference register instead of fixed delay cells; the tree's insertion back under release 2.2's; equivalence of the placed and final netlists with the patched RTL, spares in, and sign-off's own equivalence and rtl checks; the release's own sign-off configuration, settings, power targets and build folder; `make signoff` from a clean checkout with sign-off and every own check passing, and sign-off with the release bars; `make releases` matching runs r11, r13, r16 and r22; CI through release 2.3's placement, pin map, equivalence, early sign-off and function checks (`make spare-ci`); the hand-off views of release 2.3, each read back, with the spare list, and the integration notes' section on them; the tree report folded into the target measurement, and one patch loop for every patched copy in the Makefile.
+
+Open, release 2.3:
+- Hold at FF is +0.9 ps in both modes, on a scan path from `grow.bank_pointer[5]` to `ctrl.win_h[0]`, against release 2.2's +3.8 ps. The flow's hold repair, with both corners loaded and a margin of 5 ps, saw it met.
+- Skew rose from 60.3 to 67.3 ps, because the larger tree buffers brought the ingest and BP branches 40 and 28 ps ahead of the back end, whose far SRAMs set the insertion. The plan asked for the spares to cost neither skew nor insertion, so skew is a miss of the plan, not of the limit of 80 ps.
+- The register port and the sequencer moved from the west channel to the north-west corner with the new netlist, so the hand-off models' single clock-to-output lies up to 340 ps over the shortest path at SS (`s_axi_arready`), against 188 ps in release 2.2.
+- One trial metal-only ECO was run, on a copy of the routed database: bit 0 of the metal revision moved to its high cell with an incremental route on M1 to M3, and sign-off's frozen check with `base_layers` passed (run r27). It is a one-off script, not kept in the repository, and no spare flop or gate was hooked up in a trial.
+- The spares are judged by straight-line distance, as the targets read; an ECO's Manhattan wire can be up to 1.4 times as long.
+- The measurement leaves the 102 spare flops out of its simulated netlist, because the simulator's build stops on a flop whose clock is tied; their outputs are open, so the workload's activity is the same, and sign-off's netlist simulations run with them in.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows in each release run. Eight DRC-only draws with seeds 2 to 9 passed, and together with the default draw they ran the deck on 188 of the 294 windows. The other 106 were not checked by the deck.
+- The SRAM accesses and the other open items of release 2.2 below hold for release 2.3 too.
 
 Closed, release 2.2: the plan in the specification (section Clock gating below the root gates), from a measurement of release 2.1's database by root branch, unit and kind of cell, the gates' reach and the SRAM accesses by group (run r17), reviewed before the first layout; inferred clock gates below the root gates, opened in test by `scan_en` or `test_mode` through one OR with its own buffer tree; the release's own sign-off configuration, settings and build folder; equivalence of the synthesised, placed and final netlists with the RTL, and sign-off's own equivalence and rtl checks, which followed the inferred gates; the busy and idle power targets, with release 2.1 measured again by the same scripts; one `make signoff` from a clean checkout with sign-off and every own check passing; `make releases` matching runs r11, r13 and r16; CI through release 2.2's placement, pin map, equivalence, early sign-off and function checks (`make lp-ci`); the hand-off views of release 2.2, each read back, and the integration notes' section on it.
 
@@ -66,7 +83,7 @@ Open, release 2.2:
 - Four SRAM groups still waste more than 5% of their accesses in the busy window: the message banks 22.3% (partner words that no lane selects), the edge banks 30.2% (BP weight writes of an unchanged word), the vertex banks 10.9% (ingest snapshot writes) and the peel bitmap 43.0% (clear writes of clean words). The requirement asks for a patch that removes them. The one that was built for the message banks (`eco/partner_reads`) met every target in layout but left two mutants that no output of the locked testbench shows, so sign-off's mutant bar failed with it, and it is not applied. The reasons for each group are in `tb/pending` and the specification (section SRAM accesses).
 - The macros' Liberty views charge power to every clock edge, so no measurement of this kit shows what dropped accesses would save.
 - Skew rose from 26.7 to 60.3 ps and hold buffers from 0.45% to 1.00% of cell area, because the gated flops' arrivals spread more within each branch. Insertion rose from 301.3 to 340.8 ps, 9.2 ps under the limit.
-- The scan inputs meet hold through a fixed `HB4xp67` delay cell, since the flow and sign-off count the inputs' budget from different registers near the mean clock arrival.
+- The scan inputs meet hold through a fixed `HB4xp67` delay cell. Release 2.3 found the cause (the flow chose its reference register before a stage's parasitics) and repairs those paths in the flow instead.
 - The idle figure depends on how the tree builder balances the free branch, which runs in every idle cycle: from the same kind of tree it held 29 buffers in run r20 and 18 in run r21.
 - The plan's estimate of the gates' reach (1.70 mW) overstates the measured saving (1.54 mW), because the buffers behind the gates still switch in every open cycle.
 - Only one floorplan was laid out, with release 2.0's outline and pins. Six tries led to the release database (runs r18 to r22), of which the second failed at the tree stage and the fifth carried the patch that was dropped.
@@ -116,7 +133,7 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), the same flow checks for release 2.1 (`make 1ghz-ci`, with the pin map check), then those of release 2.2 with the lock, design and bench checks of `signoff/ufd_tile_1ghz_lp.toml` (`make lp-ci`). CI places releases 1.0, 2.1 and 2.2; release 2.0's placement left it, because releases 2.1 and 2.2 place the same outline, and release 2.1's function checks left it, because release 2.2 runs the same bench on sources whose outputs are the same. It took 14.5 minutes on a clean clone of commit 9bb6aaa with an empty home, beside the release run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks, with the pin map check and the lock, design and bench checks of their sign-off configurations, for release 2.2 (`make lp-ci`) and release 2.3 (`make spare-ci`, `signoff/ufd_tile_1ghz_spare.toml`). CI places releases 1.0, 2.2 and 2.3; the placements of releases 2.0 and 2.1 left it, because releases 2.2 and 2.3 place the same outline. It took 20.5 minutes on a clean clone of commit 5cfd1eb with an empty home, beside a release run and two DRC-only runs. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
@@ -127,12 +144,13 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 | `make reset-xcheck`, `make scan-shift` | The four-state reset simulation and the scan shift simulation. |
 | `make uf-depth` | The union-find unit testbench on release 1.2's patched RTL, which builds a find path of depth 9 through the engine's own port and checks its 29 cycles. |
 | `make measure` | The targets that `signoff` does not measure. |
-| `make signoff` | The sign-off of release 2.2: its whole flow in `build/1ghz_lp` (`make lp-gds`), the sign-off command on `signoff/ufd_tile_1ghz_lp.toml`, then `make lp-checks` (equivalence of the final netlist, four-state reset and bench at 1.0 ns on the patched RTL, scan shift through its netlist, guard outcomes at three rates, target measurements with the power limits of `flow/settings/1ghz_lp_targets.toml`, `make handoff` and `make lef-compare`). It leaves out the sign-offs of releases 1.0 to 2.1. |
+| `make signoff` | The sign-off of release 2.3: its whole flow in `build/1ghz_spare` (`make spare-gds`), the sign-off command on `signoff/ufd_tile_1ghz_spare.toml`, then `make spare-checks` (equivalence of the final netlist, four-state reset and bench at 1.0 ns on the patched RTL, scan shift through its netlist, guard outcomes at three rates, the metal revision check, `make handoff`, `make lef-compare`, and the target measurement with the spares and the power limits of `flow/settings/1ghz_spare_targets.toml`). It leaves out the sign-offs of releases 1.0 to 2.2. |
+| `make signoff-2v2` | The sign-off of release 2.2: `make lp-gds`, the sign-off command on `signoff/ufd_tile_1ghz_lp.toml` and `make lp-checks`, whose views go to `build/handoff-2v2`. |
 | `make signoff-2v1` | The sign-off of release 2.1: `make 1ghz-gds`, the sign-off command on `signoff/ufd_tile_1ghz.toml` and `make 1ghz-checks`, whose views go to `build/handoff-2v1`. |
 | `make signoff-2v0` | The sign-off of release 2.0: `make compact-gds`, the sign-off command on `signoff/ufd_tile_compact.toml` and `make compact-checks`. |
 | `make signoff-1v2` | The sign-off of release 1.2: the databases of releases 1.0 and 1.1 (`make gds`, `make eco-deadline`) without their sign-offs, then `make signoff-eco ECO_NAME=deadline`. |
-| `make releases` | Rebuilds the routed databases of releases 1.0 to 2.1 and compares their final DEFs with the checksums of runs r11, r13 and r16 (`runs/release-checksums.txt`). |
-| `make compact-STAGE`, `make 1ghz-STAGE`, `make lp-STAGE` | A flow target of the compact tile with its settings (`flow/settings/compact.tcl`), of the 1 GHz grade (`flow/settings/1ghz.tcl`, `constraints/1ghz`) or of release 2.2 (`flow/settings/1ghz_lp.tcl`, the same constraints), such as `lp-place`, `lp-gds`, `lp-floorplan-check` or `lp-equiv-final`. Release 1.x builds take `flow/settings/release.tcl`. |
+| `make releases` | Rebuilds the routed databases of releases 1.0 to 2.2 and compares their final DEFs with the checksums of runs r11, r13, r16 and r22 (`runs/release-checksums.txt`). |
+| `make compact-STAGE`, `make 1ghz-STAGE`, `make lp-STAGE`, `make spare-STAGE` | A flow target of the compact tile with its settings (`flow/settings/compact.tcl`), of the 1 GHz grade (`flow/settings/1ghz.tcl`, `constraints/1ghz`), of release 2.2 (`flow/settings/1ghz_lp.tcl`, the same constraints) or of release 2.3 (`flow/settings/1ghz_spare.tcl` with the spare mix `flow/settings/1ghz_spare_mix.tsv`), such as `spare-place`, `spare-gds`, `spare-floorplan-check` or `spare-equiv-final`. `make spare-measure` runs release 2.3's target measurement. Release 1.x builds take `flow/settings/release.tcl`. |
 | `make signoff-1v0` | `ci`, `gds`, both simulations, the whole sign-off run of release 1.0 and the measurements. |
 | `make signoff-1v1` | `make signoff-1v0`, then `make signoff-eco ECO_NAME=guard`. |
 | `make eco` | The functional ECO of `eco/guard` (release 1.1) on the routed release: patched copy, cases, synthesis, plan, ECO stage and GDS, in `build/eco/guard`. `ECO_NAME` selects another ECO, whose base must be built. |
@@ -140,7 +158,8 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 | `make signoff-eco` | `make eco`, then the whole sign-off of the ECO's database (`signoff/ufd_tile_eco.toml` for guard, `signoff/ufd_tile_eco_deadline.toml` for deadline) and `make eco-checks`. |
 | `make eco-checks` | The ECO's own checks: four-state reset and bench of the patched RTL, scan shift through the ECO's netlist, the guard outcomes of all 200 shots at 0.1%, 0.3% and 0.5% (`scripts/guard_outcomes.py`) and the target measurements. `make signoff-eco` runs them after its sign-off. |
 | `make handoff-eco` | The hand-off views of release 1.1's database, in `build/handoff-eco`. |
-| `make handoff` | For release 2.2's database in `build/1ghz_lp/flow`, with the grade's constraints: GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once. `make handoff-2v1`, `make handoff-2v0` and `make handoff-1v2` write release 2.1's, 2.0's and 1.2's views into folders of their own, and `make handoff-views HANDOFF_FLOW_DIR=...` those of another database. The integration notes (Lagginhorn-UFD integration notes) describe them. |
+| `make handoff` | For release 2.3's database in `build/1ghz_spare/flow`, with the grade's constraints: GDS, LEF, Liberty and SPEF for SS, TT and FF, the final netlist with and without supply pins, both constraint files, the insertion delay at SS and FF and the register-port arcs against flat timing, in `build/handoff`, each read back once, and the spare list `ufd_tile_spares.txt`. `make handoff-2v2`, `make handoff-2v1`, `make handoff-2v0` and `make handoff-1v2` write release 2.2's, 2.1's, 2.0's and 1.2's views into folders of their own, and `make handoff-views HANDOFF_FLOW_DIR=...` those of another database. The integration notes (Lagginhorn-UFD integration notes) describe them. |
+| `make metal-rev-check` | Reads the ID register through the register port in simulation of a final netlist (`METAL_REV_NETLIST`), then of copies with every metal revision bit and with bit 0 alone moved to its high tie cell. |
 | `make lef-compare` | Compares the abstract in `build/handoff` with release 2.0's (`flow/settings/compact_abstract.lef`): outline, pin names, layers, positions and supply straps. `make lef-reference-check` compares that reference with a fresh `make handoff-2v0`. |
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/ufd_tile.toml` and beside it for each release, with the specification's limits in `signoff/*.limits.toml` and the open items in `tb/pending`), the ASAP7 platform under `$FLOW_HOME`, Verilator, Yosys, SymbiYosys with Yices, OpenROAD, KLayout's Python module and Python 3. The synthesis, layout, simulation and equivalence tools and their commands are described in `tools/README.rst`. Make `build/` a link to a scratch folder if you want the results kept outside the checkout. Changes to the signed-off logic are made as functional ECOs on the release's routed database, which the ECO notes (Functional ECOs) describe.
@@ -161,4 +180,4 @@ A stage is redone when the content of its inputs changes, not their dates. Each 
 | `signoff/` | Sign-off configurations and limits |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands and versions |
-| `eco/` | Functional ECOs on the routed release, as patches |
+| `eco/` | Functional ECOs on the routed release and release 2.3's ID register, as patches |
