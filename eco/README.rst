@@ -342,3 +342,8 @@ Release 2.2's trial patch
 
 ``eco/partner_reads`` holds an RTL patch that drops the BP's message-bank reads of words that no lane selects, by a second lookup of each lane's edge two stages before the read. It applies after ``eco/deadline``'s patches to the copy under ``build/1ghz_lp/src`` when a build names it (``make lp-gds LP_PATCHES=eco/partner_reads/rtl.patch``). Release 2.2 does not take it, because two of its mutants change no output of the locked testbench and sign-off's mutant bar failed with it (specification, section SRAM accesses).
 
+
+Release 2.3's ID register
+-------------------------
+
+``eco/id_register`` holds the ID register's RTL patch (``rtl.patch``: the word at 0x80, the metal revision's wrapper ``ufd_metal_rev``, its file in the design description and the tie cells' models) and its bench checks (``tests.patch``). Both apply after ``eco/deadline``'s patches to the copy under ``build/1ghz_spare/src``, which release 2.3 synthesises and lays out from scratch, so no ECO stage is involved. A metal-only ECO on release 2.3's routed database that changes the revision also patches ``ufd_metal_rev`` to read the high tie cell and the bench's expected ID (specification, section Spare cells and the metal revision).

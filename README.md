@@ -4,7 +4,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ![Routed release 2.3, run r27: standard cells by unit, SRAM banks by group, root clock gates (diamonds), inferred clock gates (small squares), spare groups (rings for base groups, filled squares for control groups), the metal revision's tie cells (triangles) and pins](runs/img/r27-release-2v3.png)
 
-**Status: release 2.3 signed off (commit 5cfd1eb).** Release 2.3 is release 2.2 with spare cells for metal-only ECOs and a read-only ID register whose metal revision field tie cells drive. It has 69 spare groups with 1,674 spares (1.71% of the standard-cell area) spread through the standard-cell rows, every cell of the logic within 16.5 um of a group centre, and at every register group of the register port and the sequencer at least 32 two-input gates, 10 inverters or buffers and 4 flops within 20 um. The ID register at 0x80 reads 0x55462300, and each of its four metal revision bits can be moved from a low to a high tie cell that the base already holds. Its outline, pins, supply straps, feed points, clock gating, constraints and function, apart from the new register, are release 2.2's. Its plan is a section of the specification (section Spare cells and the metal revision), reviewed with the register's RTL patch (design review rows N1 to N11). One `make signoff` run from a clean checkout with an empty build folder (run r27, record `runs/r27-release-2v3.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_spare`, recorded in `runs/signoff.csv`, and every own check passed. In the same session `make releases` rebuilt releases 1.0 to 2.2 with the checksums of runs r11, r13, r16 and r22. `make signoff` leaves out the sign-offs of releases 1.0 to 2.2 (`make signoff-2v2` and the others). The rest of this README gives release 2.3's figures and names the earlier releases where it describes them.
+**Status: release 2.3 signed off (commit 5cfd1eb).** Release 2.3 is release 2.2 with spare cells for metal-only ECOs and a read-only ID register whose metal revision field tie cells drive. It has 69 spare groups with 1,674 spares (1.71% of the standard-cell area) spread through the standard-cell rows, every cell of the logic within 16.5 um of a group centre, and at every register group of the register port and the sequencer at least 32 two-input gates, 10 inverters or buffers and 4 flops within 20 um. The ID register at 0x80 reads 0x55462300, and each of its four metal revision bits can be moved from a low to a high tie cell that the base already holds. Its outline, pins, supply straps, feed points, clock gating, constraints and function, apart from the new register, are release 2.2's. Its plan is a section of the specification (section Spare cells and the metal revision), reviewed with the register's RTL patch (design review rows N1 to N11). `make signoff` from a clean checkout with an empty build folder (run r27, record `runs/r27-release-2v3.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_spare` on commit b64dbe4, recorded in `runs/signoff.csv`, where the four-state reset check read the wrong file list, and again on commit 5cfd1eb with the release bars (`--release`, 29 passed, record 37 of 37), where every own check passed. The checks and hand-off read every spare in the final DEF, the GDS and the hand-off netlist, and a trial on a copy of the routed database moved a revision bit in metal alone, which sign-off's frozen check passed. In the same session `make releases` rebuilt releases 1.0 to 2.2 with the checksums of runs r11, r13, r16 and r22. `make signoff` leaves out the sign-offs of releases 1.0 to 2.2 (`make signoff-2v2` and the others). The rest of this README gives release 2.3's figures and names the earlier releases where it describes them.
 
 Release 2.2 (commit 9bb6aaa) is the 1 GHz grade of release 2.1 with clock gates that synthesis infers below the four root gates, 460 gates over 5,331 of the 12,232 flops, which took busy standard-cell power at SS from 6.343 to 4.806 mW. It takes no RTL patch, and four SRAM groups still waste more than 5% of their accesses (`tb/pending`). Its picture is `runs/img/r22-release-2v2.png`. Release 2.1 (commit 0434b47) is release 2.0 with `core_clk` at 1,000 ps and the register port at 2,000 ps, the same function, outline, pins, supply straps and feed points, built again from release 1.2's RTL. Its picture is `runs/img/r16-release-2v1.png`.
 
