@@ -75,6 +75,8 @@ Open, release 2.3:
 - The spares are judged by straight-line distance, as the targets read; an ECO's Manhattan wire can be up to 1.4 times as long.
 - The measurement leaves the 102 spare flops out of its simulated netlist, because the simulator's build stops on a flop whose clock is tied; their outputs are open, so the workload's activity is the same, and sign-off's netlist simulations run with them in.
 - Sign-off's DRC deck ran on 59 of the die's 294 windows in each release run. Eight DRC-only draws with seeds 2 to 9 passed, and together with the default draw they ran the deck on 188 of the 294 windows. The other 106 were not checked by the deck.
+- The plan's trial layout and release 2.3's first layout (run r23) were made before the review, to size the plan. The review's findings went into every later try.
+- Five tries led to the release database, with one floorplan, release 2.0's.
 - The SRAM accesses and the other open items of release 2.2 below hold for release 2.3 too.
 
 Closed, release 2.2: the plan in the specification (section Clock gating below the root gates), from a measurement of release 2.1's database by root branch, unit and kind of cell, the gates' reach and the SRAM accesses by group (run r17), reviewed before the first layout; inferred clock gates below the root gates, opened in test by `scan_en` or `test_mode` through one OR with its own buffer tree; the release's own sign-off configuration, settings and build folder; equivalence of the synthesised, placed and final netlists with the RTL, and sign-off's own equivalence and rtl checks, which followed the inferred gates; the busy and idle power targets, with release 2.1 measured again by the same scripts; one `make signoff` from a clean checkout with sign-off and every own check passing; `make releases` matching runs r11, r13 and r16; CI through release 2.2's placement, pin map, equivalence, early sign-off and function checks (`make lp-ci`); the hand-off views of release 2.2, each read back, and the integration notes' section on it.
