@@ -143,7 +143,7 @@ Releases and CI
 
 It took 25 minutes, with the stages that release 2.3's scripts changed (placement, scan stitching, tree and routing) run again for every release.
 
-``.ci/run`` passed on a clean clone of commit 5cfd1eb with an empty home in 20.5 minutes, beside the release-bar run and two DRC-only runs. CI now places releases 1.0, 2.2 and 2.3.
+``.ci/run`` passed on clean clones with an empty home, in 20.5 minutes at commit 5cfd1eb and in 17.3 minutes at commit 5077c74, each beside the release-bar run. CI now places releases 1.0, 2.2 and 2.3.
 
 Trial ECO of the metal revision
 ===============================
