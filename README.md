@@ -135,7 +135,7 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks, with the pin map check and the lock, design and bench checks of their sign-off configurations, for release 2.2 (`make lp-ci`) and release 2.3 (`make spare-ci`, `signoff/ufd_tile_1ghz_spare.toml`). CI places releases 1.0, 2.2 and 2.3; the placements of releases 2.0 and 2.1 left it, because releases 2.2 and 2.3 place the same outline. It took 20.5 minutes on a clean clone of commit 5cfd1eb and 17.3 minutes on one of commit 5077c74, each with an empty home and beside a release run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks, with the pin map check and the lock, design and bench checks of their sign-off configurations, for release 2.2 (`make lp-ci`) and release 2.3 (`make spare-ci`, `signoff/ufd_tile_1ghz_spare.toml`). CI places releases 1.0, 2.2 and 2.3; the placements of releases 2.0 and 2.1 left it, because releases 2.2 and 2.3 place the same outline. It took 20.5 minutes on a clean clone of commit 5cfd1eb and 17.3 minutes on one of commit 5077c74, each with an empty home and beside a release run, and 15.2 minutes on one of commit e75e5b9 on an otherwise quiet machine. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
