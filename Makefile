@@ -721,6 +721,6 @@ clean:
 	  build/compact build/signoff-compact build/signoff-compact-early build/signoff-compact-function build/measure-compact \
 	  build/handoff-1v2 build/handoff-2v0 build/1ghz build/signoff-1ghz build/signoff-1ghz-early \
 	  build/signoff-1ghz-function build/measure-1ghz build/handoff-2v1 build/1ghz_lp build/signoff-1ghz-lp \
-	  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp build/handoff-2v2 \
-  build/1ghz_spare build/signoff-1ghz-spare build/signoff-1ghz-spare-early build/signoff-1ghz-spare-function \
-  build/measure-1ghz-spare
+		  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp build/handoff-2v2 \
+	  build/1ghz_spare build/signoff-1ghz-spare build/signoff-1ghz-spare-early build/signoff-1ghz-spare-function \
+	  build/measure-1ghz-spare

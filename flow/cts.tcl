@@ -75,10 +75,8 @@ puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
 # Skew is bounded, because the tree builder otherwise spends it on timing.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 if {[info exists clock_tree_buffers]} { set tree_buffers $clock_tree_buffers }
-set tree_options {}
-if {[info exists clock_tree_cluster_size]} { lappend tree_options -sink_clustering_size $clock_tree_cluster_size }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
-  -max_skew 50 -max_sink_slew 75 {*}$tree_options
+  -max_skew 50 -max_sink_slew 75
 
 # take the buffers behind the inferred gates to RVT
 # The builder puts a root buffer behind nearly every inferred gate, and at

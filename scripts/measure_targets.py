@@ -558,19 +558,18 @@ def main():
     netlist = os.path.join(args.out, "layout.v")
     spare_data = os.path.join(args.out, "spare_data.txt")
     layout_results = {}
-    if not only & {"layout", "clock", "power", "spares"}:
-        pass
-    elif os.path.isfile(layout):
-        for path in (netlist, spare_data):
-            if os.path.exists(path):
-                os.remove(path)
-        parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist", "parasitics"] if "power" in only else [])
-        parts += ["spares"] if "spares" in only else []
-        layout_results, _ = openroad(
-            parts, layout, os.path.join(args.out, "layout.log"),
-            {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist, "MEASURE_SPARE_DATA": spare_data})
-    else:
-        progress("no layout DEF")
+    if only & {"layout", "clock", "power", "spares"}:
+        if os.path.isfile(layout):
+            for path in (netlist, spare_data):
+                if os.path.exists(path):
+                    os.remove(path)
+            parts = ["layout"] + (["clock"] if "clock" in only else []) + (["netlist", "parasitics"] if "power" in only else [])
+            parts += ["spares"] if "spares" in only else []
+            layout_results, _ = openroad(
+                parts, layout, os.path.join(args.out, "layout.log"),
+                {"MEASURE_SPEF": args.spef, "MEASURE_NETLIST": netlist, "MEASURE_SPARE_DATA": spare_data})
+        else:
+            progress("no layout DEF")
 
     if "layout" in only:
         try:

@@ -95,7 +95,6 @@ def read_data(path):
     dbu = data["dbu"]
     for cell in data["cells"].values():
         llx, lly, urx, ury = cell["box"]
-        cell["x"], cell["y"] = llx / dbu, lly / dbu
         cell["cx"], cell["cy"] = (llx + urx) / (2 * dbu), (lly + ury) / (2 * dbu)
     return data
 
@@ -518,13 +517,6 @@ def spare_report(data_path, mix_path, gds_path, netlist_path, chains_path, out_d
         progress(f"metal_rev_faults: {text}")
     if largest is not None:
         info.append(("metal_rev_pair_distance_um", largest, "largest distance of a bit's low and high cells"))
-
-    # spare list
-    spare_list = os.path.join(out_dir, "spares.txt")
-    with open(spare_list, "w") as handle:
-        for cell in spares:
-            handle.write(f"{cell['name']} {cell['master']} {cell['x']:.3f} {cell['y']:.3f}\n")
-    progress(f"{len(spares)} spares listed in {spare_list}")
 
     # summary tables
     summary += [f"Spare cells of {stage} against {mix_path}", "",
