@@ -91,7 +91,7 @@ Runs are the testbench's runs by name. In rows R1 to D2 a run or check marked pa
      - The shift constraints create no divided or forwarded clock, and the ``axi_clk`` limits bind only in ``func``.
      - Shift-mode timing at sign-off (passes at bfa018c), scan shift simulation through all 16 chains (passes)
    * - M7
-     - The size bound of 100,000 cells is twice the estimate.
+     - The first plan's size bound of 100,000 cells was twice the estimate.
      - Minor
      - None needed, because synthesis settings alone move the count by half. The first synthesis sets the estimate.
      - First synthesis, about 62,000 cells including buffers at ``BP_LANES = 16``, the placed count of the trial netlist. The exact figure goes to the run records

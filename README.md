@@ -57,7 +57,7 @@ Figures of release 2.3 come from its release runs (record `runs/r27-release-2v3.
 | Guard at 0.1%, 0.3% and 0.5%, 400 windows each | as release 2.2 | 0 cut or reduced; 4 cut, none at step 0, 5 reduced; 122 cut (76 at step 0), 187 reduced; none skipped [the same] | met |
 | Line and branch coverage | 90% | 99.3% and 98.2% [99.3%, 98.2%] | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 [27 of 30, 18 of 20] | met |
-| Cells | 1.5 times the planned 50,000 | 56,164 synthesised [56,154] | met |
+| Cells | at most 75,000 synthesised, 1.5 times the planned 50,000 (sign-off) | 56,164 synthesised [56,154] | met |
 | Wire length, cell area and utilisation | reported | 459,475 um, 8,713.1 um2, 69.2% at the floorplan stage and 75.0% at the end [463,569 um, 8,564.5 um2, 69.2% and 74.5%] | reported |
 | SRAM accesses, busy window | wasted under 5% of a group's accesses | as release 2.2: message banks 22.3%, edge banks 30.2%, vertex banks 10.9%, peel bitmap 43.0% | missed for four groups, see `tb/pending` |
 
