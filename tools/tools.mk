@@ -113,9 +113,19 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/6_recover.odb $(call signature,eco,flow/eco.tcl
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
 # fill, final database and DEF
+# A build with METAL_ECO_EDITS takes its final database from the routed
+# database in METAL_ECO_BASE, rewired by a metal-only ECO, instead.
+METAL_ECO_BASE  ?=
+METAL_ECO_EDITS ?=
 finish: $(FLOW_DIR)/final.def
+ifeq ($(METAL_ECO_EDITS),)
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINISH_INPUT) $(call signature,finish,flow/finish.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS) $(if $(filter-out yes,$(FLOW_ECO)),'finish=$(FINISH_INPUT)'))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/finish.tcl,$(FLOW_DIR)/7_finish.log)
+else
+$(FLOW_DIR)/final.def: $(call signature,metal-eco,flow/eco_metal.tcl $(METAL_ECO_EDITS) $(METAL_ECO_BASE)/final.odb $(TIMING_FILES),$(LAYOUT_SETTINGS))
+	mkdir -p $(FLOW_DIR)
+	$(call logged,$(LAYOUT_ENV) METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_EDITS=$(METAL_ECO_EDITS) $(LAYPNR) -exit flow/eco_metal.tcl,$(FLOW_DIR)/7_metal_eco.log)
+endif
 
 # GDS merge and layout picture
 gds: $(FLOW_DIR)/final.gds
