@@ -99,7 +99,7 @@ include tools/eco.mk
   grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
   lef-compare lef-reference-check lef-compare-test lp-src lp-early lp-function lp-ci lp-checks \
   signoff-2v1 handoff-2v1 spare-src spare-early spare-function spare-ci spare-measure spare-checks \
-  signoff-2v2 handoff-2v2
+  signoff-2v2 handoff-2v2 metal-src metal-synth metal-equiv-synth metal-equiv-final metal-gds
 
 all: place
 
@@ -312,6 +312,45 @@ spare-measure: spare-src
 	python3 scripts/measure_targets.py --flow $(SPARE_FLOW) --limits flow/settings/1ghz_spare_targets.toml \
 	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --spare-mix $(SPARE_MIX) \
 	  --handoff-netlist $(SPARE_HANDOFF)/ufd_tile.v --out $(SPARE_MEASURE)
+
+# release 2.4, metal revision 1 of release 2.3
+# The copy of release 2.3's patched sources takes the pending-window mend and
+# its bench check. Synthesis of the copy gives sign-off its netlist of the
+# RTL, and the layout is release 2.3's routed database with the mend wired
+# from its spare cells by a metal-only ECO stage.
+METAL_DIR       := build/1ghz_metal1
+METAL_FLOW      := $(METAL_DIR)/flow
+METAL_SRC       := $(METAL_DIR)/src
+METAL_PATCHES   := $(sort $(wildcard eco/pending_window/*.patch))
+METAL_DESIGN    := $(METAL_DIR)/design.json
+METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+METAL = $(MAKE) FLOW_DIR=$(METAL_FLOW) SYNTH_NET=$(METAL_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(METAL_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+  SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" METAL_ECO_BASE=$(SPARE_FLOW) \
+  METAL_ECO_EDITS=eco/pending_window/metal.txt
+
+# patched sources, cases and the release's design description
+metal-src: spare-src
+	$(MAKE) $(METAL_DESIGN)
+
+$(METAL_SRC)/.patched: $(SPARE_SRC)/.patched $(METAL_PATCHES)
+	@test -n "$(METAL_PATCHES)" || { echo "metal: eco/pending_window holds no patch"; exit 1; }
+	$(call patched_copy,$(SPARE_SRC),$(METAL_SRC),$(METAL_PATCHES),$(METAL_DIR),metal)
+
+$(METAL_DESIGN): $(METAL_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
+	mkdir -p $(METAL_DIR)
+	python3 scripts/eco_design.py --source $(METAL_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
+
+# synthesis and the equivalence targets of release 2.4, such as metal-synth
+metal-synth metal-equiv-synth metal-equiv-final: metal-src
+	$(METAL) $(patsubst metal-%,%,$@)
+
+# release 2.3's database, then the metal-only ECO, GDS and picture
+metal-gds: metal-src
+	$(SPARE) gds
+	$(METAL) gds
 
 # own checks of release 2.3: equivalence of the final netlist, four-state
 # reset and bench at 1,000 ps, scan shift through its netlist, the guard
