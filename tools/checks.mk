@@ -63,9 +63,12 @@ uf-depth-sim:
 
 # ID register's metal revision on a layout's netlist: the ID as built, then
 # every bit and bit 0 alone moved to its high tie cell in a copy
+# METAL_REV_ID is the ID that the release's RTL gives, with every bit low.
 METAL_REV_NETLIST ?= $(FLOW_DIR)/final.v
 METAL_REV_DIR     ?= $(CHECK_DIR)/metal_rev
+METAL_REV_ID      ?=
 
 metal-rev-check:
-	python3 scripts/metal_rev_check.py --netlist $(METAL_REV_NETLIST) --out $(METAL_REV_DIR) \
+	@test -n "$(METAL_REV_ID)" || { echo "metal-rev-check: set METAL_REV_ID to the release's ID"; exit 1; }
+	python3 scripts/metal_rev_check.py --netlist $(METAL_REV_NETLIST) --id $(METAL_REV_ID) --out $(METAL_REV_DIR) \
 	  --simulate '$(POPPY) sim -f {files} --top {top} -nospecify --seed 1 --threads 4 --build-threads 4 {plusargs}'
