@@ -99,7 +99,7 @@ include tools/eco.mk
   grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
   lef-compare lef-reference-check lef-compare-test lp-src lp-early lp-function lp-ci lp-checks \
   signoff-2v1 handoff-2v1 spare-src spare-early spare-function spare-ci spare-measure spare-checks \
-  signoff-2v2 handoff-2v2 metal-src metal-synth metal-equiv-synth metal-equiv-final metal-gds
+  signoff-2v2 handoff-2v2 signoff-2v3 handoff-2v3 mend-src mend-early mend-function mend-ci mend-measure mend-checks
 
 all: place
 
@@ -268,7 +268,7 @@ SPARE_DESIGN    := $(SPARE_DIR)/design.json
 SPARE_CONFIG    := signoff/ufd_tile_1ghz_spare.toml
 SPARE_MIX       := flow/settings/1ghz_spare_mix.tsv
 SPARE_MEASURE   := build/measure-1ghz-spare
-SPARE_HANDOFF   := build/handoff
+SPARE_HANDOFF   := build/handoff-2v3
 SPARE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SPARE = $(MAKE) FLOW_DIR=$(SPARE_FLOW) SYNTH_NET=$(SPARE_DIR)/synth/ufd_tile.synth.v \
   RTL_DIR=$(SPARE_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
@@ -313,44 +313,81 @@ spare-measure: spare-src
 	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --spare-mix $(SPARE_MIX) \
 	  --handoff-netlist $(SPARE_HANDOFF)/ufd_tile.v --out $(SPARE_MEASURE)
 
-# release 2.4, metal revision 1 of release 2.3
-# The copy of release 2.3's patched sources takes the pending-window mend and
-# its bench check. Synthesis of the copy gives sign-off its netlist of the
-# RTL, and the layout is release 2.3's routed database with the mend wired
-# from its spare cells by a metal-only ECO stage.
-METAL_DIR       := build/1ghz_metal1
-METAL_FLOW      := $(METAL_DIR)/flow
-METAL_SRC       := $(METAL_DIR)/src
-METAL_PATCHES   := $(sort $(wildcard eco/pending_window/*.patch))
-METAL_DESIGN    := $(METAL_DIR)/design.json
-METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-METAL = $(MAKE) FLOW_DIR=$(METAL_FLOW) SYNTH_NET=$(METAL_DIR)/synth/ufd_tile.synth.v \
-  RTL_DIR=$(METAL_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+# release 2.4, release 2.3 with the pending-window mend
+# The copy of release 2.3's patched sources takes the mend and its bench
+# check, and the flow runs in a folder of its own with release 2.3's
+# settings, spare mix, gating and constraints.
+MEND_DIR        := build/1ghz_mend
+MEND_FLOW       := $(MEND_DIR)/flow
+MEND_SRC        := $(MEND_DIR)/src
+MEND_PATCHES    := $(sort $(wildcard eco/pending_window/*.patch))
+MEND_DESIGN     := $(MEND_DIR)/design.json
+MEND_CONFIG     := signoff/ufd_tile_1ghz_mend.toml
+MEND_MEASURE    := build/measure-1ghz-mend
+MEND_HANDOFF    := build/handoff
+MEND_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+MEND = $(MAKE) FLOW_DIR=$(MEND_FLOW) SYNTH_NET=$(MEND_DIR)/synth/ufd_tile.synth.v \
+  RTL_DIR=$(MEND_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
-  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" METAL_ECO_BASE=$(SPARE_FLOW) \
-  METAL_ECO_EDITS=eco/pending_window/metal.txt
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}"
 
 # patched sources, cases and the release's design description
-metal-src: spare-src
-	$(MAKE) $(METAL_DESIGN)
+mend-src: spare-src
+	$(MAKE) $(MEND_DESIGN)
 
-$(METAL_SRC)/.patched: $(SPARE_SRC)/.patched $(METAL_PATCHES)
-	@test -n "$(METAL_PATCHES)" || { echo "metal: eco/pending_window holds no patch"; exit 1; }
-	$(call patched_copy,$(SPARE_SRC),$(METAL_SRC),$(METAL_PATCHES),$(METAL_DIR),metal)
+$(MEND_SRC)/.patched: $(SPARE_SRC)/.patched $(MEND_PATCHES)
+	@test -n "$(MEND_PATCHES)" || { echo "mend: eco/pending_window holds no patch"; exit 1; }
+	$(call patched_copy,$(SPARE_SRC),$(MEND_SRC),$(MEND_PATCHES),$(MEND_DIR),mend)
 
-$(METAL_DESIGN): $(METAL_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
-	mkdir -p $(METAL_DIR)
-	python3 scripts/eco_design.py --source $(METAL_SRC) --period-ns $(GRADE_PERIOD_NS) \
+$(MEND_DESIGN): $(MEND_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func.sdc
+	mkdir -p $(MEND_DIR)
+	python3 scripts/eco_design.py --source $(MEND_SRC) --period-ns $(GRADE_PERIOD_NS) \
 	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
 
-# synthesis and the equivalence targets of release 2.4, such as metal-synth
-metal-synth metal-equiv-synth metal-equiv-final: metal-src
-	$(METAL) $(patsubst metal-%,%,$@)
+# any flow target of release 2.4, such as mend-place or mend-gds
+mend-%: mend-src
+	$(MEND) $*
 
-# release 2.3's database, then the metal-only ECO, GDS and picture
-metal-gds: metal-src
-	$(SPARE) gds
-	$(METAL) gds
+# constraints and taps on release 2.4's placement
+mend-early:
+	$(SIGNOFF) run $(MEND_CONFIG) --early $(MEND_FLOW)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-1ghz-mend-early
+
+# lock, design and bench of release 2.4 through the sign-off command
+mend-function: mend-src
+	$(SIGNOFF) run $(MEND_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff-1ghz-mend-function
+
+# release 2.4's flow through placement, its floorplan check against release
+# 2.0's pin map, equivalence, early sign-off and function checks
+mend-ci: mend-src
+	$(MEND) place floorplan-check equiv-place
+	$(MAKE) mend-early
+	$(MAKE) mend-function
+
+# target measurement of release 2.4, spares included
+mend-measure: mend-src
+	python3 scripts/measure_targets.py --flow $(MEND_FLOW) --limits flow/settings/1ghz_spare_targets.toml \
+	  --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_DIR)/func.sdc --spare-mix $(SPARE_MIX) \
+	  --handoff-netlist $(MEND_HANDOFF)/ufd_tile.v --out $(MEND_MEASURE)
+
+# own checks of release 2.4, as release 2.3's on its own folders, with the
+# ID of revision 2.4
+mend-checks: mend-src
+	status=0; \
+	$(MEND) equiv-final || status=1; \
+	$(MAKE) reset-xcheck RESET_XCHECK_RTL=$(MEND_SRC)/rtl RESET_XCHECK_DESIGN=$(MEND_SRC)/design.json \
+	  RESET_XCHECK_KIT=$(MEND_SRC)/tb/kit_cells.sv RESET_XCHECK_DIR=$(MEND_DIR)/checks/reset_xcheck || status=1; \
+	$(MAKE) bench-4state BENCH_DESIGN=$(MEND_DESIGN) BENCH_INTERNAL=$(MEND_SRC)/tb/ufd_tile_tb_internal.sv \
+	  BENCH_4STATE_DIR=$(MEND_DIR)/checks/bench-4state || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(MEND_FLOW)/final.v SCAN_CHAINS=$(MEND_FLOW)/scan_chains.txt \
+	  SCAN_DIR=$(MEND_DIR)/checks/scan_shift || status=1; \
+	python3 scripts/guard_outcomes.py --design $(MEND_DESIGN) --internal $(MEND_SRC)/tb/ufd_tile_tb_internal.sv \
+	  --out $(MEND_DIR)/checks/guard_outcomes || status=1; \
+	$(MAKE) metal-rev-check METAL_REV_NETLIST=$(MEND_FLOW)/final.v METAL_REV_ID=0x55462400 \
+	  METAL_REV_DIR=$(MEND_DIR)/checks/metal_rev || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) lef-compare || status=1; \
+	$(MAKE) mend-measure || status=1; \
+	exit $$status
 
 # own checks of release 2.3: equivalence of the final netlist, four-state
 # reset and bench at 1,000 ps, scan shift through its netlist, the guard
@@ -368,9 +405,10 @@ spare-checks: spare-src
 	  SCAN_DIR=$(SPARE_DIR)/checks/scan_shift || status=1; \
 	python3 scripts/guard_outcomes.py --design $(SPARE_DESIGN) --internal $(SPARE_SRC)/tb/ufd_tile_tb_internal.sv \
 	  --out $(SPARE_DIR)/checks/guard_outcomes || status=1; \
-	$(MAKE) metal-rev-check METAL_REV_NETLIST=$(SPARE_FLOW)/final.v METAL_REV_DIR=$(SPARE_DIR)/checks/metal_rev || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) lef-compare || status=1; \
+	$(MAKE) metal-rev-check METAL_REV_NETLIST=$(SPARE_FLOW)/final.v METAL_REV_ID=0x55462300 \
+	  METAL_REV_DIR=$(SPARE_DIR)/checks/metal_rev || status=1; \
+	$(MAKE) handoff-2v3 || status=1; \
+	$(MAKE) lef-compare HANDOFF_DIR=build/handoff-2v3 || status=1; \
 	$(MAKE) spare-measure || status=1; \
 	exit $$status
 
@@ -453,17 +491,25 @@ compact-ci: compact-src
 # continuous integration: model, guard handshake proofs, the union-find depth
 # bench, release 1.0's function checks, flow through placement, floorplan
 # check, equivalence and early sign-off, the abstract comparison's test, then
-# the same flow checks for release 2.1 and, with the function checks of its
-# sources, for release 2.2
-# Release 2.0's placement is left out, because releases 2.1 and 2.2 place
-# the same outline, and release 2.1's function checks run on the same
-# sources and bench as release 2.2's.
-ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test lp-ci spare-ci
+# the same flow checks, with the function checks of their sources, for
+# releases 2.2 and 2.4
+# Releases 2.0, 2.1 and 2.3 are left out, because they place the same
+# outline with settings that releases 2.2 and 2.4 cover, and `make
+# releases` rebuilds them.
+ci: model-test formal uf-depth function place floorplan-check equiv-place early lef-compare-test lp-ci mend-ci
+
+# sign-off of release 2.4
+# The release run builds release 2.4 alone. The sign-offs of releases 1.0
+# to 2.3 are targets of their own.
+signoff: mend-src
+	$(MEND) gds
+	status=0; \
+	$(SIGNOFF) run $(MEND_CONFIG) -j $(SIGNOFF_CORES) $(MEND_SIGNOFF_ARGS) --out build/signoff-1ghz-mend || status=1; \
+	$(MAKE) mend-checks || status=1; \
+	exit $$status
 
 # sign-off of release 2.3
-# The release run builds release 2.3 alone. The sign-offs of releases 1.0
-# to 2.2 are targets of their own.
-signoff: spare-src
+signoff-2v3: spare-src
 	$(SPARE) gds
 	status=0; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SPARE_SIGNOFF_ARGS) --out build/signoff-1ghz-spare || status=1; \
@@ -516,7 +562,7 @@ compact-checks: compact-src
 signoff-1v2: gds eco-deadline
 	$(MAKE) signoff-eco ECO_NAME=deadline
 
-# released databases of 1.0 to 2.2, rebuilt and compared with the final DEF
+# released databases of 1.0 to 2.3, rebuilt and compared with the final DEF
 # checksums of their release runs
 releases:
 	$(MAKE) gds
@@ -524,6 +570,7 @@ releases:
 	$(MAKE) compact-gds
 	$(MAKE) 1ghz-gds
 	$(MAKE) lp-gds
+	$(MAKE) spare-gds
 	md5sum -c runs/release-checksums.txt
 
 # sign-off of release 1.0: every stage to GDS, the own simulation checks,
@@ -574,11 +621,11 @@ measure:
 # SDCs leave out the driving cell, which the model would add to every arc.
 # The kit has one set of RC rules, so the slow session extracts once and
 # every corner gets the same parasitics.
-# The views are those of release 2.3, with the grade's constraints, and its
+# The views are those of release 2.4, with the grade's constraints, and its
 # spare list. handoff-views takes HANDOFF_FLOW_DIR for another routed
 # design, such as release 1.2's build/eco/deadline/flow, with that
 # release's constraints.
-HANDOFF_FLOW_DIR ?= $(SPARE_FLOW)
+HANDOFF_FLOW_DIR ?= $(MEND_FLOW)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
@@ -593,7 +640,14 @@ HANDOFF_SESSION = openroad -exit -no_init -threads 4
 handoff:
 	$(MAKE) handoff-views FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
 	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
-	python3 scripts/spare_list.py --layout $(SPARE_FLOW)/final.def --mix $(SPARE_MIX) --out $(HANDOFF_DIR)/ufd_tile_spares.txt
+	python3 scripts/spare_list.py --layout $(MEND_FLOW)/final.def --mix $(SPARE_MIX) --out $(HANDOFF_DIR)/ufd_tile_spares.txt
+
+# views of release 2.3's database, with its spare list, in a folder of their own
+handoff-2v3:
+	$(MAKE) handoff-views HANDOFF_FLOW_DIR=$(SPARE_FLOW) HANDOFF_DIR=build/handoff-2v3 \
+	  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
+	  HANDOFF_MODEL_SDC=$(GRADE_SDC_DIR)/func_model.sdc
+	python3 scripts/spare_list.py --layout $(SPARE_FLOW)/final.def --mix $(SPARE_MIX) --out build/handoff-2v3/ufd_tile_spares.txt
 
 # views of release 2.2's database, in a folder of their own
 handoff-2v2:
@@ -762,4 +816,5 @@ clean:
 	  build/signoff-1ghz-function build/measure-1ghz build/handoff-2v1 build/1ghz_lp build/signoff-1ghz-lp \
 		  build/signoff-1ghz-lp-early build/signoff-1ghz-lp-function build/measure-1ghz-lp build/handoff-2v2 \
 	  build/1ghz_spare build/signoff-1ghz-spare build/signoff-1ghz-spare-early build/signoff-1ghz-spare-function \
-	  build/measure-1ghz-spare
+	  build/measure-1ghz-spare build/handoff-2v3 build/1ghz_mend build/signoff-1ghz-mend build/signoff-1ghz-mend-early \
+	  build/signoff-1ghz-mend-function build/measure-1ghz-mend

@@ -13,7 +13,6 @@ from pathlib import Path
 import scan_shift
 
 BITS = 4
-ID_VALUE = 0x55462300
 PREFIX = "axi_regs.metal_rev"
 BENCH = "tests/metal_rev_tb.sv"
 TOP = "metal_rev_tb"
@@ -190,10 +189,14 @@ def simulate(args, out_dir, models, netlist_path, tag, expected):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="a layout's Verilog netlist, such as final.v")
+    parser.add_argument("--id", required=True, type=lambda text: int(text, 0),
+                        help="the ID that the release's RTL gives, metal revision 0, such as 0x55462400")
     parser.add_argument("--out", required=True, help="folder for the moved copies, models and logs")
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {files}, {top} and {plusargs}, given by the make rule")
     args = parser.parse_args()
+    if args.id & ((1 << BITS) - 1):
+        parser.error(f"--id 0x{args.id:08x} has metal revision bits set; give the ID with every bit low")
     start = time.time()
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -225,7 +228,7 @@ def main():
 
     # Read the ID from the netlist and from each moved copy
     for step, tag, bits in STEPS:
-        expected = ID_VALUE | sum(1 << bit for bit in bits)
+        expected = args.id | sum(1 << bit for bit in bits)
         say(f"{step}: expecting {expected:08x}")
         path = netlist_path
         if bits:

@@ -1,3 +1,14 @@
+--- a/rtl/ufd_axi_regs.sv
++++ b/rtl/ufd_axi_regs.sv
+@@ -67,7 +67,7 @@
+ 
+   // ID fields
+   localparam logic [15:0] DESIGN_CODE   = 16'h5546;
+-  localparam logic [7:0]  REVISION_CODE = 8'h23;
++  localparam logic [7:0]  REVISION_CODE = 8'h24;
+ 
+   logic [15:0][7:0] priors_staging;
+ 
 --- a/rtl/ufd_ingest.sv
 +++ b/rtl/ufd_ingest.sv
 @@ -56,6 +56,7 @@
@@ -21,24 +32,3 @@
    assign win_rounds = count;
    assign win_open_end = !closing;
  
---- a/rtl/ufd_metal_rev.sv
-+++ b/rtl/ufd_metal_rev.sv
-@@ -4,14 +4,14 @@
-   output logic [3:0] value
- );
- 
--  // Every bit reads its low cell, and its high cell is placed but left open.
--  // A metal-only ECO sets a bit by moving its net to the high cell.
-+  // A bit reads its low cell and leaves its high cell open, or the other way
-+  // round once a metal-only ECO has set it. Bit 0 is set in metal revision 1.
-   TIELOx1_ASAP7_75t_R low0 (
--    .L (value[0])
-+    .L ()
-   );
- 
-   TIEHIx1_ASAP7_75t_R high0 (
--    .H ()
-+    .H (value[0])
-   );
- 
-   TIELOx1_ASAP7_75t_R low1 (
