@@ -1011,11 +1011,11 @@ Resets
      - 8 ``core_clk`` cycles (8.9 ns)
      - ``syn_ready`` and ``corr_valid`` are low from the third ``core_clk`` rising edge after ``rst_n`` falls at the latest. The register port keeps working.
    * - ``s_axi_aresetn``
-     - The priors, the active priors and the iteration count, and any open AXI transfer. The core keeps decoding with its copies.
+     - The priors, the active priors, the iteration count and BUDGET, and any open AXI transfer. The core keeps decoding with its copies.
      - 8 ``core_clk`` cycles (8.9 ns)
-     - ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low, and an open transfer is dropped without a response.
+     - From the third ``axi_clk_out`` rising edge after ``s_axi_aresetn`` falls at the latest, the port takes no transfer, and ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low. A transfer taken before then is dropped without a response.
 
-No port takes a transfer while the logic behind it is in reset. At the start of a core reset one period of ``axi_clk_out`` can stretch to three ``core_clk`` cycles, and the clock never stops. What each port does after its reset ends is given in the interface specification, section Resets.
+No port takes a transfer while the logic behind it is in reset. The ``axi_clk_out`` period that ends at the fifth ``core_clk`` rising edge after ``rst_n`` falls can stretch to three ``core_clk`` cycles, and the clock never stops. What each port does after its reset ends is given in the interface specification, section Resets.
 
 Power
 =====

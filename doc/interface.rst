@@ -231,9 +231,9 @@ Syndrome stream
 
 A round is transferred in a ``core_clk`` cycle in which ``syn_valid`` and ``syn_ready`` are both high. Once you raise ``syn_valid``, keep it high and ``syn_data`` unchanged until the round is taken. ``syn_ready`` comes from a register and never depends on ``syn_valid`` in the same cycle. Rounds can follow each other in consecutive cycles.
 
-The tile forms each round's events from the difference to the previous round of the same shot. The first-round marker (bit 60) starts that difference from zero and does nothing else. A round with the last-round marker (bit 61) closes the window, and every round still held is decoded and committed. A round with both markers is a shot of one round. Rounds of a shot that ends without a last-round marker stay held and are decoded together with the rounds that follow.
+The tile forms each round's events from the difference to the previous round of the same shot. The first-round marker (bit 60) starts that difference from zero and does nothing else. Mark the first round of every shot. A round without the marker is compared with the round taken before it, even when that round carried the last-round marker. A round with the last-round marker (bit 61) closes the window, and every round still held is decoded and committed. A round with both markers is a shot of one round. Rounds of a shot that ends without a last-round marker stay held and are decoded together with the rounds that follow.
 
-``syn_ready`` is low while the core is in reset, while the tile holds 22 rounds, and from a round with the last-round marker until the window that it closes has started to decode. Within a shot the tile keeps up with one round every 1 us, so a stream of open windows at that rate is taken without a stall while ``corr_ready`` stays high. Between shots the stream can stall. A round offered after a last-round marker is taken only once the closing window has started to decode, and that window waits for the window that was decoding when the marker was taken. The stall ends within BUDGET + 2 cycles of the marker round, plus the cycles in which you hold ``corr_ready`` low. For example, when the next round after the one that triggers an open window carries the last-round marker and the next shot starts in the following round slot, its first round waits more than 1,400 cycles at three iterations (specification, section Window and ingest). Every cycle with ``syn_valid`` high and ``syn_ready`` low outside a core reset is counted in STALLS.
+``syn_ready`` is low while the core is in reset, while the tile holds 22 rounds, and from a round with the last-round marker until the window that it closes has started to decode. Within a shot the tile keeps up with one round every 1 us, so a stream of open windows at that rate is taken without a stall while ``corr_ready`` stays high. Between shots the stream can stall. A round offered after a last-round marker is taken only once the closing window has started to decode, and that window waits for the window that was decoding when the marker was taken. The stall ends within BUDGET + 2 cycles of the marker round, plus the cycles in which you hold ``corr_ready`` low. For example, when the next round after the one that triggers an open window carries the last-round marker and the next shot starts in the following round slot, its first round waits more than 1,400 cycles at three iterations (specification, section Window and ingest). Every cycle with ``syn_valid`` high and ``syn_ready`` low outside a core reset is counted in STALLS. The cycles before ``syn_ready`` rises after a core reset are not counted.
 
 Correction stream
 =================
@@ -301,7 +301,7 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every writable f
      - RO
      - 5:0
      - 0
-     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window was reduced, bit 5 the last window was ended by the deadline
+     - Bit 0 a window is decoding, bit 1 a window is pending, bit 2 the core is in reset, bit 3 the last window was skipped, bit 4 the last window was reduced, bit 5 the last window was ended by the deadline. Bit 0 is set from cycle ``c0 + 1`` to ``c1 + 2``, and bit 1 from the cycle after a window becomes pending to ``c0 + 2``
    * - 0x4C
      - WINDOWS
      - RO
@@ -373,7 +373,7 @@ A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is
 
 STATUS bits 3 to 5, SKIPPED, REDUCED, DEADLINE, WINDOWS, LAST_TIME and MAX_TIME all take their new values at the end of the window, in the cycle two after its last mask is taken, so a read never sees one of them updated without the others. Bits 3 to 5 describe that window and hold until the next window ends. A window is reduced when it runs fewer iterations than the copy of ITER that it took at its start. A skipped window sets bit 3, clears bits 4 and 5 and counts in SKIPPED alone, never in REDUCED, CUT or DEADLINE. A reduced window sets bit 4, clears bit 3 and can also count in CUT. A window ended by the deadline sets bit 5, clears bit 3 and counts in DEADLINE, never in SKIPPED. It sets bit 4 and counts in REDUCED when it is reduced, and it can also count in CUT. A window that runs its whole ITER copy clears bits 3 and 4, and a window that the deadline does not end clears bit 5.
 
-WINDOWS, CUT, STALLS, SKIPPED, REDUCED and DEADLINE wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them and they read 0 (and STATUS reads 0x4) while it lasts. The priors, the active priors, ITER and BUDGET belong to the register port, so only a register-port reset restores them.
+WINDOWS, CUT, STALLS, SKIPPED, REDUCED and DEADLINE wrap at 2\ :sup:`32`, and LAST_TIME and MAX_TIME hold at 65,535. These counters and STATUS belong to the core, so a core reset clears them. From the fourth ``core_clk`` rising edge after ``rst_n`` falls they read 0 and STATUS reads 0x4. A read taken earlier can return values from before the reset. The priors, the active priors, ITER and BUDGET belong to the register port, so only a register-port reset restores them.
 
 The sequencer copies the active priors, ITER and BUDGET at the end of a window's start cycle ``c0``, the cycle in which it takes the pending window, one cycle before the window's decode starts. The window uses that copy throughout. To change the priors, write the staging registers in any order and then write LOAD, so that every window uses 16 priors of one set.
 
@@ -391,12 +391,12 @@ The minimum reset lengths are given in the specification, section Resets.
      - After it ends
    * - ``rst_n``
      - ``syn_ready`` and ``corr_valid`` are low, from the third ``core_clk`` rising edge after ``rst_n`` falls at the latest. The held rounds and the window in progress are lost. The register port keeps working.
-     - The first round is taken as a first round of a shot. ``syn_ready`` rises once the ingest is ready, and you wait for it as usual.
+     - The first round is taken as a first round of a shot. ``syn_ready`` rises by the third ``core_clk`` rising edge after ``rst_n`` rises.
    * - ``s_axi_aresetn``
-     - The port takes no transfer, and ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low. An open transfer is dropped without a response. The core goes on decoding.
+     - From the third ``axi_clk_out`` rising edge after ``s_axi_aresetn`` falls at the latest, the port takes no transfer, and ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are low. A transfer taken before then is dropped without a response. The core goes on decoding.
      - A transfer offered from the first ``axi_clk_out`` cycle after ``s_axi_aresetn`` rises is taken by the third rising edge of ``axi_clk_out`` after the rise.
 
-At the start of a core reset one period of ``axi_clk_out`` can stretch to three ``core_clk`` cycles, and the clock never stops.
+The ``axi_clk_out`` period that ends at the fifth ``core_clk`` rising edge after ``rst_n`` falls can stretch to three ``core_clk`` cycles, and the clock never stops.
 
 Where requests meet
 ===================
@@ -440,9 +440,9 @@ Where requests meet
    * - A first round after a core reset without the first-round marker
      - The reference is zero after the reset, so the round behaves as a first round.
    * - A core reset during an AXI transfer
-     - The transfer completes. STATUS, WINDOWS, CUT, STALLS, LAST_TIME, MAX_TIME, SKIPPED, REDUCED and DEADLINE read their reset values.
+     - The transfer completes. From the fourth ``core_clk`` rising edge after ``rst_n`` falls, WINDOWS, CUT, STALLS, LAST_TIME, MAX_TIME, SKIPPED, REDUCED and DEADLINE read 0 and STATUS reads 0x4. A read taken earlier can return values from before the reset.
    * - An AXI transfer during a register-port reset
-     - No handshake. The master must offer it again after the reset.
+     - From the third ``axi_clk_out`` rising edge after ``s_axi_aresetn`` falls at the latest, the port takes no transfer. A transfer taken before then is dropped without a response. The master must offer it again after the reset.
    * - A register-port reset while a window decodes
      - The window keeps its copies. The next window to start uses the reset values.
    * - A window whose event count passes the likely limit of its ITER copy

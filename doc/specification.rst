@@ -370,7 +370,7 @@ Window and ingest
 
 The ingest forms each round's events as ``event(t, p) = syndrome(t, p) XOR syndrome(t-1, p)``. For the first round of a shot, and for the first round after a core reset, the previous syndrome is taken as zero. The ingest keeps 22 round slots of 60 event bits in a ring, and the previous syndrome.
 
-A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. The sequencer takes a pending window in a cycle in which it is idle, or in the cycle in which the previous decode ends, and that cycle is the window's start cycle ``c0``. If the last mask is accepted in cycle ``c1``, the decode ends in cycle ``c1 + 2``, after the commit-boundary flips, and the window time is ``c1 - c0 + 2`` cycles. LAST_TIME shows this time, and the next window can start in cycle ``c0`` plus the window time. Open windows are triggered 9,900 cycles apart at the nominal round rate, so a stream of windows that each take 9,900 cycles starts every decode on its trigger and never falls behind.
+A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. A window becomes pending two cycles after the round that triggers it is taken, and an idle sequencer takes it in that cycle. A busy sequencer takes it in the cycle in which the previous decode ends. That cycle is the window's start cycle ``c0``. If the last mask is accepted in cycle ``c1``, the decode ends in cycle ``c1 + 2``, after the commit-boundary flips, and the window time is ``c1 - c0 + 2`` cycles. LAST_TIME shows this time, and the next window can start in cycle ``c0`` plus the window time. Open windows are triggered 9,900 cycles apart at the nominal round rate, so a stream of windows that each take 9,900 cycles starts every decode on its trigger and never falls behind.
 
 The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 write cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
 
@@ -380,7 +380,7 @@ The ingest holds the commit-boundary flips of an open window (section Peeling an
 
 After a last-round marker the ingest accepts nothing until that window's decode starts. It also accepts nothing while all 22 slots are held. In both cases ``syn_ready`` is low. Cycles with ``syn_valid`` high and ``syn_ready`` low outside a core reset are counted as stall cycles. A closing window therefore waits for the engine while the stream stalls, and no round is lost.
 
-The ingest takes a round again from cycle ``c0 + 2`` of the closing window, the cycle after ``decode_start``. That window starts when the window then decoding ends. No other window can be pending, because an open window is pending only while the ingest holds 22 rounds, and the ingest takes no round then. The window then decoding started before the marker round was taken, so the stall ends within that window's BUDGET + 2 cycles of that round, plus the cycles in which ``corr_ready`` was held low. A stream of open windows never meets this stall, but a shot that follows a last-round marker can. For example, the 22nd held round of a shot triggers an open window at ``T``, the next round carries the last-round marker, and the next shot starts in the following round slot, at ``T + 1,800``. Its first round waits until the open window ends, which at three iterations run is more than 1,400 cycles, because that window's growth alone starts 3,208 cycles after its start.
+The ingest takes a round again from cycle ``c0 + 2`` of a closing window of fewer than 22 rounds, the cycle after ``decode_start``, and from cycle ``c0 + 10``, once the snapshot has freed round 0's slot, of a window of 22 rounds, open or closing. That window starts when the window then decoding ends. No other window can be pending, because an open window is pending only while the ingest holds 22 rounds, and the ingest takes no round then. The window then decoding started before the marker round was taken, so the stall ends within that window's BUDGET + 2 cycles of that round, plus the cycles in which ``corr_ready`` was held low. A stream of open windows never meets this stall, but a shot that follows a last-round marker can. For example, the 22nd held round of a shot triggers an open window at ``T``, the next round carries the last-round marker, and the next shot starts in the following round slot, at ``T + 1,800``. Its first round waits until the open window ends, which at three iterations run is more than 1,400 cycles, because that window's growth alone starts 3,208 cycles after its start.
 
 Belief propagation
 ==================
@@ -1180,7 +1180,7 @@ Each reset must stay low long enough to cover its synchroniser (2 cycles), the l
      - 4
      - 8.9 ns
 
-A core reset alone clears the ingest slots, the previous syndrome, the window and the whole decode state, and the status counters. It holds ``syn_ready`` and ``corr_valid`` low, and the window in progress is lost. It keeps the registers, and the register port goes on serving transfers. In the first cycle of a core reset the divider's phase flop is cleared for one cycle, which stretches at most one AXI period to three core cycles, and the divider never stops.
+A core reset alone clears the ingest slots, the previous syndrome, the window and the whole decode state, and the status counters. It holds ``syn_ready`` and ``corr_valid`` low, and the window in progress is lost. It keeps the registers, and the register port goes on serving transfers. In the first cycle of the synchronised core reset the divider's phase flop is cleared for one cycle, so the ``axi_clk_out`` period that ends at the fifth ``core_clk`` rising edge after ``rst_n`` falls can stretch to three ``core_clk`` cycles, and the divider never stops.
 
 A register-port reset alone restores the priors, the active priors, the iteration count and BUDGET to their reset values and drops any open AXI transfer. The core goes on decoding with the copies it took at its window's start, and the divider keeps running. The sequencer copies the active priors, the iteration count and BUDGET at every decode start, so neither reset nor a register write changes a window that is running. No port takes a transfer while the logic behind it is in reset.
 
