@@ -196,26 +196,23 @@
      end else begin
        run_stream(name, iterations_needed, backpressure, enforce_limit, register_rules, workload, name == "shots");
      end
-@@ -2839,8 +2996,8 @@
-     note($sformatf("run %s, core_clk period %0.3f ns, seed %0d", test_name, period_ns, seed));
+@@ -2840,7 +2997,7 @@
  
      // A second case follows only a stream run and must be a stream run of its own
--    if (then_name != "" && (then_name == "workload" || then_name == "resets" || test_name == "workload"
+     if (then_name != "" && (then_name == "workload" || then_name == "resets" || test_name == "workload"
 -                            || test_name == "resets")) begin
-+    if (then_name != "" && (then_name == "workload" || then_name == "resets" || then_name == "pending_in_snapshot"
-+                            || test_name == "workload" || test_name == "resets" || test_name == "pending_in_snapshot")) begin
++                            || test_name == "resets" || test_name == "pending_in_snapshot")) begin
        fail($sformatf("run %s cannot be followed by run %s", test_name, then_name));
        finish_run();
      end
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,8 @@
-       "+test=axi",
-       "+test=open_end +then=deadline",
-       "+test=long_list +then=worst",
--      "+test=rate_0p3 +shots=45"
-+      "+test=rate_0p3 +shots=45",
-+      "+test=pending_in_snapshot"
-     ],
-     "timescale": "1ns/1ps"
-   },
+@@ -58,7 +58,7 @@
+       "+test=workload",
+       "+test=iter1 +then=east_boundary",
+       "+test=iter4_backpressure +then=deadline_backpressure",
+-      "+test=singles",
++      "+test=singles +then=pending_in_snapshot",
+       "+test=chains",
+       "+test=burst",
+       "+test=shots",
