@@ -40,7 +40,11 @@ SYNTH_GATING ?=
 # whether the routed design passes an ECO stage before finishing (release
 # 2.1 has none, and finishes from the recovered database)
 FLOW_ECO       ?= yes
-FINISH_INPUT   := $(if $(filter yes,$(FLOW_ECO)),eco.odb,6_recover.odb)
+
+# register clock pins whose slew passes this many ps on the routed wires
+# move to the nearest leaf of their own root before finishing (release 2.4)
+CLOCK_SINK_SLEW_PS ?=
+FINISH_INPUT   := $(if $(CLOCK_SINK_SLEW_PS),6_clock.odb,$(if $(filter yes,$(FLOW_ECO)),eco.odb,6_recover.odb))
 
 # environment of the layout steps
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
@@ -58,7 +62,7 @@ define logged
   $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan place scan-stitch cts route recover finish gds eco floorplan-check \
+.PHONY: synth floorplan scan place scan-stitch cts route recover clock-sinks finish gds eco floorplan-check \
   equiv-synth equiv-place equiv-final sim bench-4state
 
 # synthesis
@@ -104,6 +108,11 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(call signature,route,flow/route
 recover: $(FLOW_DIR)/6_recover.odb
 $(FLOW_DIR)/6_recover.odb: $(FLOW_DIR)/6_route.odb $(call signature,recover,flow/recover.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/recover.tcl,$(FLOW_DIR)/6_recover.log)
+
+# clock sinks moved from far leaves
+clock-sinks: $(FLOW_DIR)/6_clock.odb
+$(FLOW_DIR)/6_clock.odb: $(FLOW_DIR)/6_recover.odb $(call signature,clock-sinks,flow/clock_sinks.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS) 'limit=$(CLOCK_SINK_SLEW_PS)')
+	$(call logged,$(LAYOUT_ENV) CLOCK_SINK_SLEW_PS=$(CLOCK_SINK_SLEW_PS) $(LAYPNR) -exit flow/clock_sinks.tcl,$(FLOW_DIR)/6_clock.log)
 
 # ECO on the routed design, for the last timing misses
 # The stage copies the routed database when nothing misses, so that finish
