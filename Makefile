@@ -329,7 +329,15 @@ MEND_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 MEND = $(MAKE) FLOW_DIR=$(MEND_FLOW) SYNTH_NET=$(MEND_DIR)/synth/ufd_tile.synth.v \
   RTL_DIR=$(MEND_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
-  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}"
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" CLOCK_SINK_SLEW_PS=$(MEND_CLOCK_SINK_SLEW_PS)
+
+# A register that placement leaves far from its leaf's other sinks can miss
+# sign-off's clock-pin slew at TT, as one BP flop did 40 um from its leaf in
+# release 2.4's first layout (62.5 ps against 60 ps). The flow moves such a
+# pin to the nearest leaf of its own root once the design is routed. The
+# limit is on the flow's own slew at the slow corner, where every other
+# register clock pin of that layout read 39 ps or less.
+MEND_CLOCK_SINK_SLEW_PS := 50
 
 # patched sources, cases and the release's design description
 mend-src: spare-src
