@@ -88,6 +88,41 @@ ufd_tile_1ghz_lp,setup_slack_ns,0.024836
 ufd_tile_1ghz_lp,synth_cells,56154
 ufd_tile_1ghz_lp,timed_endpoints,52349
 ufd_tile_1ghz_lp,wire_length_um,463569
+ufd_tile_1ghz_mend,bench_busy_end_ns,49729
+ufd_tile_1ghz_mend,bench_busy_start_ns,19997
+ufd_tile_1ghz_mend,bench_deadline_most_cycles,5788
+ufd_tile_1ghz_mend,bench_deadline_next_without_flips,1
+ufd_tile_1ghz_mend,bench_deadline_windows,8
+ufd_tile_1ghz_mend,bench_guard_cut,0
+ufd_tile_1ghz_mend,bench_guard_cut_step0,0
+ufd_tile_1ghz_mend,bench_guard_deadline,0
+ufd_tile_1ghz_mend,bench_guard_reduced,1
+ufd_tile_1ghz_mend,bench_guard_skipped,0
+ufd_tile_1ghz_mend,bench_guard_windows,90
+ufd_tile_1ghz_mend,bench_idle_end_ns,66345
+ufd_tile_1ghz_mend,bench_idle_start_ns,64345
+ufd_tile_1ghz_mend,bench_window_cycles,4357
+ufd_tile_1ghz_mend,bench_worst_least_under_model,1338
+ufd_tile_1ghz_mend,bench_worst_most_over_model,0
+ufd_tile_1ghz_mend,bench_worst_window_cycles,7819
+ufd_tile_1ghz_mend,bench_worst_windows,11
+ufd_tile_1ghz_mend,bench_worst_windows_over_model,0
+ufd_tile_1ghz_mend,cell_area_um2,8755.23
+ufd_tile_1ghz_mend,core_area_um2,27997.5
+ufd_tile_1ghz_mend,die_area_um2,27997.5
+ufd_tile_1ghz_mend,die_aspect,1.5
+ufd_tile_1ghz_mend,excepted_endpoints,8
+ufd_tile_1ghz_mend,exceptions,8
+ufd_tile_1ghz_mend,guard_all_zero_masks,0
+ufd_tile_1ghz_mend,guard_cut_or_skipped,0
+ufd_tile_1ghz_mend,hold_slack_ns,0.004894
+ufd_tile_1ghz_mend,max_delays_ns,3
+ufd_tile_1ghz_mend,period_ns,1
+ufd_tile_1ghz_mend,power_mw,67.5105
+ufd_tile_1ghz_mend,setup_slack_ns,0.019952
+ufd_tile_1ghz_mend,synth_cells,56368
+ufd_tile_1ghz_mend,timed_endpoints,52349
+ufd_tile_1ghz_mend,wire_length_um,494940
 ufd_tile_1ghz_spare,bench_busy_end_ns,49729
 ufd_tile_1ghz_spare,bench_busy_start_ns,19997
 ufd_tile_1ghz_spare,bench_deadline_most_cycles,5788
