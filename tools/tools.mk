@@ -41,14 +41,19 @@ SYNTH_GATING ?=
 # 2.1 has none, and finishes from the recovered database)
 FLOW_ECO       ?= yes
 
-# register clock pins whose slew passes this many ps on the routed wires
-# move to the nearest leaf of their own root before finishing (release 2.4)
+# clock fixes on the routed design before finishing (release 2.4): register
+# clock pins whose slew passes this many ps move to the nearest leaf of
+# their own root, and forwarded clocks short of hold take slower port buffers
 CLOCK_SINK_SLEW_PS ?=
 FINISH_INPUT   := $(if $(CLOCK_SINK_SLEW_PS),6_clock.odb,$(if $(filter yes,$(FLOW_ECO)),eco.odb,6_recover.odb))
 
+# a reference placement whose registers start the placement (release 2.4)
+PLACE_SEED_DEF ?=
+
 # environment of the layout steps
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NET) FLOW_SDC=$(FUNC_SDC) \
-  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_FINISH_INPUT=$(FINISH_INPUT)
+  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_FINISH_INPUT=$(FINISH_INPUT) \
+  FLOW_PLACE_SEED=$(PLACE_SEED_DEF)
 
 # tool versions and platform, signed with each stage's inputs
 SYNTH_SETTINGS  := 'FLOW_HOME=$(FLOW_HOME)' 'gatesyn=$(shell $(GATESYN) --version 2>/dev/null || echo not found)' \
@@ -62,7 +67,7 @@ define logged
   $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: synth floorplan scan place scan-stitch cts route recover clock-sinks finish gds eco floorplan-check \
+.PHONY: synth floorplan scan place scan-stitch cts route recover clock-fixes finish gds eco floorplan-check \
   equiv-synth equiv-place equiv-final sim bench-4state
 
 # synthesis
@@ -83,7 +88,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(call signature,scan,flow/s
 
 # global and detailed placement
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl flow/spares.tcl $(wildcard flow/settings/*_mix.tsv) $(FLOW_SETTINGS) $(FUNC_SDC),$(LAYOUT_SETTINGS))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_scan.odb $(call signature,place,flow/place.tcl flow/spares.tcl $(wildcard flow/settings/*_mix.tsv) $(FLOW_SETTINGS) $(FUNC_SDC) $(PLACE_SEED_DEF),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
 # both corners and both modes, for the stages behind the clock tree
@@ -109,10 +114,10 @@ recover: $(FLOW_DIR)/6_recover.odb
 $(FLOW_DIR)/6_recover.odb: $(FLOW_DIR)/6_route.odb $(call signature,recover,flow/recover.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS))
 	$(call logged,$(LAYOUT_ENV) $(LAYPNR) -exit flow/recover.tcl,$(FLOW_DIR)/6_recover.log)
 
-# clock sinks moved from far leaves
-clock-sinks: $(FLOW_DIR)/6_clock.odb
-$(FLOW_DIR)/6_clock.odb: $(FLOW_DIR)/6_recover.odb $(call signature,clock-sinks,flow/clock_sinks.tcl $(TIMING_FILES),$(LAYOUT_SETTINGS) 'limit=$(CLOCK_SINK_SLEW_PS)')
-	$(call logged,$(LAYOUT_ENV) CLOCK_SINK_SLEW_PS=$(CLOCK_SINK_SLEW_PS) $(LAYPNR) -exit flow/clock_sinks.tcl,$(FLOW_DIR)/6_clock.log)
+# clock fixes on the routed design
+clock-fixes: $(FLOW_DIR)/6_clock.odb
+$(FLOW_DIR)/6_clock.odb: $(FLOW_DIR)/6_recover.odb $(call signature,clock-fixes,flow/clock_fixes.tcl flow/port_hold.tcl $(FLOW_SETTINGS) $(TIMING_FILES),$(LAYOUT_SETTINGS) 'limit=$(CLOCK_SINK_SLEW_PS)')
+	$(call logged,$(LAYOUT_ENV) CLOCK_SINK_SLEW_PS=$(CLOCK_SINK_SLEW_PS) $(LAYPNR) -exit flow/clock_fixes.tcl,$(FLOW_DIR)/6_clock.log)
 
 # ECO on the routed design, for the last timing misses
 # The stage copies the routed database when nothing misses, so that finish
