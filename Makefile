@@ -327,9 +327,10 @@ MEND_MEASURE    := build/measure-1ghz-mend
 MEND_HANDOFF    := build/handoff
 MEND_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 MEND = $(MAKE) FLOW_DIR=$(MEND_FLOW) SYNTH_NET=$(MEND_DIR)/synth/ufd_tile.synth.v \
-  RTL_DIR=$(MEND_SRC)/rtl FLOORPLAN=1ghz_spare FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
+  RTL_DIR=$(MEND_SRC)/rtl FLOORPLAN=1ghz_mend FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc \
   SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc FLOW_ECO=no SYNTH_GATING=$(LP_GATING) \
-  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" CLOCK_SINK_SLEW_PS=$(MEND_CLOCK_SINK_SLEW_PS)
+  EQUIV_CONSTANTS="{scan_en: 0, test_mode: 0}" CLOCK_SINK_SLEW_PS=$(MEND_CLOCK_SINK_SLEW_PS) \
+  PLACE_SEED_DEF=$(SPARE_FLOW)/3_place.def
 
 # A register that placement leaves far from its leaf's other sinks can miss
 # sign-off's clock-pin slew at TT, as one BP flop did 40 um from its leaf in
@@ -338,6 +339,12 @@ MEND = $(MAKE) FLOW_DIR=$(MEND_FLOW) SYNTH_NET=$(MEND_DIR)/synth/ufd_tile.synth.
 # limit is on the flow's own slew at the slow corner, where every other
 # register clock pin of that layout read 39 ps or less.
 MEND_CLOCK_SINK_SLEW_PS := 50
+
+# The mend's netlist differs from release 2.3's in a few hundred cells, and
+# placed from scratch it took another arrangement of the units, with 5%
+# more wire at placement and 3.7% more busy power at the end (run r28).
+# Placement therefore starts from release 2.3's registers, so release 2.3's
+# placement is built first.
 
 # patched sources, cases and the release's design description
 mend-src: spare-src
@@ -354,6 +361,7 @@ $(MEND_DESIGN): $(MEND_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func
 
 # any flow target of release 2.4, such as mend-place or mend-gds
 mend-%: mend-src
+	$(SPARE) place
 	$(MEND) $*
 
 # constraints and taps on release 2.4's placement
@@ -367,6 +375,7 @@ mend-function: mend-src
 # release 2.4's flow through placement, its floorplan check against release
 # 2.0's pin map, equivalence, early sign-off and function checks
 mend-ci: mend-src
+	$(SPARE) place
 	$(MEND) place floorplan-check equiv-place
 	$(MAKE) mend-early
 	$(MAKE) mend-function
@@ -510,6 +519,7 @@ ci: model-test formal uf-depth function place floorplan-check equiv-place early 
 # The release run builds release 2.4 alone. The sign-offs of releases 1.0
 # to 2.3 are targets of their own.
 signoff: mend-src
+	$(SPARE) place
 	$(MEND) gds
 	status=0; \
 	$(SIGNOFF) run $(MEND_CONFIG) -j $(SIGNOFF_CORES) $(MEND_SIGNOFF_ARGS) --out build/signoff-1ghz-mend || status=1; \

@@ -54,14 +54,20 @@ proc release_case_trees {block} {
 # the routed tries a one-finger inverter drove 11 test-enable pins over
 # 91 um at 0.37 ns, and a BUFx3 drove 22 scan-enable pins over 105 um at
 # 0.37 ns (runs r20 and r21). Every inverter and buffer takes x3 at least,
-# and x5 where its net has 16 loads or more or spans 60 um or more.
-proc strengthen_case_trees {block} {
+# and x5 where its net has 16 loads or more or spans 60 um or more. With
+# delay_cells set, a delay cell of the trees becomes a buffer the same way.
+proc strengthen_case_trees {block {delay_cells 0}} {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set resized 0
   foreach inst [case_tree_cells $block] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(INV|BUF)x(p33|p67|1|2|3|4)_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} continue
+    if {$delay_cells && [regexp {^HB\dx(p\d+|\d+)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      set kind BUF
+      set size 1
+    } elseif {![regexp {^(INV|BUF)x(p33|p67|1|2|3|4)_ASAP7_75t_(L|R|SL)$} $master -> kind size vt]} {
+      continue
+    }
     set net ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} { set net [$iterm getNet] }

@@ -44,7 +44,38 @@ set placement_options [list -timing_driven -density $place_density]
 if {$place_routability} {
   lappend placement_options -routability_driven
 }
+
+# hold the registers at a reference placement's places (FLOW_PLACE_SEED)
+# A small RTL change can send the placer to another arrangement of the
+# units, so a release that mends a placed one starts from its registers,
+# found by name, and frees them again after global placement.
+set block [ord::get_db_block]
+set seeded {}
+if {[info exists ::env(FLOW_PLACE_SEED)] && $::env(FLOW_PLACE_SEED) ne ""} {
+  set handle [open $::env(FLOW_PLACE_SEED)]
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$in_components || ![string match {*$_*} $line]} continue
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIRM|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+           $line -> name master x y orient]} continue
+    set inst [$block findInst [string map {\\ ""} $name]]
+    if {$inst eq "NULL" || ![string match *DFF* [[$inst getMaster] getName]] && \
+        ![string match SDFH* [[$inst getMaster] getName]]} continue
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MYR90 FE MXR90} $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend seeded $inst
+  }
+  close $handle
+  puts "place: [llength $seeded] registers held at the places of $::env(FLOW_PLACE_SEED)"
+}
 global_placement {*}$placement_options
+foreach inst $seeded { $inst setPlacementStatus PLACED }
 
 # add the spare groups where the placed logic lies
 # They are created here so that the grid can follow the placed units and

@@ -42,7 +42,7 @@ if {$case_trees_on_routes} {
   source [file dirname [info script]]/case_trees.tcl
   release_case_trees $block
   repair_design -case_ports
-  strengthen_case_trees $block
+  strengthen_case_trees $block [expr {[info exists case_tree_delay_cells] && $case_tree_delay_cells}]
   hold_case_trees $block
 } else {
   repair_design
