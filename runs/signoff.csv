@@ -107,7 +107,7 @@ ufd_tile_1ghz_mend,bench_worst_most_over_model,0
 ufd_tile_1ghz_mend,bench_worst_window_cycles,7819
 ufd_tile_1ghz_mend,bench_worst_windows,11
 ufd_tile_1ghz_mend,bench_worst_windows_over_model,0
-ufd_tile_1ghz_mend,cell_area_um2,8755.23
+ufd_tile_1ghz_mend,cell_area_um2,8761.46
 ufd_tile_1ghz_mend,core_area_um2,27997.5
 ufd_tile_1ghz_mend,die_area_um2,27997.5
 ufd_tile_1ghz_mend,die_aspect,1.5
@@ -115,14 +115,14 @@ ufd_tile_1ghz_mend,excepted_endpoints,8
 ufd_tile_1ghz_mend,exceptions,8
 ufd_tile_1ghz_mend,guard_all_zero_masks,0
 ufd_tile_1ghz_mend,guard_cut_or_skipped,0
-ufd_tile_1ghz_mend,hold_slack_ns,0.004894
+ufd_tile_1ghz_mend,hold_slack_ns,0.003079
 ufd_tile_1ghz_mend,max_delays_ns,3
 ufd_tile_1ghz_mend,period_ns,1
-ufd_tile_1ghz_mend,power_mw,67.5105
-ufd_tile_1ghz_mend,setup_slack_ns,0.019952
+ufd_tile_1ghz_mend,power_mw,67.3723
+ufd_tile_1ghz_mend,setup_slack_ns,0.026374
 ufd_tile_1ghz_mend,synth_cells,56368
 ufd_tile_1ghz_mend,timed_endpoints,52349
-ufd_tile_1ghz_mend,wire_length_um,494940
+ufd_tile_1ghz_mend,wire_length_um,461111
 ufd_tile_1ghz_spare,bench_busy_end_ns,49729
 ufd_tile_1ghz_spare,bench_busy_start_ns,19997
 ufd_tile_1ghz_spare,bench_deadline_most_cycles,5788
