@@ -536,7 +536,7 @@ The spares do not toggle and leak 1.1 uW at SS, and the ID register adds one wor
 ID register
 -----------
 
-Read 0x80 to tell which revision of the tile your firmware talks to. It reads 0x55462300 in release 2.3.
+Read 0x80 to tell which revision of the tile your firmware talks to. It reads 0x55462400 in release 2.4 and 0x55462300 in release 2.3.
 
 .. list-table:: ID register (0x80, read-only)
    :header-rows: 1
@@ -550,13 +550,13 @@ Read 0x80 to tell which revision of the tile your firmware talks to. It reads 0x
      - 0x5546, fixed in the RTL
    * - 15 to 8
      - REVISION
-     - 0x23 for release 2.3, major number in bits 15 to 12, fixed in the RTL
+     - 0x24 for release 2.4 and 0x23 for release 2.3, major number in bits 15 to 12, fixed in the RTL
    * - 7 to 4
      -
      - 0
    * - 3 to 0
      - METAL
-     - Metal revision, 0 in release 2.3, driven by tie cells
+     - Metal revision, 0 in releases 2.3 and 2.4, driven by tie cells
 
 A write to 0x80 gets SLVERR and changes nothing. Every other address above 0x7C is unlisted, so a read there gets SLVERR and returns 0, as before. Each METAL bit reads a ``TIELOx1`` (``axi_regs.metal_rev.low0`` to ``low3``), and a ``TIEHIx1`` (``high0`` to ``high3``) with an open output abuts it in the same row. A metal-only ECO that sets a bit moves the bit's net from the low cell's output to the high cell's, in M1, V1 and M2 over the pair.
 
@@ -566,6 +566,48 @@ Spare cells
 The spares stand in groups through the standard-cell rows. A base group holds four NAND2, four NOR2, one each of AOI21, OAI21, AOI22 and OAI22, two inverters, a ``BUFx2``, a ``BUFx4``, one ``SDFHx1`` scan flop, a ``TIEHIx1`` and a ``TIELOx1``, all RVT. A control group, near the register groups of the register port and the sequencer, has eight NAND2, eight NOR2, two AOI22, three inverters and two flops instead. Every spare input is tied low by the group's own tie cells, every spare output is open, and no spare flop is clocked or in a scan chain. ``ufd_tile_spares.txt`` lists each spare with its cell and the lower left corner of its place, and the metal revision's tie cells after them. Spare instances are named ``spare_GG_TYPE_K`` (group, type, index), and the group's tie cells ``spare_GG_tie_K``.
 
 A metal-only ECO uses a spare by cutting its inputs from the group's tie net and joining them and its output to the changed logic, so the cells and their places stay as they are. To use a spare flop, join its CLK to a leaf net of the same root branch that drives ungated flops, or to the net behind the clock gate of the register group that the new bit joins, never behind another group's gate. Hold the bit's value with a spare AOI22 or NAND pair where it loads only on a condition. The flop's pin and stub add about 1 ps to the leaf's arrival, so time that leaf again at SS and FF. To keep the flop testable, stitch it into one of the eight chains of 764 flops: its SI to the previous flop's QN, the next flop's SI to its QN, and its SE to the nearest ``scan_en`` buffer. A used flop left out of the chains has no scan access.
+
+Release 2.4
+===========
+
+Release 2.4 is release 2.3 with one mend in the ingest (specification, section Pending window during a snapshot). STATUS bit 1 now shows an open window that becomes pending while the previous window's snapshot still runs, from the cycle after it becomes pending, as at any other time. Release 2.3 showed it only once the snapshot had ended. The windows, masks, counters and every other register read are release 2.3's, and the ID register reads 0x55462400. Firmware that polls STATUS bit 1 to see whether the tile has a window waiting sees it up to 168 cycles earlier in such a case, and needs no other change.
+
+Release 2.4 is laid out anew with release 2.3's outline, pins, supply straps, feed points and spare mix, placed from release 2.3's registers, so its units stand where release 2.3's do. ``make lef-compare`` finds its abstract equal to release 2.0's, so you can swap release 2.3's views for release 2.4's without new routing. Its spares stand at new places, 1,701 of them in 71 groups, so take its own spare list (``ufd_tile_spares.txt``) for a metal-only ECO. The forwarded clock ``axi_clk_out`` leaves through an RVT port buffer, about 3 ps later at FF than release 2.3's LVT one. ``make handoff`` builds release 2.4's views into ``build/handoff`` from ``build/1ghz_mend/flow``, and ``make handoff-2v3`` builds release 2.3's into ``build/handoff-2v3``. Figures in this section come from run r28, the release runs of release 2.4, and from its hand-off.
+
+.. list-table:: Power and insertion delay of release 2.4 against release 2.3, workload at 1.0 ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.4
+     - Release 2.3
+     - Measured by
+   * - Standard cells, busy and idle, SS
+     - 4.918 and 0.454 mW
+     - 4.806 and 0.439 mW
+     - Target measurement, extracted parasitics
+   * - Standard cells, busy and idle, TT
+     - 5.95 and 0.29 mW
+     - 5.83 and 0.30 mW
+     - Target measurement
+   * - Whole tile, TT (estimate)
+     - 67.37 mW
+     - 67.26 mW
+     - Sign-off power of the workload, macros at their views
+   * - Insertion, all ``core_clk`` sinks, SS latest and earliest
+     - 332.9, 260.0 ps
+     - 330.5, 263.2 ps
+     - Hand-off clock report, 5% OCV
+   * - Insertion, all ``core_clk`` sinks, FF latest and earliest
+     - 207.8, 150.1 ps
+     - 199.6, 158.6 ps
+     - Hand-off clock report
+   * - Insertion, all ``axi_clk`` sinks, SS latest
+     - 278.2 ps
+     - 284.6 ps
+     - Hand-off clock report
+
+Busy power is 2.3% over release 2.3's, 73 uW of it in the tree and gates, whose arrivals spread by 72.9 ps against 67.3 ps. The hand-off models' single clock-to-output lies up to 314 ps over the shortest path at SS (``s_axi_arready``), so keep to the flat minimum of the register-port arc table for hold at the chip level (``tb/pending``, handoff_output_hold).
 
 Placement in the array
 ======================

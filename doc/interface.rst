@@ -366,8 +366,8 @@ Addresses are byte addresses, of which bits 7 to 2 are decoded. Every writable f
      - ID
      - RO
      - 31:8, 3:0
-     - 0x55462300
-     - Bits 31 to 16 DESIGN, 0x5546 (the ASCII of "UF"). Bits 15 to 8 REVISION, 0x23 for release 2.3, with the major number in bits 15 to 12 and the minor number in bits 11 to 8. Bits 3 to 0 METAL, the metal revision, 0 in release 2.3
+     - 0x55462400
+     - Bits 31 to 16 DESIGN, 0x5546 (the ASCII of "UF"). Bits 15 to 8 REVISION, 0x24 for release 2.4 and 0x23 for release 2.3, with the major number in bits 15 to 12 and the minor number in bits 11 to 8. Bits 3 to 0 METAL, the metal revision, 0 in both
 
 A write to ITER whose byte 0 holds 1 to 4 sets the count. The whole of byte 0 is checked, so any other value, such as 0, 5 or 9, leaves ITER unchanged and gets SLVERR. A write to BUDGET with both strobes set whose bits 15 to 0 hold 4,245 to 9,900 sets the budget, and bits 31 to 16 are ignored. The whole of bits 15 to 0 is checked, so any other value, such as 0, 4,244, 9,901 or 16,383, leaves BUDGET unchanged and gets SLVERR. The lower end is the longest a window can take when the deadline fires in the first cycle of its growth, so every window keeps within any BUDGET that the port takes. The upper end is the 9,900 cycles that the budget guard plans every window to, at which a stream of open windows never falls behind. A write to a read-only register, ID included, gets SLVERR and changes nothing, whatever its strobes and data. Any access to an address that the table does not list, such as 0x84 to 0xFC, also gets SLVERR, and such a read returns 0. Every other access gets OKAY. DESIGN and REVISION are fixed in the RTL. METAL is driven by tie cells, so a metal-only revision can change it without new base layers.
 

@@ -370,7 +370,7 @@ Window and ingest
 
 The ingest forms each round's events as ``event(t, p) = syndrome(t, p) XOR syndrome(t-1, p)``. For the first round of a shot, and for the first round after a core reset, the previous syndrome is taken as zero. The ingest keeps 22 round slots of 60 event bits in a ring, and the previous syndrome.
 
-A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. A window becomes pending two cycles after the round that triggers it is taken, and an idle sequencer takes it in that cycle. A busy sequencer takes it in the cycle in which the previous decode ends. That cycle is the window's start cycle ``c0``. If the last mask is accepted in cycle ``c1``, the decode ends in cycle ``c1 + 2``, after the commit-boundary flips, and the window time is ``c1 - c0 + 2`` cycles. LAST_TIME shows this time, and the next window can start in cycle ``c0`` plus the window time. Open windows are triggered 9,900 cycles apart at the nominal round rate, so a stream of windows that each take 9,900 cycles starts every decode on its trigger and never falls behind.
+A window is triggered in one of two ways. When the rounds held reach 22, an open window is pending with ``H = 22`` that commits ``C = 11`` rounds. When a round with the last-round marker is accepted, a closing window is pending with ``H`` set to the rounds held and ``C = H``. The marker takes precedence, so a shot's 22nd held round with the marker triggers a closing window. While a snapshot runs, the committed rounds of the window that it copies count among the rounds held until it frees them, so 22 rounds held make an open window pending only once the snapshot has freed its last committed round. A window becomes pending two cycles after the round that triggers it is taken, and an idle sequencer takes it in that cycle. A busy sequencer takes it in the cycle in which the previous decode ends. That cycle is the window's start cycle ``c0``. If the last mask is accepted in cycle ``c1``, the decode ends in cycle ``c1 + 2``, after the commit-boundary flips, and the window time is ``c1 - c0 + 2`` cycles. LAST_TIME shows this time, and the next window can start in cycle ``c0`` plus the window time. Open windows are triggered 9,900 cycles apart at the nominal round rate, so a stream of windows that each take 9,900 cycles starts every decode on its trigger and never falls behind.
 
 The snapshot copies the window into the vertex banks, eight detectors a cycle (words ``4i`` to ``4i+3`` at address ``i`` of banks 0 to 3, for ``i`` from 0 to 164), then word 660 with B and the unused vertex 1,321. It takes 166 write cycles for every window size. It writes each detector's record with parent ``v``, size 1, parity and event both equal to the event, bounded 0, and aux 0 for an event and 127 otherwise. B gets parent 1,320, size 1, parity 0, bounded 1, event 0 and aux 127. Vertex 1,321 is all zero. Rewriting word 660 every window keeps the previous window's parent of B out of the new one.
 
@@ -2211,7 +2211,7 @@ The measured saving of 1.54 mW (24.2%) is less than the plan's estimate of 1.70 
 Spare cells and the metal revision
 ==================================
 
-Release 2.3 is release 2.2 with spare cells and an ID register, so that a later fix to the tile can be a metal-only ECO on release 2.3's routed database. A fix that changes only the metal layers costs a few masks, and one that changes the base layers costs the whole set. The spares are placed and routed as part of the base, and the ID register's metal revision field is driven by tie cells that such an ECO can swap. Everything else is release 2.2's: outline, pins, straps, feed points, clock gating, constraints, and the function cycle for cycle apart from the new register. The next release is planned as the first metal-only ECO on this database, held by sign-off's frozen check with ``base_layers`` kept, so every cell that such a fix may need must already stand in the base. Figures named "r22" come from release 2.2's release run. The figures of this plan come from run r23, a trial layout of release 2.2's netlist and a first layout of release 2.3's with the spare stage below, made to size the plan before its review. The review's findings (design review, rows N1 to N11) changed the mix, the keep-out round the clock gates and the checks of the revision's ties, and every later try takes them.
+Release 2.3 is release 2.2 with spare cells and an ID register, so that a later fix to the tile can be a metal-only ECO on release 2.3's routed database. A fix that changes only the metal layers costs a few masks, and one that changes the base layers costs the whole set. The spares are placed and routed as part of the base, and the ID register's metal revision field is driven by tie cells that such an ECO can swap. Everything else is release 2.2's: outline, pins, straps, feed points, clock gating, constraints, and the function cycle for cycle apart from the new register. A metal-only ECO on this database is held by sign-off's frozen check with ``base_layers`` kept, so every cell that such a fix may need must already stand in the base. Figures named "r22" come from release 2.2's release run. The figures of this plan come from run r23, a trial layout of release 2.2's netlist and a first layout of release 2.3's with the spare stage below, made to size the plan before its review. The review's findings (design review, rows N1 to N11) changed the mix, the keep-out round the clock gates and the checks of the revision's ties, and every later try takes them.
 
 ID register
 -----------
@@ -2416,6 +2416,23 @@ Five tries led to the release database (run records r23 to r26). The release run
      - 60.3, 340.8 ps
 
 Busy power is release 2.2's to within 1 uW by kind of cell: the larger tree buffers add 52 uW in the tree and gates, and the logic takes 49 uW less on a placement in which the register port and the sequencer moved. The logic's share was not traced further. The spares leak 1.1 uW and do not toggle. Idle power rose by 9 uW, 8 uW of it in the tree's larger buffers on the free branch. Hold at FF is the thinnest margin, +0.9 ps on a scan path from growth into the sequencer, and the ingest and BP branches now reach their flops 40 and 28 ps before the back end, which takes skew 7 ps over release 2.2's. The register port and the sequencer were placed in the north-west corner by the register storage gate, where release 2.2 had them in the west channel, so the register port's outputs reach the west pins over a longer way. The slowest, ``s_axi_arready``, reaches its pin 794 ps after the register port's clock edge at SS, within its budget at sign-off, and the hand-off models' single clock-to-output now lies up to 340 ps over its shortest path at SS (``tb/pending``, handoff_output_hold).
+
+Pending window during a snapshot
+================================
+
+Release 2.4 is release 2.3 with one mend in the ingest. An open window that becomes pending while the previous window's snapshot still runs was hidden from STATUS bit 1 until the snapshot ended, up to 168 cycles, because the open-window trigger was masked for the whole snapshot. The mask is needed only while the snapshot has not yet freed the committed rounds of the window that it copies, since until then those rounds are still in the count of rounds held (section Window and ingest). The mend masks the trigger only then, when ``snap_active`` is set and ``snap_round`` is below ``snap_commit``. The ingest's pending signal feeds the sequencer's window take, STATUS bit 1, the ingest's busy term and the ingest gate's enable, and the mend changes it at its source, so all four see the same condition. The sequencer takes a window only when it is idle or a decode ends, never during a snapshot, and the busy term and the gate's enable also hold the snapshot itself, so the function changes at STATUS bit 1 alone. The windows, masks and counters are release 2.3's. The ID register's revision becomes 0x24, so the ID reads 0x55462400.
+
+The mend is a patch of its own (``eco/pending_window``), applied after release 2.3's patches to the same copy. Its bench patch adds a check that sends a closing shot of 12 rounds and then 22 rounds of the next shot back to back, reads STATUS over and over, and expects bit 1 from three cycles after the 22nd round is taken, within the snapshot, until the open window is taken. It runs behind the bench's ``singles`` run, since sign-off takes at most 12 bench runs. It fails on release 2.3's RTL, where STATUS reads 0x1 through the snapshot, and passes with the mend.
+
+Release 2.3 was built so that such a fix could be a metal-only ECO on its routed database, and one was tried first (run r28). Sixteen spare gates of two control groups beside the snapshot's registers formed the borrow chain of ``snap_round - snap_commit`` and the holding term, and the pending gate's snapshot input moved to that term, with every cell in place and no routing violation. In random simulation the result matched the patched netlist at every endpoint, but the chain put about 570 ps in front of the sequencer's window-take paths, which had 24 ps in hand, and setup missed by 341 ps at SS. The false paths through the chain, which the sequencer cannot use during a snapshot, would need exceptions with a proof, and a registered holding term would need a spare flop on a clock leaf, a new register in the RTL and a scan chain change. Neither was built. Release 2.4 is instead laid out anew from the patched RTL with release 2.3's settings, spare mix, outline and pins (``signoff/ufd_tile_1ghz_mend.toml``, ``build/1ghz_mend``), and its spares stand at new places. The trial's ECO script (``flow/eco_metal.tcl``) and edit list (``eco/pending_window/metal.txt``) stay in the repository, outside the build. They ran at commit 0613d8e with ``make metal-gds``.
+
+Release 2.4's flow differs from release 2.3's in three places, each with its cause from the layouts of run r28.
+
+* Placement starts from release 2.3's registers. The mend's netlist has 56,368 cells against release 2.3's 56,164, and placed from scratch it took another arrangement of the units, with the ingest by the north edge and the register port and the sequencer in the west channel. That layout had 7.7% more wire than release 2.3's and 4.986 mW of busy power at SS, over the bar of 4.95 mW, and the sequencer's register group ``ctrl.win_h`` stood by itself at the growth unit with too few spares near it. Every register found by name in release 2.3's placement (all 12,232) is held there through global placement and freed for legalisation, which gives back release 2.3's arrangement and wire at placement (390,496 against 390,597 um).
+* The test-enable trees' delay cells are sized up like their buffers on the global routes (``flow/settings/1ghz_mend.tcl``), because with the held registers a one-finger delay cell drove a clock gate 53 um away at 0.333 ns, over the limit of 0.32 ns.
+* A stage after threshold recovery (``flow/clock_fixes.tcl``) moves every register clock pin whose slew passes 50 ps at the slow corner on the routed wires to the nearest leaf buffer of the same root, below the same gate, and routes both leaves again, because placement can leave a register far from the other sinks of its leaf, and its clock pin then misses sign-off's clock-pin slew of 60 ps at TT. The first layout had one such flop, 40 um from its leaf's other sinks with 62.5 ps at TT, and every other register clock pin read 39 ps or less. The stage also gives the forwarded clock ``axi_clk_out`` the RVT twin of its LVT port buffer where it keeps less than 1 ps over its hold in shift mode at FF, timed as sign-off does against the register nearest the mean clock arrival with the constraints' hold uncertainty. With the held registers it kept -0.5 ps, and +2.7 ps with the RVT buffer.
+
+Sign-off passed release 2.4 with every target met (run r28): setup +26.4 ps at SS, hold +3.1 ps at FF (``axi_clk_out`` in shift mode), skew 72.9 ps, insertion 342.0 ps, busy standard-cell power at SS 4.918 mW against release 2.3's 4.806 mW and the bar of 4.95 mW, and at least 32 two-input gates, 10 inverters or buffers and 4 flops among the spares within 20 um of every register group of the sequencer. The first layout from scratch, which sign-off also passed, is not the release.
 
 Targets
 =======

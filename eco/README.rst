@@ -347,3 +347,12 @@ Release 2.3's ID register
 -------------------------
 
 ``eco/id_register`` holds the ID register's RTL patch (``rtl.patch``: the word at 0x80, the metal revision's wrapper ``ufd_metal_rev``, its file in the design description and the tie cells' models) and its bench checks (``tests.patch``). Both apply after ``eco/deadline``'s patches to the copy under ``build/1ghz_spare/src``, which release 2.3 synthesises and lays out from scratch, so no ECO stage is involved. A metal-only ECO on release 2.3's routed database that changes the revision also patches ``ufd_metal_rev`` to read the high tie cell and the bench's expected ID (specification, section Spare cells and the metal revision).
+
+
+Release 2.4's mend
+------------------
+
+``eco/pending_window`` holds the pending-window mend (``rtl.patch``: the ingest's open-window trigger and the ID's revision 0x24) and its bench check (``tests.patch``). Both apply after ``eco/id_register``'s patches to the copy under ``build/1ghz_mend/src``, which release 2.4 synthesises and lays out from scratch (specification, section Pending window during a snapshot).
+
+The folder also holds the edit list of the metal-only trial on release 2.3's routed database (``metal.txt``), which ``flow/eco_metal.tcl`` applies. Each line takes a named spare off its ties and wires its pins, or moves one pin to another net. The script refuses a spare that is in use, a new net without one driver and a load, a routing violation and any cell that moved or changed, and writes the final database, DEF and netlist. The trial missed setup by 341 ps, and no make target runs it now. It ran at commit 0613d8e with ``make metal-gds``, whose copy took a metal-revision version of the RTL patch.
+

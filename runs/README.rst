@@ -357,3 +357,33 @@ hold at the fast corner (FF). A dash means the stage was not reached.
      - 0
      - 8,713
      - ``r27-release-2v3.rst``
+   * - r28 metal
+     - 0613d8e
+     - metal-only ECO of the mend on release 2.3's routed database, 16 spares, flow timing
+     - -341.4
+     - -28,547
+     - -3.3 (flow)
+     - 0
+     - 0
+     - 8,713
+     - ``r28-release-2v4.rst``
+   * - r28 first
+     - d777085, d5545cc
+     - release 2.4 from scratch, SIGNOFF PASS recorded and with the release bars; measurement missed busy power and spare reach
+     - +20.0 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 8,755
+     - ``r28-release-2v4.rst``
+   * - r28 release
+     - de77f5c, 44592cd
+     - release 2.4 placed from release 2.3's registers, SIGNOFF PASS recorded with every own check; release bars on 44592cd
+     - +26.4 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 8,761
+     - ``r28-release-2v4.rst``
