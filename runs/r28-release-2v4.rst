@@ -89,6 +89,15 @@ Release runs
 
 The mutant survivors are release 2.3's (4, 8 and 16; in control 98, 102 and 104), and no mutant falls on the mend's lines in this draw.
 
+``make signoff`` with ``SIGNOFF_ARGS=--release`` on a clean clone of commit 44592cd, which adds the recorded figures, with ``build/`` empty and the locked limits beside it, gave SIGNOFF PASS with the release bars, and every own check passed again, on the same final DEF (md5 15bcc454...). The whole run took 53 minutes at 4 threads a stage and ``-j 8`` in sign-off, beside CI. This is the release run of release 2.4::
+
+    PASS  gatesim      24 of 24 items passed, 1457 s
+    PASS  mutants      2 of 2 items passed, 1568 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS ufd_tile_1ghz_mend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks' equivalence of the final netlist ended ``Verdict: EQUIVALENT (exit 0)``, and the measurement passed 54 of 54 with the figures above.
+
 ``make releases`` in a clean clone of commit de77f5c rebuilt releases 1.0 to 2.3 with the changed placement, routing and case-tree scripts and matched every line of ``runs/release-checksums.txt`` (7 of 7, release 2.3's 942d2069... included) in 31 minutes, so the new settings act only where release 2.4 sets them.
 
 Release 2.4 against release 2.3
@@ -129,3 +138,11 @@ Release 2.4 against release 2.3
      - 171.6 uW, 67.26 mW
 
 Busy power rose by 112 uW: 73 uW in the tree and gates, whose skew grew by 5.6 ps, 19 uW of leakage from 265 more SLVT cells and the larger test-enable cells, and 10 uW in the logic. The layout picture (``runs/img/r28-release-2v4.png``) shows release 2.3's arrangement of the units.
+
+CI and what was not run
+=======================
+
+``.ci/run`` passed on clean clones with an empty home, in 19.6 minutes at commit d777085 and in 16.5 minutes at commit 44592cd, each beside a sign-off run. CI now places releases 1.0, 2.2 and 2.4, and release 2.4's placement builds release 2.3's placement first.
+
+Not run or left open: no DRC-only draws with other seeds, so the deck ran on 59 of the 294 windows in each sign-off run; no check of an open window that becomes pending during an open window's snapshot beyond the bench's other runs; no registered or proven-false-path version of the metal-only trial. The first layout from scratch was signed off with the release bars on commit d5545cc (29 passed, record 37 of 37, final DEF md5 6eff913b...) before its measurement failed, and it is not the release.
+

@@ -4,7 +4,7 @@ Lagginhorn-UFD is a streaming union-find decoder tile for one distance-11 surfac
 
 ![Routed release 2.4, run r28: standard cells by unit, SRAM banks by group, root clock gates (diamonds), inferred clock gates (small squares), spare groups (rings for base groups, filled squares for control groups), the metal revision's tie cells (triangles) and pins](runs/img/r28-release-2v4.png)
 
-**Status: release 2.4 signed off (commit 44592cd, release run in progress at the time of writing, see below).** Release 2.4 is release 2.3 with one mend in the ingest: an open window that becomes pending while the previous window's snapshot still runs now shows in STATUS bit 1 at once, where release 2.3 hid it until the snapshot ended (specification, section Pending window during a snapshot). The mend is an RTL patch of its own (`eco/pending_window`), with a bench check that fails on release 2.3's RTL, and the ID register reads 0x55462400. A metal-only ECO of the mend from release 2.3's spare cells was tried first and missed setup by 341 ps at SS, so release 2.4 is laid out anew with release 2.3's settings, spare mix, outline and pins. Its placement starts from release 2.3's registers, because the mend's netlist placed from scratch took another arrangement with 7.7% more wire and missed two targets, and a stage after routing fixes a far register clock pin and the forwarded clock's hold. `make signoff` (run r28, record `runs/r28-release-2v4.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_mend` with every own check passing on commit de77f5c, recorded in `runs/signoff.csv`. `make releases` rebuilt releases 1.0 to 2.3 at that commit with the checksums of runs r11, r13, r16, r22 and r27. `make signoff` leaves out the sign-offs of releases 1.0 to 2.3 (`make signoff-2v3` and the others). The rest of this README gives release 2.4's figures and names the earlier releases where it describes them.
+**Status: release 2.4 signed off (commit 44592cd).** Release 2.4 is release 2.3 with one mend in the ingest: an open window that becomes pending while the previous window's snapshot still runs now shows in STATUS bit 1 at once, where release 2.3 hid it until the snapshot ended (specification, section Pending window during a snapshot). The mend is an RTL patch of its own (`eco/pending_window`), with a bench check that fails on release 2.3's RTL, and the ID register reads 0x55462400. A metal-only ECO of the mend from release 2.3's spare cells was tried first and missed setup by 341 ps at SS, so release 2.4 is laid out anew with release 2.3's settings, spare mix, outline and pins. Its placement starts from release 2.3's registers, because the mend's netlist placed from scratch took another arrangement with 7.7% more wire and missed two targets, and a stage after routing fixes a far register clock pin and the forwarded clock's hold. `make signoff` (run r28, record `runs/r28-release-2v4.rst`) gave SIGNOFF PASS for `ufd_tile_1ghz_mend` with every own check passing on commit de77f5c, recorded in `runs/signoff.csv`, and again on a clean checkout of commit 44592cd with the release bars (`--release`, 29 passed, record 37 of 37), where every own check passed too. Both built the same final DEF (md5 15bcc454...). `make releases` rebuilt releases 1.0 to 2.3 at that commit with the checksums of runs r11, r13, r16, r22 and r27. `make signoff` leaves out the sign-offs of releases 1.0 to 2.3 (`make signoff-2v3` and the others). The rest of this README gives release 2.4's figures and names the earlier releases where it describes them.
 
 Release 2.3 (commit 5cfd1eb) is release 2.2 with spare cells for metal-only ECOs and a read-only ID register whose metal revision field tie cells drive: 69 spare groups with 1,674 spares (1.71% of the standard-cell area), every cell of the logic within 16.5 um of a group centre, and the ID 0x55462300. Its picture is `runs/img/r27-release-2v3.png`.
 
@@ -29,7 +29,7 @@ Tags are kept in the repository where it is cloned from. A copy that carries onl
 
 ## Targets and results
 
-Figures of release 2.4 come from its release runs (record `runs/r28-release-2v4.rst`): the recorded sign-off on commit de77f5c (final DEF md5 15bcc454...), `make mend-checks` and the hand-off. Figures in brackets are release 2.3's (run r27). Release 2.4's function is release 2.3's apart from STATUS bit 1 during a snapshot and the ID, so the guard and deadline rows are the same runs on the same sources, at 1.0 ns. The SRAM macros have one typical timing view, which serves every corner, and an assumed power, so every slack of a path that starts or ends at a macro, the static IR drop and the tile's power are estimates (integration notes, section Limits).
+Figures of release 2.4 come from its release runs (record `runs/r28-release-2v4.rst`): the recorded sign-off on commit de77f5c and the sign-off with the release bars on commit 44592cd, which built the same final DEF (md5 15bcc454...), `make mend-checks` and the hand-off. Figures in brackets are release 2.3's (run r27). Release 2.4's function is release 2.3's apart from STATUS bit 1 during a snapshot and the ID, so the guard and deadline rows are the same runs on the same sources, at 1.0 ns. The SRAM macros have one typical timing view, which serves every corner, and an assumed power, so every slack of a path that starts or ends at a macro, the static IR drop and the tile's power are estimates (integration notes, section Limits).
 
 | Target | Limit | Release 2.4 [2.3] | Status |
 |---|---|---|---|
@@ -70,7 +70,7 @@ Power by root branch and kind of cell, insertion per branch and the spares' reac
 
 ## What is closed and what is open
 
-Closed, release 2.4: the pending-window mend as an RTL patch of its own (`eco/pending_window`), which changes the ingest's pending signal at its source for STATUS bit 1, the sequencer's window take, the ingest's busy term and its gate's enable, with the ID's revision 0x24; the bench's check of STATUS through a closing window's snapshot, seen to fail on release 2.3's RTL, run behind the `singles` run because sign-off takes at most 12 bench runs; a metal-only trial of the mend on release 2.3's routed database with spares of two control groups, kept in the tree outside the build (`flow/eco_metal.tcl`, `eco/pending_window/metal.txt`, run at commit 0613d8e with `make metal-gds`); the layout of release 2.4 with release 2.3's settings, spare mix, outline and pins, placed from release 2.3's registers, with the test-enable trees' delay cells sized up and a stage that moves a far register clock pin to a nearer leaf and gives the forwarded clock a slower port buffer where its hold is short (`flow/clock_fixes.tcl`); the locked limits' cell estimate of 50,000, so that sign-off holds every netlist to 75,000 cells; the release's own sign-off configuration, settings and build folder; `make signoff` with SIGNOFF PASS, recorded, and every own check passing; `make releases` matching runs r11 to r27 after the shared flow scripts changed; CI through release 2.4's placement, pin map, equivalence, early sign-off and function checks (`make mend-ci`); the hand-off views of release 2.4 and its spare list; the documents' reset latencies, window start and STATUS cycles, first-round marker rule and estimate marks.
+Closed, release 2.4: the pending-window mend as an RTL patch of its own (`eco/pending_window`), which changes the ingest's pending signal at its source for STATUS bit 1, the sequencer's window take, the ingest's busy term and its gate's enable, with the ID's revision 0x24; the bench's check of STATUS through a closing window's snapshot, seen to fail on release 2.3's RTL, run behind the `singles` run because sign-off takes at most 12 bench runs; a metal-only trial of the mend on release 2.3's routed database with spares of two control groups, kept in the tree outside the build (`flow/eco_metal.tcl`, `eco/pending_window/metal.txt`, run at commit 0613d8e with `make metal-gds`); the layout of release 2.4 with release 2.3's settings, spare mix, outline and pins, placed from release 2.3's registers, with the test-enable trees' delay cells sized up and a stage that moves a far register clock pin to a nearer leaf and gives the forwarded clock a slower port buffer where its hold is short (`flow/clock_fixes.tcl`); the locked limits' cell estimate of 50,000, so that sign-off holds every netlist to 75,000 cells; the release's own sign-off configuration, settings and build folder; `make signoff` with SIGNOFF PASS, recorded, and with the release bars on a clean checkout, every own check passing in both; `make releases` matching runs r11 to r27 after the shared flow scripts changed; CI through release 2.4's placement, pin map, equivalence, early sign-off and function checks (`make mend-ci`); the hand-off views of release 2.4 and its spare list; the documents' reset latencies, window start and STATUS cycles, first-round marker rule and estimate marks.
 
 Open, release 2.4:
 - Release 2.4's placement depends on release 2.3's: `make mend-gds` builds release 2.3's placement first and holds every register of the same name at its place through global placement. Placed from scratch (commits d777085 and d5545cc, run r28), the mend's netlist took another arrangement of the units, with 7.7% more wire and busy power at SS of 4.986 mW, over the bar of 4.95 mW, and the sequencer's `ctrl.win_h` had 14 two-input gates and 1 inverter or buffer among the spares within 20 um. That layout was signed off with the release bars but is not the release.
@@ -151,7 +151,7 @@ Open, releases 1.0 to 1.2 (items on the shared RTL, bench, timing models and too
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks, with the pin map check and the lock, design and bench checks of their sign-off configurations, for release 2.2 (`make lp-ci`) and release 2.4 (`make mend-ci`, `signoff/ufd_tile_1ghz_mend.toml`). CI places releases 1.0, 2.2 and 2.4; releases 2.0, 2.1 and 2.3 place the same outline, and `make releases` rebuilds them. It took 19.6 minutes on a clean clone of commit d777085 with an empty home, beside a sign-off run. |
+| `make ci` | The test command. Model checks, the handshake proofs, the union-find depth testbench, release 1.0's sign-off function checks, its flow through placement, floorplan check, equivalence of the placed netlist and early sign-off run, the abstract comparison's test (`make lef-compare-test`), then the same flow checks, with the pin map check and the lock, design and bench checks of their sign-off configurations, for release 2.2 (`make lp-ci`) and release 2.4 (`make mend-ci`, `signoff/ufd_tile_1ghz_mend.toml`). CI places releases 1.0, 2.2 and 2.4; releases 2.0, 2.1 and 2.3 place the same outline, and `make releases` rebuilds them. It took 16.5 minutes on a clean clone of commit 44592cd with an empty home, beside the release run, and 19.6 minutes on one of commit d777085 beside a sign-off run. |
 | `make formal` | The proofs of the guard check handshake between growth and the sequencer, with SymbiYosys. |
 | `make bench` | The twelve testbench runs on the RTL, with the checks on internal signals (SRAM controls and clock-gate enables). |
 | `make bench-4state` | The same runs in the four-state simulator, each of which must exit 0. |
