@@ -23,7 +23,7 @@ Release 2.0 (commit a254189) is release 1.2's tile implemented again from its RT
 | 2.1 | 0434b47 (tag `v2.1`) | Release 2.0 at `core_clk` 1,000 ps (1 GHz) in release 2.0's outline and pins, built again from the same RTL (specification, section 1 GHz grade) | `runs/r16-release-2v1.rst` (plan in `runs/r14-1ghz-plan.rst`, first layouts in `runs/r15-1ghz-first.rst`) |
 | 2.2 | 9bb6aaa (tag `v2.2`) | Release 2.1 with clock gates inferred below the root gates, in release 2.1's outline, pins and function (specification, section Clock gating below the root gates) | `runs/r22-release-2v2.rst` (plan in `runs/r17-lp-plan.rst`, tries in `runs/r18-lp-first.rst` to `runs/r21-lp-close.rst`) |
 | 2.3 | 5cfd1eb (tag `v2.3`) | Release 2.2 with 69 spare groups for metal-only ECOs and a read-only ID register at 0x80 whose metal revision tie cells drive (specification, section Spare cells and the metal revision) | `runs/r27-release-2v3.rst` (plan and first layout in `runs/r23-spare-plan.rst`, tries in `runs/r24-spare-review-fixes.rst` to `runs/r26-spare-insertion.rst`) |
-| 2.4 | 44592cd | Release 2.3 with the pending-window mend (`eco/pending_window`), laid out anew from release 2.3's registers, and the ID 0x55462400 (specification, section Pending window during a snapshot) | `runs/r28-release-2v4.rst` (metal-only trial, first layout and release runs) |
+| 2.4 | 44592cd (tag `v2.4`) | Release 2.3 with the pending-window mend (`eco/pending_window`), laid out anew from release 2.3's registers, and the ID 0x55462400 (specification, section Pending window during a snapshot) | `runs/r28-release-2v4.rst` (metal-only trial, first layout and release runs) |
 
 Tags are kept in the repository where it is cloned from. A copy that carries only the main branch has none, and this table names the commits.
 
