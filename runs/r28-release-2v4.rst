@@ -144,5 +144,7 @@ CI and what was not run
 
 ``.ci/run`` passed on clean clones with an empty home, in 19.6 minutes at commit d777085 and in 16.5 minutes at commit 44592cd, each beside a sign-off run. CI now places releases 1.0, 2.2 and 2.4, and release 2.4's placement builds release 2.3's placement first.
 
-Not run or left open: no DRC-only draws with other seeds, so the deck ran on 59 of the 294 windows in each sign-off run; no check of an open window that becomes pending during an open window's snapshot beyond the bench's other runs; no registered or proven-false-path version of the metal-only trial. The first layout from scratch was signed off with the release bars on commit d5545cc (29 passed, record 37 of 37, final DEF md5 6eff913b...) before its measurement failed, and it is not the release.
+Two DRC-only draws on the release database (``signoff run signoff/ufd_tile_1ghz_mend.toml --only drc --seed N -j 4``, N = 2 and 3, each on 59 windows) passed, in about 19 minutes each. How many of the 294 windows the three draws cover together was not counted.
+
+Not run or left open: no check of an open window that becomes pending during an open window's snapshot beyond the bench's other runs; no registered or proven-false-path version of the metal-only trial. The first layout from scratch was signed off with the release bars on commit d5545cc (29 passed, record 37 of 37, final DEF md5 6eff913b...) before its measurement failed, and it is not the release.
 

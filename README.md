@@ -78,7 +78,7 @@ Open, release 2.4:
 - Hold at FF in shift mode is +3.1 ps on `axi_clk_out`, which takes the RVT twin of its port buffer for it, and +4.0 ps on a scan input path.
 - The metal-only trial met every check of its own but missed setup by 341 ps at SS, because the compare sits in front of the sequencer's window-take paths (specification, section Pending window during a snapshot). A registered holding term from a spare flop, or false paths through the compare with a proof, were not tried.
 - The bench's check is one sequence without detection events: an open window that becomes pending during a closing window's snapshot. An open window pending during an open window's snapshot has no check of its own; the other bench runs pass with the mend.
-- Sign-off's DRC deck ran on 59 of the die's 294 windows in each sign-off run, and no draw with another seed was run for release 2.4.
+- Sign-off's DRC deck ran on 59 of the die's 294 windows in each sign-off run. Two DRC-only draws with seeds 2 and 3 on the release database passed, and the windows that the three draws cover together were not counted.
 - The open items of release 2.3 below hold for release 2.4 too, apart from the skew and the hold margin, which the figures above give. The hand-off models' single clock-to-output lies up to 314 ps over the shortest path at SS (`s_axi_arready`, `tb/pending`).
 
 Closed, release 2.3: the plan in the specification (section Spare cells and the metal revision), sized on a trial layout of release 2.2's netlist and a first layout (run r23) and reviewed with the ID register's RTL patch (rows N1 to N11); the ID register at 0x80 as a patch of its own (`eco/id_register`) with its bench checks, seen to fail on a flipped ID bit, an OKAY write and an OKAY read of 0x84; the metal revision's tie pairs, kept through synthesis and layout, and a check that moves each bit to its high cell in a copy of the final netlist (`make metal-rev-check`); spare groups created after global placement on a grid, with control groups at the register port and the sequencer, tied, held in place and kept out of the chains; the target measurement of the spares in the final DEF, the GDS and the hand-off netlist, their area, distances, reach and ties, which fails on release 2.2's database; the scan inputs' hold repaired in the flow from sign-off's reference register instead of fixed delay cells; the tree's insertion back under release 2.2's; equivalence of the placed and final netlists with the patched RTL, spares in, and sign-off's own equivalence and rtl checks; the release's own sign-off configuration, settings, power targets and build folder; `make signoff` from a clean checkout with sign-off and every own check passing, and sign-off with the release bars; `make releases` matching runs r11, r13, r16 and r22; CI through release 2.3's placement, pin map, equivalence, early sign-off and function checks (`make spare-ci`, now outside CI); the hand-off views of release 2.3, each read back, with the spare list, and the integration notes' section on them; the tree report folded into the target measurement, and one patch loop for every patched copy in the Makefile.
