@@ -99,7 +99,7 @@ include tools/eco.mk
   grade-src 1ghz-ci 1ghz-early 1ghz-function 1ghz-checks signoff-2v0 handoff-2v0 handoff-views \
   lef-compare lef-reference-check lef-compare-test lp-src lp-early lp-function lp-ci lp-checks \
   signoff-2v1 handoff-2v1 spare-src spare-early spare-function spare-ci spare-measure spare-checks \
-  signoff-2v2 handoff-2v2 signoff-2v3 handoff-2v3 mend-src mend-early mend-function mend-ci mend-measure mend-checks
+  signoff-2v2 handoff-2v2 signoff-2v3 handoff-2v3 mend-src mend-seed mend-early mend-function mend-ci mend-measure mend-checks
 
 all: place
 
@@ -340,12 +340,6 @@ MEND = $(MAKE) FLOW_DIR=$(MEND_FLOW) SYNTH_NET=$(MEND_DIR)/synth/ufd_tile.synth.
 # register clock pin of that layout read 39 ps or less.
 MEND_CLOCK_SINK_SLEW_PS := 50
 
-# The mend's netlist differs from release 2.3's in a few hundred cells, and
-# placed from scratch it took another arrangement of the units, with 5%
-# more wire at placement and 3.7% more busy power at the end (run r28).
-# Placement therefore starts from release 2.3's registers, so release 2.3's
-# placement is built first.
-
 # patched sources, cases and the release's design description
 mend-src: spare-src
 	$(MAKE) $(MEND_DESIGN)
@@ -359,9 +353,15 @@ $(MEND_DESIGN): $(MEND_SRC)/.patched scripts/eco_design.py $(GRADE_SDC_DIR)/func
 	python3 scripts/eco_design.py --source $(MEND_SRC) --period-ns $(GRADE_PERIOD_NS) \
 	  --sdc $(GRADE_SDC_DIR)/func.sdc --out $@
 
-# any flow target of release 2.4, such as mend-place or mend-gds
-mend-%: mend-src
+# release 2.3's placement, whose registers start release 2.4's
+# The mend's netlist differs from release 2.3's in a few hundred cells, and
+# placed from scratch it took another arrangement of the units, with 5%
+# more wire at placement and 3.7% more busy power at the end (run r28).
+mend-seed: spare-src
 	$(SPARE) place
+
+# any flow target of release 2.4, such as mend-place or mend-gds
+mend-%: mend-src mend-seed
 	$(MEND) $*
 
 # constraints and taps on release 2.4's placement
@@ -374,8 +374,7 @@ mend-function: mend-src
 
 # release 2.4's flow through placement, its floorplan check against release
 # 2.0's pin map, equivalence, early sign-off and function checks
-mend-ci: mend-src
-	$(SPARE) place
+mend-ci: mend-src mend-seed
 	$(MEND) place floorplan-check equiv-place
 	$(MAKE) mend-early
 	$(MAKE) mend-function
@@ -518,8 +517,7 @@ ci: model-test formal uf-depth function place floorplan-check equiv-place early 
 # sign-off of release 2.4
 # The release run builds release 2.4 alone. The sign-offs of releases 1.0
 # to 2.3 are targets of their own.
-signoff: mend-src
-	$(SPARE) place
+signoff: mend-src mend-seed
 	$(MEND) gds
 	status=0; \
 	$(SIGNOFF) run $(MEND_CONFIG) -j $(SIGNOFF_CORES) $(MEND_SIGNOFF_ARGS) --out build/signoff-1ghz-mend || status=1; \

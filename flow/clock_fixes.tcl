@@ -58,16 +58,7 @@ if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $shift_sdc -> hold_unce
 proc forwarded_margin {port} {
   global hold_uncertainty
   set_mode shift
-  set arrivals [dict get [::clock_arrival::sinks core_clk] shift_fast]
-  set mean [::clock_arrival::mean $arrivals]
-  set reference ""
-  set best 1e30
-  dict for {pin time} $arrivals {
-    if {abs($time - $mean) < $best} {
-      set best [expr {abs($time - $mean)}]
-      set reference $pin
-    }
-  }
+  set reference [port_hold_reference_pin core_clk shift_fast]
   set reference_time [lindex [port_hold_arrival $reference core_clk shift_fast] 0]
   set port_time [lindex [port_hold_arrival [get_ports $port] core_clk shift_fast] 0]
   set_mode func

@@ -14,18 +14,7 @@
 proc port_hold_reference {ports clock} {
   foreach mode {func shift} scene {fast shift_fast} {
     set_mode $mode
-    set found [::clock_arrival::sinks $clock]
-    if {![dict exists $found $scene]} { error "port_hold: no register arrivals at scene $scene" }
-    set arrivals [dict get $found $scene]
-    set mean [::clock_arrival::mean $arrivals]
-    set reference ""
-    set best 1e30
-    dict for {pin time} $arrivals {
-      if {abs($time - $mean) < $best} {
-        set best [expr {abs($time - $mean)}]
-        set reference $pin
-      }
-    }
+    set reference [port_hold_reference_pin $clock $scene]
     set target [lindex [port_hold_arrival $reference $clock $scene] 0]
 
     # measure what a zero budget gives the first port, then shift it
@@ -37,6 +26,23 @@ proc port_hold_reference {ports clock} {
     puts [format "port_hold: %s, %d ports from %s, early arrival %.1f ps, budget %.1f ps" $mode \
       [llength $port_list] [get_full_name $reference] $target $delay]
   }
+}
+
+# register clock pin nearest the mean clock arrival in one scene of the mode set
+proc port_hold_reference_pin {clock scene} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $scene]} { error "port_hold: no register arrivals at scene $scene" }
+  set arrivals [dict get $found $scene]
+  set mean [::clock_arrival::mean $arrivals]
+  set reference ""
+  set best 1e30
+  dict for {pin time} $arrivals {
+    if {abs($time - $mean) < $best} {
+      set best [expr {abs($time - $mean)}]
+      set reference $pin
+    }
+  }
+  return $reference
 }
 
 # early and late arrival of a rise at a pin or port in one scene
